@@ -1,0 +1,15 @@
+# ===========================================================================
+# Makefile: tests, models and layout of the VRF block
+# ===========================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+
+.PHONY: all
+all: bench
+
+-include tools/tools.mk
+-include tb/bench.mk
+-include model/model.mk
+-include flow/synth.mk
+-include flow/layout.mk
