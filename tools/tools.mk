@@ -1,0 +1,11 @@
+# ===========================================================================
+# tools.mk: tool commands used by the make targets
+# ===========================================================================
+
+SYNTH     ?= gatesyn
+PNR       ?= laypnr
+SIM       ?= poppy sim
+EQCHECK   ?= eqcheck
+VERILATOR ?= verilator
+OPENROAD  ?= openroad
+SIGNOFF   ?= signoff
