@@ -1,0 +1,361 @@
+.. ===========================================================================
+.. interface.rst: ports, registers and ordering of the VRF block
+.. ===========================================================================
+
+====================================
+VRF and LDS operand block: interface
+====================================
+
+1. Overview
+===========
+
+The block supplies the operands of four SIMD8 units. Each SIMD8 unit runs
+wave32 over four cycles, so a 1,024-bit vector register moves as four
+256-bit quarters of eight 32-bit lanes. The top level ``vrf_top`` holds four
+slices ``u_slice0`` to ``u_slice3`` (module ``vrf_slice``), the 16 KB local
+data share (LDS) and a register port. Slice *s* serves SIMD unit *s*.
+
+All ports are sampled and driven on the rising edge of their clock. Edge
+numbers in this document count rising edges of ``clk`` from the edge at which
+an instruction is accepted (edge 0).
+
+2. Clocks and resets
+====================
+
+The block has two clocks and one reset for each.
+
+========== ============ ============================== ========================
+Port       Period       Relation                       Reset (active low)
+========== ============ ============================== ========================
+clk        0.938 ns     core clock                     ``rst_n``
+reg_clk    10 ns        asynchronous to ``clk``        ``reg_rst_n``
+========== ============ ============================== ========================
+
+Both resets may be asserted and released at any time, independently of each
+other and of either clock. Each is synchronized inside the block, so the
+effect of a release is seen two to three edges of its clock later.
+
+While the core domain is in reset:
+
+* ``issue_ready`` and ``vmem_ready`` are low, ``opnd_valid`` is low and
+  ``vmem_done`` is low.
+* Write-backs, load returns and LDS-direct reads in flight are discarded.
+  Queued write-backs that had not reached the banks are lost.
+* The register port gives no acknowledge. A request that is pending when the
+  core reset ends is served normally afterwards.
+* The counters, the scratch register and the status flag are cleared.
+
+The contents of the vector registers and of the LDS are undefined after a core
+reset. The sequencer writes a register or LDS dword before reading it.
+
+Write-backs are accepted from the first cycle in which ``issue_ready`` of
+their slice is high after a core reset. A write-back presented in any earlier
+cycle is ignored.
+
+While ``reg_clk`` is in reset, ``rp_ack`` and ``rp_rdata`` are low. A transfer
+that had already been passed to the core domain completes there (a write
+takes effect) without being acknowledged.
+
+3. Top-level ports
+==================
+
+Top-level buses are packed, with slice *s* in bits ``[s*W +: W]`` for a
+field of width *W*. The budgets below are the delays outside the block,
+counted from the mean clock arrival at the block's registers.
+
+=================== ====== ======= ========== ===================================
+Port                Dir    Width   Clock      Budget (functional mode)
+=================== ====== ======= ========== ===================================
+clk                 in     1                  core clock
+rst_n               in     1       async      core reset
+reg_clk             in     1                  register-port clock
+reg_rst_n           in     1       async      register-port reset
+issue_valid         in     4       clk        input delay 375 ps
+issue_op            in     256     clk        input delay 375 ps
+issue_ready         out    4       clk        output delay 470 ps
+wb_valid            in     4       clk        input delay 420 ps
+wb_wave             in     12      clk        input delay 420 ps
+wb_vgpr             in     20      clk        input delay 420 ps
+wb_quarter          in     8       clk        input delay 420 ps
+wb_data             in     1024    clk        input delay 420 ps
+vmem_valid          in     1       clk        input delay 470 ps
+vmem_store          in     1       clk        input delay 470 ps
+vmem_lane_en        in     8       clk        input delay 470 ps
+vmem_addr           in     96      clk        input delay 470 ps
+vmem_wdata          in     256     clk        input delay 470 ps
+vmem_slice          in     2       clk        input delay 470 ps
+vmem_wave           in     3       clk        input delay 470 ps
+vmem_vgpr           in     5       clk        input delay 470 ps
+vmem_quarter        in     2       clk        input delay 470 ps
+vmem_ready          out    1       clk        output delay 470 ps
+vmem_done           out    1       clk        output delay 470 ps
+opnd_valid          out    4       clk        output delay 375 ps
+opnd_tag            out    32      clk        output delay 375 ps
+opnd0_data          out    1024    clk        output delay 375 ps
+opnd1_data          out    1024    clk        output delay 375 ps
+opnd2_data          out    1024    clk        output delay 375 ps
+rp_req              in     1       reg_clk    input delay 5 ns
+rp_we               in     1       reg_clk    input delay 5 ns
+rp_addr             in     8       reg_clk    input delay 5 ns
+rp_wdata            in     32      reg_clk    input delay 5 ns
+rp_ack              out    1       reg_clk    output delay 5 ns
+rp_rdata            out    32      reg_clk    output delay 5 ns
+scan_en             in     1       clk        scan shift enable
+scan_mode           in     1                  static, 1 in every test mode
+scan_in             in     36      clk        scan chain inputs
+scan_out            out    36      clk        scan chain outputs
+=================== ====== ======= ========== ===================================
+
+Scan chains 8*s to 8*s+7 run through slice *s*. Chains 32 to 34 are the top's
+own ``clk`` chains and chain 35 is its ``reg_clk`` chain. In functional mode
+``scan_en`` and ``scan_mode`` are held at 0.
+
+4. Instructions and operands
+============================
+
+4.1 Operation format
+--------------------
+
+Each slice takes a 64-bit decoded operation on ``issue_op[64*s +: 64]``.
+
+======== ================ ==================================================
+Bits     Field            Meaning
+======== ================ ==================================================
+31:0     imm              scalar value, or LDS-direct dword address in 11:0
+34:32    wave             wave number *w*
+41:35    src0             source 0: kind in 41:40, VGPR number in 39:35
+48:42    src1             source 1: kind in 48:47, VGPR number in 46:42
+55:49    src2             source 2: kind in 55:54, VGPR number in 53:49
+63:56    tag              returned on ``opnd_tag`` with every quarter
+======== ================ ==================================================
+
+The source kinds are as follows.
+
+===== ============ ========================================================
+Code  Kind         Value on the source's operand bus, for each quarter
+===== ============ ========================================================
+0     none         all zeros
+1     VGPR         quarter *q* of register (*w*, *v*)
+2     LDS-direct   the LDS dword at ``imm[11:0]`` in each of the eight lanes
+3     scalar       ``imm`` in each of the eight lanes
+===== ============ ========================================================
+
+An operation carries one 32-bit value. If any source is LDS-direct, every
+LDS-direct and every scalar source carries the LDS dword. Otherwise every
+scalar source carries ``imm``.
+
+4.2 Issue handshake
+-------------------
+
+An operation is accepted at a rising edge of ``clk`` at which both
+``issue_valid[s]`` and ``issue_ready[s]`` are high. ``issue_ready[s]`` is a
+register output. It is high in a cycle only when all of these hold:
+
+* the core domain is out of reset,
+* no operation of slice *s* was accepted at any of the three previous edges,
+* the slice's load stall (section 6.2) was not raised in the previous cycle,
+* the LDS hold (section 7.3) was not raised in the previous cycle.
+
+It is high in every cycle in which all four hold. Accepted operations are
+therefore at least four cycles apart. The sender may change or drop
+``issue_valid`` and ``issue_op`` in any cycle in which ``issue_ready`` is low.
+
+4.3 Operand timing
+------------------
+
+The latency from acceptance to the first operand quarter is fixed at 8 cycles
+for every source kind and every pattern of bank conflicts. For an operation
+accepted at edge 0, the operand registers are loaded at edges 8, 9, 10 and 11
+with quarters 0, 1, 2 and 3. In the cycle after each of these edges:
+
+* ``opnd_valid[s]`` is high,
+* ``opnd_tag[8*s +: 8]`` is the operation's tag,
+* ``opnd0_data``, ``opnd1_data`` and ``opnd2_data`` of slice *s* carry quarter
+  *q* of sources 0, 1 and 2 (lane *i* in bits ``32*i +: 32`` of the slice's
+  256 bits).
+
+``opnd_valid[s]`` is low in every other cycle. While it is low, the data and
+tag outputs hold the last quarter sent. Before the first quarter after a core
+reset they are undefined.
+
+5. Vector registers and write-backs
+===================================
+
+5.1 Register layout
+-------------------
+
+A slice holds 256 registers of 1,024 bits, addressed by wave *w* (3 bits) and
+VGPR number *v* (5 bits). Quarter *q* of register (*w*, *v*) is held in bank
+(*v* + *w* + *q*) mod 4 at entry {*w*, *v*}. The four quarters of one register
+are therefore in four different banks. A bank does one read or one write in a
+cycle. Each instruction of three VGPR sources reads every bank three times.
+
+5.2 Write-back port
+-------------------
+
+``wb_valid[s]`` with ``wb_wave``, ``wb_vgpr``, ``wb_quarter`` and ``wb_data``
+of slice *s* writes one quarter in the cycle. There is no ready: every
+write-back accepted after reset (section 2) is written. A write-back may be
+presented in every cycle. The quarters of one register are normally sent in
+quarter order on consecutive cycles, but any order is allowed.
+
+5.3 Ordering against source reads
+---------------------------------
+
+For an operation accepted at edge 0:
+
+================================================ ===========================
+Write accepted at edge *t*                       Seen by the operation's read
+================================================ ===========================
+write-back, *t* <= 0                             always
+write-back, 1 <= *t* <= 5                        order free
+write-back, *t* >= 6                             never
+load return (section 6.1), *t* <= 0              always
+load return, *t* >= 1                            never
+================================================ ===========================
+
+Where several writes to one register quarter are seen, the last one accepted
+is the value read. Where a write-back and a load return to one register
+quarter are accepted at the same edge, the write-back is kept and the load
+return is dropped. Otherwise the write accepted later is kept.
+
+6. Vector memory and load returns
+=================================
+
+6.1 Vector-memory requests
+--------------------------
+
+A request is accepted at an edge at which ``vmem_valid`` and ``vmem_ready``
+are both high. ``vmem_ready`` is a register output.
+
+============== =========================================================
+Field          Meaning
+============== =========================================================
+vmem_store     1 for a store, 0 for a load
+vmem_lane_en   lane enables
+vmem_addr      lane *i* dword address in bits ``12*i +: 12``
+vmem_wdata     store data, lane *i* in bits ``32*i +: 32``
+vmem_slice     destination slice of a load
+vmem_wave      destination wave of a load
+vmem_vgpr      destination VGPR of a load
+vmem_quarter   destination quarter of a load
+============== =========================================================
+
+LDS dword address *a* is held in LDS bank ``a[3:0]`` at entry ``a[11:4]``.
+
+A store writes ``vmem_wdata`` lane *i* to dword ``vmem_addr`` lane *i* for
+every enabled lane. Where two enabled lanes of one store name the same dword,
+the higher lane is written.
+
+A load reads the dword of every enabled lane and writes one quarter of 256
+bits, with disabled lanes zero, into quarter ``vmem_quarter`` of register
+(``vmem_wave``, ``vmem_vgpr``) of slice ``vmem_slice``, as a load return.
+
+Requests complete in the order accepted. ``vmem_done`` is high for exactly one
+cycle for each request:
+
+* for a load, in the cycle after the edge at which its slice accepts the
+  quarter (the load-return handshake of section 6.2),
+* for a store, in the cycle after the edge at which its last lane is written.
+
+Requests whose lanes meet no bank conflict are accepted at one per cycle. A
+request's lanes wait for their banks while LDS-direct reads hold them (section
+7.2). The LDS hold bounds that wait (section 7.3).
+
+6.2 Load-return interface of a slice
+------------------------------------
+
+Inside the block, the top passes each load quarter to its slice on
+``ld_valid``, ``ld_wave``, ``ld_vgpr``, ``ld_quarter`` and ``ld_data``. The
+slice accepts it at an edge at which ``ld_valid`` and ``ld_ready`` are both
+high. ``ld_ready`` is high when the slice's one-entry load register is empty.
+
+The load register moves its entry into the write queue of its bank when that
+queue has room and no operation accepted before the load still has a read of
+that register quarter pending. A load entry that has waited in the load
+register for four cycles raises the slice's ``issue_stall``, which lowers
+``issue_ready`` of that slice for one cycle (section 4.2) and so frees one
+cycle in every bank.
+
+7. LDS-direct reads
+===================
+
+7.1 Request and value
+---------------------
+
+A source of kind LDS-direct reads the dword at ``imm[11:0]``. The slice passes
+the address to the top at edge 1, the top reads the LDS bank at edge 2 at the
+earliest and at edge 5 at the latest, and the value reaches the slice by edge
+7. The operand latency is unchanged (section 4.3).
+
+7.2 Arbitration at an LDS bank
+------------------------------
+
+Each slice has at most one LDS-direct read pending. At every LDS bank and in
+every cycle, a pending LDS-direct read wins over every vector-memory lane.
+Among LDS-direct reads the oldest wins, and of equal age the lower slice
+number. Reads of one dword by several slices in the same cycle are served by
+one access. An LDS-direct read therefore waits at most three cycles.
+
+7.3 LDS hold
+------------
+
+Once an enabled lane of the oldest unfinished vector-memory request has waited
+eight or more cycles for its bank, the top raises the LDS hold, which keeps
+``issue_ready`` low at every slice in the following cycle (section 4.2). The
+hold is raised in every cycle until the lane is served.
+
+7.4 Ordering against stores
+---------------------------
+
+An operation accepted at or after the edge at which the store's ``vmem_done``
+is first sampled high reads the stored value in its LDS-direct sources. For an
+operation accepted earlier, the order is free.
+
+8. Register port
+================
+
+8.1 Handshake
+-------------
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk``. The host raises ``rp_req`` with ``rp_we``, ``rp_addr`` and, for
+a write, ``rp_wdata``, and holds them until ``rp_ack`` is high. It then lowers
+``rp_req`` and may start the next access once ``rp_ack`` is low. For a read,
+``rp_rdata`` is valid while ``rp_ack`` is high. The access is made in the core
+domain. ``rp_ack`` rises at most eight ``reg_clk`` edges after the edge that
+samples ``rp_req`` high, provided the core domain is out of reset.
+
+8.2 Registers
+-------------
+
+The register map is as follows. Addresses are byte addresses of 32-bit
+registers. A read of any other address returns zero and a write to it has no
+effect. Writing a counter clears it. Counters wrap at 2^32.
+
+======== ================= ====== ==============================================
+Address  Name              Access Contents
+======== ================= ====== ==============================================
+0x00     ID                R      0x5652_4630
+0x04     SCRATCH           RW     any value, cleared by a core reset
+0x08     REPLAY0           RC     cycles in which slice 0 replayed a bank read
+0x0C     REPLAY1           RC     the same for slice 1
+0x10     REPLAY2           RC     the same for slice 2
+0x14     REPLAY3           RC     the same for slice 3
+0x18     LDSD_WAIT         RC     cycles in which an LDS-direct read waited
+0x1C     VMEM_COUNT        RC     vector-memory requests accepted
+0x20     STATUS            R/W1C  bit 0: conflict flag (reads 0 in A0)
+======== ================= ====== ==============================================
+
+A counter increments once in each cycle in which its event occurs. A slice
+replays in a cycle when at least one of its reads loses its bank. An
+LDS-direct read waits in a cycle when it is pending and not served.
+
+9. Scan
+=======
+
+The block uses full scan with muxed scan flip-flops. In shift mode
+``scan_en`` and ``scan_mode`` are 1, and both clocks run at 100 MHz. Every
+chain holds flip-flops of one clock domain. The inverting scan cells of the
+library mean that a chain may invert the shifted data. The chain lengths and
+the data inversion of each chain are given in the integration notes.
