@@ -1,0 +1,192 @@
+// ===========================================================================
+// reg_port.sv: register-port handshake, register file and counters
+// ===========================================================================
+
+module reg_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+
+  // host side, reg_clk
+  input  logic        rp_req,
+  input  logic        rp_we,
+  input  logic [7:0]  rp_addr,
+  input  logic [31:0] rp_wdata,
+  output logic        rp_ack,
+  output logic [31:0] rp_rdata,
+
+  // counter events, clk
+  input  logic [3:0]  replay_event,
+  input  logic        ldsd_wait_event,
+  input  logic        vmem_accept_event
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h5652_4630;
+
+  localparam logic [7:0] ADDR_ID         = 8'h00;
+  localparam logic [7:0] ADDR_SCRATCH    = 8'h04;
+  localparam logic [7:0] ADDR_REPLAY0    = 8'h08;
+  localparam logic [7:0] ADDR_REPLAY1    = 8'h0C;
+  localparam logic [7:0] ADDR_REPLAY2    = 8'h10;
+  localparam logic [7:0] ADDR_REPLAY3    = 8'h14;
+  localparam logic [7:0] ADDR_LDSD_WAIT  = 8'h18;
+  localparam logic [7:0] ADDR_VMEM_COUNT = 8'h1C;
+  localparam logic [7:0] ADDR_STATUS     = 8'h20;
+
+  // =========================================================================
+  // reg_clk domain: port registers and acknowledge
+  // =========================================================================
+
+  logic        request_q;
+  logic        write_q;
+  logic [7:0]  address_q;
+  logic [31:0] write_data_q;
+  logic        ack_q;
+  logic [31:0] read_data_q;
+  logic        ack_sync;
+  logic        core_ack_q;
+  logic [31:0] core_read_data_q;
+
+  // The request is raised only after the previous acknowledge has fallen in
+  // both domains, which keeps the handshake four-phase across the crossing.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      request_q   <= 1'b0;
+      ack_q       <= 1'b0;
+      read_data_q <= '0;
+    end else begin
+      request_q <= rp_req & !ack_q & !ack_sync;
+      if (ack_q) begin
+        ack_q <= rp_req;
+      end else begin
+        ack_q <= request_q & ack_sync;
+      end
+      if (request_q && ack_sync) begin
+        read_data_q <= core_read_data_q;
+      end
+    end
+  end
+
+  // address and data are held from the request edge until the acknowledge
+  always_ff @(posedge reg_clk) begin
+    if (!request_q) begin
+      write_q      <= rp_we;
+      address_q    <= rp_addr;
+      write_data_q <= rp_wdata;
+    end
+  end
+
+  sync_cell u_ack_sync (
+    .clk (reg_clk),
+    .d   (core_ack_q),
+    .q   (ack_sync)
+  );
+
+  assign rp_ack   = ack_q;
+  assign rp_rdata = read_data_q;
+
+  // =========================================================================
+  // clk domain: access
+  // =========================================================================
+
+  logic request_sync;
+  logic access;
+
+  sync_cell u_request_sync (
+    .clk (clk),
+    .d   (request_q),
+    .q   (request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_ack_q <= 1'b0;
+    end else begin
+      core_ack_q <= request_sync;
+    end
+  end
+
+  assign access = rst_n & request_sync & !core_ack_q;
+
+  // =========================================================================
+  // Registers and counters
+  // =========================================================================
+
+  logic [31:0] scratch_q;
+  logic [31:0] replay_count_q [4];
+  logic [31:0] ldsd_wait_count_q;
+  logic [31:0] vmem_count_q;
+  logic [31:0] read_value;
+
+  function automatic logic write_to(input logic [7:0] register_address);
+    return access & write_q & (address_q == register_address);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scratch_q <= '0;
+    end else if (write_to(ADDR_SCRATCH)) begin
+      scratch_q <= write_data_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        replay_count_q[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (write_to(ADDR_REPLAY0 + 8'(4 * s))) begin
+          replay_count_q[s] <= '0;
+        end else if (replay_event[s]) begin
+          replay_count_q[s] <= replay_count_q[s] + 32'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ldsd_wait_count_q <= '0;
+    end else if (write_to(ADDR_LDSD_WAIT)) begin
+      ldsd_wait_count_q <= '0;
+    end else if (ldsd_wait_event) begin
+      ldsd_wait_count_q <= ldsd_wait_count_q + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vmem_count_q <= '0;
+    end else if (write_to(ADDR_VMEM_COUNT)) begin
+      vmem_count_q <= '0;
+    end else if (vmem_accept_event) begin
+      vmem_count_q <= vmem_count_q + 32'd1;
+    end
+  end
+
+  // STATUS bit 0 is the conflict flag of the next stepping and reads zero here
+  always_comb begin
+    case (address_q)
+      ADDR_ID:         read_value = ID_VALUE;
+      ADDR_SCRATCH:    read_value = scratch_q;
+      ADDR_REPLAY0:    read_value = replay_count_q[0];
+      ADDR_REPLAY1:    read_value = replay_count_q[1];
+      ADDR_REPLAY2:    read_value = replay_count_q[2];
+      ADDR_REPLAY3:    read_value = replay_count_q[3];
+      ADDR_LDSD_WAIT:  read_value = ldsd_wait_count_q;
+      ADDR_VMEM_COUNT: read_value = vmem_count_q;
+      ADDR_STATUS:     read_value = '0;
+      default:         read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      core_read_data_q <= read_value;
+    end
+  end
+
+endmodule
