@@ -9,3 +9,5 @@ EQCHECK   ?= eqcheck
 VERILATOR ?= verilator
 OPENROAD  ?= openroad
 SIGNOFF   ?= signoff
+SYNTH_SCRIPT ?= tools/synth.tcl
+EQUIV        ?= tools/equiv.sh

@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# equiv.sh: eqcheck of a slice netlist against the RTL
+# ===========================================================================
+
+set -euo pipefail
+
+threads=4
+wall=3600
+for word in "$@"; do
+    case "$word" in
+        top=*|netlist=*|work=*|stages=*|rtl=*|libdir=*|macros=*|threads=*|wall=*)
+            declare "${word%%=*}=${word#*=}" ;;
+        *)
+            echo "equiv.sh: unknown word '$word'" >&2; exit 2 ;;
+    esac
+done
+for key in top netlist work stages rtl libdir macros; do
+    if [ -z "${!key:-}" ]; then echo "equiv.sh: $key= is missing" >&2; exit 2; fi
+done
+
+root=$(pwd -P)
+netlist=$(realpath "$netlist")
+stages=$(realpath "$stages")
+sources=()
+for file in $rtl; do sources+=("$(realpath "$file")"); done
+
+libraries=()
+for flavour in LVT SLVT; do
+    libraries+=("$libdir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz"
+                "$libdir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz"
+                "$libdir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz"
+                "$libdir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz"
+                "$libdir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib")
+done
+for macro in $macros; do libraries+=("$libdir/$macro.lib"); done
+
+# eqcheck refuses a path through a link and inputs in its own folder, so the
+# job runs in the physical folder with its inputs one level below.
+mkdir -p "$work"
+cd "$work"
+work=$(pwd -P)
+rm -rf in report.json eqcheck.log
+mkdir in
+
+# ---------------------------------------------------------------------------
+# Reference and netlist copy
+# ---------------------------------------------------------------------------
+
+# Scan outputs are stitched only in layout, so they leave both designs, and
+# scan_en is held low: the comparison is in functional mode.
+gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libraries[@]}") \
+    --remove-port scan_out --findings in/ref.findings -o in/ref.v \
+    "${sources[@]}" > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
+
+python3 "$root/tools/drop_outputs.py" "$netlist" "$top" scan_out -o in/net.v
+cp -r "$stages" in/stages
+
+# An x, an undriven net or a full or parallel case in the RTL may take any
+# value, and the netlist is free to have chosen one.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case)[[:space:]]' in/ref.findings; then
+    golden_x=dont_care
+    echo "equiv.sh: the reference holds free values, compared under golden_x: dont_care"
+    grep -E '^(x|undriven|full_case|parallel_case)[[:space:]]' in/ref.findings | head -20
+fi
+
+# ---------------------------------------------------------------------------
+# Job
+# ---------------------------------------------------------------------------
+
+quoted=$(printf "'%s', " "${libraries[@]}")
+cat > job.yaml <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${quoted%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $threads
+budget_wall_s: $wall
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+EOF
+
+set +e
+eqcheck --config job.yaml > eqcheck.out 2>&1
+status=$?
+set -e
+grep -E 'Verdict|difference|refused' eqcheck.out | tail -5
+echo "equiv.sh: eqcheck exit $status in $work"
+# Only a proof passes: 1 is a difference, 2 no answer within the budget
+exit $status
