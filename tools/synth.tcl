@@ -73,6 +73,10 @@ set_design_rules -same_polarity
 # Constraints
 # ---------------------------------------------------------------------------
 
+# Aim at 88% of each period. The netlist then has about 110 ps in hand for
+# what placement and routing lose, for about 0.1% more area on the slice.
+set_layout_estimate -figures {aim 0.88}
+
 read_sdc -read_dir /opt/signoff [dict get $option sdc]
 
 # Port budgets count from the registers' mean clock arrival, so the tree is
