@@ -178,10 +178,10 @@ run at 100 MHz. The chains are as follows.
 ============ ========= ==================== ============== ====================
 Chains       Clock     Location             Planned length Inverts
 ============ ========= ==================== ============== ====================
-0 to 7       clk       slice 0 (u_slice0)   about 1,330    when length is odd
-8 to 15      clk       slice 1 (u_slice1)   about 1,330    when length is odd
-16 to 23     clk       slice 2 (u_slice2)   about 1,330    when length is odd
-24 to 31     clk       slice 3 (u_slice3)   about 1,330    when length is odd
+0 to 7       clk       slice 0 (u_slice0)   about 1,350    when length is odd
+8 to 15      clk       slice 1 (u_slice1)   about 1,350    when length is odd
+16 to 23     clk       slice 2 (u_slice2)   about 1,350    when length is odd
+24 to 31     clk       slice 3 (u_slice3)   about 1,350    when length is odd
 32 to 34     clk       top                  about 580      when length is odd
 35           reg_clk   top, register port   about 80       when length is odd
 ============ ========= ==================== ============== ====================

@@ -30,9 +30,9 @@ partition   vrf_slice   u_slice0 to u_slice3     24,000 each    8 fakeram_256x12
 top         vrf_top     one                      16,000 own     16 fakeram7_256x32
 =========== =========== ======================== ============== ======================
 
-The block holds about 112,000 placed instances and 48 SRAM macros. The cell
-counts are planned values and will be replaced by the counts of the first
-synthesis.
+The block holds about 112,000 placed instances and 48 SRAM macros. The first
+synthesis of the slice gave 26,615 cells at two staging slots, 11% over the
+plan. The top's count is planned and will be replaced by its first synthesis.
 
 1.2 Units
 ---------
@@ -289,8 +289,8 @@ quarter is loaded at edge 3,996 + 11 = 4,007. The limit is 4,010 cycles, so
 three cycles of stall are allowed in the run.
 
 STAGE_SLOTS is 2 or 3, whichever synthesizes nearer 24,000 cells per slice.
-The value chosen at the first synthesis is recorded with its cell count, and
-the slice outline follows from that count.
+The first synthesis gave 26,615 cells at two slots and 30,765 at three, so
+STAGE_SLOTS is 2.
 
 4.5 Write buffer
 ----------------
@@ -421,7 +421,7 @@ at least one of its reads lost its bank.
 -----------------------------
 
 The slice's port budgets are derived from the top's budgets and the top's own
-wire. Issue and write-back pins sit about 110 um below their top ports, and
+wire. Issue and write-back pins sit about 105 um below their top ports, and
 the top's port buffer and repeated wire take about 60 ps of that run at SS.
 Operand pins sit over their top ports. The registered signals between the top and a
 slice run up to 300 um to the LDS row. The budgets of the slice are as follows.
@@ -456,7 +456,7 @@ follows.
 ============ ========= ================= =========================================
 Chains       Clock     Planned length    Contents
 ============ ========= ================= =========================================
-8s to 8s+7   clk       about 1,330       slice *s*: 10,500 flops and about 150 spares
+8s to 8s+7   clk       about 1,350       slice *s*: 10,669 flops and about 170 spares
 32 to 34     clk       about 580         top: about 1,600 flops and about 135 spares
 35           reg_clk   about 80          register-port port registers and synchronizer
 ============ ========= ================= =========================================
@@ -473,17 +473,19 @@ checks them on the netlist.
 -----------------
 
 Utilization here is standard-cell area, scan flops and spare cells included,
-over core area less macro area. The slice starts at 48%. The planned cell area
-is about 5,400 um\ :sup:`2` with the clock tree (about 10,500 scan flops of
-0.365 um\ :sup:`2` and 14,000 smaller cells), or 5,535 um\ :sup:`2` with 2.5%
-of spares. The eight macros take 8 x 16.72 x 84 = 11,236 um\ :sup:`2`. The
-core is therefore 5,535 / 0.48 + 11,236 = 22,770 um\ :sup:`2`.
+over core area less macro area. The slice starts at 48%. The plan estimated
+5,400 um\ :sup:`2` of cells with the clock tree. The first synthesis gave
+4,797 um\ :sup:`2`, and 5,575 um\ :sup:`2` once its 10,669 flops are scan
+flops (SDFHx1, 0.365 um\ :sup:`2`). With about 8% for the clock tree and
+repair buffers and 2.5% of spares, the cells take about 6,160 um\ :sup:`2`.
+The eight macros take 8 x 16.72 x 84 = 11,236 um\ :sup:`2`. The core is
+therefore 6,160 / 0.48 + 11,236 = 24,070 um\ :sup:`2`.
 
 The macro row sets the width. It holds eight macros of 16.72 um, four channels
 of 8 um and a keep-out of 1.08 um on the outer side of each macro, 174.4 um in
-all. The core is about 176 um by 130 um, and the die, with a margin of 1.08 um,
-about 178 um by 132 um. The cell count of the first synthesis resizes the
-outline by the same rule.
+all. The core is about 176 um by 137 um, and the die, with a margin of 1.08 um,
+about 178 um by 139 um. A later synthesis resizes the outline by the same
+rule.
 
 7.2 Slice placement
 -------------------
@@ -507,7 +509,7 @@ all, so the crossing uses 45% of them. Slot columns placed in the channels
 would put 6,144 slot bits across that edge, 135% of the tracks, which is why
 they are in the south band.
 
-The two bands share 130 - 84 - 2 x 1.08 = 44 um of height. Each band's height
+The two bands share 137 - 84 - 2 x 1.08 = 50.7 um of height. Each band's height
 is set by the horizontal wire it carries:
 
 * The north band carries the write data of every bank to its channel. Each
@@ -519,12 +521,13 @@ is set by the horizontal wire it carries:
   slot columns. The same count of 512 data nets crosses its centre line, but
   the band holds about 60% of the cell area (the 7,000 slot and operand flops).
 
-The split gives the north band the 17 um that its wiring needs and the south
-band the remaining 27 um (a south share of 0.62). Both bands run at about 67% density, and the channels hold few cells. The
-north band's long wires fill M4 and M6, so its local wiring is on M2 and M3.
-The north band is the tightest region of the slice. Its congestion is measured
-at the first global route, and if it overflows, the outline grows in height
-and the utilization falls below the starting 48%.
+The split is 19.3 um north and 31.4 um south (a south share of 0.62). The
+north band's long wires then take 90% of its M4 and M6 tracks, so its local
+wiring is mostly on M2 and M3. Both bands run at about 70% density, because
+the channels and keep-outs count as core area but hold few cells. The north
+band is the tightest region of the slice. Its congestion is measured at the
+first global route. If it overflows, the outline grows in height and the
+utilization falls below the starting 48%.
 
 7.3 Slice pins
 --------------
@@ -610,7 +613,7 @@ distance, so 24 um keeps every point within the 25 um limit. Reach is measured
 as Manhattan distance from every point of the placed core to the nearest
 group.
 
-In a slice, 2.5% of the cell area is about 135 um\ :sup:`2`, or 150 groups,
+In a slice, 2.5% of the cell area is about 150 um\ :sup:`2`, or 170 groups,
 which puts them about 9 um apart. In the macro row they stand in the channels
 at most 12 um apart, so a point on a macro is at most 16.72 + 6 = 22.7 um from
 a group. In the top, reach sets the count. Its own area of about
