@@ -356,6 +356,7 @@ LDS-direct read waits in a cycle when it is pending and not served.
 
 The block uses full scan with muxed scan flip-flops. In shift mode
 ``scan_en`` and ``scan_mode`` are 1, and both clocks run at 100 MHz. Every
-chain holds flip-flops of one clock domain. The inverting scan cells of the
-library mean that a chain may invert the shifted data. The chain lengths and
-the data inversion of each chain are given in the integration notes.
+chain holds flip-flops of one clock domain. The scan cells of the library
+have an inverting output, so a chain may invert the shifted data. The length
+and the inversion of each chain are given in "VRF and LDS operand block:
+integration notes, section 7".

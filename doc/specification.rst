@@ -300,9 +300,11 @@ bits and its entry address {*w*, *v*}. A write-back is accepted into the queue
 of its bank in the cycle it is presented, and the head of a queue is written
 whenever the arbiter grants the bank to it.
 
-Write-backs have no ready, so the queue depth is set by the worst burst. The
-quarters of one register arrive on consecutive cycles and go to four different
-banks. Two registers written back one after the other can put two quarters
+Write-backs have no ready, so the queue depth is set by the worst burst that
+the sequencer sends. It sends whole registers, each as four quarters in order
+on consecutive cycles, and at most one register every four cycles ("VRF and
+LDS operand block: integration notes, section 9"). The quarters of one
+register go to four different banks. Two registers written back one after the other can put two quarters
 into one bank on consecutive edges (for example quarter 3 of *v* = 0 and
 quarter 0 of *v* = 3 with *w* = 0), while the bank is held by replays until
 edge 5. The bank is free for a write at least at edge 2 of every operation,
@@ -685,7 +687,8 @@ workload        1,000 three-source operations per slice with write-backs, prints
 random          random operations, write-backs, loads, stores and register accesses
 resets          each reset alone in mid-traffic, and an access in the first cycle after
                 each reset ends
-r1 to r10       directed cases of the design review's findings
+r1 to r10       directed cases of the findings in "VRF and LDS operand block:
+                design review, section 2"
 =============== ===========================================================================
 
 The workload run prints ``FIGURE throughput_cycles N``, where N counts the
