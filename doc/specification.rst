@@ -220,10 +220,10 @@ the operation then. Edge 7 is spare for VGPR sources.
 The arbiter grants every bank in every cycle. The A0 priority at one bank,
 highest first, is:
 
-1. a read that has lost once (a replay), oldest slot first, then source 0, 1,
-   2;
-2. the head of the bank's write queue;
-3. a read on its first try, in the same order.
+1. a read that has lost once (a replay), oldest slot first, then source 0, 1
+   and 2
+2. the head of the bank's write queue
+3. a read on its first try, in the same order
 
 A read loses to a write at most once, because it outranks writes as soon as it
 has lost. The previous operation was accepted at least four cycles earlier, so
