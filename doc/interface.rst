@@ -32,8 +32,10 @@ reg_clk    10 ns        asynchronous to ``clk``        ``reg_rst_n``
 ========== ============ ============================== ========================
 
 Both resets may be asserted and released at any time, independently of each
-other and of either clock. Each is synchronized inside the block, so the
-effect of a release is seen two to three edges of its clock later.
+other and of either clock. Each is synchronized inside the block. ``rst_n``
+must stay low for at least four ``clk`` edges and ``reg_rst_n`` for at least
+two ``reg_clk`` edges. After ``rst_n`` is released, ``issue_ready`` first
+rises four or five ``clk`` edges later.
 
 While the core domain is in reset:
 
@@ -195,9 +197,11 @@ cycle. Each instruction of three VGPR sources reads every bank three times.
 
 ``wb_valid[s]`` with ``wb_wave``, ``wb_vgpr``, ``wb_quarter`` and ``wb_data``
 of slice *s* writes one quarter in the cycle. There is no ready: every
-write-back accepted after reset (section 2) is written. A write-back may be
-presented in every cycle. The quarters of one register are normally sent in
-quarter order on consecutive cycles, but any order is allowed.
+write-back accepted after reset (section 2) is written. A register is written
+back whole, as its four quarters in quarter order on four consecutive cycles,
+and registers may follow one another with no gap, so a write-back may be
+presented in every cycle. The depth of the write queues rests on this pattern
+(at most two quarters into one bank in any four consecutive cycles).
 
 5.3 Ordering against source reads
 ---------------------------------
