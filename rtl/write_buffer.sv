@@ -142,9 +142,11 @@ module write_buffer
     load_blocked = load_blocked & load_after_op_q;
   end
 
-  // Draining only into a queue of at most one entry leaves room for a
-  // write-back on the same edge without looking at the late write-back pins.
-  assign load_drain = load_valid_q & ~count_q[load_bank_q][1] & ~load_blocked;
+  // The load drains only into an empty queue. Write-backs alone can keep
+  // two entries queued for as long as they arrive at full rate, so a load
+  // that joins a busy queue leaves no room for the next burst. A load held
+  // back this way raises the stall, which frees the bank.
+  assign load_drain = load_valid_q & (count_q[load_bank_q] == '0) & ~load_blocked;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
