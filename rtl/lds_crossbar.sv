@@ -5,6 +5,7 @@
 module lds_crossbar (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // LDS-direct reads of the slices
   input  logic [3:0]   ldsd_req_valid,
@@ -21,7 +22,7 @@ module lds_crossbar (
   input  logic [255:0] head_wdata,
   input  logic [27:0]  head_same_bank,
   input  logic [27:0]  head_same_dword,
-  output logic [7:0]   lane_served,
+  output logic [7:0]   lane_ready,
   output logic [7:0]   lane_return_valid,
   output logic [255:0] lane_return_data,
 
@@ -110,14 +111,28 @@ module lds_crossbar (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (ldsd_req_valid[s]) begin
-        read_bank_q[s]     <= ldsd_req_addr[12*s +: 4];
-        read_row_q[s]      <= ldsd_req_addr[12*s+4 +: 8];
-        read_bank_hot_q[s] <= 16'b1 << ldsd_req_addr[12*s +: 4];
-      end
+  for (genvar s = 0; s < SLICES; s++) begin : request
+    logic        request_clk;
+    logic [3:0]  bank_q;
+    logic [7:0]  row_q;
+    logic [15:0] bank_hot_q;
+
+    clock_gate u_request_gate (
+      .clk       (clk),
+      .enable    (ldsd_req_valid[s]),
+      .scan_en   (scan_en),
+      .gated_clk (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      bank_q     <= ldsd_req_addr[12*s +: 4];
+      row_q      <= ldsd_req_addr[12*s+4 +: 8];
+      bank_hot_q <= 16'b1 << ldsd_req_addr[12*s +: 4];
     end
+
+    assign read_bank_q[s]     = bank_q;
+    assign read_row_q[s]      = row_q;
+    assign read_bank_hot_q[s] = bank_hot_q;
   end
 
   // pairwise bank, dword and age relations
@@ -225,7 +240,8 @@ module lds_crossbar (
     end
   end
 
-  // a lane is served with the selected lane of its bank when it names the same dword
+  // A lane goes with the selected lane of its bank when it names the same dword.
+  // Access is applied later, which keeps the slices' ld_ready off this cone.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       lane_with_selected[i] = lane_selected[i];
@@ -235,7 +251,7 @@ module lds_crossbar (
         end
       end
       lane_bank_taken[i] = |(lane_bank_hot[i] & read_any);
-      lane_served[i]     = head_todo[i] & head_access & !lane_bank_taken[i] & lane_with_selected[i];
+      lane_ready[i]      = head_todo[i] & !lane_bank_taken[i] & lane_with_selected[i];
     end
   end
 
@@ -248,7 +264,6 @@ module lds_crossbar (
   logic [3:0]  return_pending_q;
   logic [3:0]  return_bank_q [SLICES];
   logic [3:0]  ldsd_valid_q;
-  logic [31:0] ldsd_data_q [SLICES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -256,7 +271,7 @@ module lds_crossbar (
       return_pending_q  <= '0;
       ldsd_valid_q      <= '0;
     end else begin
-      lane_read_valid_q <= lane_served & {8{!head_store}};
+      lane_read_valid_q <= lane_ready & {8{head_access & !head_store}};
       return_pending_q  <= read_served;
       ldsd_valid_q      <= return_pending_q;
     end
@@ -268,18 +283,30 @@ module lds_crossbar (
     end
     for (int s = 0; s < SLICES; s++) begin
       return_bank_q[s] <= read_bank_q[s];
-      if (return_pending_q[s]) begin
-        ldsd_data_q[s] <= bank_read_data[32*return_bank_q[s] +: 32];
-      end
     end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : return_slice
+    logic        return_clk;
+    logic [31:0] data_q;
+
+    clock_gate u_return_gate (
+      .clk       (clk),
+      .enable    (return_pending_q[s]),
+      .scan_en   (scan_en),
+      .gated_clk (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      data_q <= bank_read_data[32*return_bank_q[s] +: 32];
+    end
+
+    assign ldsd_data[32*s +: 32] = data_q;
   end
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       lane_return_data[32*i +: 32] = bank_read_data[32*lane_read_bank_q[i] +: 32];
-    end
-    for (int s = 0; s < SLICES; s++) begin
-      ldsd_data[32*s +: 32] = ldsd_data_q[s];
     end
   end
 

@@ -7,6 +7,7 @@ module reg_port (
   input  logic        rst_n,
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        scan_en,
 
   // host side, reg_clk
   input  logic        rp_req,
@@ -69,12 +70,19 @@ module reg_port (
   end
 
   // address and data are held from the request edge until the acknowledge
-  always_ff @(posedge reg_clk) begin
-    if (!request_q) begin
-      write_q      <= rp_we;
-      address_q    <= rp_addr;
-      write_data_q <= rp_wdata;
-    end
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk       (reg_clk),
+    .enable    (!request_q),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    write_q      <= rp_we;
+    address_q    <= rp_addr;
+    write_data_q <= rp_wdata;
   end
 
   sync_cell u_ack_sync (
@@ -183,10 +191,17 @@ module reg_port (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      core_read_data_q <= read_value;
-    end
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (access),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    core_read_data_q <= read_value;
   end
 
 endmodule

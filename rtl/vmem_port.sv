@@ -5,6 +5,7 @@
 module vmem_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // vector-memory request port
   input  logic         vmem_valid,
@@ -27,7 +28,7 @@ module vmem_port (
   output logic [255:0] head_wdata,
   output logic [27:0]  head_same_bank,
   output logic [27:0]  head_same_dword,
-  input  logic [7:0]   lane_served,
+  input  logic [7:0]   lane_ready,
   input  logic [7:0]   lane_return_valid,
   input  logic [255:0] lane_return_data,
 
@@ -88,19 +89,52 @@ module vmem_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entry_store_q[write_pointer_q]      <= vmem_store;
-      entry_enable_q[write_pointer_q]     <= vmem_lane_en;
-      entry_addr_q[write_pointer_q]       <= vmem_addr;
-      entry_wdata_q[write_pointer_q]      <= vmem_wdata;
-      entry_slice_q[write_pointer_q]      <= vmem_slice;
-      entry_wave_q[write_pointer_q]       <= vmem_wave;
-      entry_vgpr_q[write_pointer_q]       <= vmem_vgpr;
-      entry_quarter_q[write_pointer_q]    <= vmem_quarter;
-      entry_same_bank_q[write_pointer_q]  <= request_same_bank;
-      entry_same_dword_q[write_pointer_q] <= request_same_dword;
+  for (genvar k = 0; k < 2; k++) begin : entry
+    logic         load;
+    logic         entry_clk;
+    logic         store_q;
+    logic [7:0]   enable_q;
+    logic [95:0]  addr_q;
+    logic [255:0] wdata_q;
+    logic [1:0]   slice_q;
+    logic [2:0]   wave_q;
+    logic [4:0]   vgpr_q;
+    logic [1:0]   quarter_q;
+    logic [27:0]  same_bank_q;
+    logic [27:0]  same_dword_q;
+
+    assign load = accept & (write_pointer_q == 1'(k));
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      store_q      <= vmem_store;
+      enable_q     <= vmem_lane_en;
+      addr_q       <= vmem_addr;
+      wdata_q      <= vmem_wdata;
+      slice_q      <= vmem_slice;
+      wave_q       <= vmem_wave;
+      vgpr_q       <= vmem_vgpr;
+      quarter_q    <= vmem_quarter;
+      same_bank_q  <= request_same_bank;
+      same_dword_q <= request_same_dword;
     end
+
+    assign entry_store_q[k]      = store_q;
+    assign entry_enable_q[k]     = enable_q;
+    assign entry_addr_q[k]       = addr_q;
+    assign entry_wdata_q[k]      = wdata_q;
+    assign entry_slice_q[k]      = slice_q;
+    assign entry_wave_q[k]       = wave_q;
+    assign entry_vgpr_q[k]       = vgpr_q;
+    assign entry_quarter_q[k]    = quarter_q;
+    assign entry_same_bank_q[k]  = same_bank_q;
+    assign entry_same_dword_q[k] = same_dword_q;
   end
 
   assign head_valid = count_q != 2'd0;
@@ -129,7 +163,7 @@ module vmem_port (
   // =========================================================================
 
   logic [7:0]   todo_q;
-  logic [7:0]   remaining;
+  logic [7:0]   lanes_left;
   logic [3:0]   wait_count_q;
   logic         waiting;
   logic         lds_hold_q;
@@ -145,7 +179,7 @@ module vmem_port (
 
   logic         collect_full_q;
   logic [7:0]   collect_enable_q;
-  logic [255:0] collect_data_q;
+  logic [31:0]  collect_data_q [LANES];
   logic [1:0]   collect_slice_q;
   logic [2:0]   collect_wave_q;
   logic [4:0]   collect_vgpr_q;
@@ -177,9 +211,9 @@ module vmem_port (
   assign store_access = !(|ld_valid_q) & !collect_full_q & !step_q;
   assign head_access  = head_valid & (head_store ? store_access : load_access);
 
-  assign remaining = todo_q & ~lane_served;
-  assign finish    = head_access & (remaining == 8'd0);
-  assign waiting   = head_access & (remaining != 8'd0);
+  assign lanes_left = todo_q & ~lane_ready;
+  assign finish     = head_access & (lanes_left == 8'd0);
+  assign waiting    = head_access & (lanes_left != 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,8 +222,8 @@ module vmem_port (
       todo_q <= (count_q == 2'd2) ? entry_enable_q[!head_pointer_q] : vmem_lane_en;
     end else if (!head_valid) begin
       todo_q <= vmem_lane_en;
-    end else begin
-      todo_q <= remaining;
+    end else if (head_access) begin
+      todo_q <= lanes_left;
     end
   end
 
@@ -225,7 +259,7 @@ module vmem_port (
       step_q      <= 1'b0;
       step_last_q <= 1'b0;
     end else begin
-      step_q      <= head_access & !head_store & (finish | (|lane_served));
+      step_q      <= head_access & !head_store & ((lanes_left == 8'd0) | (|lane_ready));
       step_last_q <= finish;
     end
   end
@@ -246,7 +280,7 @@ module vmem_port (
       end else if (lane_return_valid[i]) begin
         step_quarter_data[32*i +: 32] = lane_return_data[32*i +: 32];
       end else begin
-        step_quarter_data[32*i +: 32] = collect_data_q[32*i +: 32];
+        step_quarter_data[32*i +: 32] = collect_data_q[i];
       end
     end
   end
@@ -263,12 +297,25 @@ module vmem_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      if (lane_return_valid[i]) begin
-        collect_data_q[32*i +: 32] <= lane_return_data[32*i +: 32];
-      end
+  for (genvar i = 0; i < LANES; i++) begin : collect_lane
+    logic        lane_clk;
+    logic [31:0] data_q;
+
+    clock_gate u_collect_gate (
+      .clk       (clk),
+      .enable    (lane_return_valid[i]),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      data_q <= lane_return_data[32*i +: 32];
     end
+
+    assign collect_data_q[i] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
     if (step_to_collect) begin
       collect_enable_q  <= step_enable_q;
       collect_slice_q   <= step_slice_q;
@@ -290,15 +337,24 @@ module vmem_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic return_clk;
+
+  clock_gate u_return_gate (
+    .clk       (clk),
+    .enable    (collect_to_return | step_to_return),
+    .scan_en   (scan_en),
+    .gated_clk (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
     if (collect_to_return) begin
       for (int i = 0; i < LANES; i++) begin
-        ld_data_q[32*i +: 32] <= collect_enable_q[i] ? collect_data_q[32*i +: 32] : 32'd0;
+        ld_data_q[32*i +: 32] <= collect_enable_q[i] ? collect_data_q[i] : 32'd0;
       end
       ld_wave_q    <= collect_wave_q;
       ld_vgpr_q    <= collect_vgpr_q;
       ld_quarter_q <= collect_quarter_q;
-    end else if (step_to_return) begin
+    end else begin
       ld_data_q    <= step_quarter_data;
       ld_wave_q    <= step_wave_q;
       ld_vgpr_q    <= step_vgpr_q;

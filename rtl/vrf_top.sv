@@ -270,7 +270,7 @@ module vrf_top (
   logic [255:0] head_wdata;
   logic [27:0]  head_same_bank;
   logic [27:0]  head_same_dword;
-  logic [7:0]   lane_served;
+  logic [7:0]   lane_ready;
   logic [7:0]   lane_return_valid;
   logic [255:0] lane_return_data;
   logic         vmem_accept_event;
@@ -278,6 +278,7 @@ module vrf_top (
   vmem_port u_vmem (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .vmem_valid        (vmem_valid),
     .vmem_store        (vmem_store),
     .vmem_lane_en      (vmem_lane_en),
@@ -296,7 +297,7 @@ module vrf_top (
     .head_wdata        (head_wdata),
     .head_same_bank    (head_same_bank),
     .head_same_dword   (head_same_dword),
-    .lane_served       (lane_served),
+    .lane_ready        (lane_ready),
     .lane_return_valid (lane_return_valid),
     .lane_return_data  (lane_return_data),
     .ld_valid          (ld_valid),
@@ -323,6 +324,7 @@ module vrf_top (
   lds_crossbar u_crossbar (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .ldsd_req_valid    (ldsd_req_valid),
     .ldsd_req_addr     (ldsd_req_addr),
     .ldsd_valid        (ldsd_valid),
@@ -335,7 +337,7 @@ module vrf_top (
     .head_wdata        (head_wdata),
     .head_same_bank    (head_same_bank),
     .head_same_dword   (head_same_dword),
-    .lane_served       (lane_served),
+    .lane_ready        (lane_ready),
     .lane_return_valid (lane_return_valid),
     .lane_return_data  (lane_return_data),
     .bank_select       (bank_select),
@@ -498,6 +500,7 @@ module vrf_top (
     .rst_n             (core_rst_n),
     .reg_clk           (reg_clk),
     .reg_rst_n         (reg_core_rst_n),
+    .scan_en           (scan_en),
     .rp_req            (rp_req),
     .rp_we             (rp_we),
     .rp_addr           (rp_addr),
