@@ -1,0 +1,158 @@
+# ===========================================================================
+# layout.mk: floorplan, grid and placement of each level
+# ===========================================================================
+
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR      := $(CURDIR)/flow
+PLACE_THREADS ?= 8
+PICTURE_RESOLUTION ?= 0.3
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+
+# Repairs use neither scan flops nor clock gates, which the netlist places
+# itself, and keep off the kit's weakest drives. They add no SLVT cell, so
+# the SLVT share stays where synthesis left it, under the 28% limit.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_SL
+
+# Setup is signed off at SS, so every stage times at SS alone.
+SS_LIBS := $(foreach flavor,LVT RVT SLVT, \
+             $(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib)
+
+# ---------------------------------------------------------------------------
+# Slice
+# ---------------------------------------------------------------------------
+vrf_slice_NETLIST          ?= $(BUILD)/vrf_slice/synth/netlist.v
+vrf_slice_SDC_FILES        ?= constraints/vrf_slice.func.sdc
+vrf_slice_MACRO_LEFS       := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+vrf_slice_LIB_FILES        := $(SS_LIBS) $(LIB_DIR)/fakeram_256x128.lib
+
+# floorplan
+vrf_slice_CORE_UTILIZATION := 48
+vrf_slice_CORE_ASPECT      := 0.813
+vrf_slice_SPARE_SHARE      := 2.5
+vrf_slice_CORE_MARGIN      := 1.08
+vrf_slice_MACRO_MASTER     := fakeram_256x128
+vrf_slice_MACRO_CHANNEL    := 8.0
+vrf_slice_MACRO_HALO       := 1.08
+vrf_slice_SOUTH_SHARE      := 0.62
+vrf_slice_PIN_LAYER_NS     := M5
+vrf_slice_PIN_LAYER_EW     := M4
+vrf_slice_MIN_ROUTING_LAYER := M2
+vrf_slice_MAX_ROUTING_LAYER := M6
+vrf_slice_MIN_CLOCK_LAYER  := M4
+
+# grid
+vrf_slice_PDN_TCL          := $(FLOW_DIR)/grid_slice.tcl
+vrf_slice_TAP_DISTANCE     := 25
+
+# scan
+vrf_slice_SCAN_CHAINS      := clk:0,1,2,3,4,5,6,7
+
+# placement
+vrf_slice_PLACE_DENSITY    := 0.62
+vrf_slice_MAX_FANOUT       := 24
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+vrf_top_NETLIST            ?= $(BUILD)/vrf_top/synth/netlist.v
+vrf_top_SDC_FILES          ?= constraints/vrf_top.func.sdc
+vrf_top_MACRO_LEFS         := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(BUILD)/vrf_slice/layout/vrf_slice.lef
+vrf_top_LIB_FILES          := $(SS_LIBS) $(LIB_DIR)/fakeram7_256x32.lib $(BUILD)/vrf_slice/layout/vrf_slice_ss.lib
+
+# floorplan
+vrf_top_DIE_ASPECT         := 3.0
+vrf_top_CORE_MARGIN        := 2.16
+vrf_top_SLICE_GAP          := 6.9
+vrf_top_BLOCK_MASTER       := vrf_slice
+vrf_top_MACRO_MASTER       := fakeram7_256x32
+vrf_top_MACRO_CHANNEL      := 8.0
+vrf_top_MACRO_HALO         := 1.08
+vrf_top_SOUTH_SHARE        := 0.5
+vrf_top_PIN_LAYER_NS       := M5
+vrf_top_PIN_LAYER_EW       := M4
+vrf_top_MIN_ROUTING_LAYER  := M2
+vrf_top_MAX_ROUTING_LAYER  := M7
+vrf_top_MIN_CLOCK_LAYER    := M4
+
+# grid
+vrf_top_PDN_TCL            := $(FLOW_DIR)/grid_top.tcl
+vrf_top_TAP_DISTANCE       := 25
+
+# scan
+vrf_top_SCAN_CHAINS        := clk:32,33,34 reg_clk:35
+
+# placement
+vrf_top_PLACE_DENSITY      := 0.55
+vrf_top_MAX_FANOUT         := 24
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+LAYOUT_SETTINGS := NETLIST SDC_FILES MACRO_LEFS LIB_FILES CORE_UTILIZATION CORE_ASPECT \
+  SPARE_SHARE CORE_MARGIN MACRO_MASTER MACRO_CHANNEL MACRO_HALO SOUTH_SHARE PIN_LAYER_NS \
+  PIN_LAYER_EW MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PDN_TCL TAP_DISTANCE \
+  SCAN_CHAINS PLACE_DENSITY MAX_FANOUT DIE_ASPECT SLICE_GAP BLOCK_MASTER
+
+# Environment of one level's stage: $(call stage_env,LEVEL)
+stage_env = $(foreach v,$(LAYOUT_SETTINGS),$(v)='$($(1)_$(v))') DESIGN=$(1) \
+  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) LAYOUT_DIR=$(BUILD)/$(1)/layout \
+  THREADS=$(PLACE_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# A stage reruns when the content of its inputs or settings changes: its
+# signature file is rewritten only then, so its date moves only then.
+# $(call stage,LEVEL,STAGE,SCRIPT,INPUT FILES[,PRODUCT]), the product being
+# the stage database unless named.
+define stage
+$(BUILD)/$(1)/layout/$(2).sig: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/$(3) $(4); \
+	   echo "$(call stage_env,$(1))"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/layout/$(2).$(or $(5),odb): $(BUILD)/$(1)/layout/$(2).sig $(4)
+	@echo "$(1) $(2)"
+	@cd $(CURDIR) && $(call stage_env,$(1)) $(PNR) -exit -no_init \
+	  -log $(BUILD)/$(1)/layout/$(2).log $(FLOW_DIR)/$(3) \
+	  || { rm -f $$@; echo "$(1) $(2) failed: $(BUILD)/$(1)/layout/$(2).log"; exit 1; }
+
+$(1)-$(2): $(BUILD)/$(1)/layout/$(2).$(or $(5),odb)
+.PHONY: $(1)-$(2)
+endef
+
+define level
+$(call stage,$(1),1_floorplan,floorplan.tcl,$(FLOW_DIR)/floorplan.py $($(1)_NETLIST) $($(1)_SDC_FILES) $(filter $(BUILD)/%,$($(1)_MACRO_LEFS) $($(1)_LIB_FILES)))
+$(call stage,$(1),2_pdn,pdn.tcl,$(BUILD)/$(1)/layout/1_floorplan.odb $($(1)_PDN_TCL))
+$(call stage,$(1),3_scan,scan_swap.tcl,$(BUILD)/$(1)/layout/2_pdn.odb)
+$(call stage,$(1),4_gplace,place.tcl,$(BUILD)/$(1)/layout/3_scan.odb)
+$(call stage,$(1),5_stitch,stitch.tcl,$(BUILD)/$(1)/layout/4_gplace.odb $(FLOW_DIR)/scan_trace.tcl $(FLOW_DIR)/scan_chains.py)
+$(call stage,$(1),6_check,check.tcl,$(BUILD)/$(1)/layout/5_stitch.odb $(FLOW_DIR)/scan_trace.tcl $(FLOW_DIR)/check_floorplan.py signoff/$(1).limits.toml,rpt)
+
+$(1)-floorplan: $(1)-1_floorplan
+$(1)-pdn: $(1)-2_pdn
+$(BUILD)/$(1)/layout/5_stitch.png: $(BUILD)/$(1)/layout/5_stitch.odb
+	@cd $(CURDIR) && PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$($(1)_MACRO_LEFS)' \
+	  PICTURE_DEF=$(BUILD)/$(1)/layout/5_stitch.def PICTURE_PNG=$$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(FLOW_DIR)/picture.tcl > $(BUILD)/$(1)/layout/picture.log 2>&1
+
+$(1)-place: $(1)-5_stitch $(BUILD)/$(1)/layout/5_stitch.png
+$(1)-check: $(1)-6_check
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-check
+endef
+
+$(eval $(call level,vrf_slice))
+$(eval $(call level,vrf_top))
+
+# slice views for the top
+$(eval $(call stage,vrf_slice,7_abstract,abstract.tcl,$(BUILD)/vrf_slice/layout/5_stitch.odb))
+$(BUILD)/vrf_slice/layout/vrf_slice.lef $(BUILD)/vrf_slice/layout/vrf_slice_ss.lib: $(BUILD)/vrf_slice/layout/7_abstract.odb
+vrf_slice-abstract: vrf_slice-7_abstract
+.PHONY: vrf_slice-abstract
+
+.PHONY: layout layout-check FORCE
+layout: vrf_slice-place vrf_top-place
+layout-check: vrf_slice-check vrf_top-check
+FORCE:

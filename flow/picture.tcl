@@ -1,0 +1,22 @@
+# ===========================================================================
+# picture.tcl: layout picture of one stage from its DEF
+# ===========================================================================
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# cells and macros over the grid
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDefUnits]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+exit
