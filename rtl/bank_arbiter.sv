@@ -159,6 +159,6 @@ module bank_arbiter
     decode_valid |-> (remaining == '0));
 
   a_reads_done_by_edge_5 : assert property (@(posedge clk) disable iff (!rst_n)
-    $past(decode_valid, READ_LAST_EDGE) |-> (pending_q == '0));
+    $past(decode_valid, READ_LAST_EDGE - 1) |-> (remaining == '0));
 
 endmodule

@@ -193,10 +193,15 @@ module write_buffer
   // Queues
   // ===========================================================================
 
-  // Each bank's queue is a ring of three entries. A load goes in ahead of a
-  // write-back on the same edge, because it was accepted earlier.
+  // Each bank's queue is a ring of three entries. A load enters only an
+  // empty queue, so it restarts the ring at entry 0 and only that entry has a
+  // path from the load register. A write-back on the same edge follows it in
+  // entry 1, because the load was accepted earlier.
+  localparam logic [QUEUE_DEPTH-1:0] FIRST_ENTRY = QUEUE_DEPTH'(1);
+
   logic [BANKS-1:0][QUEUE_DEPTH-1:0]                    head_q;
-  logic [BANKS-1:0][QUEUE_DEPTH-1:0]                    load_slot;
+  logic [BANKS-1:0]                                     ready_q;
+  logic [BANKS-1:0][COUNT_BITS-1:0]                     count_next;
   logic [BANKS-1:0][QUEUE_DEPTH-1:0]                    wb_slot;
   logic [BANKS-1:0][QUEUE_DEPTH-1:0]                    entry_clk;
   logic [BANKS-1:0][QUEUE_DEPTH-1:0][ADDR_BITS-1:0]     entry_addr_q;
@@ -204,41 +209,63 @@ module write_buffer
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      load_slot[bank] = {QUEUE_DEPTH{load_push[bank]}} & advance(head_q[bank], count_q[bank]);
-      wb_slot[bank]   = {QUEUE_DEPTH{wb_push[bank]}} & advance(head_q[bank], count_q[bank] + COUNT_BITS'(load_push[bank]));
+      if (load_push[bank]) begin
+        wb_slot[bank] = {QUEUE_DEPTH{wb_push[bank]}} & advance(FIRST_ENTRY, COUNT_BITS'(1));
+      end else begin
+        wb_slot[bank] = {QUEUE_DEPTH{wb_push[bank]}} & advance(head_q[bank], count_q[bank]);
+      end
+      count_next[bank] = count_q[bank] + COUNT_BITS'(load_push[bank]) + COUNT_BITS'(wb_push[bank]) - COUNT_BITS'(queue_pop[bank]);
     end
   end
 
+  // The ready flag repeats count_q != 0 as a register, because it starts
+  // the bank grant.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        head_q[bank]  <= QUEUE_DEPTH'(1);
-        count_q[bank] <= '0;
-      end
+      head_q  <= {BANKS{FIRST_ENTRY}};
+      count_q <= '0;
+      ready_q <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        head_q[bank]  <= queue_pop[bank] ? advance(head_q[bank], COUNT_BITS'(1)) : head_q[bank];
-        count_q[bank] <= count_q[bank] + COUNT_BITS'(load_push[bank]) + COUNT_BITS'(wb_push[bank]) - COUNT_BITS'(queue_pop[bank]);
+        if (load_push[bank]) begin
+          head_q[bank] <= FIRST_ENTRY;
+        end else if (queue_pop[bank]) begin
+          head_q[bank] <= advance(head_q[bank], COUNT_BITS'(1));
+        end
+        count_q[bank] <= count_next[bank];
+        ready_q[bank] <= count_next[bank] != '0;
       end
     end
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-      clock_gate u_entry_gate (
-        .clk       (clk),
-        .enable    (load_slot[bank][entry] | wb_slot[bank][entry]),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk[bank][entry])
-      );
-
+      logic                    entry_load;
       logic [ADDR_BITS-1:0]    addr_q;
       logic [QUARTER_BITS-1:0] data_q;
 
-      always_ff @(posedge entry_clk[bank][entry]) begin
-        addr_q <= load_slot[bank][entry] ? load_addr_q : wb_addr;
-        data_q <= load_slot[bank][entry] ? load_data_q : wb_data;
+      if (entry == 0) begin : g_load_path
+        assign entry_load = load_push[bank];
+
+        always_ff @(posedge entry_clk[bank][entry]) begin
+          addr_q <= load_push[bank] ? load_addr_q : wb_addr;
+          data_q <= load_push[bank] ? load_data_q : wb_data;
+        end
+      end else begin : g_write_back_path
+        assign entry_load = 1'b0;
+
+        always_ff @(posedge entry_clk[bank][entry]) begin
+          addr_q <= wb_addr;
+          data_q <= wb_data;
+        end
       end
+
+      clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (entry_load | wb_slot[bank][entry]),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk[bank][entry])
+      );
 
       assign entry_addr_q[bank][entry] = addr_q;
       assign entry_data_q[bank][entry] = data_q;
@@ -251,7 +278,7 @@ module write_buffer
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      queue_ready[bank]     = count_q[bank] != '0;
+      queue_ready[bank]     = ready_q[bank];
       queue_head_addr[bank] = '0;
       queue_head_data[bank] = '0;
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
