@@ -118,7 +118,7 @@ proc next_flop {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return $inst
         }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[is_repeater [$inst getMaster]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal]} { lappend next [$output getNet] }
           }
@@ -149,9 +149,9 @@ foreach bterm [$block getBTerms] {
   }
   set ends_on_sync false
   if {$last ne ""} {
-    set driver [driver_of [[$last findITerm D] getNet]]
-    if {$driver ne "" && [[[$driver getInst] getMaster] isSequential]} {
-      set source_domain [clock_port [[[$driver getInst] findITerm CLK] getNet]]
+    set source [source_inst [[$last findITerm D] getNet]]
+    if {$source ne "" && [[$source getMaster] isSequential] && ![[$source getMaster] isBlock]} {
+      set source_domain [clock_port [[$source findITerm CLK] getNet]]
       if {$source_domain ne [lindex $domains 0]} { set ends_on_sync true }
     }
   }

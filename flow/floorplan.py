@@ -112,14 +112,15 @@ def interleave(*buses):
 
 
 def pairs_of(macros):
-    """Group the macros of a bank by their common instance path."""
-    groups = {}
-    for macro in macros:
-        parent = re.sub(r"[./][^./]*$", "", macro["name"])
-        groups.setdefault(parent, []).append(macro)
-    if all(len(group) == 2 for group in groups.values()):
-        return [sorted(groups[key], key=lambda m: natural_key(m["name"]))
-                for key in sorted(groups, key=natural_key)]
+    """Group the macros of a bank by the shortest common instance path."""
+    for depth in range(1, 4):
+        groups = {}
+        for macro in macros:
+            parent = re.split(r"[./]", macro["name"])
+            groups.setdefault(".".join(parent[:-depth]), []).append(macro)
+        if all(len(group) == 2 for group in groups.values()):
+            return [sorted(groups[key], key=lambda m: natural_key(m["name"]))
+                    for key in sorted(groups, key=natural_key)]
     flat = sorted(macros, key=lambda m: natural_key(m["name"]))
     return [flat[index:index + 2] for index in range(0, len(flat), 2)]
 

@@ -146,9 +146,12 @@ endef
 $(eval $(call level,vrf_slice))
 $(eval $(call level,vrf_top))
 
-# slice views for the top
-$(eval $(call stage,vrf_slice,7_abstract,abstract.tcl,$(BUILD)/vrf_slice/layout/5_stitch.odb))
-$(BUILD)/vrf_slice/layout/vrf_slice.lef $(BUILD)/vrf_slice/layout/vrf_slice_ss.lib: $(BUILD)/vrf_slice/layout/7_abstract.odb
+# ---------------------------------------------------------------------------
+# Slice views for the top
+# ---------------------------------------------------------------------------
+$(eval $(call stage,vrf_slice,7_abstract,abstract.tcl,$(BUILD)/vrf_slice/layout/5_stitch.odb,lef))
+$(BUILD)/vrf_slice/layout/vrf_slice.lef $(BUILD)/vrf_slice/layout/vrf_slice_ss.lib: $(BUILD)/vrf_slice/layout/7_abstract.lef
+	@test -s $@
 vrf_slice-abstract: vrf_slice-7_abstract
 .PHONY: vrf_slice-abstract
 

@@ -21,6 +21,18 @@ proc driver_of {net} {
   return ""
 }
 
+# Buffers and inverters of any family, the clock ones included
+proc is_repeater {master} {
+  if {[$master isSequential] || [$master isBlock]} { return 0 }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} { continue }
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs } else { incr outputs }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
 set ::clock_ports [dict create]
 
 # Clock port behind a clock pin, through buffers, inverters and clock gates
@@ -43,6 +55,20 @@ proc clock_port {net} {
     } else {
       return ""
     }
+  }
+  return ""
+}
+
+# Instance that drives a net, looking back through buffers and inverters
+proc source_inst {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![is_repeater [$inst getMaster]]} {
+      return $inst
+    }
+    set net [[lindex [input_terms $inst] 0] getNet]
   }
   return ""
 }

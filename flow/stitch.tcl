@@ -29,14 +29,11 @@ set entries {}
 foreach inst $flops {
   set domain [dict get $domain_of [$inst getName]]
   set sync_first false
-  set data_net [[$inst findITerm D] getNet]
-  if {$data_net ne "NULL"} {
-    set driver [driver_of $data_net]
-    if {$driver ne ""} {
-      set source [[$driver getInst] getName]
-      if {[dict exists $domain_of $source] && [dict get $domain_of $source] ne $domain} {
-        set sync_first true
-      }
+  set source [source_inst [[$inst findITerm D] getNet]]
+  if {$source ne ""} {
+    set source [$source getName]
+    if {[dict exists $domain_of $source] && [dict get $domain_of $source] ne $domain} {
+      set sync_first true
     }
   }
   set box [$inst getBBox]
@@ -120,10 +117,14 @@ dict for {index names} $chains {
 # Scan enable tree and repair
 # ---------------------------------------------------------------------------
 # The fanout limit is put on the scan enable port alone, because a limit
-# on every net buffers the wide select nets of the operand crossbar.
+# on every net buffers the wide select nets of the operand crossbar. The
+# functional mode holds scan_en by case analysis, which keeps repairs off
+# its net, so that is lifted while the tree is built.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 set_max_fanout $::env(MAX_FANOUT) [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # the chains and the slew repair load paths that placement had closed
 estimate_parasitics -placement
@@ -165,7 +166,7 @@ while {[llength $front] > 0} {
       if {![$iterm isInputSignal]} { continue }
       incr loads
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[is_repeater [$inst getMaster]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} { lappend next [$output getNet] }
         }
