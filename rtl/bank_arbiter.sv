@@ -156,9 +156,9 @@ module bank_arbiter
   // ===========================================================================
 
   a_reads_done_before_decode : assert property (@(posedge clk) disable iff (!rst_n)
-    decode_valid |-> (remaining == '0));
+    !decode_valid || (remaining == '0));
 
   a_reads_done_by_edge_5 : assert property (@(posedge clk) disable iff (!rst_n)
-    $past(decode_valid, READ_LAST_EDGE - 1) |-> (remaining == '0));
+    !$past(decode_valid, READ_LAST_EDGE - 1) || (remaining == '0));
 
 endmodule

@@ -157,6 +157,6 @@ module issue_port
   localparam int SPACING = issue_spacing(SLOTS);
 
   a_issue_spacing : assert property (@(posedge clk) disable iff (!rst_n)
-    issue_accept |-> (age_q[SPACING-2:0] == '0));
+    !issue_accept || (age_q[SPACING-2:0] == '0));
 
 endmodule

@@ -51,7 +51,7 @@ module operand_crossbar
         for (int bank = 0; bank < BANKS; bank++) begin
           select_column[source][slot][bank] = select_slot[slot] & (slot_kind[slot][source] == KIND_VGPR) & (column == BANK_BITS'(bank));
         end
-        select_value[source] = select_value[source] | (select_slot[slot] & slot_kind[slot][source][1]);
+        select_value[source] = select_value[source] | (select_slot[slot] & ((slot_kind[slot][source] == KIND_LDS) | (slot_kind[slot][source] == KIND_SCALAR)));
       end
     end
   end

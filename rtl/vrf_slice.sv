@@ -301,6 +301,6 @@ module vrf_slice #(
   // ===========================================================================
 
   a_ldsd_expected : assert property (@(posedge clk) disable iff (!rst_n)
-    ldsd_valid |-> ldsd_target_valid);
+    !ldsd_valid || ldsd_target_valid);
 
 endmodule
