@@ -25,8 +25,9 @@ stages=$(realpath "$stages")
 sources=()
 for file in $rtl; do sources+=("$(realpath "$file")"); done
 
+# Layout repair may add RVT cells, so all three flavours are read
 libraries=()
-for flavour in LVT SLVT; do
+for flavour in LVT SLVT RVT; do
     libraries+=("$libdir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz"
                 "$libdir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz"
                 "$libdir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz"
