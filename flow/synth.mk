@@ -23,6 +23,7 @@ SLICE_LIB ?= $(wildcard $(BUILD)/vrf_slice/layout/vrf_slice_ss.lib)
 
 # A stamp holds the hashes of a stage's inputs and settings, and its date
 # moves only when they change, so stages rerun on content and not on dates.
+# The thread count is left out, because it does not change the netlist.
 define write_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
@@ -45,14 +46,13 @@ SLICE_SYNTH_INPUTS := $(SLICE_RTL) constraints/vrf_slice.func.sdc constraints/vr
 
 # Settings of one slice synthesis: output folder, then extra words
 slice_synth_words = top=vrf_slice out=$(1) sdc=constraints/vrf_slice.func.sdc \
-                    rtl="$(SLICE_RTL)" libdir=$(ASAP7_LIB_DIR) macros=fakeram_256x128 \
-                    threads=$(THREADS) $(2)
+                    rtl="$(SLICE_RTL)" libdir=$(ASAP7_LIB_DIR) macros=fakeram_256x128 $(2)
 
 $(BUILD)/vrf_slice/synth/inputs.sha256: FORCE
 	$(call write_stamp,$(SLICE_SYNTH_INPUTS),$(call slice_synth_words,,stages=1))
 
 $(BUILD)/vrf_slice/synth/netlist.v: $(BUILD)/vrf_slice/synth/inputs.sha256
-	$(SYNTH) $(SYNTH_SCRIPT) $(call slice_synth_words,$(@D),stages=1) > $(@D)/synth.log 2>&1 \
+	$(SYNTH) $(SYNTH_SCRIPT) $(call slice_synth_words,$(@D),stages=1) threads=$(THREADS) > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/summary.txt
 
@@ -67,7 +67,7 @@ $(BUILD)/vrf_slice/slots$(1)/inputs.sha256: FORCE
 	$$(call write_stamp,$$(SLICE_SYNTH_INPUTS),$$(call slice_synth_words,,parameter=STAGE_SLOTS=$(1)))
 
 $(BUILD)/vrf_slice/slots$(1)/summary.txt: $(BUILD)/vrf_slice/slots$(1)/inputs.sha256
-	$$(SYNTH) $$(SYNTH_SCRIPT) $$(call slice_synth_words,$$(@D),parameter=STAGE_SLOTS=$(1)) \
+	$$(SYNTH) $$(SYNTH_SCRIPT) $$(call slice_synth_words,$$(@D),parameter=STAGE_SLOTS=$(1)) threads=$$(THREADS) \
 	  > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
 endef
 $(foreach slots,$(STAGE_SLOTS_TRIED),$(eval $(call slot_rules,$(slots))))
@@ -89,13 +89,13 @@ TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/vrf_top.func.sdc constraints/vrf_top.
 
 top_synth_words = top=vrf_top out=$(1) sdc=constraints/vrf_top.func.sdc rtl="$(TOP_RTL)" \
                   libdir=$(ASAP7_LIB_DIR) macros=fakeram7_256x32 blackbox=vrf_slice \
-                  $(if $(SLICE_LIB),boxlib=$(SLICE_LIB)) threads=$(THREADS)
+                  $(if $(SLICE_LIB),boxlib=$(SLICE_LIB))
 
 $(BUILD)/vrf_top/synth/inputs.sha256: FORCE
 	$(call write_stamp,$(TOP_SYNTH_INPUTS),$(call top_synth_words,))
 
 $(BUILD)/vrf_top/synth/netlist.v: $(BUILD)/vrf_top/synth/inputs.sha256
-	$(SYNTH) $(SYNTH_SCRIPT) $(call top_synth_words,$(@D)) > $(@D)/synth.log 2>&1 \
+	$(SYNTH) $(SYNTH_SCRIPT) $(call top_synth_words,$(@D)) threads=$(THREADS) > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/summary.txt
 
