@@ -8,31 +8,31 @@ module bank_arbiter
   parameter  int SLOTS     = vrf_pkg::STAGE_SLOTS,
   localparam int SLOT_BITS = slot_bits(SLOTS)
 ) (
-  input  logic                                clk,
-  input  logic                                rst_n,
+  input  logic                              clk,
+  input  logic                              rst_n,
 
-  input  logic                                decode_valid,
-  input  logic [SLOT_BITS-1:0]                decode_slot,
-  input  logic [WAVE_BITS-1:0]                op_wave,
-  input  logic [SOURCES-1:0][VGPR_BITS-1:0]   op_vgpr,
-  input  logic [SOURCES-1:0][KIND_BITS-1:0]   op_kind,
+  input  logic                              decode_valid,
+  input  logic [SLOT_BITS-1:0]              decode_slot,
+  input  logic [WAVE_BITS-1:0]              op_wave,
+  input  logic [SOURCES-1:0][VGPR_BITS-1:0] op_vgpr,
+  input  logic [SOURCES-1:0][KIND_BITS-1:0] op_kind,
 
-  input  logic [BANKS-1:0]                    queue_ready,
-  input  logic [BANKS-1:0][ADDR_BITS-1:0]     queue_head_addr,
+  input  logic [BANKS-1:0]                  queue_ready,
+  input  logic [BANKS-1:0][ADDR_BITS-1:0]   queue_head_addr,
 
-  output logic [BANKS-1:0]                    bank_ce,
-  output logic [BANKS-1:0]                    bank_we,
-  output logic [BANKS-1:0][ADDR_BITS-1:0]     bank_addr,
+  output logic [BANKS-1:0]                  bank_ce,
+  output logic [BANKS-1:0]                  bank_we,
+  output logic [BANKS-1:0][ADDR_BITS-1:0]   bank_addr,
 
-  output logic [SOURCES-1:0][BANKS-1:0]       read_pending,
-  output logic [SOURCES-1:0][ADDR_BITS-1:0]   read_addr,
-  output logic [BANKS-1:0][SOURCES-1:0]       read_grant,
+  output logic [SOURCES-1:0][BANKS-1:0]     read_pending,
+  output logic [SOURCES-1:0][ADDR_BITS-1:0] read_addr,
+  output logic [BANKS-1:0][SOURCES-1:0]     read_grant,
 
-  output logic [BANKS-1:0]                    return_valid,
-  output logic [BANKS-1:0][1:0]               return_source,
-  output logic [SLOT_BITS-1:0]                return_slot,
+  output logic [BANKS-1:0]                  return_valid,
+  output logic [BANKS-1:0][1:0]             return_source,
+  output logic [SLOT_BITS-1:0]              return_slot,
 
-  output logic                                replay_event
+  output logic                              replay_event
 );
 
   // ===========================================================================

@@ -8,35 +8,35 @@ module issue_port
   parameter  int SLOTS     = vrf_pkg::STAGE_SLOTS,
   localparam int SLOT_BITS = slot_bits(SLOTS)
 ) (
-  input  logic                                clk,
-  input  logic                                rst_n,
-  input  logic                                scan_en,
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
 
-  input  logic                                issue_accept,
-  input  logic [OP_BITS-1:0]                  issue_op,
-  input  logic                                stall_request,
-  output logic                                issue_stall,
+  input  logic                              issue_accept,
+  input  logic [OP_BITS-1:0]                issue_op,
+  input  logic                              stall_request,
+  output logic                              issue_stall,
 
-  output logic                                ldsd_req_valid,
-  output logic [LDS_ADDR_BITS-1:0]            ldsd_req_addr,
+  output logic                              ldsd_req_valid,
+  output logic [LDS_ADDR_BITS-1:0]          ldsd_req_addr,
 
-  output logic                                decode_valid,
-  output logic [SLOT_BITS-1:0]                decode_slot,
-  output logic [WAVE_BITS-1:0]                op_wave,
-  output logic [SOURCES-1:0][VGPR_BITS-1:0]   op_vgpr,
-  output logic [SOURCES-1:0][KIND_BITS-1:0]   op_kind,
-  output logic [SOURCES-1:0][BANK_BITS-1:0]   op_column,
-  output logic [VALUE_BITS-1:0]               op_imm,
-  output logic [TAG_BITS-1:0]                 op_tag,
-  output logic                                op_has_lds,
+  output logic                              decode_valid,
+  output logic [SLOT_BITS-1:0]              decode_slot,
+  output logic [WAVE_BITS-1:0]              op_wave,
+  output logic [SOURCES-1:0][VGPR_BITS-1:0] op_vgpr,
+  output logic [SOURCES-1:0][KIND_BITS-1:0] op_kind,
+  output logic [SOURCES-1:0][BANK_BITS-1:0] op_column,
+  output logic [VALUE_BITS-1:0]             op_imm,
+  output logic [TAG_BITS-1:0]               op_tag,
+  output logic                              op_has_lds,
 
-  output logic                                field_valid,
-  output logic [SLOT_BITS-1:0]                field_slot,
-  output logic                                ldsd_target_valid,
-  output logic [SLOT_BITS-1:0]                ldsd_target_slot,
-  output logic                                send_valid,
-  output logic [SLOT_BITS-1:0]                send_slot,
-  output logic [1:0]                          send_quarter
+  output logic                              field_valid,
+  output logic [SLOT_BITS-1:0]              field_slot,
+  output logic                              ldsd_target_valid,
+  output logic [SLOT_BITS-1:0]              ldsd_target_slot,
+  output logic                              send_valid,
+  output logic [SLOT_BITS-1:0]              send_slot,
+  output logic [1:0]                        send_quarter
 );
 
   // ===========================================================================

@@ -32,10 +32,10 @@ module operand_collector
   input  logic [SLOT_BITS-1:0]                                       ldsd_target_slot,
 
   output logic [SLOTS-1:0][SOURCES-1:0][BANKS-1:0][QUARTER_BITS-1:0] slot_data,
-  output logic [SLOTS-1:0][SOURCES-1:0][KIND_BITS-1:0]         slot_kind,
-  output logic [SLOTS-1:0][SOURCES-1:0][BANK_BITS-1:0]         slot_column,
-  output logic [SLOTS-1:0][VALUE_BITS-1:0]                     slot_value,
-  output logic [SLOTS-1:0][TAG_BITS-1:0]                       slot_tag
+  output logic [SLOTS-1:0][SOURCES-1:0][KIND_BITS-1:0]               slot_kind,
+  output logic [SLOTS-1:0][SOURCES-1:0][BANK_BITS-1:0]               slot_column,
+  output logic [SLOTS-1:0][VALUE_BITS-1:0]                           slot_value,
+  output logic [SLOTS-1:0][TAG_BITS-1:0]                             slot_tag
 );
 
   // ===========================================================================
@@ -82,14 +82,14 @@ module operand_collector
     // Written at edge 4 from the issue register. An earlier write would
     // change the fields while the slot's previous operation still sends its
     // last quarters.
-    logic                                 field_clk;
-    logic                                 value_clk;
-    logic                                 field_load;
-    logic                                 ldsd_load;
-    logic [TAG_BITS-1:0]                  tag_q;
-    logic [SOURCES-1:0][KIND_BITS-1:0]    kind_q;
-    logic [SOURCES-1:0][BANK_BITS-1:0]    column_q;
-    logic [VALUE_BITS-1:0]                value_q;
+    logic                              field_clk;
+    logic                              value_clk;
+    logic                              field_load;
+    logic                              ldsd_load;
+    logic [TAG_BITS-1:0]               tag_q;
+    logic [SOURCES-1:0][KIND_BITS-1:0] kind_q;
+    logic [SOURCES-1:0][BANK_BITS-1:0] column_q;
+    logic [VALUE_BITS-1:0]             value_q;
 
     assign field_load = field_valid & (field_slot == SLOT_BITS'(slot));
     assign ldsd_load  = ldsd_valid & ldsd_target_valid & (ldsd_target_slot == SLOT_BITS'(slot));

@@ -17,10 +17,10 @@ module operand_crossbar
   input  logic [1:0]                                                 send_quarter,
 
   input  logic [SLOTS-1:0][SOURCES-1:0][BANKS-1:0][QUARTER_BITS-1:0] slot_data,
-  input  logic [SLOTS-1:0][SOURCES-1:0][KIND_BITS-1:0]         slot_kind,
-  input  logic [SLOTS-1:0][SOURCES-1:0][BANK_BITS-1:0]         slot_column,
-  input  logic [SLOTS-1:0][VALUE_BITS-1:0]                     slot_value,
-  input  logic [SLOTS-1:0][TAG_BITS-1:0]                       slot_tag,
+  input  logic [SLOTS-1:0][SOURCES-1:0][KIND_BITS-1:0]               slot_kind,
+  input  logic [SLOTS-1:0][SOURCES-1:0][BANK_BITS-1:0]               slot_column,
+  input  logic [SLOTS-1:0][VALUE_BITS-1:0]                           slot_value,
+  input  logic [SLOTS-1:0][TAG_BITS-1:0]                             slot_tag,
 
   output logic                                                       opnd_valid,
   output logic [TAG_BITS-1:0]                                        opnd_tag,
@@ -33,14 +33,14 @@ module operand_crossbar
 
   // Quarter q of a source sits in column (v + w + q) mod 4. The column and
   // kind are decoded here so that the next cycle is only the data multiplexer.
-  logic                                             select_valid_q;
-  logic [SLOTS-1:0]                           select_slot_q;
-  logic [SOURCES-1:0][SLOTS-1:0][BANKS-1:0]   select_column_q;
-  logic [SOURCES-1:0]                               select_value_q;
-  logic [SLOTS-1:0]                           select_slot;
-  logic [SOURCES-1:0][SLOTS-1:0][BANKS-1:0]   select_column;
-  logic [SOURCES-1:0]                               select_value;
-  logic [BANK_BITS-1:0]                             column;
+  logic                                     select_valid_q;
+  logic [SLOTS-1:0]                         select_slot_q;
+  logic [SOURCES-1:0][SLOTS-1:0][BANKS-1:0] select_column_q;
+  logic [SOURCES-1:0]                       select_value_q;
+  logic [SLOTS-1:0]                         select_slot;
+  logic [SOURCES-1:0][SLOTS-1:0][BANKS-1:0] select_column;
+  logic [SOURCES-1:0]                       select_value;
+  logic [BANK_BITS-1:0]                     column;
 
   always_comb begin
     select_value = '0;
@@ -74,9 +74,9 @@ module operand_crossbar
   // Operand registers
   // ===========================================================================
 
-  logic                                operand_clk;
-  logic [VALUE_BITS-1:0]               value;
-  logic [TAG_BITS-1:0]                 tag;
+  logic                                 operand_clk;
+  logic [VALUE_BITS-1:0]                value;
+  logic [TAG_BITS-1:0]                  tag;
   logic [SOURCES-1:0][QUARTER_BITS-1:0] operand;
 
   always_comb begin

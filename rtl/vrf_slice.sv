@@ -62,41 +62,41 @@ module vrf_slice #(
   // Interconnect
   // ===========================================================================
 
-  logic                                      decode_valid;
-  logic [SLOT_BITS-1:0]                      decode_slot;
-  logic [WAVE_BITS-1:0]                      op_wave;
-  logic [SOURCES-1:0][VGPR_BITS-1:0]         op_vgpr;
-  logic [SOURCES-1:0][KIND_BITS-1:0]         op_kind;
-  logic [SOURCES-1:0][BANK_BITS-1:0]         op_column;
-  logic [VALUE_BITS-1:0]                     op_imm;
-  logic [TAG_BITS-1:0]                       op_tag;
-  logic                                      op_has_lds;
-  logic                                      field_valid;
-  logic [SLOT_BITS-1:0]                      field_slot;
-  logic                                      ldsd_target_valid;
-  logic [SLOT_BITS-1:0]                      ldsd_target_slot;
-  logic                                      send_valid;
-  logic [SLOT_BITS-1:0]                      send_slot;
-  logic [1:0]                                send_quarter;
-  logic                                      stall_request;
+  logic                              decode_valid;
+  logic [SLOT_BITS-1:0]              decode_slot;
+  logic [WAVE_BITS-1:0]              op_wave;
+  logic [SOURCES-1:0][VGPR_BITS-1:0] op_vgpr;
+  logic [SOURCES-1:0][KIND_BITS-1:0] op_kind;
+  logic [SOURCES-1:0][BANK_BITS-1:0] op_column;
+  logic [VALUE_BITS-1:0]             op_imm;
+  logic [TAG_BITS-1:0]               op_tag;
+  logic                              op_has_lds;
+  logic                              field_valid;
+  logic [SLOT_BITS-1:0]              field_slot;
+  logic                              ldsd_target_valid;
+  logic [SLOT_BITS-1:0]              ldsd_target_slot;
+  logic                              send_valid;
+  logic [SLOT_BITS-1:0]              send_slot;
+  logic [1:0]                        send_quarter;
+  logic                              stall_request;
 
-  logic [BANKS-1:0]                          bank_ce;
-  logic [BANKS-1:0]                          bank_we;
-  logic [BANKS-1:0][ADDR_BITS-1:0]           bank_addr;
-  logic [BANKS-1:0][QUARTER_BITS-1:0]        bank_wdata;
-  logic [BANKS-1:0][QUARTER_BITS-1:0]        bank_rdata;
+  logic [BANKS-1:0]                   bank_ce;
+  logic [BANKS-1:0]                   bank_we;
+  logic [BANKS-1:0][ADDR_BITS-1:0]    bank_addr;
+  logic [BANKS-1:0][QUARTER_BITS-1:0] bank_wdata;
+  logic [BANKS-1:0][QUARTER_BITS-1:0] bank_rdata;
 
-  logic [SOURCES-1:0][BANKS-1:0]             read_pending;
-  logic [SOURCES-1:0][ADDR_BITS-1:0]         read_addr;
-  logic [BANKS-1:0][SOURCES-1:0]             read_grant;
-  logic [BANKS-1:0]                          return_valid;
-  logic [BANKS-1:0][1:0]                     return_source;
-  logic [SLOT_BITS-1:0]                      return_slot;
+  logic [SOURCES-1:0][BANKS-1:0]     read_pending;
+  logic [SOURCES-1:0][ADDR_BITS-1:0] read_addr;
+  logic [BANKS-1:0][SOURCES-1:0]     read_grant;
+  logic [BANKS-1:0]                  return_valid;
+  logic [BANKS-1:0][1:0]             return_source;
+  logic [SLOT_BITS-1:0]              return_slot;
 
-  logic [BANKS-1:0]                          queue_ready;
-  logic [BANKS-1:0][ADDR_BITS-1:0]           queue_head_addr;
-  logic [BANKS-1:0]                          bypass_hit;
-  logic [BANKS-1:0][QUARTER_BITS-1:0]        bypass_data;
+  logic [BANKS-1:0]                   queue_ready;
+  logic [BANKS-1:0][ADDR_BITS-1:0]    queue_head_addr;
+  logic [BANKS-1:0]                   bypass_hit;
+  logic [BANKS-1:0][QUARTER_BITS-1:0] bypass_data;
 
   logic [STAGE_SLOTS-1:0][SOURCES-1:0][BANKS-1:0][QUARTER_BITS-1:0] slot_data;
   logic [STAGE_SLOTS-1:0][SOURCES-1:0][KIND_BITS-1:0]               slot_kind;

@@ -5,37 +5,37 @@
 module write_buffer
   import vrf_pkg::*;
 (
-  input  logic                                clk,
-  input  logic                                rst_n,
-  input  logic                                scan_en,
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
 
-  input  logic                                wb_valid,
-  input  logic [WAVE_BITS-1:0]                wb_wave,
-  input  logic [VGPR_BITS-1:0]                wb_vgpr,
-  input  logic [1:0]                          wb_quarter,
-  input  logic [QUARTER_BITS-1:0]             wb_data,
+  input  logic                               wb_valid,
+  input  logic [WAVE_BITS-1:0]               wb_wave,
+  input  logic [VGPR_BITS-1:0]               wb_vgpr,
+  input  logic [1:0]                         wb_quarter,
+  input  logic [QUARTER_BITS-1:0]            wb_data,
 
-  input  logic                                ld_valid,
-  input  logic [WAVE_BITS-1:0]                ld_wave,
-  input  logic [VGPR_BITS-1:0]                ld_vgpr,
-  input  logic [1:0]                          ld_quarter,
-  input  logic [QUARTER_BITS-1:0]             ld_data,
-  output logic                                ld_ready,
+  input  logic                               ld_valid,
+  input  logic [WAVE_BITS-1:0]               ld_wave,
+  input  logic [VGPR_BITS-1:0]               ld_vgpr,
+  input  logic [1:0]                         ld_quarter,
+  input  logic [QUARTER_BITS-1:0]            ld_data,
+  output logic                               ld_ready,
 
-  input  logic                                decode_valid,
-  input  logic [SOURCES-1:0][BANKS-1:0]       read_pending,
-  input  logic [SOURCES-1:0][ADDR_BITS-1:0]   read_addr,
-  input  logic [BANKS-1:0][SOURCES-1:0]       read_grant,
-  input  logic [BANKS-1:0]                    queue_pop,
+  input  logic                               decode_valid,
+  input  logic [SOURCES-1:0][BANKS-1:0]      read_pending,
+  input  logic [SOURCES-1:0][ADDR_BITS-1:0]  read_addr,
+  input  logic [BANKS-1:0][SOURCES-1:0]      read_grant,
+  input  logic [BANKS-1:0]                   queue_pop,
 
-  output logic [BANKS-1:0]                    queue_ready,
-  output logic [BANKS-1:0][ADDR_BITS-1:0]     queue_head_addr,
-  output logic [BANKS-1:0][QUARTER_BITS-1:0]  queue_head_data,
+  output logic [BANKS-1:0]                   queue_ready,
+  output logic [BANKS-1:0][ADDR_BITS-1:0]    queue_head_addr,
+  output logic [BANKS-1:0][QUARTER_BITS-1:0] queue_head_data,
 
-  output logic [BANKS-1:0]                    bypass_hit,
-  output logic [BANKS-1:0][QUARTER_BITS-1:0]  bypass_data,
+  output logic [BANKS-1:0]                   bypass_hit,
+  output logic [BANKS-1:0][QUARTER_BITS-1:0] bypass_data,
 
-  output logic                                stall_request
+  output logic                               stall_request
 );
 
   localparam int COUNT_BITS = 2;
@@ -86,22 +86,22 @@ module write_buffer
   // Load register
   // ===========================================================================
 
-  logic                    ld_ready_q;
-  logic                    ld_accept;
-  logic [BANK_BITS-1:0]    ld_bank;
-  logic                    load_clk;
-  logic                    load_valid_q;
-  logic                    load_after_op_q;
-  logic [WAIT_BITS-1:0]    load_wait_q;
-  logic [BANK_BITS-1:0]    load_bank_q;
-  logic [ADDR_BITS-1:0]    load_addr_q;
-  logic [QUARTER_BITS-1:0] load_data_q;
-  logic                    load_valid_next;
-  logic [WAIT_BITS-1:0]    load_wait_next;
-  logic                    load_overwritten;
-  logic                    load_blocked;
-  logic                    load_drain;
-  logic [BANKS-1:0]        load_push;
+  logic                             ld_ready_q;
+  logic                             ld_accept;
+  logic [BANK_BITS-1:0]             ld_bank;
+  logic                             load_clk;
+  logic                             load_valid_q;
+  logic                             load_after_op_q;
+  logic [WAIT_BITS-1:0]             load_wait_q;
+  logic [BANK_BITS-1:0]             load_bank_q;
+  logic [ADDR_BITS-1:0]             load_addr_q;
+  logic [QUARTER_BITS-1:0]          load_data_q;
+  logic                             load_valid_next;
+  logic [WAIT_BITS-1:0]             load_wait_next;
+  logic                             load_overwritten;
+  logic                             load_blocked;
+  logic                             load_drain;
+  logic [BANKS-1:0]                 load_push;
   logic [BANKS-1:0][COUNT_BITS-1:0] count_q;
 
   assign ld_ready  = ld_ready_q;
@@ -199,13 +199,13 @@ module write_buffer
   // entry 1, because the load was accepted earlier.
   localparam logic [QUEUE_DEPTH-1:0] FIRST_ENTRY = QUEUE_DEPTH'(1);
 
-  logic [BANKS-1:0][QUEUE_DEPTH-1:0]                    head_q;
-  logic [BANKS-1:0]                                     ready_q;
-  logic [BANKS-1:0][COUNT_BITS-1:0]                     count_next;
-  logic [BANKS-1:0][QUEUE_DEPTH-1:0]                    wb_slot;
-  logic [BANKS-1:0][QUEUE_DEPTH-1:0]                    entry_clk;
-  logic [BANKS-1:0][QUEUE_DEPTH-1:0][ADDR_BITS-1:0]     entry_addr_q;
-  logic [BANKS-1:0][QUEUE_DEPTH-1:0][QUARTER_BITS-1:0]  entry_data_q;
+  logic [BANKS-1:0][QUEUE_DEPTH-1:0]                   head_q;
+  logic [BANKS-1:0]                                    ready_q;
+  logic [BANKS-1:0][COUNT_BITS-1:0]                    count_next;
+  logic [BANKS-1:0][QUEUE_DEPTH-1:0]                   wb_slot;
+  logic [BANKS-1:0][QUEUE_DEPTH-1:0]                   entry_clk;
+  logic [BANKS-1:0][QUEUE_DEPTH-1:0][ADDR_BITS-1:0]    entry_addr_q;
+  logic [BANKS-1:0][QUEUE_DEPTH-1:0][QUARTER_BITS-1:0] entry_data_q;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
