@@ -105,6 +105,24 @@ report_estimate -path_count 4           > $out/estimate.rpt
 report_checks -path_count 20 -digits 1  > $out/paths.rpt
 report_cell_usage                       > $out/cells.rpt
 
+# Worst slack by the layout estimate, over the whole period: each path's
+# slack plus the time that the aim keeps back on it
+proc estimate_slack {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    regexp {the aim leaves ([0-9.]+) unused} $text -> kept
+    set worst 1e30
+    foreach line [split $text \n] {
+        if {![regexp {^Path from .* slack (-?[0-9.]+)(?: \(and ([0-9.]+) of what the aim leaves\))?} $line -> slack aim_left]} {
+            continue
+        }
+        set total [expr {$slack + ($aim_left ne "" ? $aim_left : $kept)}]
+        set worst [expr {min($worst, $total)}]
+    }
+    return $worst
+}
+
 # Cells by threshold flavour and kind, for the SLVT share
 set count [dict create cells 0 flops 0 macros 0 LVT 0 SLVT 0 RVT 0]
 set area 0.0
@@ -125,18 +143,19 @@ foreach cell [get_cells *] {
 }
 set cells [dict get $count cells]
 set summary [open $out/summary.txt w]
-puts $summary [format "%-14s %s" top $top]
+puts $summary [format "%-18s %s" top $top]
 if {[dict exists $option parameter]} {
-    puts $summary [format "%-14s %s" parameters [dict get $option parameter]]
+    puts $summary [format "%-18s %s" parameters [dict get $option parameter]]
 }
-puts $summary [format "%-14s %d" cells $cells]
-puts $summary [format "%-14s %d" flops [dict get $count flops]]
-puts $summary [format "%-14s %d" macros [dict get $count macros]]
-puts $summary [format "%-14s %.1f" area_um2 $area]
+puts $summary [format "%-18s %d" cells $cells]
+puts $summary [format "%-18s %d" flops [dict get $count flops]]
+puts $summary [format "%-18s %d" macros [dict get $count macros]]
+puts $summary [format "%-18s %.1f" area_um2 $area]
 foreach flavour {LVT SLVT RVT} {
     set share [expr {$cells ? 100.0 * [dict get $count $flavour] / $cells : 0.0}]
-    puts $summary [format "%-14s %d (%.1f%%)" $flavour [dict get $count $flavour] $share]
+    puts $summary [format "%-18s %d (%.1f%%)" $flavour [dict get $count $flavour] $share]
 }
-puts $summary [format "%-14s %.1f" wns_ps [worst_slack -max]]
-puts $summary [format "%-14s %.1f" tns_ps [total_negative_slack -max]]
+puts $summary [format "%-18s %.1f" slack_estimate_ps [estimate_slack $out/estimate.rpt]]
+puts $summary [format "%-18s %.1f" slack_ideal_ps [worst_slack -max]]
+puts $summary [format "%-18s %.1f" tns_ideal_ps [total_negative_slack -max]]
 close $summary
