@@ -1,3 +1,8 @@
 run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 synth-slice-slots2,2026-12-19,41d2a50,vrf_slice,synthesis,107,0,,,,4796.6,26615,STAGE_SLOTS=2 (chosen); slack is the synthesis estimate with ideal clocks; proved equal to the RTL
 synth-slice-slots3,2026-12-19,41d2a50,vrf_slice,synthesis,106,0,,,,5898.5,30765,STAGE_SLOTS=3 for the slot count only; not used
+synth-slice-slots2,2026-12-19,345f0a6,vrf_slice,synthesis,107,0,,,,4545.1,24461,after the write-buffer change (7e2e954); STAGE_SLOTS=2; SLVT 1.2%
+synth-slice-slots3,2026-12-19,345f0a6,vrf_slice,synthesis,107,0,,,,5637.8,28535,after the write-buffer change; STAGE_SLOTS=3 for the count only
+equiv-slice-synth,2026-12-19,345f0a6,vrf_slice,equivalence,,,,,,4545.1,24461,synthesized netlist proved equal to the RTL with scan_en held at 0
+equiv-slice-stitch,2026-12-19,19e2f06,vrf_slice,equivalence,,,,,,,,netlist after global placement with scan swapped and stitched proved equal to the RTL; 3443 tap cells dropped
+synth-top,2026-12-19,8b27b12,vrf_top,synthesis,68,0,,,,1822.7,12196,slice as a black box with its placed slow view; SLVT 4.7%; slack is the synthesis estimate
