@@ -64,6 +64,7 @@ module vrf_top (
   logic       core_rst_n;
   logic       reg_core_rst_n;
   logic [3:0] slice_rst_n_q;
+  logic [3:0] slice_rst_n;
 
   reset_sync u_core_reset (
     .clk        (clk),
@@ -79,10 +80,14 @@ module vrf_top (
     .rst_n_sync (reg_core_rst_n)
   );
 
-  // one retiming stage per slice, placed beside it
+  // One retiming stage per slice, placed beside it. Its output is gated by
+  // the synchronized reset so that a slice enters reset at the first edge
+  // after rst_n falls and takes no write-back from then on.
   always_ff @(posedge clk) begin
     slice_rst_n_q <= {4{core_rst_n}};
   end
+
+  assign slice_rst_n = slice_rst_n_q & {4{core_rst_n}};
 
   // =========================================================================
   // Issue handshake
@@ -97,10 +102,10 @@ module vrf_top (
   assign issue_accept = issue_valid & issue_ready_q;
 
   // Ready and the slice's write-back enable leave reset at the same edge
-  // because both are reset by slice_rst_n_q.
+  // because both are reset by slice_rst_n.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      if (!slice_rst_n_q[s]) begin
+      if (!slice_rst_n[s]) begin
         issue_ready_q[s]    <= 1'b0;
         accept_history_q[s] <= '0;
       end else begin
@@ -130,7 +135,7 @@ module vrf_top (
 
   vrf_slice u_slice0 (
     .clk            (clk),
-    .rst_n          (slice_rst_n_q[0]),
+    .rst_n          (slice_rst_n[0]),
     .issue_accept   (issue_accept[0]),
     .issue_op       (issue_op[63:0]),
     .issue_stall    (issue_stall[0]),
@@ -162,7 +167,7 @@ module vrf_top (
 
   vrf_slice u_slice1 (
     .clk            (clk),
-    .rst_n          (slice_rst_n_q[1]),
+    .rst_n          (slice_rst_n[1]),
     .issue_accept   (issue_accept[1]),
     .issue_op       (issue_op[127:64]),
     .issue_stall    (issue_stall[1]),
@@ -194,7 +199,7 @@ module vrf_top (
 
   vrf_slice u_slice2 (
     .clk            (clk),
-    .rst_n          (slice_rst_n_q[2]),
+    .rst_n          (slice_rst_n[2]),
     .issue_accept   (issue_accept[2]),
     .issue_op       (issue_op[191:128]),
     .issue_stall    (issue_stall[2]),
@@ -226,7 +231,7 @@ module vrf_top (
 
   vrf_slice u_slice3 (
     .clk            (clk),
-    .rst_n          (slice_rst_n_q[3]),
+    .rst_n          (slice_rst_n[3]),
     .issue_accept   (issue_accept[3]),
     .issue_op       (issue_op[255:192]),
     .issue_stall    (issue_stall[3]),
