@@ -233,9 +233,9 @@ module lds_crossbar (
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_select[b]             = read_any[b] | (lane_any[b] & head_access);
-      bank_write[b]              = !read_any[b] & lane_any[b] & head_access & head_store;
-      bank_row[8*b +: 8]         = read_any[b] ? read_row[b] : lane_row_selected[b];
+      bank_select[b]              = read_any[b] | (lane_any[b] & head_access);
+      bank_write[b]               = !read_any[b] & lane_any[b] & head_access & head_store;
+      bank_row[8*b +: 8]          = read_any[b] ? read_row[b] : lane_row_selected[b];
       bank_write_data[32*b +: 32] = lane_data_selected[b];
     end
   end
