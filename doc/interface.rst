@@ -306,8 +306,10 @@ one access. An LDS-direct read therefore waits at most three cycles.
 
 Once an enabled lane of the oldest unfinished vector-memory request has waited
 eight or more cycles for its bank, the top raises the LDS hold, which keeps
-``issue_ready`` low at every slice in the following cycle (section 4.2). The
-hold is raised in every cycle until the lane is served.
+``issue_ready`` low at every slice in the following cycle (section 4.2). A
+lane waits only in cycles in which its request may use the LDS (a load may
+use it once its quarter has a return register to land in). The hold is raised
+in every cycle until the request's last lane is served.
 
 7.4 Ordering against stores
 ---------------------------
@@ -326,7 +328,8 @@ The register port is a four-phase request and acknowledge handshake on
 ``reg_clk``. The host raises ``rp_req`` with ``rp_we``, ``rp_addr`` and, for
 a write, ``rp_wdata``, and holds them until ``rp_ack`` is high. It then lowers
 ``rp_req`` and may start the next access once ``rp_ack`` is low. For a read,
-``rp_rdata`` is valid while ``rp_ack`` is high. The access is made in the core
+``rp_rdata`` is valid while ``rp_ack`` is high. For a write, ``rp_rdata``
+shows the value that the register held before the write. The access is made in the core
 domain. ``rp_ack`` rises at most eight ``reg_clk`` edges after the edge that
 samples ``rp_req`` high, provided the core domain is out of reset.
 
@@ -351,7 +354,8 @@ Address  Name              Access Contents
 0x20     STATUS            R/W1C  bit 0: conflict flag (reads 0 in A0)
 ======== ================= ====== ==============================================
 
-A counter increments once in each cycle in which its event occurs. A slice
+A counter increments once for each cycle in which its event occurs, one
+cycle after the event. A slice
 replays in a cycle when at least one of its reads loses its bank. An
 LDS-direct read waits in a cycle when it is pending and not served.
 
