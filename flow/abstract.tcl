@@ -10,8 +10,8 @@ source $::env(FLOW_DIR)/setup.tcl
 load_stage 5_stitch
 
 estimate_parasitics -placement
+
+# The stage stamp comes first, so that the views are never older than it.
+write_abstract_lef -bloat_occupied_layers $layout/7_abstract.lef
 write_abstract_lef -bloat_occupied_layers $layout/$::env(DESIGN).lef
 write_timing_model -library_name $::env(DESIGN)_ss -cell_name $::env(DESIGN) $layout/$::env(DESIGN)_ss.lib
-
-# the stage product, whose date the next level follows
-file copy -force $layout/$::env(DESIGN).lef $layout/7_abstract.lef

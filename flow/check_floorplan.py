@@ -14,6 +14,7 @@ SLVT_LIMIT = 28.0
 UTILIZATION_TOLERANCE = 1.0
 CHANNEL_TOLERANCE = 0.6
 SLICE_GAP_LIMIT = 10.0
+SOUTH_EDGE_LIMIT = 10.0
 
 
 class Checks:
@@ -107,7 +108,7 @@ def main():
         blocks = sorted([m for m in facts["macros"] if m["master"] == env["BLOCK_MASTER"]],
                         key=lambda m: m["x0"])
         gaps = [b["x0"] - a["x1"] for a, b in zip(blocks, blocks[1:])]
-        on_south = len({b["y0"] for b in blocks}) == 1 and blocks[0]["y0"] - facts["die"][1] < 5
+        on_south = len({b["y0"] for b in blocks}) == 1 and blocks[0]["y0"] - facts["die"][1] < SOUTH_EDGE_LIMIT
         checks.judge("slices in a row on the south edge",
                      len(blocks) == 4 and on_south and all(0 <= g <= SLICE_GAP_LIMIT for g in gaps)
                      and all(b["orient"] == "R0" for b in blocks),

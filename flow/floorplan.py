@@ -251,7 +251,8 @@ def plan_top(facts, plan):
     print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, own cells {facts['cells']}, "
           f"cell area {facts['cell_area']:.0f} um2")
 
-    slice_y = snap_up(margin, BLOCK_STEP_Y)
+    # rows under the slices hold the top's operand port buffers
+    slice_y = snap_up(margin + setting("PORT_BAND"), BLOCK_STEP_Y)
     slice_x = {}
     for index, block in enumerate(slices):
         x = left + index * (slice_width + gap)
@@ -274,11 +275,15 @@ def plan_top(facts, plan):
     ports = {p["name"]: p for p in facts["ports"]}
     placed = set()
     accept_x = {}
+    shared = {}
+    for block in slices:
+        for net in block["pins"].values():
+            shared[net] = shared.get(net, 0) + 1
     for block in slices:
         for pin, net in block["pins"].items():
             if pin == "issue_accept":
                 accept_x[block["name"]] = slice_x[block["name"]] + pin_at[pin][0]
-            if net not in ports:
+            if net not in ports or shared[net] > 1:
                 continue
             x, y = pin_at[pin]
             edge = "south" if y < slice_height / 2 else "north"

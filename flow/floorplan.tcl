@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
     set pins {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [lsearch {SIGNAL CLOCK} [$net getSigType]] >= 0} {
         lappend pins "[json_string [[$iterm getMTerm] getName]]: [json_string [$net getName]]"
       }
     }
@@ -64,7 +64,7 @@ set masters {}
 dict for {name master} $block_masters {
   set pins {}
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} { continue }
+    if {[lsearch {SIGNAL CLOCK} [$mterm getSigType]] < 0} { continue }
     set box [$mterm getBBox]
     lappend pins [format {%s: [%.4f, %.4f]} [json_string [$mterm getName]] \
       [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]

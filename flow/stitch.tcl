@@ -179,3 +179,4 @@ while {[llength $front] > 0} {
 puts "scan enable tree: $scan_enable_nets nets, largest fanout $scan_enable_fanout"
 
 save_stage 5_stitch
+write_verilog $layout/5_stitch.v
