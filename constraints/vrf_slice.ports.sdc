@@ -6,15 +6,15 @@
 # Port groups
 # ---------------------------------------------------------------------------
 
-set issue_inputs   [get_ports {issue_op[*]}]
-set accept_input   [get_ports issue_accept]
-set wb_inputs      [get_ports {wb_valid wb_wave[*] wb_vgpr[*] wb_quarter[*] wb_data[*]}]
-set top_inputs     [get_ports {rst_n ld_valid ld_wave[*] ld_vgpr[*] ld_quarter[*] ld_data[*] ldsd_valid ldsd_data[*]}]
-set scan_inputs    [get_ports {scan_en scan_in[*]}]
+set issue_inputs    [get_ports {issue_op[*]}]
+set accept_input    [get_ports issue_accept]
+set wb_inputs       [get_ports {wb_valid wb_wave[*] wb_vgpr[*] wb_quarter[*] wb_data[*]}]
+set top_inputs      [get_ports {rst_n ld_valid ld_wave[*] ld_vgpr[*] ld_quarter[*] ld_data[*] ldsd_valid ldsd_data[*]}]
+set scan_inputs     [get_ports {scan_en scan_in[*]}]
 set operand_outputs [get_ports {opnd_valid opnd_tag[*] opnd0_data[*] opnd1_data[*] opnd2_data[*]}]
 set request_outputs [get_ports {ldsd_req_valid ldsd_req_addr[*]}]
-set flag_outputs   [get_ports {issue_stall ld_ready replay_event}]
-set scan_outputs   [get_ports {scan_out[*]}]
+set flag_outputs    [get_ports {issue_stall ld_ready replay_event}]
+set scan_outputs    [get_ports {scan_out[*]}]
 
 # ---------------------------------------------------------------------------
 # Drivers and loads

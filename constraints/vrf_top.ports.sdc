@@ -18,10 +18,10 @@ set rp_outputs      [get_ports {rp_ack rp_rdata[*]}]
 set test_inputs     [get_ports {scan_en scan_mode}]
 
 # Chains 0 to 34 shift on clk and chain 35 on reg_clk
-set scan_inputs      [get_ports {scan_in[*]}]
-set scan_outputs     [get_ports {scan_out[*]}]
-set reg_scan_input   [get_ports {scan_in[35]}]
-set reg_scan_output  [get_ports {scan_out[35]}]
+set scan_inputs       [get_ports {scan_in[*]}]
+set scan_outputs      [get_ports {scan_out[*]}]
+set reg_scan_input    [get_ports {scan_in[35]}]
+set reg_scan_output   [get_ports {scan_out[35]}]
 set core_scan_inputs  [delete_from_list $scan_inputs $reg_scan_input]
 set core_scan_outputs [delete_from_list $scan_outputs $reg_scan_output]
 
