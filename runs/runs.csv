@@ -6,3 +6,4 @@ synth-slice-slots3,2026-12-19,345f0a6,vrf_slice,synthesis,107,0,,,,5637.8,28535,
 equiv-slice-synth,2026-12-19,345f0a6,vrf_slice,equivalence,,,,,,4545.1,24461,synthesized netlist proved equal to the RTL with scan_en held at 0
 equiv-slice-stitch,2026-12-19,19e2f06,vrf_slice,equivalence,,,,,,,,netlist after global placement with scan swapped and stitched proved equal to the RTL; 3443 tap cells dropped
 synth-top,2026-12-19,8b27b12,vrf_top,synthesis,68,0,,,,1822.7,12196,slice as a black box with its placed slow view; SLVT 4.7%; slack is the synthesis estimate
+synth-top,2026-12-19,bde5e78,vrf_top,synthesis,68,0,,,,1821.6,12234,rerun on a newer slice view; SLVT 2.7%; slack is the synthesis estimate
