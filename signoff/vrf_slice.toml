@@ -1,0 +1,98 @@
+# ===========================================================================
+# vrf_slice.toml: sign-off of the operand slice
+# ===========================================================================
+
+include = "signoff/vrf_slice.limits.toml"
+design  = "designs/vrf_slice.json"
+
+[files]
+synth = "build/vrf_slice/synth/netlist.v"
+def   = "build/vrf_slice/final/vrf_slice.def"
+gds   = "build/vrf_slice/final/vrf_slice.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vrf_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vrf_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Port budgets of the slice, derived from the top's budgets and wires
+# (specification, section on port budgets)
+[[timing.port]]
+name      = "opnd*"
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+load_ff   = 3
+
+[[timing.port]]
+name     = "issue_op*"
+modes    = ["func"]
+input_ns = [0.0, 0.440]
+
+[[timing.port]]
+name     = "issue_accept"
+modes    = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name     = "wb_*"
+modes    = ["func"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name      = "ldsd_req_*"
+modes     = ["func"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name      = "issue_stall"
+modes     = ["func"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "ld_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "replay_event"
+modes     = ["func"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name     = "ld_*"
+modes    = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name     = "ldsd_*"
+modes    = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 18
+
+# Scan chains are stitched after placement, so the RTL's scan outputs are tied
+# low and its scan inputs are unread.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched by location in layout"
