@@ -189,17 +189,21 @@ def plan_slice(facts, plan):
 
     # pins
     ports = [p["name"] for p in facts["ports"]]
-    north_first = (["issue_accept"] + ordered(ports, "issue_op") + ["issue_stall"]
-                   + ["wb_valid"] + ordered(ports, "wb_wave") + ordered(ports, "wb_vgpr")
-                   + ordered(ports, "wb_quarter"))
-    north_data = interleave(ordered(ports, "wb_data"), ordered(ports, "ld_data"))
-    north_last = (["ld_valid"] + ordered(ports, "ld_wave") + ordered(ports, "ld_vgpr")
-                  + ordered(ports, "ld_quarter") + ["ld_ready"]
-                  + ["ldsd_req_valid"] + ordered(ports, "ldsd_req_addr")
-                  + ["ldsd_valid"] + ordered(ports, "ldsd_data")
-                  + ["replay_event", "rst_n", "scan_en"]
-                  + interleave(ordered(ports, "scan_in"), ordered(ports, "scan_out")))
-    north = north_first + north_data + north_last
+    # Issue and write-back come from the top's ports right above, so they
+    # take the flanks. Load returns, LDS-direct values and the reset come
+    # from the middle of the top and take the middle third, to keep the
+    # worst of the four slices as near as the best.
+    wb_data = ordered(ports, "wb_data")
+    west = (["issue_accept"] + ordered(ports, "issue_op") + ["issue_stall"]
+            + wb_data[:len(wb_data) // 2] + ["scan_en"]
+            + interleave(ordered(ports, "scan_in"), ordered(ports, "scan_out")))
+    middle = (["ld_valid"] + ordered(ports, "ld_wave") + ordered(ports, "ld_vgpr")
+              + ordered(ports, "ld_quarter") + ["ld_ready"] + ordered(ports, "ld_data")
+              + ["ldsd_req_valid"] + ordered(ports, "ldsd_req_addr")
+              + ["ldsd_valid"] + ordered(ports, "ldsd_data") + ["rst_n", "replay_event"])
+    east = (["wb_valid"] + ordered(ports, "wb_wave") + ordered(ports, "wb_vgpr")
+            + ordered(ports, "wb_quarter") + wb_data[len(wb_data) // 2:])
+    north = west + middle + east
     south = (["opnd_valid"] + ordered(ports, "opnd_tag")
              + interleave(ordered(ports, "opnd0_data"), ordered(ports, "opnd1_data"),
                           ordered(ports, "opnd2_data")))
@@ -208,8 +212,11 @@ def plan_slice(facts, plan):
     if missing:
         sys.exit(f"floorplan: ports without a side: {' '.join(missing[:10])}")
     layer = setting("PIN_LAYER_NS", str)
+    third = (die_width - 2 * margin) / 3
     plan.pin("clk", layer, "north", die_width / 2, die)
-    plan.spread(north, layer, "north", margin, die_width - margin, die, skip=die_width / 2)
+    plan.spread(west, layer, "north", margin, margin + third, die)
+    plan.spread(middle, layer, "north", margin + third, margin + 2 * third, die, skip=die_width / 2)
+    plan.spread(east, layer, "north", margin + 2 * third, die_width - margin, die)
     plan.spread(south, layer, "south", margin, die_width - margin, die)
 
 
@@ -308,6 +315,9 @@ def plan_top(facts, plan):
     vmem = sorted([n for n in rest if n.startswith("vmem_")], key=lambda n: (bit_key(n)[0], bit_key(n)[1]))
     other = sorted([n for n in rest if not n.startswith("vmem_")], key=natural_key)
     plan.pin("clk", layer, "north", die_width / 2, die)
+    if "rst_n" in other:
+        other.remove("rst_n")
+        plan.pin("rst_n", layer, "north", die_width / 2 + 1.0, die)
     plan.spread(vmem + other, layer, "north", (die_width - row_span) / 2, (die_width + row_span) / 2,
                 die, skip=die_width / 2)
 
