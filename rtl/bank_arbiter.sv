@@ -85,6 +85,7 @@ module bank_arbiter
   // order. This cone ends on the macro pins.
   logic [BANKS-1:0]              write_grant;
   logic [BANKS-1:0]              read_blocked;
+  logic [BANKS-1:0]              bank_pending;
   logic [BANKS-1:0][SOURCES-1:0] earlier_pending;
 
   always_comb begin
@@ -94,11 +95,12 @@ module bank_arbiter
       for (int source = 1; source < SOURCES; source++) begin
         earlier_pending[bank][source] = earlier_pending[bank][source-1] | pending_q[source-1][bank];
       end
+      bank_pending[bank] = earlier_pending[bank][SOURCES-1] | pending_q[SOURCES-1][bank];
       for (int source = 0; source < SOURCES; source++) begin
         read_grant[bank][source] = pending_q[source][bank] & ~earlier_pending[bank][source] & ~read_blocked[bank];
         granted[source][bank]    = read_grant[bank][source];
       end
-      write_grant[bank] = queue_ready[bank] & (first_try_q | ~(earlier_pending[bank][SOURCES-1] | pending_q[SOURCES-1][bank]));
+      write_grant[bank] = queue_ready[bank] & (first_try_q | ~bank_pending[bank]);
     end
   end
 
@@ -110,7 +112,7 @@ module bank_arbiter
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_ce[bank]   = queue_ready[bank] | earlier_pending[bank][SOURCES-1] | pending_q[SOURCES-1][bank];
+      bank_ce[bank]   = queue_ready[bank] | bank_pending[bank];
       bank_we[bank]   = write_grant[bank];
       bank_addr[bank] = {ADDR_BITS{write_grant[bank]}} & queue_head_addr[bank];
       for (int source = 0; source < SOURCES; source++) begin

@@ -67,10 +67,10 @@ module issue_port
     op_tag     = op_q[OP_TAG_LSB +: TAG_BITS];
     op_has_lds = 1'b0;
     for (int source = 0; source < SOURCES; source++) begin
-      op_vgpr[source] = op_q[OP_SOURCE_LSB + source * SOURCE_BITS +: VGPR_BITS];
-      op_kind[source] = op_q[OP_SOURCE_LSB + source * SOURCE_BITS + VGPR_BITS +: KIND_BITS];
+      op_vgpr[source]   = op_q[OP_SOURCE_LSB + source * SOURCE_BITS +: VGPR_BITS];
+      op_kind[source]   = op_q[OP_SOURCE_LSB + source * SOURCE_BITS + VGPR_BITS +: KIND_BITS];
       op_column[source] = op_vgpr[source][BANK_BITS-1:0] + op_wave[BANK_BITS-1:0];
-      op_has_lds      = op_has_lds | (op_kind[source] == KIND_LDS);
+      op_has_lds        = op_has_lds | (op_kind[source] == KIND_LDS);
     end
   end
 
@@ -132,6 +132,7 @@ module issue_port
     end
   end
 
+  // quarter 0 at age 6 up to quarter 3 at age 9
   assign send_quarter[0] = age_q[SEND_EDGE - 1] | age_q[SEND_EDGE + 1];
   assign send_quarter[1] = age_q[SEND_EDGE] | age_q[SEND_EDGE + 1];
 
