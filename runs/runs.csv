@@ -7,3 +7,8 @@ equiv-slice-synth,2026-12-19,345f0a6,vrf_slice,equivalence,,,,,,4545.1,24461,syn
 equiv-slice-stitch,2026-12-19,19e2f06,vrf_slice,equivalence,,,,,,,,netlist after global placement with scan swapped and stitched proved equal to the RTL; 3443 tap cells dropped
 synth-top,2026-12-19,8b27b12,vrf_top,synthesis,68,0,,,,1822.7,12196,slice as a black box with its placed slow view; SLVT 4.7%; slack is the synthesis estimate
 synth-top,2026-12-19,bde5e78,vrf_top,synthesis,68,0,,,,1821.6,12234,rerun on a newer slice view; SLVT 2.7%; slack is the synthesis estimate
+place-slice-1,2026-12-19,ebc0246,vrf_slice,5_stitch,51.0,0.0,-8.1,,,,28036,first full-size slice through placement; hold with ideal clocks; 15 of 15 floorplan and scan checks pass
+place-top-1,2026-12-19,ebc0246,vrf_top,5_stitch,-68.9,-2016.4,-6.7,,,,30902,operand port buffers found no rows under the slices and were placed up to 100 um away
+place-top-2,2026-12-19,7c91754,vrf_top,5_stitch,-73.2,-512.4,-7.3,,,,30198,rows under the slices for port buffers; worst path now the reset from u_core_reset to u_slice3/rst_n
+place-slice-2,2026-12-19,c892086,vrf_slice,5_stitch,48.9,0.0,-8.1,799,,5776.6,28278,load-return and reset pins in the middle third; trial global route 799 tracks over on 786 gcell edges
+place-top-3,2026-12-19,c892086,vrf_top,5_stitch,11.4,0.0,-7.5,,,4103.8,30555,reset port beside the clock and slice reset pin central; reset path +70.3 ps; netlists resynthesized in between

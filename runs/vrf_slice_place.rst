@@ -1,0 +1,79 @@
+.. ===========================================================================
+.. vrf_slice_place.rst: first full-size slice through global placement
+.. ===========================================================================
+
+========================================
+Slice placement at 0.938 ns
+========================================
+
+1. Result
+=========
+
+The synthesized slice (24,461 cells, eight ``fakeram_256x128``) was taken
+through the layout stages up to global placement at the full size and the
+target period: floorplan, grid and taps, scan swap, timing-driven global
+placement, chain stitching, the ``scan_en`` tree, design repair and timing at
+SS with 5% OCV and 28 ps of uncertainty on estimated parasitics. The whole
+slice flow runs in about one minute on eight threads.
+
+The figures of the two decisive runs are given below. Hold is with ideal
+clocks, so it says nothing yet. Every SRAM arc is from the typical-only view
+with 10% derate, so every slack through an SRAM is an estimate.
+
+============== ========= ========= ========== ========= ============ ========
+Run            Commit    WNS ps    TNS ps     Hold ps   Cell um2     Cells
+============== ========= ========= ========== ========= ============ ========
+place-slice-1  ebc0246   +51.0     0          -8.1      not kept     28,036
+place-slice-2  c892086   +48.9     0          -8.1      5,777        28,278
+============== ========= ========= ========== ========= ============ ========
+
+The outline came out at 177.984 um by 131.220 um, which is the planned 48%
+from the synthesized area, the scan flops and 2.5% of spares. After placement
+and repair the standard cells fill 50.4% of the free core. SLVT is 0.1% of
+the cells, because the repairs are kept off SLVT.
+
+2. Worst paths
+==============
+
+The worst ends at ``c892086`` are listed below, one line for each kind.
+
+================================================= ================================= ========
+Start                                             End                               Slack ps
+================================================= ================================= ========
+``wb_vgpr[1]`` (480 ps input budget)              ``u_issue.issue_stall``           +48.9
+``u_write_buffer`` register                       ``u_write_buffer.choice_q[2]``    +60.8
+``ldsd_req_valid`` register                       ``ldsd_req_valid`` (output)       +66.1
+bank grant                                        ``u_bank3.u_sram_lo`` ``addr_in`` +185.2
+SRAM read                                         ``u_collector`` slot data         +305.3
+================================================= ================================= ========
+
+The bank grant reaches all eight macros' address pins with 185 ps to spare,
+so the single-cycle grant holds with the arbiter in the north band.
+
+3. Between the runs
+===================
+
+The second run moved the load-return, LDS-direct and reset pins into the
+middle third of the north edge, beside the clock, for the sake of the top
+(see the top's run record). The slice lost 2 ps. The first run of the scratch
+development showed that a fanout limit on every net buffers the crossbar's
+wide select nets and cost 150 ps, so the limit is put on ``scan_en`` alone.
+
+4. Congestion
+=============
+
+A trial global route of the placed slice, outside the flow and before the
+clock tree, ended with 799 tracks over capacity on 786 gcell edges, all with
+free tracks left. The tightest gcell is at (110.6, 63.8) um, over the macro
+row, and 5.3% of the die is above 100%. Usage by layer was 37% (M2) to 64%
+(M6). This is the first figure for finding R7 of the design review, and it
+is to be read again at the first routed slice.
+
+5. Not checked
+==============
+
+Nothing was routed. The clock tree, hold, spare cells and the IR drop were
+not run. The early sign-off run on ``5_stitch.def`` waits for the slice's
+sign-off configuration.
+
+.. image:: img/vrf_slice_place.png
