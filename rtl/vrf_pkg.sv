@@ -10,8 +10,9 @@ package vrf_pkg;
 
   localparam int STAGE_SLOTS = 2;
 
-  // One slot is reused four cycles after its last quarter only if operations
-  // are eight cycles apart. Two or more slots allow the bus rate of four.
+  // A single slot takes the next operation's read data only from edge 11 of
+  // the previous one, so operations must then be eight cycles apart. Two or
+  // more slots allow the operand bus rate of one every four cycles.
   function automatic int issue_spacing(input int slots);
     return (slots == 1) ? 8 : 4;
   endfunction
