@@ -38,6 +38,7 @@ Fault                            Input                                          
 SDC query that matches nothing   a false path to ``u_old_arbiter/grant_q_reg/D``  ``1 SDC queries match nothing``
 unconstrained endpoints          the SDC without the port budgets                 ``3254 unconstrained endpoints``
 illegal macro                    one SRAM moved onto its neighbour, turned R90    ``lies outside the core``, orientation ``MY R0 R90``, pairs fail
+overlapping macros               one SRAM moved 5 um onto its neighbour           ``overlaps``, 1590 cells in the keep-outs, pairs fail
 unconnected supply pin           ``VDD`` of one scan flop disconnected            ``1 supply pins are unconnected``
 ================================ ================================================ =====================================================================
 
