@@ -274,9 +274,11 @@ Inside the block, the top passes each load quarter to its slice on
 slice accepts it at an edge at which ``ld_valid`` and ``ld_ready`` are both
 high. ``ld_ready`` is high when the slice's one-entry load register is empty.
 
-The load register moves its entry into the write queue of its bank when that
-queue has room and no operation accepted before the load still has a read of
-that register quarter pending. A load entry that has waited in the load
+The load register moves its entry into the write queue of its bank at an edge
+at which that queue was empty and no operation accepted before the load still
+has a read of that register quarter pending. A write-back to the same register
+quarter, accepted at or after the load's edge while the load is still in the
+load register, drops the load (section 5.3), and ``ld_ready`` rises again. A load entry that has waited in the load
 register for four cycles raises the slice's ``issue_stall``, which lowers
 ``issue_ready`` of that slice for one cycle (section 4.2) and so frees one
 cycle in every bank.
