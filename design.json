@@ -34,7 +34,8 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=core_reset", "+test=reg_reset", "+test=bank", "+test=vmem", "+test=regport"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vrf_model.py",

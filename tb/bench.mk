@@ -1,0 +1,61 @@
+# ===========================================================================
+# bench.mk: testbench runs in Verilator and the simulator
+# ===========================================================================
+
+VERILATOR  ?= verilator
+PYTHON     ?= python3
+BENCH_DIR  := $(BUILD)/bench
+BENCH_TOP  := vrf_tb
+PERIOD_NS  := 0.938
+
+# sources and runs come from design.json, as sign-off reads them
+BENCH_RTL    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TB     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/icg.sv
+BENCH_SRC    := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
+BENCH_RUNS   := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+BENCH_BIN    := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+REFCHECK_RUN := +test=random +seed=1
+
+.PHONY: bench bench-sim refcheck
+
+$(BENCH_BIN): $(BENCH_SRC) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
+	  $(BENCH_SRC) > $(BENCH_DIR)/verilator.log 2>&1 || (tail -30 $(BENCH_DIR)/verilator.log; false)
+
+# Every run must end with BENCH PASS, as sign-off judges it. Lines starting
+# with "- " are Verilator's own closing report.
+bench: $(BENCH_BIN)
+	@status=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) $$(echo $$run | tr ',' ' ') +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$result" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then status=1; result="FAIL ($$log)"; fi; \
+	  printf "%-28s %6.2f s  %s\n" "$$run" $$(echo "$$end - $$start" | bc) "$$result"; \
+	done; exit $$status
+
+bench-sim:
+	@mkdir -p $(BENCH_DIR)/sim
+	@status=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/sim/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
+	  $(SIM) --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) --cache $(BENCH_DIR)/sim/cache \
+	    $(BENCH_SRC) $$(echo $$run | tr ',' ' ') +period_ns=$(PERIOD_NS) > $$log 2>&1 || status=1; \
+	  result=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	  if [ "$$result" != "BENCH PASS" ]; then status=1; result="FAIL ($$log)"; fi; \
+	  printf "%-28s %s\n" "$$run" "$$result"; \
+	done; exit $$status
+
+# The reference model replays one traced run and must also reject the same
+# trace with one operand bit flipped.
+refcheck: $(BENCH_BIN)
+	$(BENCH_BIN) $(REFCHECK_RUN) +trace +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/trace.log 2>&1
+	grep -v '^- ' $(BENCH_DIR)/trace.log | tail -1 | grep -qx "BENCH PASS"
+	$(PYTHON) model/vrf_model.py $(BENCH_DIR)/trace.log
+	$(PYTHON) model/vrf_model.py --flip-opnd 100 $(BENCH_DIR)/trace.log > $(BENCH_DIR)/refcheck_bad.log 2>&1; \
+	  test $$? -eq 1 && grep -q MISMATCH $(BENCH_DIR)/refcheck_bad.log
+	@echo "refcheck: model agrees with the bench and rejects the altered trace"

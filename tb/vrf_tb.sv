@@ -1,0 +1,1954 @@
+// ===========================================================================
+// vrf_tb.sv: self-checking testbench of the VRF block
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module vrf_tb;
+
+  // =========================================================================
+  // Ports and clocks
+  // =========================================================================
+
+  real period_ns = 0.938;
+
+  logic          clk = 1'b0;
+  logic          reg_clk = 1'b0;
+  logic          rst_n = 1'b0;
+  logic          reg_rst_n = 1'b0;
+
+  logic [3:0]    issue_valid = '0;
+  logic [255:0]  issue_op = '0;
+  wire  [3:0]    issue_ready;
+  logic [3:0]    wb_valid = '0;
+  logic [11:0]   wb_wave = '0;
+  logic [19:0]   wb_vgpr = '0;
+  logic [7:0]    wb_quarter = '0;
+  logic [1023:0] wb_data = '0;
+  logic          vmem_valid = 1'b0;
+  logic          vmem_store = 1'b0;
+  logic [7:0]    vmem_lane_en = '0;
+  logic [95:0]   vmem_addr = '0;
+  logic [255:0]  vmem_wdata = '0;
+  logic [1:0]    vmem_slice = '0;
+  logic [2:0]    vmem_wave = '0;
+  logic [4:0]    vmem_vgpr = '0;
+  logic [1:0]    vmem_quarter = '0;
+  wire           vmem_ready;
+  wire           vmem_done;
+  wire  [3:0]    opnd_valid;
+  wire  [31:0]   opnd_tag;
+  wire  [1023:0] opnd0_data;
+  wire  [1023:0] opnd1_data;
+  wire  [1023:0] opnd2_data;
+  logic          rp_req = 1'b0;
+  logic          rp_we = 1'b0;
+  logic [7:0]    rp_addr = '0;
+  logic [31:0]   rp_wdata = '0;
+  wire           rp_ack;
+  wire  [31:0]   rp_rdata;
+  logic          scan_en = 1'b0;
+  logic          scan_mode = 1'b0;
+  logic [35:0]   scan_in = '0;
+  wire  [35:0]   scan_out;
+
+  vrf_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .issue_valid  (issue_valid),
+    .issue_op     (issue_op),
+    .issue_ready  (issue_ready),
+    .wb_valid     (wb_valid),
+    .wb_wave      (wb_wave),
+    .wb_vgpr      (wb_vgpr),
+    .wb_quarter   (wb_quarter),
+    .wb_data      (wb_data),
+    .vmem_valid   (vmem_valid),
+    .vmem_store   (vmem_store),
+    .vmem_lane_en (vmem_lane_en),
+    .vmem_addr    (vmem_addr),
+    .vmem_wdata   (vmem_wdata),
+    .vmem_slice   (vmem_slice),
+    .vmem_wave    (vmem_wave),
+    .vmem_vgpr    (vmem_vgpr),
+    .vmem_quarter (vmem_quarter),
+    .vmem_ready   (vmem_ready),
+    .vmem_done    (vmem_done),
+    .opnd_valid   (opnd_valid),
+    .opnd_tag     (opnd_tag),
+    .opnd0_data   (opnd0_data),
+    .opnd1_data   (opnd1_data),
+    .opnd2_data   (opnd2_data),
+    .rp_req       (rp_req),
+    .rp_we        (rp_we),
+    .rp_addr      (rp_addr),
+    .rp_wdata     (rp_wdata),
+    .rp_ack       (rp_ack),
+    .rp_rdata     (rp_rdata),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The register-port clock starts at an odd offset so that its edges drift
+  // against the core clock.
+  initial begin
+    #3.71;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  int edge_n = 0;
+
+  always @(posedge clk) edge_n <= edge_n + 1;
+
+  // =========================================================================
+  // Constants from the interface specification
+  // =========================================================================
+
+  localparam int          LATENCY       = 8;
+  localparam int          SPACING       = 4;
+  localparam int          WB_FREE_LAST  = 5;
+  localparam bit [31:0]   ID_VALUE      = 32'h5652_4630;
+  localparam bit [7:0]    A_ID          = 8'h00;
+  localparam bit [7:0]    A_SCRATCH     = 8'h04;
+  localparam bit [7:0]    A_REPLAY0     = 8'h08;
+  localparam bit [7:0]    A_LDSD_WAIT   = 8'h18;
+  localparam bit [7:0]    A_VMEM_COUNT  = 8'h1C;
+  localparam bit [7:0]    A_STATUS      = 8'h20;
+  localparam int          RP_ACK_EDGES  = 8;
+  localparam int          THROUGHPUT_TARGET = 4010;
+
+  // Completion bound of a store that is the oldest request. A lane waits 8
+  // cycles before the LDS hold, the hold lowers issue_ready one cycle later,
+  // and the missing issue frees the bank two edges after that. With the
+  // request and return registers on either side this gives 8 + 1 + 3 + 4.
+  localparam int          STORE_BOUND   = 16;
+  localparam int          VMEM_BOUND    = 64;
+
+  // =========================================================================
+  // Run control
+  // =========================================================================
+
+  string     test_name = "workload";
+  bit        trace_on = 1'b0;
+  bit        debug_on = 1'b0;
+  int        seed = 1;
+  int        errors = 0;
+  bit [63:0] rng = 64'h9E37_79B9_7F4A_7C15;
+  event      sampled;
+
+  function automatic bit [31:0] rnd();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[31:0];
+  endfunction
+
+  function automatic int rnd_below(int n);
+    return int'(rnd() % n);
+  endfunction
+
+  function automatic bit [255:0] rnd256();
+    bit [255:0] value;
+    for (int i = 0; i < 8; i++) value[32*i +: 32] = rnd();
+    return value;
+  endfunction
+
+  function automatic void fail(string what);
+    errors++;
+    $display("BENCH FAIL edge %0d: %s", edge_n, what);
+    $error("%s", what);
+    if (errors >= 10) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // =========================================================================
+  // Operation fields
+  // =========================================================================
+
+  localparam bit [1:0] K_NONE   = 2'd0;
+  localparam bit [1:0] K_VGPR   = 2'd1;
+  localparam bit [1:0] K_LDS    = 2'd2;
+  localparam bit [1:0] K_SCALAR = 2'd3;
+
+  function automatic bit [1:0] src_kind(bit [63:0] op, int k);
+    return op[40 + 7*k +: 2];
+  endfunction
+
+  function automatic bit [4:0] src_vgpr(bit [63:0] op, int k);
+    return op[35 + 7*k +: 5];
+  endfunction
+
+  function automatic bit [63:0] make_op(bit [31:0] imm, bit [2:0] wave,
+                                        bit [1:0] k0, bit [4:0] v0,
+                                        bit [1:0] k1, bit [4:0] v1,
+                                        bit [1:0] k2, bit [4:0] v2,
+                                        bit [7:0] tag);
+    return {tag, k2, v2, k1, v1, k0, v0, wave, imm};
+  endfunction
+
+  function automatic int reg_index(bit [2:0] wave, bit [4:0] vgpr);
+    return {wave, vgpr};
+  endfunction
+
+  function automatic int bank_of(int r, int q);
+    return (r[4:0] + r[7:5] + q) % 4;
+  endfunction
+
+  // =========================================================================
+  // Shadow state
+  // =========================================================================
+
+  bit [255:0] vgpr       [4][256][4];
+  bit         vgpr_known [4][256][4];
+  bit         vgpr_forbid_on [4][256][4];
+  bit [255:0] vgpr_forbid    [4][256][4];
+  bit [31:0]  lds        [4096];
+  bit         lds_known  [4096];
+
+  typedef struct packed {
+    bit         store;
+    bit [7:0]   lane_en;
+    bit [95:0]  addr;
+    bit [255:0] wdata;
+    bit [1:0]   slice;
+    bit [2:0]   wave;
+    bit [4:0]   vgpr;
+    bit [1:0]   quarter;
+  } vmem_req_t;
+
+  typedef struct packed {
+    vmem_req_t  req;
+    bit [255:0] load_data;
+    bit         load_known;
+    bit [31:0]  accept_edge;
+  } vmem_out_t;
+
+  typedef struct packed {
+    bit [31:0]  not_before;
+    bit [63:0]  op;
+  } issue_item_t;
+
+  typedef struct packed {
+    bit         on_ready;
+    bit [2:0]   wave;
+    bit [4:0]   vgpr;
+    bit [1:0]   quarter;
+    bit [255:0] data;
+  } wb_item_t;
+
+  issue_item_t iq [4][$];
+  wb_item_t    wq [4][$];
+  vmem_req_t   mq [$];
+  vmem_out_t   vq [$];
+
+  // pending operations, oldest at head
+  int          pend_head [4];
+  int          pend_tail [4];
+  int          pend_edge [4][4];
+  bit [63:0]   pend_op   [4][4];
+  bit [255:0]  pend_alt  [4][4][3][4][6];
+  int          pend_nalt [4][4][3][4];
+  bit          pend_forbid_on [4][4][3][4];
+  bit [255:0]  pend_forbid    [4][4][3][4];
+  bit          pend_lds_any [4][4];
+  bit          pend_lds_known [4][4];
+  bit [31:0]   pend_lds_alt [4][4][16];
+  int          pend_lds_n   [4][4];
+  bit [31:0]   pend_lds_seen [4][4];
+
+  // per-register history used by the generators
+  int          last_read  [4][256];
+  int          last_write [4][256];
+  bit          load_pending [4][256];
+
+  // sampled outputs and port state
+  bit [3:0]    ready_now;
+  bit [3:0]    ready_prev;
+  bit          vready_now;
+  bit          vready_prev;
+  bit [3:0]    wb_open;
+  int          last_accept [4];
+  bit [3:0]    have_last;
+  bit [7:0]    last_tag  [4];
+  bit [767:0]  last_data [4];
+  bit          core_running = 1'b0;
+  int          reset_edges = 0;
+  int          release_edge = 0;
+  bit [3:0]    ready_seen;
+
+  // counts
+  int          ops_accepted [4];
+  int          ops_checked [4];
+  int          quarters_checked = 0;
+  int          wb_accepted_total = 0;
+  int          wb_ignored_total = 0;
+  int          vm_accept_total = 0;
+  int          vm_done_total = 0;
+  int          vm_prev_done_edge = 0;
+  int          store_latency_max = 0;
+  int          last_vm_done_edge = -1;
+  int          last_done_slice_edge = -1;
+
+  // LDS-direct arbitration predictor
+  bit          ldsd_pend  [4];
+  bit [11:0]   ldsd_addr  [4];
+  int          ldsd_age   [4];
+  int          ldsd_wait_total = 0;
+
+  initial begin
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      pend_head[s] = 0;
+      pend_tail[s] = 0;
+      last_accept[s] = -100;
+      ops_accepted[s] = 0;
+      ops_checked[s] = 0;
+      ldsd_pend[s] = 1'b0;
+      ldsd_addr[s] = '0;
+      ldsd_age[s] = 0;
+      /*verilator unroll_disable*/
+      for (int r = 0; r < 256; r++) begin
+        last_read[s][r] = -100;
+        last_write[s][r] = -100;
+        load_pending[s][r] = 1'b0;
+        /*verilator unroll_disable*/
+        for (int q = 0; q < 4; q++) begin
+          vgpr[s][r][q] = '0;
+          vgpr_known[s][r][q] = 1'b0;
+          vgpr_forbid_on[s][r][q] = 1'b0;
+          vgpr_forbid[s][r][q] = '0;
+        end
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int a = 0; a < 4096; a++) begin
+      lds[a] = '0;
+      lds_known[a] = 1'b0;
+    end
+    ready_now = '0;
+    ready_prev = '0;
+    vready_now = 1'b0;
+    vready_prev = 1'b0;
+    wb_open = '0;
+    have_last = '0;
+    ready_seen = '0;
+  end
+
+  // =========================================================================
+  // Scoreboard
+  // =========================================================================
+
+  function automatic bit [31:0] lane_addr(vmem_req_t req, int i);
+    return {20'd0, req.addr[12*i +: 12]};
+  endfunction
+
+  // value a store leaves in one dword, the highest enabled lane winning
+  function automatic bit store_hits(vmem_req_t req, int a, output bit [31:0] value);
+    bit hit = 1'b0;
+    value = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (req.lane_en[i] && lane_addr(req, i) == a) begin
+        hit = 1'b1;
+        value = req.wdata[32*i +: 32];
+      end
+    end
+    return hit;
+  endfunction
+
+  function automatic void add_lds_alt(int s, int e, bit [31:0] value);
+    for (int j = 0; j < pend_lds_n[s][e]; j++)
+      if (pend_lds_alt[s][e][j] == value) return;
+    if (pend_lds_n[s][e] < 16) begin
+      pend_lds_alt[s][e][pend_lds_n[s][e]] = value;
+      pend_lds_n[s][e]++;
+    end
+  endfunction
+
+  function automatic void write_vgpr(int s, int r, int q, bit [255:0] data, bit known,
+                                     int at, bit is_wb);
+    vgpr[s][r][q] = data;
+    vgpr_known[s][r][q] = known;
+    vgpr_forbid_on[s][r][q] = 1'b0;
+    if (!is_wb) return;
+    /*verilator unroll_disable*/
+    for (int p = pend_head[s]; p < pend_tail[s]; p++) begin
+      int e = p % 4;
+      int age = at - pend_edge[s][e];
+      if (age >= 1 && age <= WB_FREE_LAST) begin
+        for (int k = 0; k < 3; k++) begin
+          if (src_kind(pend_op[s][e], k) == K_VGPR &&
+              reg_index(pend_op[s][e][34:32], src_vgpr(pend_op[s][e], k)) == r &&
+              pend_nalt[s][e][k][q] > 0 && pend_nalt[s][e][k][q] < 6) begin
+            pend_alt[s][e][k][q][pend_nalt[s][e][k][q]] = data;
+            pend_nalt[s][e][k][q]++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void accept_op(int s, int at, bit [63:0] op);
+    int e = pend_tail[s] % 4;
+    bit [11:0] a = op[11:0];
+    bit [31:0] value;
+    if (pend_tail[s] - pend_head[s] >= 4) fail($sformatf("slice %0d: more than four operations in flight", s));
+    pend_tail[s]++;
+    pend_edge[s][e] = at;
+    pend_op[s][e] = op;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3; k++) begin
+      for (int q = 0; q < 4; q++) begin
+        int r = reg_index(op[34:32], src_vgpr(op, k));
+        pend_nalt[s][e][k][q] = vgpr_known[s][r][q] ? 1 : 0;
+        pend_alt[s][e][k][q][0] = vgpr[s][r][q];
+        pend_forbid_on[s][e][k][q] = vgpr_forbid_on[s][r][q];
+        pend_forbid[s][e][k][q] = vgpr_forbid[s][r][q];
+        if (src_kind(op, k) == K_VGPR) last_read[s][r] = at;
+      end
+    end
+    pend_lds_any[s][e] = 1'b0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3; k++)
+      if (src_kind(op, k) == K_LDS) pend_lds_any[s][e] = 1'b1;
+    pend_lds_n[s][e] = 0;
+    pend_lds_known[s][e] = lds_known[a];
+    if (pend_lds_any[s][e]) begin
+      add_lds_alt(s, e, lds[a]);
+      foreach (vq[i])
+        if (vq[i].req.store && store_hits(vq[i].req, a, value)) add_lds_alt(s, e, value);
+      ldsd_pend[s] = 1'b1;
+      ldsd_addr[s] = a;
+      ldsd_age[s] = at;
+    end
+    ops_accepted[s]++;
+    last_accept[s] = at;
+    if (trace_on) $display("TRACE %0d ISS %0d %016h", at, s, op);
+  endfunction
+
+  // one edge of the LDS-direct arbitration of section 7.2
+  function automatic void ldsd_step(int at);
+    bit waiting = 1'b0;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 16; b++) begin
+      int winner = -1;
+      for (int s = 0; s < 4; s++) begin
+        if (ldsd_pend[s] && ldsd_age[s] + 2 <= at && ldsd_addr[s][3:0] == b) begin
+          if (winner < 0 || ldsd_age[s] < ldsd_age[winner]) winner = s;
+        end
+      end
+      if (winner >= 0) begin
+        bit [11:0] a = ldsd_addr[winner];
+        for (int s = 0; s < 4; s++)
+          if (ldsd_pend[s] && ldsd_age[s] + 2 <= at && ldsd_addr[s] == a) ldsd_pend[s] = 1'b0;
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      if (ldsd_pend[s] && ldsd_age[s] + 2 <= at) waiting = 1'b1;
+    if (waiting) ldsd_wait_total++;
+  endfunction
+
+  function automatic void accept_vmem(int at, vmem_req_t req);
+    vmem_out_t entry;
+    bit [31:0] value;
+    entry.req = req;
+    entry.accept_edge = at;
+    entry.load_data = '0;
+    entry.load_known = 1'b1;
+    if (!req.store) begin
+      for (int i = 0; i < 8; i++) begin
+        if (req.lane_en[i]) begin
+          entry.load_data[32*i +: 32] = lds[lane_addr(req, i)];
+          if (!lds_known[lane_addr(req, i)]) entry.load_known = 1'b0;
+        end
+      end
+    end else begin
+      for (int s = 0; s < 4; s++)
+        for (int p = pend_head[s]; p < pend_tail[s]; p++)
+          if (pend_lds_any[s][p % 4] && store_hits(req, pend_op[s][p % 4][11:0], value))
+            add_lds_alt(s, p % 4, value);
+    end
+    vq.push_back(entry);
+    vm_accept_total++;
+    if (trace_on)
+      $display("TRACE %0d VM %0d %02h %024h %064h %0d %0d %0d %0d", at, req.store, req.lane_en,
+               req.addr, req.wdata, req.slice, req.wave, req.vgpr, req.quarter);
+  endfunction
+
+  function automatic void finish_vmem(int at, output vmem_out_t entry, output bit is_store);
+    int start;
+    is_store = 1'b0;
+    entry = '0;
+    if (vq.size() == 0) begin
+      fail("vmem_done with no request outstanding");
+      return;
+    end
+    entry = vq.pop_front();
+    is_store = entry.req.store;
+    start = int'(entry.accept_edge);
+    if (vm_prev_done_edge > start) start = vm_prev_done_edge;
+    if (is_store) begin
+      if (at - start > store_latency_max) store_latency_max = at - start;
+      if (at - start > STORE_BOUND)
+        fail($sformatf("store accepted at edge %0d completed after %0d cycles, bound %0d",
+                       entry.accept_edge, at - start, STORE_BOUND));
+    end
+    vm_prev_done_edge = at;
+    vm_done_total++;
+    last_vm_done_edge = at;
+    if (trace_on) $display("TRACE %0d DONE", at);
+    if (!is_store) begin
+      int r = reg_index(entry.req.wave, entry.req.vgpr);
+      write_vgpr(entry.req.slice, r, entry.req.quarter, entry.load_data, entry.load_known, at, 1'b0);
+      load_pending[entry.req.slice][r] = 1'b0;
+      last_done_slice_edge = at;
+    end
+  endfunction
+
+  function automatic void apply_store(vmem_req_t req);
+    for (int i = 0; i < 8; i++) begin
+      if (req.lane_en[i]) begin
+        lds[lane_addr(req, i)] = req.wdata[32*i +: 32];
+        lds_known[lane_addr(req, i)] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic bit [255:0] opnd_slice(int k, int s);
+    if (k == 0) return opnd0_data[256*s +: 256];
+    if (k == 1) return opnd1_data[256*s +: 256];
+    return opnd2_data[256*s +: 256];
+  endfunction
+
+  function automatic void check_quarter(int s, int e, int q);
+    bit [63:0]  op = pend_op[s][e];
+    bit [255:0] actual;
+    bit [31:0]  broadcast;
+    bit         ok;
+    string      where;
+    where = $sformatf("slice %0d op %016h accepted at edge %0d quarter %0d", s, op, pend_edge[s][e], q);
+    if (opnd_tag[8*s +: 8] !== op[63:56])
+      fail($sformatf("%s: tag %h, expected %h", where, opnd_tag[8*s +: 8], op[63:56]));
+    broadcast = op[31:0];
+    if (pend_lds_any[s][e]) begin
+      if (q == 0) begin
+        pend_lds_seen[s][e] = '0;
+        for (int k = 0; k < 3; k++)
+          if (src_kind(op, k) == K_LDS || src_kind(op, k) == K_SCALAR) pend_lds_seen[s][e] = opnd_slice(k, s)[31:0];
+        ok = 1'b0;
+        for (int j = 0; j < pend_lds_n[s][e]; j++)
+          if (pend_lds_alt[s][e][j] == pend_lds_seen[s][e]) ok = 1'b1;
+        if (!pend_lds_known[s][e] && pend_lds_n[s][e] <= 1)
+          fail($sformatf("%s: LDS dword %03h read before it was written", where, op[11:0]));
+        else if (!ok)
+          fail($sformatf("%s: LDS-direct value %h is none of the %0d allowed (first %h)", where,
+                         pend_lds_seen[s][e], pend_lds_n[s][e], pend_lds_alt[s][e][0]));
+      end
+      broadcast = pend_lds_seen[s][e];
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3; k++) begin
+      actual = opnd_slice(k, s);
+      case (src_kind(op, k))
+        K_NONE:
+          if (actual !== '0) fail($sformatf("%s: source %0d of kind none is %h", where, k, actual));
+        K_VGPR: begin
+          ok = 1'b0;
+          for (int j = 0; j < pend_nalt[s][e][k][q]; j++)
+            if (actual === pend_alt[s][e][k][q][j]) ok = 1'b1;
+          if (pend_nalt[s][e][k][q] == 0) begin
+            if (!pend_forbid_on[s][e][k][q])
+              fail($sformatf("%s: source %0d reads a register quarter never written", where, k));
+            else if (actual === pend_forbid[s][e][k][q])
+              fail($sformatf("%s: source %0d shows a write-back that should have been ignored", where, k));
+          end else if (!ok)
+            fail($sformatf("%s: source %0d is %h, expected %h (%0d values allowed)", where, k, actual,
+                           pend_alt[s][e][k][q][0], pend_nalt[s][e][k][q]));
+        end
+        default:
+          if (actual !== {8{broadcast}})
+            fail($sformatf("%s: source %0d is %h, expected %h in every lane", where, k, actual, broadcast));
+      endcase
+    end
+    quarters_checked++;
+  endfunction
+
+  function automatic void check_operands(int at);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      bit due = 1'b0;
+      int e = pend_head[s] % 4;
+      int q = 0;
+      bit [767:0] now_data;
+      if (pend_tail[s] > pend_head[s]) begin
+        q = at - pend_edge[s][e] - LATENCY;
+        due = q >= 0 && q <= 3;
+      end
+      now_data = {opnd2_data[256*s +: 256], opnd1_data[256*s +: 256], opnd0_data[256*s +: 256]};
+      if (opnd_valid[s] === 1'b1 && trace_on)
+        $display("TRACE %0d OPND %0d %02h %064h %064h %064h", at, s, opnd_tag[8*s +: 8],
+                 opnd0_data[256*s +: 256], opnd1_data[256*s +: 256], opnd2_data[256*s +: 256]);
+      if (due) begin
+        if (opnd_valid[s] !== 1'b1)
+          fail($sformatf("slice %0d: opnd_valid low for quarter %0d of the operation accepted at edge %0d",
+                         s, q, pend_edge[s][e]));
+        else
+          check_quarter(s, e, q);
+        if (q == 3) begin
+          pend_head[s]++;
+          ops_checked[s]++;
+        end
+      end else begin
+        if (opnd_valid[s] !== 1'b0)
+          fail($sformatf("slice %0d: opnd_valid is %b with no quarter due", s, opnd_valid[s]));
+        else if (have_last[s] && (opnd_tag[8*s +: 8] !== last_tag[s] || now_data !== last_data[s]))
+          fail($sformatf("slice %0d: operand outputs changed while opnd_valid was low", s));
+      end
+      if (opnd_valid[s] === 1'b1) begin
+        have_last[s] = 1'b1;
+        last_tag[s] = opnd_tag[8*s +: 8];
+        last_data[s] = now_data;
+      end
+    end
+  endfunction
+
+  function automatic void core_reset_state();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      pend_head[s] = pend_tail[s];
+      ldsd_pend[s] = 1'b0;
+      for (int r = 0; r < 256; r++) begin
+        load_pending[s][r] = 1'b0;
+        for (int q = 0; q < 4; q++) vgpr_known[s][r][q] = 1'b0;
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int a = 0; a < 4096; a++) lds_known[a] = 1'b0;
+    vq.delete();
+    wb_open = '0;
+    have_last = '0;
+    ready_seen = '0;
+    vm_prev_done_edge = 0;
+  endfunction
+
+  // Runs at every falling edge of clk, after edge n, before new inputs.
+  function automatic void monitor();
+    int          n = edge_n;
+    bit [3:0]    accepted;
+    bit          vm_accepted;
+    vmem_out_t   done_entry;
+    bit          done_store = 1'b0;
+    bit          done_now;
+
+    if (!rst_n) begin
+      if (core_running) core_reset_state();
+      core_running = 1'b0;
+      reset_edges++;
+      ready_now = '0;
+      ready_prev = '0;
+      vready_now = 1'b0;
+      vready_prev = 1'b0;
+      for (int s = 0; s < 4; s++)
+        if (wb_valid[s] && !vgpr_known[s][reg_index(wb_wave[3*s +: 3], wb_vgpr[5*s +: 5])][wb_quarter[2*s +: 2]]) begin
+          vgpr_forbid_on[s][reg_index(wb_wave[3*s +: 3], wb_vgpr[5*s +: 5])][wb_quarter[2*s +: 2]] = 1'b1;
+          vgpr_forbid[s][reg_index(wb_wave[3*s +: 3], wb_vgpr[5*s +: 5])][wb_quarter[2*s +: 2]] = wb_data[256*s +: 256];
+          wb_ignored_total++;
+        end
+      if (debug_on) $display("DEBUG %0d core reset, ready %b", n, issue_ready);
+      if (reset_edges >= 3) begin
+        if (issue_ready !== 4'b0) fail($sformatf("issue_ready is %b in core reset", issue_ready));
+        if (vmem_ready !== 1'b0) fail("vmem_ready high in core reset");
+        if (opnd_valid !== 4'b0) fail($sformatf("opnd_valid is %b in core reset", opnd_valid));
+        if (vmem_done !== 1'b0) fail("vmem_done high in core reset");
+      end
+      return;
+    end
+
+    if (!core_running) begin
+      core_running = 1'b1;
+      release_edge = n;
+      reset_edges = 0;
+    end
+
+    // transfers at edge n
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) accepted[s] = issue_valid[s] && ready_prev[s];
+    vm_accepted = vmem_valid && vready_prev;
+    done_now = vmem_done === 1'b1;
+    if (vmem_done !== 1'b0 && vmem_done !== 1'b1) fail("vmem_done unknown");
+
+    // loads complete before write-backs of the same edge, which win
+    if (done_now) begin
+      finish_vmem(n, done_entry, done_store);
+    end
+
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      if (wb_valid[s]) begin
+        int r = reg_index(wb_wave[3*s +: 3], wb_vgpr[5*s +: 5]);
+        int q = wb_quarter[2*s +: 2];
+        if (wb_open[s]) begin
+          write_vgpr(s, r, q, wb_data[256*s +: 256], 1'b1, n, 1'b1);
+          wb_accepted_total++;
+          if (trace_on) $display("TRACE %0d WB %0d %0d %0d %0d %064h", n, s, wb_wave[3*s +: 3],
+                                 wb_vgpr[5*s +: 5], q, wb_data[256*s +: 256]);
+        end else if (!vgpr_known[s][r][q]) begin
+          if (debug_on) $display("DEBUG %0d ignored wb slice %0d reg %0d q %0d", n, s, r, q);
+          vgpr_forbid_on[s][r][q] = 1'b1;
+          vgpr_forbid[s][r][q] = wb_data[256*s +: 256];
+          wb_ignored_total++;
+        end
+      end
+    end
+
+    ldsd_step(n);
+
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      if (accepted[s]) accept_op(s, n, issue_op[64*s +: 64]);
+
+    // a store completing now is still free for an operation accepted now
+    if (done_now && done_store) begin
+      for (int s = 0; s < 4; s++) begin
+        bit [31:0] value;
+        int        e = (pend_tail[s] - 1) % 4;
+        if (accepted[s] && pend_lds_any[s][e] && store_hits(done_entry.req, pend_op[s][e][11:0], value))
+          add_lds_alt(s, e, value);
+      end
+      apply_store(done_entry.req);
+    end
+
+    if (vm_accepted) begin
+      vmem_req_t req;
+      req = {vmem_store, vmem_lane_en, vmem_addr, vmem_wdata, vmem_slice, vmem_wave, vmem_vgpr, vmem_quarter};
+      accept_vmem(n, req);
+    end
+
+    // outputs of the cycle after edge n
+    if ($isunknown(issue_ready) || $isunknown(vmem_ready) || $isunknown(opnd_valid))
+      fail($sformatf("unknown handshake output: issue_ready %b vmem_ready %b opnd_valid %b",
+                     issue_ready, vmem_ready, opnd_valid));
+    ready_now = issue_ready;
+    vready_now = vmem_ready === 1'b1;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      if (ready_now[s] && n - last_accept[s] < SPACING - 1)
+        fail($sformatf("slice %0d: issue_ready high %0d cycles after an accept", s, n - last_accept[s]));
+      if (debug_on && gen_workload && !ready_now[s] && n - last_accept[s] >= SPACING - 1 && ready_seen[s])
+        $display("DEBUG %0d slice %0d issue_ready low %0d edges after its last accept", n, s, n - last_accept[s]);
+      if (ready_now[s] && !ready_seen[s]) begin
+        ready_seen[s] = 1'b1;
+        if (debug_on) $display("DEBUG %0d slice %0d ready first high, release at %0d", n, s, release_edge);
+        if (n - release_edge > 5)
+          fail($sformatf("slice %0d: issue_ready first high %0d edges after the core reset release",
+                         s, n - release_edge + 1));
+      end
+    end
+    check_operands(n);
+
+    ready_prev = ready_now;
+    vready_prev = vready_now;
+    wb_open = wb_open | ready_now;
+  endfunction
+
+  // =========================================================================
+  // Input drivers and traffic generators
+  // =========================================================================
+
+  int  issue_pct = 100;
+  int  vmem_pct = 100;
+  bit  gen_workload = 1'b0;
+  bit  gen_random = 1'b0;
+  int  lds_span = 4096;
+  int  wl_target = 1000;
+  int  wl_issued [4];
+  int  wl_first [4];
+  int  wl_last [4];
+  int  wl_fallback = 0;
+  int  wb_period [4];
+  int  rnd_ops_left [4];
+  int  rnd_vmem_left = 0;
+  bit  rnd_wb_on = 1'b0;
+
+  function automatic bit reg_readable(int s, int r, int at);
+    for (int q = 0; q < 4; q++)
+      if (!vgpr_known[s][r][q]) return 1'b0;
+    return !load_pending[s][r] && last_write[s][r] <= at;
+  endfunction
+
+  function automatic void push_wb_register(int s, int r, int first_edge);
+    /*verilator unroll_disable*/
+    for (int q = 0; q < 4; q++)
+      wq[s].push_back('{on_ready: 1'b0, wave: r[7:5], vgpr: r[4:0], quarter: q[1:0], data: rnd256()});
+    last_write[s][r] = first_edge + 3;
+  endfunction
+
+  // Workload traffic. Each operation reads three registers of different bank
+  // classes ((v + w) mod 4), so every bank serves three reads in the four
+  // cycles of one operation and has one cycle left. Write-backs fill three of
+  // those four free cycles (a whole register in every period but the fourth,
+  // and every fourth operation has an LDS-direct source in place of its third
+  // register, which frees another), and one load per slice in 16 cycles takes
+  // part of what is left. LDS-direct dwords and load lanes are spread over the
+  // LDS banks, so no vector-memory lane waits long enough for the LDS hold.
+  function automatic void workload_step();
+    int n = edge_n;
+    int r;
+    bit found;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      if (wq[s].size() == 0 && n % 4 == 0 && wl_issued[s] < wl_target) begin
+        wb_period[s]++;
+        if (wb_period[s] % 4 != 3) begin
+          found = 1'b0;
+          for (int t = 0; t < 16 && !found; t++) begin
+            r = rnd_below(256);
+            found = last_read[s][r] <= n - WB_FREE_LAST && !load_pending[s][r] && last_write[s][r] < n;
+          end
+          if (found) push_wb_register(s, r, n + 1);
+        end
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      if (ready_now[s] && iq[s].size() == 0 && wl_issued[s] < wl_target) begin
+        int          i = wl_issued[s];
+        bit [2:0]    w = rnd_below(8);
+        bit [1:0]    kind [3];
+        bit [4:0]    v [3];
+        bit [31:0]   imm = rnd();
+        for (int j = 0; j < 3; j++) begin
+          int cls = (i + j) % 4;
+          kind[j] = K_VGPR;
+          v[j] = '0;
+          if (j == 2 && i % 4 == 3) begin
+            kind[j] = K_LDS;
+            imm[11:0] = rnd_below(1024);
+          end else begin
+            found = 1'b0;
+            for (int t = 0; t < 24 && !found; t++) begin
+              v[j] = ((cls - w + 8) % 4) + 4 * rnd_below(8);
+              found = reg_readable(s, reg_index(w, v[j]), n + 1);
+            end
+            if (!found) begin
+              kind[j] = K_SCALAR;
+              wl_fallback++;
+            end
+          end
+        end
+        iq[s].push_back('{not_before: 0, op: make_op(imm, w, kind[0], v[0], kind[1], v[1], kind[2], v[2], rnd())});
+        for (int j = 0; j < 3; j++)
+          if (kind[j] == K_VGPR) last_read[s][reg_index(w, v[j])] = n + 1;
+        if (i == 0) wl_first[s] = n + 1;
+        if (i == wl_target - 1) wl_last[s] = n + 1;
+        wl_issued[s]++;
+      end
+    end
+    if (mq.size() == 0 && n % 4 == 0 && wl_issued[(n / 4) % 4] < wl_target) begin
+      int        s = (n / 4) % 4;
+      vmem_req_t req;
+      int        b0 = rnd_below(16);
+      found = 1'b0;
+      for (int t = 0; t < 16 && !found; t++) begin
+        r = rnd_below(256);
+        found = last_read[s][r] <= n - 8 && !load_pending[s][r] && last_write[s][r] < n;
+      end
+      if (found) begin
+        req = '0;
+        req.lane_en = rnd_below(4) == 0 ? 8'(rnd() | 1) : 8'hFF;
+        for (int i = 0; i < 8; i++) req.addr[12*i +: 12] = 12'(16 * rnd_below(64) + (b0 + i) % 16);
+        req.wdata = rnd256();
+        req.slice = s;
+        req.wave = r[7:5];
+        req.vgpr = r[4:0];
+        req.quarter = rnd_below(4);
+        load_pending[s][r] = 1'b1;
+        mq.push_back(req);
+      end
+    end
+  endfunction
+
+  function automatic bit vmem_overlaps(vmem_req_t req);
+    bit [31:0] unused;
+    foreach (vq[j]) begin
+      for (int i = 0; i < 8; i++) begin
+        if (!req.lane_en[i]) continue;
+        if (vq[j].req.store && store_hits(vq[j].req, lane_addr(req, i), unused)) return 1'b1;
+        if (req.store) begin
+          for (int k = 0; k < 8; k++)
+            if (vq[j].req.lane_en[k] && lane_addr(vq[j].req, k) == lane_addr(req, i)) return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic vmem_req_t random_vmem();
+    vmem_req_t req;
+    req = '0;
+    req.store = rnd_below(100) < 40;
+    req.lane_en = rnd_below(100) < 70 ? 8'hFF : 8'(rnd() | 8'h10);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      req.addr[12*i +: 12] = rnd_below(lds_span);
+      if (i > 0 && rnd_below(100) < 12) req.addr[12*i +: 12] = req.addr[12*rnd_below(i) +: 12];
+    end
+    req.wdata = rnd256();
+    req.slice = rnd_below(4);
+    req.wave = rnd_below(8);
+    req.vgpr = rnd_below(32);
+    req.quarter = rnd_below(4);
+    return req;
+  endfunction
+
+  function automatic bit [1:0] random_kind();
+    int pick = rnd_below(100);
+    if (pick < 70) return K_VGPR;
+    if (pick < 80) return K_LDS;
+    if (pick < 90) return K_SCALAR;
+    return K_NONE;
+  endfunction
+
+  function automatic bit [63:0] random_op(int s);
+    bit [2:0]  w = rnd_below(8);
+    bit [1:0]  kind [3];
+    bit [4:0]  v [3];
+    bit [31:0] imm = rnd();
+    bit        found;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 3; j++) begin
+      kind[j] = random_kind();
+      v[j] = rnd_below(32);
+      if (kind[j] == K_VGPR) begin
+        found = 1'b0;
+        for (int t = 0; t < 12 && !found; t++) begin
+          v[j] = (j > 0 && rnd_below(100) < 40) ? 5'(((v[0] + 4 * rnd_below(8)) % 32)) : 5'(rnd_below(32));
+          found = 1'b1;
+          for (int q = 0; q < 4; q++)
+            if (!vgpr_known[s][reg_index(w, v[j])][q]) found = 1'b0;
+        end
+        if (!found) kind[j] = K_SCALAR;
+      end
+    end
+    imm[11:0] = rnd_below(lds_span);
+    return make_op(imm, w, kind[0], v[0], kind[1], v[1], kind[2], v[2], rnd());
+  endfunction
+
+  function automatic void random_step();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      if (iq[s].size() == 0 && rnd_ops_left[s] > 0) begin
+        iq[s].push_back('{not_before: 0, op: random_op(s)});
+        rnd_ops_left[s]--;
+      end
+      if (rnd_wb_on && wq[s].size() == 0) begin
+        push_wb_register(s, rnd_below(256), edge_n + 1);
+        if (rnd_below(100) < 30) begin
+          int k = rnd_below(3);
+          wb_item_t item = wq[s][k];
+          wq[s][k].quarter = wq[s][3].quarter;
+          wq[s][k].data = wq[s][3].data;
+          wq[s][3] = item;
+        end
+      end
+    end
+    if (mq.size() == 0 && rnd_vmem_left > 0 && rnd_below(100) < 60) begin
+      vmem_req_t req;
+      for (int t = 0; t < 4; t++) begin
+        req = random_vmem();
+        if (!vmem_overlaps(req)) begin
+          mq.push_back(req);
+          rnd_vmem_left--;
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // New inputs for the next edge, driven a quarter period after the falling edge.
+  function automatic void drive();
+    if (gen_workload) workload_step();
+    if (gen_random) random_step();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      if (iq[s].size() > 0 && int'(iq[s][0].not_before) <= edge_n && rnd_below(100) < issue_pct) begin
+        issue_valid[s] = 1'b1;
+        issue_op[64*s +: 64] = iq[s][0].op;
+      end else begin
+        issue_valid[s] = 1'b0;
+        issue_op[64*s +: 64] = {rnd(), rnd()};
+      end
+      if (wq[s].size() > 0 && (!wq[s][0].on_ready || ready_now[s])) begin
+        wb_item_t item = wq[s].pop_front();
+        wb_valid[s] = 1'b1;
+        wb_wave[3*s +: 3] = item.wave;
+        wb_vgpr[5*s +: 5] = item.vgpr;
+        wb_quarter[2*s +: 2] = item.quarter;
+        wb_data[256*s +: 256] = item.data;
+      end else begin
+        wb_valid[s] = 1'b0;
+        wb_wave[3*s +: 3] = rnd();
+        wb_vgpr[5*s +: 5] = rnd();
+        wb_quarter[2*s +: 2] = rnd();
+        wb_data[256*s +: 256] = rnd256();
+      end
+    end
+    if (mq.size() > 0 && (vmem_valid || rnd_below(100) < vmem_pct)) begin
+      vmem_valid = 1'b1;
+      {vmem_store, vmem_lane_en, vmem_addr, vmem_wdata, vmem_slice, vmem_wave, vmem_vgpr, vmem_quarter} = mq[0];
+    end else begin
+      vmem_valid = 1'b0;
+      {vmem_store, vmem_lane_en, vmem_addr, vmem_wdata, vmem_slice, vmem_wave, vmem_vgpr, vmem_quarter} =
+        {rnd256(), rnd256()};
+    end
+  endfunction
+
+  // pops what the edge just accepted
+  function automatic void retire_inputs();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      if (issue_valid[s] && ready_prev[s] && rst_n && iq[s].size() > 0) void'(iq[s].pop_front());
+    if (vmem_valid && vready_prev && rst_n && mq.size() > 0) void'(mq.pop_front());
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      retire_inputs();
+      monitor();
+      -> sampled;
+      #(period_ns / 4.0);
+      drive();
+    end
+  end
+
+  // =========================================================================
+  // Register port host
+  // =========================================================================
+
+  bit [31:0] scratch_value = '0;
+  bit [31:0] scratch_other = '0;
+  bit        scratch_either = 1'b0;
+  int        rp_accesses = 0;
+  int        reg_reset_edges = 0;
+  int        reg_high_edges = 0;
+  int        core_low_edges = 0;
+  bit        rp_ack_prev = 1'b0;
+
+  always @(negedge reg_clk) begin
+    reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
+    reg_high_edges = reg_rst_n ? reg_high_edges + 1 : 0;
+    core_low_edges = rst_n ? 0 : core_low_edges + 1;
+    if (reg_reset_edges >= 2 && (rp_ack !== 1'b0 || rp_rdata !== '0))
+      fail($sformatf("rp_ack %b rp_rdata %h while reg_clk is in reset", rp_ack, rp_rdata));
+    if (core_low_edges >= 2 && rp_ack === 1'b1 && !rp_ack_prev)
+      fail("rp_ack rose while the core domain was in reset");
+    rp_ack_prev = rp_ack === 1'b1;
+  end
+
+  // style 0: inputs 1 ns after the edge; 1: all 4.8 ns after it; 2: request
+  // at 1 ns with wrong data, correct data 4.8 ns after the edge
+  task automatic rp_access(input bit we, input bit [7:0] addr, input bit [31:0] wdata, input int style,
+                           output bit [31:0] rdata, output bit acked);
+    int        waited = 0;
+    int        allowed = RP_ACK_EDGES;
+    bit [31:0] held;
+    acked = 1'b0;
+    rdata = '0;
+    @(posedge reg_clk);
+    if (style == 1) begin
+      rp_wdata = ~wdata;
+      #4.8;
+    end else begin
+      #1.0;
+    end
+    if (!reg_rst_n) return;
+    rp_we = we;
+    rp_addr = addr;
+    rp_wdata = style == 2 ? ~wdata : wdata;
+    rp_req = 1'b1;
+    if (reg_high_edges < 4) allowed = RP_ACK_EDGES + 3;
+    if (style == 2) begin
+      #3.8;
+      rp_wdata = wdata;
+    end
+    @(posedge reg_clk);
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_rst_n) begin
+        rp_req = 1'b0;
+        return;
+      end
+      if (rp_ack === 1'b1) break;
+      waited = rst_n ? waited + 1 : 0;
+      if (waited > allowed) begin
+        fail($sformatf("register port: no acknowledge %0d reg_clk edges after the request (address %h)",
+                       waited, addr));
+        rp_req = 1'b0;
+        return;
+      end
+    end
+    rdata = rp_rdata;
+    held = rp_rdata;
+    acked = 1'b1;
+    rp_accesses++;
+    if (trace_on) $display("TRACE %0d RP %0d %02h %08h %08h", edge_n, we, addr, wdata, rdata);
+    @(posedge reg_clk);
+    #1.0;
+    rp_req = 1'b0;
+    rp_addr = rnd();
+    rp_wdata = rnd();
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_rst_n || rp_ack !== 1'b1) break;
+      if (!we && rp_rdata !== held) fail($sformatf("rp_rdata changed while rp_ack was high (address %h)", addr));
+      waited++;
+      if (waited > 2 * RP_ACK_EDGES) begin
+        fail("register port: acknowledge stays high after the request fell");
+        break;
+      end
+    end
+  endtask
+
+  task automatic rp_write(input bit [7:0] addr, input bit [31:0] value, input int style = 0);
+    bit [31:0] unused;
+    bit        acked;
+    rp_access(1'b1, addr, value, style, unused, acked);
+    if (acked && addr == A_SCRATCH) begin
+      scratch_value = value;
+      scratch_either = 1'b0;
+    end
+  endtask
+
+  task automatic rp_read(input bit [7:0] addr, output bit [31:0] value);
+    bit acked;
+    rp_access(1'b0, addr, '0, 0, value, acked);
+    if (!acked) fail($sformatf("register port: read of %h was not acknowledged", addr));
+  endtask
+
+  task automatic rp_expect(input bit [7:0] addr, input bit [31:0] expected, input bit [31:0] mask = '1);
+    bit [31:0] value;
+    rp_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, value, expected, mask));
+  endtask
+
+  task automatic rp_expect_scratch();
+    bit [31:0] value;
+    rp_read(A_SCRATCH, value);
+    if (value !== scratch_value && !(scratch_either && value === scratch_other))
+      fail($sformatf("SCRATCH reads %h, expected %h", value, scratch_value));
+    scratch_value = value;
+    scratch_either = 1'b0;
+  endtask
+
+  // VMEM_COUNT against the requests accepted while the clear and the read were in flight
+  int vm_clear_lo = 0;
+  int vm_clear_hi = 0;
+  int ldsd_clear_lo = 0;
+  int ldsd_clear_hi = 0;
+
+  task automatic rp_clear_counters();
+    vm_clear_lo = vm_accept_total;
+    ldsd_clear_lo = ldsd_wait_total;
+    rp_write(A_VMEM_COUNT, rnd());
+    rp_write(A_LDSD_WAIT, rnd());
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) rp_write(A_REPLAY0 + 8'(4 * s), rnd());
+    vm_clear_hi = vm_accept_total;
+    ldsd_clear_hi = ldsd_wait_total;
+  endtask
+
+  task automatic rp_check_counters();
+    bit [31:0] value;
+    int        lo;
+    int        hi;
+    lo = vm_accept_total;
+    rp_read(A_VMEM_COUNT, value);
+    hi = vm_accept_total;
+    if (int'(value) < lo - vm_clear_hi || int'(value) > hi - vm_clear_lo)
+      fail($sformatf("VMEM_COUNT reads %0d, expected %0d to %0d", value, lo - vm_clear_hi, hi - vm_clear_lo));
+    lo = ldsd_wait_total;
+    rp_read(A_LDSD_WAIT, value);
+    hi = ldsd_wait_total;
+    if (int'(value) < lo - ldsd_clear_hi || int'(value) > hi - ldsd_clear_lo)
+      fail($sformatf("LDSD_WAIT reads %0d, expected %0d to %0d", value, lo - ldsd_clear_hi, hi - ldsd_clear_lo));
+  endtask
+
+  bit rp_loop_on = 1'b0;
+
+  task automatic rp_random_loop();
+    bit [31:0] value;
+    while (rp_loop_on) begin
+      case (rnd_below(8))
+        0, 1: rp_write(A_SCRATCH, rnd());
+        2: rp_expect_scratch();
+        3: rp_expect(A_ID, ID_VALUE);
+        4: rp_expect(8'h24 + 8'(4 * rnd_below(55)), '0);
+        5: rp_expect(A_STATUS, '0, 32'h1);
+        6: rp_check_counters();
+        default: rp_read(A_REPLAY0 + 8'(4 * rnd_below(4)), value);
+      endcase
+    end
+  endtask
+
+  // =========================================================================
+  // Test steps
+  // =========================================================================
+
+  task automatic cycles(int n);
+    repeat (n) @(sampled);
+  endtask
+
+  function automatic bit traffic_idle();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      if (iq[s].size() > 0 || wq[s].size() > 0 || pend_tail[s] > pend_head[s]) return 1'b0;
+    return mq.size() == 0 && vq.size() == 0;
+  endfunction
+
+  task automatic wait_idle(int limit = 4000);
+    int waited = 0;
+    while (!traffic_idle()) begin
+      @(sampled);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not complete within %0d cycles", limit));
+        return;
+      end
+    end
+    cycles(2);
+  endtask
+
+  bit side_done = 1'b1;
+
+  task automatic wait_side();
+    int waited = 0;
+    while (!side_done) begin
+      @(sampled);
+      waited++;
+      if (waited > 2000) begin
+        fail("register-port access did not complete");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ready(int s, int limit = 64);
+    int waited = 0;
+    while (!ready_now[s]) begin
+      @(sampled);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("slice %0d: issue_ready stays low", s));
+        return;
+      end
+    end
+  endtask
+
+  task automatic fill_registers(int w_lo, int w_hi, int v_lo, int v_hi);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      for (int w = w_lo; w <= w_hi; w++)
+        for (int v = v_lo; v <= v_hi; v++)
+          push_wb_register(s, reg_index(w, v), edge_n + 1);
+  endtask
+
+  task automatic fill_lds(int first, int count);
+    vmem_req_t req;
+    /*verilator unroll_disable*/
+    for (int a = first; a < first + count; a += 8) begin
+      req = '0;
+      req.store = 1'b1;
+      req.lane_en = 8'hFF;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) req.addr[12*i +: 12] = a + i;
+      req.wdata = rnd256();
+      mq.push_back(req);
+    end
+  endtask
+
+  task automatic issue(int s, bit [63:0] op, int not_before = 0);
+    iq[s].push_back('{not_before: not_before, op: op});
+  endtask
+
+  function automatic vmem_req_t load_req(int s, int r, int q, bit [95:0] addr, bit [7:0] lane_en);
+    vmem_req_t req;
+    req = '0;
+    req.lane_en = lane_en;
+    req.addr = addr;
+    req.wdata = rnd256();
+    req.slice = s;
+    req.wave = r[7:5];
+    req.vgpr = r[4:0];
+    req.quarter = q;
+    return req;
+  endfunction
+
+  function automatic bit [95:0] spread_addr(int row);
+    bit [95:0] addr;
+    for (int i = 0; i < 8; i++) addr[12*i +: 12] = 12'(row * 16 + i * 2 + (row % 2));
+    return addr;
+  endfunction
+
+  // operation reading all four quarters of one register on source 0
+  function automatic bit [63:0] read_op(int r, bit [7:0] tag);
+    return make_op(rnd(), r[7:5], K_VGPR, r[4:0], K_NONE, 0, K_SCALAR, 0, tag);
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Workload
+  // -------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int first = 1 << 30;
+    int last = 0;
+    fill_registers(0, 7, 0, 15);
+    fill_lds(0, 1024);
+    wait_idle();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      wl_issued[s] = 0;
+      wb_period[s] = 0;
+    end
+    gen_workload = 1'b1;
+    while (wl_issued[0] < wl_target || wl_issued[1] < wl_target ||
+           wl_issued[2] < wl_target || wl_issued[3] < wl_target) cycles(1);
+    wait_idle();
+    gen_workload = 1'b0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      if (wl_first[s] < first) first = wl_first[s];
+      if (wl_last[s] + LATENCY + 3 > last) last = wl_last[s] + LATENCY + 3;
+      if (ops_checked[s] != wl_target) fail($sformatf("slice %0d: %0d operations checked", s, ops_checked[s]));
+    end
+    if (wl_fallback > 0) fail($sformatf("workload had %0d sources without a free register", wl_fallback));
+    $display("FIGURE throughput_cycles %0d", last - first);
+    if (last - first > THROUGHPUT_TARGET)
+      fail($sformatf("throughput %0d cycles, target %0d", last - first, THROUGHPUT_TARGET));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Random traffic
+  // -------------------------------------------------------------------------
+
+  task automatic random_phase(int ops, int vmem_requests);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) rnd_ops_left[s] = ops;
+    rnd_vmem_left = vmem_requests;
+    rnd_wb_on = 1'b1;
+    gen_random = 1'b1;
+    while (rnd_ops_left[0] + rnd_ops_left[1] + rnd_ops_left[2] + rnd_ops_left[3] + rnd_vmem_left > 0)
+      cycles(1);
+    rnd_wb_on = 1'b0;
+    gen_random = 1'b0;
+    wait_idle();
+  endtask
+
+  task automatic test_random();
+    int expected;
+    issue_pct = 80;
+    vmem_pct = 70;
+    fill_registers(0, 7, 0, 31);
+    fill_lds(0, 4096);
+    wait_idle();
+    rp_clear_counters();
+    rp_loop_on = 1'b1;
+    expected = ops_checked[0];
+    fork
+      rp_random_loop();
+      begin
+        random_phase(250, 300);
+        rp_loop_on = 1'b0;
+      end
+    join
+    rp_check_counters();
+    if (ops_checked[0] - expected != 250) fail($sformatf("slice 0: %0d random operations checked", ops_checked[0] - expected));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Resets
+  // -------------------------------------------------------------------------
+
+  task automatic core_reset_case(int pause);
+    int        base;
+    int        written [4];
+    bit [3:0]  opened;
+    bit [31:0] value;
+    issue_pct = 80;
+    vmem_pct = 70;
+    lds_span = 4096;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) rnd_ops_left[s] = 1000;
+    rnd_vmem_left = 1000;
+    rnd_wb_on = 1'b1;
+    gen_random = 1'b1;
+    cycles(pause);
+
+    // reset in mid-traffic, with a register-port write pending across it
+    rst_n = 1'b0;
+    gen_random = 1'b0;
+    rnd_wb_on = 1'b0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      iq[s].delete();
+      wq[s].delete();
+    end
+    mq.delete();
+    scratch_value = '0;
+    side_done = 1'b0;
+    fork
+      begin
+        rp_write(A_SCRATCH, 32'hC0DE_0000 + 32'(pause));
+        side_done = 1'b1;
+      end
+    join_none
+
+    // write-backs in every cycle up to the first with issue_ready high must
+    // be ignored, the one in that cycle must be taken
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++)
+        wq[s].push_back('{on_ready: 1'b0, wave: 3'd5, vgpr: 5'(k), quarter: 2'd0, data: rnd256()});
+      issue(s, make_op(rnd(), 3'd0, K_SCALAR, 0, K_NONE, 0, K_SCALAR, 0, 8'(s)));
+    end
+    cycles(12);
+    #(period_ns / 8.0);
+    rst_n = 1'b1;
+    base = edge_n;
+    written = '{8, 8, 8, 8};
+    opened = '0;
+    while (opened != 4'hF) begin
+      @(sampled);
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 4; s++) begin
+        if (!opened[s] && written[s] < 24) begin
+          wq[s].push_back('{on_ready: 1'b0, wave: 3'd5, vgpr: 5'(written[s]), quarter: 2'd0, data: rnd256()});
+          written[s]++;
+        end
+        opened[s] = opened[s] | ready_now[s];
+      end
+      if (edge_n - base > 12) begin
+        fail("issue_ready did not rise after the core reset");
+        break;
+      end
+    end
+    wait_side();
+    wait_idle();
+
+    // refill, then read back every quarter, the ignored ones included
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      for (int v = 0; v < written[s]; v++)
+        for (int q = 1; q < 4; q++)
+          wq[s].push_back('{on_ready: 1'b0, wave: 3'd5, vgpr: 5'(v), quarter: 2'(q), data: rnd256()});
+    wait_idle();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      for (int v = 0; v < written[s]; v++)
+        issue(s, read_op(reg_index(5, v), 8'(v)));
+    wait_idle();
+    rp_expect_scratch();
+    rp_expect(A_VMEM_COUNT, '0);
+    rp_expect(A_LDSD_WAIT, '0);
+    rp_expect(A_ID, ID_VALUE);
+
+    fill_registers(0, 7, 0, 31);
+    fill_lds(0, 4096);
+    wait_idle();
+    rp_read(A_VMEM_COUNT, value);
+    if (value !== 32'd512) fail($sformatf("VMEM_COUNT reads %0d after 512 stores", value));
+  endtask
+
+  // The first operation after the release reads a register written back in
+  // the first cycle with issue_ready high.
+  task automatic first_cycle_case();
+    int r = reg_index(6, 3);
+    bit [63:0] op;
+    rst_n = 1'b0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      iq[s].delete();
+      wq[s].delete();
+    end
+    mq.delete();
+    scratch_value = '0;
+    cycles(6);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      wq[s].push_back('{on_ready: 1'b1, wave: 3'd6, vgpr: 5'd3, quarter: 2'd0, data: rnd256()});
+      /*verilator unroll_disable*/
+      for (int q = 1; q < 4; q++)
+        wq[s].push_back('{on_ready: 1'b0, wave: 3'd6, vgpr: 5'd3, quarter: 2'(q), data: rnd256()});
+      op = make_op(rnd(), 3'd6, K_SCALAR, 5'd3, K_NONE, 0, K_SCALAR, 0, 8'hA0 + 8'(s));
+      issue(s, op);
+      issue(s, read_op(r, 8'hB0 + 8'(s)), 0);
+    end
+    #(period_ns / 3.0);
+    rst_n = 1'b1;
+    side_done = 1'b0;
+    fork
+      begin
+        // a register-port request right after the core reset ends
+        rp_write(A_SCRATCH, 32'h0000_F1F1);
+        rp_expect_scratch();
+        side_done = 1'b1;
+      end
+    join_none
+    wait_idle();
+    wait_side();
+  endtask
+
+  task automatic test_core_reset();
+    issue_pct = 100;
+    fill_registers(0, 7, 0, 31);
+    fill_lds(0, 4096);
+    wait_idle();
+    rp_write(A_SCRATCH, 32'h1234_5678);
+    rp_expect_scratch();
+    core_reset_case(300);
+    core_reset_case(157);
+    first_cycle_case();
+  endtask
+
+  task automatic test_reg_reset();
+    bit [31:0] value;
+    issue_pct = 80;
+    vmem_pct = 70;
+    fill_registers(0, 7, 0, 31);
+    fill_lds(0, 4096);
+    wait_idle();
+    rp_write(A_SCRATCH, 32'h5555_AAAA);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 3; round++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 4; s++) rnd_ops_left[s] = 60;
+      rnd_vmem_left = 60;
+      rnd_wb_on = 1'b1;
+      gen_random = 1'b1;
+      fork
+        begin
+          // a write is cut short by the reset, so either value may stay
+          scratch_other = 32'hDEAD_0000 + 32'(round);
+          scratch_either = 1'b1;
+          rp_write(A_SCRATCH, scratch_other);
+        end
+        begin
+          repeat (round + 1) @(posedge reg_clk);
+          #(2.3 + 1.7 * round);
+          reg_rst_n = 1'b0;
+        end
+      join
+      repeat (4) @(posedge reg_clk);
+      #3.1;
+      reg_rst_n = 1'b1;
+      rp_expect_scratch();
+      rp_expect(A_ID, ID_VALUE);
+      rp_write(A_SCRATCH, 32'h0F0F_0000 + 32'(round));
+      rp_expect_scratch();
+      while (rnd_ops_left[0] + rnd_ops_left[1] + rnd_ops_left[2] + rnd_ops_left[3] + rnd_vmem_left > 0)
+        cycles(1);
+      gen_random = 1'b0;
+      rnd_wb_on = 1'b0;
+      wait_idle();
+    end
+    rp_read(A_REPLAY0, value);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Bank conflicts and operand slots (R1, R4, replay counters)
+  // -------------------------------------------------------------------------
+
+  task automatic test_bank();
+    bit [31:0] value;
+    bit [31:0] replay0;
+    int        r;
+    fill_registers(0, 3, 0, 31);
+    fill_lds(0, 512);
+    wait_idle();
+
+    // Replays are counted for the slice that has the traffic and for no other.
+    // Operand reads fit between edges 2 and 5, so an operation replays in at
+    // most three cycles.
+    rp_clear_counters();
+    for (int i = 0; i < 16; i++)
+      issue(0, make_op(rnd(), 3'(i % 4), K_VGPR, 5'(4 * (i % 8)), K_VGPR, 5'(4 * ((i + 3) % 8) + 1),
+                       K_VGPR, 5'(4 * ((i + 5) % 8) + 2), 8'(i)));
+    for (int i = 0; i < 8; i++)
+      issue(0, make_op(rnd(), 3'd1, K_VGPR, 5'(4 * i), K_VGPR, 5'(4 * ((i + 1) % 8)), K_VGPR,
+                       5'(4 * ((i + 2) % 8)), 8'(i)));
+    wait_idle();
+    rp_read(A_REPLAY0, replay0);
+    if (replay0 > 3 * 24) fail($sformatf("REPLAY0 reads %0d after 24 operations", replay0));
+    for (int s = 1; s < 4; s++) rp_expect(A_REPLAY0 + 8'(4 * s), '0);
+    for (int i = 0; i < 8; i++)
+      issue(2, make_op(rnd(), 3'd2, K_VGPR, 5'(4 * i + 2), K_VGPR, 5'(4 * ((i + 3) % 8) + 2), K_VGPR,
+                       5'(4 * ((i + 5) % 8) + 2), 8'(i)));
+    wait_idle();
+    rp_expect(A_REPLAY0, replay0);
+    rp_expect(A_REPLAY0 + 8'd4, '0);
+    rp_read(A_REPLAY0 + 8'd8, value);
+    if (value > 3 * 8) fail($sformatf("REPLAY2 reads %0d after 8 operations", value));
+    rp_expect(A_REPLAY0 + 8'd12, '0);
+    rp_write(A_REPLAY0, 32'hFFFF_FFFF);
+    rp_expect(A_REPLAY0, '0);
+    $display("replay cycles: %0d in 24 operations on slice 0, %0d in 8 on slice 2", replay0, value);
+
+    // back-to-back scalar operations reuse slots with other immediates and tags
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 12; i++)
+        issue(s, make_op(rnd(), 3'(i % 4), i % 3 == 0 ? K_VGPR : K_SCALAR, 5'(i), K_SCALAR, 5'(i + 1),
+                         i % 2 ? K_NONE : K_SCALAR, 5'(i + 2), 8'(16 * s + i)));
+    wait_idle();
+
+    // A write-back pair puts quarter 3 of X and quarter 0 of Y into bank b at
+    // edges 2 and 3 of an operation whose three sources all start in bank b,
+    // while a load return for bank b arrives at a lead that varies.
+    /*verilator unroll_disable*/
+    for (int lead = 0; lead < 10; lead++) begin
+      int        b = (lead + 1) % 4;
+      bit [4:0]  v0 = 5'((b + 1) % 4);
+      int        z = reg_index(3, 5'(4 * (lead % 6) + 1));
+      int        zq = b;
+      mq.push_back(load_req(lead % 4, z, zq, spread_addr(lead), 8'hFF));
+      cycles(lead % 5);
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 4; s++) begin
+        int x = reg_index(2, 5'(8 + lead));
+        int y = reg_index(2, 5'(11 + lead));
+        wait_ready(s);
+        push_wb_register(s, x, edge_n + 1);
+        push_wb_register(s, y, edge_n + 5);
+        issue(s, make_op(rnd(), 3'd3, K_VGPR, v0, K_VGPR, v0 + 5'd4, K_VGPR, v0 + 5'd8, 8'(lead)), edge_n + 1);
+        issue(s, make_op(rnd(), 3'd3, K_VGPR, v0 + 5'd12, K_VGPR, v0 + 5'd16, K_VGPR, v0 + 5'd20, 8'(lead)));
+        issue(s, make_op(rnd(), 3'd3, K_VGPR, v0 + 5'd4, K_VGPR, v0 + 5'd20, K_VGPR, v0, 8'(lead)));
+      end
+      wait_idle();
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 4; s++) begin
+        issue(s, read_op(reg_index(2, 5'(8 + lead)), 8'hE0));
+        issue(s, read_op(reg_index(2, 5'(11 + lead)), 8'hE1));
+      end
+      issue(lead % 4, read_op(z, 8'hE2));
+      wait_idle();
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Vector memory, LDS-direct ordering and counters (R2, R3)
+  // -------------------------------------------------------------------------
+
+  task automatic test_vmem();
+    vmem_req_t req;
+    int        r;
+    int        first;
+    int        done_edge;
+    int        predicted;
+    bit [31:0] value;
+    fill_registers(0, 1, 0, 31);
+    fill_lds(0, 1024);
+    wait_idle();
+
+    // conflict-free requests are accepted one per cycle
+    rp_clear_counters();
+    first = vm_accept_total;
+    fill_lds(1024, 128);
+    cycles(1);
+    while (mq.size() > 0) begin
+      @(sampled);
+      if (mq.size() > 0 && !vready_now) fail("vmem_ready low during a conflict-free burst of stores");
+    end
+    wait_idle();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) mq.push_back(load_req(i % 4, reg_index(1, 5'(i)), i % 4, spread_addr(i), 8'hFF));
+    wait_idle();
+    rp_expect(A_VMEM_COUNT, 32'(vm_accept_total - first));
+    rp_expect(A_LDSD_WAIT, '0);
+
+    // store with every lane on one dword, then loads with lanes disabled
+    req = '0;
+    req.store = 1'b1;
+    req.lane_en = 8'hFF;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) req.addr[12*i +: 12] = 12'h100;
+    req.wdata = rnd256();
+    mq.push_back(req);
+    req.lane_en = 8'h7E;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) req.addr[12*i +: 12] = i < 4 ? 12'h101 : 12'h102;
+    req.wdata = rnd256();
+    mq.push_back(req);
+    wait_idle();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      bit [95:0] addr;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) addr[12*i +: 12] = 12'h100 + 12'(i % 3);
+      mq.push_back(load_req(s, reg_index(0, 5'(s)), s, addr, 8'h5A >> s | 8'h01));
+    end
+    wait_idle();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      issue(s, read_op(reg_index(0, 5'(s)), 8'(s)));
+      issue(s, make_op({20'd0, 12'h100 + 12'(s % 3)}, 3'd0, K_LDS, 0, K_SCALAR, 0, K_VGPR, 5'(s), 8'(s)));
+    end
+    wait_idle();
+
+    // R3: a consumer accepted on the edge at which vmem_done is sampled high
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      r = reg_index(1, 5'(20 + s));
+      mq.push_back(load_req(s, r, 2, spread_addr(s + 4), 8'hFF));
+      done_edge = last_done_slice_edge;
+      while (last_done_slice_edge == done_edge) @(sampled);
+      issue(s, read_op(r, 8'hD0 + 8'(s)));
+      cycles(1);
+      if (pend_tail[s] == pend_head[s] || pend_edge[s][(pend_tail[s] - 1) % 4] != last_done_slice_edge + 1)
+        fail($sformatf("slice %0d: consumer was not accepted on the vmem_done edge", s));
+      wait_idle();
+    end
+
+    // R3: a load accepted on the edge of an operation reading its register
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      r = reg_index(1, 5'(24 + s));
+      while (!(vready_now && ready_now[s])) @(sampled);
+      mq.push_back(load_req(s, r, 1, spread_addr(s + 8), 8'hFF));
+      issue(s, read_op(r, 8'hC0 + 8'(s)));
+      cycles(1);
+      if (pend_tail[s] == pend_head[s] || vq.size() == 0 ||
+          int'(vq[vq.size() - 1].accept_edge) != pend_edge[s][(pend_tail[s] - 1) % 4])
+        fail($sformatf("slice %0d: load and operation were not accepted on one edge", s));
+      wait_idle();
+      issue(s, read_op(r, 8'hC8 + 8'(s)));
+      wait_idle();
+    end
+
+    // write-back and load return to one quarter on one edge: the write-back stays
+    r = reg_index(0, 5'd30);
+    mq.push_back(load_req(1, r, 3, spread_addr(12), 8'hFF));
+    done_edge = last_done_slice_edge;
+    while (last_done_slice_edge == done_edge) begin
+      wq[1].push_back('{on_ready: 1'b0, wave: 3'd0, vgpr: 5'd30, quarter: 2'd3, data: rnd256()});
+      @(sampled);
+    end
+    wait_idle();
+    issue(1, read_op(r, 8'h77));
+    wait_idle();
+
+    // R3: LDS-direct reads of a stored dword before, on and after vmem_done.
+    // Slices 0 to 2 read it on three edges of every four, slice 3 reads it on
+    // the edge at which vmem_done is first sampled high.
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 4; round++) begin
+      bit [11:0] a = 12'h200 + 12'(round);
+      req = '0;
+      req.store = 1'b1;
+      req.lane_en = 8'h01 << round;
+      req.addr = {8{a}};
+      req.wdata = rnd256();
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 3; s++)
+        for (int k = 0; k < 6; k++)
+          issue(s, make_op({20'd0, a}, 3'd0, K_LDS, 0, K_SCALAR, 0, K_NONE, 0, 8'(k)), edge_n + s);
+      cycles(2 + round);
+      mq.push_back(req);
+      done_edge = last_vm_done_edge;
+      while (last_vm_done_edge == done_edge) @(sampled);
+      issue(3, make_op({20'd0, a}, 3'd0, K_SCALAR, 0, K_LDS, 0, K_NONE, 0, 8'hF0));
+      cycles(1);
+      if (pend_tail[3] == pend_head[3] || pend_edge[3][(pend_tail[3] - 1) % 4] != last_vm_done_edge + 1)
+        fail("slice 3: LDS-direct read was not accepted on the vmem_done edge of the store");
+      wait_idle();
+    end
+
+    // LDSD_WAIT: four slices on one bank in one cycle, then on one dword
+    wait_idle();
+    rp_clear_counters();
+    predicted = ldsd_wait_total;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) wait_ready(s);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      issue(s, make_op({20'd0, 12'h011 + 12'(16 * s)}, 3'd0, K_LDS, 0, K_NONE, 0, K_NONE, 0, 8'(s)));
+    wait_idle();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      issue(s, make_op({20'd0, 12'h033}, 3'd0, K_LDS, 0, K_NONE, 0, K_NONE, 0, 8'(s)));
+    wait_idle();
+    if (ldsd_wait_total - predicted != 3)
+      fail($sformatf("LDS-direct predictor gives %0d waiting cycles, expected 3", ldsd_wait_total - predicted));
+    rp_expect(A_LDSD_WAIT, 32'(ldsd_wait_total - predicted));
+
+    // R2: four slices keep LDS bank 0 busy on every edge while a store waits
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) wait_ready(s);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 24; k++)
+        issue(s, make_op({20'd0, 12'h010 * (s + 1)}, 3'd0, K_LDS, 0, K_NONE, 0, K_NONE, 0, 8'(k)), edge_n + s);
+    cycles(12);
+    req = '0;
+    req.store = 1'b1;
+    req.lane_en = 8'h01;
+    req.addr = {8{12'h000}};
+    req.wdata = rnd256();
+    mq.push_back(req);
+    wait_idle();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      issue(s, make_op({20'd0, 12'h000}, 3'd0, K_LDS, 0, K_NONE, 0, K_NONE, 0, 8'hAA));
+    wait_idle();
+    $display("store completion, longest: %0d cycles", store_latency_max);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Register port (R6 and the register map)
+  // -------------------------------------------------------------------------
+
+  task automatic test_regport();
+    bit [31:0] value;
+    bit [31:0] unused;
+    bit        acked;
+    rp_expect(A_ID, ID_VALUE);
+    rp_expect_scratch();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i += 5) begin
+      rp_write(A_SCRATCH, 32'h1 << i);
+      rp_expect_scratch();
+    end
+    rp_write(A_SCRATCH, 32'hFFFF_FFFF);
+    rp_expect_scratch();
+    rp_write(A_SCRATCH, 32'h0);
+    rp_expect_scratch();
+
+    // operands keep flowing while the port is used
+    fill_registers(0, 7, 0, 31);
+    fill_lds(0, 4096);
+    wait_idle();
+    for (int s = 0; s < 4; s++) rnd_ops_left[s] = 40;
+    rnd_vmem_left = 40;
+    rnd_wb_on = 1'b1;
+    gen_random = 1'b1;
+
+    // data changing late in the 5 ns budget
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      value = rnd();
+      rp_access(1'b1, A_SCRATCH, value, 1 + i % 2, unused, acked);
+      if (acked) scratch_value = value;
+      rp_expect_scratch();
+    end
+
+    // reads only, unmapped addresses, write-one-to-clear status
+    rp_write(A_ID, 32'h0);
+    rp_expect(A_ID, ID_VALUE);
+    rp_expect(A_STATUS, '0, 32'h1);
+    rp_write(A_STATUS, 32'hFFFF_FFFF);
+    rp_expect(A_STATUS, '0, 32'h1);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 13; i++) begin
+      bit [7:0] addr = 8'h24 + 8'(i * 16);
+      rp_write(addr, rnd());
+      rp_expect(addr, '0);
+    end
+    rp_expect(8'h01, '0);
+    rp_expect(8'h06, '0);
+    rp_expect_scratch();
+    while (rnd_ops_left[0] + rnd_ops_left[1] + rnd_ops_left[2] + rnd_ops_left[3] + rnd_vmem_left > 0)
+      cycles(1);
+    gen_random = 1'b0;
+    rnd_wb_on = 1'b0;
+    wait_idle();
+
+    // counters count and clear on write
+    rp_clear_counters();
+    fill_lds(0, 256);
+    wait_idle();
+    rp_expect(A_VMEM_COUNT, 32'd32);
+    rp_write(A_VMEM_COUNT, 32'd5);
+    rp_expect(A_VMEM_COUNT, '0);
+    rp_expect(A_LDSD_WAIT, '0);
+  endtask
+
+  // =========================================================================
+  // Main sequence
+  // =========================================================================
+
+  int watchdog_cycles = 20000;
+
+  initial begin
+    int s;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace_on = $test$plusargs("trace");
+    debug_on = $test$plusargs("debug");
+    rng = rng ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    void'(rnd());
+    /*verilator unroll_disable*/
+    for (s = 0; s < 4; s++) begin
+      wl_issued[s] = 0;
+      wl_first[s] = 0;
+      wl_last[s] = 0;
+      wb_period[s] = 0;
+      rnd_ops_left[s] = 0;
+    end
+
+    // both resets from time zero, released apart
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #40.3;
+    reg_rst_n = 1'b1;
+    @(sampled);
+    #(period_ns / 5.0);
+    rst_n = 1'b1;
+    /*verilator unroll_disable*/
+    for (s = 0; s < 4; s++) wait_ready(s, 16);
+    if (trace_on) $display("TRACE %0d START", edge_n);
+
+    case (test_name)
+      "workload":   test_workload();
+      "random":     test_random();
+      "core_reset": test_core_reset();
+      "reg_reset":  test_reg_reset();
+      "bank":       test_bank();
+      "vmem":       test_vmem();
+      "regport":    test_regport();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+
+    $display("test %s: %0d operations, %0d quarters, %0d write-backs (%0d ignored), %0d requests, %0d register accesses",
+             test_name, ops_checked[0] + ops_checked[1] + ops_checked[2] + ops_checked[3], quarters_checked,
+             wb_accepted_total, wb_ignored_total, vm_done_total, rp_accesses);
+    if (vm_done_total != vm_accept_total && test_name != "core_reset")
+      fail($sformatf("%0d requests accepted, %0d completed", vm_accept_total, vm_done_total));
+    if (quarters_checked == 0) fail("no operand was checked");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    repeat (watchdog_cycles) @(posedge clk);
+    $display("BENCH FAIL: watchdog after %0d cycles in test %s", watchdog_cycles, test_name);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
