@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# vrf_model.py: reference model of the VRF block at its ports
+# ===========================================================================
+"""Port-level reference model of the VRF and LDS operand block.
+
+The model takes the transfers accepted at the block's ports, edge by edge,
+and predicts what the outputs must carry. Where the interface leaves an
+order free, it keeps every value that the order allows. Used from the command
+line, it replays the transaction trace that the testbench prints with +trace
+and compares every output event.
+"""
+
+import argparse
+import sys
+from collections import deque
+
+LATENCY = 8
+WB_FREE_LAST = 5
+ID_VALUE = 0x5652_4630
+SCRATCH = 0x04
+MAPPED = set(range(0x00, 0x24, 4))
+NONE, VGPR, LDS, SCALAR = range(4)
+
+
+def field(value, low, width):
+    return (value >> low) & ((1 << width) - 1)
+
+
+def broadcast(value):
+    return sum(value << (32 * lane) for lane in range(8))
+
+
+class Operation:
+    def __init__(self, edge, op):
+        self.edge = edge
+        self.op = op
+        self.imm = field(op, 0, 32)
+        self.wave = field(op, 32, 3)
+        self.tag = field(op, 56, 8)
+        self.kinds = [field(op, 40 + 7 * k, 2) for k in range(3)]
+        self.vgprs = [field(op, 35 + 7 * k, 5) for k in range(3)]
+        self.allowed = [[set() for _ in range(4)] for _ in range(3)]
+        self.lds_allowed = set()
+        self.lds_seen = None
+        self.quarters = set()
+
+    def reads(self, k):
+        return self.wave * 32 + self.vgprs[k] if self.kinds[k] == VGPR else None
+
+
+class Request:
+    def __init__(self, edge, store, lane_en, addr, wdata, dest):
+        self.edge = edge
+        self.store = store
+        self.lanes = [(field(addr, 12 * i, 12), field(wdata, 32 * i, 32))
+                      for i in range(8) if lane_en >> i & 1]
+        self.lane_en = lane_en
+        self.dest = dest
+        self.data = 0
+
+    def stored(self):
+        """Dword values left by a store, the highest lane winning."""
+        return dict(self.lanes)
+
+
+class VrfModel:
+    def __init__(self):
+        self.vgpr = {}
+        self.lds = {}
+        self.requests = deque()
+        self.pending = [deque() for _ in range(4)]
+        self.finished = []
+        self.scratch = 0
+        self.mismatches = []
+        self.checked = {"quarters": 0, "requests": 0, "register reads": 0}
+
+    def mismatch(self, edge, text):
+        self.mismatches.append(f"edge {edge}: {text}")
+
+    # ---------------------------------------------------------------------
+    # Inputs
+    # ---------------------------------------------------------------------
+
+    def writeback(self, edge, s, wave, vgpr, quarter, data):
+        reg = wave * 32 + vgpr
+        self.vgpr[s, reg, quarter] = data
+        for operation in self.pending[s]:
+            if 1 <= edge - operation.edge <= WB_FREE_LAST:
+                for k in range(3):
+                    if operation.reads(k) == reg:
+                        operation.allowed[k][quarter].add(data)
+
+    def issue(self, edge, s, op):
+        operation = Operation(edge, op)
+        for k in range(3):
+            reg = operation.reads(k)
+            for q in range(4):
+                if reg is not None and (s, reg, q) in self.vgpr:
+                    operation.allowed[k][q].add(self.vgpr[s, reg, q])
+        if LDS in operation.kinds:
+            address = operation.imm & 0xFFF
+            operation.lds_allowed.add(self.lds.get(address))
+            for request in self.requests:
+                if request.store and address in request.stored():
+                    operation.lds_allowed.add(request.stored()[address])
+        self.pending[s].append(operation)
+
+    def vmem(self, edge, store, lane_en, addr, wdata, dest):
+        request = Request(edge, store, lane_en, addr, wdata, dest)
+        if store:
+            for s in range(4):
+                for operation in self.pending[s]:
+                    address = operation.imm & 0xFFF
+                    if LDS in operation.kinds and address in request.stored():
+                        operation.lds_allowed.add(request.stored()[address])
+        else:
+            for i in range(8):
+                if lane_en >> i & 1:
+                    request.data |= self.lds.get(field(addr, 12 * i, 12), 0) << (32 * i)
+        self.requests.append(request)
+
+    def done(self, edge):
+        """vmem_done is high after this edge; a load was taken by its slice here."""
+        if not self.requests:
+            self.mismatch(edge, "vmem_done with no request outstanding")
+            return None
+        request = self.requests.popleft()
+        self.checked["requests"] += 1
+        if not request.store:
+            s, wave, vgpr, quarter = request.dest
+            self.vgpr[s, wave * 32 + vgpr, quarter] = request.data
+        return request
+
+    def commit_store(self, edge, request, issued):
+        for s in issued:
+            operation = self.pending[s][-1]
+            address = operation.imm & 0xFFF
+            if LDS in operation.kinds and address in request.stored():
+                operation.lds_allowed.add(request.stored()[address])
+        self.lds.update(request.stored())
+
+    def register(self, edge, write, address, wdata, rdata):
+        if write:
+            if address == SCRATCH:
+                self.scratch = wdata
+            return
+        self.checked["register reads"] += 1
+        if address == 0x00:
+            expected = ID_VALUE
+        elif address == SCRATCH:
+            expected = self.scratch
+        elif address not in MAPPED and address != 0x20:
+            expected = 0
+        else:
+            return
+        if rdata != expected:
+            self.mismatch(edge, f"register {address:02x} reads {rdata:08x}, expected {expected:08x}")
+
+    # ---------------------------------------------------------------------
+    # Outputs
+    # ---------------------------------------------------------------------
+
+    def operand(self, edge, s, tag, data):
+        due = [o for o in self.pending[s] if 0 <= edge - o.edge - LATENCY <= 3]
+        if not due:
+            self.mismatch(edge, f"slice {s}: operand quarter with no operation due")
+            return
+        operation = due[0]
+        q = edge - operation.edge - LATENCY
+        operation.quarters.add(q)
+        self.checked["quarters"] += 1
+        where = f"slice {s} operation {operation.op:016x} of edge {operation.edge} quarter {q}"
+        if tag != operation.tag:
+            self.mismatch(edge, f"{where}: tag {tag:02x}, expected {operation.tag:02x}")
+        value = operation.imm
+        if LDS in operation.kinds:
+            if operation.lds_seen is None:
+                k = max(k for k in range(3) if operation.kinds[k] in (LDS, SCALAR))
+                operation.lds_seen = data[k] & 0xFFFF_FFFF
+                if operation.lds_seen not in operation.lds_allowed:
+                    self.mismatch(edge, f"{where}: LDS-direct value {operation.lds_seen:08x} not allowed")
+            value = operation.lds_seen
+        for k in range(3):
+            kind = operation.kinds[k]
+            if kind == NONE:
+                good = data[k] == 0
+            elif kind == VGPR:
+                good = data[k] in operation.allowed[k][q]
+            else:
+                good = data[k] == broadcast(value)
+            if not good:
+                self.mismatch(edge, f"{where}: source {k} is {data[k]:064x}")
+
+    def retire(self, edge):
+        for s in range(4):
+            while self.pending[s] and edge - self.pending[s][0].edge - LATENCY >= 3:
+                operation = self.pending[s].popleft()
+                if operation.quarters != {0, 1, 2, 3}:
+                    self.mismatch(edge, f"slice {s}: operation of edge {operation.edge} "
+                                        f"sent quarters {sorted(operation.quarters)}")
+                self.finished.append(operation)
+
+
+def replay(lines, flip_opnd=None):
+    """Replay traced transfers edge by edge and return the model."""
+    model = VrfModel()
+    events = {}
+    opnd_count = 0
+    for line in lines:
+        words = line.split()
+        if len(words) < 3 or words[0] != "TRACE":
+            continue
+        edge, kind, args = int(words[1]), words[2], words[3:]
+        if kind == "OPND":
+            opnd_count += 1
+            if opnd_count == flip_opnd:
+                args[2] = f"{int(args[2], 16) ^ 1:064x}"
+        events.setdefault(edge, []).append((kind, args))
+
+    for edge in sorted(events):
+        step = events[edge]
+        finished = None
+        for kind, args in step:
+            if kind == "DONE":
+                finished = model.done(edge)
+        for kind, args in step:
+            if kind == "WB":
+                s, wave, vgpr, quarter = map(int, args[:4])
+                model.writeback(edge, s, wave, vgpr, quarter, int(args[4], 16))
+        issued = []
+        for kind, args in step:
+            if kind == "ISS":
+                model.issue(edge, int(args[0]), int(args[1], 16))
+                issued.append(int(args[0]))
+        if finished is not None and finished.store:
+            model.commit_store(edge, finished, issued)
+        for kind, args in step:
+            if kind == "VM":
+                dest = tuple(map(int, args[4:8]))
+                model.vmem(edge, args[0] == "1", int(args[1], 16), int(args[2], 16), int(args[3], 16), dest)
+            elif kind == "OPND":
+                data = [int(word, 16) for word in args[2:5]]
+                model.operand(edge, int(args[0]), int(args[1], 16), data)
+            elif kind == "RP":
+                model.register(edge, args[0] == "1", int(args[1], 16), int(args[2], 16), int(args[3], 16))
+        model.retire(edge)
+    if model.requests:
+        model.mismatch(max(events), f"{len(model.requests)} requests never completed")
+    return model
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Replay a VRF testbench trace against the reference model.")
+    parser.add_argument("trace", help="testbench output of a run with +trace")
+    parser.add_argument("--flip-opnd", type=int, metavar="N",
+                        help="flip one data bit of the Nth operand event before replaying")
+    options = parser.parse_args()
+    with open(options.trace) as handle:
+        model = replay(handle, options.flip_opnd)
+    for text in model.mismatches[:10]:
+        print("MISMATCH", text)
+    counts = ", ".join(f"{number} {name}" for name, number in model.checked.items())
+    print(f"model: {len(model.finished)} operations, {counts}, {len(model.mismatches)} mismatches")
+    if not model.checked["quarters"]:
+        print("MISMATCH no operand event in the trace")
+        return 1
+    return 1 if model.mismatches else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
