@@ -145,6 +145,22 @@ module vrf_tb;
   bit [63:0] rng = 64'h9E37_79B9_7F4A_7C15;
   event      sampled;
 
+  // traffic generators
+  int  issue_pct = 100;
+  int  vmem_pct = 100;
+  bit  gen_workload = 1'b0;
+  bit  gen_random = 1'b0;
+  int  lds_span = 4096;
+  int  wl_target = 1000;
+  int  wl_issued [4];
+  int  wl_first [4];
+  int  wl_last [4];
+  int  wl_fallback = 0;
+  int  wb_period [4];
+  int  rnd_ops_left [4];
+  int  rnd_vmem_left = 0;
+  bit  rnd_wb_on = 1'b0;
+
   function automatic bit [31:0] rnd();
     rng = rng ^ (rng << 13);
     rng = rng ^ (rng >> 7);
@@ -766,21 +782,6 @@ module vrf_tb;
   // Input drivers and traffic generators
   // =========================================================================
 
-  int  issue_pct = 100;
-  int  vmem_pct = 100;
-  bit  gen_workload = 1'b0;
-  bit  gen_random = 1'b0;
-  int  lds_span = 4096;
-  int  wl_target = 1000;
-  int  wl_issued [4];
-  int  wl_first [4];
-  int  wl_last [4];
-  int  wl_fallback = 0;
-  int  wb_period [4];
-  int  rnd_ops_left [4];
-  int  rnd_vmem_left = 0;
-  bit  rnd_wb_on = 1'b0;
-
   function automatic bit reg_readable(int s, int r, int at);
     for (int q = 0; q < 4; q++)
       if (!vgpr_known[s][r][q]) return 1'b0;
@@ -1063,7 +1064,7 @@ module vrf_tb;
                            output bit [31:0] rdata, output bit acked);
     int        waited = 0;
     int        allowed = RP_ACK_EDGES;
-    bit [31:0] held;
+    logic [31:0] held;
     acked = 1'b0;
     rdata = '0;
     @(posedge reg_clk);
@@ -1503,6 +1504,7 @@ module vrf_tb;
     fork
       begin
         // a register-port request right after the core reset ends
+        rp_expect_scratch();
         rp_write(A_SCRATCH, 32'h0000_F1F1);
         rp_expect_scratch();
         side_done = 1'b1;
@@ -1575,7 +1577,7 @@ module vrf_tb;
   task automatic test_bank();
     bit [31:0] value;
     bit [31:0] replay0;
-    int        r;
+    string     offsets = "";
     fill_registers(0, 3, 0, 31);
     fill_lds(0, 512);
     wait_idle();
@@ -1620,12 +1622,12 @@ module vrf_tb;
     // while a load return for bank b arrives at a lead that varies.
     /*verilator unroll_disable*/
     for (int lead = 0; lead < 10; lead++) begin
+      int        planned [4];
+      int        done_edge = last_done_slice_edge;
       int        b = (lead + 1) % 4;
       bit [4:0]  v0 = 5'((b + 1) % 4);
       int        z = reg_index(3, 5'(4 * (lead % 6) + 1));
       int        zq = b;
-      mq.push_back(load_req(lead % 4, z, zq, spread_addr(lead), 8'hFF));
-      cycles(lead % 5);
       /*verilator unroll_disable*/
       for (int s = 0; s < 4; s++) begin
         int x = reg_index(2, 5'(8 + lead));
@@ -1634,10 +1636,22 @@ module vrf_tb;
         push_wb_register(s, x, edge_n + 1);
         push_wb_register(s, y, edge_n + 5);
         issue(s, make_op(rnd(), 3'd3, K_VGPR, v0, K_VGPR, v0 + 5'd4, K_VGPR, v0 + 5'd8, 8'(lead)), edge_n + 1);
+        planned[s] = edge_n + 2;
         issue(s, make_op(rnd(), 3'd3, K_VGPR, v0 + 5'd12, K_VGPR, v0 + 5'd16, K_VGPR, v0 + 5'd20, 8'(lead)));
         issue(s, make_op(rnd(), 3'd3, K_VGPR, v0 + 5'd4, K_VGPR, v0 + 5'd20, K_VGPR, v0, 8'(lead)));
       end
+      /*verilator unroll_disable*/
+      for (int t = 0; t < 6; t++) begin
+        if (t == lead % 5) mq.push_back(load_req(lead % 4, z, zq, spread_addr(lead), 8'hFF));
+        @(sampled);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++)
+          if (edge_n == planned[s] && last_accept[s] != planned[s])
+            fail($sformatf("slice %0d: write-back pair case not accepted at the planned edge %0d", s, planned[s]));
+      end
       wait_idle();
+      offsets = $sformatf("%s %0d", offsets, last_done_slice_edge - planned[lead % 4]);
+      if (last_done_slice_edge == done_edge) fail("write-back pair case: the load did not complete");
       /*verilator unroll_disable*/
       for (int s = 0; s < 4; s++) begin
         issue(s, read_op(reg_index(2, 5'(8 + lead)), 8'hE0));
@@ -1646,6 +1660,7 @@ module vrf_tb;
       issue(lead % 4, read_op(z, 8'hE2));
       wait_idle();
     end
+    $display("write-back pair case: load taken by the slice at edges%s after the operation", offsets);
   endtask
 
   // -------------------------------------------------------------------------
