@@ -92,7 +92,7 @@ close $out
 # Plan
 # ---------------------------------------------------------------------------
 set plan $layout/1_floorplan.plan.tcl
-exec python3 $::env(FLOW_DIR)/floorplan.py $facts $plan >@ stdout 2>@ stderr
+puts [exec python3 $::env(FLOW_DIR)/floorplan.py $facts $plan]
 source $plan
 
 # ---------------------------------------------------------------------------

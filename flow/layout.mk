@@ -110,15 +110,16 @@ stage_env = $(foreach v,$(LAYOUT_SETTINGS),$(v)='$($(1)_$(v))') DESIGN=$(1) \
 define stage
 $(BUILD)/$(1)/layout/$(2).sig: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/$(3) $(4); \
+	@{ sha256sum $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/$(3) $(4) 2> /dev/null; \
 	   echo "$(call stage_env,$(1))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/layout/$(2).$(or $(5),odb): $(BUILD)/$(1)/layout/$(2).sig $(4)
 	@echo "$(1) $(2)"
 	@cd $(CURDIR) && $(call stage_env,$(1)) $(PNR) -exit -no_init \
-	  -log $(BUILD)/$(1)/layout/$(2).log $(FLOW_DIR)/$(3) \
-	  || { rm -f $$@; echo "$(1) $(2) failed: $(BUILD)/$(1)/layout/$(2).log"; exit 1; }
+	  -log $(BUILD)/$(1)/layout/$(2).log $(FLOW_DIR)/$(3) > /dev/null 2>&1 \
+	  || { rm -f $$@; tail -20 $(BUILD)/$(1)/layout/$(2).log; \
+	       echo "$(1) $(2) failed: $(BUILD)/$(1)/layout/$(2).log"; exit 1; }
 
 $(1)-$(2): $(BUILD)/$(1)/layout/$(2).$(or $(5),odb)
 .PHONY: $(1)-$(2)
