@@ -1371,12 +1371,12 @@ module vrf_tb;
     fork
       rp_random_loop();
       begin
-        random_phase(250, 300);
+        random_phase(800, 900);
         rp_loop_on = 1'b0;
       end
     join
     rp_check_counters();
-    if (ops_checked[0] - expected != 250) fail($sformatf("slice 0: %0d random operations checked", ops_checked[0] - expected));
+    if (ops_checked[0] - expected != 800) fail($sformatf("slice 0: %0d random operations checked", ops_checked[0] - expected));
   endtask
 
   // -------------------------------------------------------------------------
