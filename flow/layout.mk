@@ -104,17 +104,18 @@ stage_env = $(foreach v,$(LAYOUT_SETTINGS),$(v)='$($(1)_$(v))') DESIGN=$(1) \
   THREADS=$(PLACE_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 # A stage reruns when the content of its inputs or settings changes: its
-# signature file is rewritten only then, so its date moves only then.
+# signature file is rewritten only then, so its date moves only then. The
+# inputs are made first but their dates are not looked at.
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUT FILES[,PRODUCT]), the product being
 # the stage database unless named.
 define stage
-$(BUILD)/$(1)/layout/$(2).sig: FORCE
+$(BUILD)/$(1)/layout/$(2).sig: FORCE | $(4)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/$(3) $(4) 2> /dev/null; \
 	   echo "$(call stage_env,$(1))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(BUILD)/$(1)/layout/$(2).$(or $(5),odb): $(BUILD)/$(1)/layout/$(2).sig $(4)
+$(BUILD)/$(1)/layout/$(2).$(or $(5),odb): $(BUILD)/$(1)/layout/$(2).sig
 	@echo "$(1) $(2)"
 	@cd $(CURDIR) && $(call stage_env,$(1)) $(PNR) -exit -no_init \
 	  -log $(BUILD)/$(1)/layout/$(2).log $(FLOW_DIR)/$(3) > /dev/null 2>&1 \
