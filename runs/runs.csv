@@ -12,3 +12,6 @@ place-top-1,2026-12-19,ebc0246,vrf_top,5_stitch,-68.9,-2016.4,-6.7,,,,30902,oper
 place-top-2,2026-12-19,7c91754,vrf_top,5_stitch,-73.2,-512.4,-7.3,,,,30198,rows under the slices for port buffers; worst path now the reset from u_core_reset to u_slice3/rst_n
 place-slice-2,2026-12-19,c892086,vrf_slice,5_stitch,48.9,0.0,-8.1,799,,5776.6,28278,load-return and reset pins in the middle third; trial global route 799 tracks over on 786 gcell edges
 place-top-3,2026-12-19,c892086,vrf_top,5_stitch,11.4,0.0,-7.5,,,4103.8,30555,reset port beside the clock and slice reset pin central; reset path +70.3 ps; netlists resynthesized in between
+place-slice-bands,2026-12-19,f26a0f9,vrf_slice,4_gplace,,,,,,,,flops of each band fenced to its band; placement stopped (GPL-0301) since the fences closed the bands to the ungrouped logic; not kept
+place-slice-3,2026-12-19,f26a0f9,vrf_slice,5_stitch,49.8,0.0,-8.1,,,5781.3,28348,resynthesized slice of 24451 cells; 15 of 15 checks pass
+place-top-4,2026-12-19,f26a0f9,vrf_top,5_stitch,4.2,0.0,-7.6,,,4097.0,30448,resynthesized top of 12225 cells; worst are write-back ports to slice pins; 17 of 17 checks pass

@@ -25,7 +25,10 @@ Run            Commit    WNS ps    TNS ps     Hold ps   Cell um2     Cells
 ============== ========= ========= ========== ========= ============ ========
 place-slice-1  ebc0246   +51.0     0          -8.1      not kept     28,036
 place-slice-2  c892086   +48.9     0          -8.1      5,777        28,278
+place-slice-3  f26a0f9   +49.8     0          -8.1      5,781        28,348
 ============== ========= ========= ========== ========= ============ ========
+
+The third run is on a newer synthesis of the slice (24,451 cells).
 
 The outline came out at 177.984 um by 131.220 um, which is the planned 48%
 from the synthesized area, the scan flops and 2.5% of spares. After placement
@@ -59,7 +62,24 @@ middle third of the north edge, beside the clock, for the sake of the top
 development showed that a fanout limit on every net buffers the crossbar's
 wide select nets and cost 150 ps, so the limit is put on ``scan_en`` alone.
 
-4. Congestion
+4. Bands as fences
+==================
+
+The north and south bands follow from the pins and the macro row, not from
+fences. A trial fenced the flops of ``u_issue``, ``u_arbiter`` and
+``u_write_buffer`` to the north band and those of ``u_collector`` and
+``u_crossbar`` to the south band. Placement stopped at once::
+
+    [INFO GPL-9040] Regions that hold cells are closed to all others, whatever their type
+    [ERROR GPL-0301] Utilization 259.464 % exceeds 100% in region top-level.
+
+The placer closes a fenced region to every cell outside its group, and the
+flattened netlist names only the flops by their unit, so the unit's logic had
+only the channels left. The trial was dropped. Without fences the slot
+storage of ``u_collector`` lies mostly in the south band (mean height 45 um
+in a die of 131 um), but some of it sits above the macro row.
+
+5. Congestion
 =============
 
 A trial global route of the placed slice, outside the flow and before the
@@ -69,8 +89,8 @@ row, and 5.3% of the die is above 100%. Usage by layer was 37% (M2) to 64%
 (M6). This is the first figure for finding R7 of the design review, and it
 is to be read again at the first routed slice.
 
-5. Not checked
-==============
+6. Not checked
+===============
 
 Nothing was routed. The clock tree, hold, spare cells and the IR drop were
 not run. The early sign-off run on ``5_stitch.def`` waits for the slice's

@@ -26,7 +26,11 @@ Run          Commit    WNS ps    TNS ps     Hold ps   Cell um2     Cells
 place-top-1  ebc0246   -68.9     -2,016     -6.7      not kept     30,902
 place-top-2  7c91754   -73.2     -512       -7.3      not kept     30,198
 place-top-3  c892086   +11.4     0          -7.5      4,104        30,555
+place-top-4  f26a0f9   +4.2      0          -7.6      4,097        30,448
 ============ ========= ========= ========== ========= ============ ========
+
+The fourth run is on a newer synthesis of both levels (the top's own 12,225
+cells).
 
 The top's own 12,234 synthesized cells grow to 30,555 placed cells, most of
 them repeaters on wires of up to 700 um. With the four slices that is
@@ -82,19 +86,21 @@ from bit 0 to bit 31, has 58 ps to spare in the new netlist.
 4. Worst paths
 ==============
 
-The worst setup ends of the third run are listed below.
+The worst setup ends of the fourth run are listed below.
 
 ======================================= ================================= ========
 Start                                   End                               Slack ps
 ======================================= ================================= ========
-``wb_wave[7]`` (420 ps input budget)    ``u_slice2/wb_wave[1]``           +11.4
-``wb_quarter[3]`` (420 ps)              slice write-back pin              +11.5
-``u_core_reset.reset_stage2_q``         ``u_slice3/rst_n``                +70.3
+``wb_wave[7]`` (420 ps input budget)    ``u_slice2/wb_wave[1]``           +4.2
+``wb_quarter[3]`` (420 ps)              ``u_slice1`` write-back pin       +5.6
+``u_reg_port.address_q[3]``             ``u_reg_port`` counters           +209.6
 ======================================= ================================= ========
 
 The write-back inputs go from the north-edge ports 100 um down to the slice
-pins with the slice's own budget of 480 ps behind them, so they hold the
-least margin.
+pins. The slice's view asks for them 395 ps before the edge, so after the
+top's 420 ps budget and the 28 ps of uncertainty the port buffer and the wire
+have 95 ps, of which they take 91 ps here. These ends hold the least margin. The worst path of the third run
+(``wb_wave[7]``, +11.4 ps) is the same end.
 
 5. Not checked
 ==============
