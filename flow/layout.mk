@@ -2,11 +2,11 @@
 # layout.mk: floorplan, grid and placement of each level
 # ===========================================================================
 
-PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
-FLOW_DIR      := $(CURDIR)/flow
-PLACE_THREADS ?= 8
-PICTURE_RESOLUTION ?= 0.3
-LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+PLATFORM_DIR                      ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR                          := $(CURDIR)/flow
+PLACE_THREADS                     ?= 8
+PICTURE_RESOLUTION                ?= 0.3
+LIB_DIR                           := $(PLATFORM_DIR)/lib/NLDM
 
 # Repairs use neither scan flops nor clock gates, which the netlist places
 # itself, and keep off the kit's weakest drives. They add no SLVT cell, so
@@ -24,71 +24,71 @@ SS_LIBS := $(foreach flavor,LVT RVT SLVT, \
 # ---------------------------------------------------------------------------
 # Slice
 # ---------------------------------------------------------------------------
-vrf_slice_NETLIST          ?= $(BUILD)/vrf_slice/synth/netlist.v
-vrf_slice_SDC_FILES        ?= constraints/vrf_slice.func.sdc
-vrf_slice_MACRO_LEFS       := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-vrf_slice_LIB_FILES        := $(SS_LIBS) $(LIB_DIR)/fakeram_256x128.lib
+vrf_slice_NETLIST                 ?= $(BUILD)/vrf_slice/synth/netlist.v
+vrf_slice_SDC_FILES               ?= constraints/vrf_slice.func.sdc
+vrf_slice_MACRO_LEFS              := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+vrf_slice_LIB_FILES               := $(SS_LIBS) $(LIB_DIR)/fakeram_256x128.lib
 
 # floorplan
-vrf_slice_CORE_UTILIZATION := 48
-vrf_slice_CORE_ASPECT      := 0.813
-vrf_slice_SPARE_SHARE      := 2.5
-vrf_slice_CORE_MARGIN      := 1.08
-vrf_slice_MACRO_MASTER     := fakeram_256x128
-vrf_slice_MACRO_CHANNEL    := 8.0
-vrf_slice_MACRO_HALO       := 1.08
-vrf_slice_SOUTH_SHARE      := 0.62
-vrf_slice_PIN_LAYER_NS     := M5
-vrf_slice_PIN_LAYER_EW     := M4
-vrf_slice_MIN_ROUTING_LAYER := M2
-vrf_slice_MAX_ROUTING_LAYER := M6
-vrf_slice_MIN_CLOCK_LAYER  := M4
+vrf_slice_CORE_UTILIZATION        := 48
+vrf_slice_CORE_ASPECT             := 0.813
+vrf_slice_SPARE_SHARE             := 2.5
+vrf_slice_CORE_MARGIN             := 1.08
+vrf_slice_MACRO_MASTER            := fakeram_256x128
+vrf_slice_MACRO_CHANNEL           := 8.0
+vrf_slice_MACRO_HALO              := 1.08
+vrf_slice_SOUTH_SHARE             := 0.62
+vrf_slice_PIN_LAYER_NS            := M5
+vrf_slice_PIN_LAYER_EW            := M4
+vrf_slice_MIN_ROUTING_LAYER       := M2
+vrf_slice_MAX_ROUTING_LAYER       := M6
+vrf_slice_MIN_CLOCK_LAYER         := M4
 
 # grid
-vrf_slice_PDN_TCL          := $(FLOW_DIR)/grid_slice.tcl
-vrf_slice_TAP_DISTANCE     := 25
+vrf_slice_PDN_TCL                 := $(FLOW_DIR)/grid_slice.tcl
+vrf_slice_TAP_DISTANCE            := 25
 
 # scan
-vrf_slice_SCAN_CHAINS      := clk:0,1,2,3,4,5,6,7
+vrf_slice_SCAN_CHAINS             := clk:0,1,2,3,4,5,6,7
 
 # placement
-vrf_slice_PLACE_DENSITY    := 0.62
-vrf_slice_MAX_FANOUT       := 24
+vrf_slice_PLACE_DENSITY           := 0.62
+vrf_slice_SCAN_ENABLE_FANOUT      := 24
 
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
-vrf_top_NETLIST            ?= $(BUILD)/vrf_top/synth/netlist.v
-vrf_top_SDC_FILES          ?= constraints/vrf_top.func.sdc
-vrf_top_MACRO_LEFS         := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(BUILD)/vrf_slice/layout/vrf_slice.lef
-vrf_top_LIB_FILES          := $(SS_LIBS) $(LIB_DIR)/fakeram7_256x32.lib $(BUILD)/vrf_slice/layout/vrf_slice_ss.lib
+vrf_top_NETLIST                   ?= $(BUILD)/vrf_top/synth/netlist.v
+vrf_top_SDC_FILES                 ?= constraints/vrf_top.func.sdc
+vrf_top_MACRO_LEFS                := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(BUILD)/vrf_slice/layout/vrf_slice.lef
+vrf_top_LIB_FILES                 := $(SS_LIBS) $(LIB_DIR)/fakeram7_256x32.lib $(BUILD)/vrf_slice/layout/vrf_slice_ss.lib
 
 # floorplan
-vrf_top_DIE_ASPECT         := 3.0
-vrf_top_CORE_MARGIN        := 2.16
-vrf_top_SLICE_GAP          := 6.9
-vrf_top_PORT_BAND          := 3.24
-vrf_top_BLOCK_MASTER       := vrf_slice
-vrf_top_MACRO_MASTER       := fakeram7_256x32
-vrf_top_MACRO_CHANNEL      := 8.0
-vrf_top_MACRO_HALO         := 1.08
-vrf_top_SOUTH_SHARE        := 0.5
-vrf_top_PIN_LAYER_NS       := M5
-vrf_top_PIN_LAYER_EW       := M4
-vrf_top_MIN_ROUTING_LAYER  := M2
-vrf_top_MAX_ROUTING_LAYER  := M7
-vrf_top_MIN_CLOCK_LAYER    := M4
+vrf_top_DIE_ASPECT                := 3.0
+vrf_top_CORE_MARGIN               := 2.16
+vrf_top_SLICE_GAP                 := 6.9
+vrf_top_PORT_BAND                 := 3.24
+vrf_top_BLOCK_MASTER              := vrf_slice
+vrf_top_MACRO_MASTER              := fakeram7_256x32
+vrf_top_MACRO_CHANNEL             := 8.0
+vrf_top_MACRO_HALO                := 1.08
+vrf_top_SOUTH_SHARE               := 0.5
+vrf_top_PIN_LAYER_NS              := M5
+vrf_top_PIN_LAYER_EW              := M4
+vrf_top_MIN_ROUTING_LAYER         := M2
+vrf_top_MAX_ROUTING_LAYER         := M7
+vrf_top_MIN_CLOCK_LAYER           := M4
 
 # grid
-vrf_top_PDN_TCL            := $(FLOW_DIR)/grid_top.tcl
-vrf_top_TAP_DISTANCE       := 25
+vrf_top_PDN_TCL                   := $(FLOW_DIR)/grid_top.tcl
+vrf_top_TAP_DISTANCE              := 25
 
 # scan
-vrf_top_SCAN_CHAINS        := clk:32,33,34 reg_clk:35
+vrf_top_SCAN_CHAINS               := clk:32,33,34 reg_clk:35
 
 # placement
-vrf_top_PLACE_DENSITY      := 0.55
-vrf_top_MAX_FANOUT         := 24
+vrf_top_PLACE_DENSITY             := 0.55
+vrf_top_SCAN_ENABLE_FANOUT        := 24
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -96,7 +96,7 @@ vrf_top_MAX_FANOUT         := 24
 LAYOUT_SETTINGS := NETLIST SDC_FILES MACRO_LEFS LIB_FILES CORE_UTILIZATION CORE_ASPECT \
   SPARE_SHARE CORE_MARGIN MACRO_MASTER MACRO_CHANNEL MACRO_HALO SOUTH_SHARE PIN_LAYER_NS \
   PIN_LAYER_EW MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PDN_TCL TAP_DISTANCE \
-  SCAN_CHAINS PLACE_DENSITY MAX_FANOUT DIE_ASPECT SLICE_GAP PORT_BAND BLOCK_MASTER
+  SCAN_CHAINS PLACE_DENSITY SCAN_ENABLE_FANOUT DIE_ASPECT SLICE_GAP PORT_BAND BLOCK_MASTER
 
 # Environment of one level's stage: $(call stage_env,LEVEL)
 stage_env = $(foreach v,$(LAYOUT_SETTINGS),$(v)='$($(1)_$(v))') DESIGN=$(1) \

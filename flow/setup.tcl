@@ -30,11 +30,12 @@ proc read_physical {} {
 # Every query in the SDC must find something: an empty match silently drops
 # the constraint, so it is counted here and the stage stops on it.
 set ::sdc_misses {}
-foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+set ::sdc_reading 0
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$query ::sdc_$query
   proc ::$query {args} [string map [list QUERY $query] {
     set found [::sdc_QUERY {*}$args]
-    if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+    if {$::sdc_reading && [llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
       lappend ::sdc_misses "QUERY $args"
     }
     return $found
@@ -42,9 +43,11 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 }
 
 proc read_constraints {} {
+  set ::sdc_reading 1
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
   }
+  set ::sdc_reading 0
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
   if {[llength $::sdc_misses] > 0} {

@@ -104,7 +104,7 @@ dict for {index names} $chains {
     set output [$inst findITerm QN]
     set previous [$output getNet]
     if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_q_$index\_[llength $names]_[incr ::unnamed]"]
+      set previous [odb::dbNet_create $block "scan_chain_${index}_[incr unnamed]"]
       $output connect $previous
     }
   }
@@ -122,11 +122,11 @@ dict for {index names} $chains {
 # its net, so that is lifted while the tree is built.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-set_max_fanout $::env(MAX_FANOUT) [get_ports scan_en]
+set_max_fanout $::env(SCAN_ENABLE_FANOUT) [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# the chains and the slew repair load paths that placement had closed
+# recover the paths that the chains and the slew repair slowed
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
