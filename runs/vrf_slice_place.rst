@@ -58,9 +58,7 @@ so the single-cycle grant holds with the arbiter in the north band.
 
 The second run moved the load-return, LDS-direct and reset pins into the
 middle third of the north edge, beside the clock, for the sake of the top
-(see the top's run record). The slice lost 2 ps. The first run of the scratch
-development showed that a fanout limit on every net buffers the crossbar's
-wide select nets and cost 150 ps, so the limit is put on ``scan_en`` alone.
+(see the top's run record). The slice lost 2 ps.
 
 4. Bands as fences
 ==================
