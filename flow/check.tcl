@@ -174,6 +174,24 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
 
+set spare_facts {}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} { continue }
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[string match *_SDFHx1 [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend spare_facts "\[[microns [expr {([$box xMin] + [$box xMax]) / 2}]], [microns [expr {([$box yMin] + [$box yMax]) / 2}]]\]"
+  }
+}
+
+set row_facts {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_facts "\[[microns [$box xMin]], [microns [$box yMin]], [microns [$box xMax]], [microns [$box yMax]]\]"
+}
+
 set macro_facts {}
 foreach macro $macros {
   set box [$macro getBBox]
@@ -212,6 +230,8 @@ puts $out "\{\"design\": \"$::env(DESIGN)\","
 puts $out " \"die\": \[[microns [$die xMin]], [microns [$die yMin]], [microns [$die xMax]], [microns [$die yMax]]\],"
 puts $out " \"core\": \[[microns [$core xMin]], [microns [$core yMin]], [microns [$core xMax]], [microns [$core yMax]]\],"
 puts $out [format { "cell_area": %.3f, "cells": %d, "slvt": %d, "keepout_intruders": %d,} $cell_area $cells $slvt $intruders]
+puts $out [format { "spare_area": %.3f, "spares": [%s],} $spare_area [join $spare_facts {, }]]
+puts $out " \"rows\": \[[join $row_facts {, }]\],"
 puts $out " \"grid_layers\": \[\"[join $grid_layers {", "}]\"\],"
 puts $out " \"routing\": \[\"$::env(MIN_ROUTING_LAYER)\", \"$::env(MAX_ROUTING_LAYER)\"\],"
 puts $out " \"failures\": \[[join [lmap failure $failures {format {"%s"} [string map {\" ' \\ /} $failure]}] {, }]\],"

@@ -15,6 +15,8 @@ UTILIZATION_TOLERANCE = 1.0
 CHANNEL_TOLERANCE = 0.6
 SLICE_GAP_LIMIT = 10.0
 SOUTH_EDGE_LIMIT = 10.0
+SPARE_REACH = 25.0
+SAMPLE_STEP = 2.0
 
 
 class Checks:
@@ -124,6 +126,30 @@ def main():
     checks.judge("clock at the middle of the north edge",
                  edge_of(clock, facts["die"]) == "north" and abs(clock["x"] - middle) < 2.0,
                  f"x {clock['x']:.2f} um, middle {middle:.2f} um")
+
+    # Spare reach is the Manhattan distance from every point of the rows, where
+    # logic can stand, to the nearest group. Points inside the SRAMs and their
+    # keep-outs hold no logic and are reported but not held to the limit.
+    share = 100 * facts["spare_area"] / facts["cell_area"]
+    checks.judge("spare share", share >= float(env["SPARE_SHARE"]),
+                 f"{share:.2f}% of the cell area in {len(facts['spares'])} groups")
+    blocks = [m for m in facts["macros"] if m["master"] == env.get("BLOCK_MASTER")]
+    rows_reach = 0.0
+    core_reach = 0.0
+    y = y0
+    while y <= y1:
+        x = x0
+        while x <= x1:
+            if not any(b["x0"] <= x <= b["x1"] and b["y0"] <= y <= b["y1"] for b in blocks):
+                nearest = min((abs(x - sx) + abs(y - sy) for sx, sy in facts["spares"]), default=1e9)
+                core_reach = max(core_reach, nearest)
+                if any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for r in facts["rows"]):
+                    rows_reach = max(rows_reach, nearest)
+            x += SAMPLE_STEP
+        y += SAMPLE_STEP
+    checks.judge("spare reach", rows_reach <= SPARE_REACH,
+                 f"farthest row point {rows_reach:.1f} um from a group, limit {SPARE_REACH:.0f} um, "
+                 f"farthest core point {core_reach:.1f} um")
 
     # routing layers
     limits_path = f"signoff/{design}.limits.toml"

@@ -48,6 +48,10 @@ vrf_slice_MIN_CLOCK_LAYER         := M4
 vrf_slice_PDN_TCL                 := $(FLOW_DIR)/grid_slice.tcl
 vrf_slice_TAP_DISTANCE            := 25
 
+# spare cells
+vrf_slice_SPARE_PITCH             := 24
+vrf_slice_SPARE_CLOCK             := clk
+
 # scan
 vrf_slice_SCAN_CHAINS             := clk:0,1,2,3,4,5,6,7
 
@@ -83,6 +87,11 @@ vrf_top_MIN_CLOCK_LAYER           := M4
 vrf_top_PDN_TCL                   := $(FLOW_DIR)/grid_top.tcl
 vrf_top_TAP_DISTANCE              := 25
 
+# spare cells
+vrf_top_SPARE_SHARE               := 2.5
+vrf_top_SPARE_PITCH               := 24
+vrf_top_SPARE_CLOCK               := clk
+
 # scan
 vrf_top_SCAN_CHAINS               := clk:32,33,34 reg_clk:35
 
@@ -96,43 +105,59 @@ vrf_top_SCAN_ENABLE_FANOUT        := 24
 LAYOUT_SETTINGS := NETLIST SDC_FILES MACRO_LEFS LIB_FILES CORE_UTILIZATION CORE_ASPECT \
   SPARE_SHARE CORE_MARGIN MACRO_MASTER MACRO_CHANNEL MACRO_HALO SOUTH_SHARE PIN_LAYER_NS \
   PIN_LAYER_EW MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PDN_TCL TAP_DISTANCE \
-  SCAN_CHAINS PLACE_DENSITY SCAN_ENABLE_FANOUT DIE_ASPECT SLICE_GAP PORT_BAND BLOCK_MASTER
+  SCAN_CHAINS PLACE_DENSITY SCAN_ENABLE_FANOUT DIE_ASPECT SLICE_GAP PORT_BAND BLOCK_MASTER \
+  SPARE_PITCH SPARE_CLOCK
+
+# Settings that each stage reads, beside those that every stage reads
+COMMON_SETTINGS    := NETLIST SDC_FILES MACRO_LEFS LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                      MIN_CLOCK_LAYER
+FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT SPARE_SHARE CORE_MARGIN MACRO_MASTER \
+                      MACRO_CHANNEL MACRO_HALO SOUTH_SHARE PIN_LAYER_NS PIN_LAYER_EW DIE_ASPECT \
+                      SLICE_GAP PORT_BAND BLOCK_MASTER
+PDN_SETTINGS       := PDN_TCL TAP_DISTANCE MACRO_HALO
+PLACE_SETTINGS     := PLACE_DENSITY
+STITCH_SETTINGS    := SCAN_CHAINS SCAN_ENABLE_FANOUT SPARE_SHARE SPARE_PITCH SPARE_CLOCK \
+                      MACRO_HALO BLOCK_MASTER
 
 # Environment of one level's stage: $(call stage_env,LEVEL)
 stage_env = $(foreach v,$(LAYOUT_SETTINGS),$(v)='$($(1)_$(v))') DESIGN=$(1) \
   PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) LAYOUT_DIR=$(BUILD)/$(1)/layout \
   THREADS=$(PLACE_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-# A stage reruns when the content of its inputs or settings changes: its
-# signature file is rewritten only then, so its date moves only then. The
-# inputs are made first but their dates are not looked at.
-# $(call stage,LEVEL,STAGE,SCRIPT,INPUT FILES[,PRODUCT]), the product being
-# the stage database unless named.
+# A stage reruns when the content of its inputs or of the settings that it
+# reads changes: its signature file is rewritten only then, so its date
+# moves only then. The inputs are made first but their dates are not looked
+# at. $(call stage,LEVEL,STAGE,SCRIPT,INPUT FILES,SETTINGS[,PRODUCT]), the
+# product being the stage database unless named.
 define stage
 $(BUILD)/$(1)/layout/$(2).sig: FORCE | $(4)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/$(3) $(4) 2> /dev/null; \
-	   echo "$(call stage_env,$(1))"; } | sha256sum > $$@.new
+	   echo "$(foreach v,$(COMMON_SETTINGS) $(5),$(v)='$($(1)_$(v))') $(DONT_USE_CELLS) $(PLACE_THREADS)"; \
+	 } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(BUILD)/$(1)/layout/$(2).$(or $(5),odb): $(BUILD)/$(1)/layout/$(2).sig
+$(BUILD)/$(1)/layout/$(2).$(or $(6),odb): $(BUILD)/$(1)/layout/$(2).sig
 	@echo "$(1) $(2)"
 	@cd $(CURDIR) && $(call stage_env,$(1)) $(PNR) -exit -no_init \
 	  -log $(BUILD)/$(1)/layout/$(2).log $(FLOW_DIR)/$(3) > /dev/null 2>&1 \
 	  || { rm -f $$@; tail -20 $(BUILD)/$(1)/layout/$(2).log; \
 	       echo "$(1) $(2) failed: $(BUILD)/$(1)/layout/$(2).log"; exit 1; }
 
-$(1)-$(2): $(BUILD)/$(1)/layout/$(2).$(or $(5),odb)
+$(1)-$(2): $(BUILD)/$(1)/layout/$(2).$(or $(6),odb)
 .PHONY: $(1)-$(2)
 endef
 
 define level
-$(call stage,$(1),1_floorplan,floorplan.tcl,$(FLOW_DIR)/floorplan.py $($(1)_NETLIST) $($(1)_SDC_FILES) $(filter $(BUILD)/%,$($(1)_MACRO_LEFS) $($(1)_LIB_FILES)))
-$(call stage,$(1),2_pdn,pdn.tcl,$(BUILD)/$(1)/layout/1_floorplan.odb $($(1)_PDN_TCL))
+$(call stage,$(1),1_floorplan,floorplan.tcl,$(FLOW_DIR)/floorplan.py $($(1)_NETLIST) $($(1)_SDC_FILES) \
+  $(filter $(BUILD)/%,$($(1)_MACRO_LEFS) $($(1)_LIB_FILES)),$(FLOORPLAN_SETTINGS))
+$(call stage,$(1),2_pdn,pdn.tcl,$(BUILD)/$(1)/layout/1_floorplan.odb $($(1)_PDN_TCL),$(PDN_SETTINGS))
 $(call stage,$(1),3_scan,scan_swap.tcl,$(BUILD)/$(1)/layout/2_pdn.odb)
-$(call stage,$(1),4_gplace,place.tcl,$(BUILD)/$(1)/layout/3_scan.odb)
-$(call stage,$(1),5_stitch,stitch.tcl,$(BUILD)/$(1)/layout/4_gplace.odb $(FLOW_DIR)/scan_trace.tcl $(FLOW_DIR)/scan_chains.py)
-$(call stage,$(1),6_check,check.tcl,$(BUILD)/$(1)/layout/5_stitch.odb $(FLOW_DIR)/scan_trace.tcl $(FLOW_DIR)/check_floorplan.py signoff/$(1).limits.toml,rpt)
+$(call stage,$(1),4_gplace,place.tcl,$(BUILD)/$(1)/layout/3_scan.odb,$(PLACE_SETTINGS))
+$(call stage,$(1),5_stitch,stitch.tcl,$(BUILD)/$(1)/layout/4_gplace.odb $(FLOW_DIR)/scan_trace.tcl \
+  $(FLOW_DIR)/scan_chains.py,$(STITCH_SETTINGS))
+$(call stage,$(1),6_check,check.tcl,$(BUILD)/$(1)/layout/5_stitch.odb $(FLOW_DIR)/scan_trace.tcl \
+  $(FLOW_DIR)/check_floorplan.py $(BUILD)/$(1)/layout/1_floorplan.odb signoff/$(1).limits.toml,$(LAYOUT_SETTINGS),rpt)
 
 $(1)-floorplan: $(1)-1_floorplan
 $(1)-pdn: $(1)-2_pdn
@@ -152,7 +177,7 @@ $(eval $(call level,vrf_top))
 # ---------------------------------------------------------------------------
 # Slice views for the top
 # ---------------------------------------------------------------------------
-$(eval $(call stage,vrf_slice,7_abstract,abstract.tcl,$(BUILD)/vrf_slice/layout/5_stitch.odb,lef))
+$(eval $(call stage,vrf_slice,7_abstract,abstract.tcl,$(BUILD)/vrf_slice/layout/5_stitch.odb,,lef))
 $(BUILD)/vrf_slice/layout/vrf_slice.lef $(BUILD)/vrf_slice/layout/vrf_slice_ss.lib: $(BUILD)/vrf_slice/layout/7_abstract.lef
 	@test -s $@
 vrf_slice-abstract: vrf_slice-7_abstract

@@ -9,6 +9,119 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Groups stand on a grid over the core, fine enough for the spare share and
+# no coarser than the reach allows. Inputs are tied low, the flop is clocked and joins a chain like every
+# other flop. The share is taken with a tenth to spare, because the repairs
+# that follow add cells.
+set db [ord::get_db]
+set spare_kinds {SDFHx1 NAND2x1 NOR2x1 NAND4xp75 NOR4xp75 INVx1 INVx1 AOI22x1 OAI22x1 TIELOx1}
+set group_area 0.0
+foreach kind $spare_kinds {
+  set master [$db findMaster ${kind}_ASAP7_75t_L]
+  set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} { continue }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set groups [expr {int(ceil(1.1 * $::env(SPARE_SHARE) / 100.0 * $cell_area / $group_area))}]
+set pitch [expr {min(sqrt($core_width * $core_height / $groups), $::env(SPARE_PITCH))}]
+set columns [expr {int(ceil($core_width / $pitch))}]
+set rows [expr {int(ceil($core_height / $pitch))}]
+
+# A point in a keep-out moves to the nearest side of its macro that is free,
+# and is dropped if that is more than a grid step away (the inside of a
+# hardened block).
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend keep_outs $inst
+  }
+}
+proc keep_out_at {x y} {
+  foreach inst $::keep_outs {
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] - $::halo && $x <= [$box xMax] + $::halo &&
+        $y >= [$box yMin] - $::halo && $y <= [$box yMax] + $::halo} {
+      return $inst
+    }
+  }
+  return ""
+}
+proc clear_point {x y limit} {
+  set inst [keep_out_at $x $y]
+  if {$inst eq ""} { return [list $x $y] }
+  set box [$inst getBBox]
+  set core [$::block getCoreArea]
+  set step [expr {$::halo + 500}]
+  set sides [lsort -integer -index 0 [list \
+    [list [expr {$x - [$box xMin] + $step}] [expr {[$box xMin] - $step}] $y] \
+    [list [expr {[$box xMax] + $step - $x}] [expr {[$box xMax] + $step}] $y] \
+    [list [expr {$y - [$box yMin] + $step}] $x [expr {[$box yMin] - $step}]] \
+    [list [expr {[$box yMax] + $step - $y}] $x [expr {[$box yMax] + $step}]]]]
+  foreach side $sides {
+    lassign $side distance new_x new_y
+    if {$distance <= $limit && $new_x > [$core xMin] && $new_x < [$core xMax] &&
+        $new_y > [$core yMin] && $new_y < [$core yMax] && [keep_out_at $new_x $new_y] eq ""} {
+      return [list $new_x $new_y]
+    }
+  }
+  return ""
+}
+
+set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set placed_groups 0
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {[$core xMin] + round(($column + 0.5) * $core_width / $columns * $dbu)}]
+    set y [expr {[$core yMin] + round(($row + 0.5) * $core_height / $rows * $dbu)}]
+    set point [clear_point $x $y [expr {round($pitch * $dbu)}]]
+    if {$point eq ""} { continue }
+    lassign $point x y
+
+    set tie_net [odb::dbNet_create $block "spare_tie_$placed_groups"]
+    set index 0
+    foreach kind $spare_kinds {
+      set inst [odb::dbInst_create $block [$db findMaster ${kind}_ASAP7_75t_L] "spare_${placed_groups}_${index}_$kind"]
+      incr index
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$kind eq "TIELOx1" && $pin eq "L"} {
+          $iterm connect $tie_net
+        } elseif {$kind eq "SDFHx1" && $pin eq "CLK"} {
+          $iterm connect $clock_net
+        } elseif {$kind eq "SDFHx1" && $pin eq "SE"} {
+          $iterm connect $scan_enable_net
+        } elseif {[$iterm isInputSignal] && !($kind eq "SDFHx1" && $pin eq "SI")} {
+          $iterm connect $tie_net
+        }
+      }
+      # Repairs must keep the gates. The flop stays free, since a fixed
+      # flop stops the clock tree builder.
+      if {$kind ne "SDFHx1"} {
+        $inst setDoNotTouch 1
+      }
+    }
+    incr placed_groups
+  }
+}
+global_connect
+puts [format "spare groups: %d on a %.1f um grid, %.1f um2 (%.2f%% of %.0f um2)" $placed_groups $pitch \
+  [expr {$placed_groups * $group_area}] [expr {100.0 * $placed_groups * $group_area / $cell_area}] $cell_area]
+
+# ---------------------------------------------------------------------------
 # Scan flops by clock domain
 # ---------------------------------------------------------------------------
 set flops {}
