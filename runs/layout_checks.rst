@@ -22,8 +22,9 @@ times it on estimated parasitics, and then judges the following:
 * every supply pin of every instance is on a supply net of its kind, and the
   grid of each supply is connected,
 * the utilization, keep-outs, pin sides, macro orientation and facing pairs,
-  scan chains and routing layers, which ``flow/check_floorplan.py`` holds to
-  the flow's settings and the specification's limits.
+  scan chains, spare share and reach, and routing layers, which
+  ``flow/check_floorplan.py`` holds to the flow's settings and the
+  specification's limits.
 
 2. Bad inputs
 =============
@@ -42,13 +43,20 @@ overlapping macros               one SRAM moved 5 um onto its neighbour         
 unconnected supply pin           ``VDD`` of one scan flop disconnected            ``1 supply pins are unconnected``
 ================================ ================================================ =====================================================================
 
-On the good database all 15 slice checks and all 17 top checks pass. The
+The spare check failed on the first two spare placements, which were too
+sparse: 27.4 um of reach in the slice, where the legalizer had moved the grid
+points on the SRAMs unevenly, and 156.4 um in the top, which had no group in
+the rows under the slices.
+
+On the good databases all 17 slice checks and all 19 top checks pass. The
 moved macro also broke the grid's connection (``PSM-0069`` on both
 supplies), which the supply check reports as well.
 
 3. Not checked
 ==============
 
-Spare cells are not placed yet, so their reach is not checked. The early
-sign-off run on each level's ``5_stitch.def`` waits for the sign-off
-configurations.
+The early sign-off run on each level's ``5_stitch.def`` waits for the
+sign-off configurations. A trial early run of the slice from a scratch
+configuration passed its lock, placement (taps), exceptions and constrained
+checks, and failed sdc only because that configuration listed no port
+budgets.

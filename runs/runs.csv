@@ -15,3 +15,5 @@ place-top-3,2026-12-19,c892086,vrf_top,5_stitch,11.4,0.0,-7.5,,,4103.8,30555,res
 place-slice-bands,2026-12-19,f26a0f9,vrf_slice,4_gplace,,,,,,,,flops of each band fenced to its band; placement stopped (GPL-0301) since the fences closed the bands to the ungrouped logic; not kept
 place-slice-3,2026-12-19,f26a0f9,vrf_slice,5_stitch,49.8,0.0,-8.1,,,5781.3,28348,resynthesized slice of 24451 cells; 15 of 15 checks pass
 place-top-4,2026-12-19,f26a0f9,vrf_top,5_stitch,4.2,0.0,-7.6,,,4097.0,30448,resynthesized top of 12225 cells; worst are write-back ports to slice pins; 17 of 17 checks pass
+place-slice-4,2026-12-19,2ac3131,vrf_slice,5_stitch,53.9,0.0,-8.1,,,5936.5,29392,115 spare groups (2.65%) on a 14.1 um grid and on the chains; row reach 14.3 um; 17 of 17 checks pass
+place-top-5,2026-12-19,2ac3131,vrf_top,5_stitch,8.3,0.0,-7.6,,,4509.9,33599,245 spare groups (7.45%) for the 25 um reach over the sparse top; worst path the register-port replay counter; 19 of 19 checks pass

@@ -26,13 +26,15 @@ Run            Commit    WNS ps    TNS ps     Hold ps   Cell um2     Cells
 place-slice-1  ebc0246   +51.0     0          -8.1      not kept     28,036
 place-slice-2  c892086   +48.9     0          -8.1      5,777        28,278
 place-slice-3  f26a0f9   +49.8     0          -8.1      5,781        28,348
+place-slice-4  2ac3131   +53.9     0          -8.1      5,937        29,392
 ============== ========= ========= ========== ========= ============ ========
 
-The third run is on a newer synthesis of the slice (24,451 cells).
+The third run is on a newer synthesis of the slice (24,451 cells). The fourth
+adds the spare cells.
 
 The outline came out at 177.984 um by 131.220 um, which is the planned 48%
-from the synthesized area, the scan flops and 2.5% of spares. After placement
-and repair the standard cells fill 50.4% of the free core. SLVT is 0.1% of
+from the synthesized area, the scan flops and 2.5% of spares. After placement,
+repair and the spare cells the standard cells fill 51.8% of the free core. SLVT is 0.1% of
 the cells, because the repairs are kept off SLVT.
 
 2. Worst paths
@@ -77,11 +79,34 @@ only the channels left. The trial was dropped. Without fences the slot
 storage of ``u_collector`` lies mostly in the south band (mean height 45 um
 in a die of 131 um), but some of it sits above the macro row.
 
-5. Congestion
+5. Spare cells
+==============
+
+Spare groups (a scan flop, ``NAND2``, ``NOR2``, ``NAND4``, ``NOR4``, two
+inverters, ``AOI22``, ``OAI22`` and a tie cell) are placed after global
+placement on a grid set by the share and the reach, and their flops are
+stitched into the chains like all others. The three tries are compared
+below, with the farthest point of the core and of the rows from a group. The
+first two were judged on every point of the core, the SRAMs included.
+
+=============================== ======== ======== ============= =============
+Grid                            Groups   Share    Core point    Row point
+=============================== ======== ======== ============= =============
+14.8 um, legalizer moves them   108      2.50%    27.4 um       not measured
+13.0 um, moved to a channel     140      3.22%    26.7 um       not measured
+14.1 um, moved to a free side   115      2.65%    26.3 um       14.3 um
+=============================== ======== ======== ============= =============
+
+Two SRAMs stand back to back between the channels and leave no rows, so the
+far edge of an SRAM is 18 um from the nearest rows, and a finer grid buys
+little there. The reach is now held to every point of the rows, where logic
+can stand, and the inside of the SRAMs is reported only.
+
+6. Congestion
 =============
 
-A trial global route of the placed slice, outside the flow and before the
-clock tree, ended with 799 tracks over capacity on 786 gcell edges, all with
+A trial global route of the placed slice at ``c892086``, outside the flow and
+before the clock tree, ended with 799 tracks over capacity on 786 gcell edges, all with
 free tracks left. The tightest gcell is at (110.6, 63.8) um, over the macro
 row, and 5.3% of the die is above 100%. Usage by layer was 37% (M2) to 64%
 (M6). This is the first figure for finding R7 of the design review, and it

@@ -27,10 +27,16 @@ place-top-1  ebc0246   -68.9     -2,016     -6.7      not kept     30,902
 place-top-2  7c91754   -73.2     -512       -7.3      not kept     30,198
 place-top-3  c892086   +11.4     0          -7.5      4,104        30,555
 place-top-4  f26a0f9   +4.2      0          -7.6      4,097        30,448
+place-top-5  2ac3131   +8.3      0          -7.6      4,510        33,599
 ============ ========= ========= ========== ========= ============ ========
 
 The fourth run is on a newer synthesis of both levels (the top's own 12,225
-cells).
+cells). The fifth adds the spare cells. The top's own cells are spread thinly
+over 180,000 um2 of core, so the 25 um reach takes 245 groups on a 24 um
+grid, which is 7.45% of the top's cell area against the planned 2.5%. The
+farthest point of the top's rows is 24.7 um from a group. The first try put
+no group in the rows under the slices and missed the reach by far (156 um);
+a grid point inside a slice near its edge now moves out of it.
 
 The top's own 12,234 synthesized cells grow to 30,555 placed cells, most of
 them repeaters on wires of up to 700 um. With the four slices that is
@@ -86,15 +92,21 @@ from bit 0 to bit 31, has 58 ps to spare in the new netlist.
 4. Worst paths
 ==============
 
-The worst setup ends of the fourth run are listed below.
+The worst setup ends of the fourth and fifth runs are listed below.
 
-======================================= ================================= ========
-Start                                   End                               Slack ps
-======================================= ================================= ========
-``wb_wave[7]`` (420 ps input budget)    ``u_slice2/wb_wave[1]``           +4.2
-``wb_quarter[3]`` (420 ps)              ``u_slice1`` write-back pin       +5.6
-``u_reg_port.address_q[3]``             ``u_reg_port`` counters           +209.6
-======================================= ================================= ========
+=========================================== ===================================== ======== ========
+Start                                       End                                   Run      Slack ps
+=========================================== ===================================== ======== ========
+``wb_wave[7]`` (420 ps input budget)        ``u_slice2/wb_wave[1]``               4        +4.2
+``wb_quarter[3]`` (420 ps)                  ``u_slice1`` write-back pin           4        +5.6
+``u_reg_port.replay_count_q[2][0]``         ``u_reg_port.replay_count_q[2][31]``  5        +8.3
+``wb_wave[7]`` (420 ps input budget)        ``u_slice2/wb_wave[1]``               5        +10.8
+=========================================== ===================================== ======== ========
+
+The register-port counter is a 32-bit increment that synthesis maps as a
+ripple of 20 ``OR2`` and ``OR3`` gates (24 levels from bit 0 to bit 31). It
+met or missed by a few picoseconds from run to run and is the one path of
+the top that is long in the netlist itself.
 
 The write-back inputs go from the north-edge ports 100 um down to the slice
 pins. The slice's view asks for them 395 ps before the edge, so after the
