@@ -168,7 +168,12 @@ $(BUILD)/$(1)/layout/5_stitch.png: $(BUILD)/$(1)/layout/5_stitch.odb
 
 $(1)-place: $(1)-5_stitch $(BUILD)/$(1)/layout/5_stitch.png
 $(1)-check: $(1)-6_check
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-check
+
+# constraints and taps of the placed level, before routing
+$(1)-early: $(1)-5_stitch
+	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/layout/5_stitch.def
+
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-early
 endef
 
 $(eval $(call level,vrf_slice))
@@ -183,7 +188,8 @@ $(BUILD)/vrf_slice/layout/vrf_slice.lef $(BUILD)/vrf_slice/layout/vrf_slice_ss.l
 vrf_slice-abstract: vrf_slice-7_abstract
 .PHONY: vrf_slice-abstract
 
-.PHONY: layout layout-check FORCE
+.PHONY: layout layout-check layout-early FORCE
 layout: vrf_slice-place vrf_top-place
 layout-check: vrf_slice-check vrf_top-check
+layout-early: vrf_slice-early vrf_top-early
 FORCE:
