@@ -61,6 +61,10 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+if {[catch {check_placement} message]} {
+  lappend failures "cells placed illegally: $message"
+}
+
 # standard cells inside a macro keep-out
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set intruders 0
