@@ -109,8 +109,11 @@ A trial global route of the placed slice at ``c892086``, outside the flow and
 before the clock tree, ended with 799 tracks over capacity on 786 gcell edges, all with
 free tracks left. The tightest gcell is at (110.6, 63.8) um, over the macro
 row, and 5.3% of the die is above 100%. Usage by layer was 37% (M2) to 64%
-(M6). This is the first figure for finding R7 of the design review, and it
-is to be read again at the first routed slice.
+(M6). The same trial at ``2ac3131``, with the spare cells, gave 902 tracks
+on 881 gcell edges, with the tightest gcell at (110.6, 31.9) um, the south
+end of bank 2's channel, where its 256 read-data nets leave the macro row.
+These are the first figures for finding R7 of the design review, and they
+are to be read again at the first routed slice.
 
 6. Not checked
 ===============
