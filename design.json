@@ -39,7 +39,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/vrf_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "vrf_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/layout.mk", "sdc": ["constraints/vrf_top.func.sdc"]},
   "goal": {"figure": "bench_throughput_cycles", "claimed": null},
