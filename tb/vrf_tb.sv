@@ -126,12 +126,11 @@ module vrf_tb;
   localparam int          RP_ACK_EDGES  = 8;
   localparam int          THROUGHPUT_TARGET = 4010;
 
-  // Completion bound of a store that is the oldest request. A lane waits 8
-  // cycles before the LDS hold, the hold lowers issue_ready one cycle later,
-  // and the missing issue frees the bank two edges after that. With the
-  // request and return registers on either side this gives 8 + 1 + 3 + 4.
+  // Completion bound of a store, counted from its acceptance or from the
+  // completion of the request before it. A lane raises the LDS hold after 8
+  // cycles, issue_ready is low in the next cycle, the bank is free two edges
+  // after the missing accept, and the request and return registers add 4.
   localparam int          STORE_BOUND   = 16;
-  localparam int          VMEM_BOUND    = 64;
 
   // =========================================================================
   // Run control
@@ -140,6 +139,7 @@ module vrf_tb;
   string     test_name = "workload";
   bit        trace_on = 1'b0;
   bit        debug_on = 1'b0;
+  bit        stepping_a1 = 1'b0;
   int        seed = 1;
   int        errors = 0;
   bit [63:0] rng = 64'h9E37_79B9_7F4A_7C15;
@@ -1198,7 +1198,7 @@ module vrf_tb;
         2: rp_expect_scratch();
         3: rp_expect(A_ID, ID_VALUE);
         4: rp_expect(8'h24 + 8'(4 * rnd_below(55)), '0);
-        5: rp_expect(A_STATUS, '0, 32'h1);
+        5: rp_expect(A_STATUS, '0, {31'd0, !stepping_a1});
         6: rp_check_counters();
         default: rp_read(A_REPLAY0 + 8'(4 * rnd_below(4)), value);
       endcase
@@ -1829,6 +1829,12 @@ module vrf_tb;
       issue(s, make_op({20'd0, 12'h000}, 3'd0, K_LDS, 0, K_NONE, 0, K_NONE, 0, 8'hAA));
     wait_idle();
     $display("store completion, longest: %0d cycles", store_latency_max);
+
+    // The waiting store lane met LDS-direct reads of its bank, which sets the
+    // conflict flag of the A1 stepping. A0 reads zero.
+    rp_expect(A_STATUS, {31'd0, stepping_a1}, 32'h1);
+    rp_write(A_STATUS, 32'h1);
+    rp_expect(A_STATUS, '0, 32'h1);
   endtask
 
   // -------------------------------------------------------------------------
@@ -1872,7 +1878,7 @@ module vrf_tb;
     // reads only, unmapped addresses, write-one-to-clear status
     rp_write(A_ID, 32'h0);
     rp_expect(A_ID, ID_VALUE);
-    rp_expect(A_STATUS, '0, 32'h1);
+    rp_expect(A_STATUS, '0, {31'd0, !stepping_a1});
     rp_write(A_STATUS, 32'hFFFF_FFFF);
     rp_expect(A_STATUS, '0, 32'h1);
     /*verilator unroll_disable*/
@@ -1912,6 +1918,7 @@ module vrf_tb;
     void'($value$plusargs("seed=%d", seed));
     trace_on = $test$plusargs("trace");
     debug_on = $test$plusargs("debug");
+    stepping_a1 = $test$plusargs("a1");
     rng = rng ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     void'(rnd());
     /*verilator unroll_disable*/
