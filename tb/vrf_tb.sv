@@ -1578,6 +1578,9 @@ module vrf_tb;
     bit [31:0] value;
     bit [31:0] replay0;
     string     offsets = "";
+    int        stalls;
+    int        done_edge;
+    int        first;
     fill_registers(0, 3, 0, 31);
     fill_lds(0, 512);
     wait_idle();
@@ -1661,6 +1664,37 @@ module vrf_tb;
       wait_idle();
     end
     $display("write-back pair case: load taken by the slice at edges%s after the operation", offsets);
+
+    // With three register reads and one write-back per bank in every four
+    // cycles no bank is ever idle, so load returns reach their banks only
+    // through the issue stall. A load is taken by the slice only once the one
+    // before it has left the load register, so four loads in a row must all
+    // complete while the traffic goes on.
+    stalls = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 48; i++)
+      issue(0, make_op(rnd(), 3'(i % 4), K_VGPR, 5'(4 * (i % 6)), K_VGPR, 5'(4 * ((i + 1) % 6)), K_VGPR,
+                       5'(4 * ((i + 2) % 6)), 8'(i)));
+    /*verilator unroll_disable*/
+    for (int t = 0; t < 200 && iq[0].size() > 0; t++) begin
+      if (wq[0].size() == 0) push_wb_register(0, reg_index(2, 5'(24 + t % 8)), edge_n + 1);
+      if (t == 40) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) mq.push_back(load_req(0, reg_index(2, 5'(20 + k)), 1, spread_addr(3 + k), 8'hFF));
+        done_edge = vm_done_total + 4;
+        first = edge_n;
+      end
+      if (!ready_now[0] && edge_n - last_accept[0] >= SPACING - 1) stalls++;
+      @(sampled);
+    end
+    if (vm_done_total < done_edge)
+      fail($sformatf("load returns requested at edge %0d were not all taken during full bank traffic", first));
+    wait_idle();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) issue(0, read_op(reg_index(2, 5'(20 + k)), 8'h55));
+    wait_idle();
+    $display("full bank traffic: four loads taken within %0d edges, %0d issue stalls",
+             last_done_slice_edge - first, stalls);
   endtask
 
   // -------------------------------------------------------------------------
