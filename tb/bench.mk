@@ -43,8 +43,7 @@ bench-sim:
 	@mkdir -p $(BENCH_DIR)/sim
 	@status=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/sim/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
-	  $(SIM) --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) --cache $(BENCH_DIR)/sim/cache \
-	    $(BENCH_SRC) $$(echo $$run | tr ',' ' ') +period_ns=$(PERIOD_NS) > $$log 2>&1 || status=1; \
+	  $(SIM) $(BENCH_SRC) $$(echo $$run | tr ',' ' ') +period_ns=$(PERIOD_NS) > $$log 2>&1 || status=1; \
 	  result=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
 	  if [ "$$result" != "BENCH PASS" ]; then status=1; result="FAIL ($$log)"; fi; \
 	  printf "%-28s %s\n" "$$run" "$$result"; \
