@@ -47,6 +47,10 @@ While the core domain is in reset:
   core reset ends is served normally afterwards.
 * The counters, the scratch register and the status flag are cleared.
 
+``issue_ready``, ``vmem_ready``, ``opnd_valid`` and ``vmem_done`` are low from
+the third ``clk`` edge after ``rst_n`` falls at the latest. The register port
+samples ``rp_req`` from the third ``reg_clk`` edge after ``reg_rst_n`` rises.
+
 The contents of the vector registers and of the LDS are undefined after a core
 reset. The sequencer writes a register or LDS dword before reading it.
 
@@ -191,6 +195,11 @@ VGPR number *v* (5 bits). Quarter *q* of register (*w*, *v*) is held in bank
 (*v* + *w* + *q*) mod 4 at entry {*w*, *v*}. The four quarters of one register
 are therefore in four different banks. A bank does one read or one write in a
 cycle. Each instruction of three VGPR sources reads every bank three times.
+Every VGPR read of an operation accepted at edge 0 first tries its bank at
+edge 2, and the reads of a bank are then granted one per cycle in the order
+given in "VRF and LDS operand block: specification, section 4.3". An
+operation of *n* VGPR sources therefore replays in *n* - 1 cycles when no
+write is queued.
 
 5.2 Write-back port
 -------------------
