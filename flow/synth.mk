@@ -30,7 +30,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth-slice synth-top count-slots eqcheck-slice FORCE
+.PHONY: synth-slice synth-top count-slots equiv-slice FORCE
 FORCE:
 
 synth-slice: $(BUILD)/vrf_slice/synth/netlist.v
@@ -108,7 +108,7 @@ $(BUILD)/vrf_top/synth/netlist.v: $(BUILD)/vrf_top/synth/inputs.sha256
 NETLIST ?= $(BUILD)/vrf_slice/synth/netlist.v
 EQUIV_NAME ?= $(basename $(notdir $(NETLIST)))
 
-eqcheck-slice: $(BUILD)/vrf_slice/synth/netlist.v
+equiv-slice: $(BUILD)/vrf_slice/synth/netlist.v
 	$(EQUIV) top=vrf_slice netlist=$(NETLIST) work=$(BUILD)/vrf_slice/equiv/$(EQUIV_NAME) \
 	  stages=$(BUILD)/vrf_slice/synth/stages rtl="$(SLICE_RTL)" libdir=$(ASAP7_LIB_DIR) \
 	  macros=fakeram_256x128 threads=$(THREADS)
