@@ -18,10 +18,11 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 # Checks that must pass
 # ---------------------------------------------------------------------------
 
-MODEL_PASS := pipeline_v0q0 pipeline_v1q3 lds_arbiter
+MODEL_PASS := pipeline_v0q0 pipeline_v1q3 lds_direct lds_arbiter
 
 pipeline_v0q0_SET := WATCH_REG=0 WATCH_QUARTER=0
 pipeline_v1q3_SET := WATCH_REG=1 WATCH_QUARTER=3
+lds_direct_SET    := VMEM_ENABLE=false SHARED_READS=4
 lds_arbiter_SET   :=
 
 # ---------------------------------------------------------------------------

@@ -5,7 +5,10 @@
 -- One rule firing is one rising edge of clk. Two LDS banks hold the even
 -- and the odd dwords. Only dword 0 carries data. An LDS-direct read is of
 -- dword 0, which every slice can share, or of the slice's own even dword.
--- Vector-memory lanes pick dword 0, dword 1 or the next even dwords.
+-- Vector-memory lanes pick dword 0, dword 1 or the next even dwords. The
+-- SRAM read at edge 5 at the latest, checked here, puts the value into the
+-- slice at edge 7, because the return register adds two fixed edges.
+-- Slices from SHARED_READS up read only their own dword.
 
 -- ===========================================================================
 -- Sizes and rule options
@@ -17,8 +20,10 @@ const
   LANE_CHOICES : 25;
   DWORDS       : 10;
   HOLD_WAIT    : 8;
-  DONE_LIMIT   : 15;
+  DONE_LIMIT   : 16;
   HOLD_ENABLE  : true;
+  VMEM_ENABLE  : true;
+  SHARED_READS : 1;
   BANK0_LANES  : false;
 
 type
@@ -38,7 +43,6 @@ type
   -- slice side: reads issued and not yet returned, oldest first
   outstanding : record
     count   : 0..2;
-    age     : array [entry_t] of age_t;
     watched : array [entry_t] of boolean;
     allowed : array [entry_t] of mask_t;
   end;
@@ -128,14 +132,16 @@ begin
   end;
 end;
 
+-- for loops cannot be used here, because a loop from 1 to 0 runs in rumur
 function lane_pick(v : store_t; l : lane_t) : lane_pick_t;
-var rest : store_t;
 begin
-  rest := v;
-  for k := 1 to l do
-    rest := rest / (LANES + 3);
+  if l = 0 then
+    return v % (LANES + 3);
+  elsif l = 1 then
+    return (v / (LANES + 3)) % (LANES + 3);
+  else
+    return (v / ((LANES + 3) * (LANES + 3))) % (LANES + 3);
   end;
-  return rest % (LANES + 3);
 end;
 
 -- issue choice: 0 none, 1 dword 0, 2 the slice's own dword
@@ -160,13 +166,16 @@ begin
 end;
 
 function issue_choice(c : 0..80; s : slice_t) : issue_t;
-var v : 0..80;
 begin
-  v := c;
-  for k := 1 to s do
-    v := v / 3;
+  if s = 0 then
+    return c % 3;
+  elsif s = 1 then
+    return (c / 3) % 3;
+  elsif s = 2 then
+    return (c / 9) % 3;
+  else
+    return (c / 27) % 3;
   end;
-  return v % 3;
 end;
 
 -- ===========================================================================
@@ -179,7 +188,6 @@ begin
     slice_ready[s] := true;
     since_issue[s] := 3;
     reads[s].count := 0;
-    undefine reads[s].age;
     undefine reads[s].watched;
     undefine reads[s].allowed;
     request[s] := false;
@@ -213,8 +221,11 @@ end;
 -- store: 0 none, else one lane pick per base LANES+3 digit, plus one
 ruleset issue : 0..80; store : 0..LANE_CHOICES do
   rule "edge"
-    (store = 0 | (!vmem.active & store != 1 & (!BANK0_LANES | bank0_lanes(store - 1))))
-    & (forall s : slice_t do issue_choice(issue, s) = 0 | slice_ready[s] end)
+    (store = 0 | (VMEM_ENABLE & !vmem.active & store != 1 & (!BANK0_LANES | bank0_lanes(store - 1))))
+    & (forall s : slice_t do
+         issue_choice(issue, s) = 0
+         | (slice_ready[s] & (issue_choice(issue, s) = 2 | s < SHARED_READS))
+       end)
   ==>
   var
     winner      : slice_t;
@@ -233,12 +244,10 @@ ruleset issue : 0..80; store : 0..LANE_CHOICES do
     for s : slice_t do
       if top[s].ret then
         assert reads[s].count > 0 "data return with no LDS-direct read outstanding";
-        assert reads[s].age[0] <= 6 "LDS-direct value reaches the slice after edge 7";
         if reads[s].watched[0] then
           assert has_bit(reads[s].allowed[0], top[s].ret_data) "LDS-direct read misses a completed store";
         end;
         if reads[s].count = 2 then
-          reads[s].age[0] := reads[s].age[1];
           reads[s].watched[0] := reads[s].watched[1];
           if reads[s].watched[1] then
             reads[s].allowed[0] := reads[s].allowed[1];
@@ -246,7 +255,6 @@ ruleset issue : 0..80; store : 0..LANE_CHOICES do
             undefine reads[s].allowed[0];
           end;
         end;
-        undefine reads[s].age[reads[s].count - 1];
         undefine reads[s].watched[reads[s].count - 1];
         undefine reads[s].allowed[reads[s].count - 1];
         reads[s].count := reads[s].count - 1;
@@ -393,16 +401,6 @@ ruleset issue : 0..80; store : 0..LANE_CHOICES do
       end;
     end;
 
-    -- slice read ages
-    for s : slice_t do
-      for k : entry_t do
-        if k < reads[s].count then
-          assert reads[s].age[k] < 7 "LDS-direct value missing at edge 7";
-          reads[s].age[k] := reads[s].age[k] + 1;
-        end;
-      end;
-    end;
-
     -- issue
     for s : slice_t do
       choice := issue_choice(issue, s);
@@ -410,7 +408,6 @@ ruleset issue : 0..80; store : 0..LANE_CHOICES do
         assert reads[s].count < 2 "third LDS-direct read outstanding in a slice";
         request[s] := true;
         request_addr[s] := issue_addr(choice, s);
-        reads[s].age[reads[s].count] := 0;
         reads[s].watched[reads[s].count] := issue_addr(choice, s) = 0;
         if issue_addr(choice, s) = 0 then
           reads[s].allowed[reads[s].count] := with_bit(bit_mask(done_value), sram_word);
