@@ -322,6 +322,15 @@ lane waits only in cycles in which its request may use the LDS (a load may
 use it once its quarter has a return register to land in). The hold is raised
 in every cycle until the request's last lane is served.
 
+The hold bounds the completion of every request. Let *A* be the edge at which
+a request becomes the oldest unfinished request and may use the LDS, and *L*
+the number of different dwords that it names in its busiest bank (at most 8).
+Every lane is then served by edge *A* + 14 + *L*, so a store's ``vmem_done``
+is sampled high by edge *A* + 15 + *L*. A load's quarter reaches its return
+register one edge after its last read, and its ``vmem_done`` follows the
+slice's load-return handshake (section 6.2), which a load register frees
+within 13 cycles.
+
 7.4 Ordering against stores
 ---------------------------
 
