@@ -13,3 +13,11 @@ all: bench
 -include model/model.mk
 -include flow/synth.mk
 -include flow/layout.mk
+
+# ---------------------------------------------------------------------------
+# Checks of every landing
+# ---------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) bash .ci/checks.sh
