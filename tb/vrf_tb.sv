@@ -126,11 +126,13 @@ module vrf_tb;
   localparam int          RP_ACK_EDGES  = 8;
   localparam int          THROUGHPUT_TARGET = 4010;
 
-  // Completion bound of a store, counted from its acceptance or from the
+  // Store completion, counted from the later of its acceptance and the
   // completion of the request before it. A lane raises the LDS hold after 8
   // cycles, issue_ready is low in the next cycle, the bank is free two edges
   // after the missing accept, and the request and return registers add 4.
-  localparam int          STORE_BOUND   = 16;
+  // The busiest bank then takes one cycle for each distinct dword, and
+  // vmem_done follows one cycle later.
+  localparam int          STORE_BOUND_BASE = 8 + 2 + 4 + 1;
 
   // =========================================================================
   // Run control
@@ -302,6 +304,8 @@ module vrf_tb;
   int          reset_edges = 0;
   int          release_edge = 0;
   bit [3:0]    ready_seen;
+  int          wb_last_ignored [4];
+  int          wb_first_taken [4];
 
   // counts
   int          ops_accepted [4];
@@ -313,6 +317,7 @@ module vrf_tb;
   int          vm_done_total = 0;
   int          vm_prev_done_edge = 0;
   int          store_latency_max = 0;
+  int          last_store_latency = 0;
   int          last_vm_done_edge = -1;
   int          last_done_slice_edge = -1;
 
@@ -502,8 +507,25 @@ module vrf_tb;
                req.addr, req.wdata, req.slice, req.wave, req.vgpr, req.quarter);
   endfunction
 
+  function automatic int busiest_bank_dwords(vmem_req_t req);
+    int most = 0;
+    for (int b = 0; b < 16; b++) begin
+      int count = 0;
+      for (int i = 0; i < 8; i++) begin
+        bit repeated = 1'b0;
+        if (!req.lane_en[i] || req.addr[12*i +: 4] != b) continue;
+        for (int j = 0; j < i; j++)
+          if (req.lane_en[j] && req.addr[12*j +: 12] == req.addr[12*i +: 12]) repeated = 1'b1;
+        if (!repeated) count++;
+      end
+      if (count > most) most = count;
+    end
+    return most;
+  endfunction
+
   function automatic void finish_vmem(int at, output vmem_out_t entry, output bit is_store);
     int start;
+    int bound;
     is_store = 1'b0;
     entry = '0;
     if (vq.size() == 0) begin
@@ -515,10 +537,12 @@ module vrf_tb;
     start = int'(entry.accept_edge);
     if (vm_prev_done_edge > start) start = vm_prev_done_edge;
     if (is_store) begin
+      bound = STORE_BOUND_BASE + busiest_bank_dwords(entry.req);
+      last_store_latency = at - start;
       if (at - start > store_latency_max) store_latency_max = at - start;
-      if (at - start > STORE_BOUND)
+      if (at - start > bound)
         fail($sformatf("store accepted at edge %0d completed after %0d cycles, bound %0d",
-                       entry.accept_edge, at - start, STORE_BOUND));
+                       entry.accept_edge, at - start, bound));
     end
     vm_prev_done_edge = at;
     vm_done_total++;
@@ -676,6 +700,8 @@ module vrf_tb;
       vready_now = 1'b0;
       vready_prev = 1'b0;
       for (int s = 0; s < 4; s++)
+        if (wb_valid[s]) wb_last_ignored[s] = n;
+      for (int s = 0; s < 4; s++)
         if (wb_valid[s] && !vgpr_known[s][reg_index(wb_wave[3*s +: 3], wb_vgpr[5*s +: 5])][wb_quarter[2*s +: 2]]) begin
           vgpr_forbid_on[s][reg_index(wb_wave[3*s +: 3], wb_vgpr[5*s +: 5])][wb_quarter[2*s +: 2]] = 1'b1;
           vgpr_forbid[s][reg_index(wb_wave[3*s +: 3], wb_vgpr[5*s +: 5])][wb_quarter[2*s +: 2]] = wb_data[256*s +: 256];
@@ -717,9 +743,11 @@ module vrf_tb;
         if (wb_open[s]) begin
           write_vgpr(s, r, q, wb_data[256*s +: 256], 1'b1, n, 1'b1);
           wb_accepted_total++;
+          if (wb_first_taken[s] < 0) wb_first_taken[s] = n;
           if (trace_on) $display("TRACE %0d WB %0d %0d %0d %0d %064h", n, s, wb_wave[3*s +: 3],
                                  wb_vgpr[5*s +: 5], q, wb_data[256*s +: 256]);
         end else if (!vgpr_known[s][r][q]) begin
+          wb_last_ignored[s] = n;
           if (debug_on) $display("DEBUG %0d ignored wb slice %0d reg %0d q %0d", n, s, r, q);
           vgpr_forbid_on[s][r][q] = 1'b1;
           vgpr_forbid[s][r][q] = wb_data[256*s +: 256];
@@ -953,16 +981,7 @@ module vrf_tb;
         iq[s].push_back('{not_before: 0, op: random_op(s)});
         rnd_ops_left[s]--;
       end
-      if (rnd_wb_on && wq[s].size() == 0) begin
-        push_wb_register(s, rnd_below(256), edge_n + 1);
-        if (rnd_below(100) < 30) begin
-          int k = rnd_below(3);
-          wb_item_t item = wq[s][k];
-          wq[s][k].quarter = wq[s][3].quarter;
-          wq[s][k].data = wq[s][3].data;
-          wq[s][3] = item;
-        end
-      end
+      if (rnd_wb_on && wq[s].size() == 0) push_wb_register(s, rnd_below(256), edge_n + 1);
     end
     if (mq.size() == 0 && rnd_vmem_left > 0 && rnd_below(100) < 60) begin
       vmem_req_t req;
@@ -1123,14 +1142,19 @@ module vrf_tb;
     end
   endtask
 
+  // A write returns the value that the register held before it.
   task automatic rp_write(input bit [7:0] addr, input bit [31:0] value, input int style = 0);
-    bit [31:0] unused;
+    bit [31:0] previous;
     bit        acked;
-    rp_access(1'b1, addr, value, style, unused, acked);
+    rp_access(1'b1, addr, value, style, previous, acked);
     if (acked && addr == A_SCRATCH) begin
+      if (previous !== scratch_value && !(scratch_either && previous === scratch_other))
+        fail($sformatf("write of SCRATCH returns %h, the value before it was %h", previous, scratch_value));
       scratch_value = value;
       scratch_either = 1'b0;
     end
+    if (acked && addr == A_ID && previous !== ID_VALUE)
+      fail($sformatf("write of ID returns %h", previous));
   endtask
 
   task automatic rp_read(input bit [7:0] addr, output bit [31:0] value);
@@ -1319,6 +1343,7 @@ module vrf_tb;
     fill_registers(0, 7, 0, 15);
     fill_lds(0, 1024);
     wait_idle();
+    $display("CASE R5 %0d three-source operations per slice at the bus rate with two staging slots", wl_target);
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++) begin
       wl_issued[s] = 0;
@@ -1417,45 +1442,51 @@ module vrf_tb;
       end
     join_none
 
-    // write-backs in every cycle up to the first with issue_ready high must
-    // be ignored, the one in that cycle must be taken
+    // Whole registers are written back in every cycle through the reset and
+    // its release. Every quarter up to the first cycle with issue_ready high
+    // must be ignored and every later one taken.
+    $display("CASE R10 core reset after %0d cycles of traffic, write-backs in every cycle through the release", pause);
+    written = '{0, 0, 0, 0};
+    opened = '0;
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++) begin
-      /*verilator unroll_disable*/
-      for (int k = 0; k < 8; k++)
-        wq[s].push_back('{on_ready: 1'b0, wave: 3'd5, vgpr: 5'(k), quarter: 2'd0, data: rnd256()});
+      wb_first_taken[s] = -1;
       issue(s, make_op(rnd(), 3'd0, K_SCALAR, 0, K_NONE, 0, K_SCALAR, 0, 8'(s)));
     end
-    cycles(12);
-    #(period_ns / 8.0);
-    rst_n = 1'b1;
-    base = edge_n;
-    written = '{8, 8, 8, 8};
-    opened = '0;
-    while (opened != 4'hF) begin
-      @(sampled);
+    base = -1;
+    forever begin
       /*verilator unroll_disable*/
       for (int s = 0; s < 4; s++) begin
-        if (!opened[s] && written[s] < 24) begin
-          wq[s].push_back('{on_ready: 1'b0, wave: 3'd5, vgpr: 5'(written[s]), quarter: 2'd0, data: rnd256()});
+        if (wq[s].size() == 0 && wb_first_taken[s] < 0) begin
+          push_wb_register(s, reg_index(5, 5'(written[s])), edge_n + 1);
           written[s]++;
         end
-        opened[s] = opened[s] | ready_now[s];
       end
-      if (edge_n - base > 12) begin
-        fail("issue_ready did not rise after the core reset");
-        break;
+      if (opened == 4'hF) break;
+      @(sampled);
+      if (base < 0) begin
+        if (reset_edges >= 12) begin
+          #(period_ns / 8.0);
+          rst_n = 1'b1;
+          base = edge_n;
+        end
+      end else begin
+        opened = opened | ready_now;
+        if (edge_n - base > 12) begin
+          fail("issue_ready did not rise after the core reset");
+          break;
+        end
       end
     end
-    wait_side();
     wait_idle();
-
-    // refill, then read back every quarter, the ignored ones included
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++)
-      for (int v = 0; v < written[s]; v++)
-        for (int q = 1; q < 4; q++)
-          wq[s].push_back('{on_ready: 1'b0, wave: 3'd5, vgpr: 5'(v), quarter: 2'(q), data: rnd256()});
+      if (wb_first_taken[s] < 0 || wb_last_ignored[s] != wb_first_taken[s] - 1)
+        fail($sformatf("R10: slice %0d ignored its last write-back at edge %0d and took its first at edge %0d",
+                       s, wb_last_ignored[s], wb_first_taken[s]));
+    wait_side();
+
+    // read back every quarter, the ignored ones included
     wait_idle();
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++)
@@ -1514,6 +1545,56 @@ module vrf_tb;
     wait_side();
   endtask
 
+  // With scan_mode high both reset synchronizers pass their raw inputs, so
+  // the block must leave reset and work as usual in capture.
+  task automatic scan_mode_reset_case();
+    $display("CASE scan-mode resets: both resets pass their raw inputs");
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      iq[s].delete();
+      wq[s].delete();
+    end
+    mq.delete();
+    cycles(6);
+    scan_mode = 1'b1;
+    cycles(6);
+    scratch_value = '0;
+    #(period_ns / 3.0);
+    rst_n = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    #2.2;
+    reg_rst_n = 1'b1;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) wait_ready(s, 16);
+    fill_registers(0, 0, 0, 7);
+    fill_lds(0, 64);
+    wait_idle();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      issue(s, make_op(12'(8 * s), 3'd0, K_VGPR, 5'(s), K_LDS, 0, K_VGPR, 5'(s + 4), 8'(s)));
+      issue(s, read_op(reg_index(0, 5'(7 - s)), 8'(s)));
+    end
+    rp_expect(A_ID, ID_VALUE);
+    rp_expect_scratch();
+    rp_write(A_SCRATCH, 32'h5CA1_0001);
+    rp_expect_scratch();
+    wait_idle();
+
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    cycles(6);
+    scan_mode = 1'b0;
+    cycles(6);
+    scratch_value = '0;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) wait_ready(s, 16);
+    rp_expect_scratch();
+  endtask
+
   task automatic test_core_reset();
     issue_pct = 100;
     fill_registers(0, 7, 0, 31);
@@ -1524,6 +1605,7 @@ module vrf_tb;
     core_reset_case(300);
     core_reset_case(157);
     first_cycle_case();
+    scan_mode_reset_case();
   endtask
 
   task automatic test_reg_reset();
@@ -1574,50 +1656,90 @@ module vrf_tb;
   // Bank conflicts and operand slots (R1, R4, replay counters)
   // -------------------------------------------------------------------------
 
+  // VGPR sources of one operation by case: 0 to 3 different registers, then
+  // two and three sources on one register
+  function automatic bit [63:0] replay_op(int s, int i, output int sources);
+    bit [2:0] w = 3'(i % 4);
+    bit [4:0] v [3];
+    bit [1:0] k [3];
+    int       shape = i % 6;
+    sources = shape < 4 ? shape : shape - 2;
+    for (int j = 0; j < 3; j++) begin
+      v[j] = 5'(rnd_below(32));
+      if (shape >= 4) v[j] = v[0];
+      k[j] = j < sources ? K_VGPR : (rnd_below(2) ? K_SCALAR : K_NONE);
+    end
+    return make_op(rnd(), w, k[0], v[0], k[1], v[1], k[2], v[2], 8'(16 * s + i));
+  endfunction
+
   task automatic test_bank();
-    bit [31:0] value;
-    bit [31:0] replay0;
-    string     offsets = "";
-    int        stalls;
-    int        done_edge;
+    int        expected [4];
+    int        sources;
     int        first;
+    int        last;
+    string     offsets = "";
+    int        stalls = 0;
     fill_registers(0, 3, 0, 31);
     fill_lds(0, 512);
     wait_idle();
 
-    // Replays are counted for the slice that has the traffic and for no other.
-    // Operand reads fit between edges 2 and 5, so an operation replays in at
-    // most three cycles.
+    // Every read tries its bank at edge 2 and a bank grants one read a
+    // cycle, so with no write queued an operation of n VGPR sources replays
+    // in exactly n - 1 cycles, and only its own slice counts them.
+    $display("CASE replay count: 0 to 3 VGPR sources, no write queued");
     rp_clear_counters();
-    for (int i = 0; i < 16; i++)
-      issue(0, make_op(rnd(), 3'(i % 4), K_VGPR, 5'(4 * (i % 8)), K_VGPR, 5'(4 * ((i + 3) % 8) + 1),
-                       K_VGPR, 5'(4 * ((i + 5) % 8) + 2), 8'(i)));
-    for (int i = 0; i < 8; i++)
-      issue(0, make_op(rnd(), 3'd1, K_VGPR, 5'(4 * i), K_VGPR, 5'(4 * ((i + 1) % 8)), K_VGPR,
-                       5'(4 * ((i + 2) % 8)), 8'(i)));
+    expected = '{0, 0, 0, 0};
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 3; s++)
+      for (int i = 0; i < 24 * (s + 1); i++) begin
+        issue(s, replay_op(s, i, sources));
+        if (sources > 1) expected[s] += sources - 1;
+      end
     wait_idle();
-    rp_read(A_REPLAY0, replay0);
-    if (replay0 > 3 * 24) fail($sformatf("REPLAY0 reads %0d after 24 operations", replay0));
-    for (int s = 1; s < 4; s++) rp_expect(A_REPLAY0 + 8'(4 * s), '0);
-    for (int i = 0; i < 8; i++)
-      issue(2, make_op(rnd(), 3'd2, K_VGPR, 5'(4 * i + 2), K_VGPR, 5'(4 * ((i + 3) % 8) + 2), K_VGPR,
-                       5'(4 * ((i + 5) % 8) + 2), 8'(i)));
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) rp_expect(A_REPLAY0 + 8'(4 * s), 32'(expected[s]));
+    $display("replay cycles: %0d, %0d, %0d and %0d", expected[0], expected[1], expected[2], expected[3]);
+
+    // A whole register written back from edge 1 puts its quarter 0 at the
+    // head of a bank queue at edge 2, where it wins over first tries. Every
+    // VGPR source then loses once more, so the operation replays in n cycles.
+    $display("CASE replay count: 1 to 3 VGPR sources, write-back from edge 1");
+    rp_clear_counters();
+    expected = '{0, 0, 0, 0};
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 9; i++) begin
+        bit [63:0] op;
+        op = make_op(rnd(), 3'(i % 4), K_VGPR, 5'(i), i % 3 > 0 ? K_VGPR : K_SCALAR, 5'(i + 7),
+                     i % 3 > 1 ? K_VGPR : K_NONE, 5'(i + 13), 8'(i));
+        issue(s, op, edge_n + 1);
+        expected[s] += 1 + i % 3;
+        while (!(last_accept[s] == edge_n && iq[s].size() == 0)) @(sampled);
+        push_wb_register(s, reg_index(3, 5'(8 + i)), edge_n + 1);
+        cycles(8);
+      end
     wait_idle();
-    rp_expect(A_REPLAY0, replay0);
-    rp_expect(A_REPLAY0 + 8'd4, '0);
-    rp_read(A_REPLAY0 + 8'd8, value);
-    if (value > 3 * 8) fail($sformatf("REPLAY2 reads %0d after 8 operations", value));
-    rp_expect(A_REPLAY0 + 8'd12, '0);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) rp_expect(A_REPLAY0 + 8'(4 * s), 32'(expected[s]));
     rp_write(A_REPLAY0, 32'hFFFF_FFFF);
     rp_expect(A_REPLAY0, '0);
-    $display("replay cycles: %0d in 24 operations on slice 0, %0d in 8 on slice 2", replay0, value);
 
     // back-to-back scalar operations reuse slots with other immediates and tags
+    $display("CASE R4 back-to-back scalar operations, new immediate and tag each");
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++)
       for (int i = 0; i < 12; i++)
         issue(s, make_op(rnd(), 3'(i % 4), i % 3 == 0 ? K_VGPR : K_SCALAR, 5'(i), K_SCALAR, 5'(i + 1),
                          i % 2 ? K_NONE : K_SCALAR, 5'(i + 2), 8'(16 * s + i)));
+    wait_ready(0);
+    first = -1;
+    while (iq[0].size() > 0) begin
+      @(sampled);
+      if (last_accept[0] == edge_n && first < 0) first = edge_n;
+    end
+    last = last_accept[0];
+    if (last - first != 11 * SPACING)
+      fail($sformatf("R4: twelve operations accepted over %0d edges, not back to back", last - first));
     wait_idle();
 
     // A write-back pair puts quarter 3 of X and quarter 0 of Y into bank b at
@@ -1631,6 +1753,7 @@ module vrf_tb;
       bit [4:0]  v0 = 5'((b + 1) % 4);
       int        z = reg_index(3, 5'(4 * (lead % 6) + 1));
       int        zq = b;
+      $display("CASE R1 write-back pair into bank %0d, three-way conflict, load return at lead %0d", b, lead % 5);
       /*verilator unroll_disable*/
       for (int s = 0; s < 4; s++) begin
         int x = reg_index(2, 5'(8 + lead));
@@ -1665,36 +1788,82 @@ module vrf_tb;
     end
     $display("write-back pair case: load taken by the slice at edges%s after the operation", offsets);
 
-    // With three register reads and one write-back per bank in every four
-    // cycles no bank is ever idle, so load returns reach their banks only
-    // through the issue stall. A load is taken by the slice only once the one
-    // before it has left the load register, so four loads in a row must all
-    // complete while the traffic goes on.
-    stalls = 0;
     /*verilator unroll_disable*/
-    for (int i = 0; i < 48; i++)
-      issue(0, make_op(rnd(), 3'(i % 4), K_VGPR, 5'(4 * (i % 6)), K_VGPR, 5'(4 * ((i + 1) % 6)), K_VGPR,
-                       5'(4 * ((i + 2) % 6)), 8'(i)));
+    for (int s = 0; s < 4; s++)
+      for (int order = 0; order < 2; order++)
+        for (int bank = 0; bank < 4; bank++) begin
+          $display("CASE R1 sustained: slice %0d, write-back every cycle, loads into bank %0d, order %0d",
+                   s, bank, order);
+          load_stall_case(s, order, bank, stalls);
+        end
+    $display("full bank traffic: %0d issue stall cycles over 32 load groups", stalls);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Load stall under full bank traffic (R1)
+  // -------------------------------------------------------------------------
+
+  // Write-back registers of wave 3 whose first quarters go to banks in
+  // rising (order 0) or falling (order 1) sequence. Falling order puts
+  // quarter 3 of one register and quarter 0 of the next into one bank.
+  function automatic bit [4:0] stall_wb_vgpr(int order, int k);
+    int first_bank = order == 0 ? k % 4 : (4 - k % 4) % 4;
+    return 5'(4 * (k % 8 / 2) + (first_bank + 1) % 4);
+  endfunction
+
+  // Three-VGPR operations at full rate and a whole register written back in
+  // every cycle keep every bank busy, so four loads into one bank of the
+  // slice can only drain through the issue stall. A load entry that has
+  // waited four cycles stalls issue in every cycle until it moves, and the
+  // next load is taken on the edge after it moves. No operation may
+  // therefore be accepted between 7 edges after one load is taken and 2
+  // edges before the next (one edge of margin at each end for the registered
+  // stall and ready).
+  task automatic load_stall_case(int s, int order, int bank, inout int stalls);
+    int k = 0;
+    int case_stalls = 0;
+    int accepts [$];
+    int loads [$];
     /*verilator unroll_disable*/
-    for (int t = 0; t < 200 && iq[0].size() > 0; t++) begin
-      if (wq[0].size() == 0) push_wb_register(0, reg_index(2, 5'(24 + t % 8)), edge_n + 1);
-      if (t == 40) begin
-        /*verilator unroll_disable*/
-        for (int k = 0; k < 4; k++) mq.push_back(load_req(0, reg_index(2, 5'(20 + k)), 1, spread_addr(3 + k), 8'hFF));
-        done_edge = vm_done_total + 4;
-        first = edge_n;
+    for (int i = 0; i < 40; i++)
+      issue(s, make_op(rnd(), 3'(i % 2), K_VGPR, 5'(i % 8), K_VGPR, 5'(8 + (i + 1) % 8), K_VGPR,
+                       5'(16 + (i + 2) % 8), 8'(i)));
+    /*verilator unroll_disable*/
+    for (int t = 0; t < 400 && (iq[s].size() > 0 || loads.size() < 4); t++) begin
+      if (wq[s].size() == 0 && iq[s].size() > 0) begin
+        push_wb_register(s, reg_index(3, stall_wb_vgpr(order, k)), edge_n + 1);
+        k++;
       end
-      if (!ready_now[0] && edge_n - last_accept[0] >= SPACING - 1) stalls++;
+      if (t == 16) begin
+        /*verilator unroll_disable*/
+        for (int j = 0; j < 4; j++)
+          mq.push_back(load_req(s, reg_index(2, 5'(20 + j)), (bank + 14 - j) % 4, spread_addr(3 + j), 8'hFF));
+      end
+      if (!ready_now[s] && edge_n - last_accept[s] >= SPACING - 1 && iq[s].size() > 0) case_stalls++;
       @(sampled);
+      if (last_accept[s] == edge_n) accepts.push_back(edge_n);
+      if (last_done_slice_edge == edge_n) loads.push_back(edge_n);
     end
-    if (vm_done_total < done_edge)
-      fail($sformatf("load returns requested at edge %0d were not all taken during full bank traffic", first));
-    wait_idle();
+    if (loads.size() < 4)
+      fail($sformatf("slice %0d: %0d of 4 loads into bank %0d taken during full bank traffic", s, loads.size(), bank));
+    if (case_stalls == 0)
+      fail($sformatf("slice %0d: no issue stall with loads waiting for bank %0d", s, bank));
     /*verilator unroll_disable*/
-    for (int k = 0; k < 4; k++) issue(0, read_op(reg_index(2, 5'(20 + k)), 8'h55));
+    for (int j = 0; j + 1 < loads.size(); j++)
+      foreach (accepts[i])
+        if (accepts[i] >= loads[j] + 7 && accepts[i] <= loads[j + 1] - 2)
+          fail($sformatf("slice %0d: operation accepted at edge %0d while the load taken at edge %0d waited (next load at %0d)",
+                         s, accepts[i], loads[j], loads[j + 1]));
+    stalls += case_stalls;
     wait_idle();
-    $display("full bank traffic: four loads taken within %0d edges, %0d issue stalls",
-             last_done_slice_edge - first, stalls);
+
+    // the write-backs and loads all landed
+    /*verilator unroll_disable*/
+    for (int v = 0; v < 16; v += 3)
+      issue(s, make_op(rnd(), 3'd3, K_VGPR, 5'(v), K_VGPR, 5'(v + 1), K_VGPR, 5'(v + 2), 8'h60));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++) issue(s, read_op(reg_index(2, 5'(20 + j)), 8'h61));
+    wait_idle();
   endtask
 
   // -------------------------------------------------------------------------
@@ -1702,6 +1871,8 @@ module vrf_tb;
   // -------------------------------------------------------------------------
 
   task automatic test_vmem();
+    int        load_latency [4];
+    int        hold_cycles;
     vmem_req_t req;
     int        r;
     int        first;
@@ -1757,13 +1928,17 @@ module vrf_tb;
     end
     wait_idle();
 
-    // R3: a consumer accepted on the edge at which vmem_done is sampled high
+    // a consumer accepted on the edge at which vmem_done is sampled high
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++) begin
+      $display("CASE R3a slice %0d: consumer of a load accepted on the vmem_done edge", s);
       r = reg_index(1, 5'(20 + s));
       mq.push_back(load_req(s, r, 2, spread_addr(s + 4), 8'hFF));
+      while (vq.size() == 0) @(sampled);
+      first = vq[0].accept_edge;
       done_edge = last_done_slice_edge;
       while (last_done_slice_edge == done_edge) @(sampled);
+      load_latency[s] = last_done_slice_edge - first;
       issue(s, read_op(r, 8'hD0 + 8'(s)));
       cycles(1);
       if (pend_tail[s] == pend_head[s] || pend_edge[s][(pend_tail[s] - 1) % 4] != last_done_slice_edge + 1)
@@ -1771,33 +1946,53 @@ module vrf_tb;
       wait_idle();
     end
 
-    // R3: a load accepted on the edge of an operation reading its register
+    // The slice takes a load return one edge before, on, and one edge after
+    // the accept edge of an operation that reads the quarter. The operation
+    // sees the load exactly when the return is taken at or before its edge.
     /*verilator unroll_disable*/
-    for (int s = 0; s < 4; s++) begin
-      r = reg_index(1, 5'(24 + s));
-      while (!(vready_now && ready_now[s])) @(sampled);
-      mq.push_back(load_req(s, r, 1, spread_addr(s + 8), 8'hFF));
-      issue(s, read_op(r, 8'hC0 + 8'(s)));
-      cycles(1);
-      if (pend_tail[s] == pend_head[s] || vq.size() == 0 ||
-          int'(vq[vq.size() - 1].accept_edge) != pend_edge[s][(pend_tail[s] - 1) % 4])
-        fail($sformatf("slice %0d: load and operation were not accepted on one edge", s));
-      wait_idle();
-      issue(s, read_op(r, 8'hC8 + 8'(s)));
-      wait_idle();
-    end
+    for (int s = 0; s < 4; s++)
+      for (int offset = -1; offset <= 1; offset++) begin
+        $display("CASE R3b slice %0d: operation reading a loaded quarter accepted %0d edges after the load return",
+                 s, offset);
+        r = reg_index(1, 5'(24 + s));
+        while (!(vready_now && ready_now[s])) @(sampled);
+        mq.push_back(load_req(s, r, 1, spread_addr(s + 8 + offset), 8'hFF));
+        while (vq.size() == 0) @(sampled);
+        first = vq[0].accept_edge;
+        issue(s, read_op(r, 8'hC0 + 8'(s)), first + load_latency[s] + offset - 1);
+        done_edge = last_done_slice_edge;
+        while (last_done_slice_edge == done_edge || pend_tail[s] == pend_head[s]) @(sampled);
+        if (pend_edge[s][(pend_tail[s] - 1) % 4] - last_done_slice_edge != offset)
+          fail($sformatf("R3b slice %0d: load taken at edge %0d, operation accepted at edge %0d, planned %0d apart",
+                         s, last_done_slice_edge, pend_edge[s][(pend_tail[s] - 1) % 4], offset));
+        wait_idle();
+        issue(s, read_op(r, 8'hC8 + 8'(s)));
+        wait_idle();
+      end
 
-    // write-back and load return to one quarter on one edge: the write-back stays
+    // A load return and quarter 3 of a whole-register write-back of the same
+    // quarter, taken on one edge: the write-back stays. The write-back is
+    // aimed at the edge the load took before and moved by any miss.
     r = reg_index(0, 5'd30);
-    mq.push_back(load_req(1, r, 3, spread_addr(12), 8'hFF));
-    done_edge = last_done_slice_edge;
-    while (last_done_slice_edge == done_edge) begin
-      wq[1].push_back('{on_ready: 1'b0, wave: 3'd0, vgpr: 5'd30, quarter: 2'd3, data: rnd256()});
-      @(sampled);
+    $display("CASE write-back and load return to one quarter on one edge");
+    first = 0;
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int planned;
+      mq.push_back(load_req(1, r, 3, spread_addr(12), 8'hFF));
+      while (vq.size() == 0) @(sampled);
+      planned = vq[0].accept_edge + load_latency[1] + first;
+      while (edge_n < planned - 4) @(sampled);
+      push_wb_register(1, r, edge_n + 1);
+      done_edge = last_done_slice_edge;
+      while (last_done_slice_edge == done_edge) @(sampled);
+      wait_idle();
+      issue(1, read_op(r, 8'h77));
+      wait_idle();
+      if (last_done_slice_edge == planned) break;
+      first += last_done_slice_edge - planned;
+      if (attempt == 3) fail("write-back and load return could not be brought to one edge");
     end
-    wait_idle();
-    issue(1, read_op(r, 8'h77));
-    wait_idle();
 
     // R3: LDS-direct reads of a stored dword before, on and after vmem_done.
     // Slices 0 to 2 read it on three edges of every four, slice 3 reads it on
@@ -1805,6 +2000,7 @@ module vrf_tb;
     /*verilator unroll_disable*/
     for (int round = 0; round < 4; round++) begin
       bit [11:0] a = 12'h200 + 12'(round);
+      $display("CASE R3c LDS-direct reads of dword %03h before, on and after the vmem_done edge of its store", a);
       req = '0;
       req.store = 1'b1;
       req.lane_en = 8'h01 << round;
@@ -1843,7 +2039,10 @@ module vrf_tb;
       fail($sformatf("LDS-direct predictor gives %0d waiting cycles, expected 3", ldsd_wait_total - predicted));
     rp_expect(A_LDSD_WAIT, 32'(ldsd_wait_total - predicted));
 
-    // R2: four slices keep LDS bank 0 busy on every edge while a store waits
+    // Four slices keep LDS bank 0 busy on every edge while a store to dword
+    // 0x000 waits. The LDS hold must stop issue at every slice and the store
+    // must complete within its bound.
+    $display("CASE R2 staggered LDS-direct reads of bank 0 from four slices, store lane to dword 000 waiting");
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++) wait_ready(s);
     /*verilator unroll_disable*/
@@ -1857,6 +2056,21 @@ module vrf_tb;
     req.addr = {8{12'h000}};
     req.wdata = rnd256();
     mq.push_back(req);
+    done_edge = last_vm_done_edge;
+    hold_cycles = 0;
+    // with no load in flight, only the LDS hold keeps issue_ready low past the spacing
+    while (last_vm_done_edge == done_edge) begin
+      bit held = 1'b0;
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 4; s++)
+        if (!ready_now[s] && edge_n - last_accept[s] >= SPACING - 1 && iq[s].size() > 0) held = 1'b1;
+      if (held) hold_cycles++;
+      @(sampled);
+    end
+    if (hold_cycles == 0) fail("R2: issue_ready was never held low while the store waited");
+    if (last_store_latency > STORE_BOUND_BASE + 1)
+      fail($sformatf("R2: store completed after %0d cycles, bound %0d", last_store_latency, STORE_BOUND_BASE + 1));
+    $display("R2: store completed after %0d cycles with %0d cycles of LDS hold", last_store_latency, hold_cycles);
     wait_idle();
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++)
@@ -1869,6 +2083,68 @@ module vrf_tb;
     rp_expect(A_STATUS, {31'd0, stepping_a1}, 32'h1);
     rp_write(A_STATUS, 32'h1);
     rp_expect(A_STATUS, '0, 32'h1);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // LDS-direct arbitration between slices
+  // -------------------------------------------------------------------------
+
+  // Every subset of slices reads one LDS bank with accept edges 0 to 2 edges
+  // apart, so every pair of slices meets alone and with others, older and
+  // younger. Dwords are all different, all one, or shared by pairs. Reads
+  // served out of order or in more than one access each wait longer: the
+  // LDS-direct value then misses its slot by edge 7 and LDSD_WAIT differs
+  // from the predictor. A second operation follows on some slices four edges
+  // later, so a late value must still land in the older operation's slot.
+  function automatic bit [11:0] arbitration_dword(int variant, int s, int bank, int round);
+    int row;
+    case (variant)
+      0: row = s;
+      1: row = 0;
+      2: row = s / 2;
+      default: row = s % 2;
+    endcase
+    return 12'(16 * (4 * (round % 16) + row) + bank);
+  endfunction
+
+  task automatic test_lds();
+    int round = 0;
+    int base;
+    fill_lds(0, 4096);
+    wait_idle();
+    rp_clear_counters();
+    base = ldsd_wait_total;
+    $display("CASE LDS-direct arbitration: every slice subset, accept offsets 0 to 2, four dword sharings");
+    /*verilator unroll_disable*/
+    for (int pattern = 1; pattern < 256; pattern++) begin
+      /*verilator unroll_disable*/
+      for (int variant = 0; variant < 4; variant++) begin
+        int bank = rnd_below(16);
+        int start;
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++) wait_ready(s);
+        start = edge_n + 1;
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++) begin
+          int mode = (pattern >> (2 * s)) & 3;
+          bit [11:0] a = arbitration_dword(variant, s, bank, round);
+          bit [11:0] next = arbitration_dword(0, s, (bank + 5 + s) % 16, round + 1);
+          if (mode == 0) continue;
+          issue(s, make_op({20'd0, a}, 3'd0, K_LDS, 0, K_SCALAR, 0, K_NONE, 0, 8'(pattern)), start + mode - 1);
+          if ((pattern + variant + s) % 2 == 1)
+            issue(s, make_op({20'd0, next}, 3'd0, K_SCALAR, 0, K_NONE, 0, K_LDS, 0, 8'(variant)), start + mode + 3);
+        end
+        round++;
+        cycles(4);
+      end
+      if (pattern % 32 == 31) begin
+        wait_idle();
+        rp_expect(A_LDSD_WAIT, 32'(ldsd_wait_total - base));
+      end
+    end
+    wait_idle();
+    rp_expect(A_LDSD_WAIT, 32'(ldsd_wait_total - base));
+    $display("LDS-direct arbitration: %0d waiting cycles in %0d rounds", ldsd_wait_total - base, round);
   endtask
 
   // -------------------------------------------------------------------------
@@ -1901,11 +2177,15 @@ module vrf_tb;
     gen_random = 1'b1;
 
     // data changing late in the 5 ns budget
+    $display("CASE R6 SCRATCH written with inputs late in the 5 ns budget and read back");
     /*verilator unroll_disable*/
     for (int i = 0; i < 6; i++) begin
       value = rnd();
       rp_access(1'b1, A_SCRATCH, value, 1 + i % 2, unused, acked);
-      if (acked) scratch_value = value;
+      if (!acked) fail("R6: late write of SCRATCH not acknowledged");
+      else if (unused !== scratch_value)
+        fail($sformatf("R6: late write of SCRATCH returns %h, the value before it was %h", unused, scratch_value));
+      scratch_value = value;
       rp_expect_scratch();
     end
 
@@ -1930,12 +2210,13 @@ module vrf_tb;
     rnd_wb_on = 1'b0;
     wait_idle();
 
-    // counters count and clear on write
+    // counters count, and a write returns the count and clears it
     rp_clear_counters();
     fill_lds(0, 256);
     wait_idle();
     rp_expect(A_VMEM_COUNT, 32'd32);
-    rp_write(A_VMEM_COUNT, 32'd5);
+    rp_access(1'b1, A_VMEM_COUNT, 32'd5, 0, value, acked);
+    if (value !== 32'd32) fail($sformatf("write of VMEM_COUNT returns %0d, the count was 32", value));
     rp_expect(A_VMEM_COUNT, '0);
     rp_expect(A_LDSD_WAIT, '0);
   endtask
@@ -1984,6 +2265,7 @@ module vrf_tb;
       "bank":       test_bank();
       "vmem":       test_vmem();
       "regport":    test_regport();
+      "lds":        test_lds();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
@@ -2000,6 +2282,9 @@ module vrf_tb;
   end
 
   initial begin
+    string name = "";
+    void'($value$plusargs("test=%s", name));
+    if (name == "lds") watchdog_cycles = 60000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     repeat (watchdog_cycles) @(posedge clk);
     $display("BENCH FAIL: watchdog after %0d cycles in test %s", watchdog_cycles, test_name);
