@@ -25,58 +25,47 @@ name = "fakeram_256x128"
 # (specification, section on port budgets)
 [[timing.port]]
 name      = "opnd*"
-modes     = ["func"]
 output_ns = [0.0, 0.400]
 load_ff   = 3
 
 [[timing.port]]
 name     = "issue_op*"
-modes    = ["func"]
 input_ns = [0.0, 0.440]
 
 [[timing.port]]
 name     = "issue_accept"
-modes    = ["func"]
 input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name     = "wb_*"
-modes    = ["func"]
 input_ns = [0.0, 0.480]
 
 [[timing.port]]
 name      = "ldsd_req_*"
-modes     = ["func"]
 output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name      = "issue_stall"
-modes     = ["func"]
 output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name      = "ld_ready"
-modes     = ["func"]
 output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name      = "replay_event"
-modes     = ["func"]
 output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name     = "ld_*"
-modes    = ["func"]
 input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name     = "ldsd_*"
-modes    = ["func"]
 input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name     = "rst_n"
-modes    = ["func"]
 input_ns = [0.0, 0.250]
 
 [[timing.port]]
