@@ -927,7 +927,7 @@ module vrf_tb;
     vmem_req_t req;
     req = '0;
     req.store = rnd_below(100) < 40;
-    req.lane_en = rnd_below(100) < 70 ? 8'hFF : 8'(rnd() | 8'h10);
+    req.lane_en = rnd_below(100) < 70 ? 8'hFF : 8'(rnd() | (8'h01 << rnd_below(8)));
     /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++) begin
       req.addr[12*i +: 12] = rnd_below(lds_span);
@@ -1918,7 +1918,7 @@ module vrf_tb;
       bit [95:0] addr;
       /*verilator unroll_disable*/
       for (int i = 0; i < 8; i++) addr[12*i +: 12] = 12'h100 + 12'(i % 3);
-      mq.push_back(load_req(s, reg_index(0, 5'(s)), s, addr, 8'h5A >> s | 8'h01));
+      mq.push_back(load_req(s, reg_index(0, 5'(s)), s, addr, s % 2 ? 8'hA5 >> (s / 2) : 8'h5A << (s / 2)));
     end
     wait_idle();
     /*verilator unroll_disable*/
@@ -2153,7 +2153,7 @@ module vrf_tb;
 
   task automatic test_regport();
     bit [31:0] value;
-    bit [31:0] unused;
+    bit [31:0] previous;
     bit        acked;
     rp_expect(A_ID, ID_VALUE);
     rp_expect_scratch();
@@ -2181,10 +2181,10 @@ module vrf_tb;
     /*verilator unroll_disable*/
     for (int i = 0; i < 6; i++) begin
       value = rnd();
-      rp_access(1'b1, A_SCRATCH, value, 1 + i % 2, unused, acked);
+      rp_access(1'b1, A_SCRATCH, value, 1 + i % 2, previous, acked);
       if (!acked) fail("R6: late write of SCRATCH not acknowledged");
-      else if (unused !== scratch_value)
-        fail($sformatf("R6: late write of SCRATCH returns %h, the value before it was %h", unused, scratch_value));
+      else if (previous !== scratch_value)
+        fail($sformatf("R6: late write of SCRATCH returns %h, the value before it was %h", previous, scratch_value));
       scratch_value = value;
       rp_expect_scratch();
     end
