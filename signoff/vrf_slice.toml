@@ -21,6 +21,10 @@ sdc  = ["constraints/vrf_slice.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The slice is tested where it stands, so the top's LDS macro is simulated too
+[[macro]]
+name = "fakeram7_256x32"
+
 # Port budgets of the slice, derived from the top's budgets and wires
 # (specification, section on port budgets)
 [[timing.port]]
