@@ -17,7 +17,7 @@ module lds_crossbar (
   // oldest vector-memory request
   input  logic         head_access,
   input  logic         head_store,
-  input  logic [7:0]   head_todo,
+  input  logic [7:0]   head_open_lanes,
   input  logic [95:0]  head_addr,
   input  logic [255:0] head_wdata,
   input  logic [27:0]  head_same_bank,
@@ -187,9 +187,9 @@ module lds_crossbar (
   // highest waiting lane of each bank
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_selected[i] = head_todo[i];
+      lane_selected[i] = head_open_lanes[i];
       for (int k = i + 1; k < LANES; k++) begin
-        if (head_todo[k] && lane_pair(head_same_bank, i, k)) begin
+        if (head_open_lanes[k] && lane_pair(head_same_bank, i, k)) begin
           lane_selected[i] = 1'b0;
         end
       end
@@ -224,7 +224,7 @@ module lds_crossbar (
       lane_row_selected[b]  = '0;
       lane_data_selected[b] = '0;
       for (int i = 0; i < LANES; i++) begin
-        lane_any[b]           = lane_any[b] | (head_todo[i] & lane_bank_hot[i][b]);
+        lane_any[b]           = lane_any[b] | (head_open_lanes[i] & lane_bank_hot[i][b]);
         lane_row_selected[b]  = lane_row_selected[b]  | ({8{lane_selected[i] & lane_bank_hot[i][b]}} & lane_row[i]);
         lane_data_selected[b] = lane_data_selected[b] | ({32{lane_selected[i] & lane_bank_hot[i][b]}} & head_wdata[32*i +: 32]);
       end
@@ -251,7 +251,7 @@ module lds_crossbar (
         end
       end
       lane_bank_taken[i] = |(lane_bank_hot[i] & read_any);
-      lane_ready[i]      = head_todo[i] & !lane_bank_taken[i] & lane_with_selected[i];
+      lane_ready[i]      = head_open_lanes[i] & !lane_bank_taken[i] & lane_with_selected[i];
     end
   end
 

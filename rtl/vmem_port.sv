@@ -23,7 +23,7 @@ module vmem_port (
   // oldest request toward the crossbar
   output logic         head_access,
   output logic         head_store,
-  output logic [7:0]   head_todo,
+  output logic [7:0]   head_open_lanes,
   output logic [95:0]  head_addr,
   output logic [255:0] head_wdata,
   output logic [27:0]  head_same_bank,
@@ -162,7 +162,7 @@ module vmem_port (
   // Head request and lane progress
   // =========================================================================
 
-  logic [7:0]   todo_q;
+  logic [7:0]   open_lanes_q;
   logic [7:0]   lanes_left;
   logic [3:0]   wait_count_q;
   logic         waiting;
@@ -201,7 +201,7 @@ module vmem_port (
   assign head_wdata      = entry_wdata_q[head_pointer_q];
   assign head_same_bank  = entry_same_bank_q[head_pointer_q];
   assign head_same_dword = entry_same_dword_q[head_pointer_q];
-  assign head_todo       = todo_q;
+  assign head_open_lanes       = open_lanes_q;
 
   // A load reads only when its data has a register to land in two edges on.
   // A store waits for every older load so that vmem_done pulses stay in order.
@@ -211,19 +211,19 @@ module vmem_port (
   assign store_access = !(|ld_valid_q) & !collect_full_q & !step_q;
   assign head_access  = head_valid & (head_store ? store_access : load_access);
 
-  assign lanes_left = todo_q & ~lane_ready;
+  assign lanes_left = open_lanes_q & ~lane_ready;
   assign finish     = head_access & (lanes_left == 8'd0);
   assign waiting    = head_access & (lanes_left != 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      todo_q <= '0;
+      open_lanes_q <= '0;
     end else if (finish) begin
-      todo_q <= (count_q == 2'd2) ? entry_enable_q[!head_pointer_q] : vmem_lane_en;
+      open_lanes_q <= (count_q == 2'd2) ? entry_enable_q[!head_pointer_q] : vmem_lane_en;
     end else if (!head_valid) begin
-      todo_q <= vmem_lane_en;
+      open_lanes_q <= vmem_lane_en;
     end else if (head_access) begin
-      todo_q <= lanes_left;
+      open_lanes_q <= lanes_left;
     end
   end
 

@@ -270,7 +270,7 @@ module vrf_top (
 
   logic         head_access;
   logic         head_store;
-  logic [7:0]   head_todo;
+  logic [7:0]   head_open_lanes;
   logic [95:0]  head_addr;
   logic [255:0] head_wdata;
   logic [27:0]  head_same_bank;
@@ -297,7 +297,7 @@ module vrf_top (
     .vmem_done         (vmem_done),
     .head_access       (head_access),
     .head_store        (head_store),
-    .head_todo         (head_todo),
+    .head_open_lanes         (head_open_lanes),
     .head_addr         (head_addr),
     .head_wdata        (head_wdata),
     .head_same_bank    (head_same_bank),
@@ -337,7 +337,7 @@ module vrf_top (
     .ldsd_wait_event   (ldsd_wait_event),
     .head_access       (head_access),
     .head_store        (head_store),
-    .head_todo         (head_todo),
+    .head_open_lanes         (head_open_lanes),
     .head_addr         (head_addr),
     .head_wdata        (head_wdata),
     .head_same_bank    (head_same_bank),
