@@ -8,10 +8,11 @@ CHECKS_DIR := $(BUILD)/checks
 # Netlists come from the stitched layout, or with CHECK_VIEW=final from the
 # routed one. Chains are fixed at stitching.
 CHECK_VIEW ?= layout
-check_netlist = $(if $(filter final,$(CHECK_VIEW)),$(BUILD)/$(1)/final/$(1).v, \
-                $(if $(filter synth,$(CHECK_VIEW)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/layout/5_stitch.v))
-CHECK_NETLIST_vrf_slice ?= $(strip $(call check_netlist,vrf_slice))
-CHECK_NETLIST_vrf_top   ?= $(strip $(call check_netlist,vrf_top))
+check_netlist = $(strip $(if $(filter final,$(CHECK_VIEW)),$(BUILD)/$(1)/final/$(1).v, \
+                $(if $(filter signoff,$(CHECK_VIEW)),$(BUILD)/signoff/$(1)/layout/final.v, \
+                $(if $(filter synth,$(CHECK_VIEW)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/layout/5_stitch.v))))
+CHECK_NETLIST_vrf_slice ?= $(call check_netlist,vrf_slice)
+CHECK_NETLIST_vrf_top   ?= $(call check_netlist,vrf_top)
 CHECK_CHAINS_vrf_slice  ?= $(BUILD)/vrf_slice/layout/5_stitch.chains.txt
 CHECK_CHAINS_vrf_top    ?= $(BUILD)/vrf_top/layout/5_stitch.chains.txt
 
@@ -38,10 +39,61 @@ include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 
 # ---------------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------------
+
+# Placed levels are timed on estimated parasitics with ideal clocks. Final
+# views come from the flow, or with CHECK_VIEW=signoff from sign-off's own
+# netlist and extraction.
+FLAT_DIR        := $(CHECKS_DIR)/flat
+FLAT_THREADS    ?= 4
+FLAT_CORNERS    := ss ff
+FLAT_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+FLAT_LIBS_ss    := $(SS_LIBS) $(FLAT_MACRO_LIBS)
+FLAT_LIBS_ff    := $(FF_LIBS) $(FLAT_MACRO_LIBS)
+FLAT_SIGNOFF_ss := slow
+FLAT_SIGNOFF_ff := fast
+FLAT_CLOCK_TREE := $(if $(filter layout,$(CHECK_VIEW)),0,1)
+
+flat_netlist = $(strip $(if $(filter signoff,$(CHECK_VIEW)),$(BUILD)/signoff/$(1)/layout/final.v, \
+               $(if $(filter final,$(CHECK_VIEW)),$(BUILD)/$(1)/final/$(1).v,$(BUILD)/$(1)/layout/5_stitch.v)))
+flat_spef    = $(strip $(if $(filter signoff,$(CHECK_VIEW)),$(BUILD)/signoff/$(1)/parasitics/$(FLAT_SIGNOFF_$(2)).spef, \
+               $(if $(filter final,$(CHECK_VIEW)),$(BUILD)/$(1)/final/$(1).spef,$(FLAT_DIR)/placed/$(1).spef)))
+
+.PHONY: flat-timing flat-parasitics
+flat-parasitics:
+	@mkdir -p $(FLAT_DIR)/placed
+	@for level in vrf_slice vrf_top; do \
+	  test -s $(BUILD)/$$level/layout/5_stitch.odb || { echo "flat timing: $$level is not placed"; exit 1; }; \
+	  FLAT_THREADS=$(FLAT_THREADS) FLAT_LIBS='$(FLAT_LIBS_ss)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PLACED_DB=$(BUILD)/$$level/layout/5_stitch.odb PLACED_SPEF=$(FLAT_DIR)/placed/$$level.spef \
+	    $(PNR) -exit -no_init -log $(FLAT_DIR)/placed/$$level.log signoff/placed_parasitics.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(FLAT_DIR)/placed/$$level.log; echo "flat timing: no parasitics for $$level"; exit 1; }; \
+	done
+
+flat-timing: $(if $(filter layout,$(CHECK_VIEW)),flat-parasitics)
+	@mkdir -p $(FLAT_DIR)
+	@for file in $(foreach level,vrf_slice vrf_top,$(call flat_netlist,$(level)) \
+	    $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(level),$(corner)))); do \
+	  test -s $$file || { echo "flat timing: no final views ($$file is missing)"; exit 1; }; done
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  case $$corner in ss) libs='$(FLAT_LIBS_ss)'; top_spef=$(call flat_spef,vrf_top,ss); slice_spef=$(call flat_spef,vrf_slice,ss);; \
+	                   ff) libs='$(FLAT_LIBS_ff)'; top_spef=$(call flat_spef,vrf_top,ff); slice_spef=$(call flat_spef,vrf_slice,ff);; esac; \
+	  FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_DIR)/$$corner.rpt FLAT_THREADS=$(FLAT_THREADS) FLAT_LIBS="$$libs" \
+	    FLAT_NETLISTS='$(call flat_netlist,vrf_slice) $(call flat_netlist,vrf_top)' FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	    FLAT_SDC=constraints/vrf_top.func.sdc FLAT_TOP_SPEF=$$top_spef FLAT_SLICE_SPEF=$$slice_spef \
+	    $(PNR) -exit -no_init -log $(FLAT_DIR)/$$corner.log signoff/flat_timing.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(FLAT_DIR)/$$corner.log; echo "flat timing at $$corner did not finish"; status=1; continue; }; \
+	  grep '^flat ' $(FLAT_DIR)/$$corner.rpt; \
+	  grep -q "^flat $$corner setup" $(FLAT_DIR)/$$corner.rpt || status=1; \
+	  ! grep -qE '^flat .* FAIL ' $(FLAT_DIR)/$$corner.rpt || status=1; \
+	done; exit $$status
+
+# ---------------------------------------------------------------------------
 # Layout targets
 # ---------------------------------------------------------------------------
 TARGETS_DIR := $(CHECKS_DIR)/targets
-check_def    = $(if $(filter final,$(CHECK_VIEW)),$(BUILD)/$(1)/final/$(1).def,$(BUILD)/$(1)/layout/5_stitch.def)
+check_def    = $(strip $(if $(filter final signoff,$(CHECK_VIEW)),$(BUILD)/$(1)/final/$(1).def,$(BUILD)/$(1)/layout/5_stitch.def))
 TARGET_LEFS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
                $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
@@ -69,6 +121,6 @@ targets-bad-input:
 # All own checks
 # ---------------------------------------------------------------------------
 .PHONY: own-checks own-checks-bad-input FORCE
-own-checks: scan-shift xprop targets
+own-checks: scan-shift xprop flat-timing targets
 own-checks-bad-input: scan-shift-bad-input xprop-bad-input targets-bad-input
 FORCE:

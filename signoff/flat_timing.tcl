@@ -1,0 +1,129 @@
+# ===========================================================================
+# flat_timing.tcl: both levels timed flat at one corner
+# ===========================================================================
+
+set corner $::env(FLAT_CORNER)
+set report $::env(FLAT_REPORT)
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set port_skew_limit 30.0
+set_thread_count $::env(FLAT_THREADS)
+
+# ---------------------------------------------------------------------------
+# Design and parasitics
+# ---------------------------------------------------------------------------
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design vrf_top
+
+# The budgets count from the mean clock arrival only once a tree is built
+set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
+read_sdc $::env(FLAT_SDC)
+
+# The slices' SRAMs take the doubled derate of a typical-only view too
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach slice $slices {
+  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set out [open $report w]
+puts $out "corner $corner, clock tree [expr {$::clock_tree_built ? "propagated" : "ideal (no tree yet)"}]"
+close $out
+report_parasitic_annotation >> $report
+
+# ---------------------------------------------------------------------------
+# Setup and hold
+# ---------------------------------------------------------------------------
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -fields {slew cap input} -digits 1 >> $report
+
+set verdicts {}
+foreach {check delay} {setup max hold min} {
+  with_output_to_variable text [list report_worst_slack -$delay -digits 1]
+  if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
+    error "no worst $check slack in: $text"
+  }
+  with_output_to_variable text [list report_tns -$delay -digits 1]
+  if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> tns]} {
+    set tns "?"
+  }
+  # setup is signed off at SS alone, hold at SS and FF
+  set judged [expr {$check eq "hold" || $corner eq "ss"}]
+  set verdict [expr {!$judged ? "info" : ($slack >= 0 ? "pass" : "FAIL")}]
+  lappend verdicts [format "flat %s %-5s %-4s worst slack %7.1f ps, TNS %s ps" $corner $check $verdict $slack $tns]
+}
+
+# ---------------------------------------------------------------------------
+# Clock arrival at the slices' port registers
+# ---------------------------------------------------------------------------
+
+# Midway between the early and late arrival of the rising clk edge
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+if {!$::clock_tree_built} {
+  lappend verdicts "flat $corner ports FAIL no clock tree in these views, so the port registers' arrival is not measured"
+} else {
+  set top_sum 0.0
+  set top_count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_slice* $name]} { continue }
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} { continue }
+    set top_sum [expr {$top_sum + $arrival}]
+    incr top_count
+  }
+  set top_mean [expr {$top_sum / $top_count}]
+  set registers [all_registers -rise_clock clk -edge_triggered -clock_pins]
+  foreach slice $slices {
+    set inputs [get_pins $slice/* -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -regexp [lmap pin $inputs {get_full_name $pin}] {/(clk|scan_en|scan_in\[.*)$}]
+    set outputs [get_pins $slice/* -filter "direction == output"]
+    set outputs [lsearch -all -inline -not -regexp [lmap pin $outputs {get_full_name $pin}] {/scan_out\[.*$}]
+    set port_cells {}
+    foreach pin [get_fanout -from [get_pins $inputs] -endpoints_only] {
+      dict set port_cells [get_full_name [$pin instance]] 1
+    }
+    foreach pin [get_fanin -to [get_pins $outputs] -startpoints_only] {
+      dict set port_cells [get_full_name [$pin instance]] 1
+    }
+    set worst 0.0
+    set count 0
+    set lowest ""
+    set highest ""
+    foreach pin $registers {
+      if {![dict exists $port_cells [get_full_name [$pin instance]]]} { continue }
+      set arrival [clock_arrival $pin]
+      if {$arrival eq ""} { continue }
+      incr count
+      set worst [expr {max($worst, abs($arrival - $top_mean))}]
+      set lowest [expr {$lowest eq "" ? $arrival : min($lowest, $arrival)}]
+      set highest [expr {$highest eq "" ? $arrival : max($highest, $arrival)}]
+    }
+    set verdict [expr {$count > 0 && $worst <= $port_skew_limit ? "pass" : "FAIL"}]
+    lappend verdicts [format "flat %s ports %-4s %s: %d port registers at %.1f to %.1f ps, top mean %.1f ps, worst %.1f ps off (limit %.0f)" \
+      $corner $verdict $slice $count $lowest $highest $top_mean $worst $port_skew_limit]
+  }
+}
+
+set out [open $report a]
+foreach line $verdicts {
+  puts $line
+  puts $out $line
+}
+close $out
