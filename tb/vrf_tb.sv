@@ -126,13 +126,16 @@ module vrf_tb;
   localparam int          RP_ACK_EDGES  = 8;
   localparam int          THROUGHPUT_TARGET = 4010;
 
-  // Store completion, counted from the later of its acceptance and the
-  // completion of the request before it. A lane raises the LDS hold after 8
-  // cycles, issue_ready is low in the next cycle, the bank is free two edges
-  // after the missing accept, and the request and return registers add 4.
-  // The busiest bank then takes one cycle for each distinct dword, and
-  // vmem_done follows one cycle later.
-  localparam int          STORE_BOUND_BASE = 8 + 2 + 4 + 1;
+  // Completion bounds, counted from the edge A at which a request becomes the
+  // oldest unfinished one (the later of its acceptance and the completion of
+  // the request before it). With L distinct dwords in its busiest bank,
+  // every lane is served by edge A + 14 + L. A store's vmem_done is sampled
+  // high by edge A + 15 + L. A load's quarter is in the return register one
+  // edge after its last read and is taken by the slice on the next edge, or
+  // on the edge after its load register frees, within 13 cycles of the load
+  // before it being taken.
+  localparam int          LANE_BOUND    = 14;
+  localparam int          LOAD_FREE     = 13;
 
   // =========================================================================
   // Run control
@@ -318,6 +321,7 @@ module vrf_tb;
   int          vm_prev_done_edge = 0;
   int          store_latency_max = 0;
   int          last_store_latency = 0;
+  int          last_load_taken [4] = '{-100, -100, -100, -100};
   int          last_vm_done_edge = -1;
   int          last_done_slice_edge = -1;
 
@@ -537,12 +541,20 @@ module vrf_tb;
     start = int'(entry.accept_edge);
     if (vm_prev_done_edge > start) start = vm_prev_done_edge;
     if (is_store) begin
-      bound = STORE_BOUND_BASE + busiest_bank_dwords(entry.req);
+      bound = start + LANE_BOUND + busiest_bank_dwords(entry.req) + 1;
       last_store_latency = at - start;
       if (at - start > store_latency_max) store_latency_max = at - start;
-      if (at - start > bound)
-        fail($sformatf("store accepted at edge %0d completed after %0d cycles, bound %0d",
-                       entry.accept_edge, at - start, bound));
+      if (at + 1 > bound)
+        fail($sformatf("store accepted at edge %0d, oldest from edge %0d: vmem_done sampled at edge %0d, bound %0d",
+                       entry.accept_edge, start, at + 1, bound));
+    end else begin
+      bound = start + LANE_BOUND + busiest_bank_dwords(entry.req) + 2;
+      if (last_load_taken[entry.req.slice] + LOAD_FREE + 1 > bound)
+        bound = last_load_taken[entry.req.slice] + LOAD_FREE + 1;
+      if (at > bound)
+        fail($sformatf("load accepted at edge %0d, oldest from edge %0d: taken by slice %0d at edge %0d, bound %0d",
+                       entry.accept_edge, start, entry.req.slice, at, bound));
+      last_load_taken[entry.req.slice] = at;
     end
     vm_prev_done_edge = at;
     vm_done_total++;
@@ -676,6 +688,7 @@ module vrf_tb;
     /*verilator unroll_disable*/
     for (int a = 0; a < 4096; a++) lds_known[a] = 1'b0;
     vq.delete();
+    last_load_taken = '{-100, -100, -100, -100};
     wb_open = '0;
     have_last = '0;
     ready_seen = '0;
@@ -1803,17 +1816,21 @@ module vrf_tb;
   // Load stall under full bank traffic (R1)
   // -------------------------------------------------------------------------
 
-  // Write-back registers of wave 3 whose first quarters go to banks in
-  // rising (order 0) or falling (order 1) sequence. Falling order puts
-  // quarter 3 of one register and quarter 0 of the next into one bank.
+  // Write-back registers of wave 3, each written twice in a row, whose first
+  // quarters go to banks in rising (order 0) or falling (order 1) sequence.
+  // Falling order puts quarter 3 of one register and quarter 0 of the next
+  // into one bank.
   function automatic bit [4:0] stall_wb_vgpr(int order, int k);
-    int first_bank = order == 0 ? k % 4 : (4 - k % 4) % 4;
-    return 5'(4 * (k % 8 / 2) + (first_bank + 1) % 4);
+    int pair = k / 2;
+    int first_bank = order == 0 ? pair % 4 : (4 - pair % 4) % 4;
+    return 5'(16 * (pair / 4 % 2) + 4 * (pair / 2 % 2) + (first_bank + 1) % 4);
   endfunction
 
   // Three-VGPR operations at full rate and a whole register written back in
   // every cycle keep every bank busy, so four loads into one bank of the
-  // slice can only drain through the issue stall. A load entry that has
+  // slice can only drain through the issue stall. Source 0 reads the last
+  // register whose second write-back has ended, so its quarters are often
+  // still queued twice with different data and must come from the newer. A load entry that has
   // waited four cycles stalls issue in every cycle until it moves, and the
   // next load is taken on the edge after it moves. No operation may
   // therefore be accepted between 7 edges after one load is taken and 2
@@ -1821,18 +1838,25 @@ module vrf_tb;
   // stall and ready).
   task automatic load_stall_case(int s, int order, int bank, inout int stalls);
     int k = 0;
+    int i = 0;
     int case_stalls = 0;
     int accepts [$];
     int loads [$];
     /*verilator unroll_disable*/
-    for (int i = 0; i < 40; i++)
-      issue(s, make_op(rnd(), 3'(i % 2), K_VGPR, 5'(i % 8), K_VGPR, 5'(8 + (i + 1) % 8), K_VGPR,
-                       5'(16 + (i + 2) % 8), 8'(i)));
-    /*verilator unroll_disable*/
-    for (int t = 0; t < 400 && (iq[s].size() > 0 || loads.size() < 4); t++) begin
-      if (wq[s].size() == 0 && iq[s].size() > 0) begin
+    for (int t = 0; t < 400 && (i < 40 || iq[s].size() > 0 || loads.size() < 4); t++) begin
+      if (wq[s].size() == 0 && (i < 40 || iq[s].size() > 0)) begin
         push_wb_register(s, reg_index(3, stall_wb_vgpr(order, k)), edge_n + 1);
         k++;
+      end
+      if (iq[s].size() == 0 && i < 40) begin
+        bit [2:0] w = 3'(i % 2);
+        if (k >= 3 && i % 4 != 3)
+          issue(s, make_op(rnd(), 3'd3, K_VGPR, stall_wb_vgpr(order, k % 2 ? k - 2 : k - 3), K_VGPR,
+                           5'(8 + (i + 1) % 8), K_VGPR, 5'(24 + (i + 2) % 8), 8'(i)));
+        else
+          issue(s, make_op(rnd(), w, K_VGPR, 5'(i % 8), K_VGPR, 5'(8 + (i + 1) % 8), K_VGPR,
+                           5'(16 + (i + 2) % 8), 8'(i)));
+        i++;
       end
       if (t == 16) begin
         /*verilator unroll_disable*/
@@ -1859,7 +1883,7 @@ module vrf_tb;
 
     // the write-backs and loads all landed
     /*verilator unroll_disable*/
-    for (int v = 0; v < 16; v += 3)
+    for (int v = 0; v < 30; v += 3)
       issue(s, make_op(rnd(), 3'd3, K_VGPR, 5'(v), K_VGPR, 5'(v + 1), K_VGPR, 5'(v + 2), 8'h60));
     /*verilator unroll_disable*/
     for (int j = 0; j < 4; j++) issue(s, read_op(reg_index(2, 5'(20 + j)), 8'h61));
@@ -2068,8 +2092,9 @@ module vrf_tb;
       @(sampled);
     end
     if (hold_cycles == 0) fail("R2: issue_ready was never held low while the store waited");
-    if (last_store_latency > STORE_BOUND_BASE + 1)
-      fail($sformatf("R2: store completed after %0d cycles, bound %0d", last_store_latency, STORE_BOUND_BASE + 1));
+    if (last_store_latency + 1 > LANE_BOUND + 2)
+      fail($sformatf("R2: vmem_done sampled %0d edges after the store became the oldest, bound %0d",
+                     last_store_latency + 1, LANE_BOUND + 2));
     $display("R2: store completed after %0d cycles with %0d cycles of LDS hold", last_store_latency, hold_cycles);
     wait_idle();
     /*verilator unroll_disable*/
