@@ -97,10 +97,16 @@ check_def    = $(strip $(if $(filter final signoff,$(CHECK_VIEW)),$(BUILD)/$(1)/
 TARGET_LEFS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
                $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
+# Spare reach is read from the layout check of the same placement
+TARGET_CHECK_vrf_slice ?= $(BUILD)/vrf_slice/layout/6_check.rpt
+TARGET_CHECK_vrf_top   ?= $(BUILD)/vrf_top/layout/6_check.rpt
+
 # $(call targets_run,TOP DEF,REPORT)
 targets_run = $(PYTHON) signoff/targets.py --slice $(call check_def,vrf_slice) --top $(1) \
-  --slice-start $(BUILD)/vrf_slice/layout/3_scan.def --slice-check $(BUILD)/vrf_slice/layout/6_check.rpt \
-  --top-check $(BUILD)/vrf_top/layout/6_check.rpt --lef $(TARGET_LEFS) --report $(2)
+  --slice-start $(BUILD)/vrf_slice/layout/3_scan.def \
+  --slice-check $(TARGET_CHECK_vrf_slice) --slice-placed $(BUILD)/vrf_slice/layout/5_stitch.def \
+  --top-check $(TARGET_CHECK_vrf_top) --top-placed $(BUILD)/vrf_top/layout/5_stitch.def \
+  --lef $(TARGET_LEFS) --report $(2)
 
 .PHONY: targets targets-bad-input
 targets:

@@ -54,7 +54,7 @@ foreach {check delay} {setup max hold min} {
   }
   with_output_to_variable text [list report_tns -$delay -digits 1]
   if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> tns]} {
-    set tns "?"
+    error "no $check TNS in: $text"
   }
   # setup is signed off at SS alone, hold at SS and FF
   set judged [expr {$check eq "hold" || $corner eq "ss"}]

@@ -130,11 +130,10 @@ class Layout:
         return (x1 - x0) * (y1 - y0) - self.macro_area
 
 
-def spare_reach(report):
+def spare_reach(report, placed):
     """Reach as the layout check measured it on the same placement."""
     if not os.path.isfile(report):
         raise Failure(f"layout check report {report} is missing")
-    placed = os.path.join(os.path.dirname(report), "5_stitch.def")
     if os.path.isfile(placed) and os.path.getmtime(report) < os.path.getmtime(placed):
         raise Failure(f"{report} is older than the placement that it reports on")
     with open(report) as handle:
@@ -152,6 +151,8 @@ def main():
     parser.add_argument("--slice-start", required=True, help="slice DEF after the scan swap, before placement")
     parser.add_argument("--slice-check", required=True, help="layout check report of the slice")
     parser.add_argument("--top-check", required=True, help="layout check report of the top")
+    parser.add_argument("--slice-placed", required=True, help="slice DEF that the slice check report measured")
+    parser.add_argument("--top-placed", required=True, help="top DEF that the top check report measured")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -198,13 +199,14 @@ def main():
               f"at most {CHANNEL_LIMIT:.0f} um")
 
         # spare cells
-        for level, layout, report in (("slice", slice_layout, args.slice_check), ("top", top_layout, args.top_check)):
+        for level, layout, report, placed in (("slice", slice_layout, args.slice_check, args.slice_placed),
+                                              ("top", top_layout, args.top_check, args.top_placed)):
             share = 100 * layout.spare_area / layout.cell_area
             judge(f"{level}_spare_share", SPARE_SHARE <= share <= SPARE_SHARE_CEILING,
                   f"{share:.2f}% ({layout.spare_area:.0f} of {layout.cell_area:.0f} um2)",
                   f"{SPARE_SHARE}% to {SPARE_SHARE_CEILING}% of cell area")
             try:
-                reach = spare_reach(report)
+                reach = spare_reach(report, placed)
                 judge(f"{level}_spare_reach", reach <= SPARE_REACH, f"{reach:.1f} um at placement",
                       f"at most {SPARE_REACH:.0f} um")
             except Failure as failure:

@@ -95,8 +95,7 @@ def trace(modules, module_name, index, memo):
                     continue
                 cell, connections = module.instances[inst]
                 if REPEATER.match(cell):
-                    output = next(p for p in connections if p == "Y")
-                    front.append((connections[output][0], parity ^ bool(INVERTER.match(cell))))
+                    front.append((connections["Y"][0], parity ^ bool(INVERTER.match(cell))))
                 elif SCAN_FLOP.match(cell) and pin == "SI":
                     found.append(("flop", inst, parity))
                 elif cell in modules and pin.startswith("scan_in["):
