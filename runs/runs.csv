@@ -17,3 +17,5 @@ place-slice-3,2026-12-19,f26a0f9,vrf_slice,5_stitch,49.8,0.0,-8.1,,,5781.3,28348
 place-top-4,2026-12-19,f26a0f9,vrf_top,5_stitch,4.2,0.0,-7.6,,,4097.0,30448,resynthesized top of 12225 cells; worst are write-back ports to slice pins; 17 of 17 checks pass
 place-slice-4,2026-12-19,2ac3131,vrf_slice,5_stitch,53.9,0.0,-8.1,,,5936.5,29392,115 spare groups (2.65%) on a 14.1 um grid and on the chains; row reach 14.3 um; 17 of 17 checks pass
 place-top-5,2026-12-19,2ac3131,vrf_top,5_stitch,8.3,0.0,-7.6,,,4509.9,33599,245 spare groups (7.45%) for the 25 um reach over the sparse top; worst path the register-port replay counter; 19 of 19 checks pass
+flat-placed-ss,2026-12-20,a5d7628,vrf_top,flat 5_stitch,1.1,0.0,-7.4,,,,158491,both levels flat at SS on estimated parasitics with ideal clocks; slice placed 01:07; port clock arrival not measured
+flat-placed-ff,2026-12-20,a5d7628,vrf_top,flat 5_stitch,222.8,0.0,-9.6,,,,158491,both levels flat at FF on estimated parasitics with ideal clocks; setup not judged at FF

@@ -1,0 +1,122 @@
+.. ===========================================================================
+.. own_checks.rst: scan, reset, flat timing and target checks on placement
+.. ===========================================================================
+
+========================================
+Own sign-off checks on the placed levels
+========================================
+
+1. Checks
+=========
+
+Four checks cover what the sign-off command does not measure. They are run by
+``make own-checks`` from ``signoff/checks.mk``, each level's netlist being
+taken from the stitched layout (``CHECK_VIEW=layout``), the routed one
+(``final``) or sign-off's own (``signoff``).
+
+============ ===================================================================================
+Check        What it does
+============ ===================================================================================
+scan-shift   shifts an LFSR sequence through every chain of the slice netlist (8 chains) and of
+             the top run flat with the slices (36 chains, chain 35 on ``reg_clk``) in the
+             simulator in four states, and compares every bit after exactly the chain length
+             with the chain's inversion
+xprop        starts the slice and the top from unknown state, applies the resets, runs 400 and
+             600 cycles with idle inputs and some operations, write-backs, loads, a store and two
+             register accesses, and fails on any unknown control output once reset has acted
+flat-timing  links both levels' netlists, reads each level's parasitics (the slice's on every
+             ``u_sliceN``) and reports setup and hold at SS and FF in one session each, and the
+             clock arrival at the slices' port registers against the top's mean
+targets      slice utilization at start, SLVT share, slice channels, spare share and reach of
+             each level, top aspect and placed instances, from the layout DEFs
+============ ===================================================================================
+
+The netlist simulations use the Liberty functions of the combinational cells
+and own models of the scan flop, plain flop, reset-synchronizer flop and clock
+gate (``tests/models``). Chain lengths come from the stitch's chain list, and
+the inversion of each chain is its length plus the inverters that the netlist
+puts on the scan path.
+
+2. Results on the placed levels
+===============================
+
+The run used the slice placed at 01:07 (31,223 cells, chains of 1,381 and
+1,382 flops) and the top placed at 23:37 (33,599 cells) with the slice
+abstract of that time, at commit ``a5d7628``. The results are as follows.
+
+=================== ======== ==================================================================
+Item                Result   Figure
+=================== ======== ==================================================================
+scan, slice         pass     8 of 8 chains, 1,381 to 1,382 flops, odd chains inverting
+scan, top           pass     36 of 36 chains (32 through the slices, 764 to 765 flops on
+                             chains 32 to 34, 77 on chain 35)
+xprop, slice        pass     396 cycles with no unknown control output, 24 operand quarters
+xprop, top          pass     596 clk and 57 reg_clk cycles with none, 16 operations, 64
+                             quarters, 2 vmem_done pulses, rp_ack raised
+flat setup, SS      pass     +1.1 ps, TNS 0
+flat hold, SS       FAIL     -7.4 ps, TNS -484.1 ps
+flat setup, FF      (info)   +222.8 ps
+flat hold, FF       FAIL     -9.6 ps, TNS -1,493.2 ps
+port clock arrival  FAIL     not measured, no clock tree
+slice_utilization   FAIL     44.9% at start (48.0% as placed), target 48% within 1 point
+slvt_share          pass     0.0% in the slice, 0.1% in the top
+slice_channel       pass     6.91 um between every pair of slices
+slice_spare_share   pass     2.53%
+slice_spare_reach   pass     15.1 um
+top_spare_share     FAIL     7.47%
+top_spare_reach     pass     24.9 um
+top_aspect          pass     739.6 um by 246.8 um, 3.00
+placed_instances    FAIL     158,491 (4 x 31,223 + 33,599) against about 112,000
+=================== ======== ==================================================================
+
+The flat timing is on parasitics estimated from placement with ideal clocks,
+so its hold misses are those of a design without hold repair. The worst are
+the register-port write data (``rp_wdata[2]`` to ``u_reg_port.write_data_q[2]``,
+-7.4 ps at SS) and the vector-memory store data (``vmem_wdata[49]`` to
+``u_vmem.entry[0].wdata_q[49]``, -8.5 ps at FF). The worst setup path runs
+from the top's reset synchronizer into a slice::
+
+   Startpoint: u_core_reset.reset_stage2_q$_DFF_PN0_
+   Endpoint: u_slice3/u_write_buffer.ready_q[0]$_SDFF_PP0_
+                           1.1   slack (MET)
+
+The same path was -56.2 ps on the slice placed at 00:41 (endpoint
+``u_slice3/u_arbiter.pending_q[2]``), which the top, timed on the slice's
+Liberty view, does not see. It is the path to watch once the top has a clock
+tree.
+
+The utilization at start is the area of the slice's scan netlist before
+placement, with taps and spare cells, over the core less the SRAMs. The
+working floorplan of that placement was set for 44%, below the specification's
+48%. The top's spare share and the instance count are the misses already
+listed as pending. The slice's spare reach was read from a layout check run on
+a copy of the same placement, because the committed build's check report
+predated it, and the targets script refuses a report older than its placement.
+
+3. Bad inputs
+=============
+
+Each check was run once on a bad input with ``make own-checks-bad-input``.
+Every run failed as it must.
+
+================ ======================================================= ===============================================
+Check            Input                                                   Result
+================ ======================================================= ===============================================
+scan-shift       slice netlist with the scan inputs of two flops in      chain 3 FAIL, 7 passed and 1 failed
+                 the middle of chain 3 swapped
+xprop            slice netlist whose ``opnd_valid`` flop takes its D     ``opnd_valid`` unknown in all 396 cycles
+                 from its own QN, so its reset term is cut
+targets          top DEF with ``u_slice3`` moved 20 um east              ``slice_channel FAIL 6.91 6.91 26.91 um``
+flat-timing      ``CHECK_VIEW=final`` before routing                     ``no final views`` (``vrf_slice.v`` missing)
+================ ======================================================= ===============================================
+
+4. Not checked
+==============
+
+No level has a clock tree and routing yet, so flat timing ran on estimated
+parasitics with ideal clocks, and the 30 ps limit on the slices' port-register
+clock arrival could not be measured. It fails until the final views exist.
+The scan and reset simulations ran on the stitched netlists, and the routed
+netlists have not been simulated. The flat timing is in functional mode only.
+The top's netlist was placed against an older slice abstract than the slice
+netlist it was simulated and timed with, and the ports of both agree.
