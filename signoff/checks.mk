@@ -5,8 +5,9 @@
 PYTHON     ?= python3
 CHECKS_DIR := $(BUILD)/checks
 
-# Netlists come from the stitched layout, or with CHECK_VIEW=final from the
-# routed one. Chains are fixed at stitching.
+# Netlists come from the stitched layout (CHECK_VIEW=layout), the routed one
+# (final), sign-off's own (signoff) or synthesis (synth, reset simulation
+# only). Chains are fixed at stitching.
 CHECK_VIEW ?= layout
 check_netlist = $(strip $(if $(filter final,$(CHECK_VIEW)),$(BUILD)/$(1)/final/$(1).v, \
                 $(if $(filter signoff,$(CHECK_VIEW)),$(BUILD)/signoff/$(1)/layout/final.v, \
@@ -45,15 +46,15 @@ include tests/xprop/xprop.mk
 # Placed levels are timed on estimated parasitics with ideal clocks. Final
 # views come from the flow, or with CHECK_VIEW=signoff from sign-off's own
 # netlist and extraction.
-FLAT_DIR        := $(CHECKS_DIR)/flat
-FLAT_THREADS    ?= 4
-FLAT_CORNERS    := ss ff
-FLAT_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
-FLAT_LIBS_ss    := $(SS_LIBS) $(FLAT_MACRO_LIBS)
-FLAT_LIBS_ff    := $(FF_LIBS) $(FLAT_MACRO_LIBS)
-FLAT_SIGNOFF_ss := slow
-FLAT_SIGNOFF_ff := fast
-FLAT_CLOCK_TREE := $(if $(filter layout,$(CHECK_VIEW)),0,1)
+FLAT_DIR         := $(CHECKS_DIR)/flat
+FLAT_THREADS     ?= 4
+FLAT_CORNERS     := ss ff
+FLAT_MACRO_LIBS   = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+FLAT_LIBS_ss      = $(SS_LIBS) $(FLAT_MACRO_LIBS)
+FLAT_LIBS_ff      = $(FF_LIBS) $(FLAT_MACRO_LIBS)
+FLAT_SIGNOFF_ss  := slow
+FLAT_SIGNOFF_ff  := fast
+FLAT_CLOCK_TREE  := $(if $(filter layout,$(CHECK_VIEW)),0,1)
 
 flat_netlist = $(strip $(if $(filter signoff,$(CHECK_VIEW)),$(BUILD)/signoff/$(1)/layout/final.v, \
                $(if $(filter final,$(CHECK_VIEW)),$(BUILD)/$(1)/final/$(1).v,$(BUILD)/$(1)/layout/5_stitch.v)))
@@ -92,9 +93,9 @@ flat-timing: $(if $(filter layout,$(CHECK_VIEW)),flat-parasitics)
 # ---------------------------------------------------------------------------
 # Layout targets
 # ---------------------------------------------------------------------------
-TARGETS_DIR := $(CHECKS_DIR)/targets
-check_def    = $(strip $(if $(filter final signoff,$(CHECK_VIEW)),$(BUILD)/$(1)/final/$(1).def,$(BUILD)/$(1)/layout/5_stitch.def))
-TARGET_LEFS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+TARGETS_DIR  := $(CHECKS_DIR)/targets
+check_def     = $(strip $(if $(filter final signoff,$(CHECK_VIEW)),$(BUILD)/$(1)/final/$(1).def,$(BUILD)/$(1)/layout/5_stitch.def))
+TARGET_LEFS   = $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
                $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 # Spare reach is read from the layout check of the same placement
