@@ -194,7 +194,8 @@ def main():
     if not scan_in:
         sys.exit(f"chain_plan: {args.top} has no scan inputs")
 
-    # Chains of the top below the block count are the blocks' own, in order
+    # A top chain missing from the top's own list runs through a block: chain
+    # n is chain n mod 8 of block n div 8.
     rows = []
     memo = {}
     for index in range(max(scan_in) + 1):
