@@ -118,5 +118,6 @@ parasitics with ideal clocks, and the 30 ps limit on the slices' port-register
 clock arrival could not be measured. It fails until the final views exist.
 The scan and reset simulations ran on the stitched netlists, and the routed
 netlists have not been simulated. The flat timing is in functional mode only.
-The top's netlist was placed against an older slice abstract than the slice
-netlist it was simulated and timed with, and the ports of both agree.
+The top was placed against an older slice abstract than the slice netlist
+that it was simulated and timed with. Their ports are the same, but the flat
+figures join two placements made an hour and a half apart.
