@@ -58,29 +58,39 @@ module write_buffer
   // ===========================================================================
 
   // Write-backs count from the first edge out of reset.
-  logic                 wb_open_q;
-  logic                 wb_accept;
-  logic [BANK_BITS-1:0] wb_bank;
-  logic [ADDR_BITS-1:0] wb_addr;
-  logic [BANKS-1:0]     wb_push;
+  logic                    wb_open_q;
+  logic [BANK_BITS-1:0]    wb_bank;
+  logic [BANKS-1:0]        wb_push_q;
+  logic [WAVE_BITS-1:0]    wb_wave_q;
+  logic [VGPR_BITS-1:0]    wb_vgpr_q;
+  logic [QUARTER_BITS-1:0] wb_data_q;
+  logic [ADDR_BITS-1:0]    wb_addr;
 
+  assign wb_bank = wb_vgpr[BANK_BITS-1:0] + wb_wave[BANK_BITS-1:0] + wb_quarter;
+
+  // The write-back is registered at its accept edge, with its bank decoded,
+  // and enters its queue at the next edge. Straight from the pins it reached
+  // the entry clock gates too late, because their enable is needed ahead of
+  // the flop clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_open_q <= 1'b0;
+      wb_push_q <= '0;
     end else begin
       wb_open_q <= 1'b1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        wb_push_q[bank] <= wb_valid & wb_open_q & (wb_bank == BANK_BITS'(bank));
+      end
     end
   end
 
-  assign wb_accept = wb_valid & wb_open_q;
-  assign wb_bank   = wb_vgpr[BANK_BITS-1:0] + wb_wave[BANK_BITS-1:0] + wb_quarter;
-  assign wb_addr   = {wb_wave, wb_vgpr};
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      wb_push[bank] = wb_accept & (wb_bank == BANK_BITS'(bank));
-    end
+  always_ff @(posedge clk) begin
+    wb_wave_q <= wb_wave;
+    wb_vgpr_q <= wb_vgpr;
+    wb_data_q <= wb_data;
   end
+
+  assign wb_addr = {wb_wave_q, wb_vgpr_q};
 
   // ===========================================================================
   // Load register
@@ -121,15 +131,11 @@ module write_buffer
     load_data_q <= ld_data;
   end
 
-  // A write-back to the same quarter, on the load's own edge or later, is the
-  // newer value, so the load entry is dropped.
-  always_comb begin
-    if (load_valid_q) begin
-      load_overwritten = wb_accept & (wb_bank == load_bank_q) & (wb_addr == load_addr_q);
-    end else begin
-      load_overwritten = wb_accept & (wb_bank == ld_bank) & (wb_addr == {ld_wave, ld_vgpr});
-    end
-  end
+  // A write-back to the same quarter, accepted on the load's own edge or
+  // later, is the newer value, so the load entry is dropped. The write-back
+  // is compared from its register, one edge after acceptance, when a load
+  // taken on that same edge already sits in the load register.
+  assign load_overwritten = load_valid_q & wb_push_q[load_bank_q] & (wb_addr == load_addr_q);
 
   // An operation accepted before the load must not see it. While such an
   // operation still has a read of that quarter pending, the load neither
@@ -142,11 +148,12 @@ module write_buffer
     load_blocked = load_blocked & load_after_op_q;
   end
 
-  // The load drains only into an empty queue. Write-backs alone can keep
-  // two entries queued for as long as they arrive at full rate, so a load
-  // that joins a busy queue leaves no room for the next burst. A load held
-  // back this way raises the stall, which frees the bank.
-  assign load_drain = load_valid_q & (count_q[load_bank_q] == '0) & ~load_blocked;
+  // The load drains only into an empty queue, with no write-back for that
+  // bank waiting in the input register. Write-backs alone can keep two
+  // entries queued for as long as they arrive at full rate, so a load that
+  // joins a busy queue leaves no room for the next burst. A load held back
+  // this way raises the stall, which frees the bank.
+  assign load_drain = load_valid_q & (count_q[load_bank_q] == '0) & ~wb_push_q[load_bank_q] & ~load_blocked;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -158,7 +165,7 @@ module write_buffer
     if (load_valid_q) begin
       load_valid_next = ~load_drain & ~load_overwritten;
     end else begin
-      load_valid_next = ld_accept & ~load_overwritten;
+      load_valid_next = ld_accept;
     end
     if (ld_accept) begin
       load_wait_next = '0;
@@ -195,8 +202,7 @@ module write_buffer
 
   // Each bank's queue is a ring of three entries. A load enters only an
   // empty queue, so it restarts the ring at entry 0 and only that entry has a
-  // path from the load register. A write-back on the same edge follows it in
-  // entry 1, because the load was accepted earlier.
+  // path from the load register.
   localparam logic [QUEUE_DEPTH-1:0] FIRST_ENTRY = QUEUE_DEPTH'(1);
 
   logic [BANKS-1:0][QUEUE_DEPTH-1:0]                   head_q;
@@ -209,12 +215,8 @@ module write_buffer
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (load_push[bank]) begin
-        wb_slot[bank] = {QUEUE_DEPTH{wb_push[bank]}} & advance(FIRST_ENTRY, COUNT_BITS'(1));
-      end else begin
-        wb_slot[bank] = {QUEUE_DEPTH{wb_push[bank]}} & advance(head_q[bank], count_q[bank]);
-      end
-      count_next[bank] = count_q[bank] + COUNT_BITS'(load_push[bank]) + COUNT_BITS'(wb_push[bank]) - COUNT_BITS'(queue_pop[bank]);
+      wb_slot[bank]    = {QUEUE_DEPTH{wb_push_q[bank]}} & advance(head_q[bank], count_q[bank]);
+      count_next[bank] = count_q[bank] + COUNT_BITS'(load_push[bank]) + COUNT_BITS'(wb_push_q[bank]) - COUNT_BITS'(queue_pop[bank]);
     end
   end
 
@@ -249,14 +251,14 @@ module write_buffer
 
         always_ff @(posedge entry_clk[bank][entry]) begin
           addr_q <= load_push[bank] ? load_addr_q : wb_addr;
-          data_q <= load_push[bank] ? load_data_q : wb_data;
+          data_q <= load_push[bank] ? load_data_q : wb_data_q;
         end
       end else begin : g_write_back_path
         assign entry_load = 1'b0;
 
         always_ff @(posedge entry_clk[bank][entry]) begin
           addr_q <= wb_addr;
-          data_q <= wb_data;
+          data_q <= wb_data_q;
         end
       end
 
@@ -276,14 +278,20 @@ module write_buffer
   // Queue head
   // ===========================================================================
 
+  // A write-back in the input register already counts as queued, so the
+  // bank is granted to it exactly as without the register. Into an empty
+  // queue it is written straight from the register.
+  logic [BANKS-1:0] head_from_register;
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      queue_ready[bank]     = ready_q[bank];
-      queue_head_addr[bank] = '0;
-      queue_head_data[bank] = '0;
+      head_from_register[bank] = wb_push_q[bank] & ~ready_q[bank];
+      queue_ready[bank]        = ready_q[bank] | wb_push_q[bank];
+      queue_head_addr[bank]    = {ADDR_BITS{head_from_register[bank]}} & wb_addr;
+      queue_head_data[bank]    = {QUARTER_BITS{head_from_register[bank]}} & wb_data_q;
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        queue_head_addr[bank] = queue_head_addr[bank] | ({ADDR_BITS{head_q[bank][entry]}} & entry_addr_q[bank][entry]);
-        queue_head_data[bank] = queue_head_data[bank] | ({QUARTER_BITS{head_q[bank][entry]}} & entry_data_q[bank][entry]);
+        queue_head_addr[bank] = queue_head_addr[bank] | ({ADDR_BITS{head_q[bank][entry] & ~head_from_register[bank]}} & entry_addr_q[bank][entry]);
+        queue_head_data[bank] = queue_head_data[bank] | ({QUARTER_BITS{head_q[bank][entry] & ~head_from_register[bank]}} & entry_data_q[bank][entry]);
       end
     end
   end
@@ -360,7 +368,7 @@ module write_buffer
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
     a_queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-      (3'(count_q[bank]) + 3'(load_push[bank]) + 3'(wb_push[bank]) - 3'(queue_pop[bank])) <= 3'(QUEUE_DEPTH));
+      (3'(count_q[bank]) + 3'(load_push[bank]) + 3'(wb_push_q[bank]) - 3'(queue_pop[bank])) <= 3'(QUEUE_DEPTH));
   end
 
 endmodule
