@@ -131,11 +131,10 @@ module vrf_tb;
   // the request before it). With L distinct dwords in its busiest bank,
   // every lane is served by edge A + 14 + L. A store's vmem_done is sampled
   // high by edge A + 15 + L. A load's quarter is in the return register one
-  // edge after its last read and is taken by the slice on the next edge, or
-  // on the edge after its load register frees, within 13 cycles of the load
-  // before it being taken.
+  // edge after its last read and is taken by the slice on the next edge. The
+  // load register frees within 13 cycles of the slice taking the load before,
+  // which is at or before A, so it never sets the bound.
   localparam int          LANE_BOUND    = 14;
-  localparam int          LOAD_FREE     = 13;
 
   // =========================================================================
   // Run control
@@ -321,7 +320,6 @@ module vrf_tb;
   int          vm_prev_done_edge = 0;
   int          store_latency_max = 0;
   int          last_store_latency = 0;
-  int          last_load_taken [4] = '{-100, -100, -100, -100};
   int          last_vm_done_edge = -1;
   int          last_done_slice_edge = -1;
 
@@ -549,12 +547,9 @@ module vrf_tb;
                        entry.accept_edge, start, at + 1, bound));
     end else begin
       bound = start + LANE_BOUND + busiest_bank_dwords(entry.req) + 2;
-      if (last_load_taken[entry.req.slice] + LOAD_FREE + 1 > bound)
-        bound = last_load_taken[entry.req.slice] + LOAD_FREE + 1;
       if (at > bound)
         fail($sformatf("load accepted at edge %0d, oldest from edge %0d: taken by slice %0d at edge %0d, bound %0d",
                        entry.accept_edge, start, entry.req.slice, at, bound));
-      last_load_taken[entry.req.slice] = at;
     end
     vm_prev_done_edge = at;
     vm_done_total++;
@@ -688,7 +683,6 @@ module vrf_tb;
     /*verilator unroll_disable*/
     for (int a = 0; a < 4096; a++) lds_known[a] = 1'b0;
     vq.delete();
-    last_load_taken = '{-100, -100, -100, -100};
     wb_open = '0;
     have_last = '0;
     ready_seen = '0;
@@ -829,11 +823,18 @@ module vrf_tb;
     return !load_pending[s][r] && last_write[s][r] <= at;
   endfunction
 
+  // the last four registers written back on each slice, newest first
+  int recent_wb [4][4];
+  int recent_count [4] = '{0, 0, 0, 0};
+
   function automatic void push_wb_register(int s, int r, int first_edge);
     /*verilator unroll_disable*/
     for (int q = 0; q < 4; q++)
       wq[s].push_back('{on_ready: 1'b0, wave: r[7:5], vgpr: r[4:0], quarter: q[1:0], data: rnd256()});
     last_write[s][r] = first_edge + 3;
+    for (int j = 3; j > 0; j--) recent_wb[s][j] = recent_wb[s][j - 1];
+    recent_wb[s][0] = r;
+    if (recent_count[s] < 4) recent_count[s]++;
   endfunction
 
   // Workload traffic. Each operation reads three registers of different bank
@@ -962,12 +963,19 @@ module vrf_tb;
     return K_NONE;
   endfunction
 
+  // Some operations read a register just written back, whose quarters may
+  // still wait in the write queues and then come from the bypass.
   function automatic bit [63:0] random_op(int s);
     bit [2:0]  w = rnd_below(8);
     bit [1:0]  kind [3];
     bit [4:0]  v [3];
     bit [31:0] imm = rnd();
     bit        found;
+    int        recent = -1;
+    if (recent_count[s] > 0 && rnd_below(100) < 40) begin
+      recent = recent_wb[s][rnd_below(recent_count[s])];
+      w = recent[7:5];
+    end
     /*verilator unroll_disable*/
     for (int j = 0; j < 3; j++) begin
       kind[j] = random_kind();
@@ -976,6 +984,7 @@ module vrf_tb;
         found = 1'b0;
         for (int t = 0; t < 12 && !found; t++) begin
           v[j] = (j > 0 && rnd_below(100) < 40) ? 5'(((v[0] + 4 * rnd_below(8)) % 32)) : 5'(rnd_below(32));
+          if (j == 0 && t == 0 && recent >= 0) v[j] = recent[4:0];
           found = 1'b1;
           for (int q = 0; q < 4; q++)
             if (!vgpr_known[s][reg_index(w, v[j])][q]) found = 1'b0;
@@ -994,7 +1003,8 @@ module vrf_tb;
         iq[s].push_back('{not_before: 0, op: random_op(s)});
         rnd_ops_left[s]--;
       end
-      if (rnd_wb_on && wq[s].size() == 0) push_wb_register(s, rnd_below(256), edge_n + 1);
+      if (rnd_wb_on && wq[s].size() == 0)
+        push_wb_register(s, recent_count[s] > 0 && rnd_below(100) < 25 ? recent_wb[s][0] : rnd_below(256), edge_n + 1);
     end
     if (mq.size() == 0 && rnd_vmem_left > 0 && rnd_below(100) < 60) begin
       vmem_req_t req;
@@ -1830,7 +1840,8 @@ module vrf_tb;
   // every cycle keep every bank busy, so four loads into one bank of the
   // slice can only drain through the issue stall. Source 0 reads the last
   // register whose second write-back has ended, so its quarters are often
-  // still queued twice with different data and must come from the newer. A load entry that has
+  // still queued twice with different data and must come from the newer, or
+  // the register being written back, whose quarter 0 is then often queued. A load entry that has
   // waited four cycles stalls issue in every cycle until it moves, and the
   // next load is taken on the edge after it moves. No operation may
   // therefore be accepted between 7 edges after one load is taken and 2
@@ -1851,8 +1862,8 @@ module vrf_tb;
       if (iq[s].size() == 0 && i < 40) begin
         bit [2:0] w = 3'(i % 2);
         if (k >= 3 && i % 4 != 3)
-          issue(s, make_op(rnd(), 3'd3, K_VGPR, stall_wb_vgpr(order, k % 2 ? k - 2 : k - 3), K_VGPR,
-                           5'(8 + (i + 1) % 8), K_VGPR, 5'(24 + (i + 2) % 8), 8'(i)));
+          issue(s, make_op(rnd(), 3'd3, K_VGPR, stall_wb_vgpr(order, i % 4 == 2 ? k - 1 : k % 2 ? k - 2 : k - 3),
+                           K_VGPR, 5'(8 + (i + 1) % 8), K_VGPR, 5'(24 + (i + 2) % 8), 8'(i)));
         else
           issue(s, make_op(rnd(), w, K_VGPR, 5'(i % 8), K_VGPR, 5'(8 + (i + 1) % 8), K_VGPR,
                            5'(16 + (i + 2) % 8), 8'(i)));
