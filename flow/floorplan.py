@@ -18,6 +18,8 @@ ROW_HEIGHT = 0.27
 # the tracks of its parent
 BLOCK_STEP_X = 1.728
 BLOCK_STEP_Y = 0.54
+# macro origins on rows and on the M4 tracks that their pins lie on
+MACRO_STEP_Y = 2.16
 # centre of a pin of the least length, from the die edge
 PIN_INSET = 0.04
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064)}
@@ -59,6 +61,11 @@ class Plan:
     def macro(self, name, x, y, orient):
         self.emit(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} "
                   f"-orientation {orient} -exact")
+
+    def blockage(self, x0, y0, x1, y1, density):
+        """Placement blockage that leaves global placement the given density."""
+        self.emit(f"create_blockage -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}} "
+                  f"-max_density {density:g}")
 
     def pin(self, name, layer, edge, position, die):
         """Put one port on an edge at the free track nearest to position."""
@@ -184,8 +191,18 @@ def plan_slice(facts, plan):
     # crossbar, operand registers) bands
     core_height = die_height - 2 * margin
     south_band = (core_height - height - 2 * halo) * south_share
-    row_y = snap_down(margin + south_band + halo, ROW_HEIGHT)
-    facing_row(plan, pairs_of(macros), width, channel, margin, die_width - margin, row_y)
+    row_y = snap_down(margin + south_band + halo, MACRO_STEP_Y)
+    placed = facing_row(plan, pairs_of(macros), width, channel, margin, die_width - margin, row_y)
+
+    # The read data of a bank leaves its two macros on M4 along the lower
+    # part of the channel and turns south there, so that part and the
+    # channel's mouth are kept sparse. The upper part keeps the write
+    # queues next to the write-data pins.
+    read_span = setting("READ_PIN_SPAN")
+    mouth = setting("CHANNEL_MOUTH")
+    for west_x, east_x in placed:
+        plan.blockage(west_x + width, row_y - mouth, east_x, row_y + read_span,
+                      setting("CHANNEL_DENSITY"))
 
     # pins
     ports = [p["name"] for p in facts["ports"]]
@@ -271,7 +288,7 @@ def plan_top(facts, plan):
     lds_height = lds[0]["height"]
     free_y0 = slice_y + slice_height + halo
     free_y1 = die_height - margin
-    row_y = snap_down(free_y0 + (free_y1 - free_y0 - lds_height - halo) * south_share, ROW_HEIGHT)
+    row_y = snap_down(free_y0 + (free_y1 - free_y0 - lds_height - halo) * south_share, MACRO_STEP_Y)
     pair_pitch = 2 * lds_width + 2 * channel
     row_span = 8 * pair_pitch
     facing_row(plan, pairs_of(sorted(lds, key=lambda m: natural_key(m["name"]))), lds_width, channel,

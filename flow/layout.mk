@@ -21,6 +21,40 @@ SS_LIBS := $(foreach flavor,LVT RVT SLVT, \
              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib)
 
+# Hold is signed off at SS and FF, so the clock tree and later stages time
+# both. Timing views are written at SS, TT and FF.
+corner_libs = $(foreach flavor,LVT RVT SLVT, \
+             $(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_$(1)_nldm_220122.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_$(flavor)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_$(1)_nldm_220123.lib)
+FF_LIBS := $(call corner_libs,FF)
+TT_LIBS := $(call corner_libs,TT)
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and finish, for both levels
+# ---------------------------------------------------------------------------
+CTS_BUFFER                        := BUFx12f_ASAP7_75t_L
+CTS_MAX_SKEW                      := 20
+CLOCK_WIRE_LAYER                  := M5
+MACRO_CLOCK_PIN                   := clk
+SETUP_MARGIN                      := 10
+HOLD_MARGIN                       := 5
+HOLD_CELLS                        := HB*xp67_ASAP7_75t_L
+HOLD_BUFFER_PERCENT               := 60
+ROUTING_ADJUSTMENT                := 0.25
+ROUTE_THREADS                     := 8
+FILL_CELLS                        := $(foreach flavor,R L SL,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
+GDS_TECH                          := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_LEFS                         := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                                     $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_GDS                          := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+# The platform ships no layout of its fakeram macros, so they stay black
+# boxes in the GDS.
+GDS_ALLOW_EMPTY                   := ^fakeram.*
+
 # ---------------------------------------------------------------------------
 # Slice
 # ---------------------------------------------------------------------------
@@ -28,9 +62,14 @@ vrf_slice_NETLIST                 ?= $(BUILD)/vrf_slice/synth/netlist.v
 vrf_slice_SDC_FILES               ?= constraints/vrf_slice.func.sdc
 vrf_slice_MACRO_LEFS              := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 vrf_slice_LIB_FILES               := $(SS_LIBS) $(LIB_DIR)/fakeram_256x128.lib
+vrf_slice_FAST_LIB_FILES          := $(FF_LIBS) $(LIB_DIR)/fakeram_256x128.lib
+vrf_slice_VIEW_LIBS_ss            := $(vrf_slice_LIB_FILES)
+vrf_slice_VIEW_LIBS_tt            := $(TT_LIBS) $(LIB_DIR)/fakeram_256x128.lib
+vrf_slice_VIEW_LIBS_ff            := $(vrf_slice_FAST_LIB_FILES)
+vrf_slice_GDS_CELLS               := $(CELL_GDS)
 
 # floorplan
-vrf_slice_CORE_UTILIZATION        := 48
+vrf_slice_CORE_UTILIZATION        := 44
 vrf_slice_CORE_ASPECT             := 0.813
 vrf_slice_SPARE_SHARE             := 2.5
 vrf_slice_CORE_MARGIN             := 1.08
@@ -38,6 +77,9 @@ vrf_slice_MACRO_MASTER            := fakeram_256x128
 vrf_slice_MACRO_CHANNEL           := 8.0
 vrf_slice_MACRO_HALO              := 1.08
 vrf_slice_SOUTH_SHARE             := 0.62
+vrf_slice_READ_PIN_SPAN           := 36.7
+vrf_slice_CHANNEL_MOUTH           := 4.32
+vrf_slice_CHANNEL_DENSITY         := 25
 vrf_slice_PIN_LAYER_NS            := M5
 vrf_slice_PIN_LAYER_EW            := M4
 vrf_slice_MIN_ROUTING_LAYER       := M2
@@ -64,8 +106,10 @@ vrf_slice_SCAN_ENABLE_FANOUT      := 24
 # ---------------------------------------------------------------------------
 vrf_top_NETLIST                   ?= $(BUILD)/vrf_top/synth/netlist.v
 vrf_top_SDC_FILES                 ?= constraints/vrf_top.func.sdc
-vrf_top_MACRO_LEFS                := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(BUILD)/vrf_slice/layout/vrf_slice.lef
-vrf_top_LIB_FILES                 := $(SS_LIBS) $(LIB_DIR)/fakeram7_256x32.lib $(BUILD)/vrf_slice/layout/vrf_slice_ss.lib
+vrf_top_MACRO_LEFS                := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(BUILD)/vrf_slice/final/vrf_slice.lef
+vrf_top_LIB_FILES                 := $(SS_LIBS) $(LIB_DIR)/fakeram7_256x32.lib $(BUILD)/vrf_slice/final/vrf_slice_ss.lib
+vrf_top_FAST_LIB_FILES            := $(FF_LIBS) $(LIB_DIR)/fakeram7_256x32.lib $(BUILD)/vrf_slice/final/vrf_slice_ff.lib
+vrf_top_GDS_CELLS                 := $(CELL_GDS) $(BUILD)/vrf_slice/final/vrf_slice.gds
 
 # floorplan
 vrf_top_DIE_ASPECT                := 3.0
@@ -106,23 +150,41 @@ LAYOUT_SETTINGS := NETLIST SDC_FILES MACRO_LEFS LIB_FILES CORE_UTILIZATION CORE_
   SPARE_SHARE CORE_MARGIN MACRO_MASTER MACRO_CHANNEL MACRO_HALO SOUTH_SHARE PIN_LAYER_NS \
   PIN_LAYER_EW MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PDN_TCL TAP_DISTANCE \
   SCAN_CHAINS PLACE_DENSITY SCAN_ENABLE_FANOUT DIE_ASPECT SLICE_GAP PORT_BAND BLOCK_MASTER \
-  SPARE_PITCH SPARE_CLOCK
+  SPARE_PITCH SPARE_CLOCK READ_PIN_SPAN CHANNEL_MOUTH CHANNEL_DENSITY FAST_LIB_FILES
 
 # Settings that each stage reads, beside those that every stage reads
 COMMON_SETTINGS    := NETLIST SDC_FILES MACRO_LEFS LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                       MIN_CLOCK_LAYER
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT SPARE_SHARE CORE_MARGIN MACRO_MASTER \
                       MACRO_CHANNEL MACRO_HALO SOUTH_SHARE PIN_LAYER_NS PIN_LAYER_EW DIE_ASPECT \
-                      SLICE_GAP PORT_BAND BLOCK_MASTER
+                      SLICE_GAP PORT_BAND BLOCK_MASTER READ_PIN_SPAN CHANNEL_MOUTH \
+                      CHANNEL_DENSITY
 PDN_SETTINGS       := PDN_TCL TAP_DISTANCE MACRO_HALO
 PLACE_SETTINGS     := PLACE_DENSITY
 STITCH_SETTINGS    := SCAN_CHAINS SCAN_ENABLE_FANOUT SPARE_SHARE SPARE_PITCH SPARE_CLOCK \
                       MACRO_HALO BLOCK_MASTER
+TREE_SETTINGS      := FAST_LIB_FILES CTS_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER MACRO_CLOCK_PIN \
+                      SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT
+ROUTE_SETTINGS     := FAST_LIB_FILES CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
+                      HOLD_BUFFER_PERCENT ROUTING_ADJUSTMENT \
+                      ROUTE_THREADS
+FINISH_SETTINGS    := FAST_LIB_FILES CLOCK_WIRE_LAYER FILL_CELLS
 
-# Environment of one level's stage: $(call stage_env,LEVEL)
+# Settings that are the same at both levels
+GLOBAL_SETTINGS    := CTS_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER MACRO_CLOCK_PIN SETUP_MARGIN \
+                      HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT ROUTING_ADJUSTMENT ROUTE_THREADS \
+                      FILL_CELLS
+
+# Stages that time SS and FF in one session
+TREE_STAGES        := 8_cts 9_groute 10_droute 11_eco 12_finish
+
+# Environment of one level's stage: $(call stage_env,LEVEL,STAGE)
 stage_env = $(foreach v,$(LAYOUT_SETTINGS),$(v)='$($(1)_$(v))') DESIGN=$(1) \
   PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) LAYOUT_DIR=$(BUILD)/$(1)/layout \
-  THREADS=$(PLACE_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  FINAL_DIR=$(BUILD)/$(1)/final THREADS=$(PLACE_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  $(foreach v,$(GLOBAL_SETTINGS),$(v)='$($(v))') \
+  $(if $(filter $(2),$(TREE_STAGES)),CORNERS='slow fast') \
+  $(if $(filter 13_view_%,$(2)),VIEW_CORNER=$(2:13_view_%=%) VIEW_LIB_FILES='$($(1)_VIEW_LIBS_$(2:13_view_%=%))')
 
 # A stage reruns when the content of its inputs or of the settings that it
 # reads changes: its signature file is rewritten only then, so its date
@@ -133,13 +195,14 @@ define stage
 $(BUILD)/$(1)/layout/$(2).sig: FORCE | $(4)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/$(3) $(4) 2> /dev/null; \
-	   echo "$(foreach v,$(COMMON_SETTINGS) $(5),$(v)='$($(1)_$(v))') $(DONT_USE_CELLS) $(PLACE_THREADS)"; \
+	   echo "$(foreach v,$(COMMON_SETTINGS) $(filter-out $(GLOBAL_SETTINGS),$(5)),$(v)='$($(1)_$(v))') \
+	     $(foreach v,$(filter $(GLOBAL_SETTINGS),$(5)),$(v)='$($(v))') $(DONT_USE_CELLS) $(PLACE_THREADS)"; \
 	 } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/layout/$(2).$(or $(6),odb): $(BUILD)/$(1)/layout/$(2).sig
 	@echo "$(1) $(2)"
-	@cd $(CURDIR) && $(call stage_env,$(1)) $(PNR) -exit -no_init \
+	@cd $(CURDIR) && $(call stage_env,$(1),$(2)) $(PNR) -exit -no_init \
 	  -log $(BUILD)/$(1)/layout/$(2).log $(FLOW_DIR)/$(3) > /dev/null 2>&1 \
 	  || { rm -f $$@; tail -20 $(BUILD)/$(1)/layout/$(2).log; \
 	       echo "$(1) $(2) failed: $(BUILD)/$(1)/layout/$(2).log"; exit 1; }
@@ -159,6 +222,32 @@ $(call stage,$(1),5_stitch,stitch.tcl,$(BUILD)/$(1)/layout/4_gplace.odb $(FLOW_D
 $(call stage,$(1),6_check,check.tcl,$(BUILD)/$(1)/layout/5_stitch.odb $(FLOW_DIR)/scan_trace.tcl \
   $(FLOW_DIR)/check_floorplan.py $(BUILD)/$(1)/layout/1_floorplan.odb signoff/$(1).limits.toml,$(LAYOUT_SETTINGS),rpt)
 
+$(call stage,$(1),8_cts,cts.tcl,$(BUILD)/$(1)/layout/5_stitch.odb \
+  $(filter $(BUILD)/%,$($(1)_FAST_LIB_FILES)),$(TREE_SETTINGS))
+$(call stage,$(1),9_groute,groute.tcl,$(BUILD)/$(1)/layout/8_cts.odb,$(ROUTE_SETTINGS))
+$(call stage,$(1),10_droute,droute.tcl,$(BUILD)/$(1)/layout/9_groute.odb,$(ROUTE_SETTINGS))
+$(call stage,$(1),11_eco,eco.tcl,$(BUILD)/$(1)/layout/10_droute.odb,$(ROUTE_SETTINGS))
+$(call stage,$(1),12_finish,finish.tcl,$(BUILD)/$(1)/layout/11_eco.odb,$(FINISH_SETTINGS))
+
+$(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/layout/12_finish.odb
+	@test -s $$@
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $(FLOW_DIR)/gds.py $(filter $(BUILD)/%,$($(1)_GDS_CELLS))
+	@echo "$(1) gds"
+	@GDS_LEFS='$(CELL_LEFS) $($(1)_MACRO_LEFS)' GDS_CELLS='$($(1)_GDS_CELLS)' GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+	  $(PYTHON_EXE) $(FLOW_DIR)/gds.py $(GDS_TECH) $$@ $$< $(1) > $(BUILD)/$(1)/final/gds.log 2>&1 \
+	  || { rm -f $$@; tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }
+
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def
+	@cd $(CURDIR) && PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$($(1)_MACRO_LEFS)' \
+	  PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(FLOW_DIR)/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
+
+$(1)-cts: $(1)-8_cts
+$(1)-groute: $(1)-9_groute
+$(1)-droute: $(1)-10_droute
+$(1)-final: $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).png
+
 $(1)-floorplan: $(1)-1_floorplan
 $(1)-pdn: $(1)-2_pdn
 $(BUILD)/$(1)/layout/5_stitch.png: $(BUILD)/$(1)/layout/5_stitch.odb
@@ -173,7 +262,7 @@ $(1)-check: $(1)-6_check
 $(1)-early: $(1)-5_stitch
 	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/layout/5_stitch.def
 
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-early
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-early $(1)-cts $(1)-groute $(1)-droute $(1)-final
 endef
 
 $(eval $(call level,vrf_slice))
@@ -188,8 +277,18 @@ $(BUILD)/vrf_slice/layout/vrf_slice.lef $(BUILD)/vrf_slice/layout/vrf_slice_ss.l
 vrf_slice-abstract: vrf_slice-7_abstract
 .PHONY: vrf_slice-abstract
 
-.PHONY: layout layout-check layout-early FORCE
+# Final views, each corner's in a session of its own
+$(foreach corner,ss tt ff,$(eval $(call stage,vrf_slice,13_view_$(corner),views.tcl, \
+  $(BUILD)/vrf_slice/layout/12_finish.odb,VIEW_LIBS_$(corner),lib)))
+$(BUILD)/vrf_slice/final/vrf_slice_%.lib: $(BUILD)/vrf_slice/layout/13_view_%.lib
+	@test -s $@
+vrf_slice-views: $(foreach corner,ss tt ff,$(BUILD)/vrf_slice/final/vrf_slice_$(corner).lib) \
+  $(BUILD)/vrf_slice/final/vrf_slice.lef $(BUILD)/vrf_slice/final/vrf_slice.gds
+.PHONY: vrf_slice-views
+
+.PHONY: layout layout-check layout-early layout-final FORCE
 layout: vrf_slice-place vrf_top-place
+layout-final: vrf_slice-final vrf_slice-views vrf_top-final
 layout-check: vrf_slice-check vrf_top-check
 layout-early: vrf_slice-early vrf_top-early
 FORCE:

@@ -9,8 +9,25 @@ set_thread_count $::env(THREADS)
 # ---------------------------------------------------------------------------
 # Libraries
 # ---------------------------------------------------------------------------
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+
+# Stages from the clock tree on time SS and FF together, so that hold is
+# repaired at both. A timing view reads the one corner that it is for.
+if {[info exists ::env(VIEW_LIB_FILES)]} {
+  foreach lib $::env(VIEW_LIB_FILES) {
+    read_liberty $lib
+  }
+} elseif {[info exists ::env(CORNERS)] && $::env(CORNERS) eq "slow fast"} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 proc read_physical {} {
@@ -70,6 +87,50 @@ proc load_stage {stage} {
   read_db $::layout/$stage.odb
   read_constraints
   set_layers
+}
+
+# After the tree the port budgets follow the registers' mean clock arrival,
+# which the constraints find only with the clocks propagated.
+proc load_built_stage {stage} {
+  read_db $::layout/$stage.odb
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_clock_wires
+  set_layers
+}
+
+# Clock wires run on M5, with about a third of the platform's estimate
+proc set_clock_wires {} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
+
+# Extracted wires reach the timer only through a SPEF, read for each corner
+# of the session. The budgets' reference register is then found again on
+# the extracted tree, as the one picked at load time was on the estimate.
+proc extract_wires {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  if {[info exists ::env(VIEW_LIB_FILES)]} {
+    read_spef $spef
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+proc report_corner_slacks {} {
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      with_output_to_variable text [list report_checks -path_delay $delay -corner $corner -group_path_count 1]
+      set slack none
+      regexp {(-?[0-9.]+)\s+slack} $text -> slack
+      puts "worst $delay slack at $corner: $slack"
+    }
+  }
 }
 
 proc save_stage {stage} {

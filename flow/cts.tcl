@@ -1,0 +1,248 @@
+# ===========================================================================
+# cts.tcl: clock tree, macro clock pins and timing repair
+# ===========================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan_trace.tcl
+load_stage 5_stitch
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_clock_wires
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ---------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a tree of their own, clocked far
+# from the registers. Their clock pins are taken off before the tree and
+# joined to the register tree after it. Hardened blocks stay on the tree,
+# which balances their own clock latency against the registers.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(MACRO_MASTER)} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ne $::env(MACRO_CLOCK_PIN)} { continue }
+    lappend macro_clocks [list $iterm $net]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+
+# ---------------------------------------------------------------------------
+# Tree
+# ---------------------------------------------------------------------------
+clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ---------------------------------------------------------------------------
+
+# Each SRAM gets a buffer of its own at its clock pin, fed from the input
+# net of the nearest leaf buffer. It then sits one buffer below the branch
+# point like the registers there, and its large pin stays off that net.
+proc drives_registers {inst} {
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Only the buffers between the clock port and the first clock gates qualify,
+# or an SRAM would be gated with some registers' enable.
+set leaves {}
+set front [list [[$block findBTerm $::env(SPARE_CLOCK)] getNet]]
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$inst getMaster] getName] ne $::env(CTS_BUFFER)} { continue }
+      if {[drives_registers $inst]} {
+        lappend leaves $inst
+      }
+      lappend next [[$inst findITerm Y] getNet]
+    }
+  }
+  set front $next
+}
+puts "leaf buffers: [llength $leaves]"
+
+set index 0
+foreach pair $macro_clocks {
+  lassign $pair iterm old_net
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set input_net ""
+  foreach input [$best getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set input_net [$input getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] \
+    macro_clock_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block macro_clock_$index]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  puts [format "%s/%s on %s by %s, %.1f um from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$input_net getName] [$buffer getName] [expr {$best_distance / double($dbu)}] [$best getName]]
+  incr index
+}
+detailed_placement
+global_connect
+
+# ---------------------------------------------------------------------------
+# Scan chains by leaf clock net
+# ---------------------------------------------------------------------------
+
+# A shift hop between flops on different leaves of the tree misses hold by
+# the skew between them, and each such hop takes a hold buffer. Inside each
+# chain the flops are therefore regrouped by leaf net, in the order in which
+# the chain first reaches each leaf, and each group is walked nearest flop
+# first. The first and last flop of a chain stay.
+proc next_flop {net} {
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $inst
+        }
+        if {[is_repeater [$inst getMaster]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend next [$output getNet] }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
+set hops_before 0
+set hops_after 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName]]} { continue }
+  set chain {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set inst [next_flop $net]
+    if {$inst eq ""} { break }
+    lappend chain $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {[llength $chain] < 3} { continue }
+
+  set order {}
+  set groups [dict create]
+  foreach inst [lrange $chain 1 end-1] {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $groups $leaf]} { lappend order $leaf }
+    dict lappend groups $leaf $inst
+  }
+  set new_chain [list [lindex $chain 0]]
+  foreach leaf $order {
+    set left [dict get $groups $leaf]
+    while {[llength $left] > 0} {
+      lassign [[lindex $new_chain end] getLocation] x y
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach inst $left {
+        lassign [$inst getLocation] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lappend new_chain [lindex $left $best]
+      set left [lreplace $left $best $best]
+    }
+  }
+  lappend new_chain [lindex $chain end]
+
+  set previous_leaf ""
+  foreach inst $chain {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf ne $previous_leaf} { incr hops_before }
+    set previous_leaf $leaf
+  }
+  set previous_leaf ""
+  set previous [[lindex $new_chain 0] findITerm QN]
+  foreach inst [lrange $new_chain 1 end] {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect [$previous getNet]
+    set previous [$inst findITerm QN]
+  }
+  foreach inst $new_chain {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf ne $previous_leaf} { incr hops_after }
+    set previous_leaf $leaf
+  }
+}
+puts "scan hops between leaf nets: $hops_before before, $hops_after after"
+
+# ---------------------------------------------------------------------------
+# Budgets from the built tree, then repair
+# ---------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_clock_wires
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Port inputs are held from the mean clock arrival with no outside delay, so
+# every input that fans out to a later register needs delay. The kit's
+# delay cells, barred from the other repairs, give it in fewer cells, and
+# the buffer cap is raised because the ports alone reach the default.
+unset_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
+set_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
+detailed_placement
+check_placement
+global_connect
+
+# ---------------------------------------------------------------------------
+# Timing at SS and FF
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+set report $layout/8_cts.timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew input} -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew input} -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_clock_skew -digits 1
+report_corner_slacks
+report_tns -digits 1
+report_design_area
+
+save_stage 8_cts

@@ -1,0 +1,51 @@
+# ===========================================================================
+# eco.tcl: hold repair on extracted wires of the routed database
+# ===========================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+load_built_stage 10_droute
+set_thread_count $::env(ROUTE_THREADS)
+
+# ---------------------------------------------------------------------------
+# Timing on extracted wires
+# ---------------------------------------------------------------------------
+
+# The extracted tree differs from the estimate that the earlier repairs
+# used, so some ports and SRAM inputs miss hold again.
+extract_wires $layout/11_eco.before.spef
+report_corner_slacks
+
+# ---------------------------------------------------------------------------
+# Repair and reroute
+# ---------------------------------------------------------------------------
+global_route -start_incremental
+unset_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
+set_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+
+set violations_file $layout/11_eco.drc.rpt
+detailed_route -output_drc $violations_file -verbose 1
+set markers 0
+if {[file exists $violations_file]} {
+  set in [open $violations_file]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr markers }
+  }
+  close $in
+}
+puts "router violations: $markers"
+puts "wiring faults: [check_wiring]"
+puts "antenna violations: [check_antennas]"
+
+save_stage 11_eco
+
+# ---------------------------------------------------------------------------
+# Timing after the repair
+# ---------------------------------------------------------------------------
+extract_wires $layout/11_eco.spef
+report_corner_slacks

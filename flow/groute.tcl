@@ -1,0 +1,56 @@
+# ===========================================================================
+# groute.tcl: global route, repair on routed estimates, antennas
+# ===========================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+load_built_stage 8_cts
+
+# ---------------------------------------------------------------------------
+# Route
+# ---------------------------------------------------------------------------
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_ADJUSTMENT)
+set congestion $layout/9_groute.congestion.rpt
+file delete $congestion
+global_route -verbose -congestion_report_file $congestion
+
+# ---------------------------------------------------------------------------
+# Repair on the routes
+# ---------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
+set_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+set antennas [check_antennas -report_file $layout/9_groute.antenna.rpt]
+puts "antenna violations on the global routes: $antennas"
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+# ---------------------------------------------------------------------------
+# Timing at SS and FF
+# ---------------------------------------------------------------------------
+estimate_parasitics -global_routing
+set report $layout/9_groute.timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew input} -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew input} -digits 1 >> $report
+report_corner_slacks
+report_tns -digits 1
+report_design_area
+
+write_guides $layout/9_groute.guide
+save_stage 9_groute
