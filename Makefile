@@ -22,3 +22,27 @@ all: bench
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) bash .ci/checks.sh
+
+# ---------------------------------------------------------------------------
+# Slot-count elaboration check
+# ---------------------------------------------------------------------------
+
+# The slice must elaborate at two and three staging slots and stop at values
+# that break the issue spacing.
+SLICE_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vrf_slice.json"))["files"]))')
+
+.PHONY: slot-check
+slot-check:
+	@for slots in 2 3; do \
+	  $(VERILATOR) --lint-only -Wno-lint -Wno-style --top-module vrf_slice -GSTAGE_SLOTS=$$slots tb/models/icg.sv tb/models/fakeram_256x128.sv \
+	    $(SLICE_SOURCES) > $(BUILD)/slot_check_$$slots.log 2>&1 \
+	    || { echo "STAGE_SLOTS=$$slots does not elaborate"; exit 1; }; \
+	done
+	@for slots in 0 4; do \
+	  if $(VERILATOR) --lint-only -Wno-lint -Wno-style --top-module vrf_slice -GSTAGE_SLOTS=$$slots tb/models/icg.sv tb/models/fakeram_256x128.sv \
+	    $(SLICE_SOURCES) > $(BUILD)/slot_check_$$slots.log 2>&1; then \
+	    echo "STAGE_SLOTS=$$slots elaborates but must stop"; exit 1; fi; \
+	  grep -q "STAGE_SLOTS = $$slots is outside" $(BUILD)/slot_check_$$slots.log \
+	    || { echo "STAGE_SLOTS=$$slots stopped for another reason"; exit 1; }; \
+	done
+	@echo "slot-check: 2 and 3 elaborate, 0 and 4 stop"

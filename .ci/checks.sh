@@ -52,6 +52,7 @@ slice_function=$!
 # Slice through global placement
 # ---------------------------------------------------------------------------
 
+step slot-check          make slot-check
 step synthesis-slice     make synth-slice THREADS="$threads"
 step placement-slice     make vrf_slice-place THREADS="$threads"
 step layout-check-slice  make vrf_slice-check THREADS="$threads"
