@@ -10,6 +10,15 @@ set dbu [$block getDefUnits]
 set_clock_wires
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own, so that the outside load and
+# driver meet one known cell. The clock port is left to the tree.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ---------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ---------------------------------------------------------------------------
 

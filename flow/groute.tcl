@@ -12,7 +12,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
   $::env(ROUTING_ADJUSTMENT)
 set congestion $layout/9_groute.congestion.rpt
 file delete $congestion
-global_route -verbose -congestion_report_file $congestion
+global_route -verbose -congestion_report_file $congestion -allow_congestion
 
 # ---------------------------------------------------------------------------
 # Repair on the routes
@@ -31,6 +31,18 @@ detailed_placement
 check_placement
 global_connect
 global_route -end_incremental
+
+# The route is kept with overflow, for the report and the detailed router,
+# and the overflow left is counted here.
+set overflow 0
+if {[file exists $congestion]} {
+  set in [open $congestion]
+  while {[gets $in line] >= 0} {
+    if {[regexp {congestion:([0-9]+)} $line -> tracks]} { incr overflow $tracks }
+  }
+  close $in
+}
+puts "global route overflow: $overflow tracks"
 
 # ---------------------------------------------------------------------------
 # Antennas

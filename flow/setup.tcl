@@ -126,8 +126,8 @@ proc report_corner_slacks {} {
   foreach corner {slow fast} {
     foreach delay {max min} {
       with_output_to_variable text [list report_checks -path_delay $delay -corner $corner -group_path_count 1]
-      set slack none
-      regexp {(-?[0-9.]+)\s+slack} $text -> slack
+      set slacks [lmap {match value} [regexp -all -inline {(-?[0-9.]+)\s+slack} $text] { set value }]
+      set slack [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
       puts "worst $delay slack at $corner: $slack"
     }
   }
