@@ -19,3 +19,8 @@ place-slice-4,2026-12-19,2ac3131,vrf_slice,5_stitch,53.9,0.0,-8.1,,,5936.5,29392
 place-top-5,2026-12-19,2ac3131,vrf_top,5_stitch,8.3,0.0,-7.6,,,4509.9,33599,245 spare groups (7.45%) for the 25 um reach over the sparse top; worst path the register-port replay counter; 19 of 19 checks pass
 flat-placed-ss,2026-12-20,a5d7628,vrf_top,flat 5_stitch,1.1,0.0,-7.4,,,,158491,both levels flat at SS on estimated parasitics with ideal clocks; slice placed 01:07; port clock arrival not measured
 flat-placed-ff,2026-12-20,a5d7628,vrf_top,flat 5_stitch,222.8,0.0,-9.6,,,,158491,both levels flat at FF on estimated parasitics with ideal clocks; setup not judged at FF
+route-slice-channels,2026-12-20,4fc5fe4,vrf_slice,trial global route,50.5,0.0,,184,,,,25% density blockage over each channel's read-data part and mouth during global placement; 902 tracks before; wider channels and a full-height blockage overflowed by over 5000
+route-slice-u48,2026-12-20,4fc5fe4,vrf_slice,9_groute,-29.0,,4.7,1525,,,,clock tree and hold at 48%: 13530 hold buffers; not kept
+route-slice-regroup,2026-12-20,4fc5fe4,vrf_slice,9_groute,41.6,0.0,9.0,324,,,,44% with scan chains regrouped by leaf net nearest flop first: hops between leaves 9896 to 1420 and hold buffers 13140 to 5126
+route-slice-1,2026-12-20,9eba4d3,vrf_slice,12_finish,44.0,0.0,9.3,957,0,7327,41300,routed with 0 router violations on a newer netlist; hold +29.7 SS and +9.3 FF on extracted wires after an ECO of 815 hold buffers; port buffers on every port
+route-top-1,2026-12-20,9eba4d3,vrf_top,12_finish,24.3,0.0,7.5,220,0,4880,37900,routed on the slice's final views with 0 router violations; hold +31.9 SS and +7.5 FF; slice clocks within 23 ps of the top's mean at SS and FF
