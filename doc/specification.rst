@@ -21,18 +21,26 @@ operand block: interface". This document gives the design behind them.
 
 The block is built in two levels. The slice is hardened once and placed four
 times, and the top is laid out with the four slice abstracts and its own
-SRAMs. The planned sizes are as follows.
+SRAMs. The planned and measured sizes are as follows.
 
-=========== =========== ======================== ============== ======================
-Level       Module      Instances                Planned cells  Macros
-=========== =========== ======================== ============== ======================
-partition   vrf_slice   u_slice0 to u_slice3     24,000 each    8 fakeram_256x128
-top         vrf_top     one                      16,000 own     16 fakeram7_256x32
-=========== =========== ======================== ============== ======================
+=========== =========== ===================== ============= ============= ============= =====================
+Level       Module      Instances             Planned cells Synthesized   Placed        Macros
+=========== =========== ===================== ============= ============= ============= =====================
+partition   vrf_slice   u_slice0 to u_slice3  24,000 each   26,132 each   29,392 each   8 fakeram_256x128
+top         vrf_top     one                   16,000 own    12,234 own    33,599 own    16 fakeram7_256x32
+=========== =========== ===================== ============= ============= ============= =====================
 
-The block holds about 112,000 placed instances and 48 SRAM macros. The first
-synthesis of the slice gave 26,615 cells at two staging slots, 11% over the
-plan. The top's count is planned and will be replaced by its first synthesis.
+The slice's synthesized count is that of its netlist with the write-back
+input register (section 4.5) at two staging slots, with 10,941 flops and
+4,771.6 um\ :sup:`2` of cells. The top's count is that of run synth-top with
+the slice as a black box. The placed counts are those of runs place-slice-4
+and place-top-5, which were made before the write-back input register was
+added, and include taps, repair buffers and spare cells.
+
+The plan gave about 112,000 placed instances and 48 SRAM macros. The own
+targets check counts 158,491 placed instances (four slices of 31,223 and the
+top's 33,599). Most of the excess is repeaters on the long wires of the
+sparse top, taps and spare cells, and the miss is listed as pending.
 
 1.2 Units
 ---------
@@ -47,7 +55,8 @@ bank_arbiter          grant of every bank in every cycle, replays, macro address
 vrf_bank              one bank of two sram_256x128 wrappers
 operand_collector     staging slots, read tracking, scalar and LDS-direct value
 operand_crossbar      column selection and the 777 operand output registers
-write_buffer          four write queues, load register, write-back bypass
+write_buffer          write-back input register, four write queues, load
+                      register, write-back bypass
 ===================== ==========================================================
 
 The top contains the slices and the following units.
@@ -120,8 +129,15 @@ The core clock enters the top at the middle of its north edge and each slice
 at the middle of its own north edge. The port budgets count from the mean clock
 arrival at the top's registers, so the port registers of every slice must be
 clocked within 30 ps of that mean. Flat timing across the hierarchy checks
-this from the first clock-tree run. The register-port clock has a small tree
-of its own at the west end of the top.
+this from the first clock-tree run, and it has not yet been measured. The
+register-port clock has a small tree of its own at the west end of the top.
+
+The clock gates of the write-queue entries sit early in the slice's clock
+tree, so their enables must settle well before the edge. At the first
+clock-tree run of the slice, the write-back pins reached those enables
+through the bank sum and the tail decode and missed by 48.2 ps (TNS
+-420 ps, 12 failing endpoints, all of them such enables). The write-back
+input register of section 4.5 was added to start those paths at a flop.
 
 2.4 Timing exceptions
 ---------------------
@@ -144,19 +160,32 @@ scan_en and scan_mode case analysis     static in each mode
 3.1 Core reset
 --------------
 
-rst_n is synchronized by reset_sync in the top. The synchronized reset is
-retimed by one flop for each slice (slice_rst_n_q[s]) and enters the slice on
-its rst_n pin, where it is a synchronous reset. Control registers are reset.
-Datapath registers (slot data, queue data, operand registers) are not.
+rst_n is synchronized by reset_sync in the top, which asserts asynchronously
+and releases synchronously. Each slice's rst_n pin is driven by the AND of a
+retiming flop for that slice (slice_rst_n_q[s]) and the synchronized reset.
+The assertion therefore reaches the slice without waiting for the retiming
+flop, and a slice takes no write-back from the first edge after rst_n falls.
+The path from the synchronizer through the AND to each slice's rst_n pin is
+combinational and is timed as an ordinary path. It has +1.1 ps at SS in the
+own flat-timing check on the placed views. In the slice, rst_n is a
+synchronous reset. Control registers are reset. Datapath registers (slot data,
+queue data, the write-back input data and the operand registers) are not.
 
-The same retiming flop resets the top's issue_ready[s] register and the
-slice's write-back enable flop (wb_open). Both rise at the first edge at which
-they sample the retimed reset high, so write-backs are accepted from the first
-cycle in which issue_ready[s] is high, as "VRF and LDS operand block:
-interface, section 2" requires. If rst_n is released just after edge 0, the
-synchronizer releases after edge 2 or edge 3, the retiming flop after edge 3
-or 4, and issue_ready[s] is first high after edge 4 or 5. The two to three
-edges given in the interface are those of the synchronizer.
+The release is sequenced as follows, for rst_n released just after edge 0.
+The synchronizer's two flops give one edge of uncertainty.
+
+=============== =============================================================
+Edge            Event
+=============== =============================================================
+2 or 3          synchronized reset released
+3 or 4          vmem_ready first high, slice rst_n released by its retiming flop
+4 or 5          issue_ready[s] first high, slice write-backs and ld_ready open
+=============== =============================================================
+
+The top's issue_ready[s] register and the slice's write-back enable flop
+(wb_open_q) both rise at the first edge at which they sample the slice's rst_n
+high, so write-backs are accepted from the first cycle in which issue_ready[s]
+is high, as "VRF and LDS operand block: interface, section 2" requires.
 
 While the core domain is in reset, no port accepts a transfer, and the
 effects listed in "VRF and LDS operand block: interface, section 2" apply. A
@@ -233,6 +262,12 @@ and possibly a write. The write can take edge 2, and the three reads then
 take edges 3, 4 and 5. Every read has its data in the slot by edge 6, one
 cycle ahead of need, for every register pattern and every write pattern.
 
+The arbiter holds the reads of one operation at a time, because reads end by
+edge 5 and the next decode is at edge 5 at the earliest. The rule "oldest slot
+first" therefore never has two slots to choose between. An operation of *n*
+VGPR sources raises replay_event for *n* - 1 cycles when no write is queued at
+its edge 2, and for *n* cycles when one is.
+
 The grant closes in the cycle it is made, to the address, chip-enable and
 write-enable pins of both macros of every bank. The planned budget of that
 path at SS is as follows.
@@ -254,7 +289,10 @@ slack                                                                460
 The read path that follows has a similar margin. The macro's 218 ps clock to
 output (240 ps derated), the bypass selection and up to 150 um of wire to the
 slot column come to about 440 ps. Both figures rest on the typical SRAM view
-and are estimates until the first placed slice is timed.
+and are estimates. The placed slice of run place-slice-2 has 185.2 ps of slack
+from the bank grant to the address pins, and 305.3 ps from the SRAM read to
+the slot data, on estimated parasitics with ideal clocks. Both are estimates
+for the same reason.
 
 4.4 Staging slots
 -----------------
@@ -268,9 +306,9 @@ the minimum issue spacing (ISSUE_SPACING) follows from it.
 =============== ================ =========================== ======================
 STAGE_SLOTS     ISSUE_SPACING    Throughput run (cycles)     Used
 =============== ================ =========================== ======================
-1               8                8,003                       no
-2               4                4,007                       planned
-3               4                4,007                       if nearer 24,000 cells
+1               8                8,003 (derived)             no
+2               4                4,007 derived, 4,009 run    yes
+3               4                4,007 (derived)             no
 =============== ================ =========================== ======================
 
 A slot is reused by the operation STAGE_SLOTS later, which is accepted at
@@ -279,71 +317,117 @@ data enters the slot at its own edge 3, and the older operation reads its last
 quarter from the slot at its edge 11. The reuse is safe when
 STAGE_SLOTS x ISSUE_SPACING + 3 >= 11, that is, when the product is at least
 8. Elaboration stops when STAGE_SLOTS is outside 1 to 3 or the product is
-below 8. The scalar value and tag are written at edge 4 for the same reason. At
-edge 1 they would overwrite the value of the operation two before, whose
-quarters 2 and 3 are still being sent.
+below 8. The slot-count elaboration check (make slot-check) elaborates the
+slice at 2 and 3 slots and sees it stop at 0 and 4. The scalar value and tag
+are written at edge 4 for the same reason. At edge 1 they would overwrite the
+value of the operation two before, whose quarters 2 and 3 are still being
+sent.
 
 The throughput run issues 1,000 three-source operations to each slice at the
 bus rate. The last one is accepted at edge 999 x 4 = 3,996 and its last
 quarter is loaded at edge 3,996 + 11 = 4,007. The limit is 4,010 cycles, so
-three cycles of stall are allowed in the run.
+three cycles of stall are allowed in the run. Bench run workload measures
+4,009 cycles at its listed seed (section 11.3).
 
 STAGE_SLOTS is 2 or 3, whichever synthesizes nearer 24,000 cells per slice.
-The first synthesis gave 26,615 cells at two slots and 30,765 at three, so
-STAGE_SLOTS is 2.
+The slice synthesis counts at the two values are as follows.
+
+=============================================== ============== ==============
+Slice RTL                                       2 slots        3 slots
+=============================================== ============== ==============
+first RTL (runs synth-slice-slots2 and 3)       26,615         30,765
+after the write-buffer change (same runs)       24,461         28,535
+with the write-back input register              26,132         not run
+=============================================== ============== ==============
+
+Two slots are nearer 24,000 cells at every step, so STAGE_SLOTS is 2.
 
 4.5 Write buffer
 ----------------
 
 Each bank has a write queue of three entries. An entry holds a quarter of 256
-bits and its entry address {*w*, *v*}. A write-back is accepted into the queue
-of its bank in the cycle it is presented, and the head of a queue is written
-whenever the arbiter grants the bank to it.
+bits and its entry address {*w*, *v*}. A write-back is held in the slice's
+input register, with its bank decoded, at the edge at which it is accepted,
+and enters the queue of its bank at the next edge. The register keeps the
+write-back pins away from the enables of the entry clock gates, which sit
+early in the clock tree. While a write-back waits in the register, the
+arbiter counts it as queued, and when its queue is empty and the bank is
+granted to it, it is written to the bank from the register. Bank grants are
+therefore the same as if the write-back were queued at its acceptance edge.
+The head of a queue is written whenever the arbiter grants the bank to it.
+
+The register was added after the first clock-tree run of the slice (section
+2.3). It costs about 1,700 cells, 268 of them flops. The slice synthesized
+with it has 26,132 cells and an estimated slack of +107 ps, and its layout is
+still to be run again.
 
 Write-backs have no ready, so the queue depth is set by the worst burst that
-the sequencer sends. It sends whole registers, each as four quarters in order
-on consecutive cycles, and at most one register every four cycles ("VRF and
-LDS operand block: integration notes, section 9"). The quarters of one
-register go to four different banks. Two registers written back one after the other can put two quarters
-into one bank on consecutive edges (for example quarter 3 of *v* = 0 and
-quarter 0 of *v* = 3 with *w* = 0), while the bank is held by replays until
-edge 5. The bank is free for a write at least at edge 2 of every operation,
-so a bank writes one entry for every four cycles of issue, which is also its
-long-run write-back rate. With one entry still waiting for its write cycle
-when the burst arrives, a queue holds three entries. The slice pipeline model
-checks that no write-back is lost.
+the sequencer sends. It writes back whole registers, each as four quarters in
+quarter order on consecutive cycles, and registers may follow one another with
+no gap ("VRF and LDS operand block: interface, section 5.2"). The quarters of
+one register go to four different banks, so a bank receives at most two
+write-backs in any four cycles. Two registers written back one after the
+other can put two quarters into one bank on consecutive edges (for example
+quarter 3 of *v* = 0 and quarter 0 of *v* = 3 with *w* = 0), while the bank
+is held by replays until edge 5. The bank is free for a write at least at
+edge 2 of every operation, so a bank writes one entry for every four cycles
+of issue, which is also its long-run write-back rate. With one entry still
+waiting for its write cycle when the burst arrives, a queue holds three
+entries. Quarters sent in any other order can put more into one bank, and
+the slice pipeline model then loses a write-back (finding F4, section 11.2).
 
 A load return is accepted into the slice's one-entry load register while
 ld_ready is high, which is when the register is empty. It moves into its
-bank's queue when that queue has room and no operation accepted before the
-load still has a read of that register quarter pending. When the entry has
-waited four cycles, the slice raises issue_stall in every cycle until the entry
-moves. Each stall cycle lowers issue_ready for one cycle, which frees one
-cycle in every bank.
+bank's queue when that queue is empty, no write-back to that bank waits in
+the input register, and no operation accepted before the load still has a
+read of that register quarter pending. The queue must have been empty before
+the edge, and a read of that quarter granted at the same edge still blocks the
+move. The load goes into entry 0. Draining only into an empty queue keeps all
+three entries free for write-backs, which cannot be refused (finding F1).
+
+A load accepted at edge *t* and still held raises issue_stall in the cycle
+after every edge *t* + *n* with *n* >= 4. issue_stall falls after the edge at
+which the load drains or is dropped. Each stall cycle lowers issue_ready for
+one cycle, which frees one cycle in every bank. A single stall pulse does not
+guarantee that the load drains (finding F3), so the stall is held until it
+does. The load register then drains within 13 cycles of its acceptance.
 
 4.6 Bypass and ordering
 -----------------------
 
-A read whose bank entry matches an entry of that bank's queue takes the
-newest matching entry in place of the bank data. A read of an operation
-accepted at or after the load's acceptance edge also matches the load
-register, which then wins over the queue. The ordering rules of "VRF and LDS
-operand block: interface, section 5.3" follow from these rules:
+A read takes its value from the first of these that matches its bank entry,
+judged on the state before the read edge:
 
-* A write-back accepted at or before the issue edge is in the queue or in the
-  bank when the read is made at edge 2 or later.
-* Reads end by edge 5, so a write-back accepted at edge 6 or later is never
-  seen. Between edges 1 and 5 the result depends on the bank's grants.
+1. the load register, if the load was accepted at or before the reading
+   operation's acceptance edge
+2. the newest entry of the bank's queue with the same wave and VGPR
+3. the bank
+
+The ordering rules of "VRF and LDS operand block: interface, section 5.3"
+follow from these rules:
+
+* A write-back accepted at or before the issue edge enters its queue, or is
+  written to the bank, by edge 1, so it is in the queue or in the bank when
+  the read is made at edge 2 or later.
+* A read made at edge *r* sees only write-backs accepted by edge *r* - 2.
+  Reads end by edge 5, so a write-back accepted at edge 4 or later is never
+  seen. Between edges 1 and 3 the result depends on the bank's grants.
 * A load is seen exactly by the operations accepted at or after its
   acceptance edge, because it is neither bypassed to nor drained past an
   older operation that still reads that quarter.
-* A write-back to the quarter held in the load register, accepted at the same
-  edge or later, cancels the load entry. The later write is then the one kept,
-  and at a common edge the write-back is kept.
+* A write-back to the quarter held in the load register, accepted at the
+  load's edge or later, cancels the load entry at the next edge, when it is
+  compared from the input register. A load accepted at the same edge as the
+  write-back is in the load register by then, and the waiting write-back keeps
+  the load out of its queue. The later write is then the one kept, and at a
+  common edge the write-back is kept (finding F2). ld_ready rises after the
+  cancel, one cycle later than it would without the input register.
 
-The sequencer never writes back a register between edges 1 and 5 of an
-operation that reads it, because a younger producer writes back at least 13
-cycles after its consumer's issue.
+The interface leaves write-backs accepted at edges 1 to 5 order free and
+states that those at edge 6 or later are never seen. The design's window
+(edges 1 to 3) lies inside it. The sequencer never writes back a register
+between edges 1 and 5 of an operation that reads it, because a younger
+producer writes back at least 13 cycles after its consumer's issue.
 
 5. Top
 ======
@@ -355,7 +439,10 @@ issue_ready[s] is a register in the top, placed beside its port. The top
 forms issue_accept from issue_valid[s] and issue_ready[s], passes it and
 issue_op to the slice, and keeps its own count of the spacing from
 ISSUE_SPACING. The conditions for issue_ready are those of "VRF and LDS
-operand block: interface, section 4.2".
+operand block: interface, section 4.2". issue_ready is a register that is low
+in a cycle after a stall or hold seen in the previous cycle, so each cycle of
+issue_stall or of the LDS hold costs one issue cycle. After a core reset it
+first rises at edge 4 or 5 (section 3.1).
 
 5.2 LDS banks and LDS-direct reads
 ----------------------------------
@@ -369,42 +456,61 @@ wins, and of equal age the lower slice. One access serves every read of one
 dword in a cycle. With four slices, a read waits at most three cycles, so the
 LDS access is at edge 5 at the latest. The data enters the top's return
 register for that slice one edge later, ldsd_valid is high for one cycle, and
-the slice captures the value at edge 4 to 7.
+the slice captures the value at edge 4 to 7 into the slot of the operation
+accepted 4 to 7 edges earlier.
 
 5.3 Vector-memory requests
 --------------------------
 
 vmem_port holds accepted requests in order in a two-entry buffer. The lanes of
-the oldest request are served as their banks become free. For a load, lanes
-in one bank and one row are served by one access. For a store, lanes that name
-one dword are written once, with the data of the highest lane. A load is
-complete when every enabled lane has been read. Its quarter, with disabled
-lanes zero, goes to the load-return register and then to the slice on ld_*.
-Requests whose lanes meet no conflict are accepted at one per cycle.
+the oldest request are served as their banks become free, lowest lane first
+in each bank. For a load, lanes in one bank and one row are served by one
+access. For a store, lanes that name one dword are written once, with the
+data of the highest lane. A load is complete when every enabled lane has been
+read. Its quarter, with disabled lanes zero, goes to the load-return register
+and then to the slice on ld_*. Requests whose lanes meet no conflict are
+accepted at one per cycle.
 
 vmem_done pulses once for each request in the order accepted, for a load when
 its slice accepts the quarter and for a store when its last lane is written.
-A store that finishes before an older load waits for that load's pulse.
+Two rules keep the pulses in order. A store waits until no older load is
+outstanding, and a load reads the LDS only when its quarter has a return
+register to land in two edges later. Loads are therefore sustained at one per
+cycle only while the slices' ld_ready allows.
 
-The planned completion bound counts from the edge at which a request becomes
-the oldest unfinished one. A store completes within 24 cycles, and a load
-within 36 cycles, of which up to 12 are the slice's load handshake. The lane
-part of the bound follows from section 5.4. Eight lanes in one bank and eight
-rows are served in eight cycles, after at most 12 cycles for the first. The
-bound is checked by the LDS arbitration model and will be replaced by the
-figure that the model proves.
+The completion bound is that of "VRF and LDS operand block: interface,
+section 7.3". Let *A* be the edge at which a request becomes the oldest
+unfinished one and may use the LDS, and *L* the number of different dwords
+that it names in its busiest bank. A lane waits at most 8 cycles before the
+LDS hold is raised (section 5.4). LDS-direct reads of operations accepted
+before the hold took effect can hold the bank for 6 more cycles, and the
+busiest bank then needs *L* cycles. Every lane is served by edge
+*A* + 8 + 6 + *L* = *A* + 14 + *L*. Eight lanes in one bank at eight dwords
+give *A* + 22, and a store's vmem_done is then sampled high at *A* + 23. A
+load adds two edges to reach its return register and the slice's load-register
+wait of up to 13 cycles (section 4.5).
+
+The LDS arbitration model proves the bound only for a store of two lanes on
+two banks. There a request accepted at edge *t* may use the LDS from edge
+*t* + 1, and its last lane is written by edge *t* + 16, which is *A* + 14 + *L*
+with *L* = 1 (a limit of 16 passes and one of 15 fails). The general formula
+is derived and not model-checked, because a run with three lanes was cut at
+five minutes. The longest store completion seen in bench run vmem is 12
+cycles.
 
 5.4 LDS hold
 ------------
 
 Four slices can keep one LDS bank busy in every cycle with LDS-direct reads,
-since each issues one operation every four cycles. Once an enabled lane of the
-oldest request has waited eight cycles, the top raises the LDS hold, which
-keeps issue_ready low at every slice in the following cycle. The hold stays
-raised until the lane is served. Operations accepted before the hold still
-read their LDS dwords with the fixed latency. Their reads are served within
-four more cycles, after which no new LDS-direct request arrives while the hold
-is raised, so the lane is served within about 12 cycles of its first try.
+since each issues one operation every four cycles. A lane waits only in
+cycles in which its request may use the LDS, which for a load is once its
+quarter has a return register to land in. Once an enabled lane of the oldest
+request has waited eight cycles, the top raises the LDS hold, which keeps
+issue_ready low at every slice in the following cycle. The hold stays raised
+until the request's last lane is served. Operations accepted before the hold
+still read their LDS dwords with the fixed latency. Their reads are served
+within the bound of section 5.3, after which no new LDS-direct request
+arrives while the hold is raised.
 
 5.5 Register port
 -----------------
@@ -415,9 +521,13 @@ are held by the handshake and cross as a qualified bus. The access is made in
 clk, the acknowledge is synchronized back, and rp_rdata is loaded into
 reg_clk registers when the synchronized acknowledge rises. Each bus crossing
 is bounded by a maximum delay of one period of the receiving clock, and its
-qualifier passes two flops of that clock before the bus is sampled. The replay counters count
-each slice's replay_event output, a registered pulse in every cycle in which
-at least one of its reads lost its bank.
+qualifier passes two flops of that clock before the bus is sampled.
+
+For a write, rp_rdata shows the value that the register held before the
+write. The counters count registered events, so each increment lands one
+cycle after its event. The replay counters count each slice's replay_event
+output, a registered pulse in every cycle in which at least one of its reads
+lost its bank. STATUS reads zero in A0 and has no flop there.
 
 5.6 Port budgets of the slice
 -----------------------------
@@ -452,21 +562,22 @@ The block uses full scan with muxed scan flops (ASAP7 SDFH). The SDFH output
 is inverting, so a chain inverts the shifted data when it holds an odd number
 of cells. Every chain holds flops of one clock domain and never ends on the
 first stage of a synchronizer. Clock gates take their test enable from
-scan_en, so every gated flop is clocked during shift. The chains are as
-follows.
+scan_en, so every gated flop is clocked during shift. The stitched chains of
+the placed levels are as follows. The lengths include the spare flops.
 
 ============ ========= ================= =========================================
-Chains       Clock     Planned length    Contents
+Chains       Clock     Length (flops)    Contents
 ============ ========= ================= =========================================
-8s to 8s+7   clk       about 1,350       slice *s*: 10,669 flops and about 170 spares
-32 to 34     clk       about 580         top: about 1,600 flops and about 135 spares
-35           reg_clk   about 80          register-port port registers and synchronizer
+8s to 8s+7   clk       1,381 to 1,382    slice *s*, with its spare flops
+32 to 34     clk       764 to 765        top, with its spare flops
+35           reg_clk   77                register-port port registers and synchronizer
 ============ ========= ================= =========================================
 
-The lengths are planned values. The stitched lengths and the inversion of
-each chain are listed in "VRF and LDS operand block: integration notes,
-section 7" once scan is inserted. A shift simulation through every chain
-checks them on the netlist.
+The lengths and the inversion of every chain are listed in "VRF and LDS
+operand block: integration notes, section 7". They come from the own
+scan-shift check on the placed levels, which shifts through all 36 chains of
+the netlists and passes. They predate the write-back input register and will
+change when the slice is laid out again.
 
 7. Floorplan
 ============
@@ -476,18 +587,25 @@ checks them on the netlist.
 
 Utilization here is standard-cell area, scan flops and spare cells included,
 over core area less macro area. The slice starts at 48%. The plan estimated
-5,400 um\ :sup:`2` of cells with the clock tree. The first synthesis gave
+5,400 um\ :sup:`2` of cells with the clock tree. Run synth-slice-slots2 gave
 4,797 um\ :sup:`2`, and 5,575 um\ :sup:`2` once its 10,669 flops are scan
 flops (SDFHx1, 0.365 um\ :sup:`2`). With about 8% for the clock tree and
 repair buffers and 2.5% of spares, the cells take about 6,160 um\ :sup:`2`.
-The eight macros take 8 x 16.72 x 84 = 11,236 um\ :sup:`2`. The core is
-therefore 6,160 / 0.48 + 11,236 = 24,070 um\ :sup:`2`.
+The eight macros take 8 x 16.72 x 84 = 11,236 um\ :sup:`2`. The planned
+core is therefore 6,160 / 0.48 + 11,236 = 24,070 um\ :sup:`2`.
 
 The macro row sets the width. It holds eight macros of 16.72 um, four channels
 of 8 um and a keep-out of 1.08 um on the outer side of each macro, 174.4 um in
-all. The core is about 176 um by 137 um, and the die, with a margin of 1.08 um,
-about 178 um by 139 um. A later synthesis resizes the outline by the same
-rule.
+all. The planned core is about 176 um by 137 um, and the die, with a margin of
+1.08 um, about 178 um by 139 um.
+
+The placed outline follows the same rule from the synthesized area of the
+24,461-cell slice. Run place-slice-4 gives a die of 177.984 um by 131.220 um
+at 47.6% planned utilization. After placement, repair and the spare cells the
+standard cells fill 51.8% of the free core. A later placement, checked by the
+own targets check, was made with a working floorplan set for 44% and misses
+the 48% start by 3.1 points. The slice with the write-back input register
+has 26,132 cells and will resize the outline by the same rule.
 
 7.2 Slice placement
 -------------------
@@ -527,9 +645,16 @@ The split is 19.3 um north and 31.4 um south (a south share of 0.62). The
 north band's long wires then take 90% of its M4 and M6 tracks, so its local
 wiring is mostly on M2 and M3. Both bands run at about 70% density, because
 the channels and keep-outs count as core area but hold few cells. The north
-band is the tightest region of the slice. Its congestion is measured at the
-first global route. If it overflows, the outline grows in height and the
-utilization falls below the starting 48%.
+band was expected to be the tightest region of the slice. If it overflows,
+the outline grows in height and the utilization falls below the starting 48%.
+
+The placed outline is 131.22 um tall, which leaves the bands 42.9 um. No
+fences hold the bands, because a fence closes its region to the unit's
+ungrouped logic, and the placer puts most of the slot storage in the south
+band. A trial global route of the placed slice (run place-slice-4) ended 902
+tracks over capacity on 881 gcell edges. Its tightest gcell is at the south
+end of bank 2's channel, where the 256 read-data nets leave the macro row,
+not in the north band. The slice is not yet routed in a recorded run.
 
 7.3 Slice pins
 --------------
@@ -552,8 +677,11 @@ buses alternate bit by bit along the south edge.
 -------
 
 The top is three times as wide as tall. The four slices stand in a row on its
-south edge, 6.9 um apart, with their operand pins over the top's operand
-ports. With 178 um slices, the die is about 740 um by 247 um. The LDS macros
+south edge, 6.91 um apart, with their operand pins over the top's operand
+ports. Run place-top-5 gives a die of 739.584 um by 246.780 um (3.00 to 1).
+The slices stand on a band of 12 rows that holds the operand port buffers,
+because buffers with no row between a slice pin and its port were placed far
+from both. The LDS macros
 (8.36 um by 42 um) stand in one row of eight facing pairs centred above the
 slices, with 8 um channels. The crossbar and the return registers are south of
 the LDS row, and the vector-memory request buffer is north of it. The
@@ -595,7 +723,8 @@ all SRAMs                                  264
 
 A slice's macros take 56 mW, about 80 mA at 0.7 V, before its standard cells.
 The standard-cell power is taken from the activity of the workload run and is
-not yet measured.
+not yet measured. No level has had an IR-drop analysis yet. The placed grids
+were checked for connection only.
 
 The slice has M1 and M2 rails along the rows and straps on M5 and M6. Its M6
 straps are its supply pins, and its macros connect at their M4 supply pins to
@@ -622,6 +751,20 @@ a group. In the top, reach sets the count. Its own area of about
 78,000 um\ :sup:`2` needs about 135 groups on a 24 um grid, about
 120 um\ :sup:`2`, which is more than 2.5% of its planned cell area.
 
+The placed figures are as follows. Reach is measured over the rows, where
+logic can stand, and the inside of the SRAMs is reported only.
+
+=========== ============ ======== ========= ===========================
+Level       Groups       Share    Reach     Run
+=========== ============ ======== ========= ===========================
+slice       115          2.65%    14.3 um   place-slice-4, 14.1 um grid
+top         245          7.45%    24.7 um   place-top-5, 24 um grid
+=========== ============ ======== ========= ===========================
+
+The top's own cells are spread thinly over about 180,000 um\ :sup:`2` of
+core, so the 25 um reach needs 245 groups, and its share misses the 2.5%
+target. The miss is listed as pending.
+
 10. Metal-only respin A1
 ========================
 
@@ -632,9 +775,12 @@ the A0 and A1 GDS on every layer below M1 shows no difference.
 
 The first change is in each slice's arbiter. A first-try read takes the bank
 from the write queue head while the four queues together hold fewer than two
-entries. The term is formed from the occupancy flops of the queues, so it
-starts at flops and adds one gate level to the grant path, which has
-460 ps of slack. It needs fewer than 25 gates. This change alters the
+entries. The write buffer keeps a 2-bit count (count_q) for each queue in
+registers, and the term is formed from those four counts, without the load
+register, in about 8 gates. It enters the arbiter at its read_blocked and
+write_grant terms, so it starts at flops and adds one gate level to the grant
+path, which has 185 ps of slack in run place-slice-2. It needs fewer than 25
+gates. This change alters the
 arbiter's priority, so it is reviewed as an architecture change before its
 ECO is made, and the slice pipeline model is run with the A1 priority.
 
@@ -650,53 +796,174 @@ same testbench, and an ECO script on the A0 routed database.
 11. Verification
 ================
 
-11.1 Models
------------
+11.1 Reference model
+--------------------
 
 The reference model is written from this specification and the interface.
 It predicts every operand quarter, every vmem_done pulse and every register
-read, and it accepts either result inside an order-free window.
+read, and it accepts either result inside an order-free window. The model
+replays a traced random run of the testbench, agrees with it, and rejects the
+same trace with one operand bit changed.
 
-Two Murphi models check the slice pipeline and the LDS arbitration. Each runs
-at the smallest size at which requests collide and checks ownership, data,
-order and deadlock.
+11.2 Murphi models
+------------------
 
-==================== ===================================================================================
-Model                Scope
-==================== ===================================================================================
-slice pipeline       one slice cycle by cycle, two slots, four banks, two registers, three-entry queues,
-                     the load register with its stall, bypass and cancel. Data is carried for one
-                     watched quarter. It checks that no write-back is lost, that every read ends by
-                     edge 5, and the ordering of section 4.6.
-LDS arbitration      four slices issuing LDS-direct reads at the bus rate and one vector-memory request
-                     on one LDS bank, with the LDS hold. It checks the three-cycle wait of LDS-direct
-                     reads and the completion bound of section 5.3.
-==================== ===================================================================================
+Two Murphi models were checked before the RTL was written and are run by make
+model outside CI. The slice pipeline model follows one slice cycle by cycle
+with two slots, four banks, the three-entry queues, the load register with its
+stall, the bypass and the cancel. The LDS arbitration model follows four
+slices issuing LDS-direct reads at the bus rate and one vector-memory request,
+with the LDS hold. Both run at the smallest size at which requests collide,
+and check ownership, data, order and deadlock. The checks that must pass
+are as follows. All of them together take 4 min 1 s on three threads.
 
-11.2 Testbench runs
+============== ================= ============================================ ============ ======== ======
+Check          Model             Setting                                      States       Time     Result
+============== ================= ============================================ ============ ======== ======
+pipeline_v0q0  slice pipeline    data watched in quarter 0 of register 0      2,393,956    161 s    pass
+pipeline_v1q3  slice pipeline    data watched in quarter 3 of register 1      2,160,520    137 s    pass
+lds_direct     LDS arbitration   four slices share a dword, no vector memory  32,353       1 s      pass
+lds_arbiter    LDS arbitration   a store of two lanes                         1,076,658    85 s     pass
+============== ================= ============================================ ============ ======== ======
+
+With the rules of this specification the models show that:
+
+* every read finishes by edge 5, and slots are never reused too early,
+* no write-back is lost with three-entry queues,
+* every read sees what the ordering rules of section 4.6 require,
+* the load register drains within 13 cycles (a limit of 14 passes and one of
+  12 fails),
+* an LDS-direct read waits at most three cycles, so its bank is read by edge 5
+  and the value is in the slice by edge 7,
+* one access serves every slice that reads one dword,
+* a read issued at or after a store's vmem_done sees the store,
+* the store of two lanes completes within the bound of section 5.3,
+* no state receives a message that it does not expect, and no state deadlocks.
+
+Each of the following variants breaks one rule and must fail with the error
+given. Every one does.
+
+======================= ============================================== ===================================
+Check                   Change                                         Error
+======================= ============================================== ===================================
+pipeline_queue2         two-entry write queues                         write-back lost
+pipeline_load_fill      load drains when its queue has room            write-back lost
+pipeline_load_order     no cancel of a load by a later write-back      read data out of order
+pipeline_stall_pulse    a single issue_stall pulse                     load register never drains
+pipeline_wb_any_order   write-back quarters in any order               write-back lost
+lds_no_hold             no LDS hold (case R2 of the design review)     not done within its bound
+======================= ============================================== ===================================
+
+The models found four faults in the plan. Each became a rule of this
+specification, and its counterexample is a variant above and a case of the
+testbench.
+
+==== ===================================================== =====================================================
+ID   Failing case                                          Rule
+==== ===================================================== =====================================================
+F1   a load fills the last free entry of a queue, and the  the load register drains only into an empty queue
+     next write-back to that bank is lost                  (section 4.5)
+F2   a load in the load register overwrites a write-back   a write-back accepted at or after a load to the same
+     that was accepted later                               quarter discards the load (section 4.6)
+F3   one issue_stall pulse frees one cycle, which a write  issue_stall is held in every cycle while the load has
+     can take, so the load never drains                    waited four or more cycles (section 4.5)
+F4   write-back quarters in any order put more than two    a register is written back whole, in quarter order
+     quarters into one bank in four cycles and overflow    on consecutive cycles (section 4.5)
+     a queue
+==== ===================================================== =====================================================
+
+The writer of the models had to decide the following, and the RTL follows the
+same choices. One rule firing is one clock edge, and every decision uses the
+state before the edge. The bypass is compared at the read's grant edge
+against the queue and load register as they were before that edge. When the
+load drains at the edge at which a write-back arrives, the load enters the
+queue first. issue_ready is a register, low after a stall or hold seen in the
+previous cycle. The hold is raised while any lane is waiting and the request
+is 8 or more cycles old. Lanes are served lowest lane first in each bank,
+lanes of one dword are merged, and a store writes the data of its highest
+lane. vmem_ready is high when the request register is empty.
+
+The slice pipeline model leaves out the following:
+
+* more than one wave and two VGPRs, and every operation is three VGPR sources
+  reading one register,
+* loads to any register but the watched one, and data outside the one
+  watched quarter of each check,
+* LDS-direct and scalar sources, the crossbar, the timing of the scalar value
+  and tag, and replay_event,
+* reset and the A1 change,
+* the write-back input register, which was added later. It delays queue
+  entry by one edge for every write-back, and the arbiter counts a waiting
+  write-back as queued, so the bank grants are those of the model.
+
+The LDS arbitration model leaves out the following:
+
+* LDS-direct reads to any bank but bank 0, and in the vector-memory check
+  reads of the shared dword by any slice but slice 0,
+* more than two lanes and more than one request in flight,
+* loads, which arbitrate as stores do but whose return path is not modelled,
+* the register port and the A1 flag.
+
+11.3 Testbench runs
 -------------------
 
 The self-checking testbench drives vrf_top and checks every output against the
-reference model. Its runs are as follows.
+reference model. Its nine runs pass in Verilator and in
+the simulator, in 4.6 s of simulation. The runs are as follows.
 
 =============== ===========================================================================
-Run             Purpose
+Run             Cases
 =============== ===========================================================================
-workload        1,000 three-source operations per slice with write-backs, prints the
-                throughput figure and gives the activity for power
-random          random operations, write-backs, loads, stores and register accesses
-resets          each reset alone in mid-traffic, and an access in the first cycle after
-                each reset ends
-r1 to r10       directed cases of the findings in "VRF and LDS operand block:
-                design review, section 2"
+workload        1,000 three-source operations per slice with write-backs, the throughput
+                figure and the activity for power
+random          random operations, write-backs, loads, stores and register accesses, at
+                seeds 1 and 2
+core_reset      core reset alone in mid-traffic with write-backs in every cycle through
+                the release, and scan-mode resets
+reg_reset       register-port reset alone in mid-traffic
+bank            the write-back pair with a three-way conflict and a load return at leads
+                0 to 4, a write-back in every cycle with loads, load stall under full bank
+                traffic, back-to-back scalar operations, replay counts
+vmem            a consumer on the vmem_done edge, load returns one edge before, on and
+                after a reading operation's acceptance, a write-back and a load return to
+                one quarter on one edge, LDS-direct reads before, on and after a store's
+                vmem_done, staggered LDS-direct reads with a waiting store
+regport         SCRATCH written with inputs late in the 5 ns budget and read back
+lds             LDS-direct arbitration over every slice subset and dword sharing
 =============== ===========================================================================
 
 The workload run prints ``FIGURE throughput_cycles N``, where N counts the
 cycles from the first issue handshake to the last operand quarter of the
-1,000th operation on the slowest slice. The planned figure is 4,007 against
-the limit of 4,010.
+1,000th operation on the slowest slice. It gives 4,009 at its listed seed,
+against the limit of 4,010. At 7 of 38 other seeds of the bench it gives
+4,013, because the loads of the workload wait for an empty queue and their
+stalls add up. The drain rule of section 4.5 is kept, because the model shows
+that a looser rule loses write-backs. The longest store completion in run vmem
+is 12 cycles, within its bound.
 
-11.3 Sign-off
+The equal-age order of LDS-direct reads (lower slice first) is not visible at
+the ports unless the three-cycle bound breaks. The testbench checks the bound
+and the data, not that order.
+
+The sign-off mutant and coverage checks run the testbench on the RTL. The
+results are as follows.
+
+=============================================== ================== ==================
+Draw                                            All mutants        Control mutants
+=============================================== ================== ==================
+seed 1, before the write-back input register    30 of 30 caught    20 of 20 caught
+seed 2, before the write-back input register    30 of 30 caught    20 of 20 caught
+seed 3, before the write-back input register    27 of 30 caught    19 of 20 caught
+seed 1, with the write-back input register      30 of 30 caught    20 of 20 caught
+=============================================== ================== ==================
+
+The survivors of the third draw are three mutants of the bypass choice of the
+newest queued entry, which need two queued copies of one quarter at a read
+grant, and one that holds the load-return-free term at 1, which is visible
+only through the timing of the hold, which the testbench checks as a bound.
+Line coverage is 100% and branch coverage 98%, and the coverage check passes.
+
+11.4 Sign-off
 -------------
 
 Each level is signed off by the sign-off command with its own configuration.
@@ -707,3 +974,21 @@ routing, antennas, the power grid with static IR drop, DRC and LVS. The
 project's own checks cover the rest: a shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, flat
 timing across the hierarchy, the spare-cell reach and the floorplan targets.
+
+No level is signed off yet. The own checks on the placed levels give the
+following.
+
+=================== ======== ===============================================
+Check               Result   Figure
+=================== ======== ===============================================
+scan shift          pass     36 of 36 chains
+four-state reset    pass     slice and top
+flat setup, SS      pass     +1.1 ps on placed views
+flat hold           fail     no hold repair yet on the placed views
+port clock arrival  fail     not measured, no clock tree in those views
+placed instances    fail     158,491 against about 112,000
+=================== ======== ===============================================
+
+Before the write-back input register, the synthesized slice netlist and its
+netlist after placement with scan stitched were proved equal to the RTL. Timing through any SRAM pin rests on
+the typical-only SRAM view and is an estimate.
