@@ -128,9 +128,11 @@ through an SRAM pin is an estimate.
 The core clock enters the top at the middle of its north edge and each slice
 at the middle of its own north edge. The port budgets count from the mean clock
 arrival at the top's registers, so the port registers of every slice must be
-clocked within 30 ps of that mean. Flat timing across the hierarchy checks
-this from the first clock-tree run, and it has not yet been measured. The
-register-port clock has a small tree of its own at the west end of the top.
+clocked within 30 ps of that mean. In run route-top-1 the slices' mean
+register clocks lie within 23 ps of the top's mean at SS and FF. The spread of
+the port registers inside a slice adds to that offset, and flat timing across
+the hierarchy on the routed views is the check that counts. It has not yet
+been run. The register-port clock has a small tree of its own at the west end of the top.
 
 The clock gates of the write-queue entries sit early in the slice's clock
 tree, so their enables must settle well before the edge. At the first
@@ -358,8 +360,7 @@ The head of a queue is written whenever the arbiter grants the bank to it.
 
 The register was added after the first clock-tree run of the slice (section
 2.3). It costs about 1,700 cells, 268 of them flops. The slice synthesized
-with it has 26,132 cells and an estimated slack of +107 ps, and its layout is
-still to be run again.
+with it has 26,132 cells and an estimated slack of +107 ps.
 
 Write-backs have no ready, so the queue depth is set by the worst burst that
 the sequencer sends. It writes back whole registers, each as four quarters in
@@ -576,8 +577,9 @@ Chains       Clock     Length (flops)    Contents
 The lengths and the inversion of every chain are listed in "VRF and LDS
 operand block: integration notes, section 7". They come from the own
 scan-shift check on the placed levels, which shifts through all 36 chains of
-the netlists and passes. They predate the write-back input register and will
-change when the slice is laid out again.
+the netlists and passes. They predate the write-back input register and the
+regrouping of the slice's chains by clock leaf (section 7.5), and are
+measured again when the routed netlists are simulated.
 
 7. Floorplan
 ============
@@ -604,8 +606,7 @@ The placed outline follows the same rule from the synthesized area of the
 at 47.6% planned utilization. After placement, repair and the spare cells the
 standard cells fill 51.8% of the free core. A later placement, checked by the
 own targets check, was made with a working floorplan set for 44% and misses
-the 48% start by 3.1 points. The slice with the write-back input register
-has 26,132 cells and will resize the outline by the same rule.
+the 48% start by 3.1 points. The routed slice starts at 44% (section 7.5).
 
 7.2 Slice placement
 -------------------
@@ -654,7 +655,8 @@ ungrouped logic, and the placer puts most of the slot storage in the south
 band. A trial global route of the placed slice (run place-slice-4) ended 902
 tracks over capacity on 881 gcell edges. Its tightest gcell is at the south
 end of bank 2's channel, where the 256 read-data nets leave the macro row,
-not in the north band. The slice is not yet routed in a recorded run.
+not in the north band. The routed slice (section 7.5) keeps the lower part
+and mouth of every channel sparse during placement.
 
 7.3 Slice pins
 --------------
@@ -698,7 +700,27 @@ south   opnd_valid, opnd_tag, opnd0_data, opnd1_data, opnd2_data below their sli
 west    reg_clk, reg_rst_n, rp_*
 ======= =======================================================================================
 
-7.5 Routing layers
+7.5 Routed layout
+-----------------
+
+Both levels have been routed once, as follows. The slice's starting
+utilization was lowered from 48% to 44% to bring its global-route overflow
+down, which grows the outline in height as section 7.2 foresees. Timing is
+the flow's own on extracted wires at SS and FF, and every path through an
+SRAM pin is an estimate.
+
+=========== ============== ============================= ========== ========== ========== ==========
+Level       Run            Die (um)                      Setup SS   Hold SS    Hold FF    Router
+=========== ============== ============================= ========== ========== ========== ==========
+slice       route-slice-1  177.984 x 139.860, 44% start  +44.0 ps   +29.7 ps   +9.3 ps    0 errors
+top         route-top-1    739.584 x 246.780             +24.3 ps   +31.9 ps   +7.5 ps    0 errors
+=========== ============== ============================= ========== ========== ========== ==========
+
+The chains of the routed slice are regrouped by clock leaf, nearest flop
+first, which cut the hold buffers from 13,140 to 5,126. No whole sign-off run
+of either routed level has been made.
+
+7.6 Routing layers
 ------------------
 
 The slice routes on layers up to M6, and its supply straps end on M6. The top
