@@ -16,13 +16,17 @@ of fault: ordinary operation, limits and mode changes, and budgets. Only
 faults shown by a failing case were reported. Every finding was fixed in the
 plan, and the fixed design is the one given in "VRF and LDS operand block:
 specification". Later changes to the architecture, such as the arbiter
-change of stepping A1, get the same review.
+change of stepping A1, get the same review. The findings made since the
+review, by the Murphi models and by the layout and bench runs, are listed
+with the review's own in section 2.
 
 2. Findings
 ===========
 
 Each finding is listed with its failing case, its severity, the fix and the
-test or run that covers it.
+test or run that covers it. Bench runs, Murphi checks and sign-off checks are
+named as make and the testbench name them. Pass means run and passed on the
+current RTL unless the entry says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +47,9 @@ test or run that covers it.
      - Write queues of three entries. Load returns wait in a separate
        one-entry load register (ld_ready when empty). A load that has waited
        four cycles raises issue_stall, which frees a cycle in every bank.
-     - Murphi slice pipeline model (no write-back lost, reads end by edge 5).
-       Testbench case r1 with the pair, the conflict and a load return.
-       Random run with a write-back in every cycle and loads.
+     - Murphi pipeline_v0q0 and pipeline_v1q3 pass, pipeline_queue2 fails as
+       it must. Bench run bank (the pair, the conflict and a load return at
+       leads 0 to 4, and a write-back in every cycle with loads) passes.
    * - R2
      - Four slices issue LDS-direct reads of dwords 0x010, 0x020, 0x030 and
        0x040, one cycle apart, so LDS bank 0 is busy on every edge. A store
@@ -55,8 +59,9 @@ test or run that covers it.
      - A lane that has waited eight cycles raises the LDS hold, which keeps
        issue_ready low at every slice for a cycle. The specification states
        the completion bound.
-     - Murphi LDS arbitration model proves the bound. Testbench case r2 with
-       the staggered reads and a waiting store, completing within the bound.
+     - Murphi lds_arbiter passes for two lanes, lds_no_hold fails as it
+       must. The eight-lane bound is derived, not model-checked. Bench run
+       vmem passes (hold seen, store done in 12 cycles).
    * - R3
      - A load had no completion signal and no fixed time, so the consumer of
        a loaded register could not be scheduled, and a load accepted during
@@ -66,9 +71,10 @@ test or run that covers it.
        neither bypassed to nor drained past an older operation that still
        reads the quarter. Stores against LDS-direct reads are ordered by
        vmem_done.
-     - Testbench case r3: a consumer issued on the vmem_done edge, a load
-       returned on the issue edge of an operation that reads it, and an
-       LDS-direct read of a stored dword on and before the vmem_done edge.
+     - Bench run vmem passes: a consumer on the vmem_done edge, load returns
+       one edge before, on and after a reading operation's acceptance, and
+       LDS-direct reads before, on and after a store's vmem_done. Murphi
+       lds_arbiter passes (a read at or after vmem_done sees the store).
    * - R4
      - A slot reused two operations later took its scalar and tag at the
        younger operation's decode, edge 9 of the older one, while the older
@@ -76,8 +82,8 @@ test or run that covers it.
      - serious
      - The scalar value and tag are written into the slot at edge 4 of their
        operation, from the issue register.
-     - Testbench case r4: back-to-back scalar-source operations with
-       different immediates and tags, checked on every quarter.
+     - Bench run bank passes: back-to-back scalar operations with new
+       immediates and tags, checked on every quarter. Not in the models.
    * - R5
      - The sizing rule could pick one staging slot. Either the slot is
        overwritten by the operation four cycles later, or operations go
@@ -87,9 +93,9 @@ test or run that covers it.
      - STAGE_SLOTS is 2 or 3, whichever synthesizes nearer 24,000 cells.
        The issue spacing follows from it, and elaboration stops on a value
        that breaks the spacing rule.
-     - First slice synthesis in the run record "Slice cell count and the
-       staging slots" (two slots chosen). Workload run at two slots. Case r5:
-       elaboration with STAGE_SLOTS set to 1 and to 4, seen to stop.
+     - Runs synth-slice-slots2 and synth-slice-slots3 (two slots chosen).
+       Bench run workload passes at 4,009 cycles. The slot-count elaboration
+       check passes (2 and 3 elaborate, 0 and 4 stop).
    * - R6
      - rp_wdata arriving 4.8 ns after the reg_clk edge, inside its 5 ns
        budget, was sampled in clk about 2.4 ns after that edge, so SCRATCH
@@ -100,8 +106,8 @@ test or run that covers it.
        request is synchronized, and address and data cross as a qualified
        bus under a bounded delay. rp_rdata is loaded into reg_clk registers
        on the synchronized acknowledge.
-     - Sign-off crossing check and the bounded bus paths. Testbench case r6:
-       write and read back with data changing late in the budget.
+     - Bench run regport passes (late write data read back). The sign-off
+       crossings check has not yet been run on a final netlist.
    * - R7
      - Slot columns placed in the bank channels put 6,144 nets across the
        lower edge of the macro row, where M3 in the channels and M5 give
@@ -110,8 +116,9 @@ test or run that covers it.
      - Slot storage is in the south band beside the crossbar. The channels
        hold only address and write-data drivers. The outline follows from
        the row width and the cell count.
-     - Congestion map and overflow of the first global route of the slice,
-       kept in the run records.
+     - Trial global route of run place-slice-4: 902 tracks over, at the
+       channels' south ends. Run route-slice-1 routes with 0 router
+       violations at a 44% start and sparse channel mouths.
    * - R8
      - issue_ready launched in the slice's north band runs up to 187 um to
        the top's north edge. With a 470 ps output delay, 440 ps are left, and
@@ -120,8 +127,9 @@ test or run that covers it.
      - serious
      - issue_ready is a register in the top beside its port. Slice port
        registers are clocked within 30 ps of the top's mean arrival.
-     - Flat timing across the hierarchy and the sign-off port budgets from
-       the first clock-tree run.
+     - Run route-top-1: slice mean clocks within 23 ps at SS and FF. Flat
+       timing and the sign-off port budgets on the routed views are not yet
+       run.
    * - R9
      - A spare grid of 35 um leaves points up to 35 um from a group by
        routed distance, and grid points that fall on macros move into the
@@ -129,32 +137,85 @@ test or run that covers it.
      - minor
      - A grid of at most 24 um in bands and channels, with reach measured by
        Manhattan distance on the placed design.
-     - Spare-cell reach check on every placed level, seen to fail once on a
-       sparse placement.
+     - Layout spare check passes in runs place-slice-4 (14.3 um) and
+       place-top-5 (24.7 um), and failed on the first two sparse
+       placements.
    * - R10
      - The first write-back after a core reset was kept or dropped depending
        on how the synchronizer resolved, and the sender cannot see which.
      - minor
      - Write-backs are accepted from the first cycle in which issue_ready is
        high after a core reset.
-     - Resets run. Testbench case r10: core reset alone in mid-traffic, with
-       a write-back in that first cycle and in the cycle before.
+     - Bench run core_reset passes: write-backs in every cycle through the
+       release, the first one taken one edge after the last one ignored.
    * - R11
      - The A1 flag's set term, an OR over 16 banks, is nearer 30 two-input
        gates than 10. A1 change 1 adds the queue occupancy to the one-cycle
        grant path.
      - minor
      - Spare groups include four-input gates and AOI22s. The occupancy term
-       starts at flops, so it adds one gate level to a path with about
-       460 ps of slack.
-     - ECO scripts tried on the A0 routed database during closure. A1
-       sign-off timing.
+       starts at the queues' count registers, so it adds one gate level to
+       the grant path.
+     - Not yet run. The ECO scripts and A1 sign-off follow A0.
+   * - F1
+     - Slice pipeline model: a load drains into a queue with one free entry,
+       and the write-back that arrives next in that bank is lost.
+     - serious
+     - The load register drains only into an empty queue, with no
+       write-back to that bank in the input register.
+     - Murphi pipeline_load_fill fails as it must, the passing checks hold.
+       Bench run bank (the pair with a load return) passes.
+   * - F2
+     - Slice pipeline model: a load waiting in the load register drains
+       after a later write-back to the same quarter and overwrites it, so a
+       read returns data out of order.
+     - serious
+     - A write-back accepted at or after a load to the same quarter cancels
+       the load. At a common edge the write-back is kept.
+     - Murphi pipeline_load_order fails as it must. Bench run vmem (a
+       write-back and a load return on one edge) passes.
+   * - F3
+     - Slice pipeline model: one issue_stall pulse frees one cycle in every
+       bank, a queued write takes it, and the load register never drains.
+     - serious
+     - issue_stall is held in every cycle while the load has waited four or
+       more cycles. The load then drains within 13 cycles.
+     - Murphi pipeline_stall_pulse fails as it must. Bench run bank (load
+       stall under full bank traffic) passes.
+   * - F4
+     - Slice pipeline model: write-back quarters in any order put more than
+       two quarters into one bank in four cycles and overflow its queue.
+     - serious
+     - A register is written back whole, in quarter order on consecutive
+       cycles. The interface states the pattern.
+     - Murphi pipeline_wb_any_order fails as it must. The testbench sends
+       whole registers only, so the rule rests on the sequencer.
+   * - L1
+     - First clock-tree run of the slice: the write-back pins reach the
+       enables of the queue-entry clock gates through the bank sum and tail
+       decode, worst -48.2 ps, TNS -420 ps, 12 endpoints.
+     - serious
+     - A write-back input register. The arbiter counts a waiting write-back
+       as queued, so grants, replay counts and ordering are unchanged.
+     - All nine bench runs and the mutant check (30 of 30) pass with the
+       register. Run route-slice-1, on a later netlist, meets setup at
+       +44.0 ps.
+   * - L2
+     - Bench run workload gives 4,009 cycles at its listed seed but 4,013 at
+       7 of 38 other seeds, 3 over the 4,010 limit, because the workload's
+       loads wait for an empty queue.
+     - minor
+     - None yet. The empty-queue drain is kept, because a looser rule loses
+       write-backs (F1).
+     - Bench run workload at its listed seed only. The other seeds are not
+       in the run list.
 
 3. Checked without a failing case
 =================================
 
 The reviewers also checked the following points and found no failing case.
-Each is derived in the specification and covered by the run named.
+Each is derived in the specification and covered by the run named, which has
+passed unless the entry says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -166,33 +227,33 @@ Each is derived in the specification and covered by the run named.
    * - Register sources finish reading by edge 5, and the previous
        operation's replays end by its successor's edge 1.
      - section 4.3
-     - Murphi slice pipeline model, workload run
+     - Murphi pipeline_v0q0 and pipeline_v1q3, bench run workload
    * - The bypass returns the newest queued value.
      - section 4.6
-     - Murphi slice pipeline model, random run
+     - Murphi pipeline_v0q0 and pipeline_v1q3, bench runs random and bank
    * - An LDS-direct read waits at most three cycles and reaches the slot by
        edge 7.
      - section 5.2
-     - Murphi LDS arbitration model, random run
+     - Murphi lds_direct and lds_arbiter, bench run lds
    * - Unit interfaces agree in width and timing.
      - section 1.2
-     - elaboration of vrf_top, four-state simulation
+     - elaboration of vrf_top, own four-state reset check on both levels
    * - Two slots give 4,007 cycles in the throughput run.
      - section 4.4
-     - workload run
+     - bench run workload, 4,009 at its listed seed (L2)
    * - The one-cycle bank grant has about 400 ps of slack with the address
        pins near the north band.
      - section 4.3
-     - slice timing after placement
+     - run place-slice-2, 185.2 ps (an estimate, typical SRAM view)
    * - The IR-drop split of 0.5% in the slice and 1.5% in the top.
      - section 8
-     - sign-off IR drop at each level
+     - sign-off IR drop at each level, not yet run
    * - The SRAM power total of 264 mW.
      - section 8
-     - sign-off power grid at each level
+     - sign-off power grid at each level, not yet run
    * - Reset skew between the top and the slices.
      - section 3.1
-     - flat timing, resets run
+     - own flat timing on placed views (+1.1 ps), bench run core_reset
    * - Clock-gate test enables in shift mode.
      - section 6
-     - scan shift simulation through every chain
+     - own scan-shift check, 36 of 36 chains on the placed levels
