@@ -12,8 +12,9 @@ VRF and LDS operand block: integration notes
 The block (top module vrf_top) is the vector register file and LDS operand
 block of one compute unit. It holds four hardened slices, the 16 KB LDS and a
 register port, and it supplies three 256-bit operands per cycle to each of four
-SIMD8 units at 1,066 MHz. It is delivered as one hard macro, planned at about
-740 um by 247 um. The chip places it with its south edge toward the ALUs. The ports,
+SIMD8 units at 1,066 MHz. It is delivered as one hard macro of 739.584 um by
+246.780 um (run route-top-1). The chip places it with its south edge toward
+the ALUs. The ports,
 registers and ordering rules are given in "VRF and LDS operand block:
 interface", and the design in "VRF and LDS operand block: specification".
 
@@ -38,6 +39,23 @@ SDC            constraints of each level in func and shift mode
 The SRAMs have a typical view only. Every SRAM arc of the Liberty models, and
 every timing figure that passes through an SRAM, is an estimate derived from
 that view with a 10% derate.
+
+The views stand as follows. None of them is signed off.
+
+============== ==================================================================
+View           Status
+============== ==================================================================
+GDS            both levels merged from runs route-slice-1 and route-top-1; the
+               fakeram_256x128 macros are empty cells, since the kit has no
+               layout of them
+LEF            slice abstract from run route-slice-1; the top's not yet written
+Liberty        slice at SS, TT and FF from run route-slice-1; the top's not yet
+               written
+netlist        routed netlists of both levels; not yet simulated or proved
+               equal to the RTL
+SPEF           extracted for each corner in both routed runs
+SDC            func and shift constraints of both levels
+============== ==================================================================
 
 3. Clocks
 =========
@@ -67,12 +85,23 @@ run while the reset is asserted, because the slices take the core reset
 synchronously. The chip must hold rst_n low for at least four clk edges and
 reg_rst_n low for at least two reg_clk edges.
 
-After rst_n is released, issue_ready of every slice first rises four or five
-clk edges later. The first write-back that the block accepts is the one
-presented in that cycle. vmem_ready first rises three or four clk edges after
-the release. A reset of one
-domain leaves the other running. The effects of each reset on the ports are
-given in "VRF and LDS operand block: interface, section 2".
+The core reset takes effect in the slices at the first clk edge after rst_n
+falls, so no write-back is taken from that edge on. The outputs of the
+interface's reset list are low from the third clk edge at the latest. After
+rst_n is released, the block comes out of reset in the order below.
+
+======================= =====================================================
+clk edges after release Event
+======================= =====================================================
+3 or 4                  vmem_ready first high
+4 or 5                  issue_ready of every slice first high, and the first
+                        write-back is accepted in that cycle
+======================= =====================================================
+
+The register port samples rp_req from the third reg_clk edge after reg_rst_n
+rises, and a request pending when a core reset ends is then served. A reset
+of one domain leaves the other running. The effects of each reset on the
+ports are given in "VRF and LDS operand block: interface, section 2".
 
 In scan mode (scan_mode at 1), the reset synchronizers are bypassed and both
 resets act directly, under control of the tester.
@@ -172,24 +201,30 @@ from the workload run of the testbench and is not yet measured.
 =======
 
 The block has 36 scan chains of muxed SDFH scan flops. Every chain holds flops
-of one clock domain. In shift mode scan_en and scan_mode are 1 and both clocks
-run at 100 MHz. The chains are as follows.
+of one clock domain, and the spare flops are on the chains. In shift mode
+scan_en and scan_mode are 1 and both clocks run at 100 MHz. Chain *n* runs
+from scan_in[*n*] to scan_out[*n*]. The SDFH output is inverting and no
+chain has an odd run of inverters on its scan path, so a chain inverts the
+shifted data exactly when it holds an odd number of flops. The stitched
+chains are as follows.
 
-============ ========= ==================== ============== ====================
-Chains       Clock     Location             Planned length Inverts
-============ ========= ==================== ============== ====================
-0 to 7       clk       slice 0 (u_slice0)   about 1,350    when length is odd
-8 to 15      clk       slice 1 (u_slice1)   about 1,350    when length is odd
-16 to 23     clk       slice 2 (u_slice2)   about 1,350    when length is odd
-24 to 31     clk       slice 3 (u_slice3)   about 1,350    when length is odd
-32 to 34     clk       top                  about 580      when length is odd
-35           reg_clk   top, register port   about 80       when length is odd
-============ ========= ==================== ============== ====================
+============================ ========= ==================== ======== ==========
+Chains                       Clock     Location             Flops    Inverts
+============================ ========= ==================== ======== ==========
+0, 8, 16, 24                 clk       first chain of each  1,381    yes
+                                       slice
+1 to 7, 9 to 15, 17 to 23,   clk       other chains of each 1,382    no
+25 to 31                               slice
+32                           clk       top                  764      no
+33, 34                       clk       top                  765      yes
+35                           reg_clk   top, register port   77       yes
+============================ ========= ==================== ======== ==========
 
-Chain *n* runs from scan_in[*n*] to scan_out[*n*]. The SDFH output is
-inverting, so a chain inverts the shifted data when it holds an odd number of
-cells. The lengths above are planned, and the stitched length and inversion of
-each chain will replace them when the layout has been stitched.
+Chains 8*s* to 8*s* + 7 run through slice *s* (u_slice\ *s*). The lengths and
+inversions are those of the own scan-shift check on the placed levels, which
+shifted through all 36 chains and passed. The routed slice's chains were
+regrouped by clock leaf, and the routed netlists have not yet been shifted,
+so the test program must take the lengths from the delivered netlist.
 
 8. Register port
 ================
@@ -229,36 +264,57 @@ rules. The block does not check them.
      - The block spaces operations at four cycles and stalls for loads and the
        LDS hold through issue_ready.
    * - Write back whole registers, each as four quarters in quarter order on
-       consecutive cycles, and at most one register every four cycles.
-     - The write queues are sized for this pattern. Other patterns, which the
-       interface does not exclude, can overflow a queue and lose a write-back.
+       consecutive cycles. Registers may follow one another with no gap.
+     - The write queues are sized for at most two write-backs into one bank
+       in any four cycles, which this pattern gives. Quarters in any other
+       order can overflow a queue and lose a write-back, as the slice
+       pipeline model shows.
    * - Do not write back a register at edges 1 to 5 after the issue of an
        operation that reads it.
      - The result in that window depends on bank grants. A younger producer
        writes back at edge 13 or later.
-   * - Issue a consumer of a loaded register at or after the edge at which its
-       vmem_done is sampled high.
-     - A load is seen only by operations accepted at or after its return.
-       vmem_done pulses in request order.
+   * - Issue a consumer of a loaded register at or after the edge at which the
+       load's vmem_done is sampled high. Count vmem_done pulses in request
+       order to find that edge.
+     - A load is seen only by operations accepted at or after its return to
+       the slice. vmem_done pulses once for each request, in the order
+       accepted.
    * - Issue an LDS-direct read of a stored dword at or after the edge at which
        the store's vmem_done is sampled high.
      - An operation accepted earlier may read the old value.
+   * - Allow a request to complete within the bound of "VRF and LDS operand
+       block: interface, section 7.3", which is *A* + 22 edges for the
+       lanes of a store with eight dwords in one bank and *A* + 23 for its
+       vmem_done.
+     - The LDS hold bounds the wait behind LDS-direct reads. A load adds two
+       edges and its slice's load-register wait of up to 13 cycles.
    * - Present write-backs only from the first cycle in which issue_ready of the
        slice is high after a core reset.
      - Write-backs presented earlier are ignored.
+
+A write-back accepted at or after a load return to the same register quarter
+is the one kept, whatever the order in which they reach the slice.
 
 10. Sign-off status
 ===================
 
 The block is not signed off yet. Until it is, every open check is listed with
-its figure in the repository's list of pending sign-off items. The following
-stay estimates even after sign-off:
+its figure in the repository's list of pending sign-off items. Both levels
+have been routed once (runs route-slice-1 and route-top-1) with no router
+violations and positive setup and hold on extracted wires, and no whole
+sign-off run of either has been made. The following stay estimates even
+after sign-off:
 
 * the timing of every path through an SRAM, and the Liberty arcs that depend on
   it, because the SRAMs have a typical view only,
-* the SRAM power, which is taken at the values of section 6,
-* the vector-memory completion bound of the specification, until the LDS
-  arbitration model has proved it.
+* the SRAM power, which is taken at the values of section 6.
+
+The vector-memory completion bound is derived. The LDS arbitration model
+proves it only for a store of two lanes on two banks, and the testbench checks
+it on every request that it sends. In bench run workload the throughput is
+4,009 cycles against the limit of 4,010, but it is 4,013 at 7 of 38 other
+seeds of the bench, because the loads of that workload wait for an empty
+queue. A sequencer that sends loads into busy banks can see up to that loss.
 
 The A1 stepping adds two metal-only changes on spare cells. Its views are
 delivered separately, with a comparison that shows no difference from A0 on
