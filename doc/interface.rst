@@ -287,10 +287,11 @@ The load register moves its entry into the write queue of its bank at an edge
 at which that queue was empty and no operation accepted before the load still
 has a read of that register quarter pending. A write-back to the same register
 quarter, accepted at or after the load's edge while the load is still in the
-load register, drops the load (section 5.3), and ``ld_ready`` rises again. A load entry that has waited in the load
-register for four cycles raises the slice's ``issue_stall``, which lowers
-``issue_ready`` of that slice for one cycle (section 4.2) and so frees one
-cycle in every bank.
+load register, drops the load (section 5.3), and ``ld_ready`` rises again.
+Once a load entry has waited four cycles in the load register, the slice
+raises ``issue_stall`` in every cycle until the entry leaves. Each stall cycle
+lowers ``issue_ready`` of that slice for one cycle (section 4.2) and so frees
+one cycle in every bank.
 
 7. LDS-direct reads
 ===================
@@ -345,13 +346,13 @@ operation accepted earlier, the order is free.
 -------------
 
 The register port is a four-phase request and acknowledge handshake on
-``reg_clk``. The host raises ``rp_req`` with ``rp_we``, ``rp_addr`` and, for
-a write, ``rp_wdata``, and holds them until ``rp_ack`` is high. It then lowers
+``reg_clk``. The host raises ``rp_req`` with ``rp_we``, ``rp_addr`` and, for a
+write, ``rp_wdata``, and holds them until ``rp_ack`` is high. It then lowers
 ``rp_req`` and may start the next access once ``rp_ack`` is low. For a read,
 ``rp_rdata`` is valid while ``rp_ack`` is high. For a write, ``rp_rdata``
-shows the value that the register held before the write. The access is made in the core
-domain. ``rp_ack`` rises at most eight ``reg_clk`` edges after the edge that
-samples ``rp_req`` high, provided the core domain is out of reset.
+shows the value that the register held before the write. The access is made in
+the core domain. ``rp_ack`` rises at most eight ``reg_clk`` edges after the
+edge that samples ``rp_req`` high, provided the core domain is out of reset.
 
 8.2 Registers
 -------------
@@ -374,10 +375,10 @@ Address  Name              Access Contents
 0x20     STATUS            R/W1C  bit 0: conflict flag (reads 0 in A0)
 ======== ================= ====== ==============================================
 
-A counter increments once for each cycle in which its event occurs, one
-cycle after the event. A slice
-replays in a cycle when at least one of its reads loses its bank. An
-LDS-direct read waits in a cycle when it is pending and not served.
+A counter increments once for each cycle in which its event occurs, one cycle
+after the event. A slice replays in a cycle when at least one of its reads
+loses its bank. An LDS-direct read waits in a cycle when it is pending and not
+served.
 
 9. Scan
 =======
