@@ -35,7 +35,9 @@ input register (section 4.5) at two staging slots, with 10,941 flops and
 4,771.6 um\ :sup:`2` of cells. The top's count is that of run synth-top with
 the slice as a black box. The placed counts are those of runs place-slice-4
 and place-top-5, which were made before the write-back input register was
-added, and include taps, repair buffers and spare cells.
+added, and include repair buffers and spare cells. The routed runs of section
+7.5 hold about 41,300 cells in the slice and 37,900 in the top, their hold
+buffers included.
 
 The plan gave about 112,000 placed instances and 48 SRAM macros. The own
 targets check counts 158,491 placed instances (four slices of 31,223 and the
@@ -440,8 +442,8 @@ issue_ready[s] is a register in the top, placed beside its port. The top
 forms issue_accept from issue_valid[s] and issue_ready[s], passes it and
 issue_op to the slice, and keeps its own count of the spacing from
 ISSUE_SPACING. The conditions for issue_ready are those of "VRF and LDS
-operand block: interface, section 4.2". issue_ready is a register that is low
-in a cycle after a stall or hold seen in the previous cycle, so each cycle of
+operand block: interface, section 4.2". The register is low in the cycle
+after a stall or hold seen in the previous cycle, so each cycle of
 issue_stall or of the LDS hold costs one issue cycle. After a core reset it
 first rises at edge 4 or 5 (section 3.1).
 
@@ -830,14 +832,14 @@ same trace with one operand bit changed.
 11.2 Murphi models
 ------------------
 
-Two Murphi models were checked before the RTL was written and are run by make
-model outside CI. The slice pipeline model follows one slice cycle by cycle
+Two Murphi models check the slice's replay, write-buffer and bypass ordering
+and the LDS arbitration. make model runs them outside CI. The slice pipeline model follows one slice cycle by cycle
 with two slots, four banks, the three-entry queues, the load register with its
 stall, the bypass and the cancel. The LDS arbitration model follows four
 slices issuing LDS-direct reads at the bus rate and one vector-memory request,
 with the LDS hold. Both run at the smallest size at which requests collide,
 and check ownership, data, order and deadlock. The checks that must pass
-are as follows. All of them together take 4 min 1 s on three threads.
+are as follows. make model takes 4 min 1 s with three checks run in parallel.
 
 ============== ================= ============================================ ============ ======== ======
 Check          Model             Setting                                      States       Time     Result
