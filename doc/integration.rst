@@ -14,48 +14,40 @@ block of one compute unit. It holds four hardened slices, the 16 KB LDS and a
 register port, and it supplies three 256-bit operands per cycle to each of four
 SIMD8 units at 1,066 MHz. It is delivered as one hard macro of 739.584 um by
 246.780 um (run route-top-1). The chip places it with its south edge toward
-the ALUs. The ports,
-registers and ordering rules are given in "VRF and LDS operand block:
-interface", and the design in "VRF and LDS operand block: specification".
+the ALUs. The ports, registers and ordering rules are given in "VRF and LDS
+operand block: interface", and the design in "VRF and LDS operand block:
+specification".
 
 2. Views
 ========
 
 The block is delivered with the following views. Every view is built by make
-from the repository.
+from the repository. None of them is signed off yet, and the status column
+gives the run that last built each one.
 
-============== ==================================================================
-View           Contents
-============== ==================================================================
-GDS            vrf_top with the slices, SRAM and cell layouts merged
-LEF            abstract of vrf_top: outline, pins, obstructions up to M9
-Liberty        timing model of vrf_top at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
-               and FF (0.77 V, 0 C)
-netlist        Verilog of vrf_top and vrf_slice with scan and spare cells
-SPEF           parasitics of each level from the kit's extraction rules
-SDC            constraints of each level in func and shift mode
-============== ==================================================================
+============== ============================================ ===================================
+View           Contents                                     Status
+============== ============================================ ===================================
+GDS            vrf_top with the slices, SRAM and cell       built by runs route-slice-1 and
+               layouts merged                               route-top-1, the fakeram_256x128
+                                                            macros as empty cells
+LEF            abstract of vrf_top: outline, pins,          slice abstract built by run
+               obstructions up to M9                        route-slice-1, the top's not yet
+Liberty        timing model of vrf_top at SS (0.63 V,       slice views built by run
+               100 C), TT (0.7 V, 25 C) and FF (0.77 V,     route-slice-1, the top's not yet
+               0 C)
+netlist        Verilog of vrf_top and vrf_slice with scan   routed netlists of both levels, not
+               and spare cells                              yet simulated or proved equal
+SPEF           parasitics of each level from the kit's      extracted for each corner in both
+               extraction rules                             routed runs
+SDC            constraints of each level in func and shift  in use by both levels
+               mode
+============== ============================================ ===================================
 
-The SRAMs have a typical view only. Every SRAM arc of the Liberty models, and
-every timing figure that passes through an SRAM, is an estimate derived from
-that view with a 10% derate.
-
-The views stand as follows. None of them is signed off.
-
-============== ==================================================================
-View           Status
-============== ==================================================================
-GDS            both levels merged from runs route-slice-1 and route-top-1; the
-               fakeram_256x128 macros are empty cells, since the kit has no
-               layout of them
-LEF            slice abstract from run route-slice-1; the top's not yet written
-Liberty        slice at SS, TT and FF from run route-slice-1; the top's not yet
-               written
-netlist        routed netlists of both levels; not yet simulated or proved
-               equal to the RTL
-SPEF           extracted for each corner in both routed runs
-SDC            func and shift constraints of both levels
-============== ==================================================================
+The kit has no layout of fakeram_256x128, so the slice GDS holds those
+macros as empty cells. The SRAMs have a typical view only. Every SRAM arc of
+the Liberty models, and every timing figure that passes through an SRAM, is
+an estimate derived from that view with a 10% derate.
 
 3. Clocks
 =========
@@ -94,8 +86,8 @@ rst_n is released, the block comes out of reset in the order below.
 clk edges after release Event
 ======================= =====================================================
 3 or 4                  vmem_ready first high
-4 or 5                  issue_ready of every slice first high, and the first
-                        write-back is accepted in that cycle
+4 or 5                  issue_ready of every slice first high, and write-backs
+                        accepted from that cycle on
 ======================= =====================================================
 
 The register port samples rp_req from the third reg_clk edge after reg_rst_n
