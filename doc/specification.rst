@@ -804,9 +804,9 @@ registers, and the term is formed from those four counts, without the load
 register, in about 8 gates. It enters the arbiter at its read_blocked and
 write_grant terms, so it starts at flops and adds one gate level to the grant
 path, which has 185 ps of slack in run place-slice-2. It needs fewer than 25
-gates. This change alters the
-arbiter's priority, so it is reviewed as an architecture change before its
-ECO is made, and the slice pipeline model is run with the A1 priority.
+gates. This change alters the arbiter's priority, so it is reviewed as an
+architecture change before its ECO is made, and the slice pipeline model is
+run with the A1 priority.
 
 The second change is a sticky flag in the top. It is set when an LDS-direct
 read and a vector-memory lane want one LDS bank in the same cycle, read at
