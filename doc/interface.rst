@@ -284,8 +284,9 @@ slice accepts it at an edge at which ``ld_valid`` and ``ld_ready`` are both
 high. ``ld_ready`` is high when the slice's one-entry load register is empty.
 
 The load register moves its entry into the write queue of its bank at an edge
-at which that queue was empty and no operation accepted before the load still
-has a read of that register quarter pending. A write-back to the same register
+at which that queue was empty, no accepted write-back for that bank was still
+waiting to enter it, and no operation accepted before the load still has a
+read of that register quarter pending. A write-back to the same register
 quarter, accepted at or after the load's edge while the load is still in the
 load register, drops the load (section 5.3), and ``ld_ready`` rises again.
 Once a load entry has waited four cycles in the load register, the slice
