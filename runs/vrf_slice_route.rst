@@ -33,12 +33,29 @@ Hold, FF                        +9.3 ps
 =============================== =================================
 
 The timing is the flow's own, on extracted wires read as SPEF for each
-corner. The sign-off timing run (``slack``, ``electrical``, ``clocks``) on
-the run before the port buffers passed every slack item at both corners and
-in both modes. It failed the electrical item ``port_buffers`` (20 inputs,
-such as ``issue_accept`` and ``ld_valid``, met logic with no buffer), and
-the stale pending row ``vrf_slice:slack``. The final run puts a buffer on
-every port.
+corner. The whole sign-off run of this database ended ``SIGNOFF FAIL``. Its
+one real miss is ``mutants`` (25 of 30 mutants caught, 83.3% against 85%,
+with a survivor in ``u_write_buffer.load_blocked``). Every other failing
+check failed only on its own row in the pending list, which now names a
+miss that is gone. The run's figures are given below.
+
+=============================== =================================
+Sign-off figure                 Value
+=============================== =================================
+Setup, func, SS                 +82.4 ps
+Hold, func, SS / TT / FF        +27.1 / +17.4 / +8.3 ps
+Clock latency, skew             307 ps, 34.5 ps
+Port-register skew              16.0 ps
+Clock slew                      28.8 ps
+Static IR drop                  0.46% (limit 0.5%)
+Router violations, DRC          0, 0
+Power                           103.8 mW
+=============================== =================================
+
+An earlier sign-off timing run, before the port buffers, failed the
+electrical item ``port_buffers`` (20 inputs, such as ``issue_accept`` and
+``ld_valid``, met logic with no buffer). The final run puts a buffer on
+every port, and that item passes.
 
 2. Congestion at the bank channels
 ==================================
@@ -130,8 +147,7 @@ is read, since the one found on the estimate lies away from the mean.
 5. Not checked
 ==============
 
-The whole sign-off run of this database is recorded in its own row. The
-platform has no layout of ``fakeram_256x128``, so the SRAMs are empty cells
+The platform has no layout of ``fakeram_256x128``, so the SRAMs are empty cells
 in the GDS and black boxes for the decks. The R8 bound on the port
 registers' clock arrival is checked at the top.
 
