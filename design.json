@@ -36,7 +36,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
                  "+test=core_reset", "+test=reg_reset", "+test=bank", "+test=vmem", "+test=regport",
-                 "+test=lds"]
+                 "+test=lds", "+test=queue"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vrf_model.py",

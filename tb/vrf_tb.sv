@@ -164,6 +164,8 @@ module vrf_tb;
   int  rnd_ops_left [4];
   int  rnd_vmem_left = 0;
   bit  rnd_wb_on = 1'b0;
+  bit  gen_queue = 1'b0;
+  int  queue_ops_left [4];
 
   function automatic bit [31:0] rnd();
     rng = rng ^ (rng << 13);
@@ -1019,10 +1021,65 @@ module vrf_tb;
     end
   endfunction
 
+  // Write-queue traffic. Three-VGPR operations at the bus rate hold every
+  // bank with replays while a whole register is written back in every cycle
+  // and loads land in waves 4 to 7, so entries wait behind the head of each
+  // queue and a load restarts its ring. The next register written back is
+  // often one that the newest operation reads, so its quarters reach the
+  // queues while that operation's reads wait for their banks, or one that
+  // differs from the register before in a single address bit. Each register
+  // is written one to three times in a row. Operations read waves 0 to 3
+  // only, so the loads never change an operand.
+  bit [63:0] queue_last_op [4];
+  int        queue_repeats [4] = '{0, 0, 0, 0};
+
+  function automatic int queue_source(int s, int r0);
+    int pick = rnd_below(100);
+    int r = recent_wb[s][rnd_below(recent_count[s])];
+    if (pick < 40) return r0;
+    if (pick < 70 && r[7:5] == r0[7:5]) return r;
+    return r0 ^ (1 << rnd_below(5));
+  endfunction
+
+  function automatic void queue_step();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      if (queue_ops_left[s] > 0 && wq[s].size() == 0) begin
+        bit [63:0] op = queue_last_op[s];
+        int last = recent_count[s] > 0 ? recent_wb[s][0] : rnd_below(128);
+        int pick = rnd_below(100);
+        int r = {op[34:32], src_vgpr(op, rnd_below(3))};
+        if (queue_repeats[s] > 0) begin
+          r = last;
+          queue_repeats[s]--;
+        end else begin
+          if (pick < 50) r = r ^ (rnd_below(100) < 30 ? 1 << rnd_below(7) : 0);
+          else if (pick < 85) r = last ^ (1 << rnd_below(7));
+          else r = rnd_below(128);
+          queue_repeats[s] = rnd_below(3);
+        end
+        push_wb_register(s, r, edge_n + 1);
+      end
+      if (queue_ops_left[s] > 0 && iq[s].size() == 0 && recent_count[s] > 0) begin
+        int r0 = recent_wb[s][rnd_below(recent_count[s] < 3 ? recent_count[s] : 3)];
+        int r [3];
+        if (rnd_below(100) < 20) r0 = r0 ^ (1 << rnd_below(7));
+        for (int k = 0; k < 3; k++) r[k] = queue_source(s, r0);
+        queue_last_op[s] = make_op(rnd(), r0[7:5], K_VGPR, r[0][4:0], K_VGPR, r[1][4:0], K_VGPR, r[2][4:0],
+                                   8'(queue_ops_left[s]));
+        iq[s].push_back('{not_before: 0, op: queue_last_op[s]});
+        queue_ops_left[s]--;
+      end
+    end
+    if (mq.size() == 0 && queue_ops_left[edge_n % 4] > 0 && rnd_below(100) < 30)
+      mq.push_back(load_req(edge_n % 4, 128 + rnd_below(128), rnd_below(4), spread_addr(rnd_below(64)), 8'hFF));
+  endfunction
+
   // New inputs for the next edge, driven a quarter period after the falling edge.
   function automatic void drive();
     if (gen_workload) workload_step();
     if (gen_random) random_step();
+    if (gen_queue) queue_step();
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++) begin
       if (iq[s].size() > 0 && int'(iq[s][0].not_before) <= edge_n && rnd_below(100) < issue_pct) begin
@@ -2184,6 +2241,87 @@ module vrf_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Write queues, bypass and the load register
+  // -------------------------------------------------------------------------
+
+  // A load return lands two edges after an operation that reads its quarter
+  // in bank b with source 2. A whole register written back from edge 1 puts
+  // its quarter 0 at the head of bank b at edge 2, so bank b serves sources
+  // 0 to 2 at edges 3 to 5 while the next bank serves them at edges 2 to 4.
+  // The load must stay in the load register until the read of edge 5 is
+  // granted, so a second load waiting behind it is taken at edge 7 at the
+  // earliest.
+  task automatic load_hold_case(int s, int b, int latency);
+    int x = reg_index(2, 5'(8 + 4 * b + s));
+    int x_quarter = (b + 64 - x[4:0] - 2) % 4;
+    int w = reg_index(3, 5'(20 + (b + 1) % 4));
+    int z = reg_index(4, 5'(4 * b + s));
+    int done_base;
+    int first;
+    int accept;
+    int taken [2];
+    $display("CASE load return into bank %0d of slice %0d while an older operation still reads that quarter", b, s);
+    wait_idle();
+    while (!(vready_now && ready_now[s])) @(sampled);
+    done_base = vm_done_total;
+    mq.push_back(load_req(s, x, x_quarter, spread_addr(2 * b), 8'hFF));
+    mq.push_back(load_req(s, z, 0, spread_addr(2 * b + 1), 8'hFF));
+    while (vq.size() == 0) @(sampled);
+    first = vq[0].accept_edge;
+    issue(s, make_op(rnd(), 3'd2, K_VGPR, 5'(1 + s), K_VGPR, 5'(5 + s), K_VGPR, x[4:0], 8'h50 + 8'(b)),
+          first + latency - 3);
+    while (last_accept[s] != edge_n) @(sampled);
+    accept = edge_n;
+    push_wb_register(s, w, edge_n + 1);
+    taken = '{-1, -1};
+    while (vm_done_total < done_base + 2 && edge_n < accept + 40) begin
+      @(sampled);
+      if (last_done_slice_edge == edge_n) taken[vm_done_total - done_base - 1] = edge_n - accept;
+    end
+    if (taken[0] != 2)
+      fail($sformatf("slice %0d bank %0d: load taken at edge %0d of the operation, planned 2", s, b, taken[0]));
+    else if (taken[1] < 7)
+      fail($sformatf("slice %0d bank %0d: second load taken at edge %0d, so the first left the load register before edge 6",
+                     s, b, taken[1]));
+    wait_idle();
+    issue(s, read_op(x, 8'h58 + 8'(b)));
+    issue(s, read_op(z, 8'h5C + 8'(b)));
+    wait_idle();
+  endtask
+
+  task automatic test_queue();
+    int latency [4];
+    int done_edge;
+    fill_registers(0, 7, 0, 31);
+    fill_lds(0, 1024);
+    wait_idle();
+
+    $display("CASE write queues: three-VGPR operations at the bus rate, a write-back in every cycle, repeated and one-bit neighbour registers");
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) queue_ops_left[s] = 1500;
+    gen_queue = 1'b1;
+    while (queue_ops_left[0] + queue_ops_left[1] + queue_ops_left[2] + queue_ops_left[3] > 0) cycles(1);
+    gen_queue = 1'b0;
+    wait_idle();
+
+    // load latency of an idle block
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      mq.push_back(load_req(s, reg_index(4, 5'(31 - s)), 1, spread_addr(9), 8'hFF));
+      while (vq.size() == 0) @(sampled);
+      done_edge = last_done_slice_edge;
+      latency[s] = -int'(vq[0].accept_edge);
+      while (last_done_slice_edge == done_edge) @(sampled);
+      latency[s] += last_done_slice_edge;
+      wait_idle();
+    end
+
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      for (int b = 0; b < 4; b++) load_hold_case(s, b, latency[s]);
+  endtask
+
+  // -------------------------------------------------------------------------
   // Register port (R6 and the register map)
   // -------------------------------------------------------------------------
 
@@ -2302,6 +2440,7 @@ module vrf_tb;
       "vmem":       test_vmem();
       "regport":    test_regport();
       "lds":        test_lds();
+      "queue":      test_queue();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
