@@ -2250,7 +2250,8 @@ module vrf_tb;
   // 0 to 2 at edges 3 to 5 while the next bank serves them at edges 2 to 4.
   // The load must stay in the load register until the read of edge 5 is
   // granted, so a second load waiting behind it is taken at edge 7 at the
-  // earliest.
+  // earliest. The next operation, accepted at edge 4, reads the quarter from
+  // the load register.
   task automatic load_hold_case(int s, int b, int latency);
     int x = reg_index(2, 5'(8 + 4 * b + s));
     int x_quarter = (b + 64 - x[4:0] - 2) % 4;
@@ -2273,6 +2274,7 @@ module vrf_tb;
     while (last_accept[s] != edge_n) @(sampled);
     accept = edge_n;
     push_wb_register(s, w, edge_n + 1);
+    issue(s, read_op(x, 8'h54 + 8'(b)), accept + 3);
     taken = '{-1, -1};
     while (vm_done_total < done_base + 2 && edge_n < accept + 40) begin
       @(sampled);
