@@ -46,3 +46,19 @@ slot-check:
 	    || { echo "STAGE_SLOTS=$$slots stopped for another reason"; exit 1; }; \
 	done
 	@echo "slot-check: 2 and 3 elaborate, 0 and 4 stop"
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level
+# ---------------------------------------------------------------------------
+
+# Both levels to GDS and views, the whole sign-off of the slice and then of
+# the top, and the project's own checks on sign-off's netlists. Every step
+# runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) layout-final THREADS=$(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/vrf_slice.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/vrf_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks CHECK_VIEW=signoff THREADS=$(THREADS) || status=1; \
+	exit $$status
