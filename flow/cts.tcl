@@ -16,6 +16,17 @@ set_clock_wires
 # Every switching port gets a buffer of its own, so that the outside load and
 # driver meet one known cell. The clock port is left to the tree.
 buffer_ports -inputs -outputs
+
+# A test-mode input is held by case analysis in every mode, which keeps the
+# port buffers and repairs off its net. The hold is lifted while its net is
+# repaired, and the constraints are read again after the tree.
+if {[llength $::env(TEST_MODE_PORTS)] > 0} {
+  foreach name $::env(TEST_MODE_PORTS) {
+    unset_case_analysis [get_ports $name]
+  }
+  estimate_parasitics -placement
+  repair_design
+}
 detailed_placement
 
 # ---------------------------------------------------------------------------
