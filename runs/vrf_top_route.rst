@@ -21,21 +21,43 @@ Figure                          Final run
 =============================== =================================
 Die                             739.584 um x 246.780 um
 Own cells (no fill, taps)       about 37,900
-Global route overflow           220 tracks over the 25% derated
+Global route overflow           225 tracks over the 25% derated
                                 capacity
 Router violations               0
 Antenna violations              0
-Setup, SS                       +24.3 ps
-Hold, SS                        +31.9 ps
-Hold, FF                        +7.5 ps
+Setup, SS                       +14.9 ps
+Hold, SS                        +33.9 ps
+Hold, FF                        +11.7 ps
 =============================== =================================
 
-The worst setup ends are the vector-memory address inputs into
-``u_vmem.entry[1].same_dword_q`` (+24.2 ps) and the register-port replay
-counter (+24.6 ps). The top's own CTS kept the slices on the register tree,
+In the run before the last, the worst setup ends were the vector-memory
+address inputs into ``u_vmem.entry[1].same_dword_q`` (+24.2 ps) and the
+register-port replay counter (+24.6 ps). The top's own CTS kept the slices on the register tree,
 so that their clock pins are driven early by the latency that their views
 state. The SRAM clock pins are taken off the tree and hung on it after, as
-in the slice. The hold ECO on extracted wires put in 1,621 buffers.
+in the slice. The hold ECO on extracted wires put in 344 buffers.
+
+A partial sign-off run (timing, electrical, clocks and the layout checks)
+was started on the run before the last. Its timing reports gave, before
+the run was complete, the figures below. The slew misses were on the loads
+of ``scan_mode`` (up to 1.0 ns against 0.32 ns), an input that case
+analysis holds in every mode, so the port buffers and repairs had passed
+it by. The last run lifts the case analysis on it while its net is
+repaired, and the flow's own check then finds no slew miss. The shift-mode
+miss is the path from ``rst_n`` into the core reset synchronizer. It is
+bounded by the 938 ps maximum delay, but in shift mode the port also has
+the 375 ps scan budget counted from the registers' mean clock arrival
+(510 ps), which leaves the wire 31 ps. That is a matter of the
+constraints, not of the layout.
+
+============= ============ ============ ========================
+Mode, corner  Setup ps     Hold ps      Other
+============= ============ ============ ========================
+func, FF      +537.3       +10.3        slew miss on scan_mode
+shift, SS     -72.8        +32.3        recovery, rst_n
+shift, TT     +97.1        +17.6
+shift, FF     +188.8       +10.3
+============= ============ ============ ========================
 
 2. Slice clocks against the top's mean
 ======================================
@@ -83,7 +105,8 @@ as five points along its strap.
 5. Not checked
 ==============
 
-A whole sign-off run of the top was not made. The slice and the top share
+A whole sign-off run of the top was not made, and the partial run was on
+the database before the last. The slice and the top share
 the 25% routing adjustment, which both overflow, so the detailed route was
 started with overflow at both levels.
 
