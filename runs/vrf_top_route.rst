@@ -53,6 +53,7 @@ constraints, not of the layout.
 ============= ============ ============ ========================
 Mode, corner  Setup ps     Hold ps      Other
 ============= ============ ============ ========================
+func, SS      +208.7       +32.3
 func, FF      +537.3       +10.3        slew miss on scan_mode
 shift, SS     -72.8        +32.3        recovery, rst_n
 shift, TT     +97.1        +17.6
