@@ -707,9 +707,20 @@ west    reg_clk, reg_rst_n, rp_*
 
 Both levels have been routed once, as follows. The slice's starting
 utilization was lowered from 48% to 44% to bring its global-route overflow
-down, which grows the outline in height as section 7.2 foresees. Timing is
-the flow's own on extracted wires at SS and FF, and every path through an
-SRAM pin is an estimate.
+down, which grows the outline in height as section 7.2 foresees. At 48% the
+clock tree and hold repair added 13,530 buffers and global routing overflowed
+by 1,525 tracks in the north band (run route-slice-u48). Timing is the flow's
+own on extracted wires at SS and FF, and every path through an SRAM pin is an
+estimate.
+
+Three layout measures came from these runs. The lower part of each bank
+channel, where the 256 read-data nets leave the macros on M4 and turn south,
+carries a placement blockage of 25% density during global placement, which
+cut the trial overflow from 902 to 184 tracks. Wider channels and a blockage
+over the whole channel overflowed by over 5,000 tracks. The macro row is
+placed on a 2.16 um step, because the detailed router otherwise found no
+access to the SRAM pins. Each SRAM clock pin has its own buffer on the
+ungated register tree.
 
 =========== ============== ============================= ========== ========== ========== ==========
 Level       Run            Die (um)                      Setup SS   Hold SS    Hold FF    Router
