@@ -2300,7 +2300,10 @@ module vrf_tb;
 
     $display("CASE write queues: three-VGPR operations at the bus rate, a write-back in every cycle, repeated and one-bit neighbour registers");
     /*verilator unroll_disable*/
-    for (int s = 0; s < 4; s++) queue_ops_left[s] = 1500;
+    for (int s = 0; s < 4; s++) begin
+      queue_ops_left[s] = 1500;
+      queue_last_op[s] = '0;
+    end
     gen_queue = 1'b1;
     while (queue_ops_left[0] + queue_ops_left[1] + queue_ops_left[2] + queue_ops_left[3] > 0) cycles(1);
     gen_queue = 1'b0;
