@@ -42,7 +42,7 @@ signoff_step() {
 # ---------------------------------------------------------------------------
 
 signoff_step "$logs/function_top.out" signoff/vrf_top.toml \
-    --only lock,design,bench,mutants -j 4 --out build/signoff/ci_vrf_top &
+    --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_vrf_top &
 top_function=$!
 signoff_step "$logs/function_slice.out" signoff/vrf_slice.toml \
     --only lock,design,bench -j 2 --out build/signoff/ci_vrf_slice &
