@@ -26,6 +26,7 @@
       "rtl/lds_bank.sv",
       "rtl/lds_crossbar.sv",
       "rtl/vmem_port.sv",
+      "rtl/event_counter.sv",
       "rtl/reg_port.sv",
       "rtl/vrf_top.sv",
       "tb/vrf_tb.sv"

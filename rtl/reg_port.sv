@@ -122,9 +122,9 @@ module reg_port (
   // =========================================================================
 
   logic [31:0] scratch_q;
-  logic [31:0] replay_count_q [4];
-  logic [31:0] ldsd_wait_count_q;
-  logic [31:0] vmem_count_q;
+  logic [31:0] replay_count [4];
+  logic [31:0] ldsd_wait_count;
+  logic [31:0] vmem_count;
   logic [31:0] read_value;
 
   function automatic logic write_to(input logic [7:0] register_address);
@@ -139,53 +139,43 @@ module reg_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 4; s++) begin
-        replay_count_q[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < 4; s++) begin
-        if (write_to(ADDR_REPLAY0 + 8'(4 * s))) begin
-          replay_count_q[s] <= '0;
-        end else if (replay_event[s]) begin
-          replay_count_q[s] <= replay_count_q[s] + 32'd1;
-        end
-      end
-    end
+  for (genvar s = 0; s < 4; s++) begin : g_replay_counter
+    event_counter u_counter (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .clear (write_to(ADDR_REPLAY0 + 8'(4 * s))),
+      .count (replay_event[s]),
+      .value (replay_count[s])
+    );
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ldsd_wait_count_q <= '0;
-    end else if (write_to(ADDR_LDSD_WAIT)) begin
-      ldsd_wait_count_q <= '0;
-    end else if (ldsd_wait_event) begin
-      ldsd_wait_count_q <= ldsd_wait_count_q + 32'd1;
-    end
-  end
+  event_counter u_ldsd_wait_counter (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (write_to(ADDR_LDSD_WAIT)),
+    .count (ldsd_wait_event),
+    .value (ldsd_wait_count)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      vmem_count_q <= '0;
-    end else if (write_to(ADDR_VMEM_COUNT)) begin
-      vmem_count_q <= '0;
-    end else if (vmem_accept_event) begin
-      vmem_count_q <= vmem_count_q + 32'd1;
-    end
-  end
+  event_counter u_vmem_counter (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (write_to(ADDR_VMEM_COUNT)),
+    .count (vmem_accept_event),
+    .value (vmem_count)
+  );
 
   // STATUS bit 0 is the conflict flag of the next stepping and reads zero here
   always_comb begin
     case (address_q)
       ADDR_ID:         read_value = ID_VALUE;
       ADDR_SCRATCH:    read_value = scratch_q;
-      ADDR_REPLAY0:    read_value = replay_count_q[0];
-      ADDR_REPLAY1:    read_value = replay_count_q[1];
-      ADDR_REPLAY2:    read_value = replay_count_q[2];
-      ADDR_REPLAY3:    read_value = replay_count_q[3];
-      ADDR_LDSD_WAIT:  read_value = ldsd_wait_count_q;
-      ADDR_VMEM_COUNT: read_value = vmem_count_q;
+      ADDR_REPLAY0:    read_value = replay_count[0];
+      ADDR_REPLAY1:    read_value = replay_count[1];
+      ADDR_REPLAY2:    read_value = replay_count[2];
+      ADDR_REPLAY3:    read_value = replay_count[3];
+      ADDR_LDSD_WAIT:  read_value = ldsd_wait_count;
+      ADDR_VMEM_COUNT: read_value = vmem_count;
       ADDR_STATUS:     read_value = '0;
       default:         read_value = '0;
     endcase
