@@ -26,3 +26,5 @@ route-slice-1,2026-12-20,9eba4d3,vrf_slice,12_finish,44.0,0.0,9.3,957,0,7327,413
 route-top-1,2026-12-20,9eba4d3,vrf_top,12_finish,24.3,0.0,7.5,220,0,4880,37900,routed on the slice's final views with 0 router violations; hold +31.9 SS and +7.5 FF; slice clocks within 23 ps of the top's mean at SS and FF
 signoff-slice-1,2026-12-20,adf4bf3,vrf_slice,signoff,82.4,,8.3,,0,7221.9,,whole run SIGNOFF FAIL: mutants 83.3% against 85% the one real miss; every other failing check only has its stale pending row; IR 0.46% against 0.5%; DRC 0; clock skew 34.5 ps; port skew 16.0 ps
 route-top-2,2026-12-20,655949e,vrf_top,12_finish,14.9,0.0,11.7,225,0,,,scan_mode net repaired with its case analysis lifted; 0 router violations; hold +33.9 SS; partial sign-off on route-top-1 showed shift-mode rst_n recovery at -72.8 ps from the constraints
+route-top-3,2026-12-20,8694e81,vrf_top,12_finish,-87.5,,6.6,,0,,,rebuilt after the crossing bounds took each mode's core period; the register-port counters' 32-bit ripple (u_reg_port.ldsd_wait_count_q[0] to [31]) missed setup by 87.5 ps behind a launch flop with 360 ps slew; not kept
+route-top-4,2026-12-20,9e22c13,vrf_top,12_finish,24.6,0.0,9.4,109,0,,,event counters with a split carry; 0 router violations and 0 antenna violations; hold +26.3 ps SS and +9.4 ps FF
