@@ -52,8 +52,8 @@ FLAT_CORNERS     := ss ff
 FLAT_MACRO_LIBS   = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
 FLAT_LIBS_ss      = $(SS_LIBS) $(FLAT_MACRO_LIBS)
 FLAT_LIBS_ff      = $(FF_LIBS) $(FLAT_MACRO_LIBS)
-FLAT_SIGNOFF_ss  := slow
-FLAT_SIGNOFF_ff  := fast
+FLAT_SIGNOFF_ss  := SS
+FLAT_SIGNOFF_ff  := FF
 FLAT_CLOCK_TREE  := $(if $(filter layout,$(CHECK_VIEW)),0,1)
 
 flat_netlist = $(strip $(if $(filter signoff,$(CHECK_VIEW)),$(BUILD)/signoff/$(1)/layout/final.v, \
