@@ -28,3 +28,6 @@ signoff-slice-1,2026-12-20,adf4bf3,vrf_slice,signoff,82.4,,8.3,,0,7221.9,,whole 
 route-top-2,2026-12-20,655949e,vrf_top,12_finish,14.9,0.0,11.7,225,0,,,scan_mode net repaired with its case analysis lifted; 0 router violations; hold +33.9 SS; partial sign-off on route-top-1 showed shift-mode rst_n recovery at -72.8 ps from the constraints
 route-top-3,2026-12-20,8694e81,vrf_top,12_finish,-87.5,,6.6,,0,,,rebuilt after the crossing bounds took each mode's core period; the register-port counters' 32-bit ripple (u_reg_port.ldsd_wait_count_q[0] to [31]) missed setup by 87.5 ps behind a launch flop with 360 ps slew; not kept
 route-top-4,2026-12-20,9e22c13,vrf_top,12_finish,24.6,0.0,9.4,109,0,,,event counters with a split carry; 0 router violations and 0 antenna violations; hold +26.3 ps SS and +9.4 ps FF
+flat-signoff-ss,2026-12-20,9e22c13,vrf_top,flat final,8.2,0.0,26.8,,,,,both levels' sign-off netlists and SPEF at SS; slice port registers 14.4 to 34.1 ps off the top's mean (u_slice1 30.3 and u_slice3 34.1 over the 30 ps limit)
+flat-signoff-ff,2026-12-20,9e22c13,vrf_top,flat final,232.6,-28.9,-6.3,,,,,both levels' sign-off netlists and SPEF at FF; hold -6.3 ps inside the slices, which time +8.3 ps alone
+own-checks-final,2026-12-20,9e22c13,vrf_top,own checks,,,,,,,,scan shift 8 of 8 slice chains and 36 of 36 top chains on sign-off's routed netlists; four-state reset test clean at both levels
