@@ -106,8 +106,10 @@ current RTL unless the entry says otherwise.
        request is synchronized, and address and data cross as a qualified
        bus under a bounded delay. rp_rdata is loaded into reg_clk registers
        on the synchronized acknowledge.
-     - Bench run regport passes (late write data read back). The sign-off
-       crossings check has not yet been run on a final netlist.
+     - Bench run regport passes (late write data read back). Sign-off
+       crossings on the routed top (signoff-top-1) pass for the register-port
+       handshake. They fail for the core reset, whose synchronizer bypass
+       synthesis merged into a gate that the raw reset reaches (open).
    * - R7
      - Slot columns placed in the bank channels put 6,144 nets across the
        lower edge of the macro row, where M3 in the channels and M5 give
@@ -127,9 +129,10 @@ current RTL unless the entry says otherwise.
      - serious
      - issue_ready is a register in the top beside its port. Slice port
        registers are clocked within 30 ps of the top's mean arrival.
-     - Run route-top-1: slice mean clocks within 23 ps at SS and FF. Flat
-       timing and the sign-off port budgets on the routed views are not yet
-       run.
+     - Flat timing on the routed views (runs flat-signoff-ss and
+       flat-signoff-ff): port registers of u_slice0 and u_slice2 within 30 ps,
+       of u_slice1 and u_slice3 up to 30.3 and 34.1 ps off the mean (open).
+       Slice sign-off port budgets pass (signoff-slice-2).
    * - R9
      - A spare grid of 35 um leaves points up to 35 um from a group by
        routed distance, and grid points that fall on macros move into the
@@ -247,13 +250,13 @@ passed unless the entry says otherwise.
      - run place-slice-2, 185.2 ps (an estimate, typical SRAM view)
    * - The IR-drop split of 0.5% in the slice and 1.5% in the top.
      - section 8
-     - sign-off IR drop at each level, not yet run
+     - sign-off IR drop of the slice, 0.46% (signoff-slice-2); top open
    * - The SRAM power total of 264 mW.
      - section 8
-     - sign-off power grid at each level, not yet run
+     - sign-off power of the slice, 103.8 mW each (signoff-slice-2); top open
    * - Reset skew between the top and the slices.
      - section 3.1
      - own flat timing on placed views (+1.1 ps), bench run core_reset
    * - Clock-gate test enables in shift mode.
      - section 6
-     - own scan-shift check, 36 of 36 chains on the placed levels
+     - own scan-shift check, 36 of 36 chains on the routed netlists
