@@ -53,15 +53,17 @@ Verdict             FAIL         FAIL         stale rows only in signoff-2
 =========================
 
 The routed top of run route-top-4 (RTL commit ``9e22c13``, with the slice's
-final views) was started through the whole sign-off with ``--record``. The
-checks finished when this record was written are below. Every failure
+final views) was started through the whole sign-off with ``--record``. It had
+not finished after 58 minutes, when it was stopped with placement, macros,
+grid, routing, DRC, IR drop and the timing groups still to run, so no top
+figures were recorded. The checks that had finished are below. Every failure
 except crossings is a row of the open list written before the top was routed,
 with nothing left under it.
 
 .. code-block:: text
 
    PASS  size, design, bench, coverage, mutants
-   FAIL  structure, equiv, rtl, antenna, gatesim, power  (stale open rows only)
+   FAIL  structure, equiv, rtl, antenna, gatesim, power, lvs  (stale open rows only)
    OPEN  crossings    7 of 8 items passed, 1528 s
            fail reset/rst_n: rst_n reaches u_reg_port.u_read_gate.u_icg.ENA, which is no
            flip-flop, rst_n reaches u_slice0.rst_n, which is no flip-flop, ... and 293 more
