@@ -18,7 +18,7 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 # Shift mode selects the scan inputs of every flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
-# Test modes pass both raw resets around their synchronizers to the logic
+# Test modes hold the synchronized resets inactive
 set_case_analysis 1 [get_ports scan_mode]
 
 source $constraints_dir/margins.sdc
@@ -29,8 +29,8 @@ source $constraints_dir/vrf_top.crossings.sdc
 # Resets driven by the tester
 # ---------------------------------------------------------------------------
 
-# With the synchronizers bypassed, each raw reset reaches the registers of its
-# own domain as data, so the tester drives it with the scan budget.
+# Each raw reset still clears its synchronizer's two flops, so the tester
+# drives it with the scan budget.
 set_input_delay {*}$outside     -max 375 [get_ports rst_n]
 set_input_delay {*}$outside     -min 0   [get_ports rst_n]
 set_input_delay {*}$outside_reg -max 375 [get_ports reg_rst_n]

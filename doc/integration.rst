@@ -95,8 +95,9 @@ rises, and a request pending when a core reset ends is then served. A reset
 of one domain leaves the other running. The effects of each reset on the
 ports are given in "VRF and LDS operand block: interface, section 2".
 
-In scan mode (scan_mode at 1), the reset synchronizers are bypassed and both
-resets act directly, under control of the tester.
+In scan mode (scan_mode at 1), the synchronized resets are held inactive and
+the reset ports act only on the synchronizers' own flops. The tester sets the
+slice resets through their retiming flops on chains 32 to 34.
 
 5. Ports
 ========

@@ -208,9 +208,19 @@ not affected.
 3.3 Reset in scan mode
 ----------------------
 
-When scan_mode is 1, each reset_sync passes its raw reset input, so the tester
-controls both resets directly. The slice reset still goes through its
-retiming flop, which is a scan flop on one of chains 32 to 34.
+When scan_mode is 1, the output of each reset_sync is held inactive, and
+rst_n and reg_rst_n reach only the synchronizers' own two flops, which are on
+no chain. The reset ports then have no effect on the rest of the logic, so
+shift and capture are never disturbed by them. Each slice reset still goes
+through its retiming flop, a scan flop on one of chains 32 to 34, which the
+tester sets by shifting. When scan_mode returns to 0, the synchronized resets
+follow the synchronizers again.
+
+The output is the OR of scan_mode and the second stage, not a multiplexer
+that passes the raw reset. With a multiplexer, synthesis merged the raw reset
+into the gates that combine the slice resets, and the crossing check then
+found rst_n reaching logic in functional mode, since case analysis cannot
+block a path through such a gate.
 
 4. Slice
 ========

@@ -23,7 +23,9 @@ module reset_sync (
     end
   end
 
-  // The raw reset is passed in test modes so that scan controls it directly.
-  assign rst_n_sync = scan_mode ? rst_n : reset_stage2_q;
+  // Held inactive in test modes, so that the raw reset reaches only the two
+  // flops above. A bypass mux would let synthesis fold rst_n into the gates
+  // behind it, where case analysis on scan_mode cannot stop it.
+  assign rst_n_sync = reset_stage2_q | scan_mode;
 
 endmodule

@@ -289,7 +289,7 @@ reason = "each reset is synchronized in its own domain"
 scheme = "other"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the resets are data in shift mode"
+reason = "in shift mode each reset reaches only its synchronizer, whose output scan_mode holds inactive"
 
 [[inserted]]
 hold   = { scan_en = 0 }
