@@ -194,6 +194,16 @@ module vrf_tb;
     end
   endfunction
 
+  // The reset synchronizers hold their outputs inactive while scan_mode is 1,
+  // so a reset port then acts on nothing behind them.
+  function automatic bit core_in_reset();
+    return !rst_n && !scan_mode;
+  endfunction
+
+  function automatic bit reg_in_reset();
+    return !reg_rst_n && !scan_mode;
+  endfunction
+
   // =========================================================================
   // Operation fields
   // =========================================================================
@@ -700,7 +710,7 @@ module vrf_tb;
     bit          done_store = 1'b0;
     bit          done_now;
 
-    if (!rst_n) begin
+    if (core_in_reset()) begin
       if (core_running) core_reset_state();
       core_running = 1'b0;
       reset_edges++;
@@ -1118,8 +1128,8 @@ module vrf_tb;
   function automatic void retire_inputs();
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++)
-      if (issue_valid[s] && ready_prev[s] && rst_n && iq[s].size() > 0) void'(iq[s].pop_front());
-    if (vmem_valid && vready_prev && rst_n && mq.size() > 0) void'(mq.pop_front());
+      if (issue_valid[s] && ready_prev[s] && !core_in_reset() && iq[s].size() > 0) void'(iq[s].pop_front());
+    if (vmem_valid && vready_prev && !core_in_reset() && mq.size() > 0) void'(mq.pop_front());
   endfunction
 
   initial begin
@@ -1143,17 +1153,36 @@ module vrf_tb;
   int        rp_accesses = 0;
   int        reg_reset_edges = 0;
   int        reg_high_edges = 0;
-  int        core_low_edges = 0;
+  realtime   core_reset_from = 0;
   bit        rp_ack_prev = 1'b0;
+  bit        rp_req_sampled = 1'b0;
+  int        rp_raised = 0;
+  int        rp_ack_rises = 0;
+  realtime   rp_raise_time = 0;
+  realtime   rp_ack_time = 0;
 
+  always @(posedge reg_clk) rp_req_sampled <= rp_req;
+
+  // An access that the core made just before its reset is still acknowledged
+  // through the two synchronizer flops and the acknowledge register, up to
+  // three reg_clk edges later. Only a later rise is an acknowledge in reset.
+  always @(negedge rst_n) core_reset_from = $realtime;
+
+  // Four-phase checks: an acknowledge rises only for a request that the port
+  // sampled, and only once for each request.
   always @(negedge reg_clk) begin
-    reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
-    reg_high_edges = reg_rst_n ? reg_high_edges + 1 : 0;
-    core_low_edges = rst_n ? 0 : core_low_edges + 1;
+    reg_reset_edges = !reg_in_reset() ? 0 : reg_reset_edges + 1;
+    reg_high_edges = !reg_in_reset() ? reg_high_edges + 1 : 0;
     if (reg_reset_edges >= 2 && (rp_ack !== 1'b0 || rp_rdata !== '0))
       fail($sformatf("rp_ack %b rp_rdata %h while reg_clk is in reset", rp_ack, rp_rdata));
-    if (core_low_edges >= 2 && rp_ack === 1'b1 && !rp_ack_prev)
+    if (core_in_reset() && rp_ack === 1'b1 && !rp_ack_prev && $realtime - 5.0 - core_reset_from > 20.0 + period_ns)
       fail("rp_ack rose while the core domain was in reset");
+    if (rp_ack === 1'b1 && !rp_ack_prev) begin
+      rp_ack_rises++;
+      if (!rp_req_sampled) fail("rp_ack rose with no request sampled");
+      if (rp_ack_rises > rp_raised)
+        fail($sformatf("rp_ack rose %0d times for %0d requests", rp_ack_rises, rp_raised));
+    end
     rp_ack_prev = rp_ack === 1'b1;
   end
 
@@ -1173,11 +1202,13 @@ module vrf_tb;
     end else begin
       #1.0;
     end
-    if (!reg_rst_n) return;
+    if (reg_in_reset()) return;
     rp_we = we;
     rp_addr = addr;
     rp_wdata = style == 2 ? ~wdata : wdata;
     rp_req = 1'b1;
+    rp_raised++;
+    rp_raise_time = $realtime;
     if (reg_high_edges < 4) allowed = RP_ACK_EDGES + 3;
     if (style == 2) begin
       #3.8;
@@ -1186,12 +1217,13 @@ module vrf_tb;
     @(posedge reg_clk);
     forever begin
       @(negedge reg_clk);
-      if (!reg_rst_n) begin
+      if (reg_in_reset()) begin
         rp_req = 1'b0;
+        rp_raised = rp_ack_rises;
         return;
       end
       if (rp_ack === 1'b1) break;
-      waited = rst_n ? waited + 1 : 0;
+      waited = !core_in_reset() ? waited + 1 : 0;
       if (waited > allowed) begin
         fail($sformatf("register port: no acknowledge %0d reg_clk edges after the request (address %h)",
                        waited, addr));
@@ -1202,6 +1234,7 @@ module vrf_tb;
     rdata = rp_rdata;
     held = rp_rdata;
     acked = 1'b1;
+    rp_ack_time = $realtime;
     rp_accesses++;
     if (trace_on) $display("TRACE %0d RP %0d %02h %08h %08h", edge_n, we, addr, wdata, rdata);
     @(posedge reg_clk);
@@ -1212,7 +1245,7 @@ module vrf_tb;
     waited = 0;
     forever begin
       @(negedge reg_clk);
-      if (!reg_rst_n || rp_ack !== 1'b1) break;
+      if (reg_in_reset() || rp_ack !== 1'b1) break;
       if (!we && rp_rdata !== held) fail($sformatf("rp_rdata changed while rp_ack was high (address %h)", addr));
       waited++;
       if (waited > 2 * RP_ACK_EDGES) begin
@@ -1625,20 +1658,66 @@ module vrf_tb;
     wait_side();
   endtask
 
-  // With scan_mode high both reset synchronizers pass their raw inputs, so
-  // the block must leave reset and work as usual in capture.
+  // With scan_mode high the synchronized resets stay inactive, so both reset
+  // ports are asserted in mid-traffic and nothing may notice. scan_mode falls
+  // only after the synchronizers have left reset, because they follow their
+  // own flops again from then on.
   task automatic scan_mode_reset_case();
-    $display("CASE scan-mode resets: both resets pass their raw inputs");
+    int checked;
+    $display("CASE scan-mode resets: rst_n and reg_rst_n ignored while scan_mode is 1, a normal reset once it is 0");
+    fill_registers(0, 7, 0, 31);
+    fill_lds(0, 4096);
+    wait_idle();
+    rp_write(A_SCRATCH, 32'h5CA1_0001);
+    rp_expect_scratch();
+    scan_mode = 1'b1;
+    cycles(4);
+    checked = ops_checked[0] + ops_checked[1] + ops_checked[2] + ops_checked[3];
+    rp_clear_counters();
+    for (int s = 0; s < 4; s++) rnd_ops_left[s] = 60;
+    rnd_vmem_left = 60;
+    rnd_wb_on = 1'b1;
+    gen_random = 1'b1;
+    cycles(40);
+
+    fork
+      begin
+        rp_expect_scratch();
+        rp_write(A_SCRATCH, 32'h5CA1_0002);
+        rp_expect(A_ID, ID_VALUE);
+        rp_expect_scratch();
+      end
+      begin
+        #(period_ns / 3.0);
+        rst_n = 1'b0;
+        @(posedge reg_clk);
+        #2.2;
+        reg_rst_n = 1'b0;
+        repeat (6) @(posedge reg_clk);
+        #1.3;
+        rst_n = 1'b1;
+        @(posedge reg_clk);
+        #4.1;
+        reg_rst_n = 1'b1;
+      end
+    join
+    while (rnd_ops_left[0] + rnd_ops_left[1] + rnd_ops_left[2] + rnd_ops_left[3] + rnd_vmem_left > 0)
+      cycles(1);
+    gen_random = 1'b0;
+    rnd_wb_on = 1'b0;
+    wait_idle();
+    if (ops_checked[0] + ops_checked[1] + ops_checked[2] + ops_checked[3] - checked != 240)
+      fail($sformatf("scan-mode resets: %0d of 240 operations checked",
+                     ops_checked[0] + ops_checked[1] + ops_checked[2] + ops_checked[3] - checked));
+    repeat (3) @(posedge reg_clk);
+    scan_mode = 1'b0;
+    cycles(4);
+    rp_check_counters();
+    rp_expect_scratch();
+
+    // functional resets work again
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    /*verilator unroll_disable*/
-    for (int s = 0; s < 4; s++) begin
-      iq[s].delete();
-      wq[s].delete();
-    end
-    mq.delete();
-    cycles(6);
-    scan_mode = 1'b1;
     cycles(6);
     scratch_value = '0;
     #(period_ns / 3.0);
@@ -1646,33 +1725,17 @@ module vrf_tb;
     repeat (2) @(posedge reg_clk);
     #2.2;
     reg_rst_n = 1'b1;
-    /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++) wait_ready(s, 16);
+    rp_expect_scratch();
+    rp_expect(A_VMEM_COUNT, '0);
     fill_registers(0, 0, 0, 7);
     fill_lds(0, 64);
     wait_idle();
-    /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++) begin
       issue(s, make_op(12'(8 * s), 3'd0, K_VGPR, 5'(s), K_LDS, 0, K_VGPR, 5'(s + 4), 8'(s)));
       issue(s, read_op(reg_index(0, 5'(7 - s)), 8'(s)));
     end
-    rp_expect(A_ID, ID_VALUE);
-    rp_expect_scratch();
-    rp_write(A_SCRATCH, 32'h5CA1_0001);
-    rp_expect_scratch();
     wait_idle();
-
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    cycles(6);
-    scan_mode = 1'b0;
-    cycles(6);
-    scratch_value = '0;
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    /*verilator unroll_disable*/
-    for (int s = 0; s < 4; s++) wait_ready(s, 16);
-    rp_expect_scratch();
   endtask
 
   task automatic test_core_reset();
@@ -1965,6 +2028,7 @@ module vrf_tb;
   task automatic test_vmem();
     int        load_latency [4];
     int        hold_cycles;
+    int        longest;
     vmem_req_t req;
     int        r;
     int        first;
@@ -2176,6 +2240,79 @@ module vrf_tb;
     rp_expect(A_STATUS, {31'd0, stepping_a1}, 32'h1);
     rp_write(A_STATUS, 32'h1);
     rp_expect(A_STATUS, '0, 32'h1);
+
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 2; kind++) begin
+      /*verilator unroll_disable*/
+      for (int phase = 0; phase < 4; phase++) begin
+        string lane = kind == 0 ? "store" : "load";
+        $display("CASE S2 LDS-direct reads of bank 0 by all slices every four edges, %s lane accepted at phase %0d",
+                 lane, phase);
+        lds_hold_case(kind == 0, phase);
+      end
+    end
+    rp_write(A_STATUS, 32'h1);
+
+    longest = 0;
+    fill_registers(2, 2, 20, 23);
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 4; phase++) begin
+      $display("CASE S2 issue_stall: slice %0d, four loads for bank %0d behind busy queues, phase %0d",
+               phase, phase, phase);
+      busy_queue_case(phase, phase, phase, 4, load_latency[phase], longest);
+    end
+    $display("S2: longest wait in the load register %0d cycles", longest);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // LDS hold against LDS-direct reads at the bus rate (S2)
+  // -------------------------------------------------------------------------
+
+  // Every slice takes an LDS-direct operation on the same edges, one every
+  // four, each reading its own rows of LDS bank 0, so that bank is read in
+  // every cycle. A lane for bank 0 arrives at one phase of that cadence. The
+  // hold must keep issue_ready low until the lane is served, or a hold that
+  // falls in cycles already low for the spacing frees no bank cycle.
+  task automatic lds_hold_case(bit store, int phase);
+    int        start;
+    int        done_edge;
+    int        held = 0;
+    int        s = phase;
+    int        r = reg_index(1, 5'(28 + phase));
+    string     kind_name = store ? "store" : "load";
+    vmem_req_t req;
+    wait_idle();
+    while (!(ready_now == 4'hF && vready_now)) @(sampled);
+    start = edge_n + 1;
+    /*verilator unroll_disable*/
+    for (int slice = 0; slice < 4; slice++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 16; k++)
+        issue(slice, make_op({20'd0, 12'(16 * (1 + slice + 4 * (k % 8)))}, 3'd0, K_LDS, 0, K_SCALAR, 0, K_NONE, 0,
+                             8'h40 + 8'(k)));
+    end
+    req = load_req(s, r, phase, {8{12'h000}}, 8'h01);
+    req.store = store;
+    while (edge_n < start + 7 + phase) @(sampled);
+    mq.push_back(req);
+    done_edge = last_vm_done_edge;
+    while (last_vm_done_edge == done_edge && edge_n < start + 200) begin
+      bit waiting = 1'b0;
+      /*verilator unroll_disable*/
+      for (int slice = 0; slice < 4; slice++)
+        if (!ready_now[slice] && edge_n - last_accept[slice] >= SPACING - 1 && iq[slice].size() > 0) waiting = 1'b1;
+      if (waiting) held++;
+      @(sampled);
+    end
+    if (last_vm_done_edge == done_edge) fail($sformatf("S2: %s lane to dword 000 never completed", kind_name));
+    else if (held == 0) fail("S2: issue_ready was never held low while the lane waited");
+    $display("S2: %s lane completed %0d edges after acceptance, %0d cycles of LDS hold",
+             kind_name, last_vm_done_edge - (start + 8 + phase), held);
+    wait_idle();
+    if (!store) begin
+      issue(s, read_op(r, 8'h4F));
+      wait_idle();
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -2294,6 +2431,7 @@ module vrf_tb;
   task automatic test_queue();
     int latency [4];
     int done_edge;
+    int longest;
     fill_registers(0, 7, 0, 31);
     fill_lds(0, 1024);
     wait_idle();
@@ -2324,6 +2462,108 @@ module vrf_tb;
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++)
       for (int b = 0; b < 4; b++) load_hold_case(s, b, latency[s]);
+
+    longest = 0;
+    /*verilator unroll_disable*/
+    for (int lead = 0; lead < 5; lead++) begin
+      $display("CASE S1 slice %0d: loads into bank 0 taken at edges %0d, %0d and %0d of an operation, write-backs at edges 1, 5 and 9",
+               lead % 4, 3 + lead, 5 + lead, 7 + lead);
+      busy_queue_case(lead % 4, 0, lead, 3, latency[lead % 4], longest);
+    end
+    $display("S1: longest wait in the load register %0d cycles", longest);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Load register against queues that never empty (S1, S2)
+  // -------------------------------------------------------------------------
+
+  // Three-VGPR operations at the bus rate leave each bank one cycle in four,
+  // and a whole register written back in every cycle sends each bank one
+  // quarter in four cycles, so no queue empties while the two go on. The
+  // first quarter of every register goes to the loads' bank, one edge after
+  // each accept. Loads for that bank are taken two edges apart from edge 3 +
+  // offset of the fourth operation. A load waiting four cycles stalls issue
+  // until it drains, and the drain comes within 13 cycles of the edge that
+  // took it. The load behind it is then taken on the next edge, because
+  // ld_ready follows the empty load register, so that edge dates the drain.
+  task automatic busy_queue_case(int s, int bank, int offset, int loads, int latency, inout int longest);
+    int ops = 16;
+    int start;
+    int resumed;
+    int target [$];
+    int taken [$];
+    int accepts [$];
+    int written [$];
+    wait_idle();
+    while (!(ready_now[s] && vready_now)) @(sampled);
+    start = edge_n + 1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < ops; i++)
+      issue(s, make_op(rnd(), 3'(i % 2), K_VGPR, 5'(i % 8), K_VGPR, 5'(8 + (i + 1) % 8), K_VGPR,
+                       5'(16 + (i + 2) % 8), 8'h90 + 8'(i)));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < loads; j++) target.push_back(start + 12 + 3 + offset + 2 * j);
+    @(sampled);
+    if (last_accept[s] != start) fail($sformatf("slice %0d: busy-queue case not accepted at edge %0d", s, start));
+    accepts.push_back(edge_n);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < ops; k++) begin
+      bit [2:0] w = 3'(3 + k / 8);
+      int       r = reg_index(w, 5'((bank - int'(w) + 8) % 4 + 4 * (k % 8)));
+      push_wb_register(s, r, edge_n + 1 + 4 * k);
+      written.push_back(r);
+    end
+
+    /*verilator unroll_disable*/
+    for (int t = 0; t < 300 && (taken.size() < loads || iq[s].size() > 0); t++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < loads; j++)
+        if (edge_n == target[j] - latency - 1)
+          mq.push_back(load_req(s, reg_index(2, 5'(20 + j)), (bank + 64 - 22 - j) % 4, spread_addr(40 + 2 * j + offset),
+                                8'hFF));
+      @(sampled);
+      if (last_accept[s] == edge_n) accepts.push_back(edge_n);
+      if (last_done_slice_edge == edge_n) taken.push_back(edge_n);
+    end
+
+    if (debug_on)
+      $display("DEBUG busy queue: start %0d, loads planned %p, taken %p, accepts %p", start, target, taken, accepts);
+    if (taken.size() < loads)
+      fail($sformatf("slice %0d bank %0d offset %0d: %0d of %0d loads taken", s, bank, offset, taken.size(), loads));
+    /*verilator unroll_disable*/
+    foreach (taken[j]) begin
+      if (j + 1 < taken.size() && taken[j + 1] > target[j + 1]) begin
+        int drained = taken[j + 1] - 1;
+        if (drained - taken[j] > longest) longest = drained - taken[j];
+        if (drained - taken[j] > 13)
+          fail($sformatf("slice %0d bank %0d: load taken at edge %0d left the load register at edge %0d, bound 13 cycles",
+                         s, bank, taken[j], drained));
+        foreach (accepts[i])
+          if (accepts[i] >= taken[j] + 7 && accepts[i] <= drained - 1)
+            fail($sformatf("slice %0d: operation accepted at edge %0d while the load taken at edge %0d waited until edge %0d",
+                           s, accepts[i], taken[j], drained));
+      end
+    end
+
+    // No load follows the last one, so its drain is dated by issue, which
+    // resumes two edges after the drain at the latest.
+    if (taken.size() == loads) begin
+      int last = taken[loads - 1];
+      resumed = -1;
+      foreach (accepts[i])
+        if (resumed < 0 && accepts[i] > last + 6) resumed = accepts[i];
+      if (resumed < 0 && accepts.size() < ops)
+        fail($sformatf("slice %0d: issue never resumed after the load taken at edge %0d", s, last));
+      else if (resumed > last + 15)
+        fail($sformatf("slice %0d: load taken at edge %0d, next operation only at edge %0d", s, last, resumed));
+    end
+    wait_idle();
+
+    // every quarter written back and every load is in place
+    foreach (written[k]) issue(s, read_op(written[k], 8'h98));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < loads; j++) issue(s, read_op(reg_index(2, 5'(20 + j)), 8'h99));
+    wait_idle();
   endtask
 
   // -------------------------------------------------------------------------
@@ -2398,6 +2638,162 @@ module vrf_tb;
     if (value !== 32'd32) fail($sformatf("write of VMEM_COUNT returns %0d, the count was 32", value));
     rp_expect(A_VMEM_COUNT, '0);
     rp_expect(A_LDSD_WAIT, '0);
+
+    $display("CASE S4 core reset alone across register-port reads and writes, every 4 ns of two reg_clk periods and more");
+    regport_core_reset_sweep();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Register port across a core reset (S4)
+  // -------------------------------------------------------------------------
+
+  // One access of a short script, with the times at which its request rose
+  // and its acknowledge was seen.
+  typedef struct {
+    bit        we;
+    bit [7:0]  addr;
+    bit [31:0] wdata;
+    bit [31:0] rdata;
+    bit        acked;
+    realtime   raised;
+    realtime   acknowledged;
+  } rp_step_t;
+
+  function automatic bit holds_value(bit [31:0] values [$], bit [31:0] value);
+    foreach (values[i])
+      if (values[i] == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A read of SCRATCH may return any value that the register can hold at that
+  // point, and the set narrows to the value seen. An access that straddles the
+  // reset may see the register on either side of it, and a write that
+  // straddles it may be lost to the reset. SCRATCH and ID never hold one
+  // value, so an access completed with the data of its neighbour is caught.
+  task automatic regport_reset_round(bit writes, real offset_ns, real length_ns, inout int straddled);
+    rp_step_t  steps [$];
+    bit [31:0] held_value = 32'h3C00_0000 + 32'($rtoi(offset_ns * 16.0)) + 32'($rtoi(length_ns * 256.0));
+    bit [31:0] first_value = 32'hA500_0000 ^ held_value;
+    bit [31:0] second_value = 32'h5A00_00FF ^ held_value;
+    bit [31:0] possible [$];
+    realtime   asserted;
+    realtime   released;
+    bit        cleared;
+    string     where;
+
+    rp_write(A_SCRATCH, held_value);
+    if (debug_on) $display("DEBUG S4 round: %s, reset %.1f ns after the first request for %.1f ns, from %.1f ns",
+                           writes ? "writes" : "reads", offset_ns, length_ns, $realtime);
+    if (writes) begin
+      steps.push_back('{1'b1, A_SCRATCH, first_value, 0, 0, 0, 0});
+      steps.push_back('{1'b0, A_ID, 0, 0, 0, 0, 0});
+      steps.push_back('{1'b0, A_SCRATCH, 0, 0, 0, 0, 0});
+      steps.push_back('{1'b1, A_SCRATCH, second_value, 0, 0, 0, 0});
+      steps.push_back('{1'b0, A_SCRATCH, 0, 0, 0, 0, 0});
+      steps.push_back('{1'b0, A_ID, 0, 0, 0, 0, 0});
+    end else begin
+      steps.push_back('{1'b0, A_SCRATCH, 0, 0, 0, 0, 0});
+      steps.push_back('{1'b0, A_ID, 0, 0, 0, 0, 0});
+      steps.push_back('{1'b0, A_SCRATCH, 0, 0, 0, 0, 0});
+      steps.push_back('{1'b0, A_ID, 0, 0, 0, 0, 0});
+      steps.push_back('{1'b0, A_SCRATCH, 0, 0, 0, 0, 0});
+    end
+
+    fork
+      begin
+        foreach (steps[i]) begin
+          bit [31:0] value;
+          bit        acked;
+          rp_access(steps[i].we, steps[i].addr, steps[i].wdata, 0, value, acked);
+          steps[i].rdata = value;
+          steps[i].acked = acked;
+          steps[i].raised = rp_raise_time;
+          steps[i].acknowledged = rp_ack_time;
+        end
+      end
+      begin
+        @(posedge reg_clk);
+        #(1.0 + offset_ns);
+        rst_n = 1'b0;
+        asserted = $realtime;
+        #(length_ns);
+        rst_n = 1'b1;
+        released = $realtime;
+      end
+    join
+
+    // replay the script against the register
+    possible = '{held_value};
+    cleared = 1'b0;
+    foreach (steps[i]) begin
+      bit after = steps[i].raised > released;
+      bit across = !after && steps[i].acknowledged >= asserted;
+      bit seen;
+      where = $sformatf("S4 %s, reset %.1f ns after the first request for %.1f ns: access %0d (%s %02h, raised at %.1f ns, acknowledged at %.1f ns, reset %.1f to %.1f ns)",
+                        writes ? "writes" : "reads", offset_ns, length_ns, i, steps[i].we ? "write" : "read",
+                        steps[i].addr, steps[i].raised, steps[i].acknowledged, asserted, released);
+      if (after && !cleared) begin
+        possible = '{32'd0};
+        cleared = 1'b1;
+      end
+      if (across) begin
+        straddled++;
+        if (!holds_value(possible, 32'd0)) possible.push_back(32'd0);
+      end
+      if (!steps[i].acked) begin
+        fail($sformatf("%s: not acknowledged", where));
+        continue;
+      end
+      if (steps[i].addr == A_ID) begin
+        if (steps[i].rdata !== ID_VALUE) fail($sformatf("%s: reads %h, not the ID", where, steps[i].rdata));
+        if (across) begin
+          cleared = 1'b1;
+          possible = '{32'd0};
+        end
+        continue;
+      end
+      seen = holds_value(possible, steps[i].rdata);
+      if (!seen)
+        fail($sformatf("%s: returns %h, SCRATCH could hold only %p", where, steps[i].rdata, possible));
+      if (across) begin
+        cleared = 1'b1;
+        possible = '{32'd0};
+        if (steps[i].we) possible.push_back(steps[i].wdata);
+      end else if (steps[i].we) begin
+        possible = '{steps[i].wdata};
+      end else if (seen) begin
+        possible = '{steps[i].rdata};
+      end
+    end
+    if (!(released < steps[steps.size() - 1].raised))
+      fail("S4: the core reset did not end before the last access");
+    if (rp_ack_rises != rp_raised)
+      fail($sformatf("S4: %0d acknowledges for %0d requests", rp_ack_rises, rp_raised));
+    scratch_value = steps[steps.size() - 1].rdata;
+    if (writes) scratch_value = steps[steps.size() - 2].rdata;
+    scratch_either = 1'b0;
+    cycles(8);
+  endtask
+
+  // The core reset is asserted from the request edge of the first access
+  // to well past its acknowledge, for the shortest reset and up to 20 ns.
+  task automatic regport_core_reset_sweep();
+    real lengths [5] = '{2.0 * period_ns, 4.0 * period_ns, 9.0, 14.0, 20.0};
+    int  straddled = 0;
+    int  rounds = 0;
+    rp_raised = rp_ack_rises;
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 2; kind++) begin
+      /*verilator unroll_disable*/
+      for (int l = 0; l < 5; l++) begin
+        /*verilator unroll_disable*/
+        for (int step = 0; step < 16; step++) begin
+          regport_reset_round(kind == 1, 4.0 * step, lengths[l], straddled);
+          rounds++;
+        end
+      end
+    end
+    $display("S4: %0d rounds, %0d accesses straddled the core reset", rounds, straddled);
   endtask
 
   // =========================================================================
@@ -2465,6 +2861,7 @@ module vrf_tb;
     string name = "";
     void'($value$plusargs("test=%s", name));
     if (name == "lds") watchdog_cycles = 60000;
+    if (name == "regport") watchdog_cycles = 150000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     repeat (watchdog_cycles) @(posedge clk);
     $display("BENCH FAIL: watchdog after %0d cycles in test %s", watchdog_cycles, test_name);
