@@ -2259,7 +2259,7 @@ module vrf_tb;
     for (int phase = 0; phase < 4; phase++) begin
       $display("CASE S2 issue_stall: slice %0d, four loads for bank %0d behind busy queues, phase %0d",
                phase, phase, phase);
-      busy_queue_case(phase, phase, phase, 4, load_latency[phase], longest);
+      busy_queue_case(phase, phase, phase, 4, 0, load_latency[phase], longest);
     end
     $display("S2: longest wait in the load register %0d cycles", longest);
   endtask
@@ -2465,10 +2465,13 @@ module vrf_tb;
 
     longest = 0;
     /*verilator unroll_disable*/
-    for (int lead = 0; lead < 5; lead++) begin
-      $display("CASE S1 slice %0d: loads into bank 0 taken at edges %0d, %0d and %0d of an operation, write-backs at edges 1, 5 and 9",
-               lead % 4, 3 + lead, 5 + lead, 7 + lead);
-      busy_queue_case(lead % 4, 0, lead, 3, latency[lead % 4], longest);
+    for (int phase = 0; phase < 4; phase++) begin
+      /*verilator unroll_disable*/
+      for (int lead = 0; lead < 5; lead++) begin
+        $display("CASE S1 slice %0d: loads into bank 0 taken at edges %0d, %0d and %0d of an operation, write-backs at edges %0d, %0d and %0d",
+                 lead % 4, 3 + lead, 5 + lead, 7 + lead, 1 + phase, 5 + phase, 9 + phase);
+        busy_queue_case(lead % 4, 0, lead, 3, phase, latency[lead % 4], longest);
+      end
     end
     $display("S1: longest wait in the load register %0d cycles", longest);
   endtask
@@ -2480,13 +2483,13 @@ module vrf_tb;
   // Three-VGPR operations at the bus rate leave each bank one cycle in four,
   // and a whole register written back in every cycle sends each bank one
   // quarter in four cycles, so no queue empties while the two go on. The
-  // first quarter of every register goes to the loads' bank, one edge after
-  // each accept. Loads for that bank are taken two edges apart from edge 3 +
-  // offset of the fourth operation. A load waiting four cycles stalls issue
+  // loads' bank takes its quarter wb_phase + 1 edges after each accept. Loads
+  // for that bank are taken two edges apart from edge 3 + offset of the fourth
+  // operation. A load waiting four cycles stalls issue
   // until it drains, and the drain comes within 13 cycles of the edge that
   // took it. The load behind it is then taken on the next edge, because
   // ld_ready follows the empty load register, so that edge dates the drain.
-  task automatic busy_queue_case(int s, int bank, int offset, int loads, int latency, inout int longest);
+  task automatic busy_queue_case(int s, int bank, int offset, int loads, int wb_phase, int latency, inout int longest);
     int ops = 16;
     int start;
     int resumed;
@@ -2509,7 +2512,7 @@ module vrf_tb;
     /*verilator unroll_disable*/
     for (int k = 0; k < ops; k++) begin
       bit [2:0] w = 3'(3 + k / 8);
-      int       r = reg_index(w, 5'((bank - int'(w) + 8) % 4 + 4 * (k % 8)));
+      int       r = reg_index(w, 5'((bank - wb_phase - int'(w) + 12) % 4 + 4 * (k % 8)));
       push_wb_register(s, r, edge_n + 1 + 4 * k);
       written.push_back(r);
     end
