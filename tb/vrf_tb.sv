@@ -2463,14 +2463,33 @@ module vrf_tb;
     for (int s = 0; s < 4; s++)
       for (int b = 0; b < 4; b++) load_hold_case(s, b, latency[s]);
 
+    // Five loads, because the first only moves bank 0's write from edge 1 of
+    // each operation to edge 2. With a looser drain rule each further load
+    // then keeps one more entry filled, and at write-back phases 2 and 3 the
+    // fourth load takes the last entry ahead of a write-back.
     longest = 0;
     /*verilator unroll_disable*/
     for (int phase = 0; phase < 4; phase++) begin
       /*verilator unroll_disable*/
       for (int lead = 0; lead < 5; lead++) begin
-        $display("CASE S1 slice %0d: loads into bank 0 taken at edges %0d, %0d and %0d of an operation, write-backs at edges %0d, %0d and %0d",
-                 lead % 4, 3 + lead, 5 + lead, 7 + lead, 1 + phase, 5 + phase, 9 + phase);
-        busy_queue_case(lead % 4, 0, lead, 3, phase, latency[lead % 4], longest);
+        $display("CASE S1 slice %0d: five loads into bank 0 taken from edge %0d of an operation two edges apart, write-backs at edges %0d, %0d and %0d",
+                 lead % 4, 3 + lead, 1 + phase, 5 + phase, 9 + phase);
+        busy_queue_case(lead % 4, 0, lead, 5, phase, latency[lead % 4], longest);
+      end
+    end
+
+    // Registers that start at edge 0 or 3 of an operation and alternate
+    // quarter 3 and quarter 0 into bank 0 put two quarters into its queue
+    // between two of its write cycles. After one load has taken an entry the
+    // queue then holds all three, which is the depth that section 4.5 of the
+    // specification derives.
+    /*verilator unroll_disable*/
+    for (int first = 3; first <= 4; first++) begin
+      /*verilator unroll_disable*/
+      for (int lead = 0; lead < 5; lead++) begin
+        $display("CASE S1 slice %0d: five loads into bank 0 taken from edge %0d of an operation two edges apart, quarter 3 and the next quarter 0 into bank 0 at edges %0d and %0d",
+                 lead % 4, 3 + lead, (first + 3) % 4, (first + 3) % 4 + 1);
+        busy_queue_case(lead % 4, 0, lead, 5, 0, latency[lead % 4], longest, first, 1'b1);
       end
     end
     $display("S1: longest wait in the load register %0d cycles", longest);
@@ -2483,13 +2502,16 @@ module vrf_tb;
   // Three-VGPR operations at the bus rate leave each bank one cycle in four,
   // and a whole register written back in every cycle sends each bank one
   // quarter in four cycles, so no queue empties while the two go on. The
-  // loads' bank takes its quarter wb_phase + 1 edges after each accept. Loads
+  // loads' bank takes its quarter wb_phase + 1 edges after each accept, or
+  // with wb_burst quarter 3 and quarter 0 of alternate registers, the first
+  // register starting wb_first edges after the first accept. Loads
   // for that bank are taken two edges apart from edge 3 + offset of the fourth
   // operation. A load waiting four cycles stalls issue
   // until it drains, and the drain comes within 13 cycles of the edge that
   // took it. The load behind it is then taken on the next edge, because
   // ld_ready follows the empty load register, so that edge dates the drain.
-  task automatic busy_queue_case(int s, int bank, int offset, int loads, int wb_phase, int latency, inout int longest);
+  task automatic busy_queue_case(int s, int bank, int offset, int loads, int wb_phase, int latency, inout int longest,
+                                 input int wb_first = 1, input bit wb_burst = 1'b0);
     int ops = 16;
     int start;
     int resumed;
@@ -2509,10 +2531,12 @@ module vrf_tb;
     @(sampled);
     if (last_accept[s] != start) fail($sformatf("slice %0d: busy-queue case not accepted at edge %0d", s, start));
     accepts.push_back(edge_n);
+    cycles(wb_first - 1);
     /*verilator unroll_disable*/
     for (int k = 0; k < ops; k++) begin
       bit [2:0] w = 3'(3 + k / 8);
-      int       r = reg_index(w, 5'((bank - wb_phase - int'(w) + 12) % 4 + 4 * (k % 8)));
+      int       quarter = wb_burst ? 3 * (1 - k % 2) : wb_phase;
+      int       r = reg_index(w, 5'((bank - quarter - int'(w) + 12) % 4 + 4 * (k % 8)));
       push_wb_register(s, r, edge_n + 1 + 4 * k);
       written.push_back(r);
     end
