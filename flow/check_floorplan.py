@@ -15,6 +15,7 @@ UTILIZATION_TOLERANCE = 1.0
 CHANNEL_TOLERANCE = 0.6
 SLICE_GAP_LIMIT = 10.0
 SOUTH_EDGE_LIMIT = 10.0
+SPARE_SHARE = 2.5
 SPARE_REACH = 25.0
 SAMPLE_STEP = 2.0
 
@@ -131,7 +132,9 @@ def main():
     # logic can stand, to the nearest group. Points inside the SRAMs and their
     # keep-outs hold no logic and are reported but not held to the limit.
     share = 100 * facts["spare_area"] / facts["cell_area"]
-    checks.judge("spare share", share >= float(env["SPARE_SHARE"]),
+    # The flow places more than the specification's share, because the
+    # clock tree and hold repair add cells afterwards.
+    checks.judge("spare share", share >= SPARE_SHARE,
                  f"{share:.2f}% of the cell area in {len(facts['spares'])} groups")
     blocks = [m for m in facts["macros"] if m["master"] == env.get("BLOCK_MASTER")]
     rows_reach = 0.0

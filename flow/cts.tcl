@@ -19,13 +19,15 @@ buffer_ports -inputs -outputs
 
 # A test-mode input is held by case analysis in every mode, which keeps the
 # port buffers and repairs off its net. The hold is lifted while its net is
-# repaired, and the constraints are read again after the tree.
+# repaired, and the constraints are read again after the tree. No later
+# stage repairs these nets, and routed scan_en slews came out up to 9% over
+# the estimate, so this repair keeps a margin.
 if {[llength $::env(TEST_MODE_PORTS)] > 0} {
   foreach name $::env(TEST_MODE_PORTS) {
     unset_case_analysis [get_ports $name]
   }
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin 20
 }
 detailed_placement
 
@@ -128,6 +130,91 @@ detailed_placement
 global_connect
 
 # ---------------------------------------------------------------------------
+# Clock arrival at the hardened blocks
+# ---------------------------------------------------------------------------
+
+# The registers at a slice's ports sit the slice's own latency below its
+# clock pin, and must arrive within 30 ps of the top's mean. The tree
+# builder sees only the pin. Where the farthest port register lies more
+# than 25 ps from the mean, tree buffers are put in front of the slice
+# clock pin one at a time, each kept only if it brings that register
+# closer. A buffer costs hold buffers on every slice input, so a slice
+# within the bound is left alone.
+if {$::env(BLOCK_CLOCK) ne ""} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_clock_wires
+  estimate_parasitics -placement
+
+  set in [open $::env(BLOCK_CLOCK)]
+  set block_latency ""
+  while {[gets $in line] >= 0} {
+    if {[lindex $line 0] eq "slow"} { lassign $line corner block_latency block_lowest block_highest }
+  }
+  close $in
+  if {$block_latency eq ""} {
+    error "no slow-corner latency in $::env(BLOCK_CLOCK)"
+  }
+
+  proc rise_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+  }
+
+  # farthest port register from the top's mean, for the pin's arrival
+  proc farthest {arrival} {
+    set low [expr {$arrival + $::block_lowest - $::top_mean}]
+    set high [expr {$arrival + $::block_highest - $::top_mean}]
+    return [expr {abs($low) > abs($high) ? $low : $high}]
+  }
+
+  set top_mean [mean_clock_arrival clk slow]
+  set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(BLOCK_MASTER)} { continue }
+    set name [$inst getName]
+    set pin [get_pins $name/$::env(SPARE_CLOCK)]
+    set iterm [$inst findITerm $::env(SPARE_CLOCK)]
+    lassign [$iterm getAvgXY] found x y
+    set worst [farthest [rise_arrival $pin]]
+    set start $worst
+    set added 0
+    while {$worst < -25.0 && $added < 4} {
+      set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_delay_$added]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set delayed [odb::dbNet_create $block ${name}_clock_delay_$added]
+      $delayed setSigType CLOCK
+      set feed [$iterm getNet]
+      [$buffer findITerm A] connect $feed
+      $iterm disconnect
+      [$buffer findITerm Y] connect $delayed
+      $iterm connect $delayed
+      estimate_parasitics -placement
+      set next [farthest [rise_arrival $pin]]
+      if {abs($next) >= abs($worst)} {
+        $iterm disconnect
+        $iterm connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delayed
+        estimate_parasitics -placement
+        break
+      }
+      set worst $next
+      incr added
+    }
+    puts [format "%s: farthest port register %+.1f ps from the top's mean %.1f ps, %+.1f ps after %d clock buffers" \
+      $name $start $top_mean $worst $added]
+  }
+  detailed_placement
+  global_connect
+}
+
+# ---------------------------------------------------------------------------
 # Scan chains by leaf clock net
 # ---------------------------------------------------------------------------
 
@@ -136,28 +223,6 @@ global_connect
 # chain the flops are therefore regrouped by leaf net, in the order in which
 # the chain first reaches each leaf, and each group is walked nearest flop
 # first. The first and last flop of a chain stay.
-proc next_flop {net} {
-  set front [list $net]
-  while {[llength $front] > 0} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} { continue }
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          return $inst
-        }
-        if {[is_repeater [$inst getMaster]]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} { lappend next [$output getNet] }
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return ""
-}
 
 set hops_before 0
 set hops_after 0

@@ -69,9 +69,9 @@ vrf_slice_VIEW_LIBS_ff            := $(vrf_slice_FAST_LIB_FILES)
 vrf_slice_GDS_CELLS               := $(CELL_GDS)
 
 # floorplan
-vrf_slice_CORE_UTILIZATION        := 44
+vrf_slice_CORE_UTILIZATION        := 48
 vrf_slice_CORE_ASPECT             := 0.813
-vrf_slice_SPARE_SHARE             := 2.5
+vrf_slice_SPARE_SHARE             := 3.3
 vrf_slice_CORE_MARGIN             := 1.08
 vrf_slice_MACRO_MASTER            := fakeram_256x128
 vrf_slice_MACRO_CHANNEL           := 8.0
@@ -93,6 +93,7 @@ vrf_slice_TAP_DISTANCE            := 25
 # spare cells
 vrf_slice_SPARE_PITCH             := 24
 vrf_slice_SPARE_CLOCK             := clk
+vrf_slice_SPARE_CELLS             := SDFHx1 NAND2x1 NOR2x1 NAND4xp75 NOR4xp75 INVx1 INVx1 AOI22x1 OAI22x1 TIELOx1
 
 # scan
 vrf_slice_SCAN_CHAINS             := clk:0,1,2,3,4,5,6,7
@@ -100,6 +101,7 @@ vrf_slice_SCAN_CHAINS             := clk:0,1,2,3,4,5,6,7
 # placement
 vrf_slice_PLACE_DENSITY           := 0.62
 vrf_slice_SCAN_ENABLE_FANOUT      := 24
+vrf_slice_TEST_MODE_PORTS         := scan_en
 
 # ---------------------------------------------------------------------------
 # Top
@@ -110,6 +112,9 @@ vrf_top_MACRO_LEFS                := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(B
 vrf_top_LIB_FILES                 := $(SS_LIBS) $(LIB_DIR)/fakeram7_256x32.lib $(BUILD)/vrf_slice/final/vrf_slice_ss.lib
 vrf_top_FAST_LIB_FILES            := $(FF_LIBS) $(LIB_DIR)/fakeram7_256x32.lib $(BUILD)/vrf_slice/final/vrf_slice_ff.lib
 vrf_top_GDS_CELLS                 := $(CELL_GDS) $(BUILD)/vrf_slice/final/vrf_slice.gds
+
+# clock tree
+vrf_top_BLOCK_CLOCK               := $(BUILD)/vrf_slice/final/vrf_slice.clock
 
 # floorplan
 vrf_top_DIE_ASPECT                := 3.0
@@ -132,9 +137,12 @@ vrf_top_PDN_TCL                   := $(FLOW_DIR)/grid_top.tcl
 vrf_top_TAP_DISTANCE              := 25
 
 # spare cells
+# The reach, not the share, sets the number of groups over the sparse top,
+# so its groups are smaller than the slice's.
 vrf_top_SPARE_SHARE               := 2.5
-vrf_top_SPARE_PITCH               := 24
+vrf_top_SPARE_PITCH               := 23
 vrf_top_SPARE_CLOCK               := clk
+vrf_top_SPARE_CELLS               := SDFHx1 NAND2x1 NOR2x1 AOI22x1 INVx1 TIELOx1
 
 # scan
 vrf_top_SCAN_CHAINS               := clk:32,33,34 reg_clk:35
@@ -142,7 +150,7 @@ vrf_top_SCAN_CHAINS               := clk:32,33,34 reg_clk:35
 # placement
 vrf_top_PLACE_DENSITY             := 0.55
 vrf_top_SCAN_ENABLE_FANOUT        := 24
-vrf_top_TEST_MODE_PORTS           := scan_mode
+vrf_top_TEST_MODE_PORTS           := scan_mode scan_en
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -151,8 +159,8 @@ LAYOUT_SETTINGS := NETLIST SDC_FILES MACRO_LEFS LIB_FILES CORE_UTILIZATION CORE_
   SPARE_SHARE CORE_MARGIN MACRO_MASTER MACRO_CHANNEL MACRO_HALO SOUTH_SHARE PIN_LAYER_NS \
   PIN_LAYER_EW MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PDN_TCL TAP_DISTANCE \
   SCAN_CHAINS PLACE_DENSITY SCAN_ENABLE_FANOUT DIE_ASPECT SLICE_GAP PORT_BAND BLOCK_MASTER \
-  SPARE_PITCH SPARE_CLOCK READ_PIN_SPAN CHANNEL_MOUTH CHANNEL_DENSITY FAST_LIB_FILES \
-  TEST_MODE_PORTS
+  SPARE_PITCH SPARE_CLOCK SPARE_CELLS READ_PIN_SPAN CHANNEL_MOUTH CHANNEL_DENSITY FAST_LIB_FILES \
+  TEST_MODE_PORTS BLOCK_CLOCK
 
 # Settings that each stage reads, beside those that every stage reads
 COMMON_SETTINGS    := NETLIST SDC_FILES MACRO_LEFS LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
@@ -163,9 +171,9 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT SPARE_SHARE CORE_MARGIN MACRO
                       CHANNEL_DENSITY
 PDN_SETTINGS       := PDN_TCL TAP_DISTANCE MACRO_HALO
 PLACE_SETTINGS     := PLACE_DENSITY
-STITCH_SETTINGS    := SCAN_CHAINS SCAN_ENABLE_FANOUT SPARE_SHARE SPARE_PITCH SPARE_CLOCK \
+STITCH_SETTINGS    := SCAN_CHAINS SCAN_ENABLE_FANOUT SPARE_SHARE SPARE_PITCH SPARE_CLOCK SPARE_CELLS \
                       MACRO_HALO BLOCK_MASTER
-TREE_SETTINGS      := FAST_LIB_FILES TEST_MODE_PORTS CTS_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER MACRO_CLOCK_PIN \
+TREE_SETTINGS      := FAST_LIB_FILES TEST_MODE_PORTS BLOCK_CLOCK CTS_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER MACRO_CLOCK_PIN \
                       SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS     := FAST_LIB_FILES CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
                       HOLD_BUFFER_PERCENT ROUTING_ADJUSTMENT \
@@ -183,7 +191,7 @@ TREE_STAGES        := 8_cts 9_groute 10_droute 11_eco 12_finish
 # Environment of one level's stage: $(call stage_env,LEVEL,STAGE)
 stage_env = $(foreach v,$(LAYOUT_SETTINGS),$(v)='$($(1)_$(v))') DESIGN=$(1) \
   PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) LAYOUT_DIR=$(BUILD)/$(1)/layout \
-  FINAL_DIR=$(BUILD)/$(1)/final THREADS=$(PLACE_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  FINAL_DIR=$(BUILD)/$(1)/final THREADS=$(PLACE_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' OPENROAD=$(OPENROAD) \
   $(foreach v,$(GLOBAL_SETTINGS),$(v)='$($(v))') \
   $(if $(filter $(2),$(TREE_STAGES)),CORNERS='slow fast') \
   $(if $(filter 13_view_%,$(2)),VIEW_CORNER=$(2:13_view_%=%) VIEW_LIB_FILES='$($(1)_VIEW_LIBS_$(2:13_view_%=%))')
@@ -196,7 +204,7 @@ stage_env = $(foreach v,$(LAYOUT_SETTINGS),$(v)='$($(1)_$(v))') DESIGN=$(1) \
 define stage
 $(BUILD)/$(1)/layout/$(2).sig: FORCE | $(4)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/$(3) $(4) 2> /dev/null; \
+	@{ sha256sum $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/$(3) $(4) 2> /dev/null; \
 	   echo "$(foreach v,$(COMMON_SETTINGS) $(filter-out $(GLOBAL_SETTINGS),$(5)),$(v)='$($(1)_$(v))') \
 	     $(foreach v,$(filter $(GLOBAL_SETTINGS),$(5)),$(v)='$($(v))') $(DONT_USE_CELLS) $(PLACE_THREADS)"; \
 	 } | sha256sum > $$@.new
@@ -224,14 +232,15 @@ $(call stage,$(1),5_stitch,stitch.tcl,$(BUILD)/$(1)/layout/4_gplace.odb $(FLOW_D
 $(call stage,$(1),6_check,check.tcl,$(BUILD)/$(1)/layout/5_stitch.odb $(FLOW_DIR)/scan_trace.tcl \
   $(FLOW_DIR)/check_floorplan.py $(BUILD)/$(1)/layout/1_floorplan.odb signoff/$(1).limits.toml,$(LAYOUT_SETTINGS),rpt)
 
-$(call stage,$(1),8_cts,cts.tcl,$(BUILD)/$(1)/layout/5_stitch.odb \
-  $(filter $(BUILD)/%,$($(1)_FAST_LIB_FILES)),$(TREE_SETTINGS))
+$(call stage,$(1),8_cts,cts.tcl,$(BUILD)/$(1)/layout/5_stitch.odb $(FLOW_DIR)/scan_trace.tcl \
+  $(filter $(BUILD)/%,$($(1)_FAST_LIB_FILES)) $($(1)_BLOCK_CLOCK),$(TREE_SETTINGS))
 $(call stage,$(1),9_groute,groute.tcl,$(BUILD)/$(1)/layout/8_cts.odb,$(ROUTE_SETTINGS))
 $(call stage,$(1),10_droute,droute.tcl,$(BUILD)/$(1)/layout/9_groute.odb,$(ROUTE_SETTINGS))
 $(call stage,$(1),11_eco,eco.tcl,$(BUILD)/$(1)/layout/10_droute.odb,$(ROUTE_SETTINGS))
 $(call stage,$(1),12_finish,finish.tcl,$(BUILD)/$(1)/layout/11_eco.odb,$(FINISH_SETTINGS))
 
-$(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/layout/12_finish.odb
+$(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).lef \
+  $(if $($(1)_BLOCK_MASTER),,$(BUILD)/$(1)/final/$(1).clock): $(BUILD)/$(1)/layout/12_finish.odb
 	@test -s $$@
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $(FLOW_DIR)/gds.py $(filter $(BUILD)/%,$($(1)_GDS_CELLS))

@@ -72,3 +72,27 @@ proc source_inst {net} {
   }
   return ""
 }
+
+# Next scan flop from a net, through buffers and inverters
+proc next_flop {net} {
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $inst
+        }
+        if {[is_repeater [$inst getMaster]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend next [$output getNet] }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}

@@ -108,9 +108,21 @@ proc set_clock_wires {} {
 # Extracted wires reach the timer only through a SPEF, read for each corner
 # of the session. The budgets' reference register is then found again on
 # the extracted tree, as the one picked at load time was on the estimate.
+#
+# The router's own extraction gave clock nets 12% to 16% less capacitance
+# than sign-off's and the top's tree 25 ps less latency at SS, which hid
+# hold misses at the top's ports. Wires are therefore extracted by
+# OpenROAD from the stage's DEF, with the kit's cut resistances, as
+# sign-off extracts them.
 proc extract_wires {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  file delete -force $spef
+  write_def $spef.def
+  exec env EXTRACT_DEF=$spef.def EXTRACT_SPEF=$spef $::env(OPENROAD) -exit -no_init \
+    -log $spef.log $::env(FLOW_DIR)/extract.tcl > /dev/null 2>@1
+  file delete $spef.def
+  if {![file exists $spef]} {
+    error "extraction wrote no $spef (see $spef.log)"
+  }
   if {[info exists ::env(VIEW_LIB_FILES)]} {
     read_spef $spef
   } else {

@@ -17,7 +17,7 @@ set dbu [$block getDefUnits]
 # other flop. The share is taken with a tenth to spare, because the repairs
 # that follow add cells.
 set db [ord::get_db]
-set spare_kinds {SDFHx1 NAND2x1 NOR2x1 NAND4xp75 NOR4xp75 INVx1 INVx1 AOI22x1 OAI22x1 TIELOx1}
+set spare_kinds $::env(SPARE_CELLS)
 set group_area 0.0
 foreach kind $spare_kinds {
   set master [$db findMaster ${kind}_ASAP7_75t_L]
