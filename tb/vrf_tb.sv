@@ -204,6 +204,16 @@ module vrf_tb;
     return !reg_rst_n && !scan_mode;
   endfunction
 
+  // core reset edges for the trace
+  bit core_reset_traced = 1'b1;
+
+  always @(rst_n or scan_mode) begin
+    if (core_in_reset() != core_reset_traced) begin
+      core_reset_traced = core_in_reset();
+      if (trace_on) $display("TRACE %0d RST %0d", edge_n, !core_reset_traced);
+    end
+  end
+
   // =========================================================================
   // Operation fields
   // =========================================================================
