@@ -12,6 +12,7 @@ and compares every output event.
 """
 
 import argparse
+import math
 import sys
 from collections import deque
 
@@ -21,6 +22,7 @@ ID_VALUE = 0x5652_4630
 SCRATCH = 0x04
 MAPPED = set(range(0x00, 0x24, 4))
 NONE, VGPR, LDS, SCALAR = range(4)
+PERIOD_NS = 0.938
 
 
 def field(value, low, width):
@@ -42,6 +44,7 @@ class Operation:
         self.vgprs = [field(op, 35 + 7 * k, 5) for k in range(3)]
         self.allowed = [[set() for _ in range(4)] for _ in range(3)]
         self.lds_allowed = set()
+        self.lds_any = False
         self.lds_seen = None
         self.quarters = set()
 
@@ -65,15 +68,30 @@ class Request:
 
 
 class VrfModel:
-    def __init__(self):
+    def __init__(self, period_ns=PERIOD_NS):
         self.vgpr = {}
         self.lds = {}
         self.requests = deque()
         self.pending = [deque() for _ in range(4)]
         self.finished = []
-        self.scratch = 0
         self.mismatches = []
-        self.checked = {"quarters": 0, "requests": 0, "register reads": 0}
+        self.checked = {"quarters": 0, "requests": 0, "register reads": 0, "core resets": 0}
+
+        # register port across a core reset
+        self.scratch = {0}
+        self.scratch_before = set()
+        self.in_reset = False
+        self.reset_seen = False
+        self.straddle_open = False
+        self.straddle_end = None
+
+        # An access in flight when rst_n falls may have been done before the
+        # reset and be done again after it. Its acknowledge is seen at the
+        # latest when the repeat has passed the reset synchronizer (2 clk
+        # edges), the access (1 edge), the acknowledge synchronizer and the
+        # acknowledge register (up to 30 ns), and the bench's sampling on the
+        # falling edge of reg_clk (5 ns), counted from the release.
+        self.straddle_edges = 3 + math.ceil(35.0 / period_ns) + 1
 
     def mismatch(self, edge, text):
         self.mismatches.append(f"edge {edge}: {text}")
@@ -88,7 +106,7 @@ class VrfModel:
         for operation in self.pending[s]:
             if 1 <= edge - operation.edge <= WB_FREE_LAST:
                 for k in range(3):
-                    if operation.reads(k) == reg:
+                    if operation.reads(k) == reg and operation.allowed[k][quarter] is not None:
                         operation.allowed[k][quarter].add(data)
 
     def issue(self, edge, s, op):
@@ -96,11 +114,20 @@ class VrfModel:
         for k in range(3):
             reg = operation.reads(k)
             for q in range(4):
-                if reg is not None and (s, reg, q) in self.vgpr:
-                    operation.allowed[k][q].add(self.vgpr[s, reg, q])
+                if reg is None:
+                    continue
+                if (s, reg, q) in self.vgpr or self.reset_seen:
+                    value = self.vgpr.get((s, reg, q))
+                    if value is None:
+                        operation.allowed[k][q] = None
+                    else:
+                        operation.allowed[k][q].add(value)
         if LDS in operation.kinds:
             address = operation.imm & 0xFFF
-            operation.lds_allowed.add(self.lds.get(address))
+            if address in self.lds:
+                operation.lds_allowed.add(self.lds[address])
+            elif self.reset_seen:
+                operation.lds_any = True
             for request in self.requests:
                 if request.store and address in request.stored():
                     operation.lds_allowed.add(request.stored()[address])
@@ -117,7 +144,11 @@ class VrfModel:
         else:
             for i in range(8):
                 if lane_en >> i & 1:
-                    request.data |= self.lds.get(field(addr, 12 * i, 12), 0) << (32 * i)
+                    address = field(addr, 12 * i, 12)
+                    if address not in self.lds and self.reset_seen:
+                        request.data = None
+                        break
+                    request.data |= self.lds.get(address, 0) << (32 * i)
         self.requests.append(request)
 
     def done(self, edge):
@@ -140,16 +171,54 @@ class VrfModel:
                 operation.lds_allowed.add(request.stored()[address])
         self.lds.update(request.stored())
 
+    def core_reset(self, edge, asserted):
+        if asserted and not self.in_reset:
+            self.checked["core resets"] += 1
+            self.in_reset = True
+            self.reset_seen = True
+
+            # everything in flight is discarded
+            self.vgpr.clear()
+            self.lds.clear()
+            self.requests.clear()
+            for queue in self.pending:
+                self.finished.extend(operation for operation in queue if len(operation.quarters) == 4)
+                queue.clear()
+
+            self.scratch_before |= self.scratch
+            self.scratch = {0}
+            self.straddle_open = True
+            self.straddle_end = None
+        elif not asserted and self.in_reset:
+            self.in_reset = False
+            self.straddle_end = edge + self.straddle_edges
+
     def register(self, edge, write, address, wdata, rdata):
+        # Only the first access acknowledged after rst_n fell can straddle
+        # the reset, because every later one was requested after that.
+        straddle = self.straddle_open and (self.straddle_end is None or edge <= self.straddle_end)
+        before = self.scratch_before if straddle else set()
+        self.straddle_open = False
+        self.scratch_before = set()
+
         if write:
             if address == SCRATCH:
-                self.scratch = wdata
+                self.scratch = {wdata, 0} if straddle else {wdata}
             return
         self.checked["register reads"] += 1
+        if address == SCRATCH:
+            allowed = self.scratch | before
+            if rdata not in allowed:
+                values = ", ".join(f"{value:08x}" for value in sorted(allowed))
+                self.mismatch(edge, f"register 04 reads {rdata:08x}, expected one of {values}")
+                return
+            after = {rdata} & self.scratch
+            if rdata in before:
+                after |= self.scratch
+            self.scratch = after
+            return
         if address == 0x00:
             expected = ID_VALUE
-        elif address == SCRATCH:
-            expected = self.scratch
         elif address not in MAPPED and address != 0x20:
             expected = 0
         else:
@@ -178,7 +247,7 @@ class VrfModel:
             if operation.lds_seen is None:
                 k = max(k for k in range(3) if operation.kinds[k] in (LDS, SCALAR))
                 operation.lds_seen = data[k] & 0xFFFF_FFFF
-                if operation.lds_seen not in operation.lds_allowed:
+                if not operation.lds_any and operation.lds_seen not in operation.lds_allowed:
                     self.mismatch(edge, f"{where}: LDS-direct value {operation.lds_seen:08x} not allowed")
             value = operation.lds_seen
         for k in range(3):
@@ -186,7 +255,8 @@ class VrfModel:
             if kind == NONE:
                 good = data[k] == 0
             elif kind == VGPR:
-                good = data[k] in operation.allowed[k][q]
+                allowed = operation.allowed[k][q]
+                good = allowed is None or data[k] in allowed
             else:
                 good = data[k] == broadcast(value)
             if not good:
@@ -202,9 +272,9 @@ class VrfModel:
                 self.finished.append(operation)
 
 
-def replay(lines, flip_opnd=None):
+def replay(lines, flip_opnd=None, period_ns=PERIOD_NS):
     """Replay traced transfers edge by edge and return the model."""
-    model = VrfModel()
+    model = VrfModel(period_ns)
     events = {}
     opnd_count = 0
     for line in lines:
@@ -242,9 +312,17 @@ def replay(lines, flip_opnd=None):
             elif kind == "OPND":
                 data = [int(word, 16) for word in args[2:5]]
                 model.operand(edge, int(args[0]), int(args[1], 16), data)
-            elif kind == "RP":
-                model.register(edge, args[0] == "1", int(args[1], 16), int(args[2], 16), int(args[3], 16))
+
+        # The bench traces no core transfer once rst_n is low, so a reset
+        # comes after the transfers of its edge. It also goes ahead of an
+        # acknowledge on that edge, which allows the wider set of values.
+        for kind, args in step:
+            if kind == "RST":
+                model.core_reset(edge, args[0] == "0")
         model.retire(edge)
+        for kind, args in step:
+            if kind == "RP":
+                model.register(edge, args[0] == "1", int(args[1], 16), int(args[2], 16), int(args[3], 16))
     if model.requests:
         model.mismatch(max(events), f"{len(model.requests)} requests never completed")
     return model
@@ -255,9 +333,11 @@ def main():
     parser.add_argument("trace", help="testbench output of a run with +trace")
     parser.add_argument("--flip-opnd", type=int, metavar="N",
                         help="flip one data bit of the Nth operand event before replaying")
+    parser.add_argument("--period-ns", type=float, default=PERIOD_NS,
+                        help="clk period of the traced run (+period_ns)")
     options = parser.parse_args()
     with open(options.trace) as handle:
-        model = replay(handle, options.flip_opnd)
+        model = replay(handle, options.flip_opnd, options.period_ns)
     for text in model.mismatches[:10]:
         print("MISMATCH", text)
     counts = ", ".join(f"{number} {name}" for name, number in model.checked.items())

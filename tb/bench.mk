@@ -49,12 +49,30 @@ bench-sim:
 	  printf "%-28s %s\n" "$$run" "$$result"; \
 	done; exit $$status
 
-# The reference model replays one traced run and must also reject the same
-# trace with one operand bit flipped.
+# The reference model replays two traced runs. Each must be rejected once it
+# is altered: the random run with one operand bit flipped, and the register
+# port run with one SCRATCH read changed to a value that is neither the
+# written value nor 0. That read is the first one to find a write lost to a
+# core reset, so the model accepts 0 there and nothing else but the write.
+REFCHECK_RESET_RUN := +test=regport
+REFCHECK_BAD_VALUE := 0badc0de
+
 refcheck: $(BENCH_BIN)
 	$(BENCH_BIN) $(REFCHECK_RUN) +trace +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/trace.log 2>&1
 	grep -v '^- ' $(BENCH_DIR)/trace.log | tail -1 | grep -qx "BENCH PASS"
-	$(PYTHON) model/vrf_model.py $(BENCH_DIR)/trace.log
-	$(PYTHON) model/vrf_model.py --flip-opnd 100 $(BENCH_DIR)/trace.log > $(BENCH_DIR)/refcheck_bad.log 2>&1; \
+	$(PYTHON) model/vrf_model.py --period-ns $(PERIOD_NS) $(BENCH_DIR)/trace.log
+	$(PYTHON) model/vrf_model.py --period-ns $(PERIOD_NS) --flip-opnd 100 $(BENCH_DIR)/trace.log > $(BENCH_DIR)/refcheck_bad.log 2>&1; \
 	  test $$? -eq 1 && grep -q MISMATCH $(BENCH_DIR)/refcheck_bad.log
-	@echo "refcheck: model agrees with the bench and rejects the altered trace"
+
+	$(BENCH_BIN) $(REFCHECK_RESET_RUN) +trace +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/trace_reset.log 2>&1
+	grep -v '^- ' $(BENCH_DIR)/trace_reset.log | tail -1 | grep -qx "BENCH PASS"
+	grep -q '^TRACE [0-9]* RST 0$$' $(BENCH_DIR)/trace_reset.log
+	$(PYTHON) model/vrf_model.py --period-ns $(PERIOD_NS) $(BENCH_DIR)/trace_reset.log
+	awk '/ RST 0$$/ { reset = 1 } \
+	  / RP / && reset { armed = !done && $$4 == 1 && $$5 == "04"; reset = 0 } \
+	  / RP / && armed && $$4 == 0 && $$5 == "04" { if ($$7 == "00000000") { $$7 = "$(REFCHECK_BAD_VALUE)"; done = 1 } armed = 0 } \
+	  { print }' $(BENCH_DIR)/trace_reset.log > $(BENCH_DIR)/trace_reset_bad.log
+	test $$(grep -c ' RP 0 04 00000000 $(REFCHECK_BAD_VALUE)$$' $(BENCH_DIR)/trace_reset_bad.log) -eq 1
+	$(PYTHON) model/vrf_model.py --period-ns $(PERIOD_NS) $(BENCH_DIR)/trace_reset_bad.log > $(BENCH_DIR)/refcheck_reset_bad.log 2>&1; \
+	  test $$? -eq 1 && grep -q 'MISMATCH.* register 04 reads $(REFCHECK_BAD_VALUE)' $(BENCH_DIR)/refcheck_reset_bad.log
+	@echo "refcheck: model agrees with both runs and rejects both altered traces"
