@@ -90,7 +90,8 @@ class VrfModel:
         # latest when the repeat has passed the reset synchronizer (2 clk
         # edges), the access (1 edge), the acknowledge synchronizer and the
         # acknowledge register (up to 30 ns), and the bench's sampling on the
-        # falling edge of reg_clk (5 ns), counted from the release.
+        # falling edge of reg_clk (5 ns), counted from the release. One more
+        # edge covers a trace line printed as the edge count steps.
         self.straddle_edges = 3 + math.ceil(35.0 / period_ns) + 1
 
     def mismatch(self, edge, text):
