@@ -18,7 +18,9 @@ plan, and the fixed design is the one given in "VRF and LDS operand block:
 specification". Later changes to the architecture, such as the arbiter
 change of stepping A1, get the same review. The findings made since the
 review, by the Murphi models and by the layout and bench runs, are listed
-with the review's own in section 2.
+with the review's own in section 2. Cases S1 to S4 come from a second review
+of the plan, made by reading it against the requirements. Each was turned
+into a directed bench case or a sign-off item and run on the design.
 
 2. Findings
 ===========
@@ -212,6 +214,68 @@ current RTL unless the entry says otherwise.
        write-backs (F1).
      - Bench run workload at its listed seed only. The other seeds are not
        in the run list.
+
+   * - S1
+     - Three-source operations accepted every four edges let bank 0 write
+       only at edges 2, 6 and 10. Write-backs for the bank arrive at edges
+       1, 5 and 9, and three loads enter its queue at edges 3, 5 and 7, each
+       finding room. The write-back at edge 9 finds the queue full and is
+       lost, and no load has waited long enough to raise issue_stall.
+     - serious
+     - Already handled by F1: a load leaves the load register only for an
+       empty queue with no write-back to that bank in the input register,
+       so two entries stay free for write-backs. A waiting load relies on
+       issue_stall (F3).
+     - Bench run queue (case S1: five loads into bank 0 at write-back
+       phases 0 to 3 and load leads 0 to 4, and bursts that put quarter 3
+       and the next quarter 0 into bank 0 between two of its writes) passes,
+       longest load wait 13 cycles. The case fails with the drain rule
+       loosened to any queue with room, with or without counting the
+       waiting write-back, and with two-entry queues.
+   * - S2
+     - All four slices accept LDS-direct operations at edges 0, 4, 8 and
+       so on, reading different rows of LDS bank 0, so the bank is read on
+       every edge. A hold that lowers issue_ready for one cycle lands in a
+       cycle in which ready is already low, frees no bank cycle, and a
+       vector-memory lane waits forever. A one-cycle issue_stall has the
+       same fault.
+     - serious
+     - Already handled: the LDS hold stays raised until the request's last
+       lane is served (specification, section 5.4), and issue_stall is
+       held while the load waits (F3).
+     - Bench run vmem (case S2: a store lane and a load lane to dword 0x000
+       at every phase of the issue cadence, and four loads behind busy
+       queues) passes. Stores finish 12 to 15 edges after acceptance and
+       loads 14 to 17, within the bound. With the hold made a one-cycle
+       pulse, or issue_stall a pulse, the case fails.
+   * - S3
+     - The top's IR-drop run counts only the LDS macros at 2.5 mW each. The
+       slices' SRAMs alone take 4 x 8 x 7 mW, and the top's grid carries
+       all of the slices' current, so both levels could pass while the real
+       drop is several times larger.
+     - serious
+     - Already handled by the sign-off configuration: each hardened slice
+       counts in the top's power and IR-drop runs with the power of its own
+       whole run (103.8 mW, its eight SRAMs at 7 mW each included), drawn
+       at its supply pins.
+     - Sign-off ir and power of the top (section 2 of the run records for
+       the top).
+   * - S4
+     - A core reset alone, asserted just after the read's acknowledge
+       enters the synchronizer and released about 20 ns later, makes the
+       core serve the request again. The stale acknowledge then answers the
+       host's next read, which returns the data of the old address.
+     - serious
+     - Already handled: the registered request falls at the reg_clk edge at
+       which the synchronized acknowledge is seen, and the core's
+       acknowledge follows the synchronized request, so a repeated access
+       can only take place while the request that it belongs to is still
+       pending. The interface now states what a core reset does to an
+       access in flight (section 2).
+     - Bench run regport (case S4: the core reset swept every 4 ns over two
+       reg_clk periods, reads and writes, reset lengths from 2 clk cycles to
+       20 ns) passes. With the request and acknowledge taken straight from
+       the pins and the synchronizer, the case fails.
 
 3. Checked without a failing case
 =================================

@@ -43,9 +43,22 @@ While the core domain is in reset:
   ``vmem_done`` is low.
 * Write-backs, load returns and LDS-direct reads in flight are discarded.
   Queued write-backs that had not reached the banks are lost.
-* The register port gives no acknowledge. A request that is pending when the
-  core reset ends is served normally afterwards.
+* The register port starts no access. A request that is pending when the
+  core reset ends is served normally afterwards, and its own data is
+  returned (a read gives the value of its own address).
 * The counters, the scratch register and the status flag are cleared.
+
+An access that the core domain completed before ``rst_n`` fell is still
+acknowledged, and ``rp_ack`` can then rise while the core reset is asserted,
+up to 20 ns plus one ``clk`` period after ``rst_n`` falls (the acknowledge
+crosses two synchronizer flops and the acknowledge register). If the core
+reset arrives after the core domain has done an access but before the
+synchronized request has fallen, the access is done again after the reset.
+The host still sees one acknowledge for it. A repeated read returns the
+value after the reset, and a repeated write leaves SCRATCH at the written
+value, whereas a write that is not repeated leaves SCRATCH cleared by the
+reset. A new request is never answered with the acknowledge or data of an
+earlier one.
 
 ``issue_ready``, ``vmem_ready``, ``opnd_valid`` and ``vmem_done`` are low from
 the third ``clk`` edge after ``rst_n`` falls at the latest. The register port

@@ -846,9 +846,15 @@ same testbench, and an ECO script on the A0 routed database.
 
 The reference model is written from this specification and the interface.
 It predicts every operand quarter, every vmem_done pulse and every register
-read, and it accepts either result inside an order-free window. The model
-replays a traced random run of the testbench, agrees with it, and rejects the
-same trace with one operand bit changed.
+read except the counters, and it accepts either result inside an order-free
+window. A core reset drops the transfers in flight, and a register or LDS
+dword is then accepted with any value until it is written again. SCRATCH
+reads 0 after a core reset, or also the written value after a write
+acknowledged between the assertion of the reset and 3 clk cycles plus 35 ns
+after its release. The model replays the traced random run at seed 1 and the
+regport run, whose core resets are swept across register-port accesses, and
+it rejects each trace once it is altered (an operand bit changed, or a
+SCRATCH read after a core reset changed to neither the written value nor 0).
 
 11.2 Murphi models
 ------------------
@@ -953,8 +959,8 @@ The LDS arbitration model leaves out the following:
 -------------------
 
 The self-checking testbench drives vrf_top and checks every output against the
-reference model. Its nine runs pass in Verilator and in
-the simulator, in 4.6 s of simulation. The runs are as follows.
+reference model. Its ten runs pass in Verilator and in
+the simulator, in about 7 s of simulation. The runs are as follows.
 
 =============== ===========================================================================
 Run             Cases
@@ -964,7 +970,8 @@ workload        1,000 three-source operations per slice with write-backs, the th
 random          random operations, write-backs, loads, stores and register accesses, at
                 seeds 1 and 2
 core_reset      core reset alone in mid-traffic with write-backs in every cycle through
-                the release, and scan-mode resets
+                the release, and rst_n and reg_rst_n asserted in mid-traffic with
+                scan_mode at 1, which must disturb nothing
 reg_reset       register-port reset alone in mid-traffic
 bank            the write-back pair with a three-way conflict and a load return at leads
                 0 to 4, a write-back in every cycle with loads, load stall under full bank
@@ -972,10 +979,25 @@ bank            the write-back pair with a three-way conflict and a load return 
 vmem            a consumer on the vmem_done edge, load returns one edge before, on and
                 after a reading operation's acceptance, a write-back and a load return to
                 one quarter on one edge, LDS-direct reads before, on and after a store's
-                vmem_done, staggered LDS-direct reads with a waiting store
-regport         SCRATCH written with inputs late in the 5 ns budget and read back
+                vmem_done, staggered LDS-direct reads with a waiting store, LDS-direct
+                reads of one bank by every slice every four edges with a store lane and
+                a load lane waiting at each phase of that cadence (S2), loads kept
+                waiting behind busy queues at each phase (S2)
+regport         SCRATCH written with inputs late in the 5 ns budget and read back, a core
+                reset alone swept every 4 ns over two reg_clk periods of reads and
+                writes, with reset lengths from 2 clk cycles to 20 ns (S4)
 lds             LDS-direct arbitration over every slice subset and dword sharing
+queue           random traffic against the write queues, five loads into one bank at
+                every write-back phase and load lead, and write-back bursts that put two
+                quarters into one bank between two of its writes (S1)
 =============== ===========================================================================
+
+The cases marked S1, S2 and S4 are those of the second review ("VRF and LDS
+operand block: design review", section 2). S4 includes core resets shorter
+than the four clk edges that the interface asks for, and they pass. Each
+repeated register-port access of S4 is judged by the rule of "VRF and LDS
+operand block: interface, section 2". The longest wait in the load register is
+13 cycles in S1, exactly the bound of section 4.5, so there is no margin on it.
 
 The workload run prints ``FIGURE throughput_cycles N``, where N counts the
 cycles from the first issue handshake to the last operand quarter of the
