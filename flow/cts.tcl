@@ -19,15 +19,75 @@ buffer_ports -inputs -outputs
 
 # A test-mode input is held by case analysis in every mode, which keeps the
 # port buffers and repairs off its net. The hold is lifted while its net is
-# repaired, and the constraints are read again after the tree. No later
-# stage repairs these nets, and routed scan_en slews came out up to 9% over
-# the estimate, so this repair keeps a margin.
+# repaired, and the constraints are read again after the tree.
+#
+# Repair alone left scan_en nets of 64 loads spread over 110 um by 85 um,
+# whose routed slew at the far clock-gate SE pins was 0.39 ns against 0.32,
+# whatever slew margin it was given. Each net of a test-mode tree whose
+# loads spread wider than a bin is therefore split first: the loads of each
+# bin get a buffer at their centre, and repair then sizes the new tree.
+proc tree_nets {net} {
+  set nets {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_repeater [[$iterm getInst] getMaster]]} { continue }
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+
+set bin [expr {round(30.0 * $dbu)}]
+set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set split_count 0
+foreach name $::env(TEST_MODE_PORTS) {
+  foreach net [tree_nets [[$block findBTerm $name] getNet]] {
+    set bins [dict create]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $iterm
+    }
+    if {[dict size $bins] < 2} { continue }
+    dict for {key loads} $bins {
+      if {[llength $loads] < 2} { continue }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set buffer [odb::dbInst_create $block $split_master test_split_$split_count]
+      $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block test_split_$split_count]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      incr split_count
+    }
+  }
+}
+puts "test-mode nets: $split_count branch buffers"
+
 if {[llength $::env(TEST_MODE_PORTS)] > 0} {
   foreach name $::env(TEST_MODE_PORTS) {
     unset_case_analysis [get_ports $name]
   }
   estimate_parasitics -placement
-  repair_design -slew_margin 20
+  repair_design -slew_margin 20 -cap_margin 20
 }
 detailed_placement
 

@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco.tcl: hold repair on extracted wires of the routed database
+# eco.tcl: setup and hold repair of the routed database
 # ===========================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -19,6 +19,10 @@ report_corner_slacks
 # Repair and reroute
 # ---------------------------------------------------------------------------
 global_route -start_incremental
+
+# Setup first, since a hold buffer may sit on a path that misses setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
 unset_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
