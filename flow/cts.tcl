@@ -69,7 +69,7 @@ foreach name $::env(TEST_MODE_PORTS) {
       set buffer [odb::dbInst_create $block $split_master test_split_$split_count]
       $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
       $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block test_split_$split_count]
+      set branch [odb::dbNet_create $block test_split_net_$split_count]
       foreach iterm $loads {
         $iterm disconnect
         $iterm connect $branch
@@ -247,7 +247,7 @@ if {$::env(BLOCK_CLOCK) ne ""} {
       set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_delay_$added]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set delayed [odb::dbNet_create $block ${name}_clock_delay_$added]
+      set delayed [odb::dbNet_create $block ${name}_clock_delay_net_$added]
       $delayed setSigType CLOCK
       set feed [$iterm getNet]
       [$buffer findITerm A] connect $feed
