@@ -614,11 +614,11 @@ all. The planned core is about 176 um by 137 um, and the die, with a margin of
 1.08 um, about 178 um by 139 um.
 
 The placed outline follows the same rule from the synthesized area of the
-24,461-cell slice. Run place-slice-4 gives a die of 177.984 um by 131.220 um
-at 47.6% planned utilization. After placement, repair and the spare cells the
-standard cells fill 51.8% of the free core. A later placement, checked by the
-own targets check, was made with a working floorplan set for 44% and misses
-the 48% start by 3.1 points. The routed slice starts at 44% (section 7.5).
+slice. Run route-slice-2 gives a die of 177.984 um by 134.460 um at 47.8%
+planned utilization, and the own targets check measures a start of 48.7%
+from the scan netlist and the spare cells. The spare cells are planned at
+3.3% of the cell area, so that 2.5% is left once the clock tree and hold
+repair have added their cells (section 9).
 
 7.2 Slice placement
 -------------------
@@ -715,33 +715,34 @@ west    reg_clk, reg_rst_n, rp_*
 7.5 Routed layout
 -----------------
 
-Both levels have been routed once, as follows. The slice's starting
-utilization was lowered from 48% to 44% to bring its global-route overflow
-down, which grows the outline in height as section 7.2 foresees. At 48% the
-clock tree and hold repair added 13,530 buffers and global routing overflowed
-by 1,525 tracks in the north band (run route-slice-u48). Timing is the flow's
-own on extracted wires at SS and FF, and every path through an SRAM pin is an
-estimate.
+Both levels are routed with no router or antenna violation. The slice first
+reached 48% once its scan chains were regrouped by clock leaf after the tree,
+which cut its hold buffers from 13,530 to about 5,000 (run route-slice-u48
+had overflowed by 1,525 tracks before). Timing in the flow is on wires
+extracted by OpenROAD with the platform's cut resistances, as sign-off
+extracts them, because the router's own extraction gave clock nets 12% to
+16% less capacitance and hid hold misses at the top's ports. Every path
+through an SRAM pin is an estimate.
 
-Three layout measures came from these runs. The lower part of each bank
+Three layout measures keep the slice routable. The lower part of each bank
 channel, where the 256 read-data nets leave the macros on M4 and turn south,
 carries a placement blockage of 25% density during global placement, which
-cut the trial overflow from 902 to 184 tracks. Wider channels and a blockage
-over the whole channel overflowed by over 5,000 tracks. The macro row is
-placed on a 2.16 um step, because the detailed router otherwise found no
-access to the SRAM pins. Each SRAM clock pin has its own buffer on the
-ungated register tree.
+cut the trial overflow from 902 to 184 tracks. The macro row is placed on a
+2.16 um step, because the detailed router otherwise found no access to the
+SRAM pins. Each SRAM clock pin has its own buffer on the ungated register
+tree. The scan-enable tree is split into 30 um bins before its repair,
+because a repaired net of 64 loads over 110 um by 85 um broke the slew limit
+at clock-gate SE pins. The routed ECO repairs setup, then hold, on extracted
+wires.
 
 =========== ============== ============================= ========== ========== ========== ==========
 Level       Run            Die (um)                      Setup SS   Hold SS    Hold FF    Router
 =========== ============== ============================= ========== ========== ========== ==========
-slice       route-slice-1  177.984 x 139.860, 44% start  +44.0 ps   +29.7 ps   +9.3 ps    0 errors
-top         route-top-1    739.584 x 246.780             +24.3 ps   +31.9 ps   +7.5 ps    0 errors
+slice       route-slice-2  177.984 x 134.460, 48% start  +37.3 ps   +21.8 ps   +10.8 ps   0 errors
+top         route-top-5    739.584 x 246.780             +26.7 ps   +33.3 ps   +8.3 ps    0 errors
 =========== ============== ============================= ========== ========== ========== ==========
 
-The chains of the routed slice are regrouped by clock leaf, nearest flop
-first, which cut the hold buffers from 13,140 to 5,126. No whole sign-off run
-of either routed level has been made.
+The run records are "Slice route at a 48% start" and "Top route" in runs/.
 
 7.6 Routing layers
 ------------------
@@ -767,48 +768,57 @@ all SRAMs                                  264
 ================== ======= =============== ==============
 
 A slice's macros take 56 mW, about 80 mA at 0.7 V, before its standard cells.
-The standard-cell power is taken from the activity of the workload run and is
-not yet measured. No level has had an IR-drop analysis yet. The placed grids
-were checked for connection only.
+The standard-cell power is taken from the activity of the workload run. The
+sign-off power of a slice is about 104 mW, its SRAMs included. At the top,
+each slice counts with the power of its own sign-off run, drawn at its supply
+pins, beside the LDS macros at 2.5 mW each and the top's own cells.
 
 The slice has M1 and M2 rails along the rows and straps on M5 and M6. Its M6
 straps are its supply pins, and its macros connect at their M4 supply pins to
-the M5 straps above them. The top has straps on M8 and M9 fed at the bump
+the M5 straps above them. The M5 straps stand every 2.7 um. At 5.4 um the
+rails carried the root clock buffers' current far enough to drop 0.71% at
+48% utilization, against the slice's 0.5%. The top has straps on M8 and M9 fed at the bump
 positions. They connect down to the slices' M6 pins, to the LDS macros and to
 the M5 and M6 straps over the top's own area.
 
 9. Spare cells
 ==============
 
-Spare cells are placed after global placement as groups. A group holds a scan
-flop, NAND2, NOR2, NAND4, NOR4, two inverters, an AOI22 and an OAI22, about
-0.91 um\ :sup:`2`. The spare flops are on scan chains. Groups stand on a grid
+Spare cells are placed after global placement as groups. A slice group holds
+a scan flop, NAND2, NOR2, NAND4, NOR4, two inverters, an AOI22, an OAI22 and a
+tie cell, 1.37 um\ :sup:`2`. A top group holds a scan flop, NAND2, NOR2, an
+AOI22, an inverter and a tie cell, 0.77 um\ :sup:`2`, because over the sparse
+top the reach, not the share, sets the number of groups. The spare flops are
+on scan chains. Groups stand on a grid
 of at most 24 um in the bands, channels and the top's own area. On a square
 grid of pitch *g*, no point is more than *g* from a group by Manhattan
 distance, so 24 um keeps every point within the 25 um limit. Reach is measured
 as Manhattan distance from every point of the placed core to the nearest
 group.
 
-In a slice, 2.5% of the cell area is about 150 um\ :sup:`2`, or 170 groups,
-which puts them about 9 um apart. In the macro row they stand in the channels
-at most 12 um apart, so a point on a macro is at most 16.72 + 6 = 22.7 um from
-a group. In the top, reach sets the count. Its own area of about
-78,000 um\ :sup:`2` needs about 135 groups on a 24 um grid, about
-120 um\ :sup:`2`, which is more than 2.5% of its planned cell area.
+The slice plans its groups at 3.3% of its cell area before the clock tree,
+135 groups on a 12.1 um grid, so that about 2.6% is left after the tree and
+hold repair. In the macro row they stand in the channels at most 12 um apart,
+so a point on a macro is at most 16.72 + 6 = 22.7 um from a group. In the
+top, reach sets the count. The grid is 23 um, one step under the limit so
+that groups moved off the slices' keep-outs still reach every row, and it
+gives 248 groups.
 
-The placed figures are as follows. Reach is measured over the rows, where
-logic can stand, and the inside of the SRAMs is reported only.
+The routed figures are as follows. Share is the spare area over the routed
+cell area, and reach is measured over the rows at placement, where logic can
+stand.
 
 =========== ============ ======== ========= ===========================
 Level       Groups       Share    Reach     Run
 =========== ============ ======== ========= ===========================
-slice       115          2.65%    14.3 um   place-slice-4, 14.1 um grid
-top         245          7.45%    24.7 um   place-top-5, 24 um grid
+slice       135          2.58%    12.9 um   route-slice-2, 12.1 um grid
+top         248          3.85%    24.7 um   route-top-5, 23 um grid
 =========== ============ ======== ========= ===========================
 
-The top's own cells are spread thinly over about 180,000 um\ :sup:`2` of
-core, so the 25 um reach needs 245 groups, and its share misses the 2.5%
-target. The miss is listed as pending.
+The top's own cells are spread thinly over about 87,000 um\ :sup:`2` of its
+own area, so even with groups of 0.77 um\ :sup:`2` its share is above the
+2.5% target. Smaller groups would drop the AOI22 that the A1 flag's set term
+needs (finding R11). The miss is listed as pending.
 
 10. Metal-only respin A1
 ========================
