@@ -23,6 +23,16 @@ global_route -start_incremental
 # Setup first, since a hold buffer may sit on a path that misses setup
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
+# Test-mode nets are held by case analysis, so no other repair sees their
+# routed slews. One SE pin of the routed slice was at 0.34 ns (limit 0.32 ns)
+# although the estimate at the tree stage was within the limit.
+foreach name $::env(TEST_MODE_PORTS) {
+  unset_case_analysis [get_ports $name]
+}
+repair_design -slew_margin 10
+read_constraints
+set_propagated_clock [all_clocks]
+
 unset_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
