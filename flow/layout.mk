@@ -6,6 +6,8 @@ PLATFORM_DIR                      ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR                          := $(CURDIR)/flow
 PLACE_THREADS                     ?= 8
 PICTURE_RESOLUTION                ?= 0.3
+PICTURE_LAYERS                    ?= M3 M4
+vrf_top_PICTURE_RESOLUTION        := 0.6
 LIB_DIR                           := $(PLATFORM_DIR)/lib/NLDM
 
 # Repairs use neither scan flops nor clock gates, which the netlist places
@@ -251,9 +253,10 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $(FLOW_DIR)/gds.py $(
 	  $(PYTHON_EXE) $(FLOW_DIR)/gds.py $(GDS_TECH) $$@ $$< $(1) > $(BUILD)/$(1)/final/gds.log 2>&1 \
 	  || { rm -f $$@; tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }
 
-$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def $(FLOW_DIR)/picture.tcl
 	@cd $(CURDIR) && PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$($(1)_MACRO_LEFS)' \
-	  PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_RESOLUTION=$(or $($(1)_PICTURE_RESOLUTION),$(PICTURE_RESOLUTION)) \
+	  PICTURE_LAYERS='$(PICTURE_LAYERS)' \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(FLOW_DIR)/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
 
 $(1)-cts: $(1)-8_cts
