@@ -121,8 +121,8 @@ current RTL unless the entry says otherwise.
        hold only address and write-data drivers. The outline follows from
        the row width and the cell count.
      - Trial global route of run place-slice-4: 902 tracks over, at the
-       channels' south ends. Run route-slice-1 routes with 0 router
-       violations at a 44% start and sparse channel mouths.
+       channels' south ends. Run route-slice-2 routes with 0 router
+       violations at a 48% start and sparse channel mouths.
    * - R8
      - issue_ready launched in the slice's north band runs up to 187 um to
        the top's north edge. With a 470 ps output delay, 440 ps are left, and
@@ -131,10 +131,12 @@ current RTL unless the entry says otherwise.
      - serious
      - issue_ready is a register in the top beside its port. Slice port
        registers are clocked within 30 ps of the top's mean arrival.
-     - Flat timing on the routed views (runs flat-signoff-ss and
-       flat-signoff-ff): port registers of u_slice0 and u_slice2 within 30 ps,
-       of u_slice1 and u_slice3 up to 30.3 and 34.1 ps off the mean (open).
-       Slice sign-off port budgets pass (signoff-slice-2).
+     - Flat timing on the routed views of route-slice-2 and route-top-5
+       (runs flat-final-ss and flat-final-ff): every slice's port registers
+       within 23.9 ps of the top's mean at SS and 20.9 ps at FF. The top's
+       tree stage reads the slice's port-register latency and would delay a
+       slice clock pin whose farthest port register lay over 25 ps off; none
+       needed it. The earlier routed views had 34.1 ps.
    * - R9
      - A spare grid of 35 um leaves points up to 35 um from a group by
        routed distance, and grid points that fall on macros move into the
@@ -142,9 +144,9 @@ current RTL unless the entry says otherwise.
      - minor
      - A grid of at most 24 um in bands and channels, with reach measured by
        Manhattan distance on the placed design.
-     - Layout spare check passes in runs place-slice-4 (14.3 um) and
-       place-top-5 (24.7 um), and failed on the first two sparse
-       placements.
+     - Layout spare check passes in runs route-slice-2 (12.9 um) and
+       route-top-5 (24.7 um on a 23 um grid), and failed on the first two
+       sparse placements.
    * - R10
      - The first write-back after a core reset was kept or dropped depending
        on how the synchronizer resolved, and the sender cannot see which.
@@ -158,9 +160,10 @@ current RTL unless the entry says otherwise.
        gates than 10. A1 change 1 adds the queue occupancy to the one-cycle
        grant path.
      - minor
-     - Spare groups include four-input gates and AOI22s. The occupancy term
-       starts at the queues' count registers, so it adds one gate level to
-       the grant path.
+     - Slice spare groups include four-input gates and AOI22s, and top
+       groups an AOI22 beside two-input gates. The occupancy term starts at
+       the queues' count registers, so it adds one gate level to the grant
+       path.
      - Not yet run. The ECO scripts and A1 sign-off follow A0.
    * - F1
      - Slice pipeline model: a load drains into a queue with one free entry,
@@ -215,6 +218,33 @@ current RTL unless the entry says otherwise.
      - Bench run workload at its listed seed only. The other seeds are not
        in the run list.
 
+   * - L3
+     - The flow's hold at FF on the routed top was +9.4 ps, but flat timing
+       on sign-off's parasitics missed hold by 6.3 ps from rp_addr into the
+       register port. The router's own extraction gave clock nets 12% to 16%
+       less capacitance than sign-off's, so the top's tree read 25 ps early.
+     - serious
+     - Wires are extracted by OpenROAD with the platform's cut resistances,
+       as sign-off extracts them. The top's mean clock arrival then matches
+       sign-off's (507.6 ps at SS on the same layout).
+     - Flat timing on route-slice-2 and route-top-5: hold +7.6 ps at FF.
+   * - L4
+     - At a 48% start the slice's IR drop was 0.71% on VDD and 0.80% on VSS
+       against its 0.5% share, at the root clock buffers, 2.7 um of rail from
+       the nearest M5 strap of their net.
+     - serious
+     - M5 straps every 2.7 um instead of 5.4 um.
+     - Sign-off ir of a trial with the same grid: 0.24% and 0.22%. Whole
+       slice sign-off (runs/signoff_runs.rst).
+   * - L5
+     - scan_en is held by case analysis in functional mode, so no repair
+       looked at its nets. Routed slews at clock-gate SE pins were up to
+       0.43 ns against 0.32 ns. A repair with the case analysis lifted still
+       left one net of 64 loads over 110 um by 85 um at 0.39 ns.
+     - minor
+     - Each net of a test-mode tree is split into 30 um bins, one buffer a
+       bin, then repaired with the case analysis lifted.
+     - Sign-off electrical of the slice passes 13 of 13 items.
    * - S1
      - Three-source operations accepted every four edges let bank 0 write
        only at edges 2, 6 and 10. Write-backs for the bank arrive at edges

@@ -28,18 +28,21 @@ gives the run that last built each one.
 ============== ============================================ ===================================
 View           Contents                                     Status
 ============== ============================================ ===================================
-GDS            vrf_top with the slices, SRAM and cell       built by runs route-slice-1 and
-               layouts merged                               route-top-1, the fakeram_256x128
+GDS            vrf_top with the slices, SRAM and cell       built by runs route-slice-2 and
+               layouts merged                               route-top-5, the fakeram_256x128
                                                             macros as empty cells
 LEF            abstract of vrf_top: outline, pins,          slice abstract built by run
-               obstructions up to M9                        route-slice-1, the top's not yet
+               obstructions up to M9                        route-slice-2, the top's by
+                                                            route-top-5
 Liberty        timing model of vrf_top at SS (0.63 V,       slice views built by run
-               100 C), TT (0.7 V, 25 C) and FF (0.77 V,     route-slice-1, the top's not yet
-               0 C)
-netlist        Verilog of vrf_top and vrf_slice with scan   routed netlists of both levels, not
-               and spare cells                              yet simulated or proved equal
-SPEF           parasitics of each level from the kit's      extracted for each corner in both
-               extraction rules                             routed runs
+               100 C), TT (0.7 V, 25 C) and FF (0.77 V,     route-slice-2, each corner in a
+               0 C)                                         session of its own; the top's not
+                                                            yet
+netlist        Verilog of vrf_top and vrf_slice with scan   routed netlists of both levels,
+               and spare cells                              simulated (scan shift, reset) and
+                                                            proved equal by sign-off
+SPEF           parasitics of each level from the kit's      extracted by OpenROAD as sign-off
+               extraction rules                             extracts, in both routed runs
 SDC            constraints of each level in func and shift  in use by both levels
                mode
 ============== ============================================ ===================================
@@ -293,10 +296,10 @@ is the one kept, whatever the order in which they reach the slice.
 
 The block is not signed off yet. Until it is, every open check is listed with
 its figure in the repository's list of pending sign-off items. Both levels
-have been routed once (runs route-slice-1 and route-top-1) with no router
-violations and positive setup and hold on extracted wires, and no whole
-sign-off run of either has been made. The following stay estimates even
-after sign-off:
+are routed (runs route-slice-2 and route-top-5) with no router violations and
+positive setup and hold on extracted wires. The slice's whole sign-off run
+passed, and the top's whole run is recorded with its open items. The
+following stay estimates even after sign-off:
 
 * the timing of every path through an SRAM, and the Liberty arcs that depend on
   it, because the SRAMs have a typical view only,

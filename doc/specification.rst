@@ -36,13 +36,15 @@ input register (section 4.5) at two staging slots, with 10,941 flops and
 the slice as a black box. The placed counts are those of runs place-slice-4
 and place-top-5, which were made before the write-back input register was
 added, and include repair buffers and spare cells. The routed runs of section
-7.5 hold about 41,300 cells in the slice and 37,900 in the top, their hold
-buffers included.
+7.5 hold 40,307 cells in the slice and 40,953 in the top, their hold buffers
+included.
 
 The plan gave about 112,000 placed instances and 48 SRAM macros. The own
-targets check counts 158,491 placed instances (four slices of 31,223 and the
-top's 33,599). Most of the excess is repeaters on the long wires of the
-sparse top, taps and spare cells, and the miss is listed as pending.
+targets check counts 202,181 placed instances on the routed levels (four
+slices of 40,307 and the top's 40,953). Most of the excess is hold buffers
+(about 6,200 in each slice, at the SRAM pins and on scan hops, and about
+8,700 in the top, most at the slice inputs), taps and spare cells, and the
+miss is listed as pending.
 
 1.2 Units
 ---------
@@ -661,7 +663,8 @@ the channels and keep-outs count as core area but hold few cells. The north
 band was expected to be the tightest region of the slice. If it overflows,
 the outline grows in height and the utilization falls below the starting 48%.
 
-The placed outline is 131.22 um tall, which leaves the bands 42.9 um. No
+The placed outline of run place-slice-4 was 131.22 um tall, which left the
+bands 42.9 um. No
 fences hold the bands, because a fence closes its region to the unit's
 ungrouped logic, and the placer puts most of the slot storage in the south
 band. A trial global route of the placed slice (run place-slice-4) ended 902
@@ -738,7 +741,7 @@ wires.
 =========== ============== ============================= ========== ========== ========== ==========
 Level       Run            Die (um)                      Setup SS   Hold SS    Hold FF    Router
 =========== ============== ============================= ========== ========== ========== ==========
-slice       route-slice-2  177.984 x 134.460, 48% start  +37.3 ps   +21.8 ps   +10.8 ps   0 errors
+slice       route-slice-2  177.984 x 134.460, 48% start  +37.2 ps   +21.4 ps   +10.6 ps   0 errors
 top         route-top-5    739.584 x 246.780             +26.7 ps   +33.3 ps   +8.3 ps    0 errors
 =========== ============== ============================= ========== ========== ========== ==========
 
@@ -1038,7 +1041,12 @@ The survivors of the third draw are three mutants of the bypass choice of the
 newest queued entry, which need two queued copies of one quarter at a read
 grant, and one that holds the load-return-free term at 1, which is visible
 only through the timing of the hold, which the testbench checks as a bound.
-Line coverage is 100% and branch coverage 98%, and the coverage check passes.
+Line coverage is 100% and branch coverage 100% (signoff-slice-3), and the
+coverage check passes. The sign-off draw on the 48% slice (signoff-slice-3) caught 28 of 30 and 20
+of 20. Its two survivors, a clock inverted at write-queue entry 0 of bank 0
+and one bit of bank 2's oldest-entry bypass compare stuck at 0, are
+equivalent at the ports, because a full queue never meets a waiting
+write-back or a read grant.
 
 11.4 Sign-off
 -------------

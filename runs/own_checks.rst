@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. own_checks.rst: scan, reset, flat timing and target checks on placement
+.. own_checks.rst: scan, reset, flat timing and target checks
 .. ===========================================================================
 
 ========================================
-Own sign-off checks on the placed levels
+Own sign-off checks
 ========================================
 
 1. Checks
@@ -93,7 +93,45 @@ listed as pending. The slice's spare reach was read from a layout check run on
 a copy of the same placement, because the committed build's check report
 predated it, and the targets script refuses a report older than its placement.
 
-3. Bad inputs
+3. Results on the routed levels
+===============================
+
+The run used the routed levels of runs route-slice-2 and route-top-5 at
+commit ``7f414d8``, with ``CHECK_VIEW=final``: each level's final netlist and
+the SPEF that the flow extracts as sign-off does. The results are as follows.
+
+=================== ======== ==================================================================
+Item                Result   Figure
+=================== ======== ==================================================================
+scan, slice         pass     8 of 8 chains
+scan, top           pass     36 of 36 chains, 32 of them through the slices
+xprop, slice        pass     396 cycles with no unknown control output
+xprop, top          pass     596 clk and 57 reg_clk cycles with none
+flat setup, SS      pass     +39.6 ps, TNS 0
+flat hold, SS       pass     +30.4 ps, TNS 0
+flat setup, FF      (info)   +234.7 ps
+flat hold, FF       pass     +7.2 ps, TNS 0
+port clock arrival  pass     SS: 17.1 to 21.5 ps off the top's mean of 491.3 ps at the worst
+                             register of each slice; FF: 14.9 to 17.4 ps (limit 30 ps)
+slice_utilization   pass     48.7% at start
+slvt_share          pass     0.0% at both levels
+slice_channel       pass     6.91 um between every pair of slices
+slice_spare_share   pass     2.58% of the routed cell area
+slice_spare_reach   pass     12.9 um at placement
+top_spare_share     FAIL     3.81% against 2.5% to 3.0%
+top_spare_reach     pass     24.7 um at placement
+top_aspect          pass     3.00
+placed_instances    FAIL     202,181 (4 x 40,307 + 40,953) against about 112,000
+=================== ======== ==================================================================
+
+On the earlier routed levels (route-slice-1 and route-top-4), flat timing on
+sign-off's parasitics missed hold by 6.3 ps at the top's rp_addr inputs and
+put u_slice3's port registers 34.1 ps from the mean (runs flat-signoff-ss and
+flat-signoff-ff). The flow's extraction then gave the top's clock tree 25 ps
+less latency than sign-off's, which hid the hold miss. The two fails left are
+listed as pending.
+
+4. Bad inputs
 =============
 
 Each check was run once on a bad input with ``make own-checks-bad-input``.
@@ -110,14 +148,11 @@ targets          top DEF with ``u_slice3`` moved 20 um east              ``slice
 flat-timing      ``CHECK_VIEW=final`` before routing                     ``no final views`` (``vrf_slice.v`` missing)
 ================ ======================================================= ===============================================
 
-4. Not checked
+5. Not checked
 ==============
 
-No level has a clock tree and routing yet, so flat timing ran on estimated
-parasitics with ideal clocks, and the 30 ps limit on the slices' port-register
-clock arrival could not be measured. It fails until the final views exist.
-The scan and reset simulations ran on the stitched netlists, and the routed
-netlists have not been simulated. The flat timing is in functional mode only.
-The top was placed against an older slice abstract than the slice netlist
-that it was simulated and timed with. Their ports are the same, but the flat
-figures join two placements made an hour and a half apart.
+The flat timing is in functional mode only, and its parasitics are the flow's
+own extraction of the final layouts, which is the same OpenROAD extraction
+that sign-off runs. The placed-level results of section 2 predate the clock
+trees and rest on estimated parasitics with ideal clocks. The top spare share
+and the placed-instance count fail and are listed as pending.

@@ -31,3 +31,13 @@ route-top-4,2026-12-20,9e22c13,vrf_top,12_finish,24.6,0.0,9.4,109,0,,,event coun
 flat-signoff-ss,2026-12-20,9e22c13,vrf_top,flat final,8.2,0.0,26.8,,,,,both levels' sign-off netlists and SPEF at SS; slice port registers 14.4 to 34.1 ps off the top's mean (u_slice1 30.3 and u_slice3 34.1 over the 30 ps limit)
 flat-signoff-ff,2026-12-20,9e22c13,vrf_top,flat final,232.6,-28.9,-6.3,,,,,both levels' sign-off netlists and SPEF at FF; hold -6.3 ps inside the slices, which time +8.3 ps alone
 own-checks-final,2026-12-20,9e22c13,vrf_top,own checks,,,,,,,,scan shift 8 of 8 slice chains and 36 of 36 top chains on sign-off's routed netlists; four-state reset test clean at both levels
+route-slice-u48b,2026-12-20,abf2889,vrf_slice,12_finish,51.6,0.0,10.8,1149,0,,,48% start and 3.0% spares set on the command line; chains regrouped by leaf; the router's own extraction; 0 router and antenna violations
+route-slice-48a,2026-12-20,0de0f5a,vrf_slice,12_finish,27.5,0.0,5.1,1411,0,,,48% with sign-off's extraction and M5 straps every 5.4 um; sign-off ir 0.71% VDD and 0.80% VSS against 0.5%; electrical slew at 55 SE pins; not kept
+route-slice-u48g,2026-12-20,0de0f5a,vrf_slice,12_finish,43.4,0.0,10.2,1239,0,,,as 48a with M5 straps every 2.7 um; sign-off ir 0.24% and 0.22%; electrical slew at 13 SE pins
+route-slice-u44,2026-12-20,0de0f5a,vrf_slice,12_finish,59.4,0.0,11.3,940,0,,,as 48a at 44%; sign-off ir 0.44% and 0.48%; electrical slew at 16 SE pins; not kept
+route-top-5a,2026-12-20,0de0f5a,vrf_top,12_finish,-5.8,,7.5,,0,,,on the slice of run 48a; vmem_addr[17] to a vector-memory entry register missed setup on extracted wires; the ECO then repaired hold only
+route-slice-2,2026-12-20,a2cafbe,vrf_slice,12_finish,37.2,0.0,10.6,531,0,,,48% start (48.7% by the targets check); M5 straps every 2.7 um; scan-enable tree split by 30 um bins; test-mode slews repaired in the ECO; 6,175 hold buffers
+route-top-5,2026-12-20,7f414d8,vrf_top,12_finish,34.2,0.0,7.9,98,0,,40953,on the views of route-slice-2; setup repaired in the ECO; 8,000 to 9,000 hold buffers, most at the slice inputs; 0 router and antenna violations
+flat-final-ss,2026-12-20,7f414d8,vrf_top,flat final,39.6,0.0,30.4,,,,202181,both levels' final netlists and flow SPEF (sign-off's extraction) at SS; slice port registers 17.1 to 21.5 ps off the top's mean
+flat-final-ff,2026-12-20,7f414d8,vrf_top,flat final,234.7,0.0,7.2,,,,202181,both levels' final netlists and flow SPEF at FF; port registers 14.9 to 17.4 ps off the top's mean
+own-checks-final-2,2026-12-20,7f414d8,vrf_top,own checks,,,,,,,,scan shift 8 of 8 and 36 of 36 chains and four-state reset clean on the routed netlists; targets 7 of 9 (top spare share 3.81%, placed instances 202,181)

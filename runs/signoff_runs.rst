@@ -6,7 +6,62 @@
 Whole sign-off runs
 =========================
 
-1. Slice, run signoff-slice-2
+1. Slice, run signoff-slice-3
+=============================
+
+The slice of run route-slice-2 (177.984 um x 134.460 um, 48% start) was run
+through the whole sign-off with ``--record`` at commit ``7f414d8``. It ended
+SIGNOFF PASS, with no row of the open list under it:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 840 s
+   PASS  electrical   13 of 13 items passed, 838 s
+   PASS  mutants      2 of 2 items passed, 2060 s
+   PASS  ir           2 of 2 items passed, 2139 s
+   PASS  drc          3 of 3 items passed, 2015 s
+   figures: bench_throughput_cycles=4009 synth_cells=26132 die_area_um2=23932 core_area_um2=23262
+            cell_area_um2=7073.3 power_mw=102.93 period_ns=0.938 setup_slack_ns=0.073483
+            hold_slack_ns=0.01034 timed_endpoints=47930
+   SIGNOFF PASS vrf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The main figures are given below, beside those of the 44% slice.
+
+=============================== ======================= =======================
+Figure                          signoff-slice-2 (44%)   signoff-slice-3 (48%)
+=============================== ======================= =======================
+Die (um)                        177.984 x 139.860       177.984 x 134.460
+Setup, func, SS                 +82.4 ps                +73.5 ps
+Hold, func, SS / TT / FF        +27.1 / +17.4 / +8.3    +21.6 / +15.6 / +10.3
+Clock latency, skew             307 ps, 34.5 ps         299 ps, 37.2 ps
+Port-register skew              16.0 ps                 18.2 ps
+Static IR drop                  0.46%                   0.23%
+Power                           103.8 mW                102.9 mW
+Mutants (all, control)          28 of 30, 20 of 20      28 of 30, 20 of 20
+Coverage, lines and branches    100%, 98%               100%, 100%
+Placed cells                    41,297                  40,307
+=============================== ======================= =======================
+
+The two surviving mutants are a clock inverted at one write-queue entry's
+clock gate (rtl/clock_gate.sv, line 12) and one bit of the bypass address
+compare stuck at 0 (rtl/write_buffer.sv, line 324). A formal check of the
+arbiter and write buffer on a harness that allows only legal traffic (kept
+outside the repository) found both equivalent at the ports: the entry's
+inputs come only from rising-edge flops and it is never written while valid,
+and the mutated compare is used only when bank 2's queue is full at a read
+grant, which never happens. No test can therefore catch them, and none was
+added.
+
+The notes of the run say what it left out. The SRAMs are black boxes in the
+GDS and in LVS, taken as their LEF pins. ASAP7 has no LVS deck, so the GDS's
+metal and vias were traced to the cells' pins. The DRC deck ran on 51 of the
+die's 252 windows, and 47,144 markers in 11 rules that stock blocks also
+break were not judged. Equivalence and the RTL comparison hold scan_en at 0.
+Activity for power comes from a run without cell delays. Paths through an
+SRAM pin, SRAM power and so IR drop rest on the typical-only SRAM view and
+are estimates.
+
+2. Slice, run signoff-slice-2
 =============================
 
 The routed slice (177.984 um x 139.860 um, 44% start) was run through the
@@ -49,7 +104,7 @@ Mutants             25 of 30     28 of 30     bar 26 of 30
 Verdict             FAIL         FAIL         stale rows only in signoff-2
 =================== ============ ============ ==================================
 
-2. Top, run signoff-top-1
+3. Top, run signoff-top-1
 =========================
 
 The routed top of run route-top-4 (RTL commit ``9e22c13``, with the slice's
@@ -84,13 +139,23 @@ REPLAY3 decoded from any address (``rtl/reg_port.sv``, the address compare
 stuck at 1) and a high counter bit (``rtl/event_counter.sv``), which no short
 test reaches.
 
-3. Flat timing
+4. Flat timing
 ==============
 
-Both levels' sign-off netlists and SPEF (the slices' on their instances) were
-timed flat at SS and FF (runs flat-signoff-ss and flat-signoff-ff). Setup is
-+8.2 ps at SS and hold +26.8 ps at SS. Hold at FF is -6.3 ps (TNS -28.9 ps) on
-paths inside the slices, which time +8.3 ps alone, as the extra hold margin
-inside a block is known to need. The slices' port registers are clocked 14.1
-to 34.1 ps from the top's mean arrival, and u_slice1 (30.3 ps at SS) and
-u_slice3 (34.1 ps at SS) exceed the 30 ps of finding R8.
+Both levels' sign-off netlists and SPEF (the slices' on their instances) of
+the earlier routed levels (route-slice-1, route-top-4) were timed flat at SS
+and FF (runs flat-signoff-ss and flat-signoff-ff). Setup was +8.2 ps and hold
++26.8 ps at SS. Hold at FF was -6.3 ps (TNS -28.9 ps), on the top's own paths
+from rp_addr into u_reg_port.address_q and from issue_valid[1] into
+accept_history_q, not inside the slices as first recorded. The slices' port
+registers were clocked 14.1 to 34.1 ps from the top's mean arrival, and
+u_slice1 (30.3 ps at SS) and u_slice3 (34.1 ps at SS) exceeded the 30 ps of
+finding R8.
+
+The cause of the hold miss was the flow's extraction, which gave the top's
+clock tree 25 ps less latency than sign-off's (run record "Slice route at a
+48% start", section 2). On the current levels (route-slice-2, route-top-5),
+whose flow SPEF is extracted as sign-off extracts it, flat timing passes:
+setup +39.6 ps at SS, hold +30.4 ps at SS and +7.2 ps at FF, and every
+slice's port registers within 21.5 ps of the top's mean (runs flat-final-ss
+and flat-final-ff).

@@ -26,7 +26,7 @@ Start utilization (own targets check)     48.7%
 Global route overflow                     531 tracks over the 25% derated capacity,
                                           none over the tracks
 Router and antenna violations             0 and 0
-Setup SS, hold SS, hold FF (flow)         +37.3 ps, +21.8 ps, +10.8 ps
+Setup SS, hold SS, hold FF (flow)         +37.2 ps, +21.4 ps, +10.6 ps
 Port registers, clock latency at SS       305 ps mean, spread about 20 ps
 Spare share and reach                     2.58% of cell area, 12.9 um
 ========================================= ============================================
@@ -81,7 +81,11 @@ any slew margin, because one repaired net still had 64 loads spread over
 110 um by 85 um behind a BUFx8 at the slice's corner. Each net of the
 scan-enable tree is now split into 30 um bins, with one buffer for the loads
 of each bin, before the repair (272 buffers in the slice). Sign-off
-electrical then passed 13 of 13 items.
+electrical then passed 13 of 13 items. A rebuild that only renamed the new
+nets routed slightly differently and left one SE pin at 0.341 ns, which the
+tree-stage estimate had within the limit. The routed ECO therefore also
+repairs the test-mode nets on extracted wires, with their case analysis
+lifted and a 10% slew margin (6 violations mended in run route-slice-2).
 
 5. Runs
 =======
@@ -101,8 +105,8 @@ route-slice-u48g    as 48a, M5 straps every 2.7 um               +43.4     +10.2
                                                                                                slew 13 pins
 route-slice-u44     as 48a at 44%                                +59.4     +11.3     940       IR 0.48%,
                                                                                                slew 16 pins
-route-slice-2       as u48g, scan-enable tree split by bins      +37.3     +10.8     531       electrical
-                                                                                               passes
+route-slice-2       as u48g, scan-enable tree split by bins,     +37.2     +10.6     531       electrical
+                    test-mode slews repaired in the ECO                                        passes
 =================== ============================================ ========= ========= ========= ============
 
 6. Not checked
