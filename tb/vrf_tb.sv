@@ -1874,6 +1874,17 @@ module vrf_tb;
     wait_idle();
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++) rp_expect(A_REPLAY0 + 8'(4 * s), 32'(expected[s]));
+
+    // Reads are spread over several clk phases so that a count bit that
+    // changes while the slice is idle is seen.
+    $display("CASE replay count 3 held while SCRATCH and REPLAY2 are written and slice 3 is idle");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      rp_write(i % 2 ? A_SCRATCH : A_REPLAY0 + 8'h08, rnd());
+      cycles(i);
+      rp_expect(A_REPLAY0 + 8'h0C, 32'(expected[3]));
+    end
+
     rp_write(A_REPLAY0, 32'hFFFF_FFFF);
     rp_expect(A_REPLAY0, '0);
 
