@@ -288,8 +288,9 @@ current RTL unless the entry says otherwise.
        counts in the top's power and IR-drop runs with the power of its own
        whole run (103.8 mW, its eight SRAMs at 7 mW each included), drawn
        at its supply pins.
-     - Sign-off ir and power of the top (section 2 of the run records for
-       the top).
+     - Sign-off power of the top (signoff-top-2) notes that each vrf_slice
+       counts with the 102.9 mW of its own run, 520 mW in all. The top's IR
+       check itself fails on its grid (open).
    * - S4
      - A core reset alone, asserted just after the read's acknowledge
        enters the synchronizer and released about 20 ns later, makes the
@@ -344,10 +345,12 @@ passed unless the entry says otherwise.
      - run place-slice-2, 185.2 ps (an estimate, typical SRAM view)
    * - The IR-drop split of 0.5% in the slice and 1.5% in the top.
      - section 8
-     - sign-off IR drop of the slice, 0.46% (signoff-slice-2); top open
+     - sign-off IR drop of the slice, 0.23% (signoff-slice-3); the top's
+       fails on its grid's joins to the slices (signoff-top-2, open)
    * - The SRAM power total of 264 mW.
      - section 8
-     - sign-off power of the slice, 103.8 mW each (signoff-slice-2); top open
+     - sign-off power of the slice, 102.9 mW each (signoff-slice-3), and of
+       the top, 520 mW with the four slices (signoff-top-2)
    * - Reset skew between the top and the slices.
      - section 3.1
      - own flat timing on placed views (+1.1 ps), bench run core_reset

@@ -41,3 +41,5 @@ route-top-5,2026-12-20,7f414d8,vrf_top,12_finish,34.2,0.0,7.9,98,0,,40953,on the
 flat-final-ss,2026-12-20,7f414d8,vrf_top,flat final,39.6,0.0,30.4,,,,202181,both levels' final netlists and flow SPEF (sign-off's extraction) at SS; slice port registers 17.1 to 21.5 ps off the top's mean
 flat-final-ff,2026-12-20,7f414d8,vrf_top,flat final,234.7,0.0,7.2,,,,202181,both levels' final netlists and flow SPEF at FF; port registers 14.9 to 17.4 ps off the top's mean
 own-checks-final-2,2026-12-20,7f414d8,vrf_top,own checks,,,,,,,,scan shift 8 of 8 and 36 of 36 chains and four-state reset clean on the routed netlists; targets 7 of 9 (top spare share 3.81%, placed instances 202,181)
+signoff-slice-3,2026-12-20,7f414d8,vrf_slice,signoff,73.5,,10.3,,0,7073.3,40307,whole run SIGNOFF PASS with --record; IR 0.23%; power 102.9 mW; mutants 28 of 30 and 20 of 20; coverage 100% lines and branches
+signoff-top-2,2026-12-20,7f414d8,vrf_top,signoff,34.5,,8.0,,11354,4621.6,40953,whole run SIGNOFF FAIL with --record: 27 checks pass (crossings and levels included); ir fails (2111.5% VDD, 8.10% VSS) and drc fails three grid rules (V6 spacing, M6 and M7 maximum width); power 520.1 mW

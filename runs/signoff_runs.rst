@@ -61,7 +61,58 @@ Activity for power comes from a run without cell delays. Paths through an
 SRAM pin, SRAM power and so IR drop rest on the typical-only SRAM view and
 are estimates.
 
-2. Slice, run signoff-slice-2
+2. Top, run signoff-top-2
+=========================
+
+The top of run route-top-5, on the views of route-slice-2, was run through
+the whole sign-off with ``--record`` at commit ``7f414d8`` (``-j 6``, 2 h 15
+min, most of it DRC over 370 windows). The check levels passed on the slice's
+run signoff-slice-3. The mutant draws caught 28 of 30 and 18 of 20, line
+coverage is 99.6% and branch coverage 97.8%, clock skew 41.6 ps and
+port-register skew 25.7 ps. Function, logic and timing pass,
+crossings included, which the reset-synchronizer change mended. The supply
+grid fails IR drop and three DRC rules:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 479 s
+   PASS  mutants      2 of 2 items passed, 776 s
+   PASS  power        4 of 4 items passed, 2298 s
+           note: each vrf_slice counts with the 102.9 mW of its own run
+   PASS  lvs          7 of 7 items passed, 4051 s
+   FAIL  ir           0 of 2 items passed, 5260 s
+           fail drop/VDD: 2111.5 % (at most 1.5), 1.48e+04 mV at u_slice3 (647.136, 72.177)
+           fail drop/VSS: 8.0954 % (at most 1.5), 56.7 mV at u_slice0 (92.466, 71.793)
+   PASS  slack        42 of 42 items passed, 5662 s
+   FAIL  drc          3 of 6 items passed, 7572 s
+           fail rule/M6.W.2: 440 of 'Max. vertical width of M6 : 640nm'
+           fail rule/M7.W.2: 26 of 'Max. horizontal width of M7 : 640nm'
+           fail rule/V6.S.1-2-3: 10888 of 'Min. spacing between V6 : 45nm'
+   PASS  routing      5 of 5 items passed, 8068 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: bench_throughput_cycles=4009 synth_cells=12270 die_area_um2=1.8251e+05
+            core_area_um2=1.7827e+05 cell_area_um2=4621.6 power_mw=520.08 period_ns=0.938
+            setup_slack_ns=0.034463 hold_slack_ns=0.007954 timed_endpoints=21912
+   SIGNOFF FAIL vrf_top (not signed off): 27 passed; failed: ir, drc; not applicable: frozen,
+            antenna, rebuilt, faults, record
+
+Setup is +34.5 ps at SS and hold +19.6 ps at SS and +8.0 ps at FF in
+functional mode. The top's power is 520 mW, each slice counted with the
+102.9 mW of its own run, eight SRAMs at 7 mW included, beside the LDS macros
+at 2.5 mW each.
+
+The IR check draws each slice's power at one node per supply. Those nodes
+read -14.1 V (u_slice3), -6.8 V (u_slice1), 0.51 V (u_slice2) and 0.62 V
+(u_slice0) on VDD, so the top's grid reaches the slices through far too
+little metal. The top's M8 straps over a slice join only every fourth of its
+M6 supply straps (21.6 um against 5.4 um). M7 straps over the slices that
+cross every M6 strap are the fix to try. The DRC misses are all in the top's
+supply grid: pdngen's via arrays put V6 cuts 34 nm apart against 45 nm, and
+the stacked vias from M5 to M8 and from the slices' M6 leave landing shapes
+wider than 640 nm. Both items are in the open list. The DRC deck ran on 370
+of the die's 1,850 windows.
+
+3. Slice, run signoff-slice-2
 =============================
 
 The routed slice (177.984 um x 139.860 um, 44% start) was run through the
@@ -104,7 +155,7 @@ Mutants             25 of 30     28 of 30     bar 26 of 30
 Verdict             FAIL         FAIL         stale rows only in signoff-2
 =================== ============ ============ ==================================
 
-3. Top, run signoff-top-1
+4. Top, run signoff-top-1
 =========================
 
 The routed top of run route-top-4 (RTL commit ``9e22c13``, with the slice's
@@ -139,7 +190,7 @@ REPLAY3 decoded from any address (``rtl/reg_port.sv``, the address compare
 stuck at 1) and a high counter bit (``rtl/event_counter.sv``), which no short
 test reaches.
 
-4. Flat timing
+5. Flat timing
 ==============
 
 Both levels' sign-off netlists and SPEF (the slices' on their instances) of
