@@ -28,3 +28,7 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_throughput_cycles"
 max = 4010                         # 1,000 three-source instructions per slice without conflicts
+
+[[goal]]
+figure = "die_area_um2"
+max = 23932                        # outline at RTL freeze: 177.984 x 134.460 um, 48% starting utilization

@@ -64,3 +64,7 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_throughput_cycles"
 max = 4010                         # 1,000 three-source instructions per slice without conflicts
+
+[[goal]]
+figure = "die_area_um2"
+max = 182515                       # outline at RTL freeze: 739.584 x 246.780 um, four slices in a row on the south edge
