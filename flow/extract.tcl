@@ -2,16 +2,8 @@
 # extract.tcl: wire extraction of a routed DEF
 # ===========================================================================
 
-set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] read_views.tcl]
 set_thread_count $::env(THREADS)
-
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavor {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
 read_def $::env(EXTRACT_DEF)
 
 # The technology LEF gives the cuts no resistance, so each takes the

@@ -208,7 +208,7 @@ stage_env = $(foreach v,$(LAYOUT_SETTINGS),$(v)='$($(1)_$(v))') DESIGN=$(1) \
 define stage
 $(BUILD)/$(1)/layout/$(2).sig: FORCE | $(4)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/$(3) $(4) 2> /dev/null; \
+	@{ sha256sum $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/read_views.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/$(3) $(4) 2> /dev/null; \
 	   echo "$(foreach v,$(COMMON_SETTINGS) $(filter-out $(GLOBAL_SETTINGS),$(5)),$(v)='$($(1)_$(v))') \
 	     $(foreach v,$(filter $(GLOBAL_SETTINGS),$(5)),$(v)='$($(v))') $(DONT_USE_CELLS) $(PLACE_THREADS)"; \
 	 } | sha256sum > $$@.new
@@ -253,7 +253,7 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $(FLOW_DIR)/gds.py $(
 	  $(PYTHON_EXE) $(FLOW_DIR)/gds.py $(GDS_TECH) $$@ $$< $(1) > $(BUILD)/$(1)/final/gds.log 2>&1 \
 	  || { rm -f $$@; tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }
 
-$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def $(FLOW_DIR)/picture.tcl
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/read_views.tcl
 	@cd $(CURDIR) && PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$($(1)_MACRO_LEFS)' \
 	  PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_RESOLUTION=$(or $($(1)_PICTURE_RESOLUTION),$(PICTURE_RESOLUTION)) \
 	  PICTURE_LAYERS='$(PICTURE_LAYERS)' \

@@ -2,14 +2,7 @@
 # picture.tcl: layout picture of one stage from its DEF
 # ===========================================================================
 
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavor {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
+source [file join [file dirname [info script]] read_views.tcl]
 read_def $::env(PICTURE_DEF)
 
 # cells and macros over the grid, or the routing of the layers named
