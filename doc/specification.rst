@@ -780,9 +780,59 @@ The slice has M1 and M2 rails along the rows and straps on M5 and M6. Its M6
 straps are its supply pins, and its macros connect at their M4 supply pins to
 the M5 straps above them. The M5 straps stand every 2.7 um. At 5.4 um the
 rails carried the root clock buffers' current far enough to drop 0.71% at
-48% utilization, against the slice's 0.5%. The top has straps on M8 and M9 fed at the bump
-positions. They connect down to the slices' M6 pins, to the LDS macros and to
-the M5 and M6 straps over the top's own area.
+48% utilization, against the slice's 0.5%. The slice's own analysis feeds
+each M6 strap along its whole length, so the drop along the M6 straps
+between the top's connections belongs to the top's share.
+
+The top grid is sized from its load. The four slices draw 4 x 102.9 mW, the
+sixteen LDS macros 16 x 2.5 mW and the top's own cells the rest of the 520 mW
+of the top's power run, about 740 mA at 0.7 V. A slice draws 147 mA over
+23,900 um\ :sup:`2`, 6.1 uA/um\ :sup:`2`, and the top's own area about
+1.8 uA/um\ :sup:`2`. The bumps are 16 um pads on the M9 straps, 18 columns
+and 5 rows of each rail spread evenly over the die (41.1 um by 49.4 um), with
+both rails in every row and their columns alternating. The grid is as
+follows. Resistances are those of the kit: 0.38 ohm a square on M6, 0.40 on
+M7 to M9, 8.2 ohm a cut on V6 and V7.
+
+======== ============ ========== ========= ===================================
+Layer    Direction    Width      Pitch     Connects
+======== ============ ========== ========= ===================================
+M9       vertical     3.0 um     10.8 um   bumps, M8
+M8       horizontal   1.92 um    10.8 um   M9, M7 over the slices, M5 elsewhere
+M7       vertical     0.544 um   10.8 um   over the slices only: every M6 pin
+M5       vertical     0.12 um    5.4 um    top's own area, M1 and M2 rails
+======== ============ ========== ========= ===================================
+
+Each value is the pitch of one net, and the two nets alternate at half of
+it. The drop adds up as follows for a point over a slice, with the slice's
+current spread over its area as its own grid delivers it.
+
+=========================================== ============================ ==========
+Part                                        Sizing                       Drop (mV)
+=========================================== ============================ ==========
+M8 and M9 mesh from the bumps               resistor mesh of the straps  6.1 to 6.4
+M6 pin strap between M7 straps              5.9 mA a strap, 10.8 um      0.64
+V6 array at each crossing                   21 cuts, 0.36 mA             0.16
+M7 strap between M8 straps                  8.9 mA a strap, 10.8 um      0.7
+V7 array at each crossing                   over 100 cuts                0.08
+total                                                                    7.6 to 8.0
+=========================================== ============================ ==========
+
+The total is 1.14% on VDD and 1.09% on VSS, under the top's 1.5%. The mesh
+figure is the worst node of a resistor network of the M8 and M9 straps,
+solved by ``signoff/grid_drop.py`` from the routed DEF and the bump list
+(run route-top-6 in the run table). With straps of 1.6 um every 21.6 um on
+M9 it gave 15 mV, and 50 mV with M8 straps every 21.6 um as well. M8 straps
+are at most 1.92 um wide, because pdngen narrows the two straps under the
+slices' south edge to a quarter of that, and at 0.5 um and more the kit
+wants 0.5 um between them.
+
+Where a stack joins M5 to M8, it holds at most six cut rows, so that its M6
+and M7 landing shapes stay under the kit's 640 nm maximum width. The M6 to M7
+and M7 to M8 arrays use a cut pitch of 80 nm, which keeps the cuts 48 nm
+apart against the kit's 45 nm. No M8 strap crosses the slices' north or south
+edge, because its vias would then fall outside the slices' M7 straps and
+block the slices' south pins.
 
 9. Spare cells
 ==============

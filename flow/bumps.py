@@ -9,7 +9,7 @@ import sys
 # ---------------------------------------------------------------------------
 # Bump map (um)
 # ---------------------------------------------------------------------------
-BUMP_PITCH_X = 43.2      # every second M9 strap of a rail
+BUMP_PITCH_X = 43.2      # each rail, every fourth M9 strap
 BUMP_PITCH_Y = 50.0
 PAD_SIZE = 16.0
 POINT_STEP = 4.0
@@ -35,25 +35,25 @@ def straps(def_path):
 def main():
     def_path = sys.argv[1]
     found, width, height = straps(def_path)
+    # Rows and columns are spread evenly over the die. Both rails share each
+    # row, their columns alternating half a column pitch apart, and the
+    # rails swap places from row to row, so that each rail reaches both
+    # east and west edges.
+    rows = max(1, round(height / BUMP_PITCH_Y))
+    columns = max(1, -(-width // BUMP_PITCH_X))
+    centres_y = [(row + 0.5) * height / rows for row in range(rows)]
     print("[power]")
     for rail, (net, xs) in enumerate(sorted(found.items())):
-        # The rails' bumps alternate in both directions, like a checkerboard.
-        first_x = xs[rail % 2] if len(xs) > 1 else xs[0]
-        columns = [x for x in xs if (x - first_x) % BUMP_PITCH_X < 0.01 or
-                   BUMP_PITCH_X - (x - first_x) % BUMP_PITCH_X < 0.01]
-        rows = []
-        y = BUMP_PITCH_Y / 2 + (BUMP_PITCH_Y / 2 if rail % 2 else 0)
-        while y < height - PAD_SIZE / 2:
-            rows.append(y)
-            y += BUMP_PITCH_Y
         points = []
-        for x in columns:
-            for centre in rows:
+        for column in range(int(columns)):
+            for row, centre in enumerate(centres_y):
+                place = (column + 0.25 + 0.5 * ((rail + row) % 2)) * width / columns
+                x = min(xs, key=lambda strap: abs(strap - place))
                 offset = -PAD_SIZE / 2
                 while offset <= PAD_SIZE / 2 + 1e-9:
                     points.append(f'["{LAYER}", {x:.3f}, {centre + offset:.3f}]')
                     offset += POINT_STEP
-        print(f"# {net}: {len(columns)} x {len(rows)} bumps of {PAD_SIZE:g} um")
+        print(f"# {net}: {int(columns)} x {rows} bumps of {PAD_SIZE:g} um")
         print(f"sources.{net} = [")
         for index in range(0, len(points), 4):
             print("  " + ", ".join(points[index:index + 4]) + ",")
