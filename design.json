@@ -35,7 +35,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
+    "plusargs": ["+test=workload", "+test=workload_loaded", "+test=random +seed=1", "+test=random +seed=2",
                  "+test=core_reset", "+test=reg_reset", "+test=bank", "+test=vmem", "+test=regport",
                  "+test=lds", "+test=queue"]
   },

@@ -153,6 +153,8 @@ module vrf_tb;
   int  issue_pct = 100;
   int  vmem_pct = 100;
   bit  gen_workload = 1'b0;
+  bit  wl_loads = 1'b0;
+  int  wl_seeds = 39;
   bit  gen_random = 1'b0;
   int  lds_span = 4096;
   int  wl_target = 1000;
@@ -860,13 +862,14 @@ module vrf_tb;
   endfunction
 
   // Workload traffic. Each operation reads three registers of different bank
-  // classes ((v + w) mod 4), so every bank serves three reads in the four
-  // cycles of one operation and has one cycle left. Write-backs fill three of
-  // those four free cycles (a whole register in every period but the fourth,
-  // and every fourth operation has an LDS-direct source in place of its third
-  // register, which frees another), and one load per slice in 16 cycles takes
-  // part of what is left. LDS-direct dwords and load lanes are spread over the
-  // LDS banks, so no vector-memory lane waits long enough for the LDS hold.
+  // classes ((v + w) mod 4). Every bank serves three reads in the four cycles
+  // of one operation, whatever the classes, and has one cycle left.
+  // Write-backs fill three of those four free cycles (a whole register in
+  // every period but the fourth, and every fourth operation has an LDS-direct
+  // source in place of its third register, which frees another). With
+  // wl_loads set, one load per slice in 16 cycles takes part of what is left.
+  // LDS-direct dwords and load lanes are spread over the LDS banks, so no
+  // vector-memory lane waits long enough for the LDS hold.
   function automatic void workload_step();
     int n = edge_n;
     int r;
@@ -920,7 +923,7 @@ module vrf_tb;
         wl_issued[s]++;
       end
     end
-    if (mq.size() == 0 && n % 4 == 0 && wl_issued[(n / 4) % 4] < wl_target) begin
+    if (wl_loads && mq.size() == 0 && n % 4 == 0 && wl_issued[(n / 4) % 4] < wl_target) begin
       int        s = (n / 4) % 4;
       vmem_req_t req;
       int        b0 = rnd_below(16);
@@ -1460,18 +1463,24 @@ module vrf_tb;
   // Workload
   // -------------------------------------------------------------------------
 
-  task automatic test_workload();
+  // One pass of the workload at seed k from a drained block, in cycles from
+  // the first issue handshake to the last operand quarter on the slowest
+  // slice. The write-back and load cadences follow edge_n modulo 16, so the
+  // pass starts at phase k mod 16 of it, and the generator is seeded at that
+  // edge. A seed then gives the same figure wherever it stands in the sweep.
+  task automatic workload_pass(int k, output int taken);
     int first = 1 << 30;
     int last = 0;
-    fill_registers(0, 7, 0, 15);
-    fill_lds(0, 1024);
-    wait_idle();
-    $display("CASE R5 %0d three-source operations per slice at the bus rate with two staging slots", wl_target);
+    int checked [4];
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++) begin
+      checked[s] = ops_checked[s];
       wl_issued[s] = 0;
       wb_period[s] = 0;
     end
+    while (edge_n % 16 != k % 16) cycles(1);
+    rng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(k) * 64'h2545_F491_4F6C_DD1D);
+    void'(rnd());
     gen_workload = 1'b1;
     while (wl_issued[0] < wl_target || wl_issued[1] < wl_target ||
            wl_issued[2] < wl_target || wl_issued[3] < wl_target) cycles(1);
@@ -1481,12 +1490,47 @@ module vrf_tb;
     for (int s = 0; s < 4; s++) begin
       if (wl_first[s] < first) first = wl_first[s];
       if (wl_last[s] + LATENCY + 3 > last) last = wl_last[s] + LATENCY + 3;
-      if (ops_checked[s] != wl_target) fail($sformatf("slice %0d: %0d operations checked", s, ops_checked[s]));
+      if (ops_checked[s] - checked[s] != wl_target)
+        fail($sformatf("slice %0d: %0d operations checked", s, ops_checked[s] - checked[s]));
     end
+    taken = last - first;
+  endtask
+
+  // The workload at seeds seed to seed + wl_seeds - 1, the block drained
+  // between seeds, so every phase of the cadences is met. The figure is the
+  // worst seed's.
+  task automatic test_workload(bit loads);
+    string name = loads ? "workload_loaded" : "workload";
+    int    taken;
+    int    best = 1 << 30;
+    int    worst = 0;
+    int    worst_seed = seed;
+    fill_registers(0, 7, 0, 31);
+    fill_lds(0, 1024);
+    wait_idle();
+    wl_loads = loads;
+    $display("CASE R5 %0d three-source operations per slice at the bus rate with two staging slots, %s, seeds %0d to %0d",
+             wl_target, loads ? "with load returns" : "without load returns", seed, seed + wl_seeds - 1);
+    /*verilator unroll_disable*/
+    for (int k = seed; k < seed + wl_seeds; k++) begin
+      workload_pass(k, taken);
+      $display("%s seed %0d: %0d cycles", name, k, taken);
+      if (taken < best) best = taken;
+      if (taken > worst) begin
+        worst = taken;
+        worst_seed = k;
+      end
+    end
+    wl_loads = 1'b0;
     if (wl_fallback > 0) fail($sformatf("workload had %0d sources without a free register", wl_fallback));
-    $display("FIGURE throughput_cycles %0d", last - first);
-    if (last - first > THROUGHPUT_TARGET)
-      fail($sformatf("throughput %0d cycles, target %0d", last - first, THROUGHPUT_TARGET));
+    $display("%s: %0d seeds, %0d to %0d cycles, worst at seed %0d", name, wl_seeds, best, worst, worst_seed);
+    if (loads) begin
+      $display("FIGURE loaded_throughput_cycles %0d", worst);
+    end else begin
+      $display("FIGURE throughput_cycles %0d", worst);
+      if (worst > THROUGHPUT_TARGET)
+        fail($sformatf("throughput %0d cycles at seed %0d, target %0d", worst, worst_seed, THROUGHPUT_TARGET));
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -2854,6 +2898,7 @@ module vrf_tb;
     int s;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("seeds=%d", wl_seeds));
     trace_on = $test$plusargs("trace");
     debug_on = $test$plusargs("debug");
     stepping_a1 = $test$plusargs("a1");
@@ -2881,7 +2926,8 @@ module vrf_tb;
     if (trace_on) $display("TRACE %0d START", edge_n);
 
     case (test_name)
-      "workload":   test_workload();
+      "workload":   test_workload(1'b0);
+      "workload_loaded": test_workload(1'b1);
       "random":     test_random();
       "core_reset": test_core_reset();
       "reg_reset":  test_reg_reset();
@@ -2910,6 +2956,10 @@ module vrf_tb;
     void'($value$plusargs("test=%s", name));
     if (name == "lds") watchdog_cycles = 60000;
     if (name == "regport") watchdog_cycles = 150000;
+    if (name == "workload" || name == "workload_loaded") begin
+      void'($value$plusargs("seeds=%d", wl_seeds));
+      watchdog_cycles = 10000 + 4500 * wl_seeds;
+    end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     repeat (watchdog_cycles) @(posedge clk);
     $display("BENCH FAIL: watchdog after %0d cycles in test %s", watchdog_cycles, test_name);
