@@ -1,5 +1,6 @@
 name,figure,value
-vrf_slice,bench_throughput_cycles,4009
+vrf_slice,bench_loaded_throughput_cycles,4013
+vrf_slice,bench_throughput_cycles,4007
 vrf_slice,cell_area_um2,7073.33
 vrf_slice,core_area_um2,23261.5
 vrf_slice,die_area_um2,23931.7
@@ -12,7 +13,8 @@ vrf_slice,setup_slack_ns,0.073483
 vrf_slice,synth_cells,26132
 vrf_slice,timed_endpoints,47930
 vrf_slice,wire_length_um,643372
-vrf_top,bench_throughput_cycles,4009
+vrf_top,bench_loaded_throughput_cycles,4013
+vrf_top,bench_throughput_cycles,4007
 vrf_top,cell_area_um2,4621.64
 vrf_top,core_area_um2,178272
 vrf_top,die_area_um2,182515
