@@ -132,9 +132,12 @@ module vrf_tb;
   // every lane is served by edge A + 14 + L. A store's vmem_done is sampled
   // high by edge A + 15 + L. A load's quarter is in the return register one
   // edge after its last read and is taken by the slice on the next edge. The
-  // load register frees within 13 cycles of the slice taking the load before,
-  // which is at or before A, so it never sets the bound.
-  localparam int          LANE_BOUND    = 14;
+  // load register frees within LOAD_WAIT_BOUND edges of the slice taking the
+  // load before, which is at or before A, so the slice can take the next
+  // load from edge A + 16 on and the load register never sets the bound.
+  localparam int          LANE_BOUND      = 14;
+  localparam int          LOAD_WAIT_BOUND = 15;
+  localparam int          LOAD_STALL_EDGE = 4;
 
   // =========================================================================
   // Run control
@@ -707,10 +710,66 @@ module vrf_tb;
     /*verilator unroll_disable*/
     for (int a = 0; a < 4096; a++) lds_known[a] = 1'b0;
     vq.delete();
+    load_open = '{0, 0, 0, 0};
+    load_late = '{0, 0, 0, 0};
+    vm_outstanding_prev = 1'b0;
     wb_open = '0;
     have_last = '0;
     ready_seen = '0;
     vm_prev_done_edge = 0;
+  endfunction
+
+  // Load-register wait. A load taken at edge t that is still held at edge
+  // t + 4 or later keeps issue_ready of its slice low after the next edge,
+  // so issue_ready high after edge n (n >= t + 5) shows that it left by edge
+  // n - 1. Low with no accept in the last three edges and no LDS hold shows
+  // that it was still held at edge n - 1. The hold is ruled out when another
+  // slice's issue_ready is high or no request was outstanding. A load that
+  // only the hold could explain is counted as not judged.
+  int  load_taken_edge [4] = '{0, 0, 0, 0};
+  bit  load_open [4] = '{0, 0, 0, 0};
+  bit  load_late [4] = '{0, 0, 0, 0};
+  int  loads_judged = 0;
+  int  loads_unjudged = 0;
+  int  load_wait_longest = 0;
+  bit  vm_outstanding_prev = 1'b0;
+
+  function automatic void close_load(int s, int left_by);
+    if (load_late[s]) begin
+      loads_unjudged++;
+    end else begin
+      loads_judged++;
+      if (left_by - load_taken_edge[s] > load_wait_longest) load_wait_longest = left_by - load_taken_edge[s];
+    end
+    load_open[s] = 1'b0;
+    load_late[s] = 1'b0;
+  endfunction
+
+  // The load before leaves at the latest on the edge before the slice takes
+  // the next one, because ld_ready follows the empty load register.
+  function automatic void note_load_taken(int s, int n);
+    if (load_open[s]) close_load(s, n - 1);
+    load_open[s] = 1'b1;
+    load_late[s] = 1'b0;
+    load_taken_edge[s] = n;
+  endfunction
+
+  function automatic void check_load_wait(int n);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      int  t = load_taken_edge[s];
+      bit  hold_excluded = (ready_now & ~(4'b1 << s)) != '0 || !vm_outstanding_prev;
+      if (!load_open[s] || n < t + LOAD_STALL_EDGE + 1) continue;
+      if (ready_now[s]) begin
+        close_load(s, n - 1);
+      end else if (n - last_accept[s] >= SPACING - 1 && hold_excluded && n > t + LOAD_WAIT_BOUND) begin
+        fail($sformatf("slice %0d: load taken at edge %0d still in the load register at edge %0d, bound %0d edges",
+                       s, t, n - 1, LOAD_WAIT_BOUND));
+        load_open[s] = 1'b0;
+      end else if (n == t + LOAD_WAIT_BOUND + 1) begin
+        load_late[s] = 1'b1;
+      end
+    end
   endfunction
 
   // Runs at every falling edge of clk, after edge n, before new inputs.
@@ -764,6 +823,7 @@ module vrf_tb;
     // loads complete before write-backs of the same edge, which win
     if (done_now) begin
       finish_vmem(n, done_entry, done_store);
+      if (!done_store) note_load_taken(done_entry.req.slice, n);
     end
 
     /*verilator unroll_disable*/
@@ -831,9 +891,11 @@ module vrf_tb;
       end
     end
     check_operands(n);
+    check_load_wait(n);
 
     ready_prev = ready_now;
     vready_prev = vready_now;
+    vm_outstanding_prev = vq.size() > 0;
     wb_open = wb_open | ready_now;
   endfunction
 
@@ -2493,6 +2555,72 @@ module vrf_tb;
     wait_idle();
   endtask
 
+  // Whole registers are written back one after the other from edge O on,
+  // register k putting its quarter quarters[k] into the loads' bank.
+  // Three-VGPR operations are accepted every four edges from O + op_from,
+  // and loads for the bank are taken at O + load_at[j], so the earlier loads
+  // fill queue entries. The last load must stay exactly wait_edges edges in
+  // the load register, which issue_ready shows: low after every edge from
+  // t + 5 to t + wait_edges, high after t + wait_edges + 1.
+  task automatic load_wait_case(int s, int bank, int op_from, int ops, int load_at [$], int quarters [$],
+                                int wait_edges, int latency);
+    int origin;
+    int t;
+    int taken [$];
+    int accepts [$];
+    int written [$];
+    bit ready_after [int];
+    wait_idle();
+    while (!(ready_now[s] && vready_now)) @(sampled);
+    origin = edge_n + latency + 2;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 80 && (taken.size() < load_at.size() || iq[s].size() > 0 || wq[s].size() > 0); n++) begin
+      @(sampled);
+      if (last_accept[s] == edge_n) accepts.push_back(edge_n);
+      if (last_done_slice_edge == edge_n) taken.push_back(edge_n);
+      ready_after[edge_n] = ready_now[s];
+      if (edge_n == origin - 1) begin
+        foreach (quarters[k]) begin
+          bit [2:0] w = 3'(3 + k / 8);
+          int       r = reg_index(w, 5'((bank - quarters[k] - int'(w) + 12) % 4 + 4 * (k % 8)));
+          push_wb_register(s, r, origin + 4 * k);
+          written.push_back(r);
+        end
+        /*verilator unroll_disable*/
+        for (int i = 0; i < ops; i++)
+          issue(s, make_op(rnd(), 3'(i % 2), K_VGPR, 5'(i % 8), K_VGPR, 5'(8 + (i + 1) % 8), K_VGPR,
+                           5'(16 + (i + 2) % 8), 8'hA0 + 8'(i)), origin + op_from + 4 * i - 1);
+      end
+      foreach (load_at[j])
+        if (edge_n == origin + load_at[j] - latency - 1)
+          mq.push_back(load_req(s, reg_index(2, 5'(24 + j)), (bank + 64 - 26 - j) % 4, spread_addr(48 + 2 * j), 8'hFF));
+    end
+    while (edge_n < origin + load_at[load_at.size() - 1] + wait_edges + 1) begin
+      @(sampled);
+      ready_after[edge_n] = ready_now[s];
+    end
+
+    if (accepts.size() != ops || accepts[0] != origin + op_from || accepts[ops - 1] != origin + op_from + 4 * (ops - 1))
+      fail($sformatf("slice %0d: load-wait case operations accepted at %p, planned from edge %0d", s, accepts,
+                     origin + op_from));
+    foreach (load_at[j])
+      if (j >= taken.size() || taken[j] != origin + load_at[j])
+        fail($sformatf("slice %0d: load-wait case loads taken at %p, planned at %p from edge %0d", s, taken, load_at,
+                       origin));
+    t = origin + load_at[load_at.size() - 1];
+    /*verilator unroll_disable*/
+    for (int n = t + LOAD_STALL_EDGE + 1; n <= t + wait_edges + 1; n++)
+      if (ready_after[n] != (n == t + wait_edges + 1))
+        fail($sformatf("slice %0d: load taken at edge %0d, issue_ready %0d after edge %0d, planned drain at edge %0d",
+                       s, t, ready_after[n], n, t + wait_edges));
+    wait_idle();
+
+    // every quarter written back and every load is in place
+    foreach (written[k]) issue(s, read_op(written[k], 8'hA8));
+    foreach (load_at[j]) issue(s, read_op(reg_index(2, 5'(24 + j)), 8'hA9));
+    wait_idle();
+  endtask
+
   task automatic test_queue();
     int latency [4];
     int done_edge;
@@ -2558,6 +2686,23 @@ module vrf_tb;
       end
     end
     $display("S1: longest wait in the load register %0d cycles", longest);
+
+    // The load waits for its queue to empty once the replays of the last
+    // operation accepted before the stall end. Random seed 83 kept bank 2 of
+    // slice 2 at one or two entries until a write-back in the input register
+    // blocked the drain at edge t + 13.
+    $display("CASE load register, 14 edges: slice 2, bank 2 written back at edges t - 2, t - 1, t + 6, t + 8 and t + 12");
+    load_wait_case(2, 2, 2, 3, '{2, 5}, '{3, 0, 3, 1, 1, 1}, 14, latency[2]);
+
+    // Queue entries written at t + 11 and t + 12, then quarter 3 of one
+    // register and quarter 0 of the next, each written straight from the input
+    // register at t + 13 and t + 14, give the longest wait.
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      $display("CASE load register, 15 edges: slice %0d, bank %0d, quarter 3 and the next quarter 0 into the bank at edges t + 12 and t + 13",
+               s, s);
+      load_wait_case(s, s, 0, 4, '{0, 2, 7}, '{3, 3, 3, 3, 3, 0}, 15, latency[s]);
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -2572,8 +2717,8 @@ module vrf_tb;
   // register starting wb_first edges after the first accept. Loads
   // for that bank are taken two edges apart from edge 3 + offset of the fourth
   // operation. A load waiting four cycles stalls issue
-  // until it drains, and the drain comes within 13 cycles of the edge that
-  // took it. The load behind it is then taken on the next edge, because
+  // until it drains, and the drain comes within LOAD_WAIT_BOUND edges of the
+  // edge that took it. The load behind it is then taken on the next edge, because
   // ld_ready follows the empty load register, so that edge dates the drain.
   task automatic busy_queue_case(int s, int bank, int offset, int loads, int wb_phase, int latency, inout int longest,
                                  input int wb_first = 1, input bit wb_burst = 1'b0);
@@ -2627,9 +2772,9 @@ module vrf_tb;
       if (j + 1 < taken.size() && taken[j + 1] > target[j + 1]) begin
         int drained = taken[j + 1] - 1;
         if (drained - taken[j] > longest) longest = drained - taken[j];
-        if (drained - taken[j] > 13)
-          fail($sformatf("slice %0d bank %0d: load taken at edge %0d left the load register at edge %0d, bound 13 cycles",
-                         s, bank, taken[j], drained));
+        if (drained - taken[j] > LOAD_WAIT_BOUND)
+          fail($sformatf("slice %0d bank %0d: load taken at edge %0d left the load register at edge %0d, bound %0d edges",
+                         s, bank, taken[j], drained, LOAD_WAIT_BOUND));
         foreach (accepts[i])
           if (accepts[i] >= taken[j] + 7 && accepts[i] <= drained - 1)
             fail($sformatf("slice %0d: operation accepted at edge %0d while the load taken at edge %0d waited until edge %0d",
@@ -2646,7 +2791,7 @@ module vrf_tb;
         if (resumed < 0 && accepts[i] > last + 6) resumed = accepts[i];
       if (resumed < 0 && accepts.size() < ops)
         fail($sformatf("slice %0d: issue never resumed after the load taken at edge %0d", s, last));
-      else if (resumed > last + 15)
+      else if (resumed > last + LOAD_WAIT_BOUND + 2)
         fail($sformatf("slice %0d: load taken at edge %0d, next operation only at edge %0d", s, last, resumed));
     end
     wait_idle();
@@ -2946,6 +3091,8 @@ module vrf_tb;
     if (vm_done_total != vm_accept_total && test_name != "core_reset")
       fail($sformatf("%0d requests accepted, %0d completed", vm_accept_total, vm_done_total));
     if (quarters_checked == 0) fail("no operand was checked");
+    $display("load register: %0d loads judged, longest wait %0d edges (bound %0d), %0d not judged beside the LDS hold",
+             loads_judged, load_wait_longest, LOAD_WAIT_BOUND, loads_unjudged);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
