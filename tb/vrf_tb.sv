@@ -214,6 +214,16 @@ module vrf_tb;
     end
   end
 
+  // register-port reset edges for the trace
+  bit reg_reset_traced = 1'b1;
+
+  always @(reg_rst_n or scan_mode) begin
+    if (reg_in_reset() != reg_reset_traced) begin
+      reg_reset_traced = reg_in_reset();
+      if (trace_on) $display("TRACE %0d RRST %0d", edge_n, !reg_reset_traced);
+    end
+  end
+
   // =========================================================================
   // Operation fields
   // =========================================================================
@@ -1218,6 +1228,7 @@ module vrf_tb;
     rp_wdata = style == 2 ? ~wdata : wdata;
     rp_req = 1'b1;
     rp_raised++;
+    if (trace_on) $display("TRACE %0d RQ %0d %02h %08h", edge_n, we, addr, wdata);
     rp_raise_time = $realtime;
     if (reg_high_edges < 4) allowed = RP_ACK_EDGES + 3;
     if (style == 2) begin
