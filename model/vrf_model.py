@@ -75,7 +75,12 @@ class VrfModel:
         self.pending = [deque() for _ in range(4)]
         self.finished = []
         self.mismatches = []
-        self.checked = {"quarters": 0, "requests": 0, "register reads": 0, "core resets": 0}
+        self.checked = {"quarters": 0, "requests": 0, "register accesses": 0, "core resets": 0,
+                        "register-port resets": 0}
+
+        # register port
+        self.request = None
+        self.port_in_reset = False
 
         # register port across a core reset
         self.scratch = {0}
@@ -194,7 +199,33 @@ class VrfModel:
             self.in_reset = False
             self.straddle_end = edge + self.straddle_edges
 
+    def raise_request(self, edge, write, address, wdata):
+        if self.request is not None:
+            self.mismatch(edge, "register-port request raised while another is outstanding")
+        self.request = (write, address, wdata)
+
+    def port_reset(self, edge, asserted):
+        if asserted and not self.port_in_reset:
+            self.checked["register-port resets"] += 1
+            self.port_in_reset = True
+
+            # A request cut by the reset may already have been passed to the
+            # core domain, where a write still takes effect unacknowledged.
+            if self.request is not None:
+                write, address, wdata = self.request
+                if write and address == SCRATCH:
+                    self.scratch.add(wdata)
+                self.request = None
+        elif not asserted:
+            self.port_in_reset = False
+
     def register(self, edge, write, address, wdata, rdata):
+        if self.port_in_reset:
+            self.mismatch(edge, f"register {address:02x} acknowledged while the register port is in reset")
+        if self.request != (write, address, wdata):
+            self.mismatch(edge, f"register {address:02x} acknowledged with no matching request")
+        self.request = None
+
         # Only the first access acknowledged after rst_n fell can straddle
         # the reset, because every later one was requested after that.
         straddle = self.straddle_open and (self.straddle_end is None or edge <= self.straddle_end)
@@ -202,21 +233,17 @@ class VrfModel:
         self.straddle_open = False
         self.scratch_before = set()
 
-        if write:
-            if address == SCRATCH:
-                self.scratch = {wdata, 0} if straddle else {wdata}
-            return
-        self.checked["register reads"] += 1
+        # a write returns the value held before it
+        self.checked["register accesses"] += 1
         if address == SCRATCH:
             allowed = self.scratch | before
             if rdata not in allowed:
                 values = ", ".join(f"{value:08x}" for value in sorted(allowed))
                 self.mismatch(edge, f"register 04 reads {rdata:08x}, expected one of {values}")
-                return
-            after = {rdata} & self.scratch
-            if rdata in before:
-                after |= self.scratch
-            self.scratch = after
+            if write:
+                self.scratch = {wdata, 0} if straddle else {wdata}
+            elif rdata in self.scratch and rdata not in before:
+                self.scratch = {rdata}
             return
         if address == 0x00:
             expected = ID_VALUE
@@ -322,7 +349,11 @@ def replay(lines, flip_opnd=None, period_ns=PERIOD_NS):
                 model.core_reset(edge, args[0] == "0")
         model.retire(edge)
         for kind, args in step:
-            if kind == "RP":
+            if kind == "RQ":
+                model.raise_request(edge, args[0] == "1", int(args[1], 16), int(args[2], 16))
+            elif kind == "RRST":
+                model.port_reset(edge, args[0] == "0")
+            elif kind == "RP":
                 model.register(edge, args[0] == "1", int(args[1], 16), int(args[2], 16), int(args[3], 16))
     if model.requests:
         model.mismatch(max(events), f"{len(model.requests)} requests never completed")

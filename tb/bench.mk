@@ -49,12 +49,16 @@ bench-sim:
 	  printf "%-28s %s\n" "$$run" "$$result"; \
 	done; exit $$status
 
-# The reference model replays two traced runs. Each must be rejected once it
-# is altered: the random run with one operand bit flipped, and the register
-# port run with one SCRATCH read changed to a value that is neither the
-# written value nor 0. That read is the first one to find a write lost to a
-# core reset, so the model accepts 0 there and nothing else but the write.
+# The reference model replays three traced runs. Each must be rejected once
+# it is altered: the random run with one operand bit flipped, and the core
+# and register-port reset runs each with one SCRATCH read changed to a value
+# that the model cannot allow. In the register-port run that read is the
+# first one after a reset that cut a write short, so the value before the
+# write and the written value are both allowed there. In the core reset run
+# it is the first one to find a write lost to a core reset, so the model
+# accepts 0 there and nothing else but the write.
 REFCHECK_RESET_RUN := +test=regport
+REFCHECK_PORT_RUN  := +test=reg_reset
 REFCHECK_BAD_VALUE := 0badc0de
 
 refcheck: $(BENCH_BIN)
@@ -75,4 +79,15 @@ refcheck: $(BENCH_BIN)
 	test $$(grep -c ' RP 0 04 00000000 $(REFCHECK_BAD_VALUE)$$' $(BENCH_DIR)/trace_reset_bad.log) -eq 1
 	$(PYTHON) model/vrf_model.py --period-ns $(PERIOD_NS) $(BENCH_DIR)/trace_reset_bad.log > $(BENCH_DIR)/refcheck_reset_bad.log 2>&1; \
 	  test $$? -eq 1 && grep -q 'MISMATCH.* register 04 reads $(REFCHECK_BAD_VALUE)' $(BENCH_DIR)/refcheck_reset_bad.log
-	@echo "refcheck: model agrees with both runs and rejects both altered traces"
+
+	$(BENCH_BIN) $(REFCHECK_PORT_RUN) +trace +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/trace_port.log 2>&1
+	grep -v '^- ' $(BENCH_DIR)/trace_port.log | tail -1 | grep -qx "BENCH PASS"
+	grep -q '^TRACE [0-9]* RRST 0$$' $(BENCH_DIR)/trace_port.log
+	$(PYTHON) model/vrf_model.py --period-ns $(PERIOD_NS) $(BENCH_DIR)/trace_port.log
+	awk '/ RRST 0$$/ { armed = !done } \
+	  / RP 0 04 / && armed { $$7 = "$(REFCHECK_BAD_VALUE)"; done = 1; armed = 0 } \
+	  { print }' $(BENCH_DIR)/trace_port.log > $(BENCH_DIR)/trace_port_bad.log
+	test $$(grep -c ' RP 0 04 00000000 $(REFCHECK_BAD_VALUE)$$' $(BENCH_DIR)/trace_port_bad.log) -eq 1
+	$(PYTHON) model/vrf_model.py --period-ns $(PERIOD_NS) $(BENCH_DIR)/trace_port_bad.log > $(BENCH_DIR)/refcheck_port_bad.log 2>&1; \
+	  test $$? -eq 1 && grep -q 'MISMATCH.* register 04 reads $(REFCHECK_BAD_VALUE)' $(BENCH_DIR)/refcheck_port_bad.log
+	@echo "refcheck: model agrees with all three runs and rejects every altered trace"
