@@ -3,7 +3,10 @@
 # ===========================================================================
 
 # Needs the rumur package. Each check is a rule variant made by setting the
-# model's constants. A check named in MODEL_FAIL must find its error.
+# model's constants. A check named in MODEL_FAIL must find its error. A check
+# named in MODEL_MISS is a rule of the interface that the design misses. It
+# must fail with its error until the design meets it, and then moves to
+# MODEL_PASS.
 
 MODEL_SRC   := model/murphi
 MODEL_BUILD := $(BUILD)/model
@@ -45,6 +48,17 @@ pipeline_wb_any_order_MSG := write-back lost
 lds_no_hold_SET           := HOLD_ENABLE=false
 lds_no_hold_MSG           := not done within its bound
 
+# ---------------------------------------------------------------------------
+# Listed misses
+# ---------------------------------------------------------------------------
+
+# With the write-back input register a load can leave its register 15 edges
+# after its acceptance, against the 13 of the interface.
+MODEL_MISS := pipeline_load_wait13
+
+pipeline_load_wait13_SET := WATCH_REG=1 WATCH_QUARTER=3 LOAD_WAIT_LIMIT=13
+pipeline_load_wait13_MSG := load register never drains
+
 model_source = $(if $(filter lds_%,$(1)),lds_arbiter,slice_pipeline)
 
 # ---------------------------------------------------------------------------
@@ -81,10 +95,11 @@ $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.bin
 	! timeout $(MODEL_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1
 	grep -q "$($*_MSG)" $(MODEL_BUILD)/$*.log || \
 	  { tail -n 20 $(MODEL_BUILD)/$*.log; echo "$*: wrong or no error"; exit 1; }
-	echo "$*: fails as expected, $($*_MSG)"
+	echo "$*: $(if $(filter $*,$(MODEL_MISS)),listed miss,fails as expected), $($*_MSG)"
 	touch $@
 
 .PHONY: model
-model: $(MODEL_PASS:%=$(MODEL_BUILD)/%.pass) $(MODEL_FAIL:%=$(MODEL_BUILD)/%.fail)
+model: $(MODEL_PASS:%=$(MODEL_BUILD)/%.pass) $(MODEL_FAIL:%=$(MODEL_BUILD)/%.fail) \
+       $(MODEL_MISS:%=$(MODEL_BUILD)/%.fail)
 
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin

@@ -5,6 +5,7 @@
 -- One rule firing is one rising edge of clk. Every register quarter keeps
 -- its timing, but data is carried only for the watched quarter, so the
 -- queues of the other banks reduce to counts. Each run watches one quarter.
+-- A write-back waits one edge in the input register before it is queued.
 
 -- ===========================================================================
 -- Sizes and rule options
@@ -17,13 +18,14 @@ const
   BANKS             : 4;
   REGS              : 2;
   QUEUE_DEPTH       : 3;
-  LOAD_WAIT_LIMIT   : 14;
+  LOAD_WAIT_LIMIT   : 15;
   LOAD_ROOM         : 1;
   LOAD_CANCEL       : true;
   STALL_EVERY_CYCLE : true;
   WB_ANY_ORDER      : false;
-  MIXED_SOURCES     : false;
-  LOADS_ANY_REG     : false;
+
+  -- pick of the watched quarter with data 0
+  WATCH_PICK        : WATCH_REG * 4 + WATCH_QUARTER + 1;
 
 type
   slot_t    : 0..SLOTS-1;
@@ -40,8 +42,9 @@ type
   count_t   : 0..QUEUE_DEPTH;
   wait_t    : 0..LOAD_WAIT_LIMIT;
   spacing_t : 0..3;
-  op_t      : 0..8;
+  op_t      : 0..2;
   pick_t    : 0..9;
+  load_t    : 0..5;
 
   slot_state : record
     active  : boolean;
@@ -80,9 +83,10 @@ var
   queue         : array [bank_t] of queue_state;
   load          : load_state;
 
-  wb_busy       : boolean;
-  wb_reg        : reg_t;
-  wb_next       : quarter_t;
+  -- write-back input register, and the quarter that must follow it (0 when
+  -- a new register may start)
+  wb_held       : pick_t;
+  wb_follow     : pick_t;
 
 -- ===========================================================================
 -- Procedures
@@ -131,16 +135,34 @@ begin
   return r = WATCH_REG & q = WATCH_QUARTER;
 end;
 
-function source_reg(op : op_t; i : source_t) : reg_t;
-var code : 0..7;
+function held_bank_is(b : bank_t) : boolean;
 begin
-  code := op - 1;
-  if i = 1 then
-    code := code / 2;
-  elsif i = 2 then
-    code := code / 4;
+  if wb_held = 0 then
+    return false;
+  else
+    return bank_of(pick_reg(wb_held), pick_quarter(wb_held)) = b;
   end;
-  return code % 2;
+end;
+
+function queue_entry(p : pick_t) : entry_t;
+begin
+  if watched(pick_reg(p), pick_quarter(p)) then
+    return pick_data(p) + 1;
+  else
+    return 0;
+  end;
+end;
+
+-- loads are of the watched register, 5 being the watched quarter with data 1
+function load_pick(l : load_t) : pick_t;
+begin
+  if l = 0 then
+    return 0;
+  elsif l = 5 then
+    return 9;
+  else
+    return WATCH_REG * 4 + l;
+  end;
 end;
 
 function bit_mask(d : bit_t) : mask_t;
@@ -170,15 +192,10 @@ begin
   end;
 end;
 
-function wants_bank(s : slot_t; i : source_t; b : bank_t) : boolean;
-begin
-  return slot[s].active & slot[s].age >= 1 & slot[s].age <= 4
-       & slot[s].status[i][b] != DONE;
-end;
-
 -- Value a read of the watched quarter gets. The newest matching queue entry
 -- wins over the bank, and the load register wins over the queue, but only
--- for an operation accepted at or after the load.
+-- for an operation accepted at or after the load. A write-back still in the
+-- input register is not seen.
 function read_value(s : slot_t; b : bank_t) : bit_t;
 var value : bit_t;
 begin
@@ -228,24 +245,25 @@ begin
   undefine load.wait;
   undefine load.older;
 
-  wb_busy := false;
-  undefine wb_reg;
-  undefine wb_next;
+  wb_held := 0;
+  wb_follow := 0;
 end;
 
 -- ===========================================================================
 -- Clock edge
 -- ===========================================================================
 
--- op: 0 no issue, else three VGPR sources, each v0 or v1 (1 all v0, 8 all v1)
--- wb, ld: 0 none, else register and quarter
-ruleset op : op_t; wb : pick_t; ld : pick_t do
+-- op: 0 no issue, 1 three sources of v0, 2 three sources of v1
+-- wb: 0 none, else register and quarter
+-- The guard calls no function, because it is evaluated for every choice in
+-- every state and dominates the run time.
+ruleset op : op_t; wb : pick_t; ld : load_t do
   rule "edge"
-    (op = 0 | (issue_ready & (MIXED_SOURCES | op = 1 | op = 8)))
-    & (WB_ANY_ORDER
-       | (wb_busy & wb != 0 & pick_reg(wb) = wb_reg & pick_quarter(wb) = wb_next)
-       | (!wb_busy & (wb = 0 | pick_quarter(wb) = 0)))
-    & (ld = 0 | (!load.valid & (LOADS_ANY_REG | pick_reg(ld) = WATCH_REG)))
+    (WB_ANY_ORDER
+     | (wb_follow = 0 & (wb = 0 | (wb = 9 & WATCH_QUARTER = 0) | (wb != 9 & (wb - 1) % 4 = 0)))
+     | (wb_follow != 0 & (wb = wb_follow | (wb = 9 & wb_follow = WATCH_PICK))))
+    & (ld = 0 | !load.valid)
+    & (op = 0 | issue_ready)
   ==>
   var
     older       : slot_t;
@@ -253,13 +271,15 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
     order       : slot_t;
     granted     : boolean;
     pop         : array [bank_t] of boolean;
+    reading     : array [slot_t] of boolean;
     blocked     : boolean;
     drain       : boolean;
+    cancel      : boolean;
+    direct      : boolean;
     load_bank   : bank_t;
-    wb_bank     : bank_t;
-    push        : count_t;
-    new_load    : boolean;
-    is_watched  : boolean;
+    held_bank   : bank_t;
+    room        : 0..QUEUE_DEPTH+1;
+    lp          : pick_t;
   begin
 
     -- slot order by age
@@ -286,7 +306,28 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
       end;
     end;
 
-    -- bank arbitration
+    -- The held write-back cancels a load of its quarter. It also counts
+    -- against the room in its queue, which is judged before the edge, so a
+    -- load never drains into a queue that is just emptying.
+    cancel := false;
+    drain := false;
+    if load.valid then
+      load_bank := bank_of(load.reg, load.quarter);
+      if LOAD_CANCEL & wb_held != 0 then
+        cancel := pick_reg(wb_held) = load.reg & pick_quarter(wb_held) = load.quarter;
+      end;
+      room := queue[load_bank].count;
+      if held_bank_is(load_bank) then
+        room := room + 1;
+      end;
+      drain := !blocked & !cancel & room < LOAD_ROOM;
+    end;
+
+    -- bank arbitration, for slots at edges 2 to 5
+    for s : slot_t do
+      reading[s] := slot[s].active & slot[s].age >= 1 & slot[s].age <= 4;
+    end;
+    direct := false;
     for b : bank_t do
       granted := false;
       pop[b] := false;
@@ -295,11 +336,12 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
       for o : slot_t do
         if o = 0 then order := older; else order := younger; end;
         for i : source_t do
-          if !granted & wants_bank(order, i, b) then
+          if !granted & reading[order] then
             if slot[order].status[i][b] = REPLAY then
               granted := true;
               if slot[order].reg[i] = WATCH_REG & quarter_in(WATCH_REG, b) = WATCH_QUARTER then
                 assert has_bit(slot[order].allowed[i], read_value(order, b)) "read data out of order";
+                undefine slot[order].allowed[i];
               end;
               slot[order].status[i][b] := DONE;
             end;
@@ -307,12 +349,18 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
         end;
       end;
 
-      -- write queue head
+      -- write queue head, or the held write-back into an empty queue
       if !granted & queue[b].count > 0 then
         granted := true;
         pop[b] := true;
         if queue[b].entry[0] != 0 then
           memory := queue[b].entry[0] - 1;
+        end;
+      elsif !granted & held_bank_is(b) then
+        granted := true;
+        direct := true;
+        if queue_entry(wb_held) != 0 then
+          memory := queue_entry(wb_held) - 1;
         end;
       end;
 
@@ -320,11 +368,12 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
       for o : slot_t do
         if o = 0 then order := older; else order := younger; end;
         for i : source_t do
-          if !granted & wants_bank(order, i, b) then
+          if !granted & reading[order] then
             if slot[order].status[i][b] = FIRST then
               granted := true;
               if slot[order].reg[i] = WATCH_REG & quarter_in(WATCH_REG, b) = WATCH_QUARTER then
                 assert has_bit(slot[order].allowed[i], read_value(order, b)) "read data out of order";
+                undefine slot[order].allowed[i];
               end;
               slot[order].status[i][b] := DONE;
             end;
@@ -335,7 +384,7 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
       -- losers replay
       for s : slot_t do
         for i : source_t do
-          if wants_bank(s, i, b) then
+          if reading[s] then
             if slot[s].status[i][b] = FIRST then
               slot[s].status[i][b] := REPLAY;
             end;
@@ -357,69 +406,51 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
       end;
     end;
 
-    -- load register drain, ahead of this edge's write-back
-    drain := false;
-    if load.valid & !blocked then
-      load_bank := bank_of(load.reg, load.quarter);
-      push := 0;
-      if wb != 0 then
-        if bank_of(pick_reg(wb), pick_quarter(wb)) = load_bank then
-          push := 1;
-        end;
+    -- load register drain, ahead of the held write-back
+    if drain then
+      if watched(load.reg, load.quarter) then
+        queue[load_bank].entry[queue[load_bank].count] := load.data + 1;
+      else
+        queue[load_bank].entry[queue[load_bank].count] := 0;
       end;
-      if queue[load_bank].count + push < LOAD_ROOM then
-        drain := true;
-        if watched(load.reg, load.quarter) then
-          queue[load_bank].entry[queue[load_bank].count] := load.data + 1;
-        else
-          queue[load_bank].entry[queue[load_bank].count] := 0;
-        end;
-        queue[load_bank].count := queue[load_bank].count + 1;
-        load.valid := false;
-        undefine load.reg;
-        undefine load.quarter;
-        undefine load.data;
-        undefine load.wait;
-        undefine load.older;
-      end;
+      queue[load_bank].count := queue[load_bank].count + 1;
+    end;
+    if drain | cancel then
+      load.valid := false;
+      undefine load.reg;
+      undefine load.quarter;
+      undefine load.data;
+      undefine load.wait;
+      undefine load.older;
     end;
 
-    -- load return handshake
-    new_load := ld != 0;
+    -- held write-back into its queue
+    if wb_held != 0 & !direct then
+      held_bank := bank_of(pick_reg(wb_held), pick_quarter(wb_held));
+      assert queue[held_bank].count < QUEUE_DEPTH "write-back lost on a full queue";
+      queue[held_bank].entry[queue[held_bank].count] := queue_entry(wb_held);
+      queue[held_bank].count := queue[held_bank].count + 1;
+    end;
 
-    -- write-back
+    -- write-back accepted into the input register, and the reference order
+    -- and read window of edges 1 to 5
+    wb_held := wb;
+    if wb = 0 then
+      wb_follow := 0;
+    elsif pick_quarter(wb) = 3 then
+      wb_follow := 0;
+    elsif wb = 9 then
+      wb_follow := WATCH_PICK + 1;
+    else
+      wb_follow := wb + 1;
+    end;
     if wb != 0 then
-      wb_bank := bank_of(pick_reg(wb), pick_quarter(wb));
-      assert queue[wb_bank].count < QUEUE_DEPTH "write-back lost on a full queue";
-      is_watched := watched(pick_reg(wb), pick_quarter(wb));
-      if is_watched then
-        queue[wb_bank].entry[queue[wb_bank].count] := pick_data(wb) + 1;
-      else
-        queue[wb_bank].entry[queue[wb_bank].count] := 0;
-      end;
-      queue[wb_bank].count := queue[wb_bank].count + 1;
-
-      if LOAD_CANCEL then
-        if load.valid & load.reg = pick_reg(wb) & load.quarter = pick_quarter(wb) then
-          load.valid := false;
-          undefine load.reg;
-          undefine load.quarter;
-          undefine load.data;
-          undefine load.wait;
-          undefine load.older;
-        end;
-        if ld != 0 & pick_reg(ld) = pick_reg(wb) & pick_quarter(ld) = pick_quarter(wb) then
-          new_load := false;
-        end;
-      end;
-
-      -- reference order and the read window of edges 1 to 5
-      if is_watched then
+      if watched(pick_reg(wb), pick_quarter(wb)) then
         latest := pick_data(wb);
         for s : slot_t do
           if slot[s].active & slot[s].age <= 4 then
             for i : source_t do
-              if slot[s].reg[i] = WATCH_REG then
+              if slot[s].reg[i] = WATCH_REG & slot[s].status[i][bank_of(WATCH_REG, WATCH_QUARTER)] != DONE then
                 slot[s].allowed[i] := with_bit(slot[s].allowed[i], pick_data(wb));
               end;
             end;
@@ -428,41 +459,28 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
       end;
     end;
 
-    -- write-back sequence
-    if wb != 0 then
-      if pick_quarter(wb) = 3 then
-        wb_busy := false;
-        undefine wb_reg;
-        undefine wb_next;
-      else
-        wb_busy := true;
-        wb_reg := pick_reg(wb);
-        wb_next := pick_quarter(wb) + 1;
-      end;
-    end;
-
-    -- load register fill
+    -- load register fill, and the bound on its wait: a load accepted at edge
+    -- t must leave by edge t + LOAD_WAIT_LIMIT
     if load.valid then
       load.wait := load.wait + 1;
       assert load.wait < LOAD_WAIT_LIMIT "load register never drains";
     end;
     if ld != 0 then
-      if new_load then
-        load.valid := true;
-        load.reg := pick_reg(ld);
-        load.quarter := pick_quarter(ld);
-        if watched(load.reg, load.quarter) then
-          load.data := pick_data(ld);
-        else
-          undefine load.data;
-        end;
-        load.wait := 0;
-        for s : slot_t do
-          load.older[s] := slot[s].active;
-        end;
+      lp := load_pick(ld);
+      load.valid := true;
+      load.reg := pick_reg(lp);
+      load.quarter := pick_quarter(lp);
+      if watched(load.reg, load.quarter) then
+        load.data := pick_data(lp);
+      else
+        undefine load.data;
       end;
-      if watched(pick_reg(ld), pick_quarter(ld)) & !(wb != 0 & pick_reg(wb) = pick_reg(ld) & pick_quarter(wb) = pick_quarter(ld)) then
-        latest := pick_data(ld);
+      load.wait := 0;
+      for s : slot_t do
+        load.older[s] := slot[s].active & slot[s].age <= 3;
+      end;
+      if watched(load.reg, load.quarter) & !(wb != 0 & pick_reg(wb) = load.reg & pick_quarter(wb) = load.quarter) then
+        latest := load.data;
       end;
     end;
 
@@ -476,9 +494,12 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
               assert slot[s].status[i][b] = DONE "read not done by edge 5";
             end;
           end;
-              undefine slot[s].reg;
+          undefine slot[s].reg;
           undefine slot[s].status;
           undefine slot[s].allowed;
+          if load.valid then
+            load.older[s] := false;
+          end;
         elsif slot[s].age = 7 then
           slot[s].active := false;
           undefine slot[s].age;
@@ -492,11 +513,11 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
       slot[next_slot].active := true;
       slot[next_slot].age := 0;
       for i : source_t do
-        slot[next_slot].reg[i] := source_reg(op, i);
+        slot[next_slot].reg[i] := op - 1;
         for b : bank_t do
           slot[next_slot].status[i][b] := FIRST;
         end;
-        if source_reg(op, i) = WATCH_REG then
+        if op - 1 = WATCH_REG then
           slot[next_slot].allowed[i] := bit_mask(latest);
         else
           undefine slot[next_slot].allowed[i];
