@@ -860,34 +860,58 @@ same testbench, and an ECO script on the A0 routed database.
 The reference model is written from this specification and the interface.
 It predicts every operand quarter, every vmem_done pulse and every register
 read except the counters, and it accepts either result inside an order-free
-window. A core reset drops the transfers in flight, and a register or LDS
-dword is then accepted with any value until it is written again. SCRATCH
-reads 0 after a core reset, or also the written value after a write
-acknowledged between the assertion of the reset and 3 clk cycles plus 35 ns
-after its release. The model replays the traced random run at seed 1 and the
-regport run, whose core resets are swept across register-port accesses, and
-it rejects each trace once it is altered (an operand bit changed, or a
-SCRATCH read after a core reset changed to neither the written value nor 0).
+window. A register write is checked for the value that it returns, which is
+the value held before it. Every acknowledge must answer the request raised
+before it and must not come while the register port is in reset.
+
+A core reset drops the transfers in flight, and a register or LDS dword is
+then accepted with any value until it is written again. SCRATCH reads 0 after
+a core reset, or also the written value after a write acknowledged between
+the assertion of the reset and 3 clk cycles plus 35 ns after its release. A
+register-port reset leaves the core domain alone. A SCRATCH write that it cuts
+short may already have been passed to the core domain, so the next read may
+return the value before the write or the written value.
+
+make refcheck traces three testbench runs, replays each through the model and
+then replays an altered copy, which the model must reject. The results are as
+follows.
+
+=================== ========== =================== =================== ==========
+Run                 Operations Register accesses   Resets              Mismatches
+=================== ========== =================== =================== ==========
+random, seed 1      3,200      55                  none                0
+regport             160        1,116               160 core            0
+reg_reset           720        14                  3 register-port     0
+=================== ========== =================== =================== ==========
+
+The altered copies flip one operand bit of the random run, and change one
+SCRATCH read after a reset to 0x0BAD_C0DE in the other two runs. In the
+regport run it is the first read that finds a write lost to a core reset, and
+the value is neither the written value nor 0. In the reg_reset run it is the
+first read after a register-port reset, and the value is neither the one
+before the cut write nor the cut write. Each altered copy is rejected.
 
 11.2 Murphi models
 ------------------
 
 Two Murphi models check the slice's replay, write-buffer and bypass ordering
-and the LDS arbitration. make model runs them outside CI. The slice pipeline model follows one slice cycle by cycle
-with two slots, four banks, the three-entry queues, the load register with its
+and the LDS arbitration. make model runs them outside CI. The slice pipeline
+model follows one slice cycle by cycle with two slots, four banks, the
+write-back input register, the three-entry queues, the load register with its
 stall, the bypass and the cancel. The LDS arbitration model follows four
 slices issuing LDS-direct reads at the bus rate and one vector-memory request,
 with the LDS hold. Both run at the smallest size at which requests collide,
-and check ownership, data, order and deadlock. The checks that must pass
-are as follows. make model takes 4 min 1 s with three checks run in parallel.
+and check ownership, data, order and deadlock. The checks that must pass are
+as follows, each run on four threads. make model runs every check one after
+another in 8 min 39 s.
 
 ============== ================= ============================================ ============ ======== ======
 Check          Model             Setting                                      States       Time     Result
 ============== ================= ============================================ ============ ======== ======
-pipeline_v0q0  slice pipeline    data watched in quarter 0 of register 0      2,393,956    161 s    pass
-pipeline_v1q3  slice pipeline    data watched in quarter 3 of register 1      2,160,520    137 s    pass
+pipeline_v0q0  slice pipeline    data watched in quarter 0 of register 0      3,384,892    87 s     pass
+pipeline_v1q3  slice pipeline    data watched in quarter 3 of register 1      2,803,616    77 s     pass
 lds_direct     LDS arbitration   four slices share a dword, no vector memory  32,353       1 s      pass
-lds_arbiter    LDS arbitration   a store of two lanes                         1,076,658    85 s     pass
+lds_arbiter    LDS arbitration   a store of two lanes                         1,076,658    68 s     pass
 ============== ================= ============================================ ============ ======== ======
 
 With the rules of this specification the models show that:
@@ -895,8 +919,8 @@ With the rules of this specification the models show that:
 * every read finishes by edge 5, and slots are never reused too early,
 * no write-back is lost with three-entry queues,
 * every read sees what the ordering rules of section 4.6 require,
-* the load register drains within 13 cycles (a limit of 14 passes and one of
-  12 fails),
+* a load leaves the load register by edge *t* + 15, where *t* is its
+  acceptance edge (a limit of 15 passes and one of 14 fails),
 * an LDS-direct read waits at most three cycles, so its bank is read by edge 5
   and the value is in the slice by edge 7,
 * one access serves every slice that reads one dword,
@@ -917,6 +941,29 @@ pipeline_stall_pulse    a single issue_stall pulse                     load regi
 pipeline_wb_any_order   write-back quarters in any order               write-back lost
 lds_no_hold             no LDS hold (case R2 of the design review)     not done within its bound
 ======================= ============================================== ===================================
+
+The bound of 13 cycles on the load register, stated in section 4.5 and in
+"VRF and LDS operand block: interface, section 7.3", is not met. The check
+below is kept as a listed miss. It fails as shown until the design or the
+bound changes.
+
+======================= ============================================== ===================================
+Check                   Setting                                        Error
+======================= ============================================== ===================================
+pipeline_load_wait13    a load leaves its register by edge *t* + 13    load register never drains
+======================= ============================================== ===================================
+
+In its counterexample, operations that read v0 of wave 0 in all three sources
+are accepted at edges 1, 5, 9, 13 and 17, and every quarter of v0 is written
+back in a loop from edge 9, after v0 at edges 0 to 3 and v1 at edges 5 to 8.
+Loads of v1 are taken at edges 0 (quarter 2), 5, 7 and 12 (quarter 3). The
+load of edge 12 goes to bank 0, which holds two queued entries. It raises
+issue_stall from edge 16, and bank 0 empties at edge 25, when quarter 0 of
+v0 waits in the input register and keeps the load out. The load leaves at
+edge 27, 15 edges after acceptance. A simulation of the slice with the same
+inputs gives the same edges. Without the input register the model reaches
+edge *t* + 14, so a limit of 13 failed there as well. The case is not among
+the testbench runs.
 
 The models found four faults in the plan. Each became a rule of this
 specification, and its counterexample is a variant above and a case of the
@@ -939,13 +986,15 @@ F4   write-back quarters in any order put more than two    a register is written
 The writer of the models had to decide the following, and the RTL follows the
 same choices. One rule firing is one clock edge, and every decision uses the
 state before the edge. The bypass is compared at the read's grant edge
-against the queue and load register as they were before that edge. When the
-load drains at the edge at which a write-back arrives, the load enters the
-queue first. issue_ready is a register, low after a stall or hold seen in the
-previous cycle. The hold is raised while any lane is waiting and the request
-is 8 or more cycles old. Lanes are served lowest lane first in each bank,
-lanes of one dword are merged, and a store writes the data of its highest
-lane. vmem_ready is high when the request register is empty.
+against the queue and load register as they were before that edge, and a
+write-back still in the input register is not compared. A load that drains
+at the edge at which a write-back is accepted enters the queue first, because
+the write-back enters one edge later. issue_ready is a register, low after a
+stall or hold seen in the previous cycle. The hold is raised while any lane
+is waiting and the request is 8 or more cycles old. Lanes are served lowest
+lane first in each bank, lanes of one dword are merged, and a store writes
+the data of its highest lane. vmem_ready is high when the request register is
+empty.
 
 The slice pipeline model leaves out the following:
 
@@ -955,10 +1004,7 @@ The slice pipeline model leaves out the following:
   watched quarter of each check,
 * LDS-direct and scalar sources, the crossbar, the timing of the scalar value
   and tag, and replay_event,
-* reset and the A1 change,
-* the write-back input register, which was added later. It delays queue
-  entry by one edge for every write-back, and the arbiter counts a waiting
-  write-back as queued, so the bank grants are those of the model.
+* reset and the A1 change.
 
 The LDS arbitration model leaves out the following:
 
