@@ -307,6 +307,16 @@ raises ``issue_stall`` in every cycle until the entry leaves. Each stall cycle
 lowers ``issue_ready`` of that slice for one cycle (section 4.2) and so frees
 one cycle in every bank.
 
+A load accepted at edge *t* leaves the load register by edge *t* + 15 ("VRF
+and LDS operand block: specification, section 4.5"). ``issue_stall`` is high
+for at most 11 cycles for one load, in the cycles after edges *t* + 4 to
+*t* + 14, and the load keeps ``issue_ready`` low in at most the 11 cycles
+after edges *t* + 5 to *t* + 15. ``ld_ready`` is high again by the cycle
+after edge *t* + 15, so a waiting load is accepted by edge *t* + 16. Note that
+earlier versions of this document gave 13 edges, which the design does not
+meet. The design is unchanged, and the longer wait leaves the completion
+bound of section 7.3 as it was.
+
 7. LDS-direct reads
 ===================
 
@@ -342,9 +352,11 @@ a request becomes the oldest unfinished request and may use the LDS, and *L*
 the number of different dwords that it names in its busiest bank (at most 8).
 Every lane is then served by edge *A* + 14 + *L*, so a store's ``vmem_done``
 is sampled high by edge *A* + 15 + *L*. A load's quarter reaches its return
-register one edge after its last read, and its ``vmem_done`` follows the
-slice's load-return handshake (section 6.2), which a load register frees
-within 13 cycles.
+register one edge after its last read, and its slice takes it at the next
+edge, by edge *A* + 16 + *L*, so a load's ``vmem_done`` is sampled high by
+edge *A* + 17 + *L*. The load register does not delay that handshake,
+because it can hold only a load that the slice took at or before *A* and frees
+it by *A* + 15 (section 6.2).
 
 7.4 Ordering against stores
 ---------------------------

@@ -405,7 +405,60 @@ after every edge *t* + *n* with *n* >= 4. issue_stall falls after the edge at
 which the load drains or is dropped. Each stall cycle lowers issue_ready for
 one cycle, which frees one cycle in every bank. A single stall pulse does not
 guarantee that the load drains (finding F3), so the stall is held until it
-does. The load register then drains within 13 cycles of its acceptance.
+does. The load then leaves the load register by edge *t* + 15.
+
+The bound is derived as follows. issue_ready is low from the cycle after edge
+*t* + 5, so the last operation is accepted at *t* + 5 at the latest. A queued
+write can take that operation's first try at *t* + 7, and its three reads then
+hold the load's bank until *t* + 10 (section 4.3). No read is pending after
+*t* + 10, so from *t* + 11 the bank writes in every cycle. The load drains at
+the first edge at which its queue is empty and no write-back for its bank
+waits in the input register, which is edge *t* + 11 + *c* + *a*. Here *c* is
+the number of entries queued before edge *t* + 11, and *a* the number of
+write-backs for the bank that reach the input register from edge *t* + 11 up
+to the drain. Each of these is written straight from the register and keeps
+the load out for one cycle. A bank receives at most two write-backs in any
+four cycles, and two on consecutive cycles only as quarter 3 of one register
+and quarter 0 of the next. Taking such a pair at every phase against the last
+two operations before the stall, with the entries that earlier loads and
+write-backs leave queued, gives *c* + *a* <= 4. An enumeration of every input
+sequence of one slice, at the level of its queues, input register, load
+register, arbiter and issue register and checked cycle by cycle against the
+RTL, finds no longer wait. So does the slice pipeline model (section 11.2).
+
+The longest wait has two entries written at *t* + 11 and *t* + 12 and the
+pair in the input register at *t* + 13 and *t* + 14. It needs operations
+accepted every four edges up to *t* + 5 and quarter 3 of each register
+written back into the load's bank, so that write-backs reach the input
+register at *t* + 1, *t* + 5, *t* + 9, *t* + 13 and, as quarter 0 of the next
+register, *t* + 14. Two earlier loads for the same bank, taken at *t* - 7
+and *t* - 5, each drain into the empty queue at once and add an entry. The
+operation accepted at *t* - 3 loses its first try to a write at *t* - 1 and
+reads at *t* to *t* + 2. The bank then goes through the following edges.
+
+=========== ======== ======================= ================ ===============================
+Edge        Queued   Write-back in register  Bank grant       Event
+=========== ======== ======================= ================ ===============================
+*t*         1        no                      read (replay)    load accepted
+*t* + 1     1        yes                     read (replay)    operation accepted
+*t* + 2     2        no                      read (replay)
+*t* + 3     2        no                      write            first try of that operation
+*t* + 4     1        no                      read             issue_stall raised after it
+*t* + 5     1        yes                     read             last operation accepted
+*t* + 6     2        no                      read
+*t* + 7     2        no                      write            first try of the last operation
+*t* + 8     1        no                      read
+*t* + 9     1        yes                     read
+*t* + 10    2        no                      read             last read
+*t* + 11    2        no                      write
+*t* + 12    1        no                      write
+*t* + 13    0        yes                     write            written from the register
+*t* + 14    0        yes                     write            written from the register
+*t* + 15    0        no                      none             load drains
+=========== ======== ======================= ================ ===============================
+
+Run queue of the testbench repeats this case on every slice and checks that
+issue_ready rises after edge *t* + 16 and not before (section 11.3).
 
 4.6 Bypass and ordering
 -----------------------
@@ -502,8 +555,14 @@ before the hold took effect can hold the bank for 6 more cycles, and the
 busiest bank then needs *L* cycles. Every lane is served by edge
 *A* + 8 + 6 + *L* = *A* + 14 + *L*. Eight lanes in one bank at eight dwords
 give *A* + 22, and a store's vmem_done is then sampled high at *A* + 23. A
-load adds two edges to reach its return register and the slice's load-register
-wait of up to 13 cycles (section 4.5).
+load's quarter enters its return register one edge after the last read, by
+*A* + 15 + *L*, and the slice takes it at the next edge, by *A* + 16 + *L*.
+The slice's load register can then hold only a load that the slice took at or
+before *A*, and that load leaves by *A* + 15 (section 4.5). ld_ready is
+therefore high again by the time the quarter is ready, and a load's
+vmem_done is sampled high by *A* + 17 + *L*, or *A* + 25 with eight dwords in
+one bank. The load register would set the bound only if it held a load for
+more than 15 + *L* cycles.
 
 The LDS arbitration model proves the bound only for a store of two lanes on
 two banks. There a request accepted at edge *t* may use the LDS from edge
@@ -993,10 +1052,11 @@ pipeline_wb_any_order   write-back quarters in any order               write-bac
 lds_no_hold             no LDS hold (case R2 of the design review)     not done within its bound
 ======================= ============================================== ===================================
 
-The bound of 13 cycles on the load register, stated in section 4.5 and in
-"VRF and LDS operand block: interface, section 7.3", is not met. The check
-below is kept as a listed miss. It fails as shown until the design or the
-bound changes.
+The check below holds a load to 13 cycles in the load register, the figure
+that section 4.5 and "VRF and LDS operand block: interface, section 7.3"
+gave before the model held the write-back input register. It must fail with
+the error shown, and it does. Section 4.5 now gives 15 edges, which the
+passing checks hold.
 
 ======================= ============================================== ===================================
 Check                   Setting                                        Error
@@ -1013,8 +1073,9 @@ issue_stall from edge 16, and bank 0 empties at edge 25, when quarter 0 of
 v0 waits in the input register and keeps the load out. The load leaves at
 edge 27, 15 edges after acceptance. A simulation of the slice with the same
 inputs gives the same edges. Without the input register the model reaches
-edge *t* + 14, so a limit of 13 failed there as well. The case is not among
-the testbench runs.
+edge *t* + 14, so a limit of 13 failed there as well. Run queue of the
+testbench has a case of the same length, with the registers that operations
+read kept apart from those written back (section 4.5).
 
 The models found four faults in the plan. Each became a rule of this
 specification, and its counterexample is a variant above and a case of the
@@ -1070,8 +1131,8 @@ The LDS arbitration model leaves out the following:
 
 The self-checking testbench drives vrf_top and checks every output against the
 reference model. Its eleven runs pass in Verilator and in the simulator, in
-about 14 s of simulation, 10 s of it in the two workload runs. The runs are
-as follows.
+about 16 s of simulation in Verilator, 12 s of it in the two workload runs.
+The runs are as follows.
 
 =============== ===========================================================================
 Run             Cases
@@ -1102,15 +1163,32 @@ regport         SCRATCH written with inputs late in the 5 ns budget and read bac
 lds             LDS-direct arbitration over every slice subset and dword sharing
 queue           random traffic against the write queues, five loads into one bank at
                 every write-back phase and load lead, and write-back bursts that put two
-                quarters into one bank between two of its writes (S1)
+                quarters into one bank between two of its writes (S1), the 14-edge
+                load-register wait of random seed 83 on slice 2, and the 15-edge longest
+                wait of section 4.5 on every slice
 =============== ===========================================================================
 
 The cases marked S1, S2 and S4 are those of the second review ("VRF and LDS
 operand block: design review", section 2). S4 includes core resets shorter
 than the four clk edges that the interface asks for, and they pass. Each
 repeated register-port access of S4 is judged by the rule of "VRF and LDS
-operand block: interface, section 2". The longest wait in the load register is
-13 cycles in S1, exactly the bound of section 4.5, so there is no margin on it.
+operand block: interface, section 2".
+
+Every run checks each load's wait in the load register against the 15 edges
+of section 4.5. The testbench sees the wait at the ports. A load that the
+slice took at edge *t* and still holds at edge *t* + 4 or later raises
+issue_stall, which keeps issue_ready of that slice low one cycle later. So
+issue_ready high after edge *n* (*n* >= *t* + 5) shows that the load left by
+edge *n* - 1. issue_ready low with no operation accepted in the last three
+edges shows that the load was still held at edge *n* - 1, unless the LDS hold
+could be the cause. The hold is ruled out when another slice's issue_ready is
+high or no vector-memory request is outstanding. A load whose wait only the
+hold could explain is counted as not judged, and no run has one. The
+directed cases of run queue reach 14 and 15 edges exactly, and the longest
+wait in S1 is 13 cycles. With the bound set to 14, run queue fails on each
+15-edge case and on one wait of 15 edges in its random traffic. Random seeds
+1 to 2,000 of run random and seeds 1 to 300 of run queue pass, and no wait in
+run random exceeds 14 edges.
 
 The longest store completion in run vmem is 12 cycles, within its bound.
 
