@@ -281,9 +281,11 @@ rules. The block does not check them.
    * - Allow a request to complete within the bound of "VRF and LDS operand
        block: interface, section 7.3", which is *A* + 22 edges for the
        lanes of a store with eight dwords in one bank and *A* + 23 for its
-       vmem_done.
+       vmem_done, and *A* + 25 for the vmem_done of such a load.
      - The LDS hold bounds the wait behind LDS-direct reads. A load adds two
-       edges and its slice's load-register wait of up to 13 cycles.
+       edges to reach its slice. The slice's load register frees the load
+       before within 15 edges of taking it, which is by *A* + 15, so it
+       never adds to the bound.
    * - Present write-backs only from the first cycle in which issue_ready of the
        slice is high after a core reset.
      - Write-backs presented earlier are ignored.
@@ -307,10 +309,13 @@ following stay estimates even after sign-off:
 
 The vector-memory completion bound is derived. The LDS arbitration model
 proves it only for a store of two lanes on two banks, and the testbench checks
-it on every request that it sends. In bench run workload the throughput is
-4,009 cycles against the limit of 4,010, but it is 4,013 at 7 of 38 other
-seeds of the bench, because the loads of that workload wait for an empty
-queue. A sequencer that sends loads into busy banks can see up to that loss.
+it on every request that it sends. Bench run workload, which sends no
+vector-memory requests, gives a throughput of 4,007 cycles at every one of
+seeds 1 to 39 against the limit of 4,010. Run workload_loaded adds one load
+return per slice in 16 cycles and gives 4,007 to 4,013 cycles over the same
+seeds, because its loads wait for an empty queue and each stall cycle costs
+an issue cycle. A sequencer that sends loads into busy banks can see up to
+that loss, 6 cycles in 1,000 operations.
 
 The A1 stepping adds two metal-only changes on spare cells. Its views are
 delivered separately, with a comparison that shows no difference from A0 on
