@@ -331,7 +331,7 @@ current RTL unless the entry says otherwise.
        and the longest wait (15 edges) on every slice, each checked to its
        drain edge, and fails on the 15-edge cases with the bound set to 14.
        Murphi pipeline_v0q0 and pipeline_v1q3 pass with a limit of 15, and
-       pipeline_load_wait13 fails as it must.
+       pipeline_load_wait14 (a limit of 14) fails as it must.
 
 3. Checked without a failing case
 =================================

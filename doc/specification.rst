@@ -1050,19 +1050,12 @@ pipeline_load_order     no cancel of a load by a later write-back      read data
 pipeline_stall_pulse    a single issue_stall pulse                     load register never drains
 pipeline_wb_any_order   write-back quarters in any order               write-back lost
 lds_no_hold             no LDS hold (case R2 of the design review)     not done within its bound
+pipeline_load_wait14    a load leaves its register by edge *t* + 14    load register never drains
 ======================= ============================================== ===================================
 
-The check below holds a load to 13 cycles in the load register, the figure
-that section 4.5 and "VRF and LDS operand block: interface, section 7.3"
-gave before the model held the write-back input register. It must fail with
-the error shown, and it does. Section 4.5 now gives 15 edges, which the
-passing checks hold.
-
-======================= ============================================== ===================================
-Check                   Setting                                        Error
-======================= ============================================== ===================================
-pipeline_load_wait13    a load leaves its register by edge *t* + 13    load register never drains
-======================= ============================================== ===================================
+The last check holds a load to one edge less than the 15 of section 4.5,
+which the passing checks hold. The figure given before the model held the
+write-back input register was 13 edges.
 
 In its counterexample, operations that read v0 of wave 0 in all three sources
 are accepted at edges 1, 5, 9, 13 and 17, and every quarter of v0 is written
