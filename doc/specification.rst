@@ -421,10 +421,8 @@ the load out for one cycle. A bank receives at most two write-backs in any
 four cycles, and two on consecutive cycles only as quarter 3 of one register
 and quarter 0 of the next. Taking such a pair at every phase against the last
 two operations before the stall, with the entries that earlier loads and
-write-backs leave queued, gives *c* + *a* <= 4. An enumeration of every input
-sequence of one slice, at the level of its queues, input register, load
-register, arbiter and issue register and checked cycle by cycle against the
-RTL, finds no longer wait. So does the slice pipeline model (section 11.2).
+write-backs leave queued, gives *c* + *a* <= 4. The slice pipeline model
+(section 11.2) finds no longer wait.
 
 The longest wait has two entries written at *t* + 11 and *t* + 12 and the
 pair in the input register at *t* + 13 and *t* + 14. It needs operations
