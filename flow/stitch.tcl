@@ -12,10 +12,14 @@ set dbu [$block getDefUnits]
 # Spare cells
 # ---------------------------------------------------------------------------
 
-# Groups stand on a grid over the core, fine enough for the spare share and
-# no coarser than the reach allows. Inputs are tied low, the flop is clocked and joins a chain like every
-# other flop. The share is taken with a tenth to spare, because the repairs
-# that follow add cells.
+# Groups stand on a square grid over the core, fine enough for the spare
+# share and no coarser than the reach allows. Where the reach sets the
+# count, as over the sparse top, they stand on a diamond lattice instead:
+# rows one pitch apart, groups two pitches apart in a row, every other row
+# offset by one pitch. Its Manhattan reach is the pitch, as the square
+# grid's is, with half the groups. Inputs are tied low, the flop is clocked
+# and joins a chain like every other flop. The share is taken with a tenth
+# to spare, because the repairs that follow add cells.
 set db [ord::get_db]
 set spare_kinds $::env(SPARE_CELLS)
 set group_area 0.0
@@ -33,8 +37,14 @@ set core [$block getCoreArea]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 set groups [expr {int(ceil(1.1 * $::env(SPARE_SHARE) / 100.0 * $cell_area / $group_area))}]
-set pitch [expr {min(sqrt($core_width * $core_height / $groups), $::env(SPARE_PITCH))}]
-set columns [expr {int(ceil($core_width / $pitch))}]
+set diamond [expr {$::env(SPARE_LATTICE) eq "diamond"}]
+if {$diamond} {
+  set pitch $::env(SPARE_PITCH)
+  set columns [expr {int(ceil($core_width / (2 * $pitch)))}]
+} else {
+  set pitch [expr {min(sqrt($core_width * $core_height / $groups), $::env(SPARE_PITCH))}]
+  set columns [expr {int(ceil($core_width / $pitch))}]
+}
 set rows [expr {int(ceil($core_height / $pitch))}]
 
 # A point in a keep-out moves to the nearest side of its macro that is free,
@@ -80,43 +90,94 @@ proc clear_point {x y limit} {
 
 set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
-set placed_groups 0
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {[$core xMin] + round(($column + 0.5) * $core_width / $columns * $dbu)}]
-    set y [expr {[$core yMin] + round(($row + 0.5) * $core_height / $rows * $dbu)}]
-    set point [clear_point $x $y [expr {round($pitch * $dbu)}]]
-    if {$point eq ""} { continue }
-    lassign $point x y
-
-    set tie_net [odb::dbNet_create $block "spare_tie_$placed_groups"]
-    set index 0
-    foreach kind $spare_kinds {
-      set inst [odb::dbInst_create $block [$db findMaster ${kind}_ASAP7_75t_L] "spare_${placed_groups}_${index}_$kind"]
-      incr index
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {$kind eq "TIELOx1" && $pin eq "L"} {
-          $iterm connect $tie_net
-        } elseif {$kind eq "SDFHx1" && $pin eq "CLK"} {
-          $iterm connect $clock_net
-        } elseif {$kind eq "SDFHx1" && $pin eq "SE"} {
-          $iterm connect $scan_enable_net
-        } elseif {[$iterm isInputSignal] && !($kind eq "SDFHx1" && $pin eq "SI")} {
-          $iterm connect $tie_net
-        }
-      }
-      # Repairs must keep the gates. The flop stays free, since a fixed
-      # flop stops the clock tree builder.
-      if {$kind ne "SDFHx1"} {
-        $inst setDoNotTouch 1
+set group_points {}
+proc place_group {x y} {
+  set group [llength $::group_points]
+  set tie_net [odb::dbNet_create $::block "spare_tie_$group"]
+  set index 0
+  foreach kind $::spare_kinds {
+    set inst [odb::dbInst_create $::block [$::db findMaster ${kind}_ASAP7_75t_L] "spare_${group}_${index}_$kind"]
+    incr index
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$kind eq "TIELOx1" && $pin eq "L"} {
+        $iterm connect $tie_net
+      } elseif {$kind eq "SDFHx1" && $pin eq "CLK"} {
+        $iterm connect $::clock_net
+      } elseif {$kind eq "SDFHx1" && $pin eq "SE"} {
+        $iterm connect $::scan_enable_net
+      } elseif {[$iterm isInputSignal] && !($kind eq "SDFHx1" && $pin eq "SI")} {
+        $iterm connect $tie_net
       }
     }
-    incr placed_groups
+    # Repairs must keep the gates. The flop stays free, since a fixed
+    # flop stops the clock tree builder.
+    if {$kind ne "SDFHx1"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  lappend ::group_points [list $x $y]
+}
+
+# The lattice's first and last rows lie on the core's edges, or its corners
+# would be out of reach.
+set edge [expr {round($::env(MACRO_HALO) * $dbu)}]
+for {set row 0} {$row < $rows + $diamond} {incr row} {
+  set offset [expr {$diamond && $row % 2 ? 0.0 : 0.5}]
+  set y_step [expr {$diamond ? $row : $row + 0.5}]
+  for {set column 0} {$column < $columns + ($offset == 0.0)} {incr column} {
+    set x [expr {[$core xMin] + round(($column + $offset) * $core_width / $columns * $dbu)}]
+    set x [expr {min(max($x, [$core xMin] + $edge), [$core xMax] - $edge)}]
+    set y [expr {[$core yMin] + round($y_step * $core_height / $rows * $dbu)}]
+    set y [expr {min(max($y, [$core yMin] + $edge), [$core yMax] - $edge)}]
+    set point [clear_point $x $y [expr {round($pitch * $dbu)}]]
+    if {$point ne ""} {
+      place_group {*}$point
+    }
   }
 }
+
+# Points moved off the SRAMs' keep-outs open holes in the lattice. Every
+# row point more than a pitch from a group gets a group of its own, in the
+# order of the rows.
+if {$diamond} {
+  set reach [expr {round($pitch * $dbu)}]
+  set sample [expr {round(2.0 * $dbu)}]
+  set holes {}
+  foreach site_row [$block getRows] {
+    set box [$site_row getBBox]
+    if {(([$box yMin] - [$core yMin]) / [$box dy]) % 4} { continue }
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $sample} {
+      set inst [keep_out_at $x $y]
+      if {$inst ne ""} {
+        set macro [$inst getBBox]
+        if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} { continue }
+      }
+      lappend holes [list $x $y]
+    }
+  }
+  set added 0
+  foreach point $holes {
+    lassign $point x y
+    set nearest Inf
+    foreach group $::group_points {
+      set distance [expr {abs([lindex $group 0] - $x) + abs([lindex $group 1] - $y)}]
+      if {$distance < $nearest} { set nearest $distance }
+      if {$nearest <= $reach} { break }
+    }
+    if {$nearest <= $reach} { continue }
+    set point [clear_point $x $y $reach]
+    if {$point ne ""} {
+      place_group {*}$point
+      incr added
+    }
+  }
+  puts "spare groups added at holes of the lattice: $added"
+}
+set placed_groups [llength $group_points]
 global_connect
 puts [format "spare groups: %d on a %.1f um grid, %.1f um2 (%.2f%% of %.0f um2)" $placed_groups $pitch \
   [expr {$placed_groups * $group_area}] [expr {100.0 * $placed_groups * $group_area / $cell_area}] $cell_area]
