@@ -79,5 +79,9 @@ set_output_delay {*}$outside -max 650 $flag_outputs
 set_output_delay {*}$outside -max 600 $scan_outputs
 
 # Hold is checked from the mean clock arrival with no outside delay
-set_input_delay  {*}$outside -min 0 [concat $issue_inputs $accept_input $wb_inputs $top_inputs $scan_inputs]
+# Every input from the top passes the top's port buffer or a top register
+# and the wire to the slice's edge, 30 ps at FF at the least, so the slice
+# takes that as its hold budget and the top holds it.
+set_input_delay  {*}$outside -min 30 [concat $issue_inputs $accept_input $wb_inputs $top_inputs]
+set_input_delay  {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -min 0 [concat $operand_outputs $request_outputs $flag_outputs $scan_outputs]

@@ -121,9 +121,11 @@ clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
 # SRAM clock pins on the register tree
 # ---------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own at its clock pin, fed from the input
-# net of the nearest leaf buffer. It then sits one buffer below the branch
-# point like the registers there, and its large pin stays off that net.
+# Each SRAM gets a buffer of its own at its clock pin, so that its large pin
+# stays off the tree's nets. The buffer is fed from the net above the
+# nearest leaf buffer's driver, which clocks the SRAM one buffer ahead of
+# the registers. Its inputs need 50 ps of hold, and the earlier clock gives
+# it at the cost of setup slack that the address and data paths have.
 proc drives_registers {inst} {
   foreach load [[[$inst findITerm Y] getNet] getITerms] {
     if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
@@ -172,6 +174,10 @@ foreach pair $macro_clocks {
     if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
       set input_net [$input getNet]
     }
+  }
+  set driver [$input_net getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::env(CTS_BUFFER)} {
+    set input_net [[[$driver getInst] findITerm A] getNet]
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] \
     macro_clock_buffer_$index]
@@ -371,7 +377,8 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # the buffer cap is raised because the ports alone reach the default.
 unset_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count \
+  {*}$::env(HOLD_REPAIR_OPTIONS)
 set_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
 detailed_placement
 check_placement

@@ -40,7 +40,8 @@ if {[llength $::env(ECO_TEST_PORTS)] > 0} {
 
 unset_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count \
+  {*}$::env(HOLD_REPAIR_OPTIONS)
 set_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
 detailed_placement
 check_placement

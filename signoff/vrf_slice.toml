@@ -34,15 +34,15 @@ load_ff   = 3
 
 [[timing.port]]
 name     = "issue_op*"
-input_ns = [0.0, 0.440]
+input_ns = [0.030, 0.440]
 
 [[timing.port]]
 name     = "issue_accept"
-input_ns = [0.0, 0.500]
+input_ns = [0.030, 0.500]
 
 [[timing.port]]
 name     = "wb_*"
-input_ns = [0.0, 0.480]
+input_ns = [0.030, 0.480]
 
 [[timing.port]]
 name      = "ldsd_req_*"
@@ -62,15 +62,15 @@ output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name     = "ld_*"
-input_ns = [0.0, 0.250]
+input_ns = [0.030, 0.250]
 
 [[timing.port]]
 name     = "ldsd_*"
-input_ns = [0.0, 0.250]
+input_ns = [0.030, 0.250]
 
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.0, 0.250]
+input_ns = [0.030, 0.250]
 
 [[timing.port]]
 name      = "scan_*"
