@@ -37,6 +37,7 @@ TT_LIBS := $(call corner_libs,TT)
 # ---------------------------------------------------------------------------
 # Clock tree, routing and finish, for both levels
 # ---------------------------------------------------------------------------
+HOLD_CORNER                       ?= FF
 CTS_BUFFER                        := BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW                      := 20
 CLOCK_WIRE_LAYER                  := M5
@@ -259,6 +260,19 @@ $(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def $(FLOW_DIR)/picture.t
 	  PICTURE_LAYERS='$(PICTURE_LAYERS)' \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(FLOW_DIR)/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
 
+# Hold buffers by the endpoint class that they serve, on the final extraction
+# (placement estimates without it) at FF, or at SS with HOLD_CORNER=SS. The
+# step that added each buffer is read from the stage databases.
+$(1)-hold-classes:
+	@cd $(CURDIR) && $(call stage_env,$(1),hold) THREADS=$(THREADS) HOLD_CORNER=$(HOLD_CORNER) \
+	  $(if $(filter SS,$(HOLD_CORNER)),HOLD_LIB_FILES='$($(1)_LIB_FILES)') HOLD_DEF=$(BUILD)/$(1)/final/$(1).def \
+	  HOLD_SPEF=$(wildcard $(BUILD)/$(1)/final/$(1).spef) \
+	  HOLD_STAGE_DEFS='stitch=$(BUILD)/$(1)/layout/5_stitch.def cts=$(BUILD)/$(1)/layout/8_cts.def \
+	    groute=$(BUILD)/$(1)/layout/9_groute.def eco=$(BUILD)/$(1)/layout/11_eco.def' \
+	  $(OPENROAD) -exit -no_init $(FLOW_DIR)/hold_classes.tcl > $(BUILD)/$(1)/final/hold_classes_$(HOLD_CORNER).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final/hold_classes_$(HOLD_CORNER).log; echo "$(1) hold classes failed"; exit 1; }
+	@sed -n '/^hold buffers/,$$$$p' $(BUILD)/$(1)/final/hold_classes_$(HOLD_CORNER).log
+
 $(1)-cts: $(1)-8_cts
 $(1)-groute: $(1)-9_groute
 $(1)-droute: $(1)-10_droute
@@ -278,7 +292,8 @@ $(1)-check: $(1)-6_check
 $(1)-early: $(1)-5_stitch
 	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/layout/5_stitch.def
 
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-early $(1)-cts $(1)-groute $(1)-droute $(1)-final
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-early $(1)-cts $(1)-groute $(1)-droute $(1)-final \
+  $(1)-hold-classes
 endef
 
 $(eval $(call level,vrf_slice))
