@@ -881,9 +881,9 @@ figure is the worst node of a resistor network of the M8 and M9 straps,
 solved by ``signoff/grid_drop.py`` from the routed DEF and the bump list
 (run route-top-6 in the run table). With straps of 1.6 um every 21.6 um on
 M9 it gave 15 mV, and 50 mV with M8 straps every 21.6 um as well. M8 straps
-are at most 1.92 um wide, because pdngen narrows the two straps under the
-slices' south edge to a quarter of that, and at 0.5 um and more the kit
-wants 0.5 um between them.
+are 1.92 um wide, and one of them lies in the 3.2 um band under the slices'
+south edge. Without it pdngen fills that band with two narrowed straps 80 nm
+apart, where the kit wants 1 um between long M8 edges.
 
 Where a stack joins M5 to M8, it holds at most six cut rows, so that its M6
 and M7 landing shapes stay under the kit's 640 nm maximum width. The M6 to M7

@@ -147,7 +147,7 @@ vrf_top_SPARE_SHARE               := 2.5
 vrf_top_SPARE_PITCH               := 24
 vrf_top_SPARE_LATTICE             := diamond
 vrf_top_SPARE_CLOCK               := clk
-vrf_top_SPARE_CELLS               := SDFHx1 NAND2x1 NOR2x1 NOR4xp75 AOI22x1 INVx1 TIELOx1
+vrf_top_SPARE_CELLS               := SDFHx1 NAND2x1 NOR2x1 AOI22x1 INVx1 TIELOx1
 
 # scan
 vrf_top_SCAN_CHAINS               := clk:32,33,34 reg_clk:35
