@@ -26,6 +26,14 @@ SLICES                  = 4
 
 # Physical cells that hold no logic are left out of the instance counts
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+# Placed instances by kind, from the names that each step gives its cells
+KINDS = [("spare cells", re.compile(r"^spare_")),
+         ("hold buffers", re.compile(r"^hold\d")),
+         ("clock tree", re.compile(r"^(clkbuf|clkload|macro_clock_buffer)")),
+         ("port buffers", re.compile(r"^(input|output)\d")),
+         ("repair buffers", re.compile(r"^(rebuffer|max_length|load_slew|split|test_split|remap|wire|max_cap)\d*")),
+         ("synthesized logic", re.compile(r""))]
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 
 
@@ -101,6 +109,7 @@ class Layout:
         self.cells = 0
         self.slvt = 0
         self.spare_area = 0.0
+        self.kinds = {kind: 0 for kind, _ in KINDS}
         self.unplaced = 0
         self.blocks = []
         for name, master, location in self.instances:
@@ -122,6 +131,7 @@ class Layout:
             if PHYSICAL_ONLY.match(master):
                 continue
             self.cells += 1
+            self.kinds[next(kind for kind, pattern in KINDS if pattern.match(name))] += 1
             if SLVT.search(master):
                 self.slvt += 1
 
@@ -158,6 +168,7 @@ def main():
     args = parser.parse_args()
 
     rows = []
+    kinds = []
 
     def judge(key, passed, figure, target):
         rows.append((key, "pass" if passed else "FAIL", figure, target))
@@ -223,14 +234,20 @@ def main():
         judge("placed_instances", abs(total - PLACED_INSTANCES) <= INSTANCE_TOLERANCE * PLACED_INSTANCES,
               f"{total:,} ({SLICES} x {slice_layout.cells:,} + {top_layout.cells:,})",
               f"about {PLACED_INSTANCES:,} (+- {INSTANCE_TOLERANCE:.0%})")
+        for kind, _ in KINDS:
+            kinds.append(f"{kind:<18}  {slice_layout.kinds[kind]:>7,}  {top_layout.kinds[kind]:>7,}  "
+                         f"{SLICES * slice_layout.kinds[kind] + top_layout.kinds[kind]:>8,}")
     except Failure as failure:
         judge("inputs", False, str(failure), "every input present")
 
+    if kinds:
+        kinds.insert(0, f"{'placed instances':<18}  {'slice':>7}  {'top':>7}  {'block':>8}")
     width = [max(len(str(row[column])) for row in rows) for column in range(4)]
     lines = [f"{'target':<{width[0]}}  {'':<4}  {'measured':<{width[2]}}  target"]
     lines += [f"{key:<{width[0]}}  {verdict:<4}  {figure:<{width[2]}}  {target}" for key, verdict, figure, target in rows]
     failed = sum(row[1] == "FAIL" for row in rows)
     lines.append(f"targets: {len(rows) - failed} passed, {failed} failed")
+    lines += [""] + kinds if kinds else []
     with open(args.report, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
