@@ -39,7 +39,7 @@ if {[llength $::env(ECO_TEST_PORTS)] > 0} {
 }
 
 unset_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 \
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count \
   {*}$::env(HOLD_REPAIR_OPTIONS)
 set_dont_use [get_lib_cells */$::env(HOLD_CELLS)]
