@@ -623,9 +623,18 @@ issue_stall, ld_ready, replay_event out       wire and top logic up to 600 um, w
 =================================== ========= ============================================= ========= =========
 
 Delays are in ps from the mean clock arrival. The last column is the time
-left inside the slice, 910 ps less the delay. Hold is checked with no
-outside delay. The scan ports take 600 ps in both directions, and their paths
-matter only in shift mode.
+left inside the slice, 910 ps less the delay. The scan ports take 600 ps in
+both directions, and their paths matter only in shift mode.
+
+Hold at the slice's inputs is checked from 30 ps after the mean clock
+arrival, and at its outputs and scan ports from the mean itself. Every input
+from the top passes the top's port buffer, or leaves a top register, and runs
+at least the 5.4 um to 105 um of wire to the slice's edge, over 30 ps at FF
+with the clock-to-output of a top register. The slice's timing views carry
+the hold that its inputs then need, and the top's repair holds it, where the
+path is short, in front of the slice. Held from the mean itself, every input
+that reached a port register clocked 14 ps after the mean took a hold buffer
+inside each of the four slices (2,196 in each of run route-slice-2).
 
 6. Scan
 =======
@@ -804,7 +813,57 @@ top         route-top-5    739.584 x 246.780             +26.7 ps   +33.3 ps   +
 
 The run records are "Slice route at a 48% start" and "Top route" in runs/.
 
-7.6 Routing layers
+7.6 Hold buffers
+----------------
+
+Hold is repaired at FF with the kit's buffers in three steps: after the
+clock tree, at global route and in the routed ECO. Each keeps 5 ps of hold
+in hand in the slice and 10 ps in the top, and pads only the endpoints that
+miss that margin. The top keeps more because its input-port registers are
+held against its own mean clock arrival, and timed flat the mean of all
+registers lies about 7 ps away. The buffers of run route-slice-2 and
+route-top-5 were counted by the endpoint class that they serve
+(``make vrf_slice-hold-classes``, runs/hold_buffers.rst):
+
+================================== ======== ======== ===============================================
+Class                              Slice    Top      Cause
+================================== ======== ======== ===============================================
+SRAM input pins                    1,561    777      50 ps hold, SRAM clocked 2 to 20 ps after its flops
+scan-in pins of shift hops         2,200    90       clock derating between leaves of the tree
+slice inputs from top ports        2,201    11       inputs held from the mean arrival, port registers 14 ps later
+top input ports to top registers   n/a      2,361    minimum input delay 0, registers 20 ps after the mean
+slice outputs to top ports         n/a      5,585    padding of ends that met the margin
+rest                               110      172
+total                              6,072    8,996
+================================== ======== ======== ===============================================
+
+Three measures take the largest classes at their cause. The repair pads no
+endpoint that meets the margin, which removes the top's 5,585 and most of
+its other padding. The slice's inputs are held from a budget of 30 ps
+(section 5.6), since each passes a top register or port buffer and wire
+before it. The SRAMs are clocked one tree buffer ahead of their registers,
+from the net above the nearest leaf buffer's driver, which gives their
+inputs about 20 ps of the 50 ps hold. Their address and data paths had 84 ps
+of setup slack at SS in the slice and 38 ps in the top to give.
+
+The scan chains were not reordered. Of the slice's 11,068 shift hops,
+10,058 lie within 2 ps of their launch, and every buffered hop crosses from
+one leaf of the tree to another, where the derating of the unshared clock
+paths sets the need, not the order of arrival. The chains already walk
+each leaf's flops together (section 6). The top's input-port registers keep
+their buffers, because the locked minimum input delay is 0 and moving their
+clocks would cost the vector-memory paths that bind the top's setup.
+
+The routed results are as follows.
+
+=========== ============== ============= ============= ===========================
+Level       Run            Before        After         Setup at SS, flow
+=========== ============== ============= ============= ===========================
+slice       route-slice-3  6,072         2,365         +56.0 ps
+top         route-top-14   11,811        3,574         +10.5 ps
+=========== ============== ============= ============= ===========================
+
+7.7 Routing layers
 ------------------
 
 The slice routes on layers up to M6, and its supply straps end on M6. The top
@@ -898,38 +957,41 @@ block the slices' south pins.
 Spare cells are placed after global placement as groups. A slice group holds
 a scan flop, NAND2, NOR2, NAND4, NOR4, two inverters, an AOI22, an OAI22 and a
 tie cell, 1.37 um\ :sup:`2`. A top group holds a scan flop, NAND2, NOR2, an
-AOI22, an inverter and a tie cell, 0.77 um\ :sup:`2`, because over the sparse
-top the reach, not the share, sets the number of groups. The spare flops are
-on scan chains. Groups stand on a grid
-of at most 24 um in the bands, channels and the top's own area. On a square
-grid of pitch *g*, no point is more than *g* from a group by Manhattan
-distance, so 24 um keeps every point within the 25 um limit. Reach is measured
-as Manhattan distance from every point of the placed core to the nearest
-group.
+AOI22, an inverter and a tie cell, 0.77 um\ :sup:`2`. The spare flops are on
+scan chains. Reach is measured as the Manhattan distance from every point of
+the placed rows to the nearest group.
 
 The slice plans its groups at 3.3% of its cell area before the clock tree,
-135 groups on a 12.1 um grid, so that about 2.6% is left after the tree and
-hold repair. In the macro row they stand in the channels at most 12 um apart,
-so a point on a macro is at most 16.72 + 6 = 22.7 um from a group. In the
-top, reach sets the count. The grid is 23 um, one step under the limit so
-that groups moved off the slices' keep-outs still reach every row, and it
-gives 248 groups.
+135 groups on a square grid of 12.1 um, so that about 2.6% is left after the
+tree and hold repair. On a square grid of pitch *g* no point is more than *g*
+from a group. In the macro row they stand in the channels at most 12 um
+apart, so a point on a macro is at most 16.72 + 6 = 22.7 um from a group.
+
+Over the top's own area, about 87,000 um\ :sup:`2` of sparse cells, the
+reach sets the number of groups and the share sets their content. The groups
+stand on a diamond lattice: rows *g* apart from the core's south edge to its
+north edge, groups 2 *g* apart in a row, every other row offset by *g*. No
+point is more than *g* from a group, as on a square grid of pitch *g*, with
+half the groups. With *g* = 24 um, one step under the 25 um limit, and the
+points that fall on a slice or an SRAM moved to its nearest free side, the
+lattice gives 150 groups. Points moved off the SRAMs open holes between the
+SRAM columns, so every row point more than 24 um from a group gets a group
+of its own, 11 more. Six-cell groups then take 2.5% to 3.0% of the top's
+4,550 um\ :sup:`2` of cells: 161 x 0.77 = 124 um\ :sup:`2`, 2.73%. A NOR4 in each
+group took the share to 3.45%. Each group holds the flop and the gates of
+the A1 flag's set term, and groups stand at most 24 um apart over the LDS
+crossbar and the register port.
 
 The routed figures are as follows. Share is the spare area over the routed
 cell area, and reach is measured over the rows at placement, where logic can
 stand.
 
-=========== ============ ======== ========= ===========================
+=========== ============ ======== ========= ===============================
 Level       Groups       Share    Reach     Run
-=========== ============ ======== ========= ===========================
-slice       135          2.58%    12.9 um   route-slice-2, 12.1 um grid
-top         248          3.85%    24.7 um   route-top-5, 23 um grid
-=========== ============ ======== ========= ===========================
-
-The top's own cells are spread thinly over about 87,000 um\ :sup:`2` of its
-own area, so even with groups of 0.77 um\ :sup:`2` its share is above the
-2.5% target. Smaller groups would drop the AOI22 that the A1 flag's set term
-needs (finding R11). The miss is listed as pending.
+=========== ============ ======== ========= ===============================
+slice       135          2.66%    12.9 um   route-slice-3, 12.1 um grid
+top         161          2.73%    23.3 um   route-top-14, 24 um lattice
+=========== ============ ======== ========= ===============================
 
 10. Metal-only respin A1
 ========================

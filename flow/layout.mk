@@ -43,7 +43,6 @@ CTS_MAX_SKEW                      := 20
 CLOCK_WIRE_LAYER                  := M5
 MACRO_CLOCK_PIN                   := clk
 SETUP_MARGIN                      := 10
-HOLD_MARGIN                       := 5
 HOLD_CELLS                        := HB*xp67_ASAP7_75t_L
 HOLD_BUFFER_PERCENT               := 60
 ROUTING_ADJUSTMENT                := 0.25
@@ -102,6 +101,9 @@ vrf_slice_SPARE_CELLS             := SDFHx1 NAND2x1 NOR2x1 NAND4xp75 NOR4xp75 IN
 # scan
 vrf_slice_SCAN_CHAINS             := clk:0,1,2,3,4,5,6,7
 
+# repair
+vrf_slice_HOLD_MARGIN             := 5
+
 # placement
 vrf_slice_PLACE_DENSITY           := 0.62
 vrf_slice_SCAN_ENABLE_FANOUT      := 24
@@ -152,6 +154,12 @@ vrf_top_SPARE_CELLS               := SDFHx1 NAND2x1 NOR2x1 AOI22x1 INVx1 TIELOx1
 # scan
 vrf_top_SCAN_CHAINS               := clk:32,33,34 reg_clk:35
 
+# repair
+# The top's input-port registers are held against the top's mean clock
+# arrival. Timed flat, the mean of all registers lies about 7 ps away, so
+# the top keeps 10 ps of hold in hand where the slice keeps 5.
+vrf_top_HOLD_MARGIN               := 10
+
 # placement
 vrf_top_PLACE_DENSITY             := 0.55
 vrf_top_SCAN_ENABLE_FANOUT        := 24
@@ -166,7 +174,7 @@ LAYOUT_SETTINGS := NETLIST SDC_FILES MACRO_LEFS LIB_FILES CORE_UTILIZATION CORE_
   PIN_LAYER_EW MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PDN_TCL TAP_DISTANCE \
   SCAN_CHAINS PLACE_DENSITY SCAN_ENABLE_FANOUT DIE_ASPECT SLICE_GAP PORT_BAND BLOCK_MASTER \
   SPARE_PITCH SPARE_LATTICE SPARE_CLOCK SPARE_CELLS READ_PIN_SPAN CHANNEL_MOUTH CHANNEL_DENSITY FAST_LIB_FILES \
-  TEST_MODE_PORTS ECO_TEST_PORTS BLOCK_CLOCK
+  TEST_MODE_PORTS ECO_TEST_PORTS BLOCK_CLOCK HOLD_MARGIN
 
 # Settings that each stage reads, beside those that every stage reads
 COMMON_SETTINGS    := NETLIST SDC_FILES MACRO_LEFS LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
@@ -188,7 +196,7 @@ FINISH_SETTINGS    := FAST_LIB_FILES CLOCK_WIRE_LAYER FILL_CELLS
 
 # Settings that are the same at both levels
 GLOBAL_SETTINGS    := CTS_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER MACRO_CLOCK_PIN SETUP_MARGIN \
-                      HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT HOLD_REPAIR_OPTIONS ROUTING_ADJUSTMENT \
+                      HOLD_CELLS HOLD_BUFFER_PERCENT HOLD_REPAIR_OPTIONS ROUTING_ADJUSTMENT \
                       ROUTE_THREADS FILL_CELLS
 
 # Stages that time SS and FF in one session

@@ -43,3 +43,17 @@ flat-final-ff,2026-12-20,7f414d8,vrf_top,flat final,234.7,0.0,7.2,,,,202181,both
 own-checks-final-2,2026-12-20,7f414d8,vrf_top,own checks,,,,,,,,scan shift 8 of 8 and 36 of 36 chains and four-state reset clean on the routed netlists; targets 7 of 9 (top spare share 3.81%, placed instances 202,181)
 signoff-slice-3,2026-12-20,7f414d8,vrf_slice,signoff,73.5,,10.3,,0,7073.3,40307,whole run SIGNOFF PASS with --record; IR 0.23%; power 102.9 mW; mutants 28 of 30 and 20 of 20; coverage 100% lines and branches
 signoff-top-2,2026-12-20,7f414d8,vrf_top,signoff,34.5,,8.0,,11354,4621.6,40953,whole run SIGNOFF FAIL with --record: 27 checks pass (crossings and levels included); ir fails (2111.5% VDD, 8.10% VSS) and drc fails three grid rules (V6 spacing, M6 and M7 maximum width); power 520.1 mW
+signoff-slice-4,2026-12-20,ab6cecc,vrf_slice,signoff,73.5,,10.3,,0,7073.3,40307,whole run on a new machine of the layout of route-slice-2 rebuilt from a clean build folder: SIGNOFF PASS in 22 min at -j 6 with the same figures as signoff-slice-3
+route-top-6,2026-12-20,cf1fae1,vrf_top,12_finish,31.2,0.0,11.0,19,0,,,grid of M7 straps over the slices and M8 1.92 um and M9 3.0 um every 10.8 um; own grid-drop 1.14% VDD and 1.09% VSS against 1.5%
+ir-top-a,2026-12-20,ab6cecc,vrf_top,signoff ir,,,,,,,,M7 straps over the slices with M8 1.6 um every 10.8 um and M9 1.6 um every 21.6 um: drop 4.76% VDD (u_slice2) and 5.66% VSS (u_slice3); the solver draws each slice's current at its centre column
+ir-top-b,2026-12-20,cf1fae1,vrf_top,signoff ir,,,,,,,,M8 1.8 um and M9 2.0 um every 10.8 um with bumps spread over the die: 3.94% VDD (u_slice1) and 3.82% VSS (u_slice0); own grid-drop 1.48% on the same layout
+drc-top-b,2026-12-20,cf1fae1,vrf_top,signoff drc,,,,,0,,,deck on 370 of 1850 windows in 47 min: V6.S.1-2-3 and M6.W.2 and M7.W.2 gone; M8.S.6 and M8.S.8 between pdngen's two narrowed band straps among the 18 classes that stock blocks break
+route-top-7,2026-12-20,dcf7c7b,vrf_top,6_check,,,,,,,,diamond spare lattice: 133 groups but spare reach 34.2 um at the die's north-west corner; the lattice's first and last rows then moved onto the core edges
+route-top-10,2026-12-20,dcf7c7b,vrf_top,6_check,,,,,,,,reach 25.3 um between SRAM columns, where points moved off the keep-outs leave holes; the hole pass sampled every fourth row segment rather than every fourth row height, and missed them
+route-slice-3,2026-12-20,91ac6f9,vrf_slice,12_finish,56.0,0.0,5.1,1428,0,6948,36732,hold plan: SRAMs one tree buffer ahead, 30 ps input hold budget, hold repair only at ends that miss: 2,365 hold buffers against 6,072
+route-top-11,2026-12-20,91ac6f9,vrf_top,12_finish,16.2,0.0,5.0,,0,,,hold plan on the views of route-slice-3: 2,294 hold buffers against 11,811; top spare share 3.45% with a NOR4 in each group
+route-top-12,2026-12-20,842f9a6,vrf_top,12_finish,0.7,0.0,5.1,,0,4554,34957,one whole M8 strap in the band under the slices; six-cell spare groups (2.73%, reach 23.3 um); the ECO's hold repair took setup from +12.6 to +0.7 ps
+route-top-13,2026-12-20,a3a7bfc,vrf_top,12_finish,12.6,0.0,5.1,,0,4554,34957,the ECO's hold repair keeps the 10 ps setup margin
+flat-final-ff-2,2026-12-20,a3a7bfc,vrf_top,flat final,216.6,0.0,-2.2,,,,181885,flat hold misses by 2.2 ps (TNS -22.1) at vmem_addr inputs to vector-memory entry registers: the flat mean of all registers lies about 7 ps from the top's own, against which the top held them to 5 ps
+route-top-14,2026-12-20,HEAD,vrf_top,12_finish,10.5,0.0,10.1,,0,,,the top keeps 10 ps of hold in hand (the slice 5 ps): 3,574 hold buffers
+flat-final-ff-3,2026-12-20,HEAD,vrf_top,flat final,216.6,0.0,0.2,,,,,flat hold passes at FF (+0.2 ps) and SS (+7.1 ps); setup +38.2 ps at SS
