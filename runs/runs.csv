@@ -55,5 +55,5 @@ route-top-11,2026-12-20,91ac6f9,vrf_top,12_finish,16.2,0.0,5.0,,0,,,hold plan on
 route-top-12,2026-12-20,842f9a6,vrf_top,12_finish,0.7,0.0,5.1,,0,4554,34957,one whole M8 strap in the band under the slices; six-cell spare groups (2.73%, reach 23.3 um); the ECO's hold repair took setup from +12.6 to +0.7 ps
 route-top-13,2026-12-20,a3a7bfc,vrf_top,12_finish,12.6,0.0,5.1,,0,4554,34957,the ECO's hold repair keeps the 10 ps setup margin
 flat-final-ff-2,2026-12-20,a3a7bfc,vrf_top,flat final,216.6,0.0,-2.2,,,,181885,flat hold misses by 2.2 ps (TNS -22.1) at vmem_addr inputs to vector-memory entry registers: the flat mean of all registers lies about 7 ps from the top's own, against which the top held them to 5 ps
-route-top-14,2026-12-20,HEAD,vrf_top,12_finish,10.5,0.0,10.1,,0,,,the top keeps 10 ps of hold in hand (the slice 5 ps): 3,574 hold buffers
-flat-final-ff-3,2026-12-20,HEAD,vrf_top,flat final,216.6,0.0,0.2,,,,,flat hold passes at FF (+0.2 ps) and SS (+7.1 ps); setup +38.2 ps at SS
+route-top-14,2026-12-20,15faca2,vrf_top,12_finish,10.5,0.0,10.1,,0,,,the top keeps 10 ps of hold in hand (the slice 5 ps): 3,574 hold buffers
+flat-final-ff-3,2026-12-20,15faca2,vrf_top,flat final,216.6,0.0,0.2,,,,,flat hold passes at FF (+0.2 ps) and SS (+7.1 ps); setup +38.2 ps at SS
