@@ -40,11 +40,26 @@ added, and include repair buffers and spare cells. The routed runs of section
 included.
 
 The plan gave about 112,000 placed instances and 48 SRAM macros. The own
-targets check counts 202,181 placed instances on the routed levels (four
-slices of 40,307 and the top's 40,953). Most of the excess is hold buffers
-(about 6,200 in each slice, at the SRAM pins and on scan hops, and about
-8,700 in the top, most at the slice inputs), taps and spare cells, and the
-miss is listed as pending.
+targets check counts every placed cell but taps and fill, by the name that
+each step gives its cells. Its figures for the routed levels of runs
+route-slice-3 and route-top-14 stand beside the plan below.
+
+=================== ============================================ ========= ======== ======== =========
+Kind                Plan                                         Planned   Slice    Top      Block
+=================== ============================================ ========= ======== ======== =========
+synthesized logic   4 x 24,000 + 16,000                          112,000   25,679   12,219   114,935
+port buffers        one for each signal port                     9,100     1,437    3,394    9,142
+clock tree          leaves of about 20 flops, and their tree     3,000     1,420    403      6,083
+spare cells         2.5% to 3.0% of the cell area (section 9)    6,400     1,350    966      6,366
+hold buffers        after the measures of section 7.6            13,000    2,365    3,574    13,034
+repair buffers      none planned                                 0         4,481    15,285   33,209
+total                                                            143,500   36,732   35,841   182,769
+=================== ============================================ ========= ======== ======== =========
+
+The synthesized logic is within 3% of the estimate, so the sizing stands.
+Most repair buffers are placed by the timing-driven global placement of the
+top, which buffers its long nets while its cells are still crowded. The
+placed-instance target is missed and listed as pending.
 
 1.2 Units
 ---------
