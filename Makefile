@@ -13,6 +13,7 @@ all: bench
 -include model/model.mk
 -include flow/synth.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 -include signoff/checks.mk
 
 # ---------------------------------------------------------------------------
