@@ -21,36 +21,80 @@ specification".
 2. Views
 ========
 
-The block is delivered with the following views. Every view is built by make
-from the repository. None of them is signed off yet, and the status column
-gives the run that last built each one.
+``make handoff`` writes the views of each level (vrf_slice and vrf_top) into
+build/handoff/a0/LEVEL/ from the routed A0 databases, which are those of runs
+route-slice-3 and route-top-14. ``make handoff STEPPING=a1`` writes the A1
+set into build/handoff/a1/LEVEL/ from the databases of the A1 ECO. The target
+builds no layout. It copies what the flow has written and adds only the top's
+timing models and the SDC files. If any final file of either level is
+missing, it names each one and stops before it writes anything. Each
+stepping folder also holds SHA256SUMS, the checksums of its views. None of
+the views is signed off yet (section 10).
 
-============== ============================================ ===================================
-View           Contents                                     Status
-============== ============================================ ===================================
-GDS            vrf_top with the slices, SRAM and cell       built by runs route-slice-2 and
-               layouts merged                               route-top-5, the fakeram_256x128
-                                                            macros as empty cells
-LEF            abstract of vrf_top: outline, pins,          slice abstract built by run
-               obstructions up to M9                        route-slice-2, the top's by
-                                                            route-top-5
-Liberty        timing model of vrf_top at SS (0.63 V,       slice views built by run
-               100 C), TT (0.7 V, 25 C) and FF (0.77 V,     route-slice-2, each corner in a
-               0 C)                                         session of its own; the top's not
-                                                            yet
-netlist        Verilog of vrf_top and vrf_slice with scan   routed netlists of both levels,
-               and spare cells                              simulated (scan shift, reset) and
-                                                            proved equal by sign-off
-SPEF           parasitics of each level from the kit's      extracted by OpenROAD as sign-off
-               extraction rules                             extracts, in both routed runs
-SDC            constraints of each level in func and shift  in use by both levels
-               mode
-============== ============================================ ===================================
+Each level is handed over with the following views.
 
-The kit has no layout of fakeram_256x128, so the slice GDS holds those
-macros as empty cells. The SRAMs have a typical view only. Every SRAM arc of
-the Liberty models, and every timing figure that passes through an SRAM, is
-an estimate derived from that view with a 10% derate.
+.. list-table::
+   :header-rows: 1
+   :widths: 9 21 35 35
+
+   * - View
+     - File
+     - Contents
+     - Rests on
+   * - GDS
+     - LEVEL.gds
+     - layout of the level with the cell layouts merged, and at the top the
+       slice GDS
+     - the final DEF. The kit has no layout of the fakeram macros, so they
+       are empty cells.
+   * - DEF
+     - LEVEL.def
+     - the routed and filled level
+     - the final stage of the flow
+   * - LEF
+     - LEVEL.lef
+     - abstract with outline, pins and obstructions
+     - the final stage. The top is placed and routed with the slice
+       abstract.
+   * - Liberty
+     - LEVEL_ss.lib, LEVEL_tt.lib, LEVEL_ff.lib
+     - timing model of the level's ports in func mode at SS (0.63 V, 100 C),
+       TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
+     - the final DEF and SPEF, each corner in a session of its own and
+       with the SDC's port driving cells left out. The top's model at a
+       corner reads the slice's model at that corner. The slice's models
+       are the flow's own, and ``make handoff`` writes the top's.
+   * - netlist
+     - LEVEL.v
+     - routed Verilog with scan and spare cells, without supply pins. The
+       top's netlist holds the slices as instances of vrf_slice.
+     - the final stage
+   * - SPEF
+     - LEVEL.spef
+     - parasitics of the level's own nets at SS, TT and FF
+     - OpenROAD's extraction of the final DEF with the kit's rules, as
+       sign-off extracts. The kit has one set of RC rules, so one
+       extraction serves all three corners.
+   * - SDC
+     - LEVEL.func.sdc, LEVEL.shift.sdc
+     - constraints of each mode as the level is timed, with every object
+       named. Clocks are propagated, and the port budgets refer to the
+       register nearest the mean clock arrival of the routed tree.
+     - the repository's constraints of the mode, read on the final DEF and
+       SPEF with SS and FF loaded, as at the final stage
+
+The SRAMs have a typical view only. Every SRAM arc of the Liberty models,
+and every timing figure of a path through an SRAM, is therefore an estimate
+derived from that view with a 10% derate. This holds at every corner, and
+the top's models inherit it through the slice's models.
+
+The timing models carry no path exceptions. rst_n and reg_rst_n therefore
+show setup and hold arcs to their clocks, whereas inside the block each reset
+is bounded only to reach its synchronizer within one core period, with no
+hold check (section 4).
+
+The top's netlist and SPEF hold the top's own nets. Flat timing of the block
+reads the slice's netlist and SPEF under each instance u_slice0 to u_slice3.
 
 3. Clocks
 =========
