@@ -10,6 +10,9 @@ load_built_stage 8_cts
 # ---------------------------------------------------------------------------
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTING_ADJUSTMENT)
+foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set congestion $layout/9_groute.congestion.rpt
 file delete $congestion
 global_route -verbose -congestion_report_file $congestion -allow_congestion
