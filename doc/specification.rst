@@ -808,6 +808,15 @@ extracts them, because the router's own extraction gave clock nets 12% to
 16% less capacitance and hid hold misses at the top's ports. Every path
 through an SRAM pin is an estimate.
 
+The slice's global route keeps 15% of the M3 to M6 tracks in hand and 25%
+of M2, against the platform's 25% on every layer. At 25% its route overflowed
+by 1,312 to 2,944 tracks with the placer's seed, over the macros beside the
+channels of banks 1 and 2, where every bank's read and write data cross the
+die on M6. The detailed router filled 1% of the M3 to M6 gcell edges to 89%
+to 100% of their tracks with no violation, and M2, which gives the cells'
+pin access, to 68%. Two trials at the channels moved the overflow and did not
+lower it (runs/slice_congestion.rst).
+
 Three layout measures keep the slice routable. The lower part of each bank
 channel, where the 256 read-data nets leave the macros on M4 and turn south,
 carries a placement blockage of 25% density during global placement, which

@@ -57,3 +57,6 @@ route-top-13,2026-12-20,a3a7bfc,vrf_top,12_finish,12.6,0.0,5.1,,0,4554,34957,the
 flat-final-ff-2,2026-12-20,a3a7bfc,vrf_top,flat final,216.6,0.0,-2.2,,,,181885,flat hold misses by 2.2 ps (TNS -22.1) at vmem_addr inputs to vector-memory entry registers: the flat mean of all registers lies about 7 ps from the top's own, against which the top held them to 5 ps
 route-top-14,2026-12-20,15faca2,vrf_top,12_finish,10.5,0.0,10.1,,0,,,the top keeps 10 ps of hold in hand (the slice 5 ps): 3,574 hold buffers
 flat-final-ff-3,2026-12-20,15faca2,vrf_top,flat final,216.6,0.0,0.2,,,,,flat hold passes at FF (+0.2 ps) and SS (+7.1 ps); setup +38.2 ps at SS
+groute-slice-pins,2026-12-20,e6ea549,vrf_slice,9_groute,33.5,0.0,4.3,2132,,,,trial: banks 1 and 2 shifted 0.432 um so their pin gcells lie at least 72% in the channel; seeds 2 and 3 gave 1014 and 2091; not kept
+groute-slice-write,2026-12-20,e6ea549,vrf_slice,9_groute,37.0,0.0,5.1,1802,,,,trial: write part and north mouth of each channel at 35% placement density; overflow moved to the south band; seeds 2 and 3 gave 1566 and 1835; not kept
+route-slice-4,2026-12-20,b33a4bf,vrf_slice,12_finish,61.7,0.0,5.1,22,0,,,global route keeps 15% of M3 to M6 and 25% of M2; setup +37.6 ps and hold +5.4 ps at FF at global route; 0 router violations; seeds 2 and 3 gave 190 and 25
