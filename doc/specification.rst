@@ -884,7 +884,7 @@ The routed results are as follows.
 Level       Run            Before        After         Setup at SS, flow
 =========== ============== ============= ============= ===========================
 slice       route-slice-3  6,072         2,365         +56.0 ps
-top         route-top-14   11,811        3,574         +10.5 ps
+top         route-top-14   8,996         3,574         +10.5 ps
 =========== ============== ============= ============= ===========================
 
 7.7 Routing layers

@@ -231,3 +231,26 @@ met, and do not re-time a moved clock. Paths that leave a moved register or
 SRAM, and setup at SS after a move, were not timed. Flat timing across the
 levels was not run, so the slice's internal paths are seen at the top only
 through its timing view.
+
+8. After the measures
+=====================
+
+Three measures followed (specification, section 7.6): the repair pads only
+the endpoints that miss its margin, the slice's inputs are held from a 30 ps
+budget, and the SRAMs are clocked one tree buffer ahead of their registers.
+The top then keeps 10 ps of hold in hand instead of 5 ps, because flat
+timing found its vector-memory input registers 2.2 ps short at FF against
+the mean of all registers (run flat-final-ff-2).
+
+=========== ======================== ======================== ===================
+Level       Before (route-slice-2,   After (route-slice-3,    Flat hold at FF
+            route-top-5)             route-top-14)
+=========== ======================== ======================== ===================
+slice       6,072                    2,365                    n/a
+top         8,996                    3,574                    +0.2 ps
+=========== ======================== ======================== ===================
+
+The top held 2,294 buffers with a 5 ps margin (route-top-11) and 3,574 with
+10 ps (route-top-14).
+
+The chains were not reordered, for the reason of section 3.
