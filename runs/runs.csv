@@ -49,6 +49,7 @@ ir-top-a,2026-12-20,ab6cecc,vrf_top,signoff ir,,,,,,,,M7 straps over the slices 
 ir-top-b,2026-12-20,cf1fae1,vrf_top,signoff ir,,,,,,,,M8 1.8 um and M9 2.0 um every 10.8 um with bumps spread over the die: 3.94% VDD (u_slice1) and 3.82% VSS (u_slice0); own grid-drop 1.48% on the same layout
 drc-top-b,2026-12-20,cf1fae1,vrf_top,signoff drc,,,,,0,,,deck on 370 of 1850 windows in 47 min: V6.S.1-2-3 and M6.W.2 and M7.W.2 gone; M8.S.6 and M8.S.8 between pdngen's two narrowed band straps among the 18 classes that stock blocks break
 route-top-7,2026-12-20,dcf7c7b,vrf_top,6_check,,,,,,,,diamond spare lattice: 133 groups but spare reach 34.2 um at the die's north-west corner; the lattice's first and last rows then moved onto the core edges
+route-top-9,2026-12-20,dcf7c7b,vrf_top,6_check,,,,,,,,diamond lattice of 23 um with rows on the core edges and a hole pass: 160 groups (share 3.79% of the cell area at the check) and reach still 25.3 um
 route-top-10,2026-12-20,dcf7c7b,vrf_top,6_check,,,,,,,,reach 25.3 um between SRAM columns, where points moved off the keep-outs leave holes; the hole pass sampled every fourth row segment rather than every fourth row height, and missed them
 route-slice-3,2026-12-20,91ac6f9,vrf_slice,12_finish,56.0,0.0,5.1,1428,0,6948,36732,hold plan: SRAMs one tree buffer ahead, 30 ps input hold budget, hold repair only at ends that miss: 2,365 hold buffers against 6,072
 route-top-11,2026-12-20,91ac6f9,vrf_top,12_finish,16.2,0.0,5.0,,0,,,hold plan on the views of route-slice-3: 2,294 hold buffers against 11,811; top spare share 3.45% with a NOR4 in each group
