@@ -18,7 +18,7 @@ BENCH_RUNS   := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ",
 BENCH_BIN    := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 REFCHECK_RUN := +test=random +seed=1
 
-.PHONY: bench bench-sim refcheck
+.PHONY: bench bench-sim refcheck replay-carry
 
 $(BENCH_BIN): $(BENCH_SRC) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
@@ -76,3 +76,32 @@ refcheck: $(BENCH_BIN)
 	$(PYTHON) model/vrf_model.py --period-ns $(PERIOD_NS) $(BENCH_DIR)/trace_reset_bad.log > $(BENCH_DIR)/refcheck_reset_bad.log 2>&1; \
 	  test $$? -eq 1 && grep -q 'MISMATCH.* register 04 reads $(REFCHECK_BAD_VALUE)' $(BENCH_DIR)/refcheck_reset_bad.log
 	@echo "refcheck: model agrees with both runs and rejects both altered traces"
+
+# ---------------------------------------------------------------------------
+# Replay counter carry
+# ---------------------------------------------------------------------------
+
+# A long run outside the listed ones takes REPLAY0 past 2^16. It must pass on
+# the RTL and fail on a copy in which counter 0 loses the carry into its
+# upper half.
+CARRY_RUN   := +test=replay_carry +watchdog=200000
+CARRY_PATCH := tests/cases/mutants/top_replay_carry.patch
+CARRY_DIR   := $(BENCH_DIR)/carry_lost
+CARRY_BIN   := $(CARRY_DIR)/verilator/V$(BENCH_TOP)
+
+$(CARRY_BIN): $(BENCH_SRC) $(CARRY_PATCH) tb/bench.mk
+	rm -rf $(CARRY_DIR)
+	mkdir -p $(CARRY_DIR)
+	cp -r rtl $(CARRY_DIR)/rtl
+	patch -s -p1 -d $(CARRY_DIR) < $(CARRY_PATCH)
+	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(CARRY_DIR)/verilator \
+	  $(BENCH_MODELS) $(patsubst rtl/%,$(CARRY_DIR)/rtl/%,$(BENCH_RTL)) $(BENCH_TB) \
+	  > $(CARRY_DIR)/verilator.log 2>&1 || (tail -30 $(CARRY_DIR)/verilator.log; false)
+
+replay-carry: $(BENCH_BIN) $(CARRY_BIN)
+	$(BENCH_BIN) $(CARRY_RUN) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/replay_carry.log 2>&1
+	grep -v '^- ' $(BENCH_DIR)/replay_carry.log | tail -1 | grep -qx "BENCH PASS"
+	$(CARRY_BIN) $(CARRY_RUN) +period_ns=$(PERIOD_NS) > $(CARRY_DIR)/replay_carry.log 2>&1; \
+	  grep -q "BENCH FAIL.*register 08 reads" $(CARRY_DIR)/replay_carry.log
+	@echo "replay-carry: REPLAY0 carries past 2^16, and the run fails when counter 0 loses its carry"

@@ -2844,6 +2844,29 @@ module vrf_tb;
     $display("S4: %0d rounds, %0d accesses straddled the core reset", rounds, straddled);
   endtask
 
+  // -------------------------------------------------------------------------
+  // Replay counter carry
+  // -------------------------------------------------------------------------
+
+  // Every three-VGPR operation with no write queued replays in two cycles,
+  // so 32,800 operations on slice 0 take REPLAY0 past 2^16 and through the
+  // carry into its upper half. The run is not one of the listed runs,
+  // because it takes about 131,000 cycles and needs +watchdog=200000.
+  localparam int CARRY_OPERATIONS = 32800;
+
+  task automatic test_replay_carry();
+    fill_registers(0, 3, 0, 31);
+    wait_idle();
+    $display("CASE replay count past 2^16 on slice 0, %0d three-VGPR operations", CARRY_OPERATIONS);
+    rp_clear_counters();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < CARRY_OPERATIONS; i++)
+      issue(0, make_op(rnd(), 3'(i % 4), K_VGPR, 5'(rnd_below(32)), K_VGPR, 5'(rnd_below(32)),
+                       K_VGPR, 5'(rnd_below(32)), 8'(i)));
+    wait_idle(SPACING * CARRY_OPERATIONS + 1000);
+    rp_expect(A_REPLAY0, 32'(2 * CARRY_OPERATIONS));
+  endtask
+
   // =========================================================================
   // Main sequence
   // =========================================================================
@@ -2890,6 +2913,7 @@ module vrf_tb;
       "regport":    test_regport();
       "lds":        test_lds();
       "queue":      test_queue();
+      "replay_carry": test_replay_carry();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
