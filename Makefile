@@ -15,6 +15,7 @@ all: bench
 -include flow/layout.mk
 -include flow/handoff.mk
 -include signoff/checks.mk
+-include tests/formal/formal.mk
 
 # ---------------------------------------------------------------------------
 # Checks of every landing
