@@ -1291,10 +1291,20 @@ grant, and one that holds the load-return-free term at 1, which is visible
 only through the timing of the hold, which the testbench checks as a bound.
 Line coverage is 100% and branch coverage 100% (signoff-slice-3), and the
 coverage check passes. The sign-off draw on the 48% slice (signoff-slice-3) caught 28 of 30 and 20
-of 20. Its two survivors, a clock inverted at write-queue entry 0 of bank 0
-and one bit of bank 2's oldest-entry bypass compare stuck at 0, are
-equivalent at the ports, because a full queue never meets a waiting
-write-back or a read grant.
+of 20. Its two survivors are a clock inverted at write-queue entry 0 of bank
+0, and one bit of source 1's address stuck at 0 in the compare of bank 2's
+entry 2, the newest of three queued entries, which is used only while the
+queue is full. ``make mutant-proofs`` proves both equal to the RTL at the
+ports on a harness that allows only legal traffic (tests/formal), because a
+full queue never meets a waiting write-back or a read grant, and shows two
+mutants that are not equal to be different.
+
+The top's draw, rerun with the bank run's case of replay count 3, caught 30
+of 30 and 19 of 20 (runs/mutants_top_rerun.rst). Sign-off proved the
+vector-memory store term equivalent. The survivor holds the carry of replay
+counter 0 at 0, which shows only after 65,536 replays: ``make replay-carry``
+runs 32,800 three-source operations on slice 0 (about 6 s) outside the listed
+runs, passes on the RTL and fails on a copy with that mutant.
 
 11.4 Throughput
 ---------------

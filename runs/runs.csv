@@ -61,3 +61,5 @@ flat-final-ff-3,2026-12-20,15faca2,vrf_top,flat final,216.6,0.0,0.2,,,,,flat hol
 groute-slice-pins,2026-12-20,e6ea549,vrf_slice,9_groute,33.5,0.0,4.3,2132,,,,trial: banks 1 and 2 shifted 0.432 um so their pin gcells lie at least 72% in the channel; seeds 2 and 3 gave 1014 and 2091; not kept
 groute-slice-write,2026-12-20,e6ea549,vrf_slice,9_groute,37.0,0.0,5.1,1802,,,,trial: write part and north mouth of each channel at 35% placement density; overflow moved to the south band; seeds 2 and 3 gave 1566 and 1835; not kept
 route-slice-4,2026-12-20,b33a4bf,vrf_slice,12_finish,61.7,0.0,5.1,22,0,,,global route keeps 15% of M3 to M6 and 25% of M2; setup +37.6 ps and hold +5.4 ps at FF at global route; 0 router violations; seeds 2 and 3 gave 190 and 25
+mutants-top-rerun,2026-12-20,a36e95b,vrf_top,mutants,,,,,,,,--only mutants -j 4 (403 s) with the bank case of 6a7eb3e: 30 of 30 and 19 of 20 caught; vmem_port store term proved equivalent by sign-off; survivor replay counter 0 carry (fails the replay_carry run outside the lists)
+mutants-slice-rerun,2026-12-20,a36e95b,vrf_slice,mutants,,,,,,,,--only mutants -j 4 (98 s): 28 of 30 and 20 of 20; survivors entry clock and bypass bit proved equal at the ports (make mutant-proofs)
