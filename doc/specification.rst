@@ -964,9 +964,12 @@ figure is the worst node of a resistor network of the M8 and M9 straps,
 solved by ``signoff/grid_drop.py`` from the routed DEF and the bump list
 (run route-top-6 in the run table). With straps of 1.6 um every 21.6 um on
 M9 it gave 15 mV, and 50 mV with M8 straps every 21.6 um as well. M8 straps
-are 1.92 um wide, and one of them lies in the 3.2 um band under the slices'
-south edge. Without it pdngen fills that band with two narrowed straps 80 nm
-apart, where the kit wants 1 um between long M8 edges.
+are at most 1.92 um wide. In the 3.2 um band under the slices' south edge
+pdngen puts two straps narrowed to a quarter of that, one of each net, 80 nm
+apart, and at 0.5 um or more the kit's spacing table would want 0.5 um
+between them. Those two straps feed the band's port buffers. With one whole
+strap of one net in the band instead (run signoff-release-1), the other
+net's cells there hung on their M1 and M2 rails and read 300 mV of drop.
 
 Where a stack joins M5 to M8, it holds at most six cut rows, so that its M6
 and M7 landing shapes stay under the kit's 640 nm maximum width. The M6 to M7

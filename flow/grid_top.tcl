@@ -23,7 +23,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.92  -spacing 3.48  -pitch 10.8 -offset 1.62
+add_pdn_stripe -grid core -layer M8 -width 1.92  -spacing 3.48  -pitch 10.8 -offset 4.6
 add_pdn_stripe -grid core -layer M9 -width 3.0   -spacing 2.4   -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
