@@ -386,13 +386,13 @@ Address  Name              Access Contents
 0x14     REPLAY3           RC     the same for slice 3
 0x18     LDSD_WAIT         RC     cycles in which an LDS-direct read waited
 0x1C     VMEM_COUNT        RC     vector-memory requests accepted
-0x20     STATUS            R/W1C  bit 0: conflict flag (reads 0 in A0)
+0x20     STATUS            R/W1C  bit 0: LDS conflict flag (A1, section 10.2)
 ======== ================= ====== ==============================================
 
 A counter increments once for each cycle in which its event occurs, one cycle
 after the event. A slice replays in a cycle when at least one of its reads
 loses its bank. An LDS-direct read waits in a cycle when it is pending and not
-served.
+served. In stepping A0, STATUS reads zero and a write to it has no effect.
 
 9. Scan
 =======
@@ -403,3 +403,150 @@ chain holds flip-flops of one clock domain. The scan cells of the library
 have an inverting output, so a chain may invert the shifted data. The length
 and the inversion of each chain are given in "VRF and LDS operand block:
 integration notes, section 7".
+
+10. Stepping A1
+===============
+
+A1 is a metal-only respin of A0. It changes the bank priority of every slice
+and adds the LDS conflict flag at STATUS bit 0. The ports are the same, and
+everything else in this document holds for both steppings.
+
+10.1 Bank priority
+------------------
+
+In A0 a write that waits at a bank goes ahead of every read on its first try,
+which is the read at edge 2 of its operation (section 5.1). In A1 the first
+tries go ahead of the write while the slice's four write queues hold fewer
+than two entries in all, counted after edge 1 of the operation. At two
+entries or more the write goes first, as in A0. A read that has lost its bank
+once goes ahead of every write in both steppings, so the reads of an
+operation still end by edge 5. The entries are counted as follows:
+
+* A write-back accepted at edge *t* is held in the slice's input register
+  until edge *t* + 1 and is not counted there. If it does not win its bank at
+  edge *t* + 1, it enters its queue at that edge and counts until the edge at
+  which it is written into the bank.
+* A load return counts from the edge at which it moves from the load register
+  into its queue (section 6.2) until it is written. In the load register it is
+  not counted.
+
+A write waits at edge 2 when a write-back to that bank was accepted at edge 1,
+or when the bank's queue holds an entry after edge 1. The replay cycles of an
+operation of *n* VGPR sources (*n* >= 1, section 8.2) are then as follows.
+
+=================================================== ============ ============
+Bank state at the operation's edge 2                A0           A1
+=================================================== ============ ============
+no write waits at any bank                          *n* - 1      *n* - 1
+a write waits, fewer than two entries queued        *n*          *n* - 1
+two or more entries queued                          *n*          *n*
+=================================================== ============ ============
+
+The ordering rules of section 5.3 hold unchanged in A1, and apply to each
+source read separately. A write-back accepted at or before edge 0 is in its
+queue or in its bank after edge 1. A read that takes the bank ahead of it
+takes the value of the newest queue entry of that register quarter, so the
+operation sees the write-back in every source. For write-backs accepted at
+edges 1 to 5, two sources of one operation that name the same register may
+see different values, in both steppings.
+
+The following sequences reach each side of the threshold. The slice is idle
+with empty queues before them. Operation X has the VGPR sources v10, v11 and
+v12 of wave 0 and is accepted at edge -4. Operation Y has the VGPR sources
+v1, v(1 + *d*) and v22 of wave 0 and is accepted at edge 0. Register A is
+v1 and register B is v(1 + *d*), both of wave 0, each written back whole in
+quarter order, A from edge *s* and B from edge *s* + 4.
+
+========== ====== ====== ============== ====================== ======================
+X issued   *s*    *d*    Entries after  Replay cycles of X     Replay cycles of X
+                         edge 1         and Y, A0              and Y, A1
+========== ====== ====== ============== ====================== ======================
+no         1      1      0              3                      2
+yes        -4     1      1              6                      4
+yes        -5     2      2              6                      5
+========== ====== ====== ============== ====================== ======================
+
+In the second sequence, quarter 0 of B (accepted at edge 0) still waits in the
+queue of bank 2 when Y's reads take that bank, and source 1 of Y must return
+B's value in quarter 0.
+
+10.2 LDS conflict flag
+----------------------
+
+STATUS bit 0 is a sticky flag that records an LDS-direct read and a
+vector-memory lane wanting one LDS bank in the same cycle. Bits 31:1 read zero
+and ignore writes.
+
+The flag is set at the edge that ends a cycle in which both of the following
+hold at one LDS bank:
+
+* an LDS-direct read of that bank is pending, which it is from edge 1 of its
+  operation until the edge at which the bank is read for it (edges 2 to 5,
+  section 7.1),
+* an enabled lane of the oldest unfinished vector-memory request names a
+  dword in that bank and has not been served, in a cycle in which the request
+  may use the LDS (section 7.3). A store may use it when no older load is
+  still between its LDS read and its slice's acceptance of the quarter.
+
+The lane then waits for the read (section 7.2). Unlike the counters, the flag
+takes no extra cycle. A request accepted at edge *t* into an empty request
+buffer offers its lanes from the cycle after edge *t*. For an operation with
+one LDS-direct source accepted at edge 0, with no other LDS-direct read in
+flight, the bank is read at edge 2, and a vector-memory request of one lane
+in that bank, accepted at edge *t* into an empty request buffer with no load
+outstanding, gives the following.
+
+============ ========================================================
+*t*          Flag
+============ ========================================================
+0 or less    not set (the lane is served at edge *t* + 1)
+1            set at edge 2 (the lane is served at edge 3)
+2 or more    not set (the read is no longer pending)
+============ ========================================================
+
+A lane in another bank never sets the flag, and neither does a lane that
+waits only for other lanes of its own request.
+
+The flag is cleared by a write to STATUS with bit 0 set. A write with bit 0
+clear leaves it as it is. A register access is made at one clk edge, its
+access edge, which lies after the reg_clk edge that samples ``rp_req`` high
+and before ``rp_ack`` rises. A read returns the flag as it was before its
+access edge, and a write returns the value before the write (section 8.1).
+The outcomes are as follows.
+
+=================================================== ==========================
+Case                                                Outcome
+=================================================== ==========================
+set at an edge before the access edge               a read returns 1
+set at the access edge of a clearing write          the flag stays 1
+set at an edge after the access edge of a clear     the flag is 1 again
+no set since the access edge of a clear             a read returns 0
+=================================================== ==========================
+
+At the port, a read sees every set made before the reg_clk edge that samples
+its ``rp_req`` high, and no set made after its ``rp_ack`` rises. The same
+bounds hold for the sets that a clearing write removes. A set between those
+two points may or may not be seen.
+
+The flag is held in the clk domain beside the counters. A read loads it into
+the clk domain's read-data register at the access edge, and it reaches
+``rp_rdata`` with the rest of the read data through the acknowledge handshake
+(section 8.1). The flag therefore needs no synchronizer of its own, and
+``rp_rdata`` never shows it changing while ``rp_ack`` is high.
+
+Each reset acts on the flag as follows.
+
+======================= ======================================================
+Reset                   Flag
+======================= ======================================================
+``rst_n`` alone         cleared at the first clk edge after ``rst_n`` falls,
+                        held at 0 while the core domain is in reset, and set
+                        again only by a conflict after the release
+``reg_rst_n`` alone     kept. A clear already passed to the core domain takes
+                        effect without an acknowledge (section 2)
+======================= ======================================================
+
+A clearing write that the core domain repeats after a core reset (section 2)
+is made before any conflict can set the flag again, so after it the flag reads
+0 until a new conflict. No conflict can occur before the first LDS-direct
+operation and the first vector-memory request after the release are accepted.
