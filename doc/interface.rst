@@ -416,39 +416,43 @@ everything else in this document holds for both steppings.
 
 In A0 a write that waits at a bank goes ahead of every read on its first try,
 which is the read at edge 2 of its operation (section 5.1). In A1 the first
-tries go ahead of the write while the slice's four write queues hold fewer
-than two entries in all, counted after edge 1 of the operation. At two
-entries or more the write goes first, as in A0. A read that has lost its bank
-once goes ahead of every write in both steppings, so the reads of an
-operation still end by edge 5. The entries are counted as follows:
+tries go ahead of the write while the slice's write buffer holds fewer than
+two entries in all, counted after edge 1 of the operation. At two entries or
+more the write goes first, as in A0. A read that has lost its bank once goes
+ahead of every write in both steppings, so the reads of an operation still end
+by edge 5. The write buffer counts one entry for each of the following:
 
-* A write-back accepted at edge *t* is held in the slice's input register
-  until edge *t* + 1 and is not counted there. If it does not win its bank at
-  edge *t* + 1, it enters its queue at that edge and counts until the edge at
-  which it is written into the bank.
-* A load return counts from the edge at which it moves from the load register
-  into its queue (section 6.2) until it is written. In the load register it is
-  not counted.
+* a write-back in the slice's input register, where a write-back accepted at
+  edge *t* is held until edge *t* + 1,
+* a quarter in one of the four write queues. A write-back enters its queue at
+  edge *t* + 1 unless it is written into its bank at that edge, a load return
+  enters when it leaves the load register (section 6.2), and an entry leaves
+  at the edge at which it is written into its bank,
+* a load return in the load register, from the edge at which the slice
+  accepts it until it moves into its queue or is dropped.
 
 A write waits at edge 2 when a write-back to that bank was accepted at edge 1,
-or when the bank's queue holds an entry after edge 1. The replay cycles of an
-operation of *n* VGPR sources (*n* >= 1, section 8.2) are then as follows.
+or when the bank's queue holds an entry after edge 1. Two or more entries
+always include a waiting write. The replay cycles of an operation of *n* VGPR
+sources (*n* >= 1, section 8.2) are then as follows.
 
 =================================================== ============ ============
-Bank state at the operation's edge 2                A0           A1
+Write buffer after the operation's edge 1           A0           A1
 =================================================== ============ ============
 no write waits at any bank                          *n* - 1      *n* - 1
-a write waits, fewer than two entries queued        *n*          *n* - 1
-two or more entries queued                          *n*          *n*
+a write waits, fewer than two entries               *n*          *n* - 1
+two or more entries                                 *n*          *n*
 =================================================== ============ ============
 
 The ordering rules of section 5.3 hold unchanged in A1, and apply to each
-source read separately. A write-back accepted at or before edge 0 is in its
-queue or in its bank after edge 1. A read that takes the bank ahead of it
-takes the value of the newest queue entry of that register quarter, so the
-operation sees the write-back in every source. For write-backs accepted at
+source read separately. A write-back or load return that section 5.3 makes
+visible to the operation is in the bank, in its queue or in the load register
+when the operation's first try is made. A read that takes the bank ahead of a
+queued entry takes the value of the newest queue entry of that register
+quarter, so the operation sees it in every source. For write-backs accepted at
 edges 1 to 5, two sources of one operation that name the same register may
-see different values, in both steppings.
+see different values, in both steppings. The load register drains within 13
+cycles of its acceptance in both steppings.
 
 The following sequences reach each side of the threshold. The slice is idle
 with empty queues before them. Operation X has the VGPR sources v10, v11 and
@@ -461,14 +465,20 @@ quarter order, A from edge *s* and B from edge *s* + 4.
 X issued   *s*    *d*    Entries after  Replay cycles of X     Replay cycles of X
                          edge 1         and Y, A0              and Y, A1
 ========== ====== ====== ============== ====================== ======================
-no         1      1      0              3                      2
-yes        -4     1      1              6                      4
-yes        -5     2      2              6                      5
+no         1      1      1              3                      2
+yes        -3     1      1              6                      4
+yes        -4     1      2              6                      5
 ========== ====== ====== ============== ====================== ======================
 
-In the second sequence, quarter 0 of B (accepted at edge 0) still waits in the
-queue of bank 2 when Y's reads take that bank, and source 1 of Y must return
-B's value in quarter 0.
+A load return shows the read taking the bank ahead of a queued entry of its
+own register quarter. Operation Y reads v5 of wave 0 in all three sources and
+is accepted at edge 0, and the slice accepts a load return to quarter 2 of
+that register at edge 0, with empty queues and no write-back from edge -1 on.
+The load moves into the queue of bank 3 at edge 1, Y's first try takes bank 3
+at edge 2 ahead of it, and all three sources must return the loaded value in
+quarter 2. Y replays in 3 cycles in A0 and in 2 in A1. At the top, the slice
+accepts a load return at the edge before ``vmem_done`` for it is first high
+(section 6.1).
 
 10.2 LDS conflict flag
 ----------------------
