@@ -273,9 +273,90 @@ class VrfModel:
                 self.finished.append(operation)
 
 
-def replay(lines, flip_opnd=None, period_ns=PERIOD_NS):
+class VrfModelA1(VrfModel):
+    """Stepping A1: STATUS bit 0 is the sticky LDS conflict flag.
+
+    The model does not follow the LDS arbitration cycle by cycle. It keeps the
+    edges at which an LDS-direct read and a lane of a vector-memory request
+    could have wanted one bank, and accepts bit 0 set only after such an edge
+    that no reset or clear has certainly removed. Bits 31:1 must read zero.
+    """
+
+    STATUS = 0x20
+    REG_PERIOD_NS = 10.0
+
+    def __init__(self, period_ns=PERIOD_NS):
+        super().__init__(period_ns)
+        self.ldsd_reads = []
+        self.open_requests = []
+        self.set_windows = []
+        self.flag_floor = -1
+
+        # An access is made at one clk edge after its rp_req is sampled and
+        # before rp_ack rises, at most eight reg_clk edges apart.
+        self.access_edges = math.ceil(9 * self.REG_PERIOD_NS / period_ns) + 2
+
+    def window(self, issue_edge, request_edge, request_done):
+        """Edges at which a read of one operation and a lane could meet."""
+        first = max(issue_edge + 2, request_edge + 1)
+        last = issue_edge + 5 if request_done is None else min(issue_edge + 5, request_done)
+        if first <= last:
+            self.set_windows.append((first, last))
+
+    def issue(self, edge, s, op):
+        super().issue(edge, s, op)
+        operation = self.pending[s][-1]
+        if LDS in operation.kinds:
+            bank = operation.imm & 0xF
+            self.ldsd_reads.append((edge, bank))
+            for accepted, banks, request in self.open_requests:
+                if bank in banks:
+                    self.window(edge, accepted, None)
+
+    def vmem(self, edge, store, lane_en, addr, wdata, dest):
+        super().vmem(edge, store, lane_en, addr, wdata, dest)
+        banks = {field(addr, 12 * i, 4) for i in range(8) if lane_en >> i & 1}
+        self.open_requests.append((edge, banks, self.requests[-1]))
+        self.ldsd_reads = [(issued, bank) for issued, bank in self.ldsd_reads if issued + 5 > edge]
+        for issued, bank in self.ldsd_reads:
+            if bank in banks:
+                self.window(issued, edge, None)
+
+    def done(self, edge):
+        request = super().done(edge)
+        self.open_requests = [entry for entry in self.open_requests if entry[2] is not request]
+        return request
+
+    def core_reset(self, edge, asserted):
+        super().core_reset(edge, asserted)
+        if asserted:
+            self.ldsd_reads = []
+            self.open_requests = []
+            self.set_windows = []
+            self.flag_floor = edge
+
+    def register(self, edge, write, address, wdata, rdata):
+        super().register(edge, write, address, wdata, rdata)
+        if address != self.STATUS:
+            return
+
+        # a write returns the value before it, so both are judged
+        self.set_windows = [(first, last) for first, last in self.set_windows if last > self.flag_floor]
+        may_be_set = any(first < edge for first, last in self.set_windows)
+        if rdata >> 1:
+            self.mismatch(edge, f"STATUS reads {rdata:08x}, bits 31:1 must be zero")
+        elif rdata & 1 and not may_be_set:
+            self.mismatch(edge, f"STATUS reads {rdata:08x} with no conflict possible since the last clear")
+        if write and wdata & 1:
+            self.flag_floor = max(self.flag_floor, edge - self.access_edges)
+
+
+STEPPINGS = {"a0": VrfModel, "a1": VrfModelA1}
+
+
+def replay(lines, flip_opnd=None, period_ns=PERIOD_NS, stepping="a0"):
     """Replay traced transfers edge by edge and return the model."""
-    model = VrfModel(period_ns)
+    model = STEPPINGS[stepping](period_ns)
     events = {}
     opnd_count = 0
     for line in lines:
@@ -336,9 +417,11 @@ def main():
                         help="flip one data bit of the Nth operand event before replaying")
     parser.add_argument("--period-ns", type=float, default=PERIOD_NS,
                         help="clk period of the traced run (+period_ns)")
+    parser.add_argument("--stepping", choices=sorted(STEPPINGS), default="a0",
+                        help="stepping of the traced design")
     options = parser.parse_args()
     with open(options.trace) as handle:
-        model = replay(handle, options.flip_opnd, options.period_ns)
+        model = replay(handle, options.flip_opnd, options.period_ns, options.stepping)
     for text in model.mismatches[:10]:
         print("MISMATCH", text)
     counts = ", ".join(f"{number} {name}" for name, number in model.checked.items())
