@@ -18,10 +18,13 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 # Checks that must pass
 # ---------------------------------------------------------------------------
 
-MODEL_PASS := pipeline_v0q0 pipeline_v1q3 lds_direct lds_arbiter
+MODEL_PASS := pipeline_v0q0 pipeline_v1q3 lds_direct lds_arbiter \
+              pipeline_a1_v0q0 pipeline_a1_v1q3
 
-pipeline_v0q0_SET := WATCH_REG=0 WATCH_QUARTER=0
-pipeline_v1q3_SET := WATCH_REG=1 WATCH_QUARTER=3
+pipeline_v0q0_SET    := WATCH_REG=0 WATCH_QUARTER=0
+pipeline_v1q3_SET    := WATCH_REG=1 WATCH_QUARTER=3
+pipeline_a1_v0q0_SET := WATCH_REG=0 WATCH_QUARTER=0 A1_PRIORITY=true
+pipeline_a1_v1q3_SET := WATCH_REG=1 WATCH_QUARTER=3 A1_PRIORITY=true
 lds_direct_SET    := VMEM_ENABLE=false SHARED_READS=4
 lds_arbiter_SET   :=
 
@@ -44,6 +47,8 @@ pipeline_wb_any_order_SET := WB_ANY_ORDER=true
 pipeline_wb_any_order_MSG := write-back lost
 lds_no_hold_SET           := HOLD_ENABLE=false
 lds_no_hold_MSG           := not done within its bound
+pipeline_a1_no_bypass_SET := A1_PRIORITY=true QUEUE_BYPASS=false
+pipeline_a1_no_bypass_MSG := read data out of order
 
 model_source = $(if $(filter lds_%,$(1)),lds_arbiter,slice_pipeline)
 

@@ -24,6 +24,9 @@ const
   WB_ANY_ORDER      : false;
   MIXED_SOURCES     : false;
   LOADS_ANY_REG     : false;
+  A1_PRIORITY       : false;
+  A1_THRESHOLD      : 2;
+  QUEUE_BYPASS      : true;
 
 type
   slot_t    : 0..SLOTS-1;
@@ -183,10 +186,12 @@ function read_value(s : slot_t; b : bank_t) : bit_t;
 var value : bit_t;
 begin
   value := memory;
-  for k : index_t do
-    if k < queue[b].count then
-      if queue[b].entry[k] != 0 then
-        value := queue[b].entry[k] - 1;
+  if QUEUE_BYPASS then
+    for k : index_t do
+      if k < queue[b].count then
+        if queue[b].entry[k] != 0 then
+          value := queue[b].entry[k] - 1;
+        end;
       end;
     end;
   end;
@@ -194,6 +199,26 @@ begin
     value := load.data;
   end;
   return value;
+end;
+
+-- First tries of one bank in slot age order, then source order
+procedure try_first(b : bank_t; older : slot_t; younger : slot_t; var granted : boolean);
+var order : slot_t;
+begin
+  for o : slot_t do
+    if o = 0 then order := older; else order := younger; end;
+    for i : source_t do
+      if !granted & wants_bank(order, i, b) then
+        if slot[order].status[i][b] = FIRST then
+          granted := true;
+          if slot[order].reg[i] = WATCH_REG & quarter_in(WATCH_REG, b) = WATCH_QUARTER then
+            assert has_bit(slot[order].allowed[i], read_value(order, b)) "read data out of order";
+          end;
+          slot[order].status[i][b] := DONE;
+        end;
+      end;
+    end;
+  end;
 end;
 
 -- ===========================================================================
@@ -260,6 +285,8 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
     push        : count_t;
     new_load    : boolean;
     is_watched  : boolean;
+    occupancy   : 0..BANKS*QUEUE_DEPTH+1;
+    reads_first : boolean;
   begin
 
     -- slot order by age
@@ -286,6 +313,17 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
       end;
     end;
 
+    -- Entries of the whole write buffer. A write-back of the last edge is
+    -- already queued here, where the RTL holds it in its input register.
+    occupancy := 0;
+    for b : bank_t do
+      occupancy := occupancy + queue[b].count;
+    end;
+    if load.valid then
+      occupancy := occupancy + 1;
+    end;
+    reads_first := A1_PRIORITY & occupancy < A1_THRESHOLD;
+
     -- bank arbitration
     for b : bank_t do
       granted := false;
@@ -307,6 +345,11 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
         end;
       end;
 
+      -- first tries ahead of the write while the write buffer is nearly empty
+      if reads_first then
+        try_first(b, older, younger, granted);
+      end;
+
       -- write queue head
       if !granted & queue[b].count > 0 then
         granted := true;
@@ -317,20 +360,7 @@ ruleset op : op_t; wb : pick_t; ld : pick_t do
       end;
 
       -- first tries
-      for o : slot_t do
-        if o = 0 then order := older; else order := younger; end;
-        for i : source_t do
-          if !granted & wants_bank(order, i, b) then
-            if slot[order].status[i][b] = FIRST then
-              granted := true;
-              if slot[order].reg[i] = WATCH_REG & quarter_in(WATCH_REG, b) = WATCH_QUARTER then
-                assert has_bit(slot[order].allowed[i], read_value(order, b)) "read data out of order";
-              end;
-              slot[order].status[i][b] := DONE;
-            end;
-          end;
-        end;
-      end;
+      try_first(b, older, younger, granted);
 
       -- losers replay
       for s : slot_t do
