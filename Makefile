@@ -14,6 +14,7 @@ all: bench
 -include flow/synth.mk
 -include flow/layout.mk
 -include signoff/checks.mk
+-include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Checks of every landing
