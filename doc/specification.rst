@@ -829,27 +829,225 @@ needs (finding R11). The miss is listed as pending.
 A0 is signed off first. A1 adds two changes with spare cells only. Every A0
 cell stays in place and no layer below M1 changes. A1 has its own sign-off
 configurations with the same limits and a frozen table, and a comparison of
-the A0 and A1 GDS on every layer below M1 shows no difference.
+the A0 and A1 GDS on every layer below M1 shows no difference. The changes as
+seen at the ports are given in "VRF and LDS operand block: interface, section
+10".
 
-The first change is in each slice's arbiter. A first-try read takes the bank
-from the write queue head while the four queues together hold fewer than two
-entries. The write buffer keeps a 2-bit count (count_q) for each queue in
-registers, and the term is formed from those four counts, without the load
-register, in about 8 gates. It enters the arbiter at its read_blocked and
-write_grant terms, so it starts at flops and adds one gate level to the grant
-path, which has 185 ps of slack in run place-slice-2. It needs fewer than 25
-gates. This change alters the arbiter's priority, so it is reviewed as an
-architecture change before its ECO is made, and the slice pipeline model is
-run with the A1 priority.
+10.1 Bank priority
+------------------
 
-The second change is a sticky flag in the top. It is set when an LDS-direct
-read and a vector-memory lane want one LDS bank in the same cycle, read at
-STATUS bit 0 and cleared by writing 1 there. Its set term is an OR over 16
-banks, built from the AOI22 and four-input gates of the spare groups, with
-one spare flop, about 10 gates in all.
+A first-try read takes its bank ahead of a waiting write while the slice's
+write buffer holds fewer than two entries. The write buffer forms the term
+buffer_low from its own registers: the four queue counts (count_q), the
+write-back input register (wb_push_q) and the load register (load_valid_q).
+The arbiter replaces first_try_q by write_first = first_try_q & ~buffer_low
+in its read_blocked and write_grant terms and nowhere else. Replays still go
+ahead of writes, so the reads of an operation end by edge 5 as in section 4.3.
 
-Each change is an RTL patch applied to a copy of the A0 RTL and tested by the
-same testbench, and an ECO script on the A0 routed database.
+The plan counted the four queues alone. With that rule, the throughput run
+gave 4,015 cycles at its listed seed against the limit of 4,010. A write that
+a first try holds back keeps its queue from being empty, so a waiting load
+cannot drain (section 4.5), and its issue_stall costs issue cycles. Counting
+the whole buffer keeps the write first whenever a load waits beside a queued
+write. The workload figures of the candidate rules over 40 seeds are as
+follows.
+
+=============================================== ================= =====================
+Rule for first tries ahead of writes            Seeds 1 to 10     Over 4,010
+=============================================== ================= =====================
+never (A0)                                      4,009 to 4,013    7 of 40 seeds
+four queues below two entries (plan)            4,011 to 4,016    10 of the 10 run
+queues and load register below two              4,011 to 4,013    10 of the 10 run
+whole write buffer below two (A1)               4,009 to 4,010    8 of 40 seeds
+=============================================== ================= =====================
+
+The ordering rules hold because of the bypass of section 4.6. A write-back
+accepted at or before an operation's edge 0 is in its queue or in its bank
+after edge 1. A load accepted by then that the operation must see is in the
+load register or in its queue. A first try that takes the bank ahead of a
+queued entry of its own register quarter takes the newest such entry, which
+stays in place for the next cycle because the bank did not write. The slice
+pipeline model without the queue bypass finds exactly this case (check
+pipeline_a1_no_bypass, section 11.2). A load return accepted at the reading
+operation's edge 0 drains into its empty queue at edge 1, and the first try
+at edge 2 takes the bank ahead of it with one entry in the buffer.
+
+The queue depth of section 4.5 still holds. First tries go ahead of a write
+only while the buffer holds at most one entry. The write they hold back takes
+its bank at edge 5 of that operation, which is edge 1 of the next and is used
+by no read of either, so every bank still writes one entry for every four
+cycles of issue. The pipeline model with the A1 priority loses no write-back,
+keeps every read in order and drains the load register within 13 cycles, at
+both watched quarters. It also passes with the threshold raised to 14, where
+first tries always go first, so at the model's size the depth rests on the
+free cycle at edge 5, and the threshold serves throughput.
+
+10.2 Bank priority in spare cells
+---------------------------------
+
+The term taps flop outputs of the routed A0 slice, which exist as single nets
+because the SDFH output is the QN pin. The taps are as follows.
+
+=========================================== ======== ====================================================
+Register                                    Nets     Use
+=========================================== ======== ====================================================
+u_write_buffer.count_q[0] to [7]            8 QN     low bits L and high bits H of the four queue counts
+u_write_buffer.wb_push_q[0] to [3]          4 QN     write-back in the input register, by bank
+u_write_buffer.load_valid_q                 1 QN     load register holds a load
+u_arbiter.first_try_q                       1 QN     12 functional loads on the AO21 and AO32 cells of
+                                                     read_blocked and write_grant, and the scan input
+                                                     of the next flop
+=========================================== ======== ====================================================
+
+The 12 functional loads of the first_try_q net move, three to each of the last
+four gates below, and its scan input stays on the flop. Inverted inputs are
+written nL, nH, nW and nD, and A is an odd count in some queue, which with no
+high bit set means one entry. The gates are as follows.
+
+========= =========== ================================== ==============================================
+Gate      Cell        Inputs                             Output
+========= =========== ================================== ==============================================
+1         NAND4xp75   nW0, nW1, nW2, nW3                 P, a write-back in the input register
+2         NAND4xp75   nL0, nL1, nL2, nL3                 A
+3         NAND4xp75   nH0, nH1, nH2, nH3                 some queue holds two or three entries
+4         OAI22x1     nL0, nL1, nL2, nL3                 L0 L1 + L2 L3
+5         AOI22x1     nL0, nL1, nL2, nL3                 (L0 + L1)(L2 + L3)
+6         INVx1       nD                                 D, a load in the load register
+7         AOI22x1     gates 1, 6, 1, 2                   not (P D + P A)
+8         NAND2x1     gates 6, 2                         not (D A)
+9         NOR4xp75    gates 3, 4, 5, 5                   the queues hold at most one entry
+10        NAND2x1     gates 7, 8                         two or more of P, D and A
+11        INVx1       gate 9                             the queues hold two or more entries
+12        INVx1       first_try_q QN                     first_try_q
+13 to 16  OAI22x1     gates 10, 11, 12, 12               not write_first, to three loads each
+========= =========== ================================== ==============================================
+
+The change is 16 gates in five slice groups near the arbiter in the north
+band, one for each OAI22. The mapping was checked against the RTL term over
+all 16,384 input combinations.
+
+The term lies on the bank grant, which closes in one cycle at the macro
+address pins (section 4.3). Its timing was estimated with OpenSTA on the
+routed A0 slice netlist and its extraction at SS with the sign-off derates,
+the new cells inserted into the netlist without placement and 5 fF on each
+new net for about 25 um of wire. The figures are as follows.
+
+=============================================== ==================================== ============
+Form                                            Worst path                           Slack (ps)
+=============================================== ==================================== ============
+A0, routed                                      first_try_q to bank 1 address        +207.3
+term above, from the registers                  count_q[6] to bank 1 address         -72.3
+term registered in a spare flop from the        count_q[7] next state to the new     -136.1
+registers' next-state nets (15 gates)           flop, grant path +124.7
+=============================================== ==================================== ============
+
+Each spare gate costs 60 to 70 ps at SS, and the term needs three levels
+ahead of the last gate. The plan's term over the queues alone needs the same
+three levels on its count path, so its figure is about the same. Change 1
+therefore does not yet close timing on the A0 database, and a faster mapping
+or a relief of the count or grant paths is still to be found before its ECO.
+These figures are estimates on the typical-only SRAM view.
+
+10.3 LDS conflict flag
+----------------------
+
+The flag is one flop in the register port (conflict_flag_q), in the clk
+domain and reset by the core reset like the counters. The crossbar drives the
+set term lane_conflict, which is high when the oldest request may use the LDS
+(head_access) and an open lane's bank holds a pending LDS-direct read. The
+flop takes it in its own cycle, and a set wins over a clear in the same cycle,
+so no conflict is lost. A write to STATUS with wdata bit 0 set clears it. A
+read returns it in bit 0 of read_value, which the access loads into
+core_read_data_q, so it crosses to reg_clk with the read data as a qualified
+bus (section 5.5). No synchronizer and no new crossing are added. The
+register-port reset leaves the flop alone, because it is in the clk domain.
+
+The set term of the RTL is an OR over lanes. In the synthesized A0 top no net
+carries a lane's lost bank, but the per-bank terms exist, so the ECO builds the
+same function per bank: the OR over the 16 banks of read_any (an LDS-direct
+read pending at the bank) and the bank's lane access (an open lane at the bank
+while head_access is high). The two forms are equal because a lane waits for
+an LDS-direct read exactly when its bank has one pending.
+
+10.4 Conflict flag in spare cells
+---------------------------------
+
+The nets were found by function in the synthesized A0 top (make synth-top),
+by simulating its gates with 16,384 random values on every register and
+input and comparing each net with the RTL term. The routed netlist holds the
+same functions behind its repair buffers. The taps are as follows.
+
+==================================== ======== ===============================================
+Term                                 Nets     Where
+==================================== ======== ===============================================
+read_any of banks 0 to 15            16       the LDS-direct part of each bank's chip enable
+lane access of 14 banks              14       an open lane at the bank and head_access
+lane_any of banks 3 and 12           2        an open lane at the bank, ANDed here
+head_access                          1        the oldest request may use the LDS
+access & write_q                     1        the register port's write strobe
+u_reg_port.address_q[0] to [7]       8 QN     register address
+u_reg_port.write_data_q[0]           1 QN     write data bit 0
+core reset                           1        the synchronized rst_n of the register port
+read_value bit 0                     1        the D net of core_read_data_q[0]
+==================================== ======== ===============================================
+
+The gates are as follows, grouped by function.
+
+================================ ======================================= =======
+Function                         Cells                                   Gates
+================================ ======================================= =======
+set term, 16 banks               8 AOI22, 1 INV, 6 NAND2, 2 NOR2         17
+address 0x20, data bit 0, strobe 2 INV, 6 NAND2, 3 NOR2                  11
+flag next state and core reset   3 NOR2, 1 INV, and the spare SDFH       4
+read of bit 0                    2 NOR2, 1 INV                           3
+total                                                                    35
+================================ ======================================= =======
+
+The change is 35 gates and one flop, against about 10 in the plan. The OR
+over 16 banks and the full decode of address 0x20 with two-input cells make
+up most of it, because a top group holds no four-input gate (finding R11
+gave about 30). The set term's gates stand beside the LDS row, where the
+read_any and lane access nets end, and the decode and read gates at the
+register port's west end. The mapping was checked against the RTL over
+200,000 random input vectors. The set path starts at head_access, which
+already ends late in the cycle on lane_ready, and adds five gate levels and
+the wire to the flag flop. Its timing is not estimated yet.
+
+10.5 Sources and checks
+-----------------------
+
+The A1 RTL is made by make a1-rtl, which copies rtl/ and tb/ to build/a1 and
+applies eco/a1/bank_priority.patch and eco/a1/conflict_flag.patch. A patch
+that does not apply exactly fails the target. The A1 design files
+designs/vrf_slice_a1.json and designs/vrf_top_a1.json name that copy and add
++a1 to every bench run, and pass sign-off's design check. make a1-bench runs
+the testbench on the A1 copy. The reference model follows A1 with the option
+--stepping a1 (section 11.1). Synthesized from scratch, the A1 slice has
+26,063 cells and the A1 top 12,405 cells with 2,137 flops, against 12,305 and
+2,136 for A0 (make synth-top), which shows only that both patches synthesize.
+
+The A0 runs of the testbench, without +a1, give the following on the A1
+sources. The failing runs fail on expectations that A1 changes.
+
+============================= ============ ==================================================================
+Run                           Result       Cause
+============================= ============ ==================================================================
+workload                      pass         4,010 cycles
+random, seeds 1 and 2         fail         a STATUS read expects bit 0 clear, and LDS conflicts have set it
+core_reset, reg_reset         pass
+bank                          fail         REPLAY0 after the case "write-back from edge 1" reads 9 against
+                                           18, because each operation replays in *n* - 1 cycles in A1
+vmem                          fail         STATUS reads 1 after the LDS hold case, where the store lane
+                                           met LDS-direct reads
+regport                       fail         a STATUS read expects bit 0 clear
+lds, queue                    pass
+============================= ============ ==================================================================
+
+Each failing run stops at its first error. With +a1, as the A1 design files
+run them, every run passes except bank, which stops at the same replay count.
+With that one expectation changed to *n* - 1, the bank run passes on A1 as
+well (a trial edit of a copy of the testbench). The A1 cases of the testbench
+are written separately, from the interface.
 
 11. Verification
 ================
@@ -869,6 +1067,15 @@ regport run, whose core resets are swept across register-port accesses, and
 it rejects each trace once it is altered (an operand bit changed, or a
 SCRATCH read after a core reset changed to neither the written value nor 0).
 
+With --stepping a1 the model also judges STATUS. Bits 31:1 must read zero.
+Bit 0 may read 1 only after an edge at which an LDS-direct read and a lane of
+an outstanding request could have wanted one bank (edges 2 to 5 of the
+operation, from the edge after the request's acceptance to its vmem_done),
+that no core reset removed and no clear removed for certain. A clear counts
+from 9 reg_clk periods before its acknowledge, the longest an access can lie
+ahead of it. make a1-refcheck replays the A1 vmem run and rejects it once a
+STATUS read after the clear is changed to 1, or a read has bit 1 set.
+
 11.2 Murphi models
 ------------------
 
@@ -879,16 +1086,22 @@ stall, the bypass and the cancel. The LDS arbitration model follows four
 slices issuing LDS-direct reads at the bus rate and one vector-memory request,
 with the LDS hold. Both run at the smallest size at which requests collide,
 and check ownership, data, order and deadlock. The checks that must pass
-are as follows. make model takes 4 min 1 s with three checks run in parallel.
+are as follows. Before the A1 checks were added, make model took 4 min 1 s
+with three checks run in parallel.
 
-============== ================= ============================================ ============ ======== ======
-Check          Model             Setting                                      States       Time     Result
-============== ================= ============================================ ============ ======== ======
-pipeline_v0q0  slice pipeline    data watched in quarter 0 of register 0      2,393,956    161 s    pass
-pipeline_v1q3  slice pipeline    data watched in quarter 3 of register 1      2,160,520    137 s    pass
-lds_direct     LDS arbitration   four slices share a dword, no vector memory  32,353       1 s      pass
-lds_arbiter    LDS arbitration   a store of two lanes                         1,076,658    85 s     pass
-============== ================= ============================================ ============ ======== ======
+================= ================= ============================================ ============ ======== ======
+Check             Model             Setting                                      States       Time     Result
+================= ================= ============================================ ============ ======== ======
+pipeline_v0q0     slice pipeline    data watched in quarter 0 of register 0      2,393,956    161 s    pass
+pipeline_v1q3     slice pipeline    data watched in quarter 3 of register 1      2,160,520    137 s    pass
+pipeline_a1_v0q0  slice pipeline    as pipeline_v0q0, with the A1 priority       2,407,912    139 s    pass
+pipeline_a1_v1q3  slice pipeline    as pipeline_v1q3, with the A1 priority       2,175,092    107 s    pass
+lds_direct        LDS arbitration   four slices share a dword, no vector memory  32,353       1 s      pass
+lds_arbiter       LDS arbitration   a store of two lanes                         1,076,658    85 s     pass
+================= ================= ============================================ ============ ======== ======
+
+The A1 checks were run one at a time with four threads. The A0 checks give the
+same state counts with the A1 options off.
 
 With the rules of this specification the models show that:
 
@@ -915,8 +1128,18 @@ pipeline_load_fill      load drains when its queue has room            write-bac
 pipeline_load_order     no cancel of a load by a later write-back      read data out of order
 pipeline_stall_pulse    a single issue_stall pulse                     load register never drains
 pipeline_wb_any_order   write-back quarters in any order               write-back lost
+pipeline_a1_no_bypass   A1 priority, no bypass from queue entries      read data out of order
 lds_no_hold             no LDS hold (case R2 of the design review)     not done within its bound
 ======================= ============================================== ===================================
+
+The counterexample of pipeline_a1_no_bypass is a load return to the watched
+quarter accepted at the reading operation's edge 0. It drains into its empty
+queue at edge 1, and with one entry in the buffer the first try at edge 2
+takes the bank ahead of it, so only the queue bypass gives the read the
+loaded value. It is the load-return case of "VRF and LDS operand block:
+interface, section 10.1". With the threshold raised to 14, so that first
+tries always go first, the A1 model still passes (595,632 states), which is
+why no variant of the threshold fails.
 
 The models found four faults in the plan. Each became a rule of this
 specification, and its counterexample is a variant above and a case of the
@@ -941,7 +1164,9 @@ same choices. One rule firing is one clock edge, and every decision uses the
 state before the edge. The bypass is compared at the read's grant edge
 against the queue and load register as they were before that edge. When the
 load drains at the edge at which a write-back arrives, the load enters the
-queue first. issue_ready is a register, low after a stall or hold seen in the
+queue first. With the A1 priority the buffer's count is the sum of the queue
+counts and the load register, because the model queues a write-back at its
+acceptance edge, where the RTL holds it in its input register for one edge. issue_ready is a register, low after a stall or hold seen in the
 previous cycle. The hold is raised while any lane is waiting and the request
 is 8 or more cycles old. Lanes are served lowest lane first in each bank,
 lanes of one dword are merged, and a store writes the data of its highest
@@ -955,7 +1180,7 @@ The slice pipeline model leaves out the following:
   watched quarter of each check,
 * LDS-direct and scalar sources, the crossbar, the timing of the scalar value
   and tag, and replay_event,
-* reset and the A1 change,
+* reset,
 * the write-back input register, which was added later. It delays queue
   entry by one edge for every write-back, and the arbiter counts a waiting
   write-back as queued, so the bank grants are those of the model.
