@@ -528,7 +528,7 @@ The outcomes are as follows.
 Case                                                Outcome
 =================================================== ==========================
 set at an edge before the access edge               a read returns 1
-set at the access edge of a clearing write          the flag stays 1
+set at the access edge of a clearing write          the flag is 1 after it
 set at an edge after the access edge of a clear     the flag is 1 again
 no set since the access edge of a clear             a read returns 0
 =================================================== ==========================
