@@ -323,7 +323,7 @@ the minimum issue spacing (ISSUE_SPACING) follows from it.
 STAGE_SLOTS     ISSUE_SPACING    Throughput run (cycles)     Used
 =============== ================ =========================== ======================
 1               8                8,003 (derived)             no
-2               4                4,007 derived, 4,009 run    yes
+2               4                4,007 derived, 4,007 run    yes
 3               4                4,007 (derived)             no
 =============== ================ =========================== ======================
 
@@ -343,7 +343,7 @@ The throughput run issues 1,000 three-source operations to each slice at the
 bus rate. The last one is accepted at edge 999 x 4 = 3,996 and its last
 quarter is loaded at edge 3,996 + 11 = 4,007. The limit is 4,010 cycles, so
 three cycles of stall are allowed in the run. Bench run workload measures
-4,009 cycles at its listed seed (section 11.3).
+4,007 cycles at each of its 39 seeds (section 11.4).
 
 STAGE_SLOTS is 2 or 3, whichever synthesizes nearer 24,000 cells per slice.
 The slice synthesis counts at the two values are as follows.
@@ -405,7 +405,58 @@ after every edge *t* + *n* with *n* >= 4. issue_stall falls after the edge at
 which the load drains or is dropped. Each stall cycle lowers issue_ready for
 one cycle, which frees one cycle in every bank. A single stall pulse does not
 guarantee that the load drains (finding F3), so the stall is held until it
-does. The load register then drains within 13 cycles of its acceptance.
+does. The load then leaves the load register by edge *t* + 15.
+
+The bound is derived as follows. issue_ready is low from the cycle after edge
+*t* + 5, so the last operation is accepted at *t* + 5 at the latest. A queued
+write can take that operation's first try at *t* + 7, and its three reads then
+hold the load's bank until *t* + 10 (section 4.3). No read is pending after
+*t* + 10, so from *t* + 11 the bank writes in every cycle. The load drains at
+the first edge at which its queue is empty and no write-back for its bank
+waits in the input register, which is edge *t* + 11 + *c* + *a*. Here *c* is
+the number of entries queued before edge *t* + 11, and *a* the number of
+write-backs for the bank that reach the input register from edge *t* + 11 up
+to the drain. Each of these is written straight from the register and keeps
+the load out for one cycle. A bank receives at most two write-backs in any
+four cycles, and two on consecutive cycles only as quarter 3 of one register
+and quarter 0 of the next. Taking such a pair at every phase against the last
+two operations before the stall, with the entries that earlier loads and
+write-backs leave queued, gives *c* + *a* <= 4. The slice pipeline model
+(section 11.2) finds no longer wait.
+
+The longest wait has two entries written at *t* + 11 and *t* + 12 and the
+pair in the input register at *t* + 13 and *t* + 14. It needs operations
+accepted every four edges up to *t* + 5 and quarter 3 of each register
+written back into the load's bank, so that write-backs reach the input
+register at *t* + 1, *t* + 5, *t* + 9, *t* + 13 and, as quarter 0 of the next
+register, *t* + 14. Two earlier loads for the same bank, taken at *t* - 7
+and *t* - 5, each drain into the empty queue at once and add an entry. The
+operation accepted at *t* - 3 loses its first try to a write at *t* - 1 and
+reads at *t* to *t* + 2. The bank then goes through the following edges.
+
+=========== ======== ======================= ================ ===============================
+Edge        Queued   Write-back in register  Bank grant       Event
+=========== ======== ======================= ================ ===============================
+*t*         1        no                      read (replay)    load accepted
+*t* + 1     1        yes                     read (replay)    operation accepted
+*t* + 2     2        no                      read (replay)
+*t* + 3     2        no                      write            first try of that operation
+*t* + 4     1        no                      read             issue_stall raised after it
+*t* + 5     1        yes                     read             last operation accepted
+*t* + 6     2        no                      read
+*t* + 7     2        no                      write            first try of the last operation
+*t* + 8     1        no                      read
+*t* + 9     1        yes                     read
+*t* + 10    2        no                      read             last read
+*t* + 11    2        no                      write
+*t* + 12    1        no                      write
+*t* + 13    0        yes                     write            written from the register
+*t* + 14    0        yes                     write            written from the register
+*t* + 15    0        no                      none             load drains
+=========== ======== ======================= ================ ===============================
+
+Run queue of the testbench repeats this case on every slice and checks that
+issue_ready rises after edge *t* + 16 and not before (section 11.3).
 
 4.6 Bypass and ordering
 -----------------------
@@ -502,8 +553,14 @@ before the hold took effect can hold the bank for 6 more cycles, and the
 busiest bank then needs *L* cycles. Every lane is served by edge
 *A* + 8 + 6 + *L* = *A* + 14 + *L*. Eight lanes in one bank at eight dwords
 give *A* + 22, and a store's vmem_done is then sampled high at *A* + 23. A
-load adds two edges to reach its return register and the slice's load-register
-wait of up to 13 cycles (section 4.5).
+load's quarter enters its return register one edge after the last read, by
+*A* + 15 + *L*, and the slice takes it at the next edge, by *A* + 16 + *L*.
+The slice's load register can then hold only a load that the slice took at or
+before *A*, and that load leaves by *A* + 15 (section 4.5). ld_ready is
+therefore high again by the time the quarter is ready, and a load's
+vmem_done is sampled high by *A* + 17 + *L*, or *A* + 25 with eight dwords in
+one bank. The load register would set the bound only if it held a load for
+more than 15 + *L* cycles.
 
 The LDS arbitration model proves the bound only for a store of two lanes on
 two banks. There a request accepted at edge *t* may use the LDS from edge
@@ -771,18 +828,69 @@ all SRAMs                                  264
 ================== ======= =============== ==============
 
 A slice's macros take 56 mW, about 80 mA at 0.7 V, before its standard cells.
-The standard-cell power is taken from the activity of the workload run. The
-sign-off power of a slice is about 104 mW, its SRAMs included. At the top,
-each slice counts with the power of its own sign-off run, drawn at its supply
-pins, beside the LDS macros at 2.5 mW each and the top's own cells.
+The standard-cell power is taken from the activity of the workload run
+(section 11.4). The sign-off power of a slice is about 104 mW, its SRAMs
+included. At the top, each slice counts with the power of its own sign-off
+run, drawn at its supply pins, beside the LDS macros at 2.5 mW each and the
+top's own cells.
 
 The slice has M1 and M2 rails along the rows and straps on M5 and M6. Its M6
 straps are its supply pins, and its macros connect at their M4 supply pins to
 the M5 straps above them. The M5 straps stand every 2.7 um. At 5.4 um the
 rails carried the root clock buffers' current far enough to drop 0.71% at
-48% utilization, against the slice's 0.5%. The top has straps on M8 and M9 fed at the bump
-positions. They connect down to the slices' M6 pins, to the LDS macros and to
-the M5 and M6 straps over the top's own area.
+48% utilization, against the slice's 0.5%. The slice's own analysis feeds
+each M6 strap along its whole length, so the drop along the M6 straps
+between the top's connections belongs to the top's share.
+
+The top grid is sized from its load. The four slices draw 4 x 102.9 mW, the
+sixteen LDS macros 16 x 2.5 mW and the top's own cells the rest of the 520 mW
+of the top's power run, about 740 mA at 0.7 V. A slice draws 147 mA over
+23,900 um\ :sup:`2`, 6.1 uA/um\ :sup:`2`, and the top's own area about
+1.8 uA/um\ :sup:`2`. The bumps are 16 um pads on the M9 straps, 18 columns
+and 5 rows of each rail spread evenly over the die (41.1 um by 49.4 um), with
+both rails in every row and their columns alternating. The grid is as
+follows. Resistances are those of the kit: 0.38 ohm a square on M6, 0.40 on
+M7 to M9, 8.2 ohm a cut on V6 and V7.
+
+======== ============ ========== ========= ===================================
+Layer    Direction    Width      Pitch     Connects
+======== ============ ========== ========= ===================================
+M9       vertical     3.0 um     10.8 um   bumps, M8
+M8       horizontal   1.92 um    10.8 um   M9, M7 over the slices, M5 elsewhere
+M7       vertical     0.544 um   10.8 um   over the slices only: every M6 pin
+M5       vertical     0.12 um    5.4 um    top's own area, M1 and M2 rails
+======== ============ ========== ========= ===================================
+
+Each value is the pitch of one net, and the two nets alternate at half of
+it. The drop adds up as follows for a point over a slice, with the slice's
+current spread over its area as its own grid delivers it.
+
+=========================================== ============================ ==========
+Part                                        Sizing                       Drop (mV)
+=========================================== ============================ ==========
+M8 and M9 mesh from the bumps               resistor mesh of the straps  6.1 to 6.4
+M6 pin strap between M7 straps              5.9 mA a strap, 10.8 um      0.64
+V6 array at each crossing                   21 cuts, 0.36 mA             0.16
+M7 strap between M8 straps                  8.9 mA a strap, 10.8 um      0.7
+V7 array at each crossing                   over 100 cuts                0.08
+total                                                                    7.6 to 8.0
+=========================================== ============================ ==========
+
+The total is 1.14% on VDD and 1.09% on VSS, under the top's 1.5%. The mesh
+figure is the worst node of a resistor network of the M8 and M9 straps,
+solved by ``signoff/grid_drop.py`` from the routed DEF and the bump list
+(run route-top-6 in the run table). With straps of 1.6 um every 21.6 um on
+M9 it gave 15 mV, and 50 mV with M8 straps every 21.6 um as well. M8 straps
+are at most 1.92 um wide, because pdngen narrows the two straps under the
+slices' south edge to a quarter of that, and at 0.5 um and more the kit
+wants 0.5 um between them.
+
+Where a stack joins M5 to M8, it holds at most six cut rows, so that its M6
+and M7 landing shapes stay under the kit's 640 nm maximum width. The M6 to M7
+and M7 to M8 arrays use a cut pitch of 80 nm, which keeps the cuts 48 nm
+apart against the kit's 45 nm. No M8 strap crosses the slices' north or south
+edge, because its vias would then fall outside the slices' M7 straps and
+block the slices' south pins.
 
 9. Spare cells
 ==============
@@ -877,10 +985,11 @@ only while the buffer holds at most one entry. The write they hold back takes
 its bank at edge 5 of that operation, which is edge 1 of the next and is used
 by no read of either, so every bank still writes one entry for every four
 cycles of issue. The pipeline model with the A1 priority loses no write-back,
-keeps every read in order and drains the load register within 13 cycles, at
-both watched quarters. It also passes with the threshold raised to 14, where
-first tries always go first, so at the model's size the depth rests on the
-free cycle at edge 5, and the threshold serves throughput.
+keeps every read in order and frees the load register by edge *t* + 15, at
+both watched quarters, and one edge less fails as in A0, so the priority does
+not change the load bound. It also passes with the threshold raised to 15,
+where first tries always go first, so at the model's size the depth rests on
+the free cycle at edge 5, and the threshold serves throughput.
 
 10.2 Bank priority in spare cells
 ---------------------------------
@@ -1058,14 +1167,36 @@ are written separately, from the interface.
 The reference model is written from this specification and the interface.
 It predicts every operand quarter, every vmem_done pulse and every register
 read except the counters, and it accepts either result inside an order-free
-window. A core reset drops the transfers in flight, and a register or LDS
-dword is then accepted with any value until it is written again. SCRATCH
-reads 0 after a core reset, or also the written value after a write
-acknowledged between the assertion of the reset and 3 clk cycles plus 35 ns
-after its release. The model replays the traced random run at seed 1 and the
-regport run, whose core resets are swept across register-port accesses, and
-it rejects each trace once it is altered (an operand bit changed, or a
-SCRATCH read after a core reset changed to neither the written value nor 0).
+window. A register write is checked for the value that it returns, which is
+the value held before it. Every acknowledge must answer the request raised
+before it and must not come while the register port is in reset.
+
+A core reset drops the transfers in flight, and a register or LDS dword is
+then accepted with any value until it is written again. SCRATCH reads 0 after
+a core reset, or also the written value after a write acknowledged between
+the assertion of the reset and 3 clk cycles plus 35 ns after its release. A
+register-port reset leaves the core domain alone. A SCRATCH write that it cuts
+short may already have been passed to the core domain, so the next read may
+return the value before the write or the written value.
+
+make refcheck traces three testbench runs, replays each through the model and
+then replays an altered copy, which the model must reject. The results are as
+follows.
+
+=================== ========== =================== =================== ==========
+Run                 Operations Register accesses   Resets              Mismatches
+=================== ========== =================== =================== ==========
+random, seed 1      3,200      55                  none                0
+regport             160        1,116               160 core            0
+reg_reset           720        14                  3 register-port     0
+=================== ========== =================== =================== ==========
+
+The altered copies flip one operand bit of the random run, and change one
+SCRATCH read after a reset to 0x0BAD_C0DE in the other two runs. In the
+regport run it is the first read that finds a write lost to a core reset, and
+the value is neither the written value nor 0. In the reg_reset run it is the
+first read after a register-port reset, and the value is neither the one
+before the cut write nor the cut write. Each altered copy is rejected.
 
 With --stepping a1 the model also judges STATUS. Bits 31:1 must read zero.
 Bit 0 may read 1 only after an edge at which an LDS-direct read and a lane of
@@ -1080,36 +1211,34 @@ STATUS read after the clear is changed to 1, or a read has bit 1 set.
 ------------------
 
 Two Murphi models check the slice's replay, write-buffer and bypass ordering
-and the LDS arbitration. make model runs them outside CI. The slice pipeline model follows one slice cycle by cycle
-with two slots, four banks, the three-entry queues, the load register with its
+and the LDS arbitration. make model runs them outside CI. The slice pipeline
+model follows one slice cycle by cycle with two slots, four banks, the
+write-back input register, the three-entry queues, the load register with its
 stall, the bypass and the cancel. The LDS arbitration model follows four
 slices issuing LDS-direct reads at the bus rate and one vector-memory request,
 with the LDS hold. Both run at the smallest size at which requests collide,
-and check ownership, data, order and deadlock. The checks that must pass
-are as follows. Before the A1 checks were added, make model took 4 min 1 s
-with three checks run in parallel.
+and check ownership, data, order and deadlock. The checks that must pass are
+as follows, each run on four threads. make model runs every check one after
+another in 12 min 25 s.
 
 ================= ================= ============================================ ============ ======== ======
 Check             Model             Setting                                      States       Time     Result
 ================= ================= ============================================ ============ ======== ======
-pipeline_v0q0     slice pipeline    data watched in quarter 0 of register 0      2,393,956    161 s    pass
-pipeline_v1q3     slice pipeline    data watched in quarter 3 of register 1      2,160,520    137 s    pass
-pipeline_a1_v0q0  slice pipeline    as pipeline_v0q0, with the A1 priority       2,407,912    139 s    pass
-pipeline_a1_v1q3  slice pipeline    as pipeline_v1q3, with the A1 priority       2,175,092    107 s    pass
-lds_direct        LDS arbitration   four slices share a dword, no vector memory  32,353       1 s      pass
-lds_arbiter       LDS arbitration   a store of two lanes                         1,076,658    85 s     pass
+pipeline_v0q0     slice pipeline    data watched in quarter 0 of register 0      3,384,892    90 s     pass
+pipeline_v1q3     slice pipeline    data watched in quarter 3 of register 1      2,803,616    73 s     pass
+pipeline_a1_v0q0  slice pipeline    as pipeline_v0q0, with the A1 priority       3,398,668    87 s     pass
+pipeline_a1_v1q3  slice pipeline    as pipeline_v1q3, with the A1 priority       2,816,660    65 s     pass
+lds_direct        LDS arbitration   four slices share a dword, no vector memory  32,353       2 s      pass
+lds_arbiter       LDS arbitration   a store of two lanes                         1,076,658    70 s     pass
 ================= ================= ============================================ ============ ======== ======
-
-The A1 checks were run one at a time with four threads. The A0 checks give the
-same state counts with the A1 options off.
 
 With the rules of this specification the models show that:
 
 * every read finishes by edge 5, and slots are never reused too early,
 * no write-back is lost with three-entry queues,
 * every read sees what the ordering rules of section 4.6 require,
-* the load register drains within 13 cycles (a limit of 14 passes and one of
-  12 fails),
+* a load leaves the load register by edge *t* + 15, where *t* is its
+  acceptance edge (a limit of 15 passes and one of 14 fails),
 * an LDS-direct read waits at most three cycles, so its bank is read by edge 5
   and the value is in the slice by edge 7,
 * one access serves every slice that reads one dword,
@@ -1130,16 +1259,42 @@ pipeline_stall_pulse    a single issue_stall pulse                     load regi
 pipeline_wb_any_order   write-back quarters in any order               write-back lost
 pipeline_a1_no_bypass   A1 priority, no bypass from queue entries      read data out of order
 lds_no_hold             no LDS hold (case R2 of the design review)     not done within its bound
+pipeline_load_wait14    a load leaves its register by edge *t* + 14    load register never drains
+pipeline_a1_load_wait14 as pipeline_load_wait14, with the A1 priority  load register never drains
 ======================= ============================================== ===================================
+
+The check pipeline_load_wait14 holds a load to one edge less than the 15 of
+section 4.5, which the passing checks hold. The figure given before the model
+held the write-back input register was 13 edges.
+
+In its counterexample, operations that read v0 of wave 0 in all three sources
+are accepted at edges 1, 5, 9, 13 and 17, and every quarter of v0 is written
+back in a loop from edge 9, after v0 at edges 0 to 3 and v1 at edges 5 to 8.
+Loads of v1 are taken at edges 0 (quarter 2), 5, 7 and 12 (quarter 3). The
+load of edge 12 goes to bank 0, which holds two queued entries. It raises
+issue_stall from edge 16, and bank 0 empties at edge 25, when quarter 0 of
+v0 waits in the input register and keeps the load out. The load leaves at
+edge 27, 15 edges after acceptance. A simulation of the slice with the same
+inputs gives the same edges. Without the input register the model reaches
+edge *t* + 14, so a limit of 13 failed there as well. Run queue of the
+testbench has a case of the same length, with the registers that operations
+read kept apart from those written back (section 4.5).
+
+The A1 priority leaves the bound at *t* + 15. The A1 checks pass with a limit
+of 15, and pipeline_a1_load_wait14 fails as the A0 check does. A first try
+goes ahead of a write only while the whole buffer holds at most one entry,
+and a waiting load is one of them, so a write is never held back while a
+load waits.
 
 The counterexample of pipeline_a1_no_bypass is a load return to the watched
 quarter accepted at the reading operation's edge 0. It drains into its empty
 queue at edge 1, and with one entry in the buffer the first try at edge 2
 takes the bank ahead of it, so only the queue bypass gives the read the
 loaded value. It is the load-return case of "VRF and LDS operand block:
-interface, section 10.1". With the threshold raised to 14, so that first
-tries always go first, the A1 model still passes (595,632 states), which is
-why no variant of the threshold fails.
+interface, section 10.1". With the threshold raised to 15, so that first
+tries always go first, the A1 model still passes at both watched quarters
+(1,661,860 and 1,299,116 states, run by hand), which is why no variant of
+the threshold fails.
 
 The models found four faults in the plan. Each became a rule of this
 specification, and its counterexample is a variant above and a case of the
@@ -1162,15 +1317,17 @@ F4   write-back quarters in any order put more than two    a register is written
 The writer of the models had to decide the following, and the RTL follows the
 same choices. One rule firing is one clock edge, and every decision uses the
 state before the edge. The bypass is compared at the read's grant edge
-against the queue and load register as they were before that edge. When the
-load drains at the edge at which a write-back arrives, the load enters the
-queue first. With the A1 priority the buffer's count is the sum of the queue
-counts and the load register, because the model queues a write-back at its
-acceptance edge, where the RTL holds it in its input register for one edge. issue_ready is a register, low after a stall or hold seen in the
-previous cycle. The hold is raised while any lane is waiting and the request
-is 8 or more cycles old. Lanes are served lowest lane first in each bank,
-lanes of one dword are merged, and a store writes the data of its highest
-lane. vmem_ready is high when the request register is empty.
+against the queue and load register as they were before that edge, and a
+write-back still in the input register is not compared. A load that drains
+at the edge at which a write-back is accepted enters the queue first, because
+the write-back enters one edge later. With the A1 priority the buffer's count
+before the edge is the sum of the queue counts, the input register and the
+load register, as in the RTL. issue_ready is a register, low after a stall
+or hold seen in the previous cycle. The hold is raised while any lane is
+waiting and the request is 8 or more cycles old. Lanes are served lowest lane
+first in each bank, lanes of one dword are merged, and a store writes the
+data of its highest lane. vmem_ready is high when the request register is
+empty.
 
 The slice pipeline model leaves out the following:
 
@@ -1180,10 +1337,7 @@ The slice pipeline model leaves out the following:
   watched quarter of each check,
 * LDS-direct and scalar sources, the crossbar, the timing of the scalar value
   and tag, and replay_event,
-* reset,
-* the write-back input register, which was added later. It delays queue
-  entry by one edge for every write-back, and the arbiter counts a waiting
-  write-back as queued, so the bank grants are those of the model.
+* reset.
 
 The LDS arbitration model leaves out the following:
 
@@ -1197,14 +1351,17 @@ The LDS arbitration model leaves out the following:
 -------------------
 
 The self-checking testbench drives vrf_top and checks every output against the
-reference model. Its ten runs pass in Verilator and in
-the simulator, in about 7 s of simulation. The runs are as follows.
+reference model. Its eleven runs pass in Verilator and in the simulator, in
+about 16 s of simulation in Verilator, 12 s of it in the two workload runs.
+The runs are as follows.
 
 =============== ===========================================================================
 Run             Cases
 =============== ===========================================================================
-workload        1,000 three-source operations per slice with write-backs, the throughput
-                figure and the activity for power
+workload        1,000 three-source operations per slice with write-backs and LDS-direct
+                sources at seeds 1 to 39, the throughput figure and the activity for power
+                (section 11.4)
+workload_loaded the same with load returns, at seeds 1 to 39 (section 11.4)
 random          random operations, write-backs, loads, stores and register accesses, at
                 seeds 1 and 2
 core_reset      core reset alone in mid-traffic with write-backs in every cycle through
@@ -1227,24 +1384,34 @@ regport         SCRATCH written with inputs late in the 5 ns budget and read bac
 lds             LDS-direct arbitration over every slice subset and dword sharing
 queue           random traffic against the write queues, five loads into one bank at
                 every write-back phase and load lead, and write-back bursts that put two
-                quarters into one bank between two of its writes (S1)
+                quarters into one bank between two of its writes (S1), the 14-edge
+                load-register wait of random seed 83 on slice 2, and the 15-edge longest
+                wait of section 4.5 on every slice
 =============== ===========================================================================
 
 The cases marked S1, S2 and S4 are those of the second review ("VRF and LDS
 operand block: design review", section 2). S4 includes core resets shorter
 than the four clk edges that the interface asks for, and they pass. Each
 repeated register-port access of S4 is judged by the rule of "VRF and LDS
-operand block: interface, section 2". The longest wait in the load register is
-13 cycles in S1, exactly the bound of section 4.5, so there is no margin on it.
+operand block: interface, section 2".
 
-The workload run prints ``FIGURE throughput_cycles N``, where N counts the
-cycles from the first issue handshake to the last operand quarter of the
-1,000th operation on the slowest slice. It gives 4,009 at its listed seed,
-against the limit of 4,010. At 7 of 38 other seeds of the bench it gives
-4,013, because the loads of the workload wait for an empty queue and their
-stalls add up. The drain rule of section 4.5 is kept, because the model shows
-that a looser rule loses write-backs. The longest store completion in run vmem
-is 12 cycles, within its bound.
+Every run checks each load's wait in the load register against the 15 edges
+of section 4.5. The testbench sees the wait at the ports. A load that the
+slice took at edge *t* and still holds at edge *t* + 4 or later raises
+issue_stall, which keeps issue_ready of that slice low one cycle later. So
+issue_ready high after edge *n* (*n* >= *t* + 5) shows that the load left by
+edge *n* - 1. issue_ready low with no operation accepted in the last three
+edges shows that the load was still held at edge *n* - 1, unless the LDS hold
+could be the cause. The hold is ruled out when another slice's issue_ready is
+high or no vector-memory request is outstanding. A load whose wait only the
+hold could explain is counted as not judged, and no run has one. The
+directed cases of run queue reach 14 and 15 edges exactly, and the longest
+wait in S1 is 13 cycles. With the bound set to 14, run queue fails on each
+15-edge case and on one wait of 15 edges in its random traffic. Random seeds
+1 to 2,000 of run random and seeds 1 to 300 of run queue pass, and no wait in
+run random exceeds 14 edges.
+
+The longest store completion in run vmem is 12 cycles, within its bound.
 
 The equal-age order of LDS-direct reads (lower slice first) is not visible at
 the ports unless the three-cycle bound breaks. The testbench checks the bound
@@ -1273,7 +1440,91 @@ and one bit of bank 2's oldest-entry bypass compare stuck at 0, are
 equivalent at the ports, because a full queue never meets a waiting
 write-back or a read grant.
 
-11.4 Sign-off
+11.4 Throughput
+---------------
+
+Without conflicts, each slice takes a three-source operation every four
+cycles, and 1,000 operations per slice must complete within 4,010 cycles. The
+count runs from the first issue handshake to the last operand quarter of the
+1,000th operation on the slowest slice. At the bus rate it is 4,007 cycles
+(section 4.4).
+
+Traffic that the block serves without lowering issue_ready is normal
+operation and stays in the measurement:
+
+* Write-backs at the issue rate. A whole register is written back in three
+  of every four operation periods of each slice, and its quarters take bank
+  cycles beside the reads (section 4.3).
+* LDS-direct sources. Every fourth operation reads the LDS in place of its
+  third register, and reads of the four slices that meet at one LDS bank are
+  served within the fixed latency (section 5.2).
+* Source bank conflicts. The four quarters of a register lie in four
+  different banks, so the three VGPR sources of any operation put three reads
+  on every bank, and the arbiter serves them by replays between edges 2 and 5
+  (section 4.3), within the operation's own four cycles. The workload takes
+  the three registers of each operation from different bank classes
+  ((*v* + *w*) mod 4), so one quarter of the three sources is read from three
+  different banks. A variant of the run that takes all three from one class,
+  so that one quarter of the three sources comes from one bank, also gives
+  4,007 cycles at every seed, so the choice does not set the figure.
+
+Load returns are conflicts and are left out. A load waits in the load
+register for an empty write queue, and once it has waited four cycles it
+raises issue_stall, which costs one issue cycle in every cycle that the load
+is held (section 4.5). Vector-memory requests can also raise the LDS hold
+(section 5.4). The throughput run therefore sends no vector-memory request
+while it measures.
+
+Two testbench runs measure the figure. Each repeats the 1,000 operations for
+seeds 1 to 39 (plusargs +seed and +seeds set the first seed and the count),
+drains the block between seeds, prints the figure of every seed, and then
+prints the worst as its FIGURE line. The write-back and load cadence of the
+testbench repeats every 16 edges, so the pass for seed *k* starts at phase
+*k* mod 16 of it, and the generator is seeded at that edge. A seed run alone
+gives the same figure as in the sweep. The two runs are as follows.
+
+=============== ======================================= ============================ ===========
+Run             Traffic                                 Figure                       Limit
+=============== ======================================= ============================ ===========
+workload        write-backs and LDS-direct sources      throughput_cycles            4,010
+workload_loaded the same, and one load per slice in     loaded_throughput_cycles     none
+                16 cycles
+=============== ======================================= ============================ ===========
+
+Run workload gives 4,007 cycles at each of the 39 seeds, because nothing in
+its traffic lowers issue_ready. Sign-off reads its FIGURE line, the worst
+seed, as the goal bench_throughput_cycles, 4,007 against 4,010.
+
+Run workload_loaded gives 4,007 to 4,013 cycles, 3 over the limit at worst.
+Its figure at each seed is given below.
+
+=========== ======= ============================================================
+Cycles      Seeds   Seed numbers
+=========== ======= ============================================================
+4,007       9       4, 8, 12, 16, 20, 24, 28, 32, 36
+4,008       16      3, 7, 10, 11, 14, 15, 18, 19, 23, 26, 30, 31, 34, 35, 38, 39
+4,009       9       1, 6, 13, 22, 25, 27, 29, 33, 37
+4,010       2       5, 21
+4,012       1       2
+4,013       2       9, 17
+=========== ======= ============================================================
+
+The seeds that start in step with the load cadence (multiples of 4) see no
+stall. A sweep of seeds 1 to 256 gives the same range. A sequencer that sends loads into
+busy banks can therefore lose up to 6 cycles in 1,000 operations. The
+empty-queue drain of section 4.5 is kept, because the slice pipeline model
+shows that a looser rule loses write-backs (finding F1).
+
+The activity for power comes from run workload. The power configuration names
+no run, so sign-off takes the first run whose name contains "workload", which
+is this one. It is the sustained operation that the throughput limit
+describes, at the full issue rate over all 39 seeds. Run workload_loaded adds
+one load return per slice in 16 cycles, which is one bank write more beside
+the 56 bank accesses of those cycles, so it changes the slice's activity
+little. On the routed slice the sign-off power check gives 103.8 mW from run
+workload and 104.3 mW from run workload_loaded.
+
+11.5 Sign-off
 -------------
 
 Each level is signed off by the sign-off command with its own configuration.

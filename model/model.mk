@@ -3,7 +3,10 @@
 # ===========================================================================
 
 # Needs the rumur package. Each check is a rule variant made by setting the
-# model's constants. A check named in MODEL_FAIL must find its error.
+# model's constants. A check named in MODEL_FAIL must find its error. A check
+# named in MODEL_MISS is a rule of the interface that the design misses. It
+# must fail with its error until the design meets it, and then moves to
+# MODEL_PASS.
 
 MODEL_SRC   := model/murphi
 MODEL_BUILD := $(BUILD)/model
@@ -33,7 +36,8 @@ lds_arbiter_SET   :=
 # ---------------------------------------------------------------------------
 
 MODEL_FAIL := pipeline_queue2 pipeline_load_fill pipeline_load_order \
-              pipeline_stall_pulse pipeline_wb_any_order lds_no_hold
+              pipeline_stall_pulse pipeline_wb_any_order lds_no_hold pipeline_load_wait14 \
+              pipeline_a1_no_bypass pipeline_a1_load_wait14
 
 pipeline_queue2_SET       := QUEUE_DEPTH=2
 pipeline_queue2_MSG       := write-back lost
@@ -49,6 +53,20 @@ lds_no_hold_SET           := HOLD_ENABLE=false
 lds_no_hold_MSG           := not done within its bound
 pipeline_a1_no_bypass_SET := A1_PRIORITY=true QUEUE_BYPASS=false
 pipeline_a1_no_bypass_MSG := read data out of order
+
+# A load can leave its register 15 edges after its acceptance, the bound of
+# the interface, and no sooner in the worst case: one edge less must fail.
+# The A1 priority leaves the bound as it is.
+pipeline_load_wait14_SET    := WATCH_REG=1 WATCH_QUARTER=3 LOAD_WAIT_LIMIT=14
+pipeline_load_wait14_MSG    := load register never drains
+pipeline_a1_load_wait14_SET := WATCH_REG=1 WATCH_QUARTER=3 LOAD_WAIT_LIMIT=14 A1_PRIORITY=true
+pipeline_a1_load_wait14_MSG := load register never drains
+
+# ---------------------------------------------------------------------------
+# Listed misses
+# ---------------------------------------------------------------------------
+
+MODEL_MISS :=
 
 model_source = $(if $(filter lds_%,$(1)),lds_arbiter,slice_pipeline)
 
@@ -86,10 +104,11 @@ $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.bin
 	! timeout $(MODEL_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1
 	grep -q "$($*_MSG)" $(MODEL_BUILD)/$*.log || \
 	  { tail -n 20 $(MODEL_BUILD)/$*.log; echo "$*: wrong or no error"; exit 1; }
-	echo "$*: fails as expected, $($*_MSG)"
+	echo "$*: $(if $(filter $*,$(MODEL_MISS)),listed miss,fails as expected), $($*_MSG)"
 	touch $@
 
 .PHONY: model
-model: $(MODEL_PASS:%=$(MODEL_BUILD)/%.pass) $(MODEL_FAIL:%=$(MODEL_BUILD)/%.fail)
+model: $(MODEL_PASS:%=$(MODEL_BUILD)/%.pass) $(MODEL_FAIL:%=$(MODEL_BUILD)/%.fail) \
+       $(MODEL_MISS:%=$(MODEL_BUILD)/%.fail)
 
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
