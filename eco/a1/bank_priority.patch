@@ -7,95 +7,157 @@
  
    input  logic [BANKS-1:0]                  queue_ready,
    input  logic [BANKS-1:0][ADDR_BITS-1:0]   queue_head_addr,
-+  input  logic                              buffer_low,
++  input  logic                              buffer_busy,
  
    output logic [BANKS-1:0]                  bank_ce,
    output logic [BANKS-1:0]                  bank_we,
-@@ -82,15 +83,19 @@
+@@ -27,6 +28,7 @@
+   output logic [SOURCES-1:0][BANKS-1:0]     read_pending,
+   output logic [SOURCES-1:0][ADDR_BITS-1:0] read_addr,
+   output logic [BANKS-1:0][SOURCES-1:0]     read_grant,
++  output logic [BANKS-1:0]                  bank_pending,
+ 
+   output logic [BANKS-1:0]                  return_valid,
+   output logic [BANKS-1:0][1:0]             return_source,
+@@ -47,6 +49,7 @@
+   logic [SOURCES-1:0][ADDR_BITS-1:0] addr_q;
+   logic [SLOT_BITS-1:0]              slot_q;
+   logic                              first_try_q;
++  logic                              write_first_q;
+   logic [SOURCES-1:0][BANKS-1:0]     granted;
+   logic [SOURCES-1:0][BANKS-1:0]     remaining;
+ 
+@@ -65,6 +68,16 @@
+     end
+   end
+ 
++  // The write buffer's count is taken at the decode edge and registered
++  // with the first try, so the grant starts at a flop as in A0.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      write_first_q <= 1'b0;
++    end else begin
++      write_first_q <= decode_valid & buffer_busy;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (decode_valid) begin
+       for (int source = 0; source < SOURCES; source++) begin
+@@ -82,15 +95,15 @@
    // ===========================================================================
  
    // Replays, then the write queue head, then first tries; reads in source
 -  // order. This cone ends on the macro pins.
-+  // order. While the write buffer holds fewer than two entries, first tries
-+  // go ahead of the write. This cone ends on the macro pins.
-+  logic                          write_first;
++  // order. While the write buffer is not busy, first tries go ahead of the
++  // write. This cone ends on the macro pins.
    logic [BANKS-1:0]              write_grant;
    logic [BANKS-1:0]              read_blocked;
-   logic [BANKS-1:0]              bank_pending;
+-  logic [BANKS-1:0]              bank_pending;
    logic [BANKS-1:0][SOURCES-1:0] earlier_pending;
  
-+  assign write_first = first_try_q & ~buffer_low;
-+
    always_comb begin
      for (int bank = 0; bank < BANKS; bank++) begin
 -      read_blocked[bank]       = first_try_q & queue_ready[bank];
-+      read_blocked[bank]       = write_first & queue_ready[bank];
++      read_blocked[bank]       = write_first_q & queue_ready[bank];
        earlier_pending[bank][0] = 1'b0;
        for (int source = 1; source < SOURCES; source++) begin
          earlier_pending[bank][source] = earlier_pending[bank][source-1] | pending_q[source-1][bank];
-@@ -100,7 +105,7 @@
+@@ -100,7 +113,7 @@
          read_grant[bank][source] = pending_q[source][bank] & ~earlier_pending[bank][source] & ~read_blocked[bank];
          granted[source][bank]    = read_grant[bank][source];
        end
 -      write_grant[bank] = queue_ready[bank] & (first_try_q | ~bank_pending[bank]);
-+      write_grant[bank] = queue_ready[bank] & (write_first | ~bank_pending[bank]);
++      write_grant[bank] = queue_ready[bank] & (write_first_q | ~bank_pending[bank]);
      end
    end
  
 --- a/rtl/vrf_slice.sv
 +++ b/rtl/vrf_slice.sv
-@@ -94,6 +94,7 @@
+@@ -94,6 +94,8 @@
    logic [SLOT_BITS-1:0]              return_slot;
  
    logic [BANKS-1:0]                   queue_ready;
-+  logic                               buffer_low;
++  logic                               buffer_busy;
++  logic [BANKS-1:0]                   bank_pending;
    logic [BANKS-1:0][ADDR_BITS-1:0]    queue_head_addr;
    logic [BANKS-1:0]                   bypass_hit;
    logic [BANKS-1:0][QUARTER_BITS-1:0] bypass_data;
-@@ -156,6 +157,7 @@
+@@ -156,12 +158,14 @@
      .op_kind         (op_kind),
      .queue_ready     (queue_ready),
      .queue_head_addr (queue_head_addr),
-+    .buffer_low      (buffer_low),
++    .buffer_busy     (buffer_busy),
      .bank_ce         (bank_ce),
      .bank_we         (bank_we),
      .bank_addr       (bank_addr),
-@@ -237,6 +239,7 @@
+     .read_pending    (read_pending),
+     .read_addr       (read_addr),
+     .read_grant      (read_grant),
++    .bank_pending    (bank_pending),
+     .return_valid    (return_valid),
+     .return_source   (return_source),
+     .return_slot     (return_slot),
+@@ -232,11 +236,13 @@
+     .read_addr       (read_addr),
+     .read_grant      (read_grant),
+     .queue_pop       (bank_we),
++    .bank_pending    (bank_pending),
+     .queue_ready     (queue_ready),
+     .queue_head_addr (queue_head_addr),
      .queue_head_data (bank_wdata),
      .bypass_hit      (bypass_hit),
      .bypass_data     (bypass_data),
-+    .buffer_low      (buffer_low),
++    .buffer_busy     (buffer_busy),
      .stall_request   (stall_request)
    );
  
 --- a/rtl/write_buffer.sv
 +++ b/rtl/write_buffer.sv
-@@ -35,6 +35,7 @@
+@@ -27,6 +27,7 @@
+   input  logic [SOURCES-1:0][ADDR_BITS-1:0]  read_addr,
+   input  logic [BANKS-1:0][SOURCES-1:0]      read_grant,
+   input  logic [BANKS-1:0]                   queue_pop,
++  input  logic [BANKS-1:0]                   bank_pending,
+ 
+   output logic [BANKS-1:0]                   queue_ready,
+   output logic [BANKS-1:0][ADDR_BITS-1:0]    queue_head_addr,
+@@ -35,6 +36,7 @@
    output logic [BANKS-1:0]                   bypass_hit,
    output logic [BANKS-1:0][QUARTER_BITS-1:0] bypass_data,
  
-+  output logic                               buffer_low,
++  output logic                               buffer_busy,
    output logic                               stall_request
  );
  
-@@ -274,6 +275,21 @@
+@@ -274,6 +276,31 @@
      end
    end
  
-+  // Fewer than two entries in the whole buffer: the write-back input
-+  // register, the four queues and the load register. A waiting load counts
-+  // because it drains only into an empty queue, so a write held back by a
-+  // read would hold the load back and stall issue. The term starts at flops.
-+  logic [COUNT_BITS+1:0] occupancy;
++  // The write buffer is busy for the first try after this edge when a queue
++  // holds two or more entries, or when two or more entries stay after this
++  // edge in the input register, the queues and the load register. Only the
++  // decode edge uses the count, and no first try is made there, so a bank
++  // writes exactly when a write waits and no read is pending. A queue of one
++  // entry then stays only behind a pending read, and so does a write-back in
++  // the input register for an empty queue. A load that the write-back drops
++  // at this edge still counts.
++  localparam int OCCUPANCY_BITS = 4;
++
++  logic [OCCUPANCY_BITS-1:0] occupancy;
++  logic                      queue_deep;
 +
 +  always_comb begin
-+    occupancy = (COUNT_BITS+2)'(|wb_push_q) + (COUNT_BITS+2)'(load_valid_q);
++    occupancy  = OCCUPANCY_BITS'(load_valid_q) + OCCUPANCY_BITS'(ld_accept) + OCCUPANCY_BITS'(wb_valid & wb_open_q);
++    queue_deep = 1'b0;
 +    for (int bank = 0; bank < BANKS; bank++) begin
-+      occupancy = occupancy + (COUNT_BITS+2)'(count_q[bank]);
++      queue_deep = queue_deep | count_q[bank][COUNT_BITS-1];
++      occupancy  = occupancy + OCCUPANCY_BITS'(ready_q[bank] & bank_pending[bank])
++                 + OCCUPANCY_BITS'(wb_push_q[bank] & (ready_q[bank] | bank_pending[bank]));
 +    end
 +  end
 +
-+  assign buffer_low = occupancy < (COUNT_BITS+2)'(2);
++  assign buffer_busy = queue_deep | (occupancy >= OCCUPANCY_BITS'(2));
 +
    // ===========================================================================
    // Queue head

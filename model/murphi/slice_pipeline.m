@@ -91,6 +91,9 @@ var
   wb_held       : pick_t;
   wb_follow     : pick_t;
 
+  -- A1: the write buffer was counted below the threshold at the last decode
+  first_low     : boolean;
+
 -- ===========================================================================
 -- Procedures
 -- ===========================================================================
@@ -252,6 +255,7 @@ begin
 
   wb_held := 0;
   wb_follow := 0;
+  first_low := false;
 end;
 
 -- ===========================================================================
@@ -285,8 +289,10 @@ ruleset op : op_t; wb : pick_t; ld : load_t do
     held_bank   : bank_t;
     room        : 0..QUEUE_DEPTH+1;
     lp          : pick_t;
-    occupancy   : 0..BANKS*QUEUE_DEPTH+2;
+    occupancy   : 0..BANKS+4;
     reads_first : boolean;
+    decoding    : boolean;
+    deep        : boolean;
     first_wait  : boolean;
   begin
 
@@ -331,18 +337,15 @@ ruleset op : op_t; wb : pick_t; ld : load_t do
       drain := !blocked & !cancel & room < LOAD_ROOM;
     end;
 
-    -- A1: entries of the whole write buffer before this edge
-    occupancy := 0;
-    for b : bank_t do
-      occupancy := occupancy + queue[b].count;
+    -- A1: the first try at this edge follows the count registered at the
+    -- decode edge before it
+    reads_first := first_low;
+    decoding := false;
+    for s : slot_t do
+      if slot[s].active & slot[s].age = 0 then
+        decoding := true;
+      end;
     end;
-    if wb_held != 0 then
-      occupancy := occupancy + 1;
-    end;
-    if load.valid then
-      occupancy := occupancy + 1;
-    end;
-    reads_first := A1_PRIORITY & occupancy < A1_THRESHOLD;
 
     -- bank arbitration, for slots at edges 2 to 5
     for s : slot_t do
@@ -427,6 +430,33 @@ ruleset op : op_t; wb : pick_t; ld : load_t do
         end;
       end;
     end;
+
+    -- A1 count at a decode edge: a queue of two or more entries makes the
+    -- buffer busy, and otherwise every entry that stays after this edge
+    -- counts, with the load register as it was before the edge and the
+    -- write-back and load accepted at it
+    deep := false;
+    occupancy := 0;
+    for b : bank_t do
+      if queue[b].count >= 2 then
+        deep := true;
+      elsif queue[b].count = 1 & !pop[b] then
+        occupancy := occupancy + 1;
+      end;
+    end;
+    if wb_held != 0 & !direct then
+      occupancy := occupancy + 1;
+    end;
+    if load.valid then
+      occupancy := occupancy + 1;
+    end;
+    if wb != 0 then
+      occupancy := occupancy + 1;
+    end;
+    if ld != 0 then
+      occupancy := occupancy + 1;
+    end;
+    first_low := A1_PRIORITY & decoding & !deep & occupancy < A1_THRESHOLD;
 
     -- queue pops
     for b : bank_t do
