@@ -78,3 +78,48 @@ a1-refcheck: a1-bench-bin
 	  grep -q "MISMATCH.*STATUS reads" $(A1_BENCH_DIR)/$$bad.model.log || { echo "a1-refcheck: $$bad rejected for another reason"; exit 1; }; \
 	done
 	@echo "a1-refcheck: model agrees with the A1 trace and rejects both altered STATUS reads"
+
+# ---------------------------------------------------------------------------
+# Spare-cell maps on the routed A0 levels
+# ---------------------------------------------------------------------------
+
+# Each map is checked against its reference expression and placed on the
+# nearest free spare cells of the routed A0 level. The edited netlist is
+# timed at SS with the routed parasitics, and an estimated wire on every net
+# the change touches. The figures are an estimate before the ECO route.
+STA             ?= sta
+A1_ESTIMATE_DIR := $(A1_DIR)/estimate
+A0_SLICE_FINAL  ?= $(BUILD)/vrf_slice/final
+
+# The new flop, the old first-try flop and the taps on the grant cone, and
+# the endpoint groups that the taps load.
+A1_SLICE_THROUGH := spare_106_0_SDFHx1/QN spare_106_0_SDFHx1/D u_arbiter.first_try_q$$_SDFF_PP0_/QN \
+                    _30132_/A1 _28933_/A1 _28051_/A1 _27178_/A1 _41437_/Y
+A1_SLICE_GROUPS  := {macro address and enable} {u_bank*.u_sram_*.u_macro/addr_in* u_bank*.u_sram_*.u_macro/we_in u_bank*.u_sram_*.u_macro/ce_in} \
+                    {entry clock-gate enables} {u_write_buffer.g_bank*u_entry_gate.u_icg/ENA} \
+                    {count registers} {u_write_buffer.count_q*/D}
+
+.PHONY: a1-check-maps a1-estimate-slice
+
+# Both maps against their reference expressions, without a netlist
+a1-check-maps:
+	$(PYTHON) eco/spare_map.py --check-only --map eco/a1/bank_priority.map
+	$(PYTHON) eco/spare_map.py --check-only --map eco/a1/conflict_flag.map
+
+a1-estimate-slice:
+	@mkdir -p $(A1_ESTIMATE_DIR)
+	$(PYTHON) eco/spare_map.py --netlist $(A0_SLICE_FINAL)/vrf_slice.v --def $(A0_SLICE_FINAL)/vrf_slice.def \
+	  --spef $(A0_SLICE_FINAL)/vrf_slice.spef --map eco/a1/bank_priority.map \
+	  --out-netlist $(A1_ESTIMATE_DIR)/vrf_slice.v --out-spef $(A1_ESTIMATE_DIR)/vrf_slice.spef \
+	  --report $(A1_ESTIMATE_DIR)/bank_priority.map.rpt
+	for view in a0 a1; do \
+	  if [ $$view = a0 ]; then netlist=$(A0_SLICE_FINAL)/vrf_slice.v; spef=$(A0_SLICE_FINAL)/vrf_slice.spef; \
+	  else netlist=$(A1_ESTIMATE_DIR)/vrf_slice.v; spef=$(A1_ESTIMATE_DIR)/vrf_slice.spef; fi; \
+	  ESTIMATE_LIBS='$(vrf_slice_LIB_FILES)' ESTIMATE_NETLIST=$$netlist ESTIMATE_TOP=vrf_slice \
+	    ESTIMATE_SDC=constraints/vrf_slice.func.sdc ESTIMATE_SPEF=$$spef \
+	    ESTIMATE_REPORT=$(A1_ESTIMATE_DIR)/slice_$$view.rpt \
+	    ESTIMATE_THROUGH='$(A1_SLICE_THROUGH)' ESTIMATE_GROUPS='$(A1_SLICE_GROUPS)' \
+	    $(STA) -no_init -exit eco/spare_timing.tcl > $(A1_ESTIMATE_DIR)/slice_$$view.log 2>&1 \
+	    || { tail -5 $(A1_ESTIMATE_DIR)/slice_$$view.log; exit 1; }; \
+	done
+	@cat $(A1_ESTIMATE_DIR)/slice_a0.rpt $(A1_ESTIMATE_DIR)/slice_a1.rpt
