@@ -428,11 +428,15 @@ everything else in this document holds for both steppings.
 
 In A0 a write that waits at a bank goes ahead of every read on its first try,
 which is the read at edge 2 of its operation (section 5.1). In A1 the first
-tries go ahead of the write while the slice's write buffer holds fewer than
-two entries in all, counted after edge 1 of the operation. At two entries or
-more the write goes first, as in A0. A read that has lost its bank once goes
-ahead of every write in both steppings, so the reads of an operation still end
-by edge 5. The write buffer counts one entry for each of the following:
+tries go ahead of the write unless the slice's write buffer is busy at edge 1
+of the operation, and then the write goes first, as in A0. A read that has
+lost its bank once goes ahead of every write in both steppings, so the reads
+of an operation still end by edge 5.
+
+The write buffer is busy when it holds two or more entries in all after edge
+1, or when one of its four write queues holds two or more entries before edge
+1. A load return that edge 1 drops (section 6.2) still counts after edge 1.
+The write buffer holds one entry for each of the following:
 
 * a write-back in the slice's input register, where a write-back accepted at
   edge *t* is held until edge *t* + 1,
@@ -443,17 +447,22 @@ by edge 5. The write buffer counts one entry for each of the following:
 * a load return in the load register, from the edge at which the slice
   accepts it until it moves into its queue or is dropped.
 
+Where a queue holds two entries before edge 1 and writes one of them at edge
+1, the buffer is therefore busy with a single entry after edge 1, and a
+dropped load makes the buffer busy with one other entry. Otherwise the
+buffer is busy exactly when it holds two or more entries after edge 1.
+
 A write waits at edge 2 when a write-back to that bank was accepted at edge 1,
-or when the bank's queue holds an entry after edge 1. Two or more entries
-always include a waiting write. The replay cycles of an operation of *n* VGPR
+or when the bank's queue holds an entry after edge 1. A busy write buffer
+always has a waiting write. The replay cycles of an operation of *n* VGPR
 sources (*n* >= 1, section 8.2) are then as follows.
 
 =================================================== ============ ============
-Write buffer after the operation's edge 1           A0           A1
+Write buffer at the operation's edge 1              A0           A1
 =================================================== ============ ============
 no write waits at any bank                          *n* - 1      *n* - 1
-a write waits, fewer than two entries               *n*          *n* - 1
-two or more entries                                 *n*          *n*
+a write waits, the buffer is not busy               *n*          *n* - 1
+the buffer is busy                                  *n*          *n*
 =================================================== ============ ============
 
 The ordering rules of section 5.3 hold unchanged in A1, and apply to each
@@ -506,9 +515,13 @@ hold at one LDS bank:
   operation until the edge at which the bank is read for it (edges 2 to 5,
   section 7.1),
 * an enabled lane of the oldest unfinished vector-memory request names a
-  dword in that bank and has not been served, in a cycle in which the request
-  may use the LDS (section 7.3). A store may use it when no older load is
-  still between its LDS read and its slice's acceptance of the quarter.
+  dword in that bank, the dword of the LDS-direct read included, and has not
+  been served, in a cycle in which the request may use the LDS (section 7.3).
+  A store may use it when no older load is still between its LDS read and its
+  slice's acceptance of the quarter.
+
+No set is made while no vector-memory request is held, whatever
+``vmem_lane_en`` shows.
 
 The lane then waits for the read (section 7.2). Unlike the counters, the flag
 takes no extra cycle. A request accepted at edge *t* into an empty request
