@@ -7,9 +7,14 @@ foreach lib $::env(ESTIMATE_LIBS) {
 }
 read_verilog $::env(ESTIMATE_NETLIST)
 link_design $::env(ESTIMATE_TOP)
+read_spef $::env(ESTIMATE_SPEF)
+
+# The port budgets are set against the mean clock arrival at the registers,
+# so the constraints are read a second time once the clock tree is timed.
 read_sdc $::env(ESTIMATE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(ESTIMATE_SPEF)
+read_sdc $::env(ESTIMATE_SDC)
+set_propagated_clock [all_clocks]
 
 set report [open $::env(ESTIMATE_REPORT) w]
 

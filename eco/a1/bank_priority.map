@@ -65,13 +65,19 @@ gate ne2    AOI22x1    W2 L2 W2 bp2
 gate ne3    AOI22x1    W3 L3 W3 bp3
 gate E      NAND4xp75  ne0 ne1 ne2 ne3
 gate nt1    OAI22x1    D Nn C1 E
-gate nt2    OAI22x1    Wn Wn C1 E
 gate nt3    NAND2x1    C1 E
-gate nt4    OAI22x1    D Nn Wn Wn
-gate p45    NAND4xp75  nt1 nt2 nt3 nt4
-gate low    NOR4xp75   p1 p2 p3 p45
+gate maj    NAND2x1    nt1 nt3
+gate low0   NOR4xp75   p1 p2 p3 maj
+gate B0     INVx1      low0
+gate nB1    NOR4xp75   C1 E D Nn
 gate ftn    INVx1      ftD
-gate wfD    NOR2x1     ftn low
+gate X1     NOR2x1     ftn nB1
+
+# The write-back accepted at this edge arrives late from the pins, so it
+# joins in the last two gates: busy is B0, two or more without it, or it and
+# B1, one or more without it.
+gate nwf    AOI22x1    ftD B0 Wn X1
+gate wfD    INVx1      nwf
 gate wf     SDFHx1     wfD
 
 # write_first_q replaces first_try_q in read_blocked and write_grant
