@@ -944,30 +944,63 @@ seen at the ports are given in "VRF and LDS operand block: interface, section
 10.1 Bank priority
 ------------------
 
-A first-try read takes its bank ahead of a waiting write while the slice's
-write buffer holds fewer than two entries. The write buffer forms the term
-buffer_low from its own registers: the four queue counts (count_q), the
-write-back input register (wb_push_q) and the load register (load_valid_q).
-The arbiter replaces first_try_q by write_first = first_try_q & ~buffer_low
-in its read_blocked and write_grant terms and nowhere else. Replays still go
-ahead of writes, so the reads of an operation end by edge 5 as in section 4.3.
+A first-try read takes its bank ahead of a waiting write unless the slice's
+write buffer is busy at the operation's edge 1. The buffer is busy when a
+write queue holds two or more entries before edge 1, or when two or more
+entries stay after edge 1 in the input register, the queues and the load
+register.
 
-The plan counted the four queues alone. With that rule, the throughput run
-gave 4,015 cycles at its listed seed against the limit of 4,010. A write that
-a first try holds back keeps its queue from being empty, so a waiting load
-cannot drain (section 4.5), and its issue_stall costs issue cycles. Counting
-the whole buffer keeps the write first whenever a load waits beside a queued
-write. The workload figures of the candidate rules over 40 seeds are as
-follows.
+The count is made at the decode edge (edge 1) and registered. The write
+buffer forms buffer_busy in the cycle before that edge from the following
+terms, and the arbiter loads decode_valid & buffer_busy into write_first_q
+beside first_try_q. write_first_q replaces first_try_q in read_blocked and
+write_grant and nowhere else. Replays still go ahead of writes, so the reads
+of an operation end by edge 5 as in section 4.3.
 
-=============================================== ================= =====================
-Rule for first tries ahead of writes            Seeds 1 to 10     Over 4,010
-=============================================== ================= =====================
-never (A0)                                      4,009 to 4,013    7 of 40 seeds
-four queues below two entries (plan)            4,011 to 4,016    10 of the 10 run
-queues and load register below two              4,011 to 4,013    10 of the 10 run
-whole write buffer below two (A1)               4,009 to 4,010    8 of 40 seeds
-=============================================== ================= =====================
+================================================ =========================================
+Term                                             Counts
+================================================ =========================================
+count_q[b][1] of any bank                        busy on its own (a queue of two or three)
+ready_q[b] & bank_pending[b]                     a queue of one that a pending read holds
+wb_push_q[b] & (ready_q[b] | bank_pending[b])    a write-back not written from its register
+load_valid_q                                     the load register
+ld_accept                                        a load return accepted at edge 1
+wb_valid & wb_open_q                             a write-back accepted at edge 1
+================================================ =========================================
+
+No first try is made at a decode edge, because the operation before was
+decoded at least four edges earlier. A bank therefore writes at that edge exactly when a
+write waits and no read is pending, and the terms above count the entries
+that stay after it. Two cases count more than stay: a queue of two that
+writes one entry at edge 1, and a load that a write-back in the input
+register drops at edge 1. In both the write goes first, as in A0. A
+registered count leaves the grant path as in A0, where a count from the
+registers after edge 1 puts four spare gates ahead of the grant and misses
+timing (section 10.2).
+
+The plan counted the four queues alone, from the registers after edge 1.
+With the earlier throughput run, which sent one load per slice in 16 cycles,
+that rule gave 4,015 cycles at its listed seed against the limit of 4,010. A
+write that a first try holds back keeps its queue from being empty, so a
+waiting load cannot drain (section 4.5), and its issue_stall costs issue
+cycles. Counting the input register and the load register keeps the write
+first whenever a load waits beside a queued write. The present runs (section
+11.4) give the following for each rule.
+
+=============================================== ============ =================== ===================
+Rule for first tries ahead of writes            workload     workload_loaded     Seeds over 4,010
+=============================================== ============ =================== ===================
+never (A0)                                      4,007        4,007 to 4,013      3 of 39
+four queues below two entries (plan)            4,007        4,007 to 4,016      30 of 39
+whole buffer below two after edge 1             4,007        4,007 to 4,013      3 of 39
+A1, registered at the decode edge               4,007        4,007 to 4,013      3 of 39
+=============================================== ============ =================== ===================
+
+Run workload sends no load, so every rule gives 4,007 cycles at all 39 seeds.
+In run workload_loaded the plan's rule loses up to 9 cycles. The registered
+count gives the same figure as the whole-buffer count after edge 1 at every
+seed (4,013 at seeds 9, 17 and 21), and A0 gives 4,013 at seeds 9 and 17 and
+4,012 at seed 2.
 
 The ordering rules hold because of the bypass of section 4.6. A write-back
 accepted at or before an operation's edge 0 is in its queue or in its bank
@@ -981,81 +1014,104 @@ operation's edge 0 drains into its empty queue at edge 1, and the first try
 at edge 2 takes the bank ahead of it with one entry in the buffer.
 
 The queue depth of section 4.5 still holds. First tries go ahead of a write
-only while the buffer holds at most one entry. The write they hold back takes
-its bank at edge 5 of that operation, which is edge 1 of the next and is used
-by no read of either, so every bank still writes one entry for every four
-cycles of issue. The pipeline model with the A1 priority loses no write-back,
-keeps every read in order and frees the load register by edge *t* + 15, at
-both watched quarters, and one edge less fails as in A0, so the priority does
-not change the load bound. It also passes with the threshold raised to 15,
-where first tries always go first, so at the model's size the depth rests on
-the free cycle at edge 5, and the threshold serves throughput.
+only while the buffer is not busy. The write they hold back takes its bank at
+edge 5 of that operation, which is edge 1 of the next and is used by no read
+of either, so every bank still writes one entry for every four cycles of
+issue. The slice pipeline model with the A1 count loses no write-back, keeps
+every read in order and frees the load register by edge *t* + 15 at both
+watched quarters, and one edge less fails as in A0, so the priority does not
+change the load bound.
 
 10.2 Bank priority in spare cells
 ---------------------------------
 
-The term taps flop outputs of the routed A0 slice, which exist as single nets
-because the SDFH output is the QN pin. The taps are as follows.
+The registered count takes 23 gates and one spare flop in the slice. Its
+taps on the routed A0 slice are as follows. The SDFH output is its QN pin, so
+a flop tap is the complement of the register bit. Where the buffers after a
+flop carry the bit in both senses, the tap takes the copy with the most
+setup slack, because every tap loads the bank grant cone.
 
 =========================================== ======== ====================================================
-Register                                    Nets     Use
+Term                                        Nets     Tap
 =========================================== ======== ====================================================
-u_write_buffer.count_q[0] to [7]            8 QN     low bits L and high bits H of the four queue counts
-u_write_buffer.wb_push_q[0] to [3]          4 QN     write-back in the input register, by bank
-u_write_buffer.load_valid_q                 1 QN     load register holds a load
-u_arbiter.first_try_q                       1 QN     12 functional loads on the AO21 and AO32 cells of
-                                                     read_blocked and write_grant, and the scan input
-                                                     of the next flop
+count_q[b][1], inverted (nH)                4        QN, or an inverted copy with more slack
+count_q[b][0] (L)                           4        the inverter after QN
+wb_push_q[b] (W)                            4        a true copy in the buffers after QN
+bank_pending[b] (bp)                        4        the A1 input of bank b's write-grant AO32
+load_valid_q (D)                            1        the inverter after QN
+ld_accept (Nn)                              1        enable of the load register's clock gate
+wb_valid & wb_open_q & rst_n (Wn)           1        the term that every wb_push_q next state shares
+first_try_q next state (ftD)                1        D of first_try_q, which holds the reset
 =========================================== ======== ====================================================
 
-The 12 functional loads of the first_try_q net move, three to each of the last
-four gates below, and its scan input stays on the flop. Inverted inputs are
-written nL, nH, nW and nD, and A is an odd count in some queue, which with no
-high bit set means one entry. The gates are as follows.
+Without a queue of two, a queue's low count bit L tells that it is not empty,
+so L stands for ready_q. The gates are as follows.
 
 ========= =========== ================================== ==============================================
 Gate      Cell        Inputs                             Output
 ========= =========== ================================== ==============================================
-1         NAND4xp75   nW0, nW1, nW2, nW3                 P, a write-back in the input register
-2         NAND4xp75   nL0, nL1, nL2, nL3                 A
-3         NAND4xp75   nH0, nH1, nH2, nH3                 some queue holds two or three entries
-4         OAI22x1     nL0, nL1, nL2, nL3                 L0 L1 + L2 L3
-5         AOI22x1     nL0, nL1, nL2, nL3                 (L0 + L1)(L2 + L3)
-6         INVx1       nD                                 D, a load in the load register
-7         AOI22x1     gates 1, 6, 1, 2                   not (P D + P A)
-8         NAND2x1     gates 6, 2                         not (D A)
-9         NOR4xp75    gates 3, 4, 5, 5                   the queues hold at most one entry
-10        NAND2x1     gates 7, 8                         two or more of P, D and A
-11        INVx1       gate 9                             the queues hold two or more entries
-12        INVx1       first_try_q QN                     first_try_q
-13 to 16  OAI22x1     gates 10, 11, 12, 12               not write_first, to three loads each
+nS0..3    NAND2x1     L, bp of the bank                  not S, a queue of one that a read holds
+p1        NAND4xp75   nH0 to nH3                         a queue of two or three
+p2        OAI22x1     nS0 to nS3                         S0 S1 + S2 S3
+p3        AOI22x1     nS0 to nS3                         (S0 + S1)(S2 + S3)
+C1        NAND4xp75   nS0 to nS3                         some queue of one stays
+ne0..3    AOI22x1     W, L, W, bp of the bank            not (the write-back of that bank stays)
+E         NAND4xp75   ne0 to ne3                         the write-back in the input register stays
+nt1       OAI22x1     D, Nn, C1, E                       not ((D + Nn)(C1 + E))
+nt3       NAND2x1     C1, E                              not (C1 E)
+maj       NAND2x1     nt1, nt3                           two or more of C1, E, and D or Nn
+low0      NOR4xp75    p1, p2, p3, maj                    not busy without Wn
+B0        INVx1       low0                               busy without Wn
+nB1       NOR4xp75    C1, E, D, Nn                       nothing stays without Wn
+ftn       INVx1       ftD                                not (decode and out of reset)
+X1        NOR2x1      ftn, nB1                           decode, and one or more without Wn
+nwf       AOI22x1     ftD, B0, Wn, X1                    not write_first_q next state
+wfD       INVx1       nwf                                write_first_q next state
+wf        SDFHx1      wfD                                QN is not write_first_q
 ========= =========== ================================== ==============================================
 
-The change is 16 gates in five slice groups near the arbiter in the north
-band, one for each OAI22. The mapping was checked against the RTL term over
-all 16,384 input combinations.
+The write-back accepted at edge 1 (Wn) comes from the pins late in the cycle,
+so it joins in the last two gates.
 
-The term lies on the bank grant, which closes in one cycle at the macro
-address pins (section 4.3). Its timing was estimated with OpenSTA on the
-routed A0 slice netlist and its extraction at SS with the sign-off derates,
-the new cells inserted into the netlist without placement and 5 fF on each
-new net for about 25 um of wire. The figures are as follows.
+The QN of the spare flop takes over the 12 functional loads of first_try_q
+(the AO21 and AO32 cells of read_blocked and write_grant in the four banks),
+and keeps the scan input of the next flop of its chain that it already
+drives. first_try_q keeps only its own scan load. The cells are 6 NAND2, 6
+AOI22, 2 OAI22, 3 NAND4, 2 NOR4, 1 NOR2, 3 INV and the flop, from the six
+slice groups nearest first_try_q, all within 21 um of it. make a1-check-maps
+compares the gates with the RTL term over every legal input (245,760 of
+2\ :sup:`20` vectors), and fails on a map with one input changed.
 
-=============================================== ==================================== ============
-Form                                            Worst path                           Slack (ps)
-=============================================== ==================================== ============
-A0, routed                                      first_try_q to bank 1 address        +207.3
-term above, from the registers                  count_q[6] to bank 1 address         -72.3
-term registered in a spare flop from the        count_q[7] next state to the new     -136.1
-registers' next-state nets (15 gates)           flop, grant path +124.7
-=============================================== ==================================== ============
+The timing was estimated with OpenSTA (make a1-estimate-slice) on the routed
+A0 slice netlist and its extraction at SS, with the derates of section 2.4
+and propagated clocks. The spare cells are those that the map chooses, and
+every net that the change touches gets a wire on a spanning tree of its pins
+at 1.3 times the Manhattan length with the platform's signal RC. The figures
+are as follows.
 
-Each spare gate costs 60 to 70 ps at SS, and the term needs three levels
-ahead of the last gate. The plan's term over the queues alone needs the same
-three levels on its count path, so its figure is about the same. Change 1
-therefore does not yet close timing on the A0 database, and a faster mapping
-or a relief of the count or grant paths is still to be found before its ECO.
-These figures are estimates on the typical-only SRAM view.
+=============================================== ============================ ============
+Path                                            A0                           A1
+=============================================== ============================ ============
+first-try flop to the bank macro pins           +177.9 (first_try_q)         +168.3
+D of the new flop                                                            +89.9
+all paths to the macro address and enable pins  +140.6                       +133.0
+entry clock-gate enables                        +139.6                       +119.0
+count registers                                 +124.0                       +121.9
+write-back input register (wb_push_q)           +83.2                        +37.5
+=============================================== ============================ ============
+
+Slacks are in ps, and neither run has a failing setup path. The tightest
+path that the change loads runs from the write-back pins through the shared
+write-back term to wb_push_q[3], because Wn is tapped there and runs about
+110 um to the arbiter. For comparison, the count from the registers after
+edge 1 (the unregistered rule, 14 gates in four levels ahead of the grant)
+gives -173.3 ps from wb_push_q[1] to the bank 0 address on the same
+database, and the same form was estimated at -72.3 ps with 5 fF on each new
+net on an earlier database. An exact count registered at the decode edge,
+which takes away every write of that edge, would need about 34 gates, over
+the limit of 25. The figures are estimates on the typical-only SRAM view, and
+the A1 sign-off times the new flop's paths and the loaded paths above on the
+routed ECO.
 
 10.3 LDS conflict flag
 ----------------------
@@ -1063,20 +1119,23 @@ These figures are estimates on the typical-only SRAM view.
 The flag is one flop in the register port (conflict_flag_q), in the clk
 domain and reset by the core reset like the counters. The crossbar drives the
 set term lane_conflict, which is high when the oldest request may use the LDS
-(head_access) and an open lane's bank holds a pending LDS-direct read. The
-flop takes it in its own cycle, and a set wins over a clear in the same cycle,
-so no conflict is lost. A write to STATUS with wdata bit 0 set clears it. A
-read returns it in bit 0 of read_value, which the access loads into
-core_read_data_q, so it crosses to reg_clk with the read data as a qualified
-bus (section 5.5). No synchronizer and no new crossing are added. The
-register-port reset leaves the flop alone, because it is in the clk domain.
+(head_access) and an open lane's bank holds a pending LDS-direct read, so no
+set is made without a vector-memory request. The flop takes it in its own
+cycle, and a set wins over a clear in the same cycle, so no conflict is lost.
+A write to STATUS with wdata bit 0 set clears it. A read returns it in bit 0
+of read_value, which the access loads into core_read_data_q, so it crosses to
+reg_clk with the read data as a qualified bus (section 5.5). No synchronizer
+and no new crossing are added. The register-port reset leaves the flop alone,
+because it is in the clk domain.
 
 The set term of the RTL is an OR over lanes. In the synthesized A0 top no net
 carries a lane's lost bank, but the per-bank terms exist, so the ECO builds the
 same function per bank: the OR over the 16 banks of read_any (an LDS-direct
 read pending at the bank) and the bank's lane access (an open lane at the bank
 while head_access is high). The two forms are equal because a lane waits for
-an LDS-direct read exactly when its bank has one pending.
+an LDS-direct read exactly when its bank has one pending. Every lane access
+holds head_access, so the ECO takes the OR over the banks first and joins
+head_access once, which the two banks with only a lane_any term need.
 
 10.4 Conflict flag in spare cells
 ---------------------------------
@@ -1091,36 +1150,49 @@ Term                                 Nets     Where
 ==================================== ======== ===============================================
 read_any of banks 0 to 15            16       the LDS-direct part of each bank's chip enable
 lane access of 14 banks              14       an open lane at the bank and head_access
-lane_any of banks 3 and 12           2        an open lane at the bank, ANDed here
+lane_any of banks 3 and 12           2        an open lane at the bank
 head_access                          1        the oldest request may use the LDS
 access & write_q                     1        the register port's write strobe
 u_reg_port.address_q[0] to [7]       8 QN     register address
 u_reg_port.write_data_q[0]           1 QN     write data bit 0
-core reset                           1        the synchronized rst_n of the register port
+core reset                           1        QN of u_core_reset.reset_stage2_q, high in reset
 read_value bit 0                     1        the D net of core_read_data_q[0]
 ==================================== ======== ===============================================
 
-The gates are as follows, grouped by function.
+A top group holds SDFHx1, NAND2x1, NOR2x1, NOR4xp75, AOI22x1, INVx1 and
+TIELOx1, as the layout settings now place them, with the NOR4 added to the
+groups of section 9. The gates are as follows, grouped by where they stand.
 
-================================ ======================================= =======
-Function                         Cells                                   Gates
-================================ ======================================= =======
-set term, 16 banks               8 AOI22, 1 INV, 6 NAND2, 2 NOR2         17
-address 0x20, data bit 0, strobe 2 INV, 6 NAND2, 3 NOR2                  11
-flag next state and core reset   3 NOR2, 1 INV, and the spare SDFH       4
-read of bit 0                    2 NOR2, 1 INV                           3
-total                                                                    35
-================================ ======================================= =======
+==================================== ========================================== =======
+Function                             Cells                                      Gates
+==================================== ========================================== =======
+set term, 16 banks                   8 AOI22, 4 NAND2, 1 NOR4, 1 INV            14
+flag next state, set over clear,     1 AOI22, 2 NOR2, and the spare SDFH        3
+core reset over both
+address 0x20, data bit 0, strobe     4 NAND2, 1 NOR4, 2 INV, 1 NOR2, 1 NAND2    9
+read of bit 0                        1 AOI22, 1 INV                             2
+repeaters of clear and flag          2 INV                                      2
+total                                10 AOI22, 9 NAND2, 2 NOR4, 3 NOR2, 6 INV   30
+==================================== ========================================== =======
 
-The change is 35 gates and one flop, against about 10 in the plan. The OR
-over 16 banks and the full decode of address 0x20 with two-input cells make
-up most of it, because a top group holds no four-input gate (finding R11
-gave about 30). The set term's gates stand beside the LDS row, where the
-read_any and lane access nets end, and the decode and read gates at the
-register port's west end. The mapping was checked against the RTL over
-200,000 random input vectors. The set path starts at head_access, which
-already ends late in the cycle on lane_ready, and adds five gate levels and
-the wire to the flag flop. Its timing is not estimated yet.
+The change is 30 gates and one flop, against about 10 in the plan. The OR
+over 16 banks and the full decode of address 0x20 make up most of it, and a
+shorter decode would alias other addresses onto STATUS. The NOR4 of the top
+groups takes the last stage of both, which saves three gates against
+two-input cells (finding R11 gave about 30, the review of the A1 plan 35).
+
+The set term, the next state and the flop stand beside the crossbar, in the
+nine groups nearest its centre (within about 40 um), so that the set path
+from head_access, which already ends late on lane_ready, stays short. The
+decode, clear and read gates stand in the five groups nearest the register
+port at the west edge. The clear term runs east and the flag west, about
+350 um each, on the upper layers, and each is repeated once midway by an
+inverter from the group there, whose inversion the logic absorbs. The flag
+takes 16 of the top's groups. make a1-check-maps compares the gates with the
+RTL term over 200,000 random vectors of random density, and fails on a map
+with one input changed. The routed top in hand predates the NOR4 in its
+groups, so the map is not yet placed on it, and the set path's timing is not
+estimated.
 
 10.5 Sources and checks
 -----------------------
@@ -1131,9 +1203,10 @@ that does not apply exactly fails the target. The A1 design files
 designs/vrf_slice_a1.json and designs/vrf_top_a1.json name that copy and add
 +a1 to every bench run, and pass sign-off's design check. make a1-bench runs
 the testbench on the A1 copy. The reference model follows A1 with the option
---stepping a1 (section 11.1). Synthesized from scratch, the A1 slice has
-26,063 cells and the A1 top 12,405 cells with 2,137 flops, against 12,305 and
-2,136 for A0 (make synth-top), which shows only that both patches synthesize.
+--stepping a1 (section 11.1). The spare-cell maps are eco/a1/bank_priority.map
+and eco/a1/conflict_flag.map. Synthesized from scratch, the A1 slice has
+26,097 cells and 10,941 flops, against 26,132 and 10,941 for A0, which shows
+only that the patch synthesizes.
 
 The A0 runs of the testbench, without +a1, give the following on the A1
 sources. The failing runs fail on expectations that A1 changes.
@@ -1141,7 +1214,8 @@ sources. The failing runs fail on expectations that A1 changes.
 ============================= ============ ==================================================================
 Run                           Result       Cause
 ============================= ============ ==================================================================
-workload                      pass         4,010 cycles
+workload                      pass         4,007 cycles at every seed
+workload_loaded               pass         4,007 to 4,013 cycles
 random, seeds 1 and 2         fail         a STATUS read expects bit 0 clear, and LDS conflicts have set it
 core_reset, reg_reset         pass
 bank                          fail         REPLAY0 after the case "write-back from edge 1" reads 9 against
@@ -1154,9 +1228,9 @@ lds, queue                    pass
 
 Each failing run stops at its first error. With +a1, as the A1 design files
 run them, every run passes except bank, which stops at the same replay count.
-With that one expectation changed to *n* - 1, the bank run passes on A1 as
-well (a trial edit of a copy of the testbench). The A1 cases of the testbench
-are written separately, from the interface.
+The A1 cases of the testbench are written separately, from the interface.
+Run on a copy of the A1 sources, the A1 runs written so far (priority,
+conflict_flag, flag_reset, and bank with its A1 replay count) pass.
 
 11. Verification
 ================
@@ -1219,17 +1293,17 @@ slices issuing LDS-direct reads at the bus rate and one vector-memory request,
 with the LDS hold. Both run at the smallest size at which requests collide,
 and check ownership, data, order and deadlock. The checks that must pass are
 as follows, each run on four threads. make model runs every check one after
-another in 12 min 25 s.
+another in 12 min 31 s.
 
 ================= ================= ============================================ ============ ======== ======
 Check             Model             Setting                                      States       Time     Result
 ================= ================= ============================================ ============ ======== ======
-pipeline_v0q0     slice pipeline    data watched in quarter 0 of register 0      3,384,892    90 s     pass
-pipeline_v1q3     slice pipeline    data watched in quarter 3 of register 1      2,803,616    73 s     pass
-pipeline_a1_v0q0  slice pipeline    as pipeline_v0q0, with the A1 priority       3,398,668    87 s     pass
-pipeline_a1_v1q3  slice pipeline    as pipeline_v1q3, with the A1 priority       2,816,660    65 s     pass
-lds_direct        LDS arbitration   four slices share a dword, no vector memory  32,353       2 s      pass
-lds_arbiter       LDS arbitration   a store of two lanes                         1,076,658    70 s     pass
+pipeline_v0q0     slice pipeline    data watched in quarter 0 of register 0      3,384,892    91 s     pass
+pipeline_v1q3     slice pipeline    data watched in quarter 3 of register 1      2,803,616    76 s     pass
+pipeline_a1_v0q0  slice pipeline    as pipeline_v0q0, with the A1 priority       3,410,708    89 s     pass
+pipeline_a1_v1q3  slice pipeline    as pipeline_v1q3, with the A1 priority       2,826,760    74 s     pass
+lds_direct        LDS arbitration   four slices share a dword, no vector memory  32,353       1 s      pass
+lds_arbiter       LDS arbitration   a store of two lanes                         1,076,658    75 s     pass
 ================= ================= ============================================ ============ ======== ======
 
 With the rules of this specification the models show that:
@@ -1291,10 +1365,10 @@ quarter accepted at the reading operation's edge 0. It drains into its empty
 queue at edge 1, and with one entry in the buffer the first try at edge 2
 takes the bank ahead of it, so only the queue bypass gives the read the
 loaded value. It is the load-return case of "VRF and LDS operand block:
-interface, section 10.1". With the threshold raised to 15, so that first
-tries always go first, the A1 model still passes at both watched quarters
-(1,661,860 and 1,299,116 states, run by hand), which is why no variant of
-the threshold fails.
+interface, section 10.1". With the threshold raised to 16, so that first
+tries go first unless a queue holds two entries, the A1 model still passes at
+both watched quarters (4,682,724 and 3,965,960 states, run by hand), which is
+why no variant of the threshold fails.
 
 The models found four faults in the plan. Each became a rule of this
 specification, and its counterexample is a variant above and a case of the
@@ -1320,10 +1394,10 @@ state before the edge. The bypass is compared at the read's grant edge
 against the queue and load register as they were before that edge, and a
 write-back still in the input register is not compared. A load that drains
 at the edge at which a write-back is accepted enters the queue first, because
-the write-back enters one edge later. With the A1 priority the buffer's count
-before the edge is the sum of the queue counts, the input register and the
-load register, as in the RTL. issue_ready is a register, low after a stall
-or hold seen in the previous cycle. The hold is raised while any lane is
+the write-back enters one edge later. With the A1 priority the write buffer
+is counted at the decode edge, with the grants of that edge, and the result
+is kept for the first try, as in the RTL (section 10.1). issue_ready is a
+register, low after a stall or hold seen in the previous cycle. The hold is raised while any lane is
 waiting and the request is 8 or more cycles old. Lanes are served lowest lane
 first in each bank, lanes of one dword are merged, and a store writes the
 data of its highest lane. vmem_ready is high when the request register is
