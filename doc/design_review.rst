@@ -20,8 +20,10 @@ change of stepping A1, get the same review. The findings made since the
 review, by the Murphi models and by the layout and bench runs, are listed
 with the review's own in section 2. Cases S1 to S4 come from a second review
 of the plan, made by reading it against the requirements. Each was turned
-into a directed bench case or a sign-off item and run on the design. Case T2
-comes from the review of the A1 plan, which found it in A0.
+into a directed bench case or a sign-off item and run on the design. Cases T1
+to T8 come from the review of the A1 plan, which found T2 in A0. The A1 runs
+named with them (priority, conflict_flag, flag_reset, and bank with its A1
+replay count) are written from the interface and run with +a1.
 
 2. Findings
 ===========
@@ -162,11 +164,9 @@ current RTL unless the entry says otherwise.
        gates than 10. A1 change 1 adds the queue occupancy to the one-cycle
        grant path.
      - minor
-     - Slice spare groups include four-input gates and AOI22s, and top
-       groups an AOI22 beside two-input gates. The occupancy term starts at
-       the queues' count registers, so it adds one gate level to the grant
-       path.
-     - Not yet run. The ECO scripts and A1 sign-off follow A0.
+     - Both counts were low, and the occupancy term adds more than one level
+       to the grant path. Replaced by the fixes of T7 and T8.
+     - See T7 and T8.
    * - F1
      - Slice pipeline model: a load drains into a queue with one free entry,
        and the write-back that arrives next in that bank is lost.
@@ -332,6 +332,105 @@ current RTL unless the entry says otherwise.
        drain edge, and fails on the 15-edge cases with the bound set to 14.
        Murphi pipeline_v0q0 and pipeline_v1q3 pass with a limit of 15, and
        pipeline_load_wait14 (a limit of 14) fails as it must.
+   * - T1
+     - A1 as planned let first tries go ahead of a waiting write while the
+       four queues held fewer than two entries. At full issue rate with
+       loads, a write that a first try holds back keeps its queue busy for
+       three more cycles, a load that waits for an empty queue drains at
+       edge 6 instead of edge 3 and raises issue_stall, and the throughput
+       run with loads gave 4,015 cycles against 4,010 (slice 0 stalled 66
+       cycles against 3 in A0).
+     - high
+     - The whole write buffer counts: the input register, the queues, the
+       load register, and the write-back and load accepted at edge 1
+       (specification, section 10.1, interface, section 10.1). A load that
+       waits always makes the write go first beside a queued write.
+     - Bench run workload_loaded with +a1: 4,007 to 4,013 cycles at seeds 1
+       to 39, as the whole-buffer count after edge 1, where the plan's rule
+       gives up to 4,016 (30 of 39 seeds over 4,010). Run workload: 4,007 at
+       every seed. A1 run priority, cases "X issued, s = -4, d = 1, two
+       entries" and "0 to 2, a write-back accepted and a load taken at edge
+       1", pass on the A1 sources.
+   * - T3
+     - The slice pipeline model queued a write-back at its acceptance, while
+       the planned A1 term read count_q alone, so the model's grants were not
+       the RTL's: random seed 6, slice 1, a write-back waits in the input
+       register at edge 1858, the RTL lets three first tries take bank 0 and
+       the model writes first, and the replay lasts 2 cycles instead of 3.
+     - medium
+     - The count holds the input register. The model holds each write-back
+       in the input register for one edge and counts the buffer at the
+       decode edge with that edge's grants, as the RTL does.
+     - Murphi pipeline_a1_v0q0 and pipeline_a1_v1q3 pass, and
+       pipeline_a1_load_wait14 and pipeline_a1_no_bypass fail as they must.
+   * - T4
+     - A1's replay counts were not specified, and bench run bank fails on
+       A1 at its case "replay count: 1 to 3 VGPR sources, write-back from
+       edge 1": register 08 reads 9 against 18, because each operation
+       replays in *n* - 1 cycles.
+     - medium
+     - The interface (section 10.1) gives the busy rule, the edge at which it
+       is judged, the replay cycles of an operation of *n* VGPR sources in
+       each case, and sequences on both sides of the rule. The reference
+       model does not predict the counters, in either stepping.
+     - A1 run bank with the A1 replay count, and run priority (the three
+       threshold sequences, and entries, loads and replays meeting at edge 1
+       on each side of two entries), pass on the A1 sources. Cases still to
+       add to run priority: a queue of two that writes one entry at edge 1,
+       and a load dropped at edge 1 beside one other entry, both with *n*
+       replay cycles.
+   * - T5
+     - The planned set term, an OR over 16 banks of an LDS-direct read and a
+       lane wanting the bank, reads the open lanes of the request buffer,
+       which copy vmem_lane_en while no request is held, and an address
+       entry that is X after power-up. Run lds, which sends no vector-memory
+       request, would set the flag first at edge 1037.
+     - medium
+     - The set term holds head_access: the oldest request may use the LDS.
+       The ECO takes the OR over the banks and joins head_access once. The
+       interface states that no set is made while no request is held.
+     - A1 run conflict_flag (lanes in other banks, disabled lanes in the
+       bank, lanes that wait for each other, and a store behind a load taken
+       at edges 0 to 3) passes on the A1 sources. make a1-refcheck.
+   * - T6
+     - The flag's outcome was not stated for a set and a clear at one edge,
+       nor its latency, the lanes that count, a lane on the LDS-direct read's
+       own dword, or a request that may not yet use the LDS.
+     - medium
+     - The interface (section 10.2) states the set edge, that a set at the
+       access edge of a clearing write leaves the flag set, which sets a
+       read or a clear sees, which lanes count (the own dword included), and
+       what each reset does. The RTL takes the set over the clear and the
+       core reset over both.
+     - A1 run conflict_flag (the set table for *t* = -2 to 3, sets swept over
+       the access edge of a read, of a clearing write and of a clearing write
+       with two sets) and run flag_reset (each reset alone in mid-traffic,
+       accesses in the first cycles after each reset) pass on the A1
+       sources.
+   * - T7
+     - The flag was planned from four-input gates that top groups did not
+       hold, at about 10 gates. Built from the top's cells it takes about 35,
+       with two long nets across the top and no plan for where it stands.
+     - medium
+     - Top groups hold a NOR4. The map is 30 gates and the spare flop: the
+       set term, next state and flop in the nine groups by the crossbar, the
+       decode, clear and read in five groups by the register port, and clear
+       and flag repeated once midway (specification, section 10.4).
+     - make a1-check-maps: the map matches the RTL term on 200,000 random
+       vectors and fails with one input changed. Its placement and timing on
+       a routed top with NOR4 groups are still to run.
+   * - T8
+     - The timing claim of change 1 came from a placed run. On the routed A0
+       slice at SS the term from the registers after edge 1 missed by
+       72.3 ps through first_try_q, and on the present database by 173.3 ps.
+     - low
+     - The count is taken at the decode edge and registered in a spare flop
+       that takes over first_try_q's loads, 23 gates and the flop in six
+       groups beside the arbiter (specification, section 10.2).
+     - make a1-estimate-slice on the routed A0 slice: new flop to the macro
+       pins +168.3 ps (first_try_q +177.9 ps in A0), its input +89.9 ps,
+       the tightest loaded path +37.5 ps, no failing setup path. The A1
+       sign-off times the routed ECO.
 
 3. Checked without a failing case
 =================================
