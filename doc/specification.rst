@@ -1178,8 +1178,8 @@ total                                10 AOI22, 9 NAND2, 2 NOR4, 3 NOR2, 6 INV   
 The change is 30 gates and one flop, against about 10 in the plan. The OR
 over 16 banks and the full decode of address 0x20 make up most of it, and a
 shorter decode would alias other addresses onto STATUS. The NOR4 of the top
-groups takes the last stage of both, which saves three gates against
-two-input cells (finding R11 gave about 30, the review of the A1 plan 35).
+groups takes the last stage of both, and head_access joins the set term
+once, so the count is five below the 35 of a map in two-input cells.
 
 The set term, the next state and the flop stand beside the crossbar, in the
 nine groups nearest its centre (within about 40 um), so that the set path
