@@ -16,6 +16,7 @@ all: bench
 -include flow/handoff.mk
 -include signoff/checks.mk
 -include tests/formal/formal.mk
+-include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Checks of every landing

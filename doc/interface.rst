@@ -398,13 +398,13 @@ Address  Name              Access Contents
 0x14     REPLAY3           RC     the same for slice 3
 0x18     LDSD_WAIT         RC     cycles in which an LDS-direct read waited
 0x1C     VMEM_COUNT        RC     vector-memory requests accepted
-0x20     STATUS            R/W1C  bit 0: conflict flag (reads 0 in A0)
+0x20     STATUS            R/W1C  bit 0: LDS conflict flag (A1, section 10.2)
 ======== ================= ====== ==============================================
 
 A counter increments once for each cycle in which its event occurs, one cycle
 after the event. A slice replays in a cycle when at least one of its reads
 loses its bank. An LDS-direct read waits in a cycle when it is pending and not
-served.
+served. In stepping A0, STATUS reads zero and a write to it has no effect.
 
 9. Scan
 =======
@@ -415,3 +415,173 @@ chain holds flip-flops of one clock domain. The scan cells of the library
 have an inverting output, so a chain may invert the shifted data. The length
 and the inversion of each chain are given in "VRF and LDS operand block:
 integration notes, section 7".
+
+10. Stepping A1
+===============
+
+A1 is a metal-only respin of A0. It changes the bank priority of every slice
+and adds the LDS conflict flag at STATUS bit 0. The ports are the same, and
+everything else in this document holds for both steppings.
+
+10.1 Bank priority
+------------------
+
+In A0 a write that waits at a bank goes ahead of every read on its first try,
+which is the read at edge 2 of its operation (section 5.1). In A1 the first
+tries go ahead of the write unless the slice's write buffer is busy at edge 1
+of the operation, and then the write goes first, as in A0. A read that has
+lost its bank once goes ahead of every write in both steppings, so the reads
+of an operation still end by edge 5.
+
+The write buffer is busy when it holds two or more entries in all after edge
+1, or when one of its four write queues holds two or more entries before edge
+1. A load return that edge 1 drops (section 6.2) still counts after edge 1.
+The write buffer holds one entry for each of the following:
+
+* a write-back in the slice's input register, where a write-back accepted at
+  edge *t* is held until edge *t* + 1,
+* a quarter in one of the four write queues. A write-back enters its queue at
+  edge *t* + 1 unless it is written into its bank at that edge, a load return
+  enters when it leaves the load register (section 6.2), and an entry leaves
+  at the edge at which it is written into its bank,
+* a load return in the load register, from the edge at which the slice
+  accepts it until it moves into its queue or is dropped.
+
+Where a queue holds two entries before edge 1 and writes one of them at edge
+1, the buffer is therefore busy with a single entry after edge 1, and a
+dropped load makes the buffer busy with one other entry. Otherwise the
+buffer is busy exactly when it holds two or more entries after edge 1.
+
+A write waits at edge 2 when a write-back to that bank was accepted at edge 1,
+or when the bank's queue holds an entry after edge 1. A busy write buffer
+always has a waiting write. The replay cycles of an operation of *n* VGPR
+sources (*n* >= 1, section 8.2) are then as follows.
+
+=================================================== ============ ============
+Write buffer at the operation's edge 1              A0           A1
+=================================================== ============ ============
+no write waits at any bank                          *n* - 1      *n* - 1
+a write waits, the buffer is not busy               *n*          *n* - 1
+the buffer is busy                                  *n*          *n*
+=================================================== ============ ============
+
+The ordering rules of section 5.3 hold unchanged in A1, and apply to each
+source read separately. A write-back or load return that section 5.3 makes
+visible to the operation is in the bank, in its queue or in the load register
+when the operation's first try is made. A read that takes the bank ahead of a
+queued entry takes the value of the newest queue entry of that register
+quarter, so the operation sees it in every source. For write-backs accepted at
+edges 1 to 5, two sources of one operation that name the same register may
+see different values, in both steppings. The bound on the load register of
+section 6.2 holds unchanged in A1.
+
+The following sequences reach each side of the threshold. The slice is idle
+with empty queues before them. Operation X has the VGPR sources v10, v11 and
+v12 of wave 0 and is accepted at edge -4. Operation Y has the VGPR sources
+v1, v(1 + *d*) and v22 of wave 0 and is accepted at edge 0. Register A is
+v1 and register B is v(1 + *d*), both of wave 0, each written back whole in
+quarter order, A from edge *s* and B from edge *s* + 4.
+
+========== ====== ====== ============== ====================== ======================
+X issued   *s*    *d*    Entries after  Replay cycles of X     Replay cycles of X
+                         edge 1         and Y, A0              and Y, A1
+========== ====== ====== ============== ====================== ======================
+no         1      1      1              3                      2
+yes        -3     1      1              6                      4
+yes        -4     1      2              6                      5
+========== ====== ====== ============== ====================== ======================
+
+A load return shows the read taking the bank ahead of a queued entry of its
+own register quarter. Operation Y reads v5 of wave 0 in all three sources and
+is accepted at edge 0, and the slice accepts a load return to quarter 2 of
+that register at edge 0, with empty queues and no write-back from edge -1 on.
+The load moves into the queue of bank 3 at edge 1, Y's first try takes bank 3
+at edge 2 ahead of it, and all three sources must return the loaded value in
+quarter 2. Y replays in 3 cycles in A0 and in 2 in A1. At the top, the slice
+accepts a load return at the edge before ``vmem_done`` for it is first high
+(section 6.1).
+
+10.2 LDS conflict flag
+----------------------
+
+STATUS bit 0 is a sticky flag that records an LDS-direct read and a
+vector-memory lane wanting one LDS bank in the same cycle. Bits 31:1 read zero
+and ignore writes.
+
+The flag is set at the edge that ends a cycle in which both of the following
+hold at one LDS bank:
+
+* an LDS-direct read of that bank is pending, which it is from edge 1 of its
+  operation until the edge at which the bank is read for it (edges 2 to 5,
+  section 7.1),
+* an enabled lane of the oldest unfinished vector-memory request names a
+  dword in that bank, the dword of the LDS-direct read included, and has not
+  been served, in a cycle in which the request may use the LDS (section 7.3).
+  A store may use it when no older load is still between its LDS read and its
+  slice's acceptance of the quarter.
+
+No set is made while no vector-memory request is held, whatever
+``vmem_lane_en`` shows.
+
+The lane then waits for the read (section 7.2). Unlike the counters, the flag
+takes no extra cycle. A request accepted at edge *t* into an empty request
+buffer offers its lanes from the cycle after edge *t*. For an operation with
+one LDS-direct source accepted at edge 0, with no other LDS-direct read in
+flight, the bank is read at edge 2, and a vector-memory request of one lane
+in that bank, accepted at edge *t* into an empty request buffer with no load
+outstanding, gives the following.
+
+============ ========================================================
+*t*          Flag
+============ ========================================================
+0 or less    not set (the lane is served at edge *t* + 1)
+1            set at edge 2 (the lane is served at edge 3)
+2 or more    not set (the read is no longer pending)
+============ ========================================================
+
+A lane in another bank never sets the flag, and neither does a lane that
+waits only for other lanes of its own request.
+
+The flag is cleared by a write to STATUS with bit 0 set. A write with bit 0
+clear leaves it as it is. A register access is made at one clk edge, its
+access edge, which lies after the reg_clk edge that samples ``rp_req`` high
+and before ``rp_ack`` rises. A read returns the flag as it was before its
+access edge, and a write returns the value before the write (section 8.1).
+The outcomes are as follows.
+
+=================================================== ==========================
+Case                                                Outcome
+=================================================== ==========================
+set at an edge before the access edge               a read returns 1
+set at the access edge of a clearing write          the flag is 1 after it
+set at an edge after the access edge of a clear     the flag is 1 again
+no set since the access edge of a clear             a read returns 0
+=================================================== ==========================
+
+At the port, a read sees every set made before the reg_clk edge that samples
+its ``rp_req`` high, and no set made after its ``rp_ack`` rises. The same
+bounds hold for the sets that a clearing write removes. A set between those
+two points may or may not be seen.
+
+The flag is held in the clk domain beside the counters. A read loads it into
+the clk domain's read-data register at the access edge, and it reaches
+``rp_rdata`` with the rest of the read data through the acknowledge handshake
+(section 8.1). The flag therefore needs no synchronizer of its own, and
+``rp_rdata`` never shows it changing while ``rp_ack`` is high.
+
+Each reset acts on the flag as follows.
+
+======================= ======================================================
+Reset                   Flag
+======================= ======================================================
+``rst_n`` alone         cleared at the first clk edge after ``rst_n`` falls,
+                        held at 0 while the core domain is in reset, and set
+                        again only by a conflict after the release
+``reg_rst_n`` alone     kept. A clear already passed to the core domain takes
+                        effect without an acknowledge (section 2)
+======================= ======================================================
+
+A clearing write that the core domain repeats after a core reset (section 2)
+is made before any conflict can set the flag again, so after it the flag reads
+0 until a new conflict. No conflict can occur before the first LDS-direct
+operation and the first vector-memory request after the release are accepted.

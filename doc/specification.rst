@@ -1026,27 +1026,300 @@ top         161          2.73%    23.3 um   route-top-14, 24 um lattice
 A0 is signed off first. A1 adds two changes with spare cells only. Every A0
 cell stays in place and no layer below M1 changes. A1 has its own sign-off
 configurations with the same limits and a frozen table, and a comparison of
-the A0 and A1 GDS on every layer below M1 shows no difference.
+the A0 and A1 GDS on every layer below M1 shows no difference. The changes as
+seen at the ports are given in "VRF and LDS operand block: interface, section
+10".
 
-The first change is in each slice's arbiter. A first-try read takes the bank
-from the write queue head while the four queues together hold fewer than two
-entries. The write buffer keeps a 2-bit count (count_q) for each queue in
-registers, and the term is formed from those four counts, without the load
-register, in about 8 gates. It enters the arbiter at its read_blocked and
-write_grant terms, so it starts at flops and adds one gate level to the grant
-path, which has 185 ps of slack in run place-slice-2. It needs fewer than 25
-gates. This change alters the arbiter's priority, so it is reviewed as an
-architecture change before its ECO is made, and the slice pipeline model is
-run with the A1 priority.
+10.1 Bank priority
+------------------
 
-The second change is a sticky flag in the top. It is set when an LDS-direct
-read and a vector-memory lane want one LDS bank in the same cycle, read at
-STATUS bit 0 and cleared by writing 1 there. Its set term is an OR over 16
-banks, built from the AOI22 and four-input gates of the spare groups, with
-one spare flop, about 10 gates in all.
+A first-try read takes its bank ahead of a waiting write unless the slice's
+write buffer is busy at the operation's edge 1. The buffer is busy when a
+write queue holds two or more entries before edge 1, or when two or more
+entries stay after edge 1 in the input register, the queues and the load
+register.
 
-Each change is an RTL patch applied to a copy of the A0 RTL and tested by the
-same testbench, and an ECO script on the A0 routed database.
+The count is made at the decode edge (edge 1) and registered. The write
+buffer forms buffer_busy in the cycle before that edge from the following
+terms, and the arbiter loads decode_valid & buffer_busy into write_first_q
+beside first_try_q. write_first_q replaces first_try_q in read_blocked and
+write_grant and nowhere else. Replays still go ahead of writes, so the reads
+of an operation end by edge 5 as in section 4.3.
+
+================================================ =========================================
+Term                                             Counts
+================================================ =========================================
+count_q[b][1] of any bank                        busy on its own (a queue of two or three)
+ready_q[b] & bank_pending[b]                     a queue of one that a pending read holds
+wb_push_q[b] & (ready_q[b] | bank_pending[b])    a write-back not written from its register
+load_valid_q                                     the load register
+ld_accept                                        a load return accepted at edge 1
+wb_valid & wb_open_q                             a write-back accepted at edge 1
+================================================ =========================================
+
+No first try is made at a decode edge, because the operation before was
+decoded at least four edges earlier. A bank therefore writes at that edge exactly when a
+write waits and no read is pending, and the terms above count the entries
+that stay after it. Two cases count more than stay: a queue of two that
+writes one entry at edge 1, and a load that a write-back in the input
+register drops at edge 1. In both the write goes first, as in A0. A
+registered count leaves the grant path as in A0, where a count from the
+registers after edge 1 puts four spare gates ahead of the grant and misses
+timing (section 10.2).
+
+The plan counted the four queues alone, from the registers after edge 1.
+With the earlier throughput run, which sent one load per slice in 16 cycles,
+that rule gave 4,015 cycles at its listed seed against the limit of 4,010. A
+write that a first try holds back keeps its queue from being empty, so a
+waiting load cannot drain (section 4.5), and its issue_stall costs issue
+cycles. Counting the input register and the load register keeps the write
+first whenever a load waits beside a queued write. The present runs (section
+11.4) give the following for each rule.
+
+=============================================== ============ =================== ===================
+Rule for first tries ahead of writes            workload     workload_loaded     Seeds over 4,010
+=============================================== ============ =================== ===================
+never (A0)                                      4,007        4,007 to 4,013      3 of 39
+four queues below two entries (plan)            4,007        4,007 to 4,016      30 of 39
+whole buffer below two after edge 1             4,007        4,007 to 4,013      3 of 39
+A1, registered at the decode edge               4,007        4,007 to 4,013      3 of 39
+=============================================== ============ =================== ===================
+
+Run workload sends no load, so every rule gives 4,007 cycles at all 39 seeds.
+In run workload_loaded the plan's rule loses up to 9 cycles. The registered
+count gives the same figure as the whole-buffer count after edge 1 at every
+seed (4,013 at seeds 9, 17 and 21), and A0 gives 4,013 at seeds 9 and 17 and
+4,012 at seed 2.
+
+The ordering rules hold because of the bypass of section 4.6. A write-back
+accepted at or before an operation's edge 0 is in its queue or in its bank
+after edge 1. A load accepted by then that the operation must see is in the
+load register or in its queue. A first try that takes the bank ahead of a
+queued entry of its own register quarter takes the newest such entry, which
+stays in place for the next cycle because the bank did not write. The slice
+pipeline model without the queue bypass finds exactly this case (check
+pipeline_a1_no_bypass, section 11.2). A load return accepted at the reading
+operation's edge 0 drains into its empty queue at edge 1, and the first try
+at edge 2 takes the bank ahead of it with one entry in the buffer.
+
+The queue depth of section 4.5 still holds. First tries go ahead of a write
+only while the buffer is not busy. The write they hold back takes its bank at
+edge 5 of that operation, which is edge 1 of the next and is used by no read
+of either, so every bank still writes one entry for every four cycles of
+issue. The slice pipeline model with the A1 count loses no write-back, keeps
+every read in order and frees the load register by edge *t* + 15 at both
+watched quarters, and one edge less fails as in A0, so the priority does not
+change the load bound.
+
+10.2 Bank priority in spare cells
+---------------------------------
+
+The registered count takes 23 gates and one spare flop in the slice. Its
+taps on the routed A0 slice are as follows. The SDFH output is its QN pin, so
+a flop tap is the complement of the register bit. Where the buffers after a
+flop carry the bit in both senses, the tap takes the copy with the most
+setup slack, because every tap loads the bank grant cone.
+
+=========================================== ======== ====================================================
+Term                                        Nets     Tap
+=========================================== ======== ====================================================
+count_q[b][1], inverted (nH)                4        QN, or an inverted copy with more slack
+count_q[b][0] (L)                           4        the inverter after QN
+wb_push_q[b] (W)                            4        a true copy in the buffers after QN
+bank_pending[b] (bp)                        4        the A1 input of bank b's write-grant AO32
+load_valid_q (D)                            1        the inverter after QN
+ld_accept (Nn)                              1        enable of the load register's clock gate
+wb_valid & wb_open_q & rst_n (Wn)           1        the term that every wb_push_q next state shares
+first_try_q next state (ftD)                1        D of first_try_q, which holds the reset
+=========================================== ======== ====================================================
+
+Without a queue of two, a queue's low count bit L tells that it is not empty,
+so L stands for ready_q. The gates are as follows.
+
+========= =========== ================================== ==============================================
+Gate      Cell        Inputs                             Output
+========= =========== ================================== ==============================================
+nS0..3    NAND2x1     L, bp of the bank                  not S, a queue of one that a read holds
+p1        NAND4xp75   nH0 to nH3                         a queue of two or three
+p2        OAI22x1     nS0 to nS3                         S0 S1 + S2 S3
+p3        AOI22x1     nS0 to nS3                         (S0 + S1)(S2 + S3)
+C1        NAND4xp75   nS0 to nS3                         some queue of one stays
+ne0..3    AOI22x1     W, L, W, bp of the bank            not (the write-back of that bank stays)
+E         NAND4xp75   ne0 to ne3                         the write-back in the input register stays
+nt1       OAI22x1     D, Nn, C1, E                       not ((D + Nn)(C1 + E))
+nt3       NAND2x1     C1, E                              not (C1 E)
+maj       NAND2x1     nt1, nt3                           two or more of C1, E, and D or Nn
+low0      NOR4xp75    p1, p2, p3, maj                    not busy without Wn
+B0        INVx1       low0                               busy without Wn
+nB1       NOR4xp75    C1, E, D, Nn                       nothing stays without Wn
+ftn       INVx1       ftD                                not (decode and out of reset)
+X1        NOR2x1      ftn, nB1                           decode, and one or more without Wn
+nwf       AOI22x1     ftD, B0, Wn, X1                    not write_first_q next state
+wfD       INVx1       nwf                                write_first_q next state
+wf        SDFHx1      wfD                                QN is not write_first_q
+========= =========== ================================== ==============================================
+
+The write-back accepted at edge 1 (Wn) comes from the pins late in the cycle,
+so it joins in the last two gates.
+
+The QN of the spare flop takes over the 12 functional loads of first_try_q
+(the AO21 and AO32 cells of read_blocked and write_grant in the four banks),
+and keeps the scan input of the next flop of its chain that it already
+drives. first_try_q keeps only its own scan load. The cells are 6 NAND2, 6
+AOI22, 2 OAI22, 3 NAND4, 2 NOR4, 1 NOR2, 3 INV and the flop, from the six
+slice groups nearest first_try_q, all within 21 um of it. make a1-check-maps
+compares the gates with the RTL term over every legal input (245,760 of
+2\ :sup:`20` vectors), and fails on a map with one input changed.
+
+The timing was estimated with OpenSTA (make a1-estimate-slice) on the routed
+A0 slice netlist and its extraction at SS, with the derates of section 2.4
+and propagated clocks. The spare cells are those that the map chooses, and
+every net that the change touches gets a wire on a spanning tree of its pins
+at 1.3 times the Manhattan length with the platform's signal RC. The figures
+are as follows.
+
+=============================================== ============================ ============
+Path                                            A0                           A1
+=============================================== ============================ ============
+first-try flop to the bank macro pins           +177.9 (first_try_q)         +168.3
+D of the new flop                                                            +89.9
+all paths to the macro address and enable pins  +140.6                       +133.0
+entry clock-gate enables                        +139.6                       +119.0
+count registers                                 +124.0                       +121.9
+write-back input register (wb_push_q)           +83.2                        +37.5
+=============================================== ============================ ============
+
+Slacks are in ps, and neither run has a failing setup path. The tightest
+path that the change loads runs from the write-back pins through the shared
+write-back term to wb_push_q[3], because Wn is tapped there and runs about
+110 um to the arbiter. For comparison, the count from the registers after
+edge 1 (the unregistered rule, 14 gates in four levels ahead of the grant)
+gives -173.3 ps from wb_push_q[1] to the bank 0 address on the same
+database, and the same form was estimated at -72.3 ps with 5 fF on each new
+net on an earlier database. An exact count registered at the decode edge,
+which takes away every write of that edge, would need about 34 gates, over
+the limit of 25. The figures are estimates on the typical-only SRAM view, and
+the A1 sign-off times the new flop's paths and the loaded paths above on the
+routed ECO.
+
+10.3 LDS conflict flag
+----------------------
+
+The flag is one flop in the register port (conflict_flag_q), in the clk
+domain and reset by the core reset like the counters. The crossbar drives the
+set term lane_conflict, which is high when the oldest request may use the LDS
+(head_access) and an open lane's bank holds a pending LDS-direct read, so no
+set is made without a vector-memory request. The flop takes it in its own
+cycle, and a set wins over a clear in the same cycle, so no conflict is lost.
+A write to STATUS with wdata bit 0 set clears it. A read returns it in bit 0
+of read_value, which the access loads into core_read_data_q, so it crosses to
+reg_clk with the read data as a qualified bus (section 5.5). No synchronizer
+and no new crossing are added. The register-port reset leaves the flop alone,
+because it is in the clk domain.
+
+The set term of the RTL is an OR over lanes. In the synthesized A0 top no net
+carries a lane's lost bank, but the per-bank terms exist, so the ECO builds the
+same function per bank: the OR over the 16 banks of read_any (an LDS-direct
+read pending at the bank) and the bank's lane access (an open lane at the bank
+while head_access is high). The two forms are equal because a lane waits for
+an LDS-direct read exactly when its bank has one pending. Every lane access
+holds head_access, so the ECO takes the OR over the banks first and joins
+head_access once, which the two banks with only a lane_any term need.
+
+10.4 Conflict flag in spare cells
+---------------------------------
+
+The nets were found by function in the synthesized A0 top (make synth-top),
+by simulating its gates with 16,384 random values on every register and
+input and comparing each net with the RTL term. The routed netlist holds the
+same functions behind its repair buffers. The taps are as follows.
+
+==================================== ======== ===============================================
+Term                                 Nets     Where
+==================================== ======== ===============================================
+read_any of banks 0 to 15            16       the LDS-direct part of each bank's chip enable
+lane access of 14 banks              14       an open lane at the bank and head_access
+lane_any of banks 3 and 12           2        an open lane at the bank
+head_access                          1        the oldest request may use the LDS
+access & write_q                     1        the register port's write strobe
+u_reg_port.address_q[0] to [7]       8 QN     register address
+u_reg_port.write_data_q[0]           1 QN     write data bit 0
+core reset                           1        QN of u_core_reset.reset_stage2_q, high in reset
+read_value bit 0                     1        the D net of core_read_data_q[0]
+==================================== ======== ===============================================
+
+A top group holds SDFHx1, NAND2x1, NOR2x1, NOR4xp75, AOI22x1, INVx1 and
+TIELOx1, as the layout settings now place them, with the NOR4 added to the
+groups of section 9. The gates are as follows, grouped by where they stand.
+
+==================================== ========================================== =======
+Function                             Cells                                      Gates
+==================================== ========================================== =======
+set term, 16 banks                   8 AOI22, 4 NAND2, 1 NOR4, 1 INV            14
+flag next state, set over clear,     1 AOI22, 2 NOR2, and the spare SDFH        3
+core reset over both
+address 0x20, data bit 0, strobe     4 NAND2, 1 NOR4, 2 INV, 1 NOR2, 1 NAND2    9
+read of bit 0                        1 AOI22, 1 INV                             2
+repeaters of clear and flag          2 INV                                      2
+total                                10 AOI22, 9 NAND2, 2 NOR4, 3 NOR2, 6 INV   30
+==================================== ========================================== =======
+
+The change is 30 gates and one flop, against about 10 in the plan. The OR
+over 16 banks and the full decode of address 0x20 make up most of it, and a
+shorter decode would alias other addresses onto STATUS. The NOR4 of the top
+groups takes the last stage of both, and head_access joins the set term
+once, so the count is five below the 35 of a map in two-input cells.
+
+The set term, the next state and the flop stand beside the crossbar, in the
+nine groups nearest its centre (within about 40 um), so that the set path
+from head_access, which already ends late on lane_ready, stays short. The
+decode, clear and read gates stand in the five groups nearest the register
+port at the west edge. The clear term runs east and the flag west, about
+350 um each, on the upper layers, and each is repeated once midway by an
+inverter from the group there, whose inversion the logic absorbs. The flag
+takes 16 of the top's groups. make a1-check-maps compares the gates with the
+RTL term over 200,000 random vectors of random density, and fails on a map
+with one input changed. The routed top in hand predates the NOR4 in its
+groups, so the map is not yet placed on it, and the set path's timing is not
+estimated.
+
+10.5 Sources and checks
+-----------------------
+
+The A1 RTL is made by make a1-rtl, which copies rtl/ and tb/ to build/a1 and
+applies eco/a1/bank_priority.patch and eco/a1/conflict_flag.patch. A patch
+that does not apply exactly fails the target. The A1 design files
+designs/vrf_slice_a1.json and designs/vrf_top_a1.json name that copy and add
++a1 to every bench run, and pass sign-off's design check. make a1-bench runs
+the testbench on the A1 copy. The reference model follows A1 with the option
+--stepping a1 (section 11.1). The spare-cell maps are eco/a1/bank_priority.map
+and eco/a1/conflict_flag.map. Synthesized from scratch, the A1 slice has
+26,097 cells and 10,941 flops, against 26,132 and 10,941 for A0, which shows
+only that the patch synthesizes.
+
+The A0 runs of the testbench, without +a1, give the following on the A1
+sources. The failing runs fail on expectations that A1 changes.
+
+============================= ============ ==================================================================
+Run                           Result       Cause
+============================= ============ ==================================================================
+workload                      pass         4,007 cycles at every seed
+workload_loaded               pass         4,007 to 4,013 cycles
+random, seeds 1 and 2         fail         a STATUS read expects bit 0 clear, and LDS conflicts have set it
+core_reset, reg_reset         pass
+bank                          fail         REPLAY0 after the case "write-back from edge 1" reads 9 against
+                                           18, because each operation replays in *n* - 1 cycles in A1
+vmem                          fail         STATUS reads 1 after the LDS hold case, where the store lane
+                                           met LDS-direct reads
+regport                       fail         a STATUS read expects bit 0 clear
+lds, queue                    pass
+============================= ============ ==================================================================
+
+Each failing run stops at its first error. With +a1, as the A1 design files
+run them, every run passes except bank, which stops at the same replay count.
+The A1 cases of the testbench are written separately, from the interface.
+Run on a copy of the A1 sources, the A1 runs written so far (priority,
+conflict_flag, flag_reset, and bank with its A1 replay count) pass.
 
 11. Verification
 ================
@@ -1088,6 +1361,15 @@ the value is neither the written value nor 0. In the reg_reset run it is the
 first read after a register-port reset, and the value is neither the one
 before the cut write nor the cut write. Each altered copy is rejected.
 
+With --stepping a1 the model also judges STATUS. Bits 31:1 must read zero.
+Bit 0 may read 1 only after an edge at which an LDS-direct read and a lane of
+an outstanding request could have wanted one bank (edges 2 to 5 of the
+operation, from the edge after the request's acceptance to its vmem_done),
+that no core reset removed and no clear removed for certain. A clear counts
+from 9 reg_clk periods before its acknowledge, the longest an access can lie
+ahead of it. make a1-refcheck replays the A1 vmem run and rejects it once a
+STATUS read after the clear is changed to 1, or a read has bit 1 set.
+
 11.2 Murphi models
 ------------------
 
@@ -1100,16 +1382,18 @@ slices issuing LDS-direct reads at the bus rate and one vector-memory request,
 with the LDS hold. Both run at the smallest size at which requests collide,
 and check ownership, data, order and deadlock. The checks that must pass are
 as follows, each run on four threads. make model runs every check one after
-another in 8 min 39 s.
+another in 12 min 31 s.
 
-============== ================= ============================================ ============ ======== ======
-Check          Model             Setting                                      States       Time     Result
-============== ================= ============================================ ============ ======== ======
-pipeline_v0q0  slice pipeline    data watched in quarter 0 of register 0      3,384,892    87 s     pass
-pipeline_v1q3  slice pipeline    data watched in quarter 3 of register 1      2,803,616    77 s     pass
-lds_direct     LDS arbitration   four slices share a dword, no vector memory  32,353       1 s      pass
-lds_arbiter    LDS arbitration   a store of two lanes                         1,076,658    68 s     pass
-============== ================= ============================================ ============ ======== ======
+================= ================= ============================================ ============ ======== ======
+Check             Model             Setting                                      States       Time     Result
+================= ================= ============================================ ============ ======== ======
+pipeline_v0q0     slice pipeline    data watched in quarter 0 of register 0      3,384,892    91 s     pass
+pipeline_v1q3     slice pipeline    data watched in quarter 3 of register 1      2,803,616    76 s     pass
+pipeline_a1_v0q0  slice pipeline    as pipeline_v0q0, with the A1 priority       3,410,708    89 s     pass
+pipeline_a1_v1q3  slice pipeline    as pipeline_v1q3, with the A1 priority       2,826,760    74 s     pass
+lds_direct        LDS arbitration   four slices share a dword, no vector memory  32,353       1 s      pass
+lds_arbiter       LDS arbitration   a store of two lanes                         1,076,658    75 s     pass
+================= ================= ============================================ ============ ======== ======
 
 With the rules of this specification the models show that:
 
@@ -1136,13 +1420,15 @@ pipeline_load_fill      load drains when its queue has room            write-bac
 pipeline_load_order     no cancel of a load by a later write-back      read data out of order
 pipeline_stall_pulse    a single issue_stall pulse                     load register never drains
 pipeline_wb_any_order   write-back quarters in any order               write-back lost
+pipeline_a1_no_bypass   A1 priority, no bypass from queue entries      read data out of order
 lds_no_hold             no LDS hold (case R2 of the design review)     not done within its bound
 pipeline_load_wait14    a load leaves its register by edge *t* + 14    load register never drains
+pipeline_a1_load_wait14 as pipeline_load_wait14, with the A1 priority  load register never drains
 ======================= ============================================== ===================================
 
-The last check holds a load to one edge less than the 15 of section 4.5,
-which the passing checks hold. The figure given before the model held the
-write-back input register was 13 edges.
+The check pipeline_load_wait14 holds a load to one edge less than the 15 of
+section 4.5, which the passing checks hold. The figure given before the model
+held the write-back input register was 13 edges.
 
 In its counterexample, operations that read v0 of wave 0 in all three sources
 are accepted at edges 1, 5, 9, 13 and 17, and every quarter of v0 is written
@@ -1156,6 +1442,22 @@ inputs gives the same edges. Without the input register the model reaches
 edge *t* + 14, so a limit of 13 failed there as well. Run queue of the
 testbench has a case of the same length, with the registers that operations
 read kept apart from those written back (section 4.5).
+
+The A1 priority leaves the bound at *t* + 15. The A1 checks pass with a limit
+of 15, and pipeline_a1_load_wait14 fails as the A0 check does. A first try
+goes ahead of a write only while the whole buffer holds at most one entry,
+and a waiting load is one of them, so a write is never held back while a
+load waits.
+
+The counterexample of pipeline_a1_no_bypass is a load return to the watched
+quarter accepted at the reading operation's edge 0. It drains into its empty
+queue at edge 1, and with one entry in the buffer the first try at edge 2
+takes the bank ahead of it, so only the queue bypass gives the read the
+loaded value. It is the load-return case of "VRF and LDS operand block:
+interface, section 10.1". With the threshold raised to 16, so that first
+tries go first unless a queue holds two entries, the A1 model still passes at
+both watched quarters (4,682,724 and 3,965,960 states, run by hand), which is
+why no variant of the threshold fails.
 
 The models found four faults in the plan. Each became a rule of this
 specification, and its counterexample is a variant above and a case of the
@@ -1181,11 +1483,13 @@ state before the edge. The bypass is compared at the read's grant edge
 against the queue and load register as they were before that edge, and a
 write-back still in the input register is not compared. A load that drains
 at the edge at which a write-back is accepted enters the queue first, because
-the write-back enters one edge later. issue_ready is a register, low after a
-stall or hold seen in the previous cycle. The hold is raised while any lane
-is waiting and the request is 8 or more cycles old. Lanes are served lowest
-lane first in each bank, lanes of one dword are merged, and a store writes
-the data of its highest lane. vmem_ready is high when the request register is
+the write-back enters one edge later. With the A1 priority the write buffer
+is counted at the decode edge, with the grants of that edge, and the result
+is kept for the first try, as in the RTL (section 10.1). issue_ready is a
+register, low after a stall or hold seen in the previous cycle. The hold is raised while any lane is
+waiting and the request is 8 or more cycles old. Lanes are served lowest lane
+first in each bank, lanes of one dword are merged, and a store writes the
+data of its highest lane. vmem_ready is high when the request register is
 empty.
 
 The slice pipeline model leaves out the following:
@@ -1196,7 +1500,7 @@ The slice pipeline model leaves out the following:
   watched quarter of each check,
 * LDS-direct and scalar sources, the crossbar, the timing of the scalar value
   and tag, and replay_event,
-* reset and the A1 change.
+* reset.
 
 The LDS arbitration model leaves out the following:
 

@@ -21,10 +21,13 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 # Checks that must pass
 # ---------------------------------------------------------------------------
 
-MODEL_PASS := pipeline_v0q0 pipeline_v1q3 lds_direct lds_arbiter
+MODEL_PASS := pipeline_v0q0 pipeline_v1q3 lds_direct lds_arbiter \
+              pipeline_a1_v0q0 pipeline_a1_v1q3
 
-pipeline_v0q0_SET := WATCH_REG=0 WATCH_QUARTER=0
-pipeline_v1q3_SET := WATCH_REG=1 WATCH_QUARTER=3
+pipeline_v0q0_SET    := WATCH_REG=0 WATCH_QUARTER=0
+pipeline_v1q3_SET    := WATCH_REG=1 WATCH_QUARTER=3
+pipeline_a1_v0q0_SET := WATCH_REG=0 WATCH_QUARTER=0 A1_PRIORITY=true
+pipeline_a1_v1q3_SET := WATCH_REG=1 WATCH_QUARTER=3 A1_PRIORITY=true
 lds_direct_SET    := VMEM_ENABLE=false SHARED_READS=4
 lds_arbiter_SET   :=
 
@@ -33,7 +36,8 @@ lds_arbiter_SET   :=
 # ---------------------------------------------------------------------------
 
 MODEL_FAIL := pipeline_queue2 pipeline_load_fill pipeline_load_order \
-              pipeline_stall_pulse pipeline_wb_any_order lds_no_hold pipeline_load_wait14
+              pipeline_stall_pulse pipeline_wb_any_order lds_no_hold pipeline_load_wait14 \
+              pipeline_a1_no_bypass pipeline_a1_load_wait14
 
 pipeline_queue2_SET       := QUEUE_DEPTH=2
 pipeline_queue2_MSG       := write-back lost
@@ -47,11 +51,16 @@ pipeline_wb_any_order_SET := WB_ANY_ORDER=true
 pipeline_wb_any_order_MSG := write-back lost
 lds_no_hold_SET           := HOLD_ENABLE=false
 lds_no_hold_MSG           := not done within its bound
+pipeline_a1_no_bypass_SET := A1_PRIORITY=true QUEUE_BYPASS=false
+pipeline_a1_no_bypass_MSG := read data out of order
 
 # A load can leave its register 15 edges after its acceptance, the bound of
 # the interface, and no sooner in the worst case: one edge less must fail.
-pipeline_load_wait14_SET  := WATCH_REG=1 WATCH_QUARTER=3 LOAD_WAIT_LIMIT=14
-pipeline_load_wait14_MSG  := load register never drains
+# The A1 priority leaves the bound as it is.
+pipeline_load_wait14_SET    := WATCH_REG=1 WATCH_QUARTER=3 LOAD_WAIT_LIMIT=14
+pipeline_load_wait14_MSG    := load register never drains
+pipeline_a1_load_wait14_SET := WATCH_REG=1 WATCH_QUARTER=3 LOAD_WAIT_LIMIT=14 A1_PRIORITY=true
+pipeline_a1_load_wait14_MSG := load register never drains
 
 # ---------------------------------------------------------------------------
 # Listed misses

@@ -23,6 +23,9 @@ const
   LOAD_CANCEL       : true;
   STALL_EVERY_CYCLE : true;
   WB_ANY_ORDER      : false;
+  A1_PRIORITY       : false;
+  A1_THRESHOLD      : 2;
+  QUEUE_BYPASS      : true;
 
   -- pick of the watched quarter with data 0
   WATCH_PICK        : WATCH_REG * 4 + WATCH_QUARTER + 1;
@@ -87,6 +90,9 @@ var
   -- a new register may start)
   wb_held       : pick_t;
   wb_follow     : pick_t;
+
+  -- A1: the write buffer was counted below the threshold at the last decode
+  first_low     : boolean;
 
 -- ===========================================================================
 -- Procedures
@@ -200,10 +206,12 @@ function read_value(s : slot_t; b : bank_t) : bit_t;
 var value : bit_t;
 begin
   value := memory;
-  for k : index_t do
-    if k < queue[b].count then
-      if queue[b].entry[k] != 0 then
-        value := queue[b].entry[k] - 1;
+  if QUEUE_BYPASS then
+    for k : index_t do
+      if k < queue[b].count then
+        if queue[b].entry[k] != 0 then
+          value := queue[b].entry[k] - 1;
+        end;
       end;
     end;
   end;
@@ -247,6 +255,7 @@ begin
 
   wb_held := 0;
   wb_follow := 0;
+  first_low := false;
 end;
 
 -- ===========================================================================
@@ -280,6 +289,11 @@ ruleset op : op_t; wb : pick_t; ld : load_t do
     held_bank   : bank_t;
     room        : 0..QUEUE_DEPTH+1;
     lp          : pick_t;
+    occupancy   : 0..BANKS+4;
+    reads_first : boolean;
+    decoding    : boolean;
+    deep        : boolean;
+    first_wait  : boolean;
   begin
 
     -- slot order by age
@@ -323,6 +337,16 @@ ruleset op : op_t; wb : pick_t; ld : load_t do
       drain := !blocked & !cancel & room < LOAD_ROOM;
     end;
 
+    -- A1: the first try at this edge follows the count registered at the
+    -- decode edge before it
+    reads_first := first_low;
+    decoding := false;
+    for s : slot_t do
+      if slot[s].active & slot[s].age = 0 then
+        decoding := true;
+      end;
+    end;
+
     -- bank arbitration, for slots at edges 2 to 5
     for s : slot_t do
       reading[s] := slot[s].active & slot[s].age >= 1 & slot[s].age <= 4;
@@ -349,14 +373,28 @@ ruleset op : op_t; wb : pick_t; ld : load_t do
         end;
       end;
 
+      -- A1: a first try keeps the bank from the write
+      first_wait := false;
+      if reads_first then
+        for s : slot_t do
+          for i : source_t do
+            if reading[s] then
+              if slot[s].status[i][b] = FIRST then
+                first_wait := true;
+              end;
+            end;
+          end;
+        end;
+      end;
+
       -- write queue head, or the held write-back into an empty queue
-      if !granted & queue[b].count > 0 then
+      if !granted & !first_wait & queue[b].count > 0 then
         granted := true;
         pop[b] := true;
         if queue[b].entry[0] != 0 then
           memory := queue[b].entry[0] - 1;
         end;
-      elsif !granted & held_bank_is(b) then
+      elsif !granted & !first_wait & held_bank_is(b) then
         granted := true;
         direct := true;
         if queue_entry(wb_held) != 0 then
@@ -392,6 +430,33 @@ ruleset op : op_t; wb : pick_t; ld : load_t do
         end;
       end;
     end;
+
+    -- A1 count at a decode edge: a queue of two or more entries makes the
+    -- buffer busy, and otherwise every entry that stays after this edge
+    -- counts, with the load register as it was before the edge and the
+    -- write-back and load accepted at it
+    deep := false;
+    occupancy := 0;
+    for b : bank_t do
+      if queue[b].count >= 2 then
+        deep := true;
+      elsif queue[b].count = 1 & !pop[b] then
+        occupancy := occupancy + 1;
+      end;
+    end;
+    if wb_held != 0 & !direct then
+      occupancy := occupancy + 1;
+    end;
+    if load.valid then
+      occupancy := occupancy + 1;
+    end;
+    if wb != 0 then
+      occupancy := occupancy + 1;
+    end;
+    if ld != 0 then
+      occupancy := occupancy + 1;
+    end;
+    first_low := A1_PRIORITY & decoding & !deep & occupancy < A1_THRESHOLD;
 
     -- queue pops
     for b : bank_t do
