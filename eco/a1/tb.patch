@@ -65,7 +65,7 @@
      /*verilator unroll_disable*/
      for (int i = 0; i < 13; i++) begin
        bit [7:0] addr = 8'h24 + 8'(i * 16);
-@@ -2845,6 +2850,815 @@
+@@ -2845,6 +2850,811 @@
    endtask
  
    // =========================================================================
@@ -101,7 +101,7 @@
 +  endtask
 +
 +  // -------------------------------------------------------------------------
-+  // First-try priority below two queued entries
++  // First-try priority below two buffered entries
 +  // -------------------------------------------------------------------------
 +
 +  localparam int UNUSED = 1 << 20;
@@ -109,8 +109,8 @@
 +  // Edges count from the acceptance of operation Y. Operations W and X read
 +  // v14 to v16 and v10 to v12 of wave 0 at edges -8 and -4, so every bank
 +  // serves three reads of each. Up to three registers of wave 0 are written
-+  // back whole from the edges given, and a load into bank 1 can be taken by
-+  // the slice at load_at.
++  // back whole from the edges given, and the slice can take a load return
++  // to one quarter at load_at.
 +  typedef struct {
 +    string name;
 +    bit    w_on;
@@ -119,11 +119,11 @@
 +    int    reg_v [3];
 +    int    y_v [3];
 +    int    load_at;
++    int    load_reg;
++    int    load_quarter;
 +    int    replays_a0;
 +    int    replays_a1;
 +  } priority_case_t;
-+
-+  localparam int PRIORITY_LOAD_REG = 2 * 32 + 3;
 +
 +  int load_latency_a1 [4];
 +
@@ -185,7 +185,7 @@
 +          for (int s = 0; s < 4; s++)
 +            if (slices[s]) push_wb_register(s, reg_index(0, 5'(c.reg_v[k])), edge_n + 1);
 +      if (c.load_at != UNUSED && base + c.load_at - load_latency_a1[load_slice] == edge_n + 1)
-+        mq.push_back(load_req(load_slice, PRIORITY_LOAD_REG, 0, spread_addr(5), 8'hFF));
++        mq.push_back(load_req(load_slice, c.load_reg, c.load_quarter, spread_addr(5), 8'hFF));
 +      @(sampled);
 +      /*verilator unroll_disable*/
 +      for (int s = 0; s < 4; s++) begin
@@ -211,14 +211,14 @@
 +      for (int k = 0; k < 3; k++)
 +        if (c.reg_at[k] != UNUSED) issue(s, read_op(reg_index(0, 5'(c.reg_v[k])), 8'hAB));
 +    end
-+    if (c.load_at != UNUSED) issue(load_slice, read_op(PRIORITY_LOAD_REG, 8'hAC));
++    if (c.load_at != UNUSED) issue(load_slice, read_op(c.load_reg, 8'hAC));
 +    wait_idle();
 +  endtask
 +
 +  // The first three cases are the threshold sequences of stepping A1, with
 +  // the replay cycles of X and Y together. Entries are counted after edge 1
-+  // of Y, and the cases marked "n to m" have n entries after edge 0 and m
-+  // after edge 1.
++  // of Y, and "n to m" marks a case with n entries after edge 0 and m after
++  // edge 1.
 +  task automatic test_priority();
 +    priority_case_t cases [$];
 +    need_a1();
@@ -228,43 +228,39 @@
 +    wait_idle();
 +    measure_load_latency();
 +
-+    cases.push_back('{"X not issued, s = 1, d = 1, no entry", 1'b0, 1'b0,
-+                      '{1, 5, UNUSED}, '{1, 2, 0}, '{1, 2, 22}, UNUSED, 3, 2});
-+    cases.push_back('{"X issued, s = -4, d = 1, one entry", 1'b0, 1'b1,
-+                      '{-4, 0, UNUSED}, '{1, 2, 0}, '{1, 2, 22}, UNUSED, 6, 4});
-+    cases.push_back('{"X issued, s = -5, d = 2, two entries", 1'b0, 1'b1,
-+                      '{-5, -1, UNUSED}, '{1, 3, 0}, '{1, 3, 22}, UNUSED, 6, 5});
-+
-+    // Quarter 0 of B waits in its queue while Y's reads take the bank, so
-+    // every source on B must return B's value in quarter 0.
-+    cases.push_back('{"newest queued value, B = v3 on source 0", 1'b0, 1'b1,
-+                      '{-4, 0, UNUSED}, '{1, 3, 0}, '{3, 1, 22}, UNUSED, 6, 4});
-+    cases.push_back('{"newest queued value, B = v4 on source 2", 1'b0, 1'b1,
-+                      '{-4, 0, UNUSED}, '{1, 4, 0}, '{1, 22, 4}, UNUSED, 6, 4});
-+    cases.push_back('{"newest queued value, B = v4 on every source", 1'b0, 1'b1,
-+                      '{-4, 0, UNUSED}, '{1, 4, 0}, '{4, 4, 4}, UNUSED, 6, 4});
++    cases.push_back('{"X not issued, s = 1, d = 1, one entry", 1'b0, 1'b0,
++                      '{1, 5, UNUSED}, '{1, 2, 0}, '{1, 2, 22}, UNUSED, 0, 0, 3, 2});
++    cases.push_back('{"X issued, s = -3, d = 1, one entry", 1'b0, 1'b1,
++                      '{-3, 1, UNUSED}, '{1, 2, 0}, '{1, 2, 22}, UNUSED, 0, 0, 6, 4});
++    cases.push_back('{"X issued, s = -4, d = 1, two entries", 1'b0, 1'b1,
++                      '{-4, 0, UNUSED}, '{1, 2, 0}, '{1, 2, 22}, UNUSED, 0, 0, 6, 5});
 +
 +    // entries arriving and leaving at edge 1
-+    cases.push_back('{"one entry leaves at edge 1, none arrives, 2 to 1", 1'b0, 1'b1,
-+                      '{-10, -6, -1}, '{20, 26, 29}, '{20, 29, 6}, UNUSED, 6, 4});
-+    cases.push_back('{"one entry arrives and one leaves at edge 1, 1 to 1", 1'b0, 1'b1,
-+                      '{-10, -6, 0}, '{20, 26, 29}, '{20, 29, 6}, UNUSED, 6, 4});
-+    cases.push_back('{"one entry arrives, one leaves and one waits for a replay at edge 1, 2 to 2", 1'b1, 1'b1,
-+                      '{-9, -5, -1}, '{20, 26, 29}, '{20, 29, 6}, UNUSED, 9, 8});
-+
++    cases.push_back('{"1 to 1, one write-back written from the input register at edge 1 and the next accepted", 1'b0, 1'b0,
++                      '{-2, UNUSED, UNUSED}, '{25, 0, 0}, '{20, 25, 6}, UNUSED, 0, 0, 3, 2});
++    cases.push_back('{"2 to 2, one entry written at edge 1 and one write-back accepted", 1'b1, 1'b1,
++                      '{-6, 0, UNUSED}, '{20, 27, 0}, '{20, 27, 6}, UNUSED, 0, 0, 8, 7});
++    cases.push_back('{"2 to 2, a replay of X at edge 1 keeps a write-back from its bank", 1'b1, 1'b1,
++                      '{-10, -6, -1}, '{20, 25, 30}, '{20, 30, 6}, UNUSED, 0, 0, 9, 8});
 +    /*verilator unroll_disable*/
 +    foreach (cases[i]) priority_case(cases[i], 4'hF, 0);
 +
-+    // A load taken at edge 0 moves into the empty queue of bank 1 at edge 1
-+    // beside quarter 0 of B. Taken at edge 1 it is still in the load
-+    // register and not counted. Taken at edge -1 it is written at edge 1.
++    // Load returns, one slice at a time. A load taken at edge 0 into an
++    // empty queue moves into it at edge 1, where Y's first try takes the
++    // bank ahead of it and must return the loaded quarter in every source.
 +    cases.delete();
-+    cases.push_back('{"load moves into its queue at edge 1 beside one entry, 3 to 2", 1'b0, 1'b1,
-+                      '{-4, 0, UNUSED}, '{1, 2, 0}, '{1, 2, 22}, 0, 6, 5});
-+    cases.push_back('{"load in the load register after edge 1, 3 to 1", 1'b0, 1'b1,
-+                      '{-4, 0, UNUSED}, '{1, 2, 0}, '{1, 2, 22}, 1, 6, 4});
-+    cases.push_back('{"load moves at edge 0 and is written at edge 1, 4 to 1", 1'b0, 1'b1,
-+                      '{-4, 0, UNUSED}, '{1, 2, 0}, '{1, 2, 22}, -1, 6, 4});
++    for (int q = 0; q < 4; q++) begin
++      priority_case_t c;
++      c = '{"", 1'b0, 1'b0, '{UNUSED, UNUSED, UNUSED}, '{0, 0, 0}, '{5, 5, 5}, 0, 5, q, 3, 2};
++      c.name = $sformatf("load return to quarter %0d of v5 taken at edge 0, Y reads v5 ahead of it", q);
++      cases.push_back(c);
++    end
++    cases.push_back('{"2 to 1, a write-back written from the input register at edge 1 while a load moves into its queue", 1'b0, 1'b0,
++                      '{-3, UNUSED, UNUSED}, '{20, 0, 0}, '{20, 20, 6}, -1, 2 * 32, 0, 3, 2});
++    cases.push_back('{"1 to 2, a write-back accepted at edge 1 while a load moves into its queue", 1'b0, 1'b0,
++                      '{1, UNUSED, UNUSED}, '{25, 0, 0}, '{20, 25, 6}, 0, 2 * 32, 0, 3, 3});
++    cases.push_back('{"0 to 2, a write-back accepted and a load taken at edge 1", 1'b0, 1'b0,
++                      '{1, UNUSED, UNUSED}, '{25, 0, 0}, '{20, 25, 6}, 1, 2 * 32, 0, 3, 3});
 +    /*verilator unroll_disable*/
 +    for (int s = 0; s < 4; s++)
 +      foreach (cases[i]) priority_case(cases[i], 4'(1 << s), s);
@@ -881,7 +877,7 @@
    // Main sequence
    // =========================================================================
  
-@@ -2890,6 +3704,9 @@
+@@ -2890,6 +3700,9 @@
        "regport":    test_regport();
        "lds":        test_lds();
        "queue":      test_queue();
@@ -891,7 +887,7 @@
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
      wait_idle();
-@@ -2897,7 +3714,7 @@
+@@ -2897,7 +3710,7 @@
      $display("test %s: %0d operations, %0d quarters, %0d write-backs (%0d ignored), %0d requests, %0d register accesses",
               test_name, ops_checked[0] + ops_checked[1] + ops_checked[2] + ops_checked[3], quarters_checked,
               wb_accepted_total, wb_ignored_total, vm_done_total, rp_accesses);
@@ -900,7 +896,7 @@
        fail($sformatf("%0d requests accepted, %0d completed", vm_accept_total, vm_done_total));
      if (quarters_checked == 0) fail("no operand was checked");
      if (errors == 0) $display("BENCH PASS");
-@@ -2910,6 +3727,8 @@
+@@ -2910,6 +3723,8 @@
      void'($value$plusargs("test=%s", name));
      if (name == "lds") watchdog_cycles = 60000;
      if (name == "regport") watchdog_cycles = 150000;
