@@ -37,8 +37,8 @@
 -    // VGPR source then loses once more, so the operation replays in n cycles.
 +    // head of a bank queue at edge 2. In A0 it wins over first tries, every
 +    // VGPR source then loses once more, and the operation replays in n
-+    // cycles. In A1 no entry is queued after edge 1, so the first tries go
-+    // ahead and the operation replays in n - 1 cycles.
++    // cycles. In A1 the write buffer holds only that write-back after edge 1,
++    // so the first tries go ahead and the operation replays in n - 1 cycles.
      $display("CASE replay count: 1 to 3 VGPR sources, write-back from edge 1");
      rp_clear_counters();
      expected = '{0, 0, 0, 0};
@@ -65,7 +65,7 @@
      /*verilator unroll_disable*/
      for (int i = 0; i < 13; i++) begin
        bit [7:0] addr = 8'h24 + 8'(i * 16);
-@@ -2845,6 +2850,811 @@
+@@ -2845,6 +2850,812 @@
    endtask
  
    // =========================================================================
@@ -543,7 +543,8 @@
 +  // A store that waits behind an older load may use the LDS only once the
 +  // load's slice has taken the quarter, at edge T. With an LDS-direct read of
 +  // the store's bank pending in the cycle after edge 1, the flag is set only
-+  // when the store may use the LDS then, that is when T is edge 1 or earlier.
++  // when that cycle is the store's first with the LDS, that is when T is
++  // edge 1.
 +  task automatic flag_store_behind_load();
 +    /*verilator unroll_disable*/
 +    for (int taken = 0; taken <= 3; taken++) begin
@@ -877,7 +878,7 @@
    // Main sequence
    // =========================================================================
  
-@@ -2890,6 +3700,9 @@
+@@ -2890,6 +3701,9 @@
        "regport":    test_regport();
        "lds":        test_lds();
        "queue":      test_queue();
@@ -887,7 +888,7 @@
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
      wait_idle();
-@@ -2897,7 +3710,7 @@
+@@ -2897,7 +3711,7 @@
      $display("test %s: %0d operations, %0d quarters, %0d write-backs (%0d ignored), %0d requests, %0d register accesses",
               test_name, ops_checked[0] + ops_checked[1] + ops_checked[2] + ops_checked[3], quarters_checked,
               wb_accepted_total, wb_ignored_total, vm_done_total, rp_accesses);
@@ -896,7 +897,7 @@
        fail($sformatf("%0d requests accepted, %0d completed", vm_accept_total, vm_done_total));
      if (quarters_checked == 0) fail("no operand was checked");
      if (errors == 0) $display("BENCH PASS");
-@@ -2910,6 +3723,8 @@
+@@ -2910,6 +3724,8 @@
      void'($value$plusargs("test=%s", name));
      if (name == "lds") watchdog_cycles = 60000;
      if (name == "regport") watchdog_cycles = 150000;
