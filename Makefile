@@ -64,8 +64,8 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) layout-final THREADS=$(THREADS) || status=1; \
+	$(MAKE) layout-final vrf_slice-check vrf_top-check THREADS=$(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/vrf_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/vrf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks CHECK_VIEW=signoff THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k own-checks CHECK_VIEW=signoff THREADS=$(THREADS) || status=1; \
 	exit $$status

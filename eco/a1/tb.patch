@@ -3,7 +3,7 @@
 # ===========================================================================
 --- a/tb/vrf_tb.sv
 +++ b/tb/vrf_tb.sv
-@@ -166,6 +166,7 @@
+@@ -171,6 +171,7 @@
    bit  rnd_wb_on = 1'b0;
    bit  gen_queue = 1'b0;
    int  queue_ops_left [4];
@@ -11,7 +11,7 @@
  
    function automatic bit [31:0] rnd();
      rng = rng ^ (rng << 13);
-@@ -980,7 +981,7 @@
+@@ -1055,7 +1056,7 @@
    function automatic bit [1:0] random_kind();
      int pick = rnd_below(100);
      if (pick < 70) return K_VGPR;
@@ -20,7 +20,7 @@
      if (pick < 90) return K_SCALAR;
      return K_NONE;
    endfunction
-@@ -1345,7 +1346,7 @@
+@@ -1421,7 +1422,7 @@
          2: rp_expect_scratch();
          3: rp_expect(A_ID, ID_VALUE);
          4: rp_expect(8'h24 + 8'(4 * rnd_below(55)), '0);
@@ -29,7 +29,7 @@
          6: rp_check_counters();
          default: rp_read(A_REPLAY0 + 8'(4 * rnd_below(4)), value);
        endcase
-@@ -1854,8 +1855,10 @@
+@@ -1971,8 +1972,10 @@
      $display("replay cycles: %0d, %0d, %0d and %0d", expected[0], expected[1], expected[2], expected[3]);
  
      // A whole register written back from edge 1 puts its quarter 0 at the
@@ -42,7 +42,7 @@
      $display("CASE replay count: 1 to 3 VGPR sources, write-back from edge 1");
      rp_clear_counters();
      expected = '{0, 0, 0, 0};
-@@ -1866,7 +1869,7 @@
+@@ -1983,7 +1986,7 @@
          op = make_op(rnd(), 3'(i % 4), K_VGPR, 5'(i), i % 3 > 0 ? K_VGPR : K_SCALAR, 5'(i + 7),
                       i % 3 > 1 ? K_VGPR : K_NONE, 5'(i + 13), 8'(i));
          issue(s, op, edge_n + 1);
@@ -51,7 +51,7 @@
          while (!(last_accept[s] == edge_n && iq[s].size() == 0)) @(sampled);
          push_wb_register(s, reg_index(3, 5'(8 + i)), edge_n + 1);
          cycles(8);
-@@ -2659,9 +2662,11 @@
+@@ -2859,9 +2862,11 @@
      // reads only, unmapped addresses, write-one-to-clear status
      rp_write(A_ID, 32'h0);
      rp_expect(A_ID, ID_VALUE);
@@ -65,7 +65,7 @@
      /*verilator unroll_disable*/
      for (int i = 0; i < 13; i++) begin
        bit [7:0] addr = 8'h24 + 8'(i * 16);
-@@ -2845,6 +2850,812 @@
+@@ -3068,6 +3073,812 @@
    endtask
  
    // =========================================================================
@@ -878,17 +878,17 @@
    // Main sequence
    // =========================================================================
  
-@@ -2890,6 +3701,9 @@
-       "regport":    test_regport();
+@@ -3116,6 +3927,9 @@
        "lds":        test_lds();
        "queue":      test_queue();
+       "replay_carry": test_replay_carry();
 +      "priority":   test_priority();
 +      "conflict_flag": test_conflict_flag();
 +      "flag_reset": test_flag_reset();
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
      wait_idle();
-@@ -2897,7 +3711,7 @@
+@@ -3123,7 +3937,7 @@
      $display("test %s: %0d operations, %0d quarters, %0d write-backs (%0d ignored), %0d requests, %0d register accesses",
               test_name, ops_checked[0] + ops_checked[1] + ops_checked[2] + ops_checked[3], quarters_checked,
               wb_accepted_total, wb_ignored_total, vm_done_total, rp_accesses);
@@ -896,13 +896,12 @@
 +    if (vm_done_total != vm_accept_total && test_name != "core_reset" && test_name != "flag_reset")
        fail($sformatf("%0d requests accepted, %0d completed", vm_accept_total, vm_done_total));
      if (quarters_checked == 0) fail("no operand was checked");
-     if (errors == 0) $display("BENCH PASS");
-@@ -2910,6 +3724,8 @@
+     $display("load register: %0d loads judged, longest wait %0d edges (bound %0d), %0d not judged beside the LDS hold",
+@@ -3138,6 +3952,7 @@
      void'($value$plusargs("test=%s", name));
      if (name == "lds") watchdog_cycles = 60000;
      if (name == "regport") watchdog_cycles = 150000;
 +    if (name == "priority" || name == "conflict_flag" || name == "flag_reset") watchdog_cycles = 100000;
-+
-     void'($value$plusargs("watchdog=%d", watchdog_cycles));
-     repeat (watchdog_cycles) @(posedge clk);
-     $display("BENCH FAIL: watchdog after %0d cycles in test %s", watchdog_cycles, test_name);
+     if (name == "workload" || name == "workload_loaded") begin
+       void'($value$plusargs("seeds=%d", wl_seeds));
+       watchdog_cycles = 10000 + 4500 * wl_seeds;
