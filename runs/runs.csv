@@ -63,3 +63,6 @@ groute-slice-write,2026-12-20,e6ea549,vrf_slice,9_groute,37.0,0.0,5.1,1802,,,,tr
 route-slice-4,2026-12-20,b33a4bf,vrf_slice,12_finish,61.7,0.0,5.1,22,0,,,global route keeps 15% of M3 to M6 and 25% of M2; setup +37.6 ps and hold +5.4 ps at FF at global route; 0 router violations; seeds 2 and 3 gave 190 and 25
 mutants-top-rerun,2026-12-20,a36e95b,vrf_top,mutants,,,,,,,,--only mutants -j 4 (403 s) with the bank case of 6a7eb3e: 30 of 30 and 19 of 20 caught; vmem_port store term proved equivalent by sign-off; survivor replay counter 0 carry (fails the replay_carry run outside the lists)
 mutants-slice-rerun,2026-12-20,a36e95b,vrf_slice,mutants,,,,,,,,--only mutants -j 4 (98 s): 28 of 30 and 20 of 20; survivors entry clock and bypass bit proved equal at the ports (make mutant-proofs)
+signoff-release-1-slice,2026-12-20,048b809,vrf_slice,signoff,90.2,,5.2,22,0,6857.5,36763,make signoff from a fresh clone with an empty build folder, --record: SIGNOFF PASS; IR 0.27%; power 103.6 mW; mutants 28 of 30 and 20 of 20; coverage 100% and 100%
+signoff-release-1-top,2026-12-20,048b809,vrf_top,signoff,15.2,,8.7,36,0,4131.8,34601,same run: SIGNOFF OPEN, 28 passed, ir open: VDD 42.9% at a port buffer in the band under the slices (one whole VSS M8 strap there), VSS 3.28% at u_slice2; power 517.3 mW; mutants 30 of 30 and 19 of 20
+own-checks-release-1,2026-12-20,048b809,vrf_top,own checks,11.4,0.0,5.1,,,,181653,same build: scan shift 8 and 36 chains, reset clean, flat timing pass (hold +5.1 ps FF), targets 8 of 9 (placed instances), grid-drop 1.22% VDD and 1.06% VSS

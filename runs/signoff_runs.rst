@@ -6,7 +6,57 @@
 Whole sign-off runs
 =========================
 
-1. Slice, run signoff-slice-3
+1. Release run signoff-release-1
+================================
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
+commit ``048b809`` with ``build/`` linked to an empty folder. It built both
+levels to GDS and views (layouts route-slice-4 and the top on its views),
+ran the whole sign-off of the slice and then of the top, and the own checks.
+It took 2 h 6 min at ``-j 6``: 9 minutes of layout, 29 of the slice's
+sign-off and 88 of the top's, most of that DRC over 370 windows and the IR
+analysis.
+
+.. code-block:: text
+
+   SIGNOFF PASS vrf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   OPEN  ir           0 of 2 items passed, 5423 s
+           fail drop/VDD: 42.935 % (at most 1.5), 301 mV at output24876 (91.935, 2.43)
+           fail drop/VSS: 3.28 % (at most 1.5), 23 mV at u_slice2 (462.258, 71.793)
+   SIGNOFF OPEN vrf_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ======================== ========================
+Figure                           vrf_slice                vrf_top
+================================ ======================== ========================
+Setup at SS                      +90.2 ps                 +15.2 ps
+Hold (worst corner)              +5.2 ps (FF)             +8.7 ps
+Power                            103.6 mW                 517.3 mW
+Static IR drop                   0.27%                    open (see below)
+Mutants, all and control         28 of 30, 20 of 20       30 of 30, 19 of 20
+Coverage, lines and branches     100%, 100%               100%, 98.6%
+Placed cells                     36,763                   34,601
+Router violations, judged DRC    0, 0                     0, 0
+================================ ======================== ========================
+
+The own checks passed but for the placed-instance target: scan shift
+through 8 and 36 chains, four-state reset with no unknown control output,
+flat timing (setup +11.4 ps at SS, hold +9.0 ps at SS and +5.1 ps at FF,
+port registers within 22.3 ps of the top's mean), targets 8 of 9
+(placed instances 181,653), and grid-drop 1.22% on VDD and 1.06% on VSS.
+The targets check first stopped on the missing layout-check reports, which
+``make signoff`` did not build, and grid-drop did not run after it; both
+were run on the same build folder afterwards, and ``make signoff`` now
+builds the reports and runs every own check.
+
+The top's VDD drop was not the slices' centre column of the open row. Its
+worst node was an output port buffer in the 3.2 um band under the slices.
+The commit before the run had put one whole VSS M8 strap in that band in
+place of pdngen's two narrowed straps, one of each net, which left the
+band's VDD on its M1 and M2 rails. The grid is back to the two straps
+(commit ``f835040``). The own grid-drop check did not see it, because it
+solves the M8 and M9 mesh and does not model the rails under it.
+
+2. Slice, run signoff-slice-3
 =============================
 
 The slice of run route-slice-2 (177.984 um x 134.460 um, 48% start) was run
@@ -61,7 +111,7 @@ Activity for power comes from a run without cell delays. Paths through an
 SRAM pin, SRAM power and so IR drop rest on the typical-only SRAM view and
 are estimates.
 
-2. Top, run signoff-top-2
+3. Top, run signoff-top-2
 =========================
 
 The top of run route-top-5, on the views of route-slice-2, was run through
@@ -112,7 +162,7 @@ the stacked vias from M5 to M8 and from the slices' M6 leave landing shapes
 wider than 640 nm. Both items are in the open list. The DRC deck ran on 370
 of the die's 1,850 windows.
 
-3. Slice, run signoff-slice-2
+4. Slice, run signoff-slice-2
 =============================
 
 The routed slice (177.984 um x 139.860 um, 44% start) was run through the
@@ -155,7 +205,7 @@ Mutants             25 of 30     28 of 30     bar 26 of 30
 Verdict             FAIL         FAIL         stale rows only in signoff-2
 =================== ============ ============ ==================================
 
-4. Top, run signoff-top-1
+5. Top, run signoff-top-1
 =========================
 
 The routed top of run route-top-4 (RTL commit ``9e22c13``, with the slice's
@@ -190,7 +240,7 @@ REPLAY3 decoded from any address (``rtl/reg_port.sv``, the address compare
 stuck at 1) and a high counter bit (``rtl/event_counter.sv``), which no short
 test reaches.
 
-5. Flat timing
+6. Flat timing
 ==============
 
 Both levels' sign-off netlists and SPEF (the slices' on their instances) of
