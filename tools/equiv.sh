@@ -1,15 +1,19 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# equiv.sh: eqcheck of a slice netlist against the RTL
+# equiv.sh: eqcheck of a level's netlist against the RTL
 # ===========================================================================
 
 set -euo pipefail
 
 threads=4
 wall=3600
+boxes=
+boxlib=
+clocks=clk
+constants=scan_en
 for word in "$@"; do
     case "$word" in
-        top=*|netlist=*|work=*|stages=*|rtl=*|libdir=*|macros=*|threads=*|wall=*)
+        top=*|netlist=*|work=*|stages=*|rtl=*|libdir=*|macros=*|threads=*|wall=*|boxes=*|boxlib=*|clocks=*|constants=*)
             declare "${word%%=*}=${word#*=}" ;;
         *)
             echo "equiv.sh: unknown word '$word'" >&2; exit 2 ;;
@@ -35,6 +39,9 @@ for flavour in LVT SLVT RVT; do
                 "$libdir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib")
 done
 for macro in $macros; do libraries+=("$libdir/$macro.lib"); done
+for view in $boxlib; do libraries+=("$(realpath "$view")"); done
+blackboxes=()
+for box in $boxes; do blackboxes+=(--blackbox "$box"); done
 
 # eqcheck refuses a path through a link and inputs in its own folder, so the
 # job runs in the physical folder with its inputs one level below.
@@ -50,7 +57,7 @@ mkdir in
 
 # Scan outputs are stitched only in layout, so they leave both designs, and
 # scan_en is held low: the comparison is in functional mode.
-gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libraries[@]}") \
+gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libraries[@]}") "${blackboxes[@]}" \
     --remove-port scan_out --findings in/ref.findings -o in/ref.v \
     "${sources[@]}" > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
 
@@ -71,6 +78,13 @@ fi
 # ---------------------------------------------------------------------------
 
 quoted=$(printf "'%s', " "${libraries[@]}")
+clock_list=$(printf "'%s', " $clocks)
+constant_list=$(printf "%s: 0, " $constants)
+
+# With a second clock the clock rule is off, so glitches and crossings
+# between the domains are left to the crossing checks.
+control_rule=
+if [ "$(echo $clocks | wc -w)" -gt 1 ]; then control_rule="control_rule: off"; fi
 cat > job.yaml <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -81,8 +95,9 @@ liberty_files: [${quoted%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk']
-constants: {scan_en: 0}
+clock: [${clock_list%, }]
+constants: {${constant_list%, }}
+$control_rule
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: $wall

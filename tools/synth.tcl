@@ -51,6 +51,18 @@ set_dont_use {
     DFF*_ASAP7_75t_SL
 }
 
+# A netlist for a metal-only change may use only the kinds of the spare
+# cells, in LVT as they are placed, beside the plain flop that a spare scan
+# flop stands for and the cells that the RTL instantiates. The mapper will
+# not run without a buffer and both tie cells, so they are left free. The
+# patch reads through a buffer and takes 0 from a spare tie cell.
+if {[dict exists $option cells]} {
+    set spare_kinds [lmap kind [dict get $option cells] { string cat $kind _ASAP7_75t_L }]
+    set_dont_use {*_ASAP7_75t_*}
+    unset_dont_use [concat $spare_kinds DFFHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L ICG*_ASAP7_75t_L \
+        BUFx2_ASAP7_75t_L TIEHIx1_ASAP7_75t_L]
+}
+
 # ---------------------------------------------------------------------------
 # Design
 # ---------------------------------------------------------------------------
