@@ -15,6 +15,7 @@ all: bench
 -include flow/layout.mk
 -include signoff/checks.mk
 -include eco/eco.mk
+-include eco/a1.mk
 
 # ---------------------------------------------------------------------------
 # Checks of every landing
