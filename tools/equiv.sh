@@ -11,9 +11,10 @@ boxes=
 boxlib=
 clocks=clk
 constants=scan_en
+resets=
 for word in "$@"; do
     case "$word" in
-        top=*|netlist=*|work=*|stages=*|rtl=*|libdir=*|macros=*|threads=*|wall=*|boxes=*|boxlib=*|clocks=*|constants=*)
+        top=*|netlist=*|work=*|stages=*|rtl=*|libdir=*|macros=*|threads=*|wall=*|boxes=*|boxlib=*|clocks=*|constants=*|resets=*)
             declare "${word%%=*}=${word#*=}" ;;
         *)
             echo "equiv.sh: unknown word '$word'" >&2; exit 2 ;;
@@ -81,10 +82,19 @@ quoted=$(printf "'%s', " "${libraries[@]}")
 clock_list=$(printf "'%s', " $clocks)
 constant_list=$(printf "%s: 0, " $constants)
 
-# With a second clock the clock rule is off, so glitches and crossings
-# between the domains are left to the crossing checks.
-control_rule=
-if [ "$(echo $clocks | wc -w)" -gt 1 ]; then control_rule="control_rule: off"; fi
+# With a second clock the clock rule is off and registers beside both clocks
+# are compared at best effort, so glitches and crossings between the domains
+# are left to the crossing checks.
+clock_rules=
+if [ "$(echo $clocks | wc -w)" -gt 1 ]; then clock_rules=$'control_rule: off\ncrossings: best_effort'; fi
+
+# Registers that no reset names may start in states that the other design
+# lacks, so a design with several resets names them, active low. They are
+# held for four ticks, which covers the two-stage reset synchronizers.
+reset_rule=
+if [ -n "$resets" ]; then
+    reset_rule=$'reset: {'"$(printf "%s: 0, " $resets | sed 's/, $//')"$'}\nreset_cycles: 4'
+fi
 cat > job.yaml <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -97,7 +107,8 @@ golden_x: $golden_x
 coarse_cells: true
 clock: [${clock_list%, }]
 constants: {${constant_list%, }}
-$control_rule
+$clock_rules
+$reset_rule
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: $wall
