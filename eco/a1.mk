@@ -7,8 +7,12 @@
 # $(BUILD)/LEVEL_a1. The A1 top is routed and timed on the A1 slice views.
 A1_LEVELS       := vrf_slice vrf_top
 A1_PREFIX       := a1
-A1_CONSTANTS    := scan_en=0 scan_mode=0
 A1_SCAN_OUTPUTS := scan_out*
+
+# Only the scan enable is held. scan_mode stays free, as in sign-off's
+# equivalence, so that the patch also holds in test mode: held at 0 it let
+# the flag tap a reset net that only functional mode keeps equal.
+A1_CONSTANTS    := scan_en=0
 
 a1_dir = $(BUILD)/$(1)_a1
 
@@ -26,11 +30,22 @@ vrf_top_A1_WORDS   = top=vrf_top sdc=constraints/vrf_top.func.sdc macros=fakeram
 vrf_top_A1_NEEDS   = $(BUILD)/vrf_slice_a1/vrf_slice_ss.lib $(BUILD)/vrf_slice_a1/vrf_slice_ff.lib \
                      $(BUILD)/vrf_slice_a1/vrf_slice.lef $(BUILD)/vrf_slice_a1/vrf_slice.gds
 
+# Spare cells that each level's change may take: the bank priority under 25
+# gates, the conflict flag one flop and about 10 gates, taken as 10 at most
+vrf_slice_A1_GATES := 24
+vrf_slice_A1_FLOPS := 0
+vrf_top_A1_GATES   := 10
+vrf_top_A1_FLOPS   := 1
+
+# $(call a1_spare_use,LEVEL,DEF,REPORT)
+a1_spare_use = $(PYTHON) signoff/spare_use.py $(BUILD)/$(1)/final/$(1).def $(2) --gates $($(1)_A1_GATES) \
+  --flops $($(1)_A1_FLOPS) --name $(1)_a1 --report $(3)
+
 # Equivalence of the A1 netlist with the patched sources
 vrf_slice_A1_EQUIV = top=vrf_slice macros=fakeram_256x128
 vrf_top_A1_EQUIV   = top=vrf_top macros=fakeram7_256x32 boxes=vrf_slice \
                      boxlib=$(BUILD)/vrf_slice_a1/vrf_slice_ss.lib clocks="clk reg_clk" \
-                     constants="scan_en scan_mode"
+                     constants=scan_en resets="rst_n reg_rst_n"
 
 # Sources of the A1 copy, rewritten only when their content changes
 $(A1_DIR)/sources.sha256: a1-rtl
@@ -87,13 +102,29 @@ $(1)-a1-compare-bad-input: $(call a1_dir,$(1))/$(1).gds $(BUILD)/$(1)/final/$(1)
 	  echo "gds_compare passed a moved cell"; exit 1; fi
 	@grep -E 'placements gone|differs in|gds_compare' $(call a1_dir,$(1))/bad_input/compare.rpt
 
+# Spare cells taken against the budget, and no cell added, removed, resized
+# or moved
+$(1)-a1-targets: $(call a1_dir,$(1))/$(1).def
+	@$$(call a1_spare_use,$(1),$$<,$(call a1_dir,$(1))/spare_use.rpt)
+
+# The check must fail on the A1 DEF with one cell moved one site east
+$(1)-a1-targets-bad-input: $(call a1_dir,$(1))/$(1).def
+	@mkdir -p $(call a1_dir,$(1))/bad_input
+	@awk '!done && $$$$1 == "-" && $$$$3 ~ /_ASAP7_75t_/ && $$$$3 !~ /^(FILLER|TAPCELL)/ { \
+	  for (i = 4; i < NF; i++) if ($$$$i == "(") { $$$$(i + 1) += 54; done = 1; break } } { print }' \
+	  $$< > $(call a1_dir,$(1))/bad_input/$(1).def
+	@if $$(call a1_spare_use,$(1),$(call a1_dir,$(1))/bad_input/$(1).def,$(call a1_dir,$(1))/bad_input/spare_use.rpt) \
+	  > $(call a1_dir,$(1))/bad_input/spare_use.log; then echo "spare_use passed a moved cell"; exit 1; fi
+	@grep -E '_cells_moved +FAIL' $(call a1_dir,$(1))/bad_input/spare_use.rpt
+
 $(1)-a1-equiv: $(call a1_dir,$(1))/$(1).def
 	$(EQUIV) $($(1)_A1_EQUIV) netlist=$(call a1_dir,$(1))/$(1).v work=$(call a1_dir,$(1))/equiv \
 	  stages=$(call a1_dir,$(1))/synth/stages rtl="$($(1)_A1_RTL)" libdir=$(ASAP7_LIB_DIR) threads=$(THREADS)
 
 $(1)-a1-synth: $(call a1_dir,$(1))/synth/netlist.v
 $(1)-a1: $(call a1_dir,$(1))/$(1).gds $(if $(filter vrf_slice,$(1)),vrf_slice-a1-views)
-.PHONY: $(1)-a1-synth $(1)-a1 $(1)-a1-compare $(1)-a1-compare-bad-input $(1)-a1-equiv
+.PHONY: $(1)-a1-synth $(1)-a1 $(1)-a1-compare $(1)-a1-compare-bad-input $(1)-a1-equiv \
+  $(1)-a1-targets $(1)-a1-targets-bad-input
 endef
 
 $(foreach level,$(A1_LEVELS),$(eval $(call a1_level,$(level))))
@@ -120,5 +151,24 @@ vrf_slice-a1-views: $(foreach corner,ss tt ff,$(BUILD)/vrf_slice_a1/vrf_slice_$(
   $(BUILD)/vrf_slice_a1/vrf_slice.lef $(BUILD)/vrf_slice_a1/vrf_slice.gds
 .PHONY: vrf_slice-a1-views
 
-.PHONY: a1-layout
+.PHONY: a1-layout a1-checks a1-signoff
 a1-layout: vrf_slice-a1 vrf_top-a1
+
+# The own checks of both A1 levels; every check runs and the target fails if
+# any of them failed
+a1-checks:
+	@status=0; for level in $(A1_LEVELS); do \
+	  for check in compare compare-bad-input targets targets-bad-input equiv; do \
+	    $(MAKE) --no-print-directory $$level-a1-$$check || status=1; \
+	  done; \
+	done; exit $$status
+
+# Both A1 levels to GDS, the whole sign-off of the A1 slice and then of the
+# A1 top, and the own checks
+a1-signoff:
+	@status=0; \
+	$(MAKE) a1-layout THREADS=$(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/vrf_slice_a1.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/vrf_top_a1.toml -j $(THREADS) || status=1; \
+	$(MAKE) a1-checks THREADS=$(THREADS) || status=1; \
+	exit $$status

@@ -27,7 +27,7 @@ RARE = 12
 
 # Pins that only test mode reads, on cells and on hardened blocks
 SCAN_PINS = {"SI", "SE"}
-SCAN_BLOCK_PINS = ("scan_in*", "scan_en", "scan_mode")
+SCAN_BLOCK_PINS = ("scan_in*", "scan_en")
 # Sequential pins compared as next state
 STATE_PINS = {"D", "RESETN", "SETN", "ENA"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -613,8 +613,8 @@ class Planner:
         port = self.target.ports.get(self.args.spare_clock, (None, None))[1]
         if clock != port:
             raise Failure(f"new register {key} is not clocked by the port {self.args.spare_clock}")
-        name = f"{self.args.prefix}_flop_{len(self.new_flops) + 1}"
-        self.new_flops.append({"name": name, "key": key, "spare": None})
+        register = next(name for name in self.target.instances if register_key(name) == key)
+        self.new_flops.append({"key": key, "register": register, "spare": None})
         # The placeholder carries the register's name until a spare takes it
         inst = Instance(key + "$_NEW_", "DFFHQNx1_ASAP7_75t_L")
         inst.pins = {"D": self.new_name("net"), "QN": self.new_name("net")}
@@ -1082,12 +1082,18 @@ def write_outputs(planner, start_cells, chosen, group_tie):
     patch_pins = []
 
     # A new register's output is the net that its spare flop already drives
-    # into the scan chain, so that net keeps its name.
+    # into the scan chain, so that net keeps its name. The flop takes the
+    # register's name, by which equivalence checks pair registers.
     rename = {}
+    renames = []
+    final_name = {}
     for flop in planner.new_flops:
         spare = chosen[flop["instance"]]
         rename[netlist.instances[flop["instance"]].pins["QN"]] = start_cells[spare].pins.get("QN")
         flop["spare"] = spare
+        register = flop["register"].replace("[", "\\[").replace("]", "\\]")
+        renames.append((spare, register))
+        final_name[spare] = register
 
     # Constant inputs go to the tie net of the nearest spare group
     def net_name(net, near):
@@ -1104,7 +1110,7 @@ def write_outputs(planner, start_cells, chosen, group_tie):
             if kind_of(planner, name) == "SDFHx1" and pin == "QN":
                 continue
             edits.append(("connect", spare, pin, net_name(net, near)))
-            patch_pins.append(f"{spare}/{pin}")
+            patch_pins.append(f"{final_name.get(spare, spare)}/{pin}")
     moved = []
     for inst, pin, old, new in planner.moves:
         if inst in chosen:
@@ -1128,6 +1134,10 @@ def write_outputs(planner, start_cells, chosen, group_tie):
         out.write("set eco_edits {\n")
         for action, inst, pin, net in edits:
             out.write(f"  {{{action} {brace(inst)} {brace(pin)} {brace(net)}}}\n")
+        out.write("}\n")
+        out.write("set eco_renames {\n")
+        for old, new in renames:
+            out.write(f"  {{{brace(old)} {brace(new)}}}\n")
         out.write("}\n")
         out.write("set eco_patch_pins {\n")
         for pin in patch_pins:
@@ -1167,7 +1177,7 @@ def write_outputs(planner, start_cells, chosen, group_tie):
         out.write(f"loads moved      {len(moved)}\n")
         out.write(f"gates swept      {len(planner.swept)}\n")
         for flop in planner.new_flops:
-            out.write(f"new register     {flop['key']} on {flop['spare']}\n")
+            out.write(f"new register     {flop['key']} on {flop['spare']}, renamed {flop['register']}\n")
         out.write("\ncells\n")
         for name, spare in sorted(chosen.items(), key=lambda item: item[1]):
             inst = netlist.instances[name]

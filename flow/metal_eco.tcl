@@ -102,6 +102,13 @@ foreach edit $eco_edits {
 dict for {name flag} $kept {
   [$block findInst $name] setDoNotTouch 1
 }
+foreach pair $eco_renames {
+  lassign $pair old new
+  if {![[$block findInst $old] rename $new]} {
+    error "spare $old can't take the name $new"
+  }
+  puts "spare $old renamed $new"
+}
 
 # A net whose pins changed loses its wires and is routed again
 set rerouted 0
