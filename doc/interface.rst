@@ -307,6 +307,16 @@ raises ``issue_stall`` in every cycle until the entry leaves. Each stall cycle
 lowers ``issue_ready`` of that slice for one cycle (section 4.2) and so frees
 one cycle in every bank.
 
+A load accepted at edge *t* leaves the load register by edge *t* + 15 ("VRF
+and LDS operand block: specification, section 4.5"). ``issue_stall`` is high
+for at most 11 cycles for one load, in the cycles after edges *t* + 4 to
+*t* + 14, and the load keeps ``issue_ready`` low in at most the 11 cycles
+after edges *t* + 5 to *t* + 15. ``ld_ready`` is high again by the cycle
+after edge *t* + 15, so a waiting load is accepted by edge *t* + 16. Note that
+earlier versions of this document gave 13 edges, which the design does not
+meet. The design is unchanged, and the longer wait leaves the completion
+bound of section 7.3 as it was.
+
 7. LDS-direct reads
 ===================
 
@@ -342,9 +352,11 @@ a request becomes the oldest unfinished request and may use the LDS, and *L*
 the number of different dwords that it names in its busiest bank (at most 8).
 Every lane is then served by edge *A* + 14 + *L*, so a store's ``vmem_done``
 is sampled high by edge *A* + 15 + *L*. A load's quarter reaches its return
-register one edge after its last read, and its ``vmem_done`` follows the
-slice's load-return handshake (section 6.2), which a load register frees
-within 13 cycles.
+register one edge after its last read, and its slice takes it at the next
+edge, by edge *A* + 16 + *L*, so a load's ``vmem_done`` is sampled high by
+edge *A* + 17 + *L*. The load register does not delay that handshake,
+because it can hold only a load that the slice took at or before *A* and frees
+it by *A* + 15 (section 6.2).
 
 7.4 Ordering against stores
 ---------------------------
@@ -416,11 +428,15 @@ everything else in this document holds for both steppings.
 
 In A0 a write that waits at a bank goes ahead of every read on its first try,
 which is the read at edge 2 of its operation (section 5.1). In A1 the first
-tries go ahead of the write while the slice's write buffer holds fewer than
-two entries in all, counted after edge 1 of the operation. At two entries or
-more the write goes first, as in A0. A read that has lost its bank once goes
-ahead of every write in both steppings, so the reads of an operation still end
-by edge 5. The write buffer counts one entry for each of the following:
+tries go ahead of the write unless the slice's write buffer is busy at edge 1
+of the operation, and then the write goes first, as in A0. A read that has
+lost its bank once goes ahead of every write in both steppings, so the reads
+of an operation still end by edge 5.
+
+The write buffer is busy when it holds two or more entries in all after edge
+1, or when one of its four write queues holds two or more entries before edge
+1. A load return that edge 1 drops (section 6.2) still counts after edge 1.
+The write buffer holds one entry for each of the following:
 
 * a write-back in the slice's input register, where a write-back accepted at
   edge *t* is held until edge *t* + 1,
@@ -431,17 +447,22 @@ by edge 5. The write buffer counts one entry for each of the following:
 * a load return in the load register, from the edge at which the slice
   accepts it until it moves into its queue or is dropped.
 
+Where a queue holds two entries before edge 1 and writes one of them at edge
+1, the buffer is therefore busy with a single entry after edge 1, and a
+dropped load makes the buffer busy with one other entry. Otherwise the
+buffer is busy exactly when it holds two or more entries after edge 1.
+
 A write waits at edge 2 when a write-back to that bank was accepted at edge 1,
-or when the bank's queue holds an entry after edge 1. Two or more entries
-always include a waiting write. The replay cycles of an operation of *n* VGPR
+or when the bank's queue holds an entry after edge 1. A busy write buffer
+always has a waiting write. The replay cycles of an operation of *n* VGPR
 sources (*n* >= 1, section 8.2) are then as follows.
 
 =================================================== ============ ============
-Write buffer after the operation's edge 1           A0           A1
+Write buffer at the operation's edge 1              A0           A1
 =================================================== ============ ============
 no write waits at any bank                          *n* - 1      *n* - 1
-a write waits, fewer than two entries               *n*          *n* - 1
-two or more entries                                 *n*          *n*
+a write waits, the buffer is not busy               *n*          *n* - 1
+the buffer is busy                                  *n*          *n*
 =================================================== ============ ============
 
 The ordering rules of section 5.3 hold unchanged in A1, and apply to each
@@ -451,8 +472,8 @@ when the operation's first try is made. A read that takes the bank ahead of a
 queued entry takes the value of the newest queue entry of that register
 quarter, so the operation sees it in every source. For write-backs accepted at
 edges 1 to 5, two sources of one operation that name the same register may
-see different values, in both steppings. The load register drains within 13
-cycles of its acceptance in both steppings.
+see different values, in both steppings. The bound on the load register of
+section 6.2 holds unchanged in A1.
 
 The following sequences reach each side of the threshold. The slice is idle
 with empty queues before them. Operation X has the VGPR sources v10, v11 and
@@ -494,9 +515,13 @@ hold at one LDS bank:
   operation until the edge at which the bank is read for it (edges 2 to 5,
   section 7.1),
 * an enabled lane of the oldest unfinished vector-memory request names a
-  dword in that bank and has not been served, in a cycle in which the request
-  may use the LDS (section 7.3). A store may use it when no older load is
-  still between its LDS read and its slice's acceptance of the quarter.
+  dword in that bank, the dword of the LDS-direct read included, and has not
+  been served, in a cycle in which the request may use the LDS (section 7.3).
+  A store may use it when no older load is still between its LDS read and its
+  slice's acceptance of the quarter.
+
+No set is made while no vector-memory request is held, whatever
+``vmem_lane_en`` shows.
 
 The lane then waits for the read (section 7.2). Unlike the counters, the flag
 takes no extra cycle. A request accepted at edge *t* into an empty request

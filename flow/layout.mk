@@ -37,6 +37,7 @@ TT_LIBS := $(call corner_libs,TT)
 # ---------------------------------------------------------------------------
 # Clock tree, routing and finish, for both levels
 # ---------------------------------------------------------------------------
+HOLD_CORNER                       ?= FF
 CTS_BUFFER                        := BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW                      := 20
 CLOCK_WIRE_LAYER                  := M5
@@ -94,6 +95,7 @@ vrf_slice_TAP_DISTANCE            := 25
 
 # spare cells
 vrf_slice_SPARE_PITCH             := 24
+vrf_slice_SPARE_LATTICE           := square
 vrf_slice_SPARE_CLOCK             := clk
 vrf_slice_SPARE_CELLS             := SDFHx1 NAND2x1 NOR2x1 NAND4xp75 NOR4xp75 INVx1 INVx1 AOI22x1 OAI22x1 TIELOx1
 
@@ -140,12 +142,12 @@ vrf_top_PDN_TCL                   := $(FLOW_DIR)/grid_top.tcl
 vrf_top_TAP_DISTANCE              := 25
 
 # spare cells
-# The reach, not the share, sets the number of groups over the sparse top,
-# so its groups are smaller than the slice's.
+# The reach, not the share, sets the number of groups over the sparse top
 vrf_top_SPARE_SHARE               := 2.5
-vrf_top_SPARE_PITCH               := 23
+vrf_top_SPARE_PITCH               := 24
+vrf_top_SPARE_LATTICE             := diamond
 vrf_top_SPARE_CLOCK               := clk
-vrf_top_SPARE_CELLS               := SDFHx1 NAND2x1 NOR2x1 AOI22x1 INVx1 TIELOx1
+vrf_top_SPARE_CELLS               := SDFHx1 NAND2x1 NOR2x1 NOR4xp75 AOI22x1 INVx1 TIELOx1
 
 # scan
 vrf_top_SCAN_CHAINS               := clk:32,33,34 reg_clk:35
@@ -163,7 +165,7 @@ LAYOUT_SETTINGS := NETLIST SDC_FILES MACRO_LEFS LIB_FILES CORE_UTILIZATION CORE_
   SPARE_SHARE CORE_MARGIN MACRO_MASTER MACRO_CHANNEL MACRO_HALO SOUTH_SHARE PIN_LAYER_NS \
   PIN_LAYER_EW MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PDN_TCL TAP_DISTANCE \
   SCAN_CHAINS PLACE_DENSITY SCAN_ENABLE_FANOUT DIE_ASPECT SLICE_GAP PORT_BAND BLOCK_MASTER \
-  SPARE_PITCH SPARE_CLOCK SPARE_CELLS READ_PIN_SPAN CHANNEL_MOUTH CHANNEL_DENSITY FAST_LIB_FILES \
+  SPARE_PITCH SPARE_LATTICE SPARE_CLOCK SPARE_CELLS READ_PIN_SPAN CHANNEL_MOUTH CHANNEL_DENSITY FAST_LIB_FILES \
   TEST_MODE_PORTS ECO_TEST_PORTS BLOCK_CLOCK
 
 # Settings that each stage reads, beside those that every stage reads
@@ -175,19 +177,19 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT SPARE_SHARE CORE_MARGIN MACRO
                       CHANNEL_DENSITY
 PDN_SETTINGS       := PDN_TCL TAP_DISTANCE MACRO_HALO
 PLACE_SETTINGS     := PLACE_DENSITY
-STITCH_SETTINGS    := SCAN_CHAINS SCAN_ENABLE_FANOUT SPARE_SHARE SPARE_PITCH SPARE_CLOCK SPARE_CELLS \
+STITCH_SETTINGS    := SCAN_CHAINS SCAN_ENABLE_FANOUT SPARE_SHARE SPARE_PITCH SPARE_LATTICE SPARE_CLOCK SPARE_CELLS \
                       MACRO_HALO BLOCK_MASTER
 TREE_SETTINGS      := FAST_LIB_FILES TEST_MODE_PORTS BLOCK_CLOCK CTS_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER MACRO_CLOCK_PIN \
-                      SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT
+                      SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT HOLD_REPAIR_OPTIONS
 ROUTE_SETTINGS     := FAST_LIB_FILES ECO_TEST_PORTS CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
-                      HOLD_BUFFER_PERCENT ROUTING_ADJUSTMENT \
+                      HOLD_BUFFER_PERCENT HOLD_REPAIR_OPTIONS ROUTING_ADJUSTMENT \
                       ROUTE_THREADS
 FINISH_SETTINGS    := FAST_LIB_FILES CLOCK_WIRE_LAYER FILL_CELLS
 
 # Settings that are the same at both levels
 GLOBAL_SETTINGS    := CTS_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER MACRO_CLOCK_PIN SETUP_MARGIN \
-                      HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT ROUTING_ADJUSTMENT ROUTE_THREADS \
-                      FILL_CELLS
+                      HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT HOLD_REPAIR_OPTIONS ROUTING_ADJUSTMENT \
+                      ROUTE_THREADS FILL_CELLS
 
 # Stages that time SS and FF in one session
 TREE_STAGES        := 8_cts 9_groute 10_droute 11_eco 12_finish
@@ -259,6 +261,19 @@ $(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def $(FLOW_DIR)/picture.t
 	  PICTURE_LAYERS='$(PICTURE_LAYERS)' \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(FLOW_DIR)/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
 
+# Hold buffers by the endpoint class that they serve, on the final extraction
+# (placement estimates without it) at FF, or at SS with HOLD_CORNER=SS. The
+# step that added each buffer is read from the stage databases.
+$(1)-hold-classes:
+	@cd $(CURDIR) && $(call stage_env,$(1),hold) THREADS=$(THREADS) HOLD_CORNER=$(HOLD_CORNER) \
+	  $(if $(filter SS,$(HOLD_CORNER)),HOLD_LIB_FILES='$($(1)_LIB_FILES)') HOLD_DEF=$(BUILD)/$(1)/final/$(1).def \
+	  HOLD_SPEF=$(wildcard $(BUILD)/$(1)/final/$(1).spef) \
+	  HOLD_STAGE_DEFS='stitch=$(BUILD)/$(1)/layout/5_stitch.def cts=$(BUILD)/$(1)/layout/8_cts.def \
+	    groute=$(BUILD)/$(1)/layout/9_groute.def eco=$(BUILD)/$(1)/layout/11_eco.def' \
+	  $(OPENROAD) -exit -no_init $(FLOW_DIR)/hold_classes.tcl > $(BUILD)/$(1)/final/hold_classes_$(HOLD_CORNER).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final/hold_classes_$(HOLD_CORNER).log; echo "$(1) hold classes failed"; exit 1; }
+	@sed -n '/^hold buffers/,$$$$p' $(BUILD)/$(1)/final/hold_classes_$(HOLD_CORNER).log
+
 $(1)-cts: $(1)-8_cts
 $(1)-groute: $(1)-9_groute
 $(1)-droute: $(1)-10_droute
@@ -278,7 +293,8 @@ $(1)-check: $(1)-6_check
 $(1)-early: $(1)-5_stitch
 	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/layout/5_stitch.def
 
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-early $(1)-cts $(1)-groute $(1)-droute $(1)-final
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-early $(1)-cts $(1)-groute $(1)-droute $(1)-final \
+  $(1)-hold-classes
 endef
 
 $(eval $(call level,vrf_slice))
