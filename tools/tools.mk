@@ -11,6 +11,7 @@ OPENROAD  ?= openroad
 SIGNOFF   ?= signoff
 SYNTH_SCRIPT ?= tools/synth.tcl
 EQUIV        ?= tools/equiv.sh
+PATCH_SYNTH_SCRIPT ?= tools/patch_synth.tcl
 
 # simulator options of the own netlist checks: a file list and the root
 SIM_LIST  ?= -f
