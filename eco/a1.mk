@@ -31,9 +31,10 @@ vrf_top_A1_NEEDS   = $(BUILD)/vrf_slice_a1/vrf_slice_ss.lib $(BUILD)/vrf_slice_a
                      $(BUILD)/vrf_slice_a1/vrf_slice.lef $(BUILD)/vrf_slice_a1/vrf_slice.gds
 
 # Spare cells that each level's change may take: the bank priority under 25
-# gates, the conflict flag one flop and about 10 gates, taken as 10 at most
+# gates, the conflict flag one flop and about 10 gates, taken as 10 at most.
+# The bank priority ends at a register of its own, which takes a spare flop.
 vrf_slice_A1_GATES := 24
-vrf_slice_A1_FLOPS := 0
+vrf_slice_A1_FLOPS := 1
 vrf_top_A1_GATES   := 10
 vrf_top_A1_FLOPS   := 1
 
@@ -64,7 +65,7 @@ $(call a1_dir,$(1))/synth/netlist.v: $(A1_DIR)/sources.sha256 $(SYNTH_SCRIPT) $(
 
 # The ECO: patch, reroute, fill, final files and timing before and after
 $(call a1_dir,$(1))/$(1).def: $(BUILD)/$(1)/final/$(1).odb $(call a1_dir,$(1))/synth/netlist.v \
-  $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/metal_eco.py $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl
+  $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/metal_eco.py $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(PATCH_SYNTH_SCRIPT)
 	@mkdir -p $(call a1_dir,$(1))/layout
 	@echo "$(1) A1 ECO"
 	@cd $(CURDIR) && $(call stage_env,$(1),12_finish) LAYOUT_DIR=$(call a1_dir,$(1))/layout \
@@ -72,7 +73,9 @@ $(call a1_dir,$(1))/$(1).def: $(BUILD)/$(1)/final/$(1).odb $(call a1_dir,$(1))/s
 	  LIB_FILES='$(call a1_views,$($(1)_LIB_FILES))' FAST_LIB_FILES='$(call a1_views,$($(1)_FAST_LIB_FILES))' \
 	  ECO_START=$(BUILD)/$(1)/final/$(1).odb ECO_NETLIST=$(call a1_dir,$(1))/synth/netlist.v \
 	  ECO_OPTIONS='--top $(1) --prefix $(A1_PREFIX) --spare-clock $($(1)_SPARE_CLOCK) \
-	    --constants $(A1_CONSTANTS) --exclude-ports $(A1_SCAN_OUTPUTS)' PYTHON_EXE=$(PYTHON_EXE) \
+	    --constants $(A1_CONSTANTS) --exclude-ports $(A1_SCAN_OUTPUTS) --resynth-dir $(call a1_dir,$(1))/layout/eco/patches \
+	    --resynth {$(SYNTH) $(PATCH_SYNTH_SCRIPT) libdir=$(ASAP7_LIB_DIR) cells="$(call a1_spare_kinds,$(1))"}' \
+	  PYTHON_EXE=$(PYTHON_EXE) \
 	  $(PNR) -exit -no_init -log $(call a1_dir,$(1))/layout/12_finish.log $(FLOW_DIR)/metal_eco.tcl > /dev/null 2>&1 \
 	  || { rm -f $$@; tail -20 $(call a1_dir,$(1))/layout/12_finish.log; \
 	       echo "$(1) A1 ECO failed: $(call a1_dir,$(1))/layout/12_finish.log"; exit 1; }

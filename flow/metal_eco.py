@@ -7,8 +7,11 @@ import argparse
 import fnmatch
 import gzip
 import json
+import os
 import random
 import re
+import shlex
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -586,6 +589,8 @@ class Planner:
                               f"{sorted(changed)[:5]}")
             self.patch(changed)
             self.models()
+        if self.args.resynth:
+            self.resynthesize()
         self.sweep(original)
 
     def changed(self):
@@ -951,6 +956,177 @@ class Planner:
         source = rename[resolve(root)]
         return self.inverter(source) if invert else source
 
+    # -----------------------------------------------------------------------
+    # Each connected group of patch gates is synthesized again on its own,
+    # for depth and for area. The new netlist was built for the whole level
+    # with ideal wires, so its cones can be deeper than the spare cells'
+    # wires allow. A form is kept if it is proved on the vectors and has
+    # fewer gates plus levels.
+    # -----------------------------------------------------------------------
+    def resynthesize(self):
+        gates = [gate["name"] for gate in self.new_gates]
+        driven = {}
+        for name in gates:
+            inst = self.start.instances[name]
+            for pin in self.library[inst.master].outputs:
+                driven[inst.pins[pin]] = name
+        parent = {name: name for name in gates}
+
+        def root(name):
+            while parent[name] != name:
+                parent[name] = parent[parent[name]]
+                name = parent[name]
+            return name
+        for name in gates:
+            inst = self.start.instances[name]
+            for pin in self.library[inst.master].inputs:
+                source = driven.get(inst.pins.get(pin))
+                if source:
+                    parent[root(name)] = root(source)
+        groups = defaultdict(list)
+        for name in gates:
+            groups[root(name)].append(name)
+        os.makedirs(self.args.resynth_dir, exist_ok=True)
+        for index, members in enumerate(sorted(groups.values(), key=len, reverse=True)):
+            if len(members) > 2:
+                self.resynthesize_group(index, members)
+        self.models()
+        if self.changed():
+            raise Failure("the patch differs from the new netlist after its groups were built again")
+
+    def resynthesize_group(self, index, members):
+        library = self.library
+        member_set = set(members)
+        loads = self.start.loads(library)
+        outputs_of = {}
+        inputs = []
+        for name in members:
+            inst = self.start.instances[name]
+            cell = library[inst.master]
+            for pin in cell.outputs:
+                outputs_of[inst.pins[pin]] = name
+        for name in members:
+            inst = self.start.instances[name]
+            for pin in library[inst.master].inputs:
+                net = inst.pins[pin]
+                if net not in outputs_of and net not in inputs:
+                    inputs.append(net)
+        outputs = [net for net in outputs_of
+                   if any(load not in member_set for load, _ in loads.get(net, ()))]
+        if any(net.startswith("1'b") for net in inputs):
+            return
+
+        # The group as assignments over its own net names
+        names = {net: f"i{k}" for k, net in enumerate(inputs)}
+        names.update({net: f"o{k}" for k, net in enumerate(outputs)})
+        for net in outputs_of:
+            names.setdefault(net, f"w{len(names)}")
+        lines = [f"module patch ({', '.join([f'input {names[n]}' for n in inputs] + [f'output {names[n]}' for n in outputs])});"]
+        lines += [f"  wire {names[net]};" for net in outputs_of if net not in outputs]
+        for name in members:
+            inst = self.start.instances[name]
+            cell = library[inst.master]
+            for pin, function in cell.outputs.items():
+                text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+                text = re.sub(r"\b([A-Za-z_][A-Za-z0-9_]*)\b", lambda m: names[inst.pins[m.group(1)]], text)
+                lines.append(f"  assign {names[inst.pins[pin]]} = {text};")
+        lines.append("endmodule")
+        source = os.path.join(self.args.resynth_dir, f"patch{index}.v")
+        with open(source, "w") as out:
+            out.write("\n".join(lines) + "\n")
+
+        forms = [("as mapped", members, self.depth(members))]
+        for label, extra in (("for depth", [f"period={self.args.resynth_period}"]), ("for area", [])):
+            result = os.path.join(self.args.resynth_dir, f"patch{index}_{label.split()[1]}.v")
+            command = shlex.split(self.args.resynth) + [f"in={source}", f"out={result}", "top=patch"] + extra
+            run = subprocess.run(command, capture_output=True, text=True)
+            if run.returncode != 0 or not os.path.exists(result):
+                print(f"metal_eco: group {index} was not built {label}: {run.stdout[-300:]}{run.stderr[-300:]}")
+                continue
+            built = self.proved_form(read_verilog(result, "patch"), inputs, outputs, names)
+            if built is not None:
+                forms.append((label, built, self.depth_of(built)))
+        best = min(forms, key=lambda form: (len(form[1]) + form[2], len(form[1])))
+        summary = ", ".join(f"{label} {len(cells)} gates in {depth} levels" for label, cells, depth in forms)
+        print(f"metal_eco: group of {len(members)} gates: {summary}; {best[0]} kept")
+        if best[0] == "as mapped":
+            return
+        for name in members:
+            del self.start.instances[name]
+            self.added.discard(name)
+        self.new_gates = [gate for gate in self.new_gates if gate["name"] not in member_set]
+        for master, pins in best[1]:
+            self.add_gate(master, pins)
+
+    # The built netlist on the start nets: inputs and outputs keep their nets
+    # and inner nets get new names. None where it is not proved or not made
+    # of spare kinds alone.
+    def proved_form(self, built, inputs, outputs, names):
+        port_net = {f"i{k}": net for k, net in enumerate(inputs)}
+        port_net.update({f"o{k}": net for k, net in enumerate(outputs)})
+        for port, (direction, net) in built.ports.items():
+            if direction == "output" and net != port:
+                return None
+        inner = {}
+        cells = []
+        for inst in built.instances.values():
+            kind = inst.master.split("_ASAP7")[0]
+            if kind not in self.kinds or kind.startswith("TIE") or inst.master not in self.library:
+                return None
+            pins = {}
+            for pin, net in inst.pins.items():
+                if net in port_net:
+                    pins[pin] = port_net[net]
+                else:
+                    pins[pin] = inner.setdefault(net, self.new_name("net"))
+            cells.append((inst.master, pins))
+
+        # same values on every vector as the gates that it replaces
+        values = dict(self.start_values)
+        ordered = self.ordered(cells)
+        if ordered is None:
+            return None
+        for master, pins in ordered:
+            cell = self.library[master]
+            inputs_now = {pin: values.get(pins[pin], 0) for pin in cell.inputs if pin in pins}
+            for pin, function in cell.outputs.items():
+                values[pins[pin]] = compile_function(function)(inputs_now)
+        for net in outputs:
+            if values.get(net) != self.start_values.get(net):
+                return None
+        return ordered
+
+    def ordered(self, cells):
+        produced = {pins[pin] for master, pins in cells for pin in self.library[master].outputs}
+        done = set()
+        result = []
+        remaining = list(cells)
+        while remaining:
+            ready = [(master, pins) for master, pins in remaining
+                     if all(pins[pin] not in produced or pins[pin] in done
+                            for pin in self.library[master].inputs if pin in pins)]
+            if not ready:
+                return None
+            for master, pins in ready:
+                result.append((master, pins))
+                done.update(pins[pin] for pin in self.library[master].outputs)
+                remaining.remove((master, pins))
+        return result
+
+    def depth(self, members):
+        return self.depth_of([(self.start.instances[name].master, self.start.instances[name].pins)
+                              for name in members])
+
+    def depth_of(self, cells):
+        level = {}
+        ordered = self.ordered(cells) or cells
+        for master, pins in ordered:
+            cell = self.library[master]
+            height = 1 + max((level.get(pins[pin], 0) for pin in cell.inputs if pin in pins), default=0)
+            for pin in cell.outputs:
+                level[pins[pin]] = height
+        return max(level.values(), default=0)
+
     def add_gate(self, master, pins, origin=None):
         name = self.new_name("gate")
         inst = Instance(name, master)
@@ -1214,6 +1390,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--vectors", type=int, default=VECTORS)
+    parser.add_argument("--resynth", help="command that builds a patch: in=, out=, top= and period= are added")
+    parser.add_argument("--resynth-dir", default="patches")
+    parser.add_argument("--resynth-period", type=int, default=200, help="period in ps of the build for depth")
     args = parser.parse_args()
     set_vectors(args.vectors)
 

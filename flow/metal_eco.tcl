@@ -174,6 +174,7 @@ report_corner_slacks
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set report $eco_dir/patch.timing.rpt
+file delete $report
 set patch_pins [get_pins -quiet $eco_patch_pins]
 if {[llength $patch_pins] > 0} {
   foreach corner {slow fast} {
