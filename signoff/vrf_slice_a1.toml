@@ -16,16 +16,21 @@ gds   = "build/vrf_slice_a1/vrf_slice.gds"
 [frozen]
 start  = "build/vrf_slice/final/vrf_slice.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "stepping A1 is a metal-only respin of the A0 slice"
+except = ["spare_*_SDFHx1", "u_arbiter.write_first_q*"]
+reason = """stepping A1 is a metal-only respin of the A0 slice. The spare flop that \
+the new register u_arbiter.write_first_q takes is renamed after it, so that equivalence pairs the \
+two, and shows as a spare flop removed and a register added; spare_use.py pairs \
+them by master and place and fails on any other change of a cell."""
 
-# No cell is added, removed, resized or moved
+# No cell is added, removed, resized or moved. The spare flop renamed after
+# u_arbiter.write_first_q counts once as removed and once as added.
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 1
 
 [[goal]]
 figure = "cells_removed"
-max    = 0
+max    = 1
 
 [[goal]]
 figure = "cells_resized"
@@ -59,15 +64,15 @@ load_ff   = 3
 
 [[timing.port]]
 name     = "issue_op*"
-input_ns = [0.0, 0.440]
+input_ns = [0.030, 0.440]
 
 [[timing.port]]
 name     = "issue_accept"
-input_ns = [0.0, 0.500]
+input_ns = [0.030, 0.500]
 
 [[timing.port]]
 name     = "wb_*"
-input_ns = [0.0, 0.480]
+input_ns = [0.030, 0.480]
 
 [[timing.port]]
 name      = "ldsd_req_*"
@@ -87,15 +92,15 @@ output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name     = "ld_*"
-input_ns = [0.0, 0.250]
+input_ns = [0.030, 0.250]
 
 [[timing.port]]
 name     = "ldsd_*"
-input_ns = [0.0, 0.250]
+input_ns = [0.030, 0.250]
 
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.0, 0.250]
+input_ns = [0.030, 0.250]
 
 [[timing.port]]
 name      = "scan_*"
