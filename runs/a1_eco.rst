@@ -1,0 +1,135 @@
+.. ===========================================================================
+.. a1_eco.rst: first A1 metal-only ECO of both levels
+.. ===========================================================================
+
+========================================
+A1 metal-only ECO, first runs
+========================================
+
+1. Result
+=========
+
+The A1 sources of make a1-rtl were taken into the routed A0 databases of
+both levels with spare cells only (make vrf_slice-a1, then make vrf_top-a1),
+on the bank priority registered at the decode edge (u_arbiter.write_first_q)
+and the conflict flag as the patches now stand. Both A1 databases are proved
+equal to the A1 sources, and neither GDS differs from A0 below M1. The A1
+slice meets timing at both corners and misses its gate budget (57 gates
+against under 25). The top's flag takes 137 gates against about 10 and misses
+setup by 1,285 ps, so the A1 top is not usable yet.
+
+The ECO synthesizes the A1 sources from the level's spare-cell kinds and
+simulates both netlists on 32,768 vectors keyed by register name. Endpoints
+whose function changed (register inputs, macro and slice pins, output
+ports) are mended at the net that covers most of them, with a cone of the A1
+netlist down to nets that A0 already has. Each group of patch gates is then
+synthesized again on its own, for depth and for area, and the form with the
+fewest gates plus levels is kept. Every cell goes to the nearest free spare
+of its kind, and the touched nets are rerouted incrementally.
+
+The figures of both runs are as follows. Timing is the flow's, on wires
+extracted as sign-off extracts them. The top's timing before the patch is
+that of the A0 top on the A1 slice views.
+
+=================================== ======================= ========================
+Figure                              Slice (bank priority)   Top (conflict flag)
+=================================== ======================= ========================
+Changed endpoints                   138                     2
+Spare gates used (budget)           57 (under 25)           137 (about 10)
+Spare flops used                    1                       1
+Spare groups used, spread           17, 92.7 um             59, 741.1 um
+A0 loads moved                      12                      1
+A0 gates cut off                    0                       1
+Nets rerouted                       99                      342
+Router, wiring, antenna faults      0, 0, 0                 0, 0, 0
+Setup SS before, after              +56.0 ps, +6.2 ps       -51.7 ps, -1,285.3 ps
+Setup TNS SS after                  0                       -16,001.6 ps
+Setup FF before, after              +155.2 ps, +155.2 ps    +193.8 ps, -184.7 ps
+Hold SS before, after               +6.2 ps, +6.1 ps        +9.1 ps, +9.1 ps
+Hold FF before, after               +5.1 ps, +5.0 ps        +4.9 ps, +4.9 ps
+Cells added, removed, moved         0, 0, 0                 0, 0, 0
+Layers below M1                     no difference           no difference
+=================================== ======================= ========================
+
+2. Slice
+========
+
+The 12 functional loads of u_arbiter.first_try_q's QN net, which feed
+read_blocked and write_grant of the four banks, moved to the QN net of
+spare_106_0_SDFHx1, which now holds write_first_q and carries its name. The
+flop stays on its clock and scan chain. Its next state is the busy term of
+the write buffer over 23 A0 nets. The A1 netlist built it in 64 gates and 16
+levels; built again alone it took 57 gates in 9 levels (54 in 13 for
+area). Left at 16 levels the first registered run missed setup by 496.6 ps
+into the new flop, and the unregistered form of the earlier patch had missed
+by 33.8 ps on the grant path with 13 gates. The worst path now starts at the
+slice input::
+
+    Startpoint: wb_valid (input port clocked by clk)
+    Endpoint: u_arbiter.write_first_q$_SDFF_PP0_
+                                   6.2   slack (MET)
+
+The hand map of the same term (eco/a1/bank_priority.map) takes 21 gates,
+since its check assumes that a load and a load return never meet and that
+one write-back at most waits in the input register. The ECO builds the term
+for every state, because equivalence compares next states from any state.
+
+3. Top
+======
+
+The flag register took spare_42_0_SDFHx1, renamed u_reg_port.conflict_flag_q,
+because sign-off's equivalence pairs registers by name. The read of STATUS bit
+0 is 5 gates at the D input of u_reg_port.core_read_data_q[0], whose old driver
+was cut off with its inputs tied low. The flag's next state took 159 gates,
+132 when built again: the A1 netlist forms the set term over the eight lanes
+(head_open_lanes & lane_bank_taken), while the A0 netlist holds only the
+per-bank terms, so the lane term is rebuilt from registers over 741 um. The
+per-bank form of the specification (section 10.3) would let the ECO tap the
+A0 bank terms, which is a change of the A1 sources.
+
+A first top run held scan_mode at 0 as well as scan_en. Its patch tapped a
+reset net that equals the flag's reset only in functional mode, and sign-off's
+equivalence, which holds scan_en alone, failed on u_reg_port.conflict_flag_q.
+The ECO now holds scan_en alone.
+
+The A1 slice views alone cost the top 51.7 ps of setup before any top patch:
+the slice's new path from wb_valid to write_first_q uses the slice's input
+budget of 480 ps in full, and the top delivers wb_valid 51.6 to 62.4 ps later
+(u_slice0 to u_slice2). The A1 slice therefore needs more of that budget, or
+the top a faster write-back path.
+
+4. Checks
+=========
+
+The own checks and sign-off's groups gave the following. Sign-off ran with
+--only on frozen, equiv, placement, routing and goals (build/signoff/a1_slice,
+a1_slice_goals and a1_top). Of the goals, the two locked ones on the bench's
+throughput and the die area measure figures of groups that were not run, so
+they end in an error.
+
+========================================= ===================== ======================
+Check                                     Slice                 Top
+========================================= ===================== ======================
+Equivalence with the A1 sources (eqcheck) EQUIVALENT            EQUIVALENT
+Sign-off equiv                            PASS, 6 of 6          PASS, 6 of 6
+Sign-off frozen (one rename excepted)     PASS, 8 of 8          PASS, 8 of 8
+Sign-off placement                        PASS, 4 of 4          PASS, 4 of 4
+Sign-off routing                          PASS, 6 of 6          PASS, 5 of 5
+Sign-off goals on cells                   PASS, 4 of 4          PASS, 4 of 4
+Nets rerouted (sign-off's count)          140                   386
+GDS below M1 and cell places              PASS, 155 cells       PASS, 180 cells
+Same, one cell moved one site             FAIL, as it must      FAIL, as it must
+Spare use and cells (spare_use.py)        FAIL, 57 gates        FAIL, 137 gates
+Same, one cell moved one site             FAIL, as it must      FAIL, as it must
+========================================= ===================== ======================
+
+The A0 slice netlist against the A1 sources fails eqcheck on
+u_bank0.u_sram_lo.u_macro/we_in, as it must (first run, on the unregistered
+patch). The top's eqcheck names both resets and holds them for four ticks.
+Sign-off's routing at the top took 21 minutes.
+
+5. Not checked
+==============
+
+Flat timing across both A1 levels, the testbench on the A1 netlists and the
+other sign-off groups of either level were not run.
