@@ -17,6 +17,7 @@ all: bench
 -include signoff/checks.mk
 -include tests/formal/formal.mk
 -include eco/eco.mk
+-include eco/a1.mk
 
 # ---------------------------------------------------------------------------
 # Checks of every landing
