@@ -67,3 +67,5 @@ signoff-release-1-slice,2026-12-20,048b809,vrf_slice,signoff,90.2,,5.2,22,0,6857
 signoff-release-1-top,2026-12-20,048b809,vrf_top,signoff,15.2,,8.7,36,0,4131.8,34601,same run: SIGNOFF OPEN, 28 passed, ir open: VDD 42.9% at a port buffer in the band under the slices (one whole VSS M8 strap there), VSS 3.28% at u_slice2; power 517.3 mW; mutants 30 of 30 and 19 of 20
 own-checks-release-1,2026-12-20,048b809,vrf_top,own checks,11.4,0.0,5.1,,,,181653,same build: scan shift 8 and 36 chains, reset clean, flat timing pass (hold +5.1 ps FF), targets 8 of 9 (placed instances), grid-drop 1.22% VDD and 1.06% VSS
 ir-top-c,2026-12-20,f835040,vrf_top,signoff ir,,,,,,,,not used: the band's VDD read right (worst VDD node an LDS SRAM, 9.65 mV) but the slices drew no current, since this build folder's slice run was of another slice GDS
+eco-a1-slice-1,2026-12-20,0cf8424,vrf_slice,A1 ECO,6.2,0,5.0,,0,6845.7,36732,registered bank priority: 57 spare gates and 1 flop in 17 groups against under 25 gates; proved equal to the A1 sources; sign-off frozen equiv placement routing PASS; no difference below M1
+eco-a1-top-1,2026-12-20,0cf8424,vrf_top,A1 ECO,-1285.3,-16001.6,4.9,,0,4103.9,34557,conflict flag: 137 spare gates and 1 flop in 59 groups against about 10; -51.7 ps at u_slice*/wb_valid from the A1 slice views alone; proved equal; sign-off frozen equiv placement routing PASS; no difference below M1
