@@ -26,10 +26,10 @@ Stepping  Contents                                    State in release 1.0
 ========= =========================================== ===========================================
 A0        the RTL frozen at ``9e22c13`` with the      slice SIGNOFF PASS, top SIGNOFF OPEN (IR);
           reset-synchronizer change ``abf2889``       own checks pass but for placed instances
-A1        A0 with two metal-only changes: the first   RTL patches, interface, testbench cases and
-          tries' bank priority below two write-       spare-cell maps; no layout ECO, no
-          buffer entries, and the LDS conflict flag   sign-off
-          at STATUS bit 0
+A1        A0 with two metal-only changes: the first   RTL patches, interface, testbench cases;
+          tries' bank priority below two write-       one ECO run of each level, over its gate
+          buffer entries, and the LDS conflict flag   budgets (slice 57, top 137 gates) and the
+          at STATUS bit 0                             top 1,285 ps short of setup; no sign-off
 ========= =========================================== ===========================================
 
 3. What was run
@@ -59,7 +59,8 @@ FF) and grid-drop (1.22%). The targets check passed 8 of 9 targets.
 
 After the run, the top's M8 straps in the band under the slices were mended
 (commit ``f835040``), and sign-off's IR check alone was run on the mended
-layout (run ir-top-c). Outside sign-off, ``make mutant-proofs`` proves the
+layout (run ir-top-d): the band's drop was gone, and the worst nodes were the
+slices' centres, 2.66% on VDD and 2.80% on VSS. Outside sign-off, ``make mutant-proofs`` proves the
 slice's two surviving mutants equal to the RTL, ``make replay-carry``
 catches the top's surviving control mutant, ``make model`` checks the
 Murphi models, and ``make a1-bench`` runs the A1 testbench on the A1 copy.
@@ -68,8 +69,9 @@ Murphi models, and ``make a1-bench`` runs the A1 testbench on the A1 copy.
 ===================
 
 * A whole sign-off run of the top with the mended band straps.
-* The A1 layout ECO, its GDS comparison with A0, its hand-off views and its
-  sign-off configurations.
+* A whole sign-off run of either A1 level, and its hand-off views. The A1
+  ECO ran once with sign-off's frozen, equivalence, placement and routing
+  groups (runs/a1_eco.rst).
 * Sign-off with ``--release``.
 
 5. Open items

@@ -69,3 +69,4 @@ own-checks-release-1,2026-12-20,048b809,vrf_top,own checks,11.4,0.0,5.1,,,,18165
 ir-top-c,2026-12-20,f835040,vrf_top,signoff ir,,,,,,,,not used: the band's VDD read right (worst VDD node an LDS SRAM, 9.65 mV) but the slices drew no current, since this build folder's slice run was of another slice GDS
 eco-a1-slice-1,2026-12-20,0cf8424,vrf_slice,A1 ECO,6.2,0,5.0,,0,6845.7,36732,registered bank priority: 57 spare gates and 1 flop in 17 groups against under 25 gates; proved equal to the A1 sources; sign-off frozen equiv placement routing PASS; no difference below M1
 eco-a1-top-1,2026-12-20,0cf8424,vrf_top,A1 ECO,-1285.3,-16001.6,4.9,,0,4103.9,34557,conflict flag: 137 spare gates and 1 flop in 59 groups against about 10; -51.7 ps at u_slice*/wb_valid from the A1 slice views alone; proved equal; sign-off frozen equiv placement routing PASS; no difference below M1
+ir-top-d,2026-12-20,f835040,vrf_top,signoff ir,,,,,,,,the release run's build with the band's two M8 straps restored, on the slice run of the same slice GDS: 2.66% VDD and 2.80% VSS, worst at the slices' centres; the band's 301 mV gone

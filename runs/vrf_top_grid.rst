@@ -53,19 +53,23 @@ Figures
 The table below gives each run's figures. Mesh is the own check's figure for
 the same layout.
 
-============ ============================== ============ ============ ==========
-Run          Grid                           ir VDD       ir VSS       Own mesh
-============ ============================== ============ ============ ==========
-signoff-top-2 M8 1.6 um every 21.6 um        2111.5%      8.10%        n/a
-ir-top-a     M7 over slices, M8 10.8 um,    4.76%        5.66%        5.33%
-             M9 1.6 um every 21.6 um
-ir-top-b     M8 1.8 um, M9 2.0 um, both     3.94%        3.82%        1.48%
-             every 10.8 um, new bumps
-route-top-6  M8 1.92 um, M9 3.0 um          not run      not run      1.14%
-============ ============================== ============ ============ ==========
+================== =============================== ============= ============ =========
+Run                Grid                            ir VDD        ir VSS       Own mesh
+================== =============================== ============= ============ =========
+signoff-top-2      M8 1.6 um every 21.6 um         2111.5%       8.10%        n/a
+ir-top-a           M7 over slices, M8 10.8 um,     4.76%         5.66%        5.33%
+                   M9 1.6 um every 21.6 um
+ir-top-b           M8 1.8 um, M9 2.0 um, both      3.94%         3.82%        1.48%
+                   every 10.8 um, new bumps
+route-top-6        M8 1.92 um, M9 3.0 um           not run       not run      1.14%
+signoff-release-1  one whole VSS M8 strap in the   42.9% (band)  3.28%        1.22%
+                   band under the slices
+ir-top-d           band straps of both nets again  2.66%         2.80%        n/a
+================== =============================== ============= ============ =========
 
-With the current spread, the drop of the last grid is 1.14% on VDD and 1.09%
-on VSS against the top's 1.5%. Sign-off's figure stays near 4%, because
+With the current spread, the drop of the last grid is 1.14% to 1.22% on VDD
+and 1.06% to 1.09% on VSS against the top's 1.5%. Sign-off's figure stays
+near 3%, because
 one column of M6, V6 and M7 carries each slice's whole current in its
 model: in ir-top-b the worst node is u_slice1's, 27.6 mV, of which the mesh
 gives about 10 mV. The ir row is therefore listed as a fault of the command
