@@ -1057,6 +1057,17 @@ ld_accept                                        a load return accepted at edge 
 wb_valid & wb_open_q                             a write-back accepted at edge 1
 ================================================ =========================================
 
+The sources form the count in the shape of the spare-cell map of section
+10.2, so that the A1 netlist equals them from every state and not only from
+the states that the design reaches: sign-off's equivalence compares next
+states from any state. Three rules make the shape. The low count bit of a
+queue stands for ready_q, which repeats count_q != 0, and a queue of two is
+busy on its own. The write-back in the input register counts once over its
+four banks, since the register holds one write-back at most. The load
+register and a load accepted at edge 1 count once together, since
+ld_ready_q is the complement of load_valid_q and the two never meet. In
+every state that the design reaches, this is the count of the table above.
+
 No first try is made at a decode edge, because the operation before was
 decoded at least four edges earlier. A bank therefore writes at that edge exactly when a
 write waits and no read is pending, and the terms above count the entries
@@ -1168,8 +1179,17 @@ and keeps the scan input of the next flop of its chain that it already
 drives. first_try_q keeps only its own scan load. The cells are 6 NAND2, 6
 AOI22, 2 OAI22, 3 NAND4, 2 NOR4, 1 NOR2, 3 INV and the flop, from the six
 slice groups nearest first_try_q, all within 21 um of it. make a1-check-maps
-compares the gates with the RTL term over every legal input (245,760 of
-2\ :sup:`20` vectors), and fails on a map with one input changed.
+compares the gates with the sources' term over all 2\ :sup:`20` vectors of
+the map's independent taps, and fails on a map with one input changed.
+
+The ECO of the slice (make vrf_slice-a1, section 10.5) builds its own form
+of the patch from the A1 netlist, 34 gates in 10 levels, and takes this map
+in its place where the map's gates give the patch's output on every one of
+the ECO's vectors and are fewer. The map's taps name pins and nets of the
+routed A0 slice, so where a new A0 layout renames one, the ECO says so and
+keeps its own form. On the present A0 slice it takes the map: 23 gates and
+the flop in 8 spare groups, placed by the ECO's own rule (run eco-a1-slice-4 in
+the run record of the A1 ECO).
 
 The timing was estimated with OpenSTA (make a1-estimate-slice) on the routed
 A0 slice netlist and its extraction at SS, with the derates of section 2.4
@@ -1217,14 +1237,17 @@ reg_clk with the read data as a qualified bus (section 5.5). No synchronizer
 and no new crossing are added. The register-port reset leaves the flop alone,
 because it is in the clk domain.
 
-The set term of the RTL is an OR over lanes. In the synthesized A0 top no net
-carries a lane's lost bank, but the per-bank terms exist, so the ECO builds the
-same function per bank: the OR over the 16 banks of read_any (an LDS-direct
-read pending at the bank) and the bank's lane access (an open lane at the bank
-while head_access is high). The two forms are equal because a lane waits for
-an LDS-direct read exactly when its bank has one pending. Every lane access
-holds head_access, so the ECO takes the OR over the banks first and joins
-head_access once, which the two banks with only a lane_any term need.
+The sources form the set term per bank: lane_conflict is the OR over the 16
+banks of read_any (an LDS-direct read pending at the bank) and the bank's
+lane access (an open lane at the bank while head_access is high). This
+equals the OR over lanes of an open lane whose bank an LDS-direct read has
+taken, because a lane waits for an LDS-direct read exactly when its bank has
+one pending. The synthesized A0 top has no net that carries a lane's lost
+bank, but it has the per-bank terms in each bank's chip enable. The sources
+keep the two per-bank vectors as nets of their own (conflict_read and
+conflict_lane), so that the A1 netlist has nets of the same functions and the
+ECO taps them. With the set term formed over lanes, the ECO rebuilt it from
+registers in 137 gates over 741 um, and with the per-bank form unkept in 90.
 
 10.4 Conflict flag in spare cells
 ---------------------------------

@@ -39,10 +39,9 @@ tap Wn   pin:_41437_/Y
 # first_try_q next state, which holds the synchronized reset
 tap ftD  pin:u_arbiter.first_try_q$_SDFF_PP0_/D
 
-# A load register and a load accept never meet, and one write-back at most
-# is in the input register.
-assume not (D and Nn)
-assume W0 + W1 + W2 + W3 <= 1
+# The sources count the load register and a load accepted at this edge once
+# together (they never meet), and the input register's write-back once over
+# its banks (it holds one), so the gates equal them on every input.
 
 # Busy: a queue of two or more entries (p1), or two or more entries that
 # stay after this edge. At the decode edge a bank writes when a write waits
@@ -94,5 +93,6 @@ load _27182_/B  wf
 load _27178_/A2 wf
 load _27178_/A3 wf
 
-# ready_q[b] is count_q[b] != 0, that is L or H
-check wfD = ftD and ((not nH0) or (not nH1) or (not nH2) or (not nH3) or ((L0 or not nH0) and bp0) + ((L1 or not nH1) and bp1) + ((L2 or not nH2) and bp2) + ((L3 or not nH3) and bp3) + (W0 and (L0 or not nH0 or bp0)) + (W1 and (L1 or not nH1 or bp1)) + (W2 and (L2 or not nH2 or bp2)) + (W3 and (L3 or not nH3 or bp3)) + D + Nn + Wn >= 2)
+# The sources' buffer_busy, with the low count bit for a queue that is not
+# empty (ready_q repeats count_q != 0, and a queue of two is busy anyway)
+check wfD = ftD and ((not nH0) or (not nH1) or (not nH2) or (not nH3) or (L0 and bp0) + (L1 and bp1) + (L2 and bp2) + (L3 and bp3) >= 2 or ((L0 and bp0) or (L1 and bp1) or (L2 and bp2) or (L3 and bp3)) + ((W0 and (L0 or bp0)) or (W1 and (L1 or bp1)) or (W2 and (L2 or bp2)) or (W3 and (L3 or bp3))) + (D or Nn) >= 2 or (Wn and ((L0 and bp0) or (L1 and bp1) or (L2 and bp2) or (L3 and bp3) or (W0 and (L0 or bp0)) or (W1 and (L1 or bp1)) or (W2 and (L2 or bp2)) or (W3 and (L3 or bp3)) or D or Nn)))

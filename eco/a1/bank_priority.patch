@@ -130,7 +130,7 @@
    output logic                               stall_request
  );
  
-@@ -274,6 +276,31 @@
+@@ -274,6 +276,52 @@
      end
    end
  
@@ -142,22 +142,43 @@
 +  // entry then stays only behind a pending read, and so does a write-back in
 +  // the input register for an empty queue. A load that the write-back drops
 +  // at this edge still counts.
-+  localparam int OCCUPANCY_BITS = 4;
-+
-+  logic [OCCUPANCY_BITS-1:0] occupancy;
-+  logic                      queue_deep;
++  //
++  // The terms are written as the spare cells form them, so that the A1
++  // netlist equals this function from every state: without a queue of two,
++  // the low count bit tells that a queue is not empty (ready_q repeats it);
++  // the input register holds one write-back at most, so its bank terms count
++  // once together; and the load register and a load accepted at this edge
++  // never meet (ld_ready_q is the complement of load_valid_q), so they count
++  // once together.
++  logic [BANKS-1:0] queue_held;
++  logic [BANKS-1:0] push_held;
++  logic             queue_deep;
++  logic             queues_two;
++  logic             queue_one;
++  logic             push_one;
++  logic             load_one;
++  logic             accept_one;
 +
 +  always_comb begin
-+    occupancy  = OCCUPANCY_BITS'(load_valid_q) + OCCUPANCY_BITS'(ld_accept) + OCCUPANCY_BITS'(wb_valid & wb_open_q);
 +    queue_deep = 1'b0;
++    queues_two = 1'b0;
 +    for (int bank = 0; bank < BANKS; bank++) begin
-+      queue_deep = queue_deep | count_q[bank][COUNT_BITS-1];
-+      occupancy  = occupancy + OCCUPANCY_BITS'(ready_q[bank] & bank_pending[bank])
-+                 + OCCUPANCY_BITS'(wb_push_q[bank] & (ready_q[bank] | bank_pending[bank]));
++      queue_deep       = queue_deep | count_q[bank][1];
++      queue_held[bank] = count_q[bank][0] & bank_pending[bank];
++      push_held[bank]  = wb_push_q[bank] & (count_q[bank][0] | bank_pending[bank]);
++      for (int other = 0; other < bank; other++) begin
++        queues_two = queues_two | (queue_held[bank] & queue_held[other]);
++      end
 +    end
++    queue_one  = |queue_held;
++    push_one   = |push_held;
++    load_one   = load_valid_q | ld_accept;
++    accept_one = wb_valid & wb_open_q;
 +  end
 +
-+  assign buffer_busy = queue_deep | (occupancy >= OCCUPANCY_BITS'(2));
++  assign buffer_busy = queue_deep | queues_two
++                     | (queue_one & push_one) | (queue_one & load_one) | (push_one & load_one)
++                     | (accept_one & (queue_one | push_one | load_one));
 +
    // ===========================================================================
    // Queue head

@@ -11,12 +11,21 @@
    output logic [7:0]   lane_return_valid,
    output logic [255:0] lane_return_data,
  
-@@ -255,6 +256,9 @@
+@@ -255,6 +256,18 @@
      end
    end
  
-+  // a waiting lane meets an LDS-direct read at its bank
-+  assign lane_conflict = head_access & |(head_open_lanes & lane_bank_taken);
++  // An open lane meets an LDS-direct read at its bank. Formed per bank,
++  // which equals the OR over lanes of head_open_lanes & lane_bank_taken:
++  // a lane waits for an LDS-direct read exactly when its bank has one.
++  // The terms are kept as nets of the A1 netlist, so that the metal-only
++  // change taps the per-bank terms that the A0 netlist already has.
++  (* keep *) logic [15:0] conflict_read;
++  (* keep *) logic [15:0] conflict_lane;
++
++  assign conflict_read = read_any;
++  assign conflict_lane = lane_any & {16{head_access}};
++  assign lane_conflict = |(conflict_read & conflict_lane);
 +
    // =========================================================================
    // Read return
