@@ -231,6 +231,34 @@ def tcl_words(line):
     return words
 
 
+# Input pins of the spare kinds in the order that a form's gate lines give
+FORM_PINS = {
+    "INVx1": ["A"], "NAND2x1": ["A", "B"], "NOR2x1": ["A", "B"],
+    "NAND4xp75": ["A", "B", "C", "D"], "NOR4xp75": ["A", "B", "C", "D"],
+    "AOI22x1": ["A1", "A2", "B1", "B2"], "OAI22x1": ["A1", "A2", "B1", "B2"],
+}
+
+
+# A written form of a patch: 'tap NAME net:NET|pin:INST/PIN|inv:INST/PIN'
+# and 'gate NAME KIND INPUTS...' lines; its output is the gate that feeds an
+# SDFHx1 gate line. Other lines are left to the form's own check.
+def read_form(path):
+    taps, gates, output = {}, [], None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if len(words) >= 3 and words[0] == "tap":
+                taps[words[1]] = words[2]
+            elif len(words) >= 4 and words[0] == "gate":
+                if words[2].startswith("SDFH"):
+                    output = words[3]
+                else:
+                    gates.append((words[1], words[2], words[3:]))
+    if output is None or not gates:
+        raise Failure(f"form {path} has no gate that feeds a flop")
+    return {"path": path, "taps": taps, "gates": gates, "output": output}
+
+
 def verilog_tokens(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
@@ -1046,6 +1074,10 @@ class Planner:
             built = self.proved_form(read_verilog(result, "patch"), inputs, outputs, names)
             if built is not None:
                 forms.append((label, built, self.depth_of(built)))
+        for written in self.args.form_specs:
+            built = self.written_form(written, inputs, outputs, outputs_of)
+            if built is not None:
+                forms.append((f"as written in {os.path.basename(written['path'])}", built, self.depth_of(built)))
         best = min(forms, key=lambda form: (len(form[1]) + form[2], len(form[1])))
         summary = ", ".join(f"{label} {len(cells)} gates in {depth} levels" for label, cells, depth in forms)
         print(f"metal_eco: group of {len(members)} gates: {summary}; {best[0]} kept")
@@ -1057,6 +1089,60 @@ class Planner:
         self.new_gates = [gate for gate in self.new_gates if gate["name"] not in member_set]
         for master, pins in best[1]:
             self.add_gate(master, pins)
+
+    # A written form of a one-output group, with its taps on start nets. None
+    # where a tap is not found, lies behind the group or is one of its own
+    # nets, or where the form's output differs from the group's on a vector.
+    def written_form(self, form, inputs, outputs, outputs_of):
+        if len(outputs) != 1:
+            return None
+        name = os.path.basename(form["path"])
+        behind = {outputs[0]} | {net for gate in self.start_model.fanout_gates(outputs[0])
+                                 for net, _ in self.start_model.functions[gate]}
+        nets = {}
+        for tap, spec in form["taps"].items():
+            kind, _, where = spec.partition(":")
+            net = None
+            if kind == "net":
+                net = where if where in self.start_values else None
+            elif kind in ("pin", "inv"):
+                inst_name, _, pin = where.rpartition("/")
+                if not hasattr(self, "_plain_names"):
+                    self._plain_names = {plain(key): key for key in self.start.instances}
+                inst = self.start.instances.get(self._plain_names.get(plain(inst_name), inst_name))
+                net = inst.pins.get(pin) if inst else None
+                if net is not None and kind == "inv":
+                    net = next((other.pins.get("Y") for other in self.start.instances.values()
+                                if other.master.startswith("INV") and other.pins.get("A") == net
+                                and other.name not in self.added), None)
+            if net is None or net not in self.start_values or net in behind or net in outputs_of:
+                print(f"metal_eco: form {name}: tap {tap} ({spec}) is not usable")
+                return None
+            nets[tap] = net
+        cells = []
+        for gate, kind, gate_inputs in form["gates"]:
+            if kind not in self.kinds or kind not in FORM_PINS or len(gate_inputs) != len(FORM_PINS[kind]):
+                print(f"metal_eco: form {name}: gate {gate} is no spare kind with {len(gate_inputs)} inputs")
+                return None
+            pins = {}
+            for pin, signal in zip(FORM_PINS[kind], gate_inputs):
+                pins[pin] = nets.setdefault(signal, self.new_name("net"))
+            pins["Y"] = outputs[0] if gate == form["output"] else nets.setdefault(gate, self.new_name("net"))
+            cells.append((kind + "_ASAP7_75t_L", pins))
+        ordered = self.ordered(cells)
+        if ordered is None or any(master not in self.library for master, _ in ordered):
+            print(f"metal_eco: form {name} has a loop or an unknown cell")
+            return None
+        values = dict(self.start_values)
+        for master, pins in ordered:
+            cell = self.library[master]
+            inputs_now = {pin: values.get(pins[pin], 0) for pin in cell.inputs if pin in pins}
+            for pin, function in cell.outputs.items():
+                values[pins[pin]] = compile_function(function)(inputs_now)
+        if values.get(outputs[0]) != self.start_values.get(outputs[0]):
+            print(f"metal_eco: form {name} differs from the group on the vectors")
+            return None
+        return ordered
 
     # The built netlist on the start nets: inputs and outputs keep their nets
     # and inner nets get new names. None where it is not proved or not made
@@ -1180,7 +1266,9 @@ def assign_spares(planner, start_cells):
             free[match.group("kind")].append(name)
 
     # A patch cell is drawn to the driver of each input and the loads of
-    # its output, and the nearest free spare of its kind takes it.
+    # its output, and the nearest free spare of its kind takes it. A new flop
+    # is drawn to the driver of its D input alone: its output has the whole
+    # cycle to reach its loads, while its input has what the cone leaves.
     netlist = planner.start
     library = planner.library
     flops = {flop["instance"] for flop in planner.new_flops}
@@ -1200,6 +1288,8 @@ def assign_spares(planner, start_cells):
         cell = library[inst.master]
         others = []
         for pin, net in inst.pins.items():
+            if name in flops and pin != "D":
+                continue
             if pin in cell.outputs:
                 others.extend(load for load in loads.get(net, ()) if load != name)
             elif net in drivers:
@@ -1392,11 +1482,14 @@ def main():
     parser.add_argument("--vectors", type=int, default=VECTORS)
     parser.add_argument("--resynth", help="command that builds a patch: in=, out=, top= and period= are added")
     parser.add_argument("--resynth-dir", default="patches")
+    parser.add_argument("--form", action="append", default=[],
+                        help="a written form that a one-output group may take, proved on the vectors")
     parser.add_argument("--resynth-period", type=int, default=200, help="period in ps of the build for depth")
     args = parser.parse_args()
     set_vectors(args.vectors)
 
     try:
+        args.form_specs = [read_form(path) for path in args.form]
         library = read_liberty(args.liberty)
         start = read_start(args.start)
         start_cells = {name: Instance(inst.name, inst.master, inst.x, inst.y) for name, inst in start.instances.items()}
