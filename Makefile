@@ -56,8 +56,9 @@ slot-check:
 # ---------------------------------------------------------------------------
 
 # Both levels to GDS and views, the whole sign-off of the slice and then of
-# the top, and the project's own checks on sign-off's netlists. Every step
-# runs, and the target fails if any of them failed.
+# the top, and the project's own checks on sign-off's netlists; then the
+# same for the A1 stepping (a1-signoff). Every step runs, and the target
+# fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_FLAGS ?=
@@ -69,4 +70,5 @@ signoff:
 	$(SIGNOFF) run signoff/vrf_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/vrf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks CHECK_VIEW=signoff THREADS=$(THREADS) || status=1; \
+	$(MAKE) a1-signoff THREADS=$(THREADS) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	exit $$status
