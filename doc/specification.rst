@@ -1252,6 +1252,30 @@ registers in 137 gates over 741 um, and with the per-bank form unkept in 90.
 10.4 Conflict flag in spare cells
 ---------------------------------
 
+The ECO of the top (make vrf_top-a1) builds the flag from its own
+synthesis of the A1 sources in the top's spare kinds and taps the per-bank
+terms of the A0 chip enables. In run eco-a1-top-4 it took 37 gates (9 AOI22,
+15 NAND2, 9 NOR2, 4 INV) and one spare flop in 21 groups, and moved the read
+of STATUS bit 0 to the D net of core_read_data_q[0]. The flag misses setup
+at SS by 179 ps in the ECO's timing, on two paths of about the same length:
+
+* the set term. Each bank's lane access holds head_access, which arrives
+  about 1,120 ps after the edge (through the slices' ld_ready), and six
+  levels of x1 spare gates over about 250 um follow it to the flop.
+* the clear and reset term, which starts at the register port at the west
+  edge and crosses about 260 um through six x1 spares to the flop beside the
+  crossbar.
+
+Joining head_access in the last gate, as the map below does, needs each
+bank's open-lane term without head_access. The A0 netlist holds that as a
+net for banks 3 and 12 only, and the ECO, with those terms kept in the A1
+netlist, rebuilt them from lower nets in 95 gates. The flag is a listed miss
+of A1 (gate count and setup).
+
+The map below is the plan that this section first gave. Its taps are named
+by function, and two of its gates are NOR4 cells, which the top's groups no
+longer hold (section 9), so the ECO does not take it as a form.
+
 The nets were found by function in the synthesized A0 top (make synth-top),
 by simulating its gates with 16,384 random values on every register and
 input and comparing each net with the RTL term. The routed netlist holds the
@@ -1271,9 +1295,8 @@ core reset                           1        QN of u_core_reset.reset_stage2_q,
 read_value bit 0                     1        the D net of core_read_data_q[0]
 ==================================== ======== ===============================================
 
-A top group holds SDFHx1, NAND2x1, NOR2x1, NOR4xp75, AOI22x1, INVx1 and
-TIELOx1, as the layout settings now place them, with the NOR4 added to the
-groups of section 9. The gates are as follows, grouped by where they stand.
+The map was written for top groups that held a NOR4xp75 beside the six
+kinds of section 9. Its gates are as follows, grouped by where they stand.
 
 ==================================== ========================================== =======
 Function                             Cells                                      Gates
@@ -1302,9 +1325,8 @@ port at the west edge. The clear term runs east and the flag west, about
 inverter from the group there, whose inversion the logic absorbs. The flag
 takes 16 of the top's groups. make a1-check-maps compares the gates with the
 RTL term over 200,000 random vectors of random density, and fails on a map
-with one input changed. The routed top in hand predates the NOR4 in its
-groups, so the map is not yet placed on it, and the set path's timing is not
-estimated.
+with one input changed. The map was never placed on a routed top, and its
+set path's timing was not estimated.
 
 10.5 Sources and checks
 -----------------------

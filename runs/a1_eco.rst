@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. a1_eco.rst: first A1 metal-only ECO of both levels
+.. a1_eco.rst: A1 metal-only ECO of both levels, first and second rounds
 .. ===========================================================================
 
 ========================================
@@ -133,3 +133,72 @@ Sign-off's routing at the top took 21 minutes.
 
 Flat timing across both A1 levels, the testbench on the A1 netlists and the
 other sign-off groups of either level were not run.
+
+6. Second round
+===============
+
+The second round changed the A1 sources and the ECO, not the A0 layouts
+(commits f1ebf7c and 4d4bbae; the runs were made on the working tree that
+those commits hold, one step at a time):
+
+* the bank priority's busy count is written in the shape of its spare-cell
+  map (specification, section 10.1), so that the map equals the sources
+  from every state and not only from the states the design reaches;
+* the conflict flag's set term is written per bank, with the per-bank
+  vectors kept as nets of the A1 netlist (conflict_read, conflict_lane), so
+  that the ECO finds the A0 chip-enable terms of the same function;
+* the ECO takes a written form of a patch group (--form) where the form
+  gives the group's output on every vector and has fewer gates plus levels;
+  the slice's map eco/a1/bank_priority.map is given;
+* a new flop is drawn to the driver of its D input alone when the spares
+  are chosen, since its output has the whole cycle;
+* the top's A1 LEF is written, for the hand-off views.
+
+=================== ==================================== ======= ======= ============ =============
+Run                 Change                               Gates   Nets    Setup SS     Patch setup
+                                                                 rerouted after       SS
+=================== ==================================== ======= ======= ============ =============
+eco-a1-slice-2      count in the map's shape             34      71      +61.7 ps     +111.5 ps
+eco-a1-slice-3      and the map as a written form        23      53      +60.7 ps     +153.4 ps
+eco-a1-slice-4      and the flop drawn to its D driver   23      53      +61.5 ps     +189.9 ps
+eco-a1-top-2        set term per bank, not kept          90      213     -559.5 ps    -559.5 ps
+eco-a1-top-3        per-bank vectors kept                37      104     -178.8 ps    -178.8 ps
+eco-a1-top-4        and the flop drawn to its D driver   37      105     -179.0 ps    -179.0 ps
+=================== ==================================== ======= ======= ============ =============
+
+Setup is the ECO's own timing on the extracted wires at SS (the worst of
+the level, and the worst through the patch pins). Hold stayed at +8.5 ps
+(SS) and +5.1 ps (FF) in the slice and +26.6 ps and +10.0 ps in the top.
+Before the top's patch, the A0 top on the A1 slice views had +14.0 ps of
+setup, against +13.2 ps with the slice of eco-a1-slice-3: the write-back
+term now joins the slice's map in its last two gates, and the 51.7 ps that
+the first round's slice cost the top at wb_valid is gone.
+
+For the slice, the ECO's own form took 34 gates in 10 levels, synthesis for
+depth 36 in 8 and for area 37 in 10; the map took 23 in 8. The patch groups
+were also given to the open synthesis with the mapper's area and delay
+scripts on a library of the spare kinds alone, which returned 40 and 41
+cells, so the written form stands. The slice's own checks gave 23 spare
+gates against at most 24, one spare flop, and no cell added, removed,
+resized or moved (vrf_slice-a1-targets, which fails as it must on the DEF
+with one cell moved one site); its netlist is proved equal to the A1
+sources (vrf_slice-a1-equiv).
+
+The top's flag took 37 gates and one flop in 21 spare groups, 609 um apart
+at most. Its setup miss lies on two paths of about the same length, as the
+timing of the routed A1 top with OpenSTA at SS (on the ECO's extraction,
+without the flow's reconvergence credit) shows: from the slices' ld_ready
+through head_access and each bank's lane access (-163.0 ps from u_slice0,
+-154.3 ps from u_slice3), and from the core reset and the register port's
+write strobe through the clear term (-179.0 ps in the ECO's timing). Each
+bank's lane access arrives about 1,120 ps after the edge, and six levels of
+x1 spare gates follow it. A form that joins head_access in the last gate
+needs each bank's open-lane term without head_access; the A0 netlist holds
+that as a net for banks 3 and 12 only, and with lane_any kept in the A1
+netlist in place of the lane access, the ECO rebuilt the other banks' terms
+in 95 gates (a trial of the ECO's patch step alone). The top's GDS shows no
+difference below M1 (vrf_top-a1-compare, which fails as it must on a GDS
+with one cell moved).
+
+The A1 top stays open on setup into the flag and on its gate count; both
+are rows of the open list.

@@ -70,3 +70,9 @@ ir-top-c,2026-12-20,f835040,vrf_top,signoff ir,,,,,,,,not used: the band's VDD r
 eco-a1-slice-1,2026-12-20,0cf8424,vrf_slice,A1 ECO,6.2,0,5.0,,0,6845.7,36732,registered bank priority: 57 spare gates and 1 flop in 17 groups against under 25 gates; proved equal to the A1 sources; sign-off frozen equiv placement routing PASS; no difference below M1
 eco-a1-top-1,2026-12-20,0cf8424,vrf_top,A1 ECO,-1285.3,-16001.6,4.9,,0,4103.9,34557,conflict flag: 137 spare gates and 1 flop in 59 groups against about 10; -51.7 ps at u_slice*/wb_valid from the A1 slice views alone; proved equal; sign-off frozen equiv placement routing PASS; no difference below M1
 ir-top-d,2026-12-20,f835040,vrf_top,signoff ir,,,,,,,,the release run's build with the band's two M8 straps restored, on the slice run of the same slice GDS: 2.66% VDD and 2.80% VSS, worst at the slices' centres; the band's 301 mV gone
+eco-a1-slice-2,2026-12-20,f1ebf7c,vrf_slice,A1 ECO,61.7,0,5.1,,0,,,busy count in the map's shape (sources of f1ebf7c without the written form): 34 spare gates and 1 flop; 71 nets rerouted
+eco-a1-slice-3,2026-12-20,4d4bbae,vrf_slice,A1 ECO,60.7,0,5.1,,0,,,and the map as a written form: 23 spare gates and 1 flop in 8 groups; patch setup +153.4 ps; 53 nets rerouted
+eco-a1-slice-4,2026-12-20,4d4bbae,vrf_slice,A1 ECO,61.5,0,5.1,,0,,,and the new flop drawn to its D driver: 23 spare gates (at most 24) and 1 flop; patch setup +189.9 ps; proved equal to the A1 sources; no difference below M1
+eco-a1-top-2,2026-12-20,f1ebf7c,vrf_top,A1 ECO,-559.5,,9.8,,0,,,set term per bank without kept nets: 90 spare gates and 1 flop in 31 groups; 213 nets rerouted
+eco-a1-top-3,2026-12-20,f1ebf7c,vrf_top,A1 ECO,-178.8,,10.1,,0,,,per-bank vectors kept: 37 spare gates and 1 flop in 20 groups; 104 nets rerouted
+eco-a1-top-4,2026-12-20,4d4bbae,vrf_top,A1 ECO,-179.0,-270.1,10.0,,0,,,and the new flop drawn to its D driver: 37 spare gates (about 10) and 1 flop in 21 groups; setup misses on the set term (head_access) and on the clear term; no difference below M1
