@@ -1269,8 +1269,13 @@ at SS by 179 ps in the ECO's timing, on two paths of about the same length:
 Joining head_access in the last gate, as the map below does, needs each
 bank's open-lane term without head_access. The A0 netlist holds that as a
 net for banks 3 and 12 only, and the ECO, with those terms kept in the A1
-netlist, rebuilt them from lower nets in 95 gates. The flag is a listed miss
-of A1 (gate count and setup).
+netlist, rebuilt them from lower nets in 95 gates. Building each bank's
+open-lane term from the inputs of its chip-enable cell would take about
+three spare gates a bank, some 70 gates in all, and was not tried. A set
+term registered for one cycle would meet timing with a second flop, but it
+would set the flag one cycle later than the interface gives, which is a
+change of the A1 interface and of its review. The flag is a listed miss of
+A1 (gate count and setup).
 
 The map below is the plan that this section first gave. Its taps are named
 by function, and two of its gates are NOR4 cells, which the top's groups no
