@@ -41,19 +41,19 @@ included.
 
 The plan gave about 112,000 placed instances and 48 SRAM macros. The own
 targets check counts every placed cell but taps and fill, by the name that
-each step gives its cells. Its figures for the routed levels of runs
-route-slice-3 and route-top-14 stand beside the plan below.
+each step gives its cells. Its figures for the routed levels of run
+signoff-release-2 stand beside the plan below.
 
 =================== ============================================ ========= ======== ======== =========
 Kind                Plan                                         Planned   Slice    Top      Block
 =================== ============================================ ========= ======== ======== =========
-synthesized logic   4 x 24,000 + 16,000                          112,000   25,679   12,219   114,935
-port buffers        one for each signal port                     9,100     1,437    3,394    9,142
-clock tree          leaves of about 20 flops, and their tree     3,000     1,420    403      6,083
+synthesized logic   4 x 24,000 + 16,000                          112,000   25,681   12,207   114,931
+port buffers        one for each signal port                     9,100     1,437    3,408    9,156
+clock tree          leaves of about 20 flops, and their tree     3,000     1,420    359      6,039
 spare cells         2.5% to 3.0% of the cell area (section 9)    6,400     1,350    966      6,366
-hold buffers        after the measures of section 7.6            13,000    2,365    3,574    13,034
-repair buffers      none planned                                 0         4,481    15,285   33,209
-total                                                            143,500   36,732   35,841   182,769
+hold buffers        after the measures of section 7.6            13,000    2,395    2,781    12,361
+repair buffers      none planned                                 0         4,480    14,936   32,856
+total                                                            143,500   36,763   34,657   181,709
 =================== ============================================ ========= ======== ======== =========
 
 The synthesized logic is within 3% of the estimate, so the sizing stands.

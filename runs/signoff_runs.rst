@@ -6,7 +6,52 @@
 Whole sign-off runs
 =========================
 
-1. Release run signoff-release-1
+1. Release run signoff-release-2
+================================
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
+commit ``ee3105a`` with ``build/`` linked to an empty folder, on the top grid
+mended in commit ``f835040``. That commit's ``make signoff`` covered A0
+alone. It took 2 h 8 min (7,692 s) at ``-j 6``: the layouts of both levels,
+the whole sign-off of the slice and then of the top, and the own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS vrf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   OPEN  ir           0 of 2 items passed, 5143 s
+           fail drop/VDD: 2.6639 % (at most 1.5), 18.6 mV at u_slice1 (277.344, 72.177)
+           fail drop/VSS: 2.8007 % (at most 1.5), 19.6 mV at u_slice2 (462.258, 71.793)
+   SIGNOFF OPEN vrf_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ======================== ========================
+Figure                           vrf_slice                vrf_top
+================================ ======================== ========================
+Setup at SS                      +90.2 ps                 +21.8 ps
+Hold, SS / TT / FF               +8.2 / +7.3 / +5.2 ps    +26.6 / +17.6 / +10.1 ps
+Power                            103.6 mW                 517.1 mW
+Static IR drop                   0.27%                    open, tool row (2.80%)
+Mutants, all and control         93.3%, 100%              100%, 95%
+Coverage, lines and branches     100%, 100%               100%, 98.6%
+Judged DRC, router violations    0, 0                     0, 0
+Placed instances                 36,763                   34,657
+================================ ======================== ========================
+
+The own checks gave: scan shift through all 8 slice chains and 36 top
+chains; four-state reset with no unknown control output at either level;
+flat timing setup +16.6 ps at SS, hold +9.0 ps at SS and +5.1 ps at FF, and
+the slices' port registers within 27.4 ps of the top's mean (limit 30);
+grid-drop 1.15% on VDD and 1.10% on VSS against 1.5%; the targets check 8 of
+9, with the top's spares at 2.79% and 23.8 um and the placed instances at
+181,709 against about 112,000. ``make signoff`` ends with exit status 2
+because of that target.
+
+Against run signoff-release-1, the band under the slices no longer drops
+(the top's worst VDD node moved from a port buffer in the band, 42.9%, to
+the slices' centre column, 2.66%), and the top's setup slack rose from
++15.2 to +21.8 ps. Sign-off's IR figure at the slices' centres is the open
+'tool:' row of ``signoff/pending``.
+
+2. Release run signoff-release-1
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -56,7 +101,7 @@ band's VDD on its M1 and M2 rails. The grid is back to the two straps
 (commit ``f835040``). The own grid-drop check did not see it, because it
 solves the M8 and M9 mesh and does not model the rails under it.
 
-2. Slice, run signoff-slice-3
+3. Slice, run signoff-slice-3
 =============================
 
 The slice of run route-slice-2 (177.984 um x 134.460 um, 48% start) was run
@@ -111,7 +156,7 @@ Activity for power comes from a run without cell delays. Paths through an
 SRAM pin, SRAM power and so IR drop rest on the typical-only SRAM view and
 are estimates.
 
-3. Top, run signoff-top-2
+4. Top, run signoff-top-2
 =========================
 
 The top of run route-top-5, on the views of route-slice-2, was run through
@@ -162,7 +207,7 @@ the stacked vias from M5 to M8 and from the slices' M6 leave landing shapes
 wider than 640 nm. Both items are in the open list. The DRC deck ran on 370
 of the die's 1,850 windows.
 
-4. Slice, run signoff-slice-2
+5. Slice, run signoff-slice-2
 =============================
 
 The routed slice (177.984 um x 139.860 um, 44% start) was run through the
@@ -205,7 +250,7 @@ Mutants             25 of 30     28 of 30     bar 26 of 30
 Verdict             FAIL         FAIL         stale rows only in signoff-2
 =================== ============ ============ ==================================
 
-5. Top, run signoff-top-1
+6. Top, run signoff-top-1
 =========================
 
 The routed top of run route-top-4 (RTL commit ``9e22c13``, with the slice's
@@ -240,7 +285,7 @@ REPLAY3 decoded from any address (``rtl/reg_port.sv``, the address compare
 stuck at 1) and a high counter bit (``rtl/event_counter.sv``), which no short
 test reaches.
 
-6. Flat timing
+7. Flat timing
 ==============
 
 Both levels' sign-off netlists and SPEF (the slices' on their instances) of
