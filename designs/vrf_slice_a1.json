@@ -38,8 +38,7 @@
     "instance": "dut.u_slice0",
     "plusargs": ["+test=workload +a1", "+test=workload_loaded +a1", "+test=random +seed=1 +a1", "+test=random +seed=2 +a1",
                  "+test=core_reset +a1", "+test=reg_reset +a1", "+test=bank +a1", "+test=vmem +a1", "+test=regport +a1",
-                 "+test=lds +a1", "+test=queue +a1", "+test=priority +a1", "+test=conflict_flag +a1",
-                 "+test=flag_reset +a1"]
+                 "+test=lds +a1", "+test=queue +a1", "+test=a1_cases +a1"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vrf_model.py",

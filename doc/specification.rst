@@ -1337,7 +1337,8 @@ set path's timing was not estimated.
 -----------------------
 
 The A1 RTL is made by make a1-rtl, which copies rtl/ and tb/ to build/a1 and
-applies eco/a1/bank_priority.patch and eco/a1/conflict_flag.patch. A patch
+applies eco/a1/bank_priority.patch, eco/a1/conflict_flag.patch and
+eco/a1/tb.patch. A patch
 that does not apply exactly fails the target. The A1 design files
 designs/vrf_slice_a1.json and designs/vrf_top_a1.json name that copy and add
 +a1 to every bench run, and pass sign-off's design check. make a1-bench runs
@@ -1365,11 +1366,13 @@ regport                       fail         a STATUS read expects bit 0 clear
 lds, queue                    pass
 ============================= ============ ==================================================================
 
-Each failing run stops at its first error. With +a1, as the A1 design files
-run them, every run passes except bank, which stops at the same replay count.
-The A1 cases of the testbench are written separately, from the interface.
-Run on a copy of the A1 sources, the A1 runs written so far (priority,
-conflict_flag, flag_reset, and bank with its A1 replay count) pass.
+Each failing run stops at its first error. With +a1 and the A1 testbench
+(eco/a1/tb.patch, which also gives bank its A1 replay count), every run
+passes (make a1-bench). The A1 cases of the testbench are written from the
+interface: priority, conflict_flag and flag_reset. The A1 design files run
+the three as one run, a1_cases, one after the other, so that each file keeps
+to the twelve runs that sign-off's design check allows; the three stay
+available as runs of their own.
 
 11. Verification
 ================

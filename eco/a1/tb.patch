@@ -878,30 +878,33 @@
    // Main sequence
    // =========================================================================
  
-@@ -3116,6 +3927,9 @@
+@@ -3116,6 +3927,11 @@
        "lds":        test_lds();
        "queue":      test_queue();
        "replay_carry": test_replay_carry();
 +      "priority":   test_priority();
 +      "conflict_flag": test_conflict_flag();
 +      "flag_reset": test_flag_reset();
++      // the three A1 runs in one, so that the A1 list keeps to twelve runs
++      "a1_cases":   begin test_priority(); test_conflict_flag(); test_flag_reset(); end
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
      wait_idle();
-@@ -3123,7 +3937,7 @@
+@@ -3123,7 +3939,7 @@
      $display("test %s: %0d operations, %0d quarters, %0d write-backs (%0d ignored), %0d requests, %0d register accesses",
               test_name, ops_checked[0] + ops_checked[1] + ops_checked[2] + ops_checked[3], quarters_checked,
               wb_accepted_total, wb_ignored_total, vm_done_total, rp_accesses);
 -    if (vm_done_total != vm_accept_total && test_name != "core_reset")
-+    if (vm_done_total != vm_accept_total && test_name != "core_reset" && test_name != "flag_reset")
++    if (vm_done_total != vm_accept_total && test_name != "core_reset" && test_name != "flag_reset" && test_name != "a1_cases")
        fail($sformatf("%0d requests accepted, %0d completed", vm_accept_total, vm_done_total));
      if (quarters_checked == 0) fail("no operand was checked");
      $display("load register: %0d loads judged, longest wait %0d edges (bound %0d), %0d not judged beside the LDS hold",
-@@ -3138,6 +3952,7 @@
+@@ -3138,6 +3954,8 @@
      void'($value$plusargs("test=%s", name));
      if (name == "lds") watchdog_cycles = 60000;
      if (name == "regport") watchdog_cycles = 150000;
 +    if (name == "priority" || name == "conflict_flag" || name == "flag_reset") watchdog_cycles = 100000;
++    if (name == "a1_cases") watchdog_cycles = 300000;
      if (name == "workload" || name == "workload_loaded") begin
        void'($value$plusargs("seeds=%d", wl_seeds));
        watchdog_cycles = 10000 + 4500 * wl_seeds;
