@@ -22,9 +22,12 @@ specification".
 ========
 
 ``make handoff`` writes the views of each level (vrf_slice and vrf_top) into
-build/handoff/a0/LEVEL/ from the routed A0 databases, which are those of runs
-route-slice-3 and route-top-14. ``make handoff STEPPING=a1`` writes the A1
-set into build/handoff/a1/LEVEL/ from the databases of the A1 ECO. The target
+build/handoff/a0/LEVEL/ from the routed A0 databases, which in release run
+signoff-release-2 were those that ``make signoff`` built from commit
+``ee3105a``. ``make handoff STEPPING=a1`` writes the A1 set into
+build/handoff/a1/LEVEL/ from the databases of the A1 ECO, the top's LEF
+included; it wrote all 20 views of A1 on the ECO runs eco-a1-slice-4 and
+eco-a1-top-4. The target
 builds no layout. It copies what the flow has written and adds only the top's
 timing models and the SDC files. If any final file of either level is
 missing, it names each one and stops before it writes anything. Each
@@ -363,4 +366,5 @@ that loss, 6 cycles in 1,000 operations.
 
 The A1 stepping adds two metal-only changes on spare cells. Its views are
 delivered separately, with a comparison that shows no difference from A0 on
-any layer below M1.
+any layer below M1. The A1 top misses setup into the conflict flag (the
+run record of the A1 ECO), so its views are not for tape-out.
