@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ========================================
-A1 metal-only ECO, first runs
+A1 metal-only ECO runs
 ========================================
 
 1. Result
@@ -156,7 +156,7 @@ those commits hold, one step at a time):
 
 =================== ==================================== ======= ======= ============ =============
 Run                 Change                               Gates   Nets    Setup SS     Patch setup
-                                                                 rerouted after       SS
+                                                                 routed  after        SS
 =================== ==================================== ======= ======= ============ =============
 eco-a1-slice-2      count in the map's shape             34      71      +61.7 ps     +111.5 ps
 eco-a1-slice-3      and the map as a written form        23      53      +60.7 ps     +153.4 ps
@@ -166,8 +166,9 @@ eco-a1-top-3        per-bank vectors kept                37      104     -178.8 
 eco-a1-top-4        and the flop drawn to its D driver   37      105     -179.0 ps    -179.0 ps
 =================== ==================================== ======= ======= ============ =============
 
-Setup is the ECO's own timing on the extracted wires at SS (the worst of
-the level, and the worst through the patch pins). Hold stayed at +8.5 ps
+Nets routed are the nets that the ECO rerouted. Setup is the ECO's own
+timing on the extracted wires at SS (the worst of the level, and the worst
+through the patch pins). Hold stayed at +8.5 ps
 (SS) and +5.1 ps (FF) in the slice and +26.6 ps and +10.0 ps in the top.
 Before the top's patch, the A0 top on the A1 slice views had +14.0 ps of
 setup, against +13.2 ps with the slice of eco-a1-slice-3: the write-back

@@ -78,3 +78,7 @@ eco-a1-top-3,2026-12-20,f1ebf7c,vrf_top,A1 ECO,-178.8,,10.1,,0,,,per-bank vector
 eco-a1-top-4,2026-12-20,4d4bbae,vrf_top,A1 ECO,-179.0,-270.1,10.0,,0,,,and the new flop drawn to its D driver: 37 spare gates (about 10) and 1 flop in 21 groups; setup misses on the set term (head_access) and on the clear term; no difference below M1
 signoff-release-2-slice,2026-12-20,ee3105a,vrf_slice,signoff,90.2,,5.2,22,0,6857.5,36763,make signoff from a fresh clone with an empty build folder, --record: SIGNOFF PASS; IR 0.27%; power 103.6 mW; mutants 28 of 30 and 20 of 20; coverage 100% and 100%
 signoff-release-2-top,2026-12-20,ee3105a,vrf_top,signoff,21.8,,10.1,30,0,4051.8,34657,same run, top grid mended (f835040): SIGNOFF OPEN, 28 passed, ir open (tool row): VDD 2.66% and VSS 2.80% at the slices' centres; power 517.1 mW; mutants 30 of 30 and 19 of 20; own checks 8 of 9 targets (placed instances 181,709), grid-drop 1.15% and 1.10%, flat setup +16.6 ps
+a1-release-2-slice,2026-12-20,7722ee9,vrf_slice_a1,signoff,61.8,,5.2,,0,6857.5,36763,make a1-signoff in the build folder of signoff-release-2, --record: SIGNOFF FAIL on design alone (bench list of 14 runs against 12); 23 spare gates; IR 0.27%; power 103.6 mW; mutants 27 of 30 and 18 of 20; coverage 100% and 100%
+a1-release-2-top,2026-12-20,7722ee9,vrf_top_a1,signoff,-179.7,,10.1,,0,4051.8,34657,same run: SIGNOFF FAIL on design, electrical (slew 0.376 ns on 7 pins of the flag's spare gates) and levels; open: ir (tool, 2.80%) and slack (conflict flag); 37 spare gates; power 517.1 mW; mutants 30 of 30 and 18 of 20
+a1-groups-slice,2026-12-20,240d304,vrf_slice_a1,signoff groups,,,,,,,,design bench coverage mutants gatesim alone on the databases of eco-a1-slice-4 with the 12-run list: all pass; mutants 27 of 30 and 18 of 20
+a1-groups-top,2026-12-20,240d304,vrf_top_a1,signoff groups,,,,,,,,design bench coverage mutants gatesim alone on the databases of eco-a1-top-4 with the 12-run list: all pass; mutants 30 of 30 and 18 of 20; coverage 100% and 98.6%

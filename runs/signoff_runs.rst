@@ -51,7 +51,65 @@ the slices' centre column, 2.66%), and the top's setup slack rose from
 +15.2 to +21.8 ps. Sign-off's IR figure at the slices' centres is the open
 'tool:' row of ``signoff/pending``.
 
-2. Release run signoff-release-1
+2. A1 run a1-release-2
+======================
+
+``make a1-signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran in the build folder
+of run signoff-release-2, after it, on commit ``7722ee9``. It built both A1
+levels by the ECO on the A0 databases of that run (the same figures as runs
+eco-a1-slice-4 and eco-a1-top-4: 23 and 37 spare gates, setup +61.5 ps and
+-179.0 ps in the ECO's timing), ran the whole sign-off of the A1 slice and
+then of the A1 top, and the A1 checks.
+
+.. code-block:: text
+
+   SIGNOFF FAIL vrf_slice_a1 (not signed off): 28 passed; failed: design; not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 7 pins over; worst spare_53_2_NOR2x1/B 0.3763 ns (at most 0.32), spare_88_2_NOR2x1/A 0.3651 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/SS: -0.17971 ns (at least 0), u_core_reset.reset_stage2_q$_DFF_PN0_/QN to u_reg_port.conflict_flag_q$_SDFF_PP0_/D; 8 of 7685 endpoints miss
+   FAIL  levels       0 of 1 items passed
+           fail vrf_slice: build/signoff/vrf_slice_a1/report.json says FAIL
+   SIGNOFF FAIL vrf_top_a1 (not signed off): 25 passed; failed: design, electrical, levels; open: ir, slack; not applicable: antenna, rebuilt, faults, record
+
+================================ ======================== ========================
+Figure                           vrf_slice_a1             vrf_top_a1
+================================ ======================== ========================
+Setup at SS                      +61.8 ps                 -179.7 ps
+Hold (worst corner)              +5.2 ps (FF)             +10.1 ps (FF)
+Power                            103.6 mW                 517.1 mW
+Static IR drop                   0.27%                    open, tool row (2.80%)
+Mutants, all and control         27 of 30, 18 of 20       30 of 30, 18 of 20
+Coverage, lines and branches     100%, 100%               100%, 98.6%
+Judged DRC, router violations    0, 0                     0, 0
+Frozen, equivalence, goals       pass                     pass
+================================ ======================== ========================
+
+Both levels failed the design check with "bench/runs: 14 runs (at most
+12)": the A1 design files listed the three A1 cases as runs of their own.
+They now run as one run, a1_cases (commit ``240d304``). On that commit the
+groups that read the list (design, bench, coverage, mutants, gatesim) ran
+alone on the A1 databases of runs eco-a1-slice-4 and eco-a1-top-4, which
+equal those of this run (runs a1-groups-slice and a1-groups-top, in
+build/signoff/a1_slice_bench and a1_top_bench): all passed, with the same
+mutant and coverage figures as above. The top's levels check fails
+because the slice's whole run failed; the slice passed every other check.
+
+The A1 top's setup miss and slew faults are the conflict flag's ("A1
+metal-only ECO runs", section 6): x1 spare gates carry its set term after
+head_access and its clear term from the register port over up to 260 um.
+
+The A1 mutant draws left survivors that the A0 draws do not: in the slice,
+queue_held[1] taken as held in the pair term of the busy count (23), the
+deep-queue term of the busy count dropped (control, 99) and one bit of the
+load register's bank in the load-blocking term (control, 105; A0 catches
+it); in the top, push_one inverted in one slice's busy count (control, 98).
+Each changes only when a first try goes ahead of a write, which the bypass
+keeps correct, so only the replay counts and cycle timing show it. No test
+for them has been written yet; the existing priority cases check replay
+counts for other threshold sequences.
+
+3. Release run signoff-release-1
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -101,7 +159,7 @@ band's VDD on its M1 and M2 rails. The grid is back to the two straps
 (commit ``f835040``). The own grid-drop check did not see it, because it
 solves the M8 and M9 mesh and does not model the rails under it.
 
-3. Slice, run signoff-slice-3
+4. Slice, run signoff-slice-3
 =============================
 
 The slice of run route-slice-2 (177.984 um x 134.460 um, 48% start) was run
@@ -156,7 +214,7 @@ Activity for power comes from a run without cell delays. Paths through an
 SRAM pin, SRAM power and so IR drop rest on the typical-only SRAM view and
 are estimates.
 
-4. Top, run signoff-top-2
+5. Top, run signoff-top-2
 =========================
 
 The top of run route-top-5, on the views of route-slice-2, was run through
@@ -207,7 +265,7 @@ the stacked vias from M5 to M8 and from the slices' M6 leave landing shapes
 wider than 640 nm. Both items are in the open list. The DRC deck ran on 370
 of the die's 1,850 windows.
 
-5. Slice, run signoff-slice-2
+6. Slice, run signoff-slice-2
 =============================
 
 The routed slice (177.984 um x 139.860 um, 44% start) was run through the
@@ -250,7 +308,7 @@ Mutants             25 of 30     28 of 30     bar 26 of 30
 Verdict             FAIL         FAIL         stale rows only in signoff-2
 =================== ============ ============ ==================================
 
-6. Top, run signoff-top-1
+7. Top, run signoff-top-1
 =========================
 
 The routed top of run route-top-4 (RTL commit ``9e22c13``, with the slice's
@@ -285,7 +343,7 @@ REPLAY3 decoded from any address (``rtl/reg_port.sv``, the address compare
 stuck at 1) and a high counter bit (``rtl/event_counter.sv``), which no short
 test reaches.
 
-7. Flat timing
+8. Flat timing
 ==============
 
 Both levels' sign-off netlists and SPEF (the slices' on their instances) of
