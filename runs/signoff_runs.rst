@@ -95,6 +95,13 @@ build/signoff/a1_slice_bench and a1_top_bench): all passed, with the same
 mutant and coverage figures as above. The top's levels check fails
 because the slice's whole run failed; the slice passed every other check.
 
+The run took 2 h 47 min (10,041 s) at ``-j 6``, and ended with the A1
+checks of ``make a1-checks``: both GDS comparisons passed, and failed as
+they must on a copy with one cell moved; spare use gave 23 gates and one
+flop in the slice (at most 24) and 37 gates and one flop in the top (at most
+10, so that check fails), with no cell added, removed, resized or moved; and
+eqcheck proved both A1 netlists equal to the A1 sources.
+
 The A1 top's setup miss and slew faults are the conflict flag's ("A1
 metal-only ECO runs", section 6): x1 spare gates carry its set term after
 head_access and its clear term from the register port over up to 260 um.
