@@ -1237,101 +1237,91 @@ reg_clk with the read data as a qualified bus (section 5.5). No synchronizer
 and no new crossing are added. The register-port reset leaves the flop alone,
 because it is in the clk domain.
 
-The sources form the set term per bank: lane_conflict is the OR over the 16
-banks of read_any (an LDS-direct read pending at the bank) and the bank's
-lane access (an open lane at the bank while head_access is high). This
-equals the OR over lanes of an open lane whose bank an LDS-direct read has
-taken, because a lane waits for an LDS-direct read exactly when its bank has
-one pending. The synthesized A0 top has no net that carries a lane's lost
-bank, but it has the per-bank terms in each bank's chip enable. The sources
-keep the two per-bank vectors as nets of their own (conflict_read and
-conflict_lane), so that the A1 netlist has nets of the same functions and the
-ECO taps them. With the set term formed over lanes, the ECO rebuilt it from
-registers in 137 gates over 741 um, and with the per-bank form unkept in 90.
+The sources form the set term over the lanes: lane_conflict is head_access
+and the OR over the eight lanes of a selected lane (lane_selected, the highest
+open lane of its bank) whose bank an LDS-direct read has taken
+(lane_bank_taken). In every state that the vector-memory port reaches this
+equals the OR over the 16 banks of a pending LDS-direct read and an open lane
+at the bank, because the port writes each entry's same-bank relation together
+with its addresses, so each bank with an open lane has one selected lane. The
+two forms differ only where the relation disagrees with the addresses, which
+no input sequence reaches. For a selected lane, lane_ready is high exactly
+when its bank is free, and the A0 top holds each selected lane and that term
+(or its complement) as nets. The ready terms arrive with head_access, about
+1,040 ps after the edge at SS, and the A1 change taps them and joins
+head_access in the last two gates, so four gates follow the latest term
+(section 10.4). A per-bank form taps terms that hold head_access already or
+arrive with it, and needs six gates after them.
 
 10.4 Conflict flag in spare cells
 ---------------------------------
 
-The ECO of the top (make vrf_top-a1) builds the flag from its own
-synthesis of the A1 sources in the top's spare kinds and taps the per-bank
-terms of the A0 chip enables. In run eco-a1-top-4 it took 37 gates (9 AOI22,
-15 NAND2, 9 NOR2, 4 INV) and one spare flop in 21 groups, and moved the read
-of STATUS bit 0 to the D net of core_read_data_q[0]. The flag misses setup
-at SS by 179 ps in the ECO's timing, on two paths of about the same length:
+The ECO of the top (make vrf_top-a1) builds the flag's next state and the
+read of STATUS bit 0 from two written forms, eco/a1/conflict_flag.map and
+eco/a1/conflict_read.map. The ECO proves each form equal to its own patch
+group on its random vectors and keeps the form even where a form that it
+builds itself is smaller, because the written forms place each term by its
+arrival and position. In run eco-a1-top-9 the change took 37 gates
+(6 AOI22, 11 NAND2, 6 NOR2, 14 INV) and one spare flop in 24 groups, and
+the top's worst setup slack at SS in the ECO's timing went from +13.5 ps to
++8.5 ps, with the flag's own paths at +86.0 ps or more and no slew or
+capacitance violation.
 
-* the set term. Each bank's lane access holds head_access, which arrives
-  about 1,120 ps after the edge (through the slices' ld_ready), and six
-  levels of x1 spare gates over about 250 um follow it to the flop.
-* the clear and reset term, which starts at the register port at the west
-  edge and crosses about 260 um through six x1 spares to the flop beside the
-  crossbar.
+The taps are nets of the routed A0 top. They were found by simulating its
+gates with random register values against the RTL terms, and the ECO
+proves them again. They are as follows.
 
-Joining head_access in the last gate, as the map below does, needs each
-bank's open-lane term without head_access. The A0 netlist holds that as a
-net for banks 3 and 12 only, and the ECO, with those terms kept in the A1
-netlist, rebuilt them from lower nets in 95 gates. Building each bank's
-open-lane term from the inputs of its chip-enable cell would take about
-three spare gates a bank, some 70 gates in all, and was not tried. A set
-term registered for one cycle would meet timing with a second flop, but it
-would set the flag one cycle later than the interface gives, which is a
-change of the A1 interface and of its review. The flag is a listed miss of
-A1 (gate count and setup).
+========================== ======================= ===================================================
+Term                       Nets                    Where
+========================== ======================= ===================================================
+lane_selected, lanes 0-7   8                       buffered copies at the crossbar, lane 7 its open bit
+lane's bank free           8                       lane_ready (lanes 0 to 3) or the complement of a
+                                                   free-bank term (lanes 4 to 7), as the A0 gates give
+head_access                1                       the crossbar's copy, about 1,040 ps at SS
+core reset                 1                       a buffered copy beside the crossbar, high in reset
+address_q[3:0] == 0        1                       the register port's own decode
+address_q[7:4]             4 QN                    at the register port's south end
+write_data_q[0], write_q   2 QN                    register port
+request_sync, core_ack_q   2                       the access pulse, without the core reset
+read_value bit 0 of A0     1                       the D net of core_read_data_q[0]
+========================== ======================= ===================================================
 
-The map below is the plan that this section first gave. Its taps are named
-by function, and two of its gates are NOR4 cells, which the top's groups no
-longer hold (section 9), so the ECO does not take it as a form.
+Three rules set the form. Each lane's term joins its selected lane in an
+AOI22, and head_access joins in the last two gates, so four gates follow the
+latest lane term and two follow head_access. Each tap loads an A0 net that
+the A0 top was timed with, so the forms take buffered copies of the selected
+lanes and, for lanes 4 to 7, the complements that the A0 gates drive without
+an inverter of their own. Their first version took lane_ready through spare
+inverters, which the sparse spare groups placed up to 45 um from the A0
+drivers and which cost the A0 crossbar paths 23 ps. A gate that reads only
+A0 nets is drawn to their drivers alone. Finally, the register port's taps
+are decoded where they stand (address_q[7:4] stand 150 um south of the
+other port registers), and the clear and the flag each run about 330 um
+between the register port and the crossbar through four inverters, so that
+no x1 spare drives more than a fifth of the run.
 
-The nets were found by function in the synthesized A0 top (make synth-top),
-by simulating its gates with 16,384 random values on every register and
-input and comparing each net with the RTL term. The routed netlist holds the
-same functions behind its repair buffers. The taps are as follows.
-
-==================================== ======== ===============================================
-Term                                 Nets     Where
-==================================== ======== ===============================================
-read_any of banks 0 to 15            16       the LDS-direct part of each bank's chip enable
-lane access of 14 banks              14       an open lane at the bank and head_access
-lane_any of banks 3 and 12           2        an open lane at the bank
-head_access                          1        the oldest request may use the LDS
-access & write_q                     1        the register port's write strobe
-u_reg_port.address_q[0] to [7]       8 QN     register address
-u_reg_port.write_data_q[0]           1 QN     write data bit 0
-core reset                           1        QN of u_core_reset.reset_stage2_q, high in reset
-read_value bit 0                     1        the D net of core_read_data_q[0]
-==================================== ======== ===============================================
-
-The map was written for top groups that held a NOR4xp75 beside the six
-kinds of section 9. Its gates are as follows, grouped by where they stand.
+The gates are as follows.
 
 ==================================== ========================================== =======
 Function                             Cells                                      Gates
 ==================================== ========================================== =======
-set term, 16 banks                   8 AOI22, 4 NAND2, 1 NOR4, 1 INV            14
-flag next state, set over clear,     1 AOI22, 2 NOR2, and the spare SDFH        3
-core reset over both
-address 0x20, data bit 0, strobe     4 NAND2, 1 NOR4, 2 INV, 1 NOR2, 1 NAND2    9
-read of bit 0                        1 AOI22, 1 INV                             2
-repeaters of clear and flag          2 INV                                      2
-total                                10 AOI22, 9 NAND2, 2 NOR4, 3 NOR2, 6 INV   30
+lanes to the set term                4 INV, 5 AOI22, 2 NAND2                    11
+clear: address 0x20, data, strobe    4 NAND2, 4 NOR2                            8
+clear run to the crossbar            4 INV                                      4
+next state                           1 INV, 1 NAND2, 1 AOI22                    3
+read of bit 0                        5 INV, 4 NAND2, 2 NOR2                     11
+total                                                                           37
 ==================================== ========================================== =======
 
-The change is 30 gates and one flop, against about 10 in the plan. The OR
-over 16 banks and the full decode of address 0x20 make up most of it, and a
-shorter decode would alias other addresses onto STATUS. The NOR4 of the top
-groups takes the last stage of both, and head_access joins the set term
-once, so the count is five below the 35 of a map in two-input cells.
-
-The set term, the next state and the flop stand beside the crossbar, in the
-nine groups nearest its centre (within about 40 um), so that the set path
-from head_access, which already ends late on lane_ready, stays short. The
-decode, clear and read gates stand in the five groups nearest the register
-port at the west edge. The clear term runs east and the flag west, about
-350 um each, on the upper layers, and each is repeated once midway by an
-inverter from the group there, whose inversion the logic absorbs. The flag
-takes 16 of the top's groups. make a1-check-maps compares the gates with the
-RTL term over 200,000 random vectors of random density, and fails on a map
-with one input changed. The map was never placed on a routed top, and its
-set path's timing was not estimated.
+The change is 37 gates and one flop, against about 10 in the plan. The OR
+over eight lanes takes eleven gates, the full decode of address 0x20 with the
+write strobe and data bit eight, and the two long runs eight inverters. A
+shorter decode would alias other addresses onto STATUS, and fewer gates in
+the set term would put more of them after head_access. The gate count is a
+listed miss of A1. Earlier forms of the flag, with terms per bank or built by
+the ECO alone, took 37 to 137 gates and missed setup by 179 to 559 ps, and
+the first lane forms left the top between -92.6 and +0.1 ps (runs
+eco-a1-top-2 to eco-a1-top-8 in "A1 metal-only ECO runs").
 
 10.5 Sources and checks
 -----------------------
@@ -1343,8 +1333,8 @@ that does not apply exactly fails the target. The A1 design files
 designs/vrf_slice_a1.json and designs/vrf_top_a1.json name that copy and add
 +a1 to every bench run, and pass sign-off's design check. make a1-bench runs
 the testbench on the A1 copy. The reference model follows A1 with the option
---stepping a1 (section 11.1). The spare-cell maps are eco/a1/bank_priority.map
-and eco/a1/conflict_flag.map. Synthesized from scratch, the A1 slice has
+--stepping a1 (section 11.1). The spare-cell maps are eco/a1/bank_priority.map,
+eco/a1/conflict_flag.map and eco/a1/conflict_read.map. Synthesized from scratch, the A1 slice has
 26,097 cells and 10,941 flops, against 26,132 and 10,941 for A0, which shows
 only that the patch synthesizes.
 

@@ -30,11 +30,11 @@ vrf_top_A1_WORDS   = top=vrf_top sdc=constraints/vrf_top.func.sdc macros=fakeram
 vrf_top_A1_NEEDS   = $(BUILD)/vrf_slice_a1/vrf_slice_ss.lib $(BUILD)/vrf_slice_a1/vrf_slice_ff.lib \
                      $(BUILD)/vrf_slice_a1/vrf_slice.lef $(BUILD)/vrf_slice_a1/vrf_slice.gds
 
-# Written forms that a patch group may take where they are proved equal to
-# it on the ECO's vectors and are smaller: the bank priority's map (section
-# 10.2 of the specification). The top's map names its taps by function only.
+# Written forms that a patch group takes where they are proved equal to it
+# on the ECO's vectors (sections 10.2 and 10.4 of the specification). The
+# forms place the late terms last, which the built ones do not.
 vrf_slice_A1_FORMS := eco/a1/bank_priority.map
-vrf_top_A1_FORMS   :=
+vrf_top_A1_FORMS   := eco/a1/conflict_flag.map eco/a1/conflict_read.map
 
 # Spare cells that each level's change may take: the bank priority under 25
 # gates, the conflict flag one flop and about 10 gates, taken as 10 at most.
@@ -81,7 +81,7 @@ $(call a1_dir,$(1))/$(1).def: $(BUILD)/$(1)/final/$(1).odb $(call a1_dir,$(1))/s
 	  ECO_START=$(BUILD)/$(1)/final/$(1).odb ECO_NETLIST=$(call a1_dir,$(1))/synth/netlist.v \
 	  ECO_OPTIONS='--top $(1) --prefix $(A1_PREFIX) --spare-clock $($(1)_SPARE_CLOCK) \
 	    --constants $(A1_CONSTANTS) --exclude-ports $(A1_SCAN_OUTPUTS) --resynth-dir $(call a1_dir,$(1))/layout/eco/patches \
-	    $(foreach form,$($(1)_A1_FORMS),--form $(form)) \
+	    $(foreach form,$($(1)_A1_FORMS),--form $(form)) --prefer-forms \
 	    --resynth {$(SYNTH) $(PATCH_SYNTH_SCRIPT) libdir=$(ASAP7_LIB_DIR) cells="$(call a1_spare_kinds,$(1))"}' \
 	  PYTHON_EXE=$(PYTHON_EXE) \
 	  $(PNR) -exit -no_init -log $(call a1_dir,$(1))/layout/12_finish.log $(FLOW_DIR)/metal_eco.tcl > /dev/null 2>&1 \

@@ -101,10 +101,11 @@ A1_SLICE_GROUPS  := {macro address and enable} {u_bank*.u_sram_*.u_macro/addr_in
 
 .PHONY: a1-check-maps a1-estimate-slice
 
-# Both maps against their reference expressions, without a netlist
+# The maps against their reference expressions, without a netlist
 a1-check-maps:
 	$(PYTHON) eco/spare_map.py --check-only --map eco/a1/bank_priority.map
 	$(PYTHON) eco/spare_map.py --check-only --map eco/a1/conflict_flag.map
+	$(PYTHON) eco/spare_map.py --check-only --map eco/a1/conflict_read.map
 
 a1-estimate-slice:
 	@mkdir -p $(A1_ESTIMATE_DIR)

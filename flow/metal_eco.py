@@ -241,9 +241,10 @@ FORM_PINS = {
 
 # A written form of a patch: 'tap NAME net:NET|pin:INST/PIN|inv:INST/PIN'
 # and 'gate NAME KIND INPUTS...' lines; its output is the gate that feeds an
-# SDFHx1 gate line. Other lines are left to the form's own check.
+# SDFHx1 gate line, or else the signal of its first 'check' line. Other
+# lines are left to the form's own check.
 def read_form(path):
-    taps, gates, output = {}, [], None
+    taps, gates, output, checked = {}, [], None, None
     with open(path) as handle:
         for line in handle:
             words = line.split("#")[0].split()
@@ -254,8 +255,11 @@ def read_form(path):
                     output = words[3]
                 else:
                     gates.append((words[1], words[2], words[3:]))
-    if output is None or not gates:
-        raise Failure(f"form {path} has no gate that feeds a flop")
+            elif len(words) >= 2 and words[0] == "check" and checked is None:
+                checked = words[1]
+    output = output or checked
+    if output is None or output not in {gate for gate, _, _ in gates}:
+        raise Failure(f"form {path} has no gate that feeds a flop or is checked")
     return {"path": path, "taps": taps, "gates": gates, "output": output}
 
 
@@ -1079,6 +1083,9 @@ class Planner:
             if built is not None:
                 forms.append((f"as written in {os.path.basename(written['path'])}", built, self.depth_of(built)))
         best = min(forms, key=lambda form: (len(form[1]) + form[2], len(form[1])))
+        written = [form for form in forms if form[0].startswith("as written")]
+        if self.args.prefer_forms and written:
+            best = written[0]
         summary = ", ".join(f"{label} {len(cells)} gates in {depth} levels" for label, cells, depth in forms)
         print(f"metal_eco: group of {len(members)} gates: {summary}; {best[0]} kept")
         if best[0] == "as mapped":
@@ -1282,10 +1289,18 @@ def assign_spares(planner, start_cells):
                 drivers[net] = name
             elif name in start_cells or name in movable:
                 loads[net].append(name)
+    # A gate that reads only nets of the start design is drawn to their
+    # drivers alone, so that the tap adds little wire to nets that the start
+    # design was timed with.
     neighbours = {}
     for name in movable:
         inst = netlist.instances[name]
         cell = library[inst.master]
+        sources = [drivers[net] for pin, net in inst.pins.items()
+                   if pin in cell.inputs and net in drivers]
+        if name not in flops and sources and all(source not in movable for source in sources):
+            neighbours[name] = sources
+            continue
         others = []
         for pin, net in inst.pins.items():
             if name in flops and pin != "D":
@@ -1484,6 +1499,8 @@ def main():
     parser.add_argument("--resynth-dir", default="patches")
     parser.add_argument("--form", action="append", default=[],
                         help="a written form that a one-output group may take, proved on the vectors")
+    parser.add_argument("--prefer-forms", action="store_true",
+                        help="keep a proved written form even where a built one is smaller")
     parser.add_argument("--resynth-period", type=int, default=200, help="period in ps of the build for depth")
     args = parser.parse_args()
     set_vectors(args.vectors)

@@ -1,113 +1,102 @@
 # ===========================================================================
-# conflict_flag.map: A1 LDS conflict flag on top spare cells
+# conflict_flag.map: A1 conflict flag next state on top spare cells
 # ===========================================================================
 
-# Terms of the LDS crossbar, named by function. Their nets in the routed A0
-# top are found by simulating its gates against the RTL terms, and the
-# repair buffers that the router added may carry them.
-tap ra0   fn:read_any[0]
-tap ra1   fn:read_any[1]
-tap ra2   fn:read_any[2]
-tap ra3   fn:read_any[3]
-tap ra4   fn:read_any[4]
-tap ra5   fn:read_any[5]
-tap ra6   fn:read_any[6]
-tap ra7   fn:read_any[7]
-tap ra8   fn:read_any[8]
-tap ra9   fn:read_any[9]
-tap ra10  fn:read_any[10]
-tap ra11  fn:read_any[11]
-tap ra12  fn:read_any[12]
-tap ra13  fn:read_any[13]
-tap ra14  fn:read_any[14]
-tap ra15  fn:read_any[15]
-tap la0   fn:lane_access[0]
-tap la1   fn:lane_access[1]
-tap la2   fn:lane_access[2]
-tap la4   fn:lane_access[4]
-tap la5   fn:lane_access[5]
-tap la6   fn:lane_access[6]
-tap la7   fn:lane_access[7]
-tap la8   fn:lane_access[8]
-tap la9   fn:lane_access[9]
-tap la10  fn:lane_access[10]
-tap la11  fn:lane_access[11]
-tap la13  fn:lane_access[13]
-tap la14  fn:lane_access[14]
-tap la15  fn:lane_access[15]
-tap ly3   fn:lane_any[3]
-tap ly12  fn:lane_any[12]
-tap ha    fn:head_access
+# Nets of the routed A0 top, found by simulating its gates against the RTL
+# terms. The lane terms arrive with head_access, about 1,040 ps after the
+# edge at SS, so at most four gates follow them.
 
-# Register port and reset. The SDFH output is QN, so these are complements.
-tap nA0   pin:u_reg_port.address_q[0]$_DFF_P_/QN
-tap nA1   pin:u_reg_port.address_q[1]$_DFF_P_/QN
-tap nA2   pin:u_reg_port.address_q[2]$_DFF_P_/QN
-tap nA3   pin:u_reg_port.address_q[3]$_DFF_P_/QN
-tap nA4   pin:u_reg_port.address_q[4]$_DFF_P_/QN
-tap nA5   pin:u_reg_port.address_q[5]$_DFF_P_/QN
-tap nA6   pin:u_reg_port.address_q[6]$_DFF_P_/QN
-tap nA7   pin:u_reg_port.address_q[7]$_DFF_P_/QN
-tap nWD0  pin:u_reg_port.write_data_q[0]$_DFF_P_/QN
-tap rv0   pin:u_reg_port.core_read_data_q[0]$_DFF_P_/D
-tap strobe fn:access_and_write_q
-tap nrst  fn:core_reset_asserted
+# Selected lane of each bank (lane_selected); lane 7 is selected when open.
+# Buffered copies are taken where the A0 top has them, so that the taps load
+# the crossbar's critical nets as little as possible.
+tap S0   net:net14532
+tap S1   net:net20674
+tap S2   net:net14533
+tap S3   net:net13545
+tap S4   net:net13543
+tap S5   net:net14435
+tap S6   net:net13554
+tap S7   net:net7448
 
-# A lane access of a bank includes head_access.
-assume not (la0 or la1 or la2 or la4 or la5 or la6 or la7 or la8 or la9 or la10 or la11 or la13 or la14 or la15) or ha
+# Each lane's bank is free: lane_ready (R), or its complement (nR), or the
+# complement of an open lane on a free bank (nW), which is the same for a
+# selected lane. Lanes 4 to 7 take complements from the A0 gates, which
+# spares no inverter and no load on their critical inverters; lane 3 takes a
+# copy of lane_ready outside the critical path.
+tap R0   net:_03638_
+tap R1   net:_03326_
+tap R2   net:_03373_
+tap R3   net:_10811_
+tap nW4  net:_03555_
+tap nW5  net:_03461_
+tap nR6  net:_03417_
+tap nW7  net:_03594_
+
+# head_access, and the core reset beside the crossbar (high in reset)
+tap ha   net:net16229
+tap rst  net:net16817
+
+# Register port at the west edge. The SDFH output is QN, so the register
+# taps are complements; Z is address_q[3:0] == 0 and K is core_ack_q.
+tap Z    net:_10938_
+tap nA4  pin:u_reg_port.address_q[4]$_DFF_P_/QN
+tap nA5  pin:u_reg_port.address_q[5]$_DFF_P_/QN
+tap nA6  pin:u_reg_port.address_q[6]$_DFF_P_/QN
+tap nA7  pin:u_reg_port.address_q[7]$_DFF_P_/QN
+tap nD0  pin:u_reg_port.write_data_q[0]$_DFF_P_/QN
+tap nWr  pin:u_reg_port.write_q$_DFF_P_/QN
+tap nRq  pin:u_reg_port.u_request_sync.sync_stage2_q$_DFF_P_/QN
+tap K    net:_11086_
+
+# The flag's own spare flop
+tap nF   pin:u_reg_port.conflict_flag_q$_NEW_/QN
 
 # ---------------------------------------------------------------------------
-# Set term, beside the LDS crossbar
+# Set term, beside the crossbar
 # ---------------------------------------------------------------------------
 
-# Every lane access holds head_access, so the OR over the banks is taken
-# first and head_access joins once, where the two banks without a lane
-# access term need it.
-gate s0     AOI22x1    ra0 la0 ra1 la1
-gate s1     AOI22x1    ra2 la2 ra4 la4
-gate s2     AOI22x1    ra5 la5 ra6 la6
-gate s3     AOI22x1    ra7 la7 ra8 la8
-gate s4     AOI22x1    ra9 la9 ra10 la10
-gate s5     AOI22x1    ra11 la11 ra13 la13
-gate s6     AOI22x1    ra14 la14 ra15 la15
-gate s7     AOI22x1    ra3 ly3 ra12 ly12
-gate u0     NAND2x1    s0 s1
-gate u1     NAND2x1    s2 s3
-gate u2     NAND2x1    s4 s5
-gate u3     NAND2x1    s6 s7
-gate nany   NOR4xp75   u0 u1 u2 u3
-gate any    INVx1      nany
+# A selected lane whose bank is taken; head_access joins last
+gate nR0    INVx1      R0
+gate nR1    INVx1      R1
+gate nR2    INVx1      R2
+gate nR3    INVx1      R3
+gate m01    AOI22x1    S0 nR0 S1 nR1
+gate m23    AOI22x1    S2 nR2 S3 nR3
+gate m45    AOI22x1    S4 nW4 S5 nW5
+gate m67    AOI22x1    S6 nR6 S7 nW7
+gate o03    NAND2x1    m01 m23
+gate o47    NAND2x1    m45 m67
+gate nset   AOI22x1    ha o03 ha o47
 
 # ---------------------------------------------------------------------------
-# Flag, beside the LDS crossbar
+# Clear term, beside the register port
 # ---------------------------------------------------------------------------
 
-# A set wins over a clear, and the core reset over both.
-gate keep   NOR2x1     nF clear
-gate hold   AOI22x1    ha any keep keep
-gate flagD  NOR2x1     nrst hold
-gate nF     SDFHx1     flagD
+# Address 0x20, data bit 0 and the write strobe. The core reset clears the
+# flag in any case, so the strobe is taken without it. address_q[7:4] stand
+# 150 um south of the other port registers, so their part is decoded there.
+gate a0     NAND2x1    nA6 nA7
+gate a1     NOR2x1     a0 nA5
+gate a2     NAND2x1    a1 nA4
+gate a3     NOR2x1     nD0 nWr
+gate a4     NAND2x1    Z a3
+gate a5     NOR2x1     a2 a4
+gate p0     NOR2x1     nRq K
+gate nclr   NAND2x1    a5 p0
+
+# About 330 um east to the flag, repeated so that no x1 gate drives more
+# than a fifth of the run
+gate c1     INVx1      nclr
+gate c2     INVx1      c1
+gate c3     INVx1      c2
+gate c4     INVx1      c3
 
 # ---------------------------------------------------------------------------
-# Decode, clear and read, beside the register port
+# Next state: the core reset over a set, a set over a clear
 # ---------------------------------------------------------------------------
-
-gate a5     INVx1      nA5
-gate q0     NAND2x1    nA7 nA6
-gate q1     NAND2x1    nA4 nA3
-gate q2     NAND2x1    nA2 nA1
-gate q3     NAND2x1    nA0 a5
-gate dec    NOR4xp75   q0 q1 q2 q3
-gate nstb   INVx1      strobe
-gate sw     NOR2x1     nstb nWD0
-gate nclear NAND2x1    dec sw
-gate rd     AOI22x1    dec F rv0 rv0
-gate rv0n   INVx1      rd
-
-# The two nets that run between the crossbar and the register port, each
-# repeated once midway by an inverter that the logic absorbs.
-gate clear  INVx1      nclear
 gate F      INVx1      nF
+gate nkeep  NAND2x1    F c4
+gate flagD  AOI22x1    nset nkeep rst rst
+gate flag   SDFHx1     flagD
 
-check flagD = (not nrst) and ((ra0 and la0) or (ra1 and la1) or (ra2 and la2) or (ra4 and la4) or (ra5 and la5) or (ra6 and la6) or (ra7 and la7) or (ra8 and la8) or (ra9 and la9) or (ra10 and la10) or (ra11 and la11) or (ra13 and la13) or (ra14 and la14) or (ra15 and la15) or (ha and ((ra3 and ly3) or (ra12 and ly12))) or (not nF and not (strobe and not nWD0 and [nA7, nA6, not nA5, nA4, nA3, nA2, nA1, nA0] == [True] * 8)))
-check rv0n = rv0 or (not nF and [nA7, nA6, not nA5, nA4, nA3, nA2, nA1, nA0] == [True] * 8)
+check flagD = (not rst) and ((ha and ((S0 and not R0) or (S1 and not R1) or (S2 and not R2) or (S3 and not R3) or (S4 and nW4) or (S5 and nW5) or (S6 and nR6) or (S7 and nW7))) or ((not nF) and not (Z and nA4 and not nA5 and nA6 and nA7 and not nD0 and not nWr and not nRq and not K)))

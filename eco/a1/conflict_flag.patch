@@ -11,21 +11,15 @@
    output logic [7:0]   lane_return_valid,
    output logic [255:0] lane_return_data,
  
-@@ -255,6 +256,18 @@
+@@ -255,6 +256,12 @@
      end
    end
  
-+  // An open lane meets an LDS-direct read at its bank. Formed per bank,
-+  // which equals the OR over lanes of head_open_lanes & lane_bank_taken:
-+  // a lane waits for an LDS-direct read exactly when its bank has one.
-+  // The terms are kept as nets of the A1 netlist, so that the metal-only
-+  // change taps the per-bank terms that the A0 netlist already has.
-+  (* keep *) logic [15:0] conflict_read;
-+  (* keep *) logic [15:0] conflict_lane;
-+
-+  assign conflict_read = read_any;
-+  assign conflict_lane = lane_any & {16{head_access}};
-+  assign lane_conflict = |(conflict_read & conflict_lane);
++  // An LDS-direct read and an open lane meet at a bank exactly when the
++  // bank's selected lane finds it taken. The highest open lane of a bank is
++  // selected, because the port keeps each entry's same-bank relation with
++  // its addresses.
++  assign lane_conflict = head_access & |(lane_selected & lane_bank_taken);
 +
    // =========================================================================
    // Read return
