@@ -1019,9 +1019,13 @@ class Planner:
         for name in gates:
             groups[root(name)].append(name)
         os.makedirs(self.args.resynth_dir, exist_ok=True)
+        self.forms_kept = set()
         for index, members in enumerate(sorted(groups.values(), key=len, reverse=True)):
             if len(members) > 2:
                 self.resynthesize_group(index, members)
+        unused = [form["path"] for form in self.args.form_specs if form["path"] not in self.forms_kept]
+        if self.args.prefer_forms and unused:
+            raise Failure(f"written forms that no patch group takes: {' '.join(unused)}")
         self.models()
         if self.changed():
             raise Failure("the patch differs from the new netlist after its groups were built again")
@@ -1086,6 +1090,9 @@ class Planner:
         written = [form for form in forms if form[0].startswith("as written")]
         if self.args.prefer_forms and written:
             best = written[0]
+        for written_spec in self.args.form_specs:
+            if best[0] == f"as written in {os.path.basename(written_spec['path'])}":
+                self.forms_kept.add(written_spec["path"])
         summary = ", ".join(f"{label} {len(cells)} gates in {depth} levels" for label, cells, depth in forms)
         print(f"metal_eco: group of {len(members)} gates: {summary}; {best[0]} kept")
         if best[0] == "as mapped":
@@ -1500,7 +1507,7 @@ def main():
     parser.add_argument("--form", action="append", default=[],
                         help="a written form that a one-output group may take, proved on the vectors")
     parser.add_argument("--prefer-forms", action="store_true",
-                        help="keep a proved written form even where a built one is smaller")
+                        help="keep a proved written form even where a built one is smaller, and fail where no group takes a form")
     parser.add_argument("--resynth-period", type=int, default=200, help="period in ps of the build for depth")
     args = parser.parse_args()
     set_vectors(args.vectors)
