@@ -203,3 +203,61 @@ with one cell moved).
 
 The A1 top stays open on setup into the flag and on its gate count; both
 are rows of the open list.
+
+7. Third round: the flag by arrival
+===================================
+
+The third round rewrote the conflict flag as two written forms, one for its
+next state and one for the read of STATUS bit 0, and changed the ECO so
+that it keeps a proved written form (--prefer-forms) and draws a gate that
+reads only A0 nets to their drivers (commit 7816b05 holds the last state;
+runs eco-a1-top-5 to eco-a1-top-8 were made on the working tree between
+3f6924c and that commit). The sources take the set term over the eight
+selected lanes (specification, section 10.3), because the A0 top holds each
+selected lane and its lane_ready as nets, where head_access is already part
+of every per-bank term.
+
+=================== ==================================================== ======= ======= ============ =============
+Run                 Change                                               Gates   Nets    Setup SS     Patch setup
+                                                                                 routed  after        SS
+=================== ==================================================== ======= ======= ============ =============
+eco-a1-top-5        lane forms; clear decoded at one gate                36      88      -92.6 ps     -92.6 ps
+eco-a1-top-6        address_q[7:4] decoded beside their registers        36      89      +0.1 ps      +91.2 ps
+eco-a1-top-7        buffered lane taps, lane_ready through inverters     41      96      -9.9 ps      +18.0 ps
+eco-a1-top-8        and tap gates drawn to their drivers                 41      96      -9.9 ps      +17.9 ps
+eco-a1-top-9        complements for lanes 4 to 7, lane 3 off the path    37      90      +8.5 ps      +86.0 ps
+eco-a1-slice-5      tap gates drawn to their drivers                     23      53      +62.2 ps     +186.1 ps
+=================== ==================================================== ======= ======= ============ =============
+
+Setup is the ECO's own timing at SS, as in section 6. The A0 top on the A1
+slice views has +13.5 ps before the patch. The runs show three causes in
+turn:
+
+* eco-a1-top-5. The clear term joined address_q[3:0] == 0 (an AND4x1 at the
+  register port) with address_q[7:4], whose registers stand 150 um south,
+  in one gate, and both forms loaded that AND4x1. Its slew reached 0.42 ns
+  on six pins, and the path from address_q under the 938 ps delay limit of
+  the register port missed by 92.6 ps.
+* eco-a1-top-6. With address_q[7:4] decoded beside their registers, the
+  flag's paths had +91.2 ps, but the A0 paths into u_vmem.open_lanes_q fell
+  from +13.5 to +0.1 ps: the taps on lane 0's AND4x2 and lane 6's OR5x1
+  added up to 4.4 fF each (the OR5x1 went from 48.9 to 74.8 ps).
+* eco-a1-top-7 and eco-a1-top-8. Buffered copies of the selected lanes
+  took that load off, but lane_ready through a spare inverter per lane put
+  9.8 fF on lane 4's INVx1 (30.5 to 75.4 ps), because the nearest free
+  spare inverters stand 25 to 45 um from the crossbar's drivers. Drawing
+  the tap gates to their drivers alone changed no spare choice there.
+
+In eco-a1-top-9, lanes 4 to 7 take the complements that the A0 OR gates
+drive (no inverter), and lane 3 takes a copy of lane_ready that lies off the
+critical path, so that four spare inverters remain and only on lanes with
+x2 drivers or slack. The top keeps +8.5 ps of setup at SS in the ECO's
+timing (u_vmem.open_lanes_q, 5.0 ps below the A0 top on the A1 slice
+views), the flag's paths have +86.0 ps (set) and +202.7 ps (clear, under
+the 938 ps limit), hold stays at +26.6 ps (SS) and +9.9 ps (FF), and the
+ECO reports no slew, capacitance or router violation. The flag takes 37
+gates and one flop in 24 groups, the same count as in eco-a1-top-4, against
+about 10 in the plan (specification, section 10.4).
+
+The slice's ECO with the drawing rule kept its 23 gates and gained 0.7 ps of
+setup and 0.5 ps of hold.

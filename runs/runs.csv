@@ -82,3 +82,9 @@ a1-release-2-slice,2026-12-20,7722ee9,vrf_slice_a1,signoff,61.8,,5.2,,0,6857.5,3
 a1-release-2-top,2026-12-20,7722ee9,vrf_top_a1,signoff,-179.7,,10.1,,0,4051.8,34657,same run: SIGNOFF FAIL on design, electrical (slew 0.376 ns on 7 pins of the flag's spare gates) and levels; open: ir (tool, 2.80%) and slack (conflict flag); 37 spare gates; power 517.1 mW; mutants 30 of 30 and 18 of 20
 a1-groups-slice,2026-12-20,240d304,vrf_slice_a1,signoff groups,,,,,,,,design bench coverage mutants gatesim alone on the databases of eco-a1-slice-4 with the 12-run list: all pass; mutants 27 of 30 and 18 of 20
 a1-groups-top,2026-12-20,240d304,vrf_top_a1,signoff groups,,,,,,,,design bench coverage mutants gatesim alone on the databases of eco-a1-top-4 with the 12-run list: all pass; mutants 30 of 30 and 18 of 20; coverage 100% and 98.6%
+eco-a1-top-5,2026-12-20,7816b05,vrf_top,A1 ECO,-92.6,,7.6,,0,,,lane forms with the clear decoded at one gate: 36 spare gates and 1 flop; slew up to 0.418 ns on 6 pins at the register port's AND4x1; working tree before 7816b05
+eco-a1-top-6,2026-12-20,7816b05,vrf_top,A1 ECO,0.1,,10.1,,0,,,address_q[7:4] decoded beside their registers: 36 gates; flag paths +91.2 ps; A0 paths into u_vmem.open_lanes_q at +0.1 ps from tap loads; working tree before 7816b05
+eco-a1-top-7,2026-12-20,7816b05,vrf_top,A1 ECO,-9.9,,9.9,,0,,,buffered lane taps and lane_ready through spare inverters: 41 gates; 9.8 fF on lane 4's INVx1; working tree before 7816b05
+eco-a1-top-8,2026-12-20,7816b05,vrf_top,A1 ECO,-9.9,,9.9,,0,,,and gates that read only A0 nets drawn to their drivers: 41 gates; no spare choice changed at the crossbar; working tree before 7816b05
+eco-a1-top-9,2026-12-20,7816b05,vrf_top,A1 ECO,8.5,,9.9,,0,,,complements for lanes 4 to 7 and an off-path copy for lane 3: 37 spare gates (about 10) and 1 flop in 24 groups; flag paths +86.0 ps; no slew or capacitance violation; 90 nets rerouted
+eco-a1-slice-5,2026-12-20,7816b05,vrf_slice,A1 ECO,62.2,,5.1,,0,,,tap gates drawn to their drivers: 23 spare gates and 1 flop in 8 groups; patch +186.1 ps; 53 nets rerouted
