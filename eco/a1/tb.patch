@@ -65,7 +65,7 @@
      /*verilator unroll_disable*/
      for (int i = 0; i < 13; i++) begin
        bit [7:0] addr = 8'h24 + 8'(i * 16);
-@@ -3068,6 +3073,812 @@
+@@ -3068,6 +3073,881 @@
    endtask
  
    // =========================================================================
@@ -261,9 +261,78 @@
 +                      '{1, UNUSED, UNUSED}, '{25, 0, 0}, '{20, 25, 6}, 0, 2 * 32, 0, 3, 3});
 +    cases.push_back('{"0 to 2, a write-back accepted and a load taken at edge 1", 1'b0, 1'b0,
 +                      '{1, UNUSED, UNUSED}, '{25, 0, 0}, '{20, 25, 6}, 1, 2 * 32, 0, 3, 3});
++
++    // A queue of one that the last replay of X holds at edge 1 is the only
++    // entry, so Y goes first. A queue of two before edge 1 keeps the write
++    // first although only one entry stays.
++    cases.push_back('{"1 to 1, a load queued in bank 0 behind the last replay of X at edge 1", 1'b1, 1'b1,
++                      '{-10, -6, UNUSED}, '{17, 24, 0}, '{20, 25, 6}, -2, 2 * 32, 2, 9, 7});
++    cases.push_back('{"2 to 1, a load and a write-back queued in bank 0, one written at edge 1", 1'b0, 1'b1,
++                      '{-5, UNUSED, UNUSED}, '{17, 0, 0}, '{20, 25, 6}, -3, 2 * 32, 2, 6, 6});
 +    /*verilator unroll_disable*/
 +    for (int s = 0; s < 4; s++)
 +      foreach (cases[i]) priority_case(cases[i], 4'(1 << s), s);
++
++    /*verilator unroll_disable*/
++    for (int s = 0; s < 4; s++) begin
++      load_move_case('{"quarter 2 of v6 in bank 0, the write goes first at bank 1", 18, 2, 5}, s);
++      load_move_case('{"quarter 0 of v6 in bank 2, the write goes first at bank 2", 19, 0, 6}, s);
++    end
++  endtask
++
++  // -------------------------------------------------------------------------
++  // Load move beside a write that goes first
++  // -------------------------------------------------------------------------
++
++  // Y reads v20, v25 and v6 of wave 0 and is accepted at edge 0. Register
++  // wb_v is written back whole from edge -2, and its quarter 3 is accepted
++  // at edge 1 with a load return to quarter q of v6. The two make the buffer
++  // busy, so the write goes first at the bank of quarter 3 and Y's reads
++  // there end at edge 5, one edge after the other banks. The load moves at
++  // the edge after Y's read of that quarter of v6. Held after edge 5 it
++  // raises issue_stall, and Z, offered from edge 7, is accepted at edge 8.
++  typedef struct {
++    string name;
++    int    wb_v;
++    int    load_quarter;
++    int    moved;
++  } move_case_t;
++
++  task automatic load_move_case(move_case_t c, int s);
++    int        base;
++    int        taken = UNUSED;
++    int        z_at = c.moved > 5 ? 8 : 7;
++    int        accepts [$];
++    bit [31:0] replays;
++    $display("CASE A1 load move, slice %0d: %s, load moves at edge %0d, Z accepted at edge %0d", s, c.name,
++             c.moved, z_at);
++    wait_idle();
++    rp_write(A_REPLAY0 + 8'(4 * s), rnd());
++    wait_ready(s);
++    while (!vready_now) @(sampled);
++    base = edge_n + 16;
++    issue(s, make_op(rnd(), 3'd0, K_VGPR, 5'd20, K_VGPR, 5'd25, K_VGPR, 5'd6, 8'hB0), base - 1);
++    issue(s, make_op(rnd(), 3'd0, K_VGPR, 5'd6, K_VGPR, 5'd21, K_VGPR, 5'd22, 8'hB1), base + 6);
++
++    while (edge_n < base + 12) begin
++      if (base - 2 == edge_n + 1) push_wb_register(s, reg_index(0, 5'(c.wb_v)), edge_n + 1);
++      if (base + 1 - load_latency_a1[s] == edge_n + 1)
++        mq.push_back(load_req(s, reg_index(0, 5'd6), c.load_quarter, spread_addr(5), 8'hFF));
++      @(sampled);
++      if (last_accept[s] == edge_n) accepts.push_back(edge_n - base);
++      if (last_done_slice_edge == edge_n) taken = edge_n;
++    end
++    if (taken != base + 1) fail($sformatf("%s: load taken at edge %0d, planned 1", c.name, taken - base));
++    if (accepts.size() != 2 || accepts[0] != 0 || accepts[1] != z_at)
++      fail($sformatf("%s: slice %0d accepted Y and Z at edges %p, expected 0 and %0d", c.name, s, accepts, z_at));
++    wait_idle();
++
++    // Y replays in three cycles and Z in two
++    rp_read(A_REPLAY0 + 8'(4 * s), replays);
++    if (replays !== 32'd5) fail($sformatf("%s: slice %0d replayed in %0d cycles, expected 5", c.name, s, replays));
++    issue(s, read_op(reg_index(0, 5'd6), 8'hB2));
++    issue(s, read_op(reg_index(0, 5'(c.wb_v)), 8'hB3));
++    wait_idle();
 +  endtask
 +
 +  // -------------------------------------------------------------------------
@@ -878,7 +947,7 @@
    // Main sequence
    // =========================================================================
  
-@@ -3116,6 +3927,11 @@
+@@ -3116,6 +3996,11 @@
        "lds":        test_lds();
        "queue":      test_queue();
        "replay_carry": test_replay_carry();
@@ -890,7 +959,7 @@
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
      wait_idle();
-@@ -3123,7 +3939,7 @@
+@@ -3123,7 +4008,7 @@
      $display("test %s: %0d operations, %0d quarters, %0d write-backs (%0d ignored), %0d requests, %0d register accesses",
               test_name, ops_checked[0] + ops_checked[1] + ops_checked[2] + ops_checked[3], quarters_checked,
               wb_accepted_total, wb_ignored_total, vm_done_total, rp_accesses);
@@ -899,7 +968,7 @@
        fail($sformatf("%0d requests accepted, %0d completed", vm_accept_total, vm_done_total));
      if (quarters_checked == 0) fail("no operand was checked");
      $display("load register: %0d loads judged, longest wait %0d edges (bound %0d), %0d not judged beside the LDS hold",
-@@ -3138,6 +3954,8 @@
+@@ -3138,6 +4023,8 @@
      void'($value$plusargs("test=%s", name));
      if (name == "lds") watchdog_cycles = 60000;
      if (name == "regport") watchdog_cycles = 150000;
