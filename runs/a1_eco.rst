@@ -261,3 +261,18 @@ about 10 in the plan (specification, section 10.4).
 
 The slice's ECO with the drawing rule kept its 23 gates and gained 0.7 ps of
 setup and 0.5 ps of hold.
+
+Sign-off's slack, electrical and frozen groups then ran alone on the A1 top
+of eco-a1-top-9 (run a1-flag-groups, build/signoff/a1_top_flag). Every item
+passed: setup +8.9 ps at SS, hold +10.1 ps at FF, worst slew 0.241 ns
+(spare_68_2_NOR2x1/A) against 0.32 ns, and frozen 8 of 8. Each group failed
+only on its open-list row (the A1 top's setup and slew), under which nothing
+failed any more, so both rows were removed.
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 1605 s
+           fail pending/*: nothing fails under the pending row vrf_top_a1:electrical: remove the row
+   FAIL  slack        42 of 43 items passed, 1605 s
+           fail pending/*: nothing fails under the pending row vrf_top_a1:slack: remove the row
+   figures: period_ns=0.938 setup_slack_ns=0.008859 hold_slack_ns=0.010076

@@ -88,3 +88,4 @@ eco-a1-top-7,2026-12-20,7816b05,vrf_top,A1 ECO,-9.9,,9.9,,0,,,buffered lane taps
 eco-a1-top-8,2026-12-20,7816b05,vrf_top,A1 ECO,-9.9,,9.9,,0,,,and gates that read only A0 nets drawn to their drivers: 41 gates; no spare choice changed at the crossbar; working tree before 7816b05
 eco-a1-top-9,2026-12-20,7816b05,vrf_top,A1 ECO,8.5,,9.9,,0,,,complements for lanes 4 to 7 and an off-path copy for lane 3: 37 spare gates (about 10) and 1 flop in 24 groups; flag paths +86.0 ps; no slew or capacitance violation; 90 nets rerouted
 eco-a1-slice-5,2026-12-20,7816b05,vrf_slice,A1 ECO,62.2,,5.1,,0,,,tap gates drawn to their drivers: 23 spare gates and 1 flop in 8 groups; patch +186.1 ps; 53 nets rerouted
+a1-flag-groups,2026-12-20,7816b05,vrf_top_a1,signoff groups,8.9,,10.1,,,,,slack electrical frozen alone on the databases of eco-a1-top-9: all items pass but the two open-list rows that nothing failed under any more (removed since); worst slew 0.241 ns at SS; frozen 8 of 8
