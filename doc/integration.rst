@@ -254,20 +254,21 @@ chains are as follows.
 ============================ ========= ==================== ======== ==========
 Chains                       Clock     Location             Flops    Inverts
 ============================ ========= ==================== ======== ==========
-0, 8, 16, 24                 clk       first chain of each  1,381    yes
-                                       slice
-1 to 7, 9 to 15, 17 to 23,   clk       other chains of each 1,382    no
-25 to 31                               slice
-32                           clk       top                  764      no
-33, 34                       clk       top                  765      yes
+0, 2, 4 and on to 30         clk       slice                1,384    no
+1, 3, 5 and on to 31         clk       slice                1,385    yes
+32                           clk       top                  738      no
+33, 34                       clk       top                  739      yes
 35                           reg_clk   top, register port   77       yes
 ============================ ========= ==================== ======== ==========
 
 Chains 8*s* to 8*s* + 7 run through slice *s* (u_slice\ *s*). The lengths and
-inversions are those of the own scan-shift check on the placed levels, which
-shifted through all 36 chains and passed. The routed slice's chains were
-regrouped by clock leaf, and the routed netlists have not yet been shifted,
-so the test program must take the lengths from the delivered netlist.
+inversions are those of the own scan-shift check, which shifted through all
+36 chains of the routed netlists in run signoff-release-3 and passed.
+
+A scan test leaves every register in the state that was shifted in, the A1
+conflict flag and the vector-memory buffer's same-bank relations included.
+Functional use after a scan test must therefore begin with the core reset
+(rst_n) and the register-port reset (reg_rst_n).
 
 8. Register port
 ================

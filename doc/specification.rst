@@ -544,7 +544,7 @@ accepted 4 to 7 edges earlier.
 --------------------------
 
 vmem_port holds accepted requests in order in a two-entry buffer. The lanes of
-the oldest request are served as their banks become free, lowest lane first
+the oldest request are served as their banks become free, highest lane first
 in each bank. For a load, lanes in one bank and one row are served by one
 access. For a store, lanes that name one dword are written once, with the
 data of the highest lane. A load is complete when every enabled lane has been
@@ -1530,9 +1530,10 @@ the write-back enters one edge later. With the A1 priority the write buffer
 is counted at the decode edge, with the grants of that edge, and the result
 is kept for the first try, as in the RTL (section 10.1). issue_ready is a
 register, low after a stall or hold seen in the previous cycle. The hold is raised while any lane is
-waiting and the request is 8 or more cycles old. Lanes are served lowest lane
-first in each bank, lanes of one dword are merged, and a store writes the
-data of its highest lane. vmem_ready is high when the request register is
+waiting and the request is 8 or more cycles old. The model serves the lowest
+lane of each bank first, where the RTL serves the highest. The interface
+does not give that order, and it is not visible at the ports. Lanes of one dword are merged, and a store writes the data
+of its highest lane. vmem_ready is high when the request register is
 empty.
 
 The slice pipeline model leaves out the following:
