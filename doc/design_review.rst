@@ -21,7 +21,8 @@ review, by the Murphi models and by the layout and bench runs, are listed
 with the review's own in section 2. Cases S1 to S4 come from a second review
 of the plan, made by reading it against the requirements. Each was turned
 into a directed bench case or a sign-off item and run on the design. Cases T1
-to T8 come from the review of the A1 plan, which found T2 in A0. The A1 runs
+to T8 come from the review of the A1 plan, which found T2 in A0, and cases
+T9 and T10 from the review of the conflict flag's set term over the lanes. The A1 runs
 named with them (priority, conflict_flag, flag_reset, and bank with its A1
 replay count) are written from the interface and run with +a1.
 
@@ -412,13 +413,17 @@ current RTL unless the entry says otherwise.
        hold, at about 10 gates. Built from the top's cells it takes about 35,
        with two long nets across the top and no plan for where it stands.
      - medium
-     - Top groups hold a NOR4. The map is 30 gates and the spare flop: the
-       set term, next state and flop in the nine groups by the crossbar, the
-       decode, clear and read in five groups by the register port, and clear
-       and flag repeated once midway (specification, section 10.4).
-     - make a1-check-maps: the map matches the RTL term on 200,000 random
-       vectors and fails with one input changed. Its placement and timing on
-       a routed top with NOR4 groups are still to run.
+     - The flag is built from two written forms placed by arrival: the set
+       term over the eight selected lanes with head_access in its last two
+       gates, the decode beside the register port's registers, and the
+       clear and the flag carried about 330 um through four inverters each,
+       37 gates and the spare flop (specification, section 10.4).
+     - make a1-check-maps checks both forms on random vectors and fails with
+       one input changed. The A1 ECO proves both forms on its vectors and
+       fails where a form is not taken. eqcheck proves the A1 top equal to
+       the A1 sources, and sign-off's slack and electrical groups pass on the
+       routed A1 top (run a1-flag-groups, setup +8.9 ps). The gate count
+       stays over the plan (open list).
    * - T8
      - The timing claim of change 1 came from a placed run. On the routed A0
        slice at SS the term from the registers after edge 1 missed by
@@ -431,6 +436,27 @@ current RTL unless the entry says otherwise.
        pins +168.3 ps (first_try_q +177.9 ps in A0), its input +89.9 ps,
        the tightest loaded path +37.5 ps, no failing setup path. The A1
        sign-off times the routed ECO.
+
+   * - T9
+     - Specification section 5.3 and the Murphi model said that the lanes of
+       a bank are served lowest lane first, but the RTL serves the highest
+       open lane first (lane_selected), and the A1 set term relies on that.
+       A store with lanes 0 and 1 in bank 5 at different dwords and no
+       LDS-direct read gives lane_ready = 0b10 in its first cycle.
+     - low
+     - Section 5.3 gives the RTL's order, and section 11.2 states the
+       model's order as a difference. The interface leaves the order free.
+     - No port-level run, since the order is not visible at the ports.
+   * - T10
+     - A scan test can leave a head entry whose same-bank relation disagrees
+       with its addresses: one entry, lane 0 in bank 5 and lane 1 in bank 6
+       with pair (0, 1) marked as one bank, both lanes open and an LDS-direct
+       read pending at bank 5. The lane form of the set term gives 0 where
+       the per-bank form gives 1.
+     - low
+     - The integration notes (section 7) require the core reset and the
+       register-port reset before functional use after a scan test.
+     - No run: the state is reached by scan shift alone.
 
 3. Checked without a failing case
 =================================
@@ -481,3 +507,11 @@ passed unless the entry says otherwise.
    * - Clock-gate test enables in shift mode.
      - section 6
      - own scan-shift check, 36 of 36 chains on the routed netlists
+   * - The A1 set term over the selected lanes equals the per-bank term in
+       every state that functional inputs reach: entry writes, the head
+       pointer, open-lane updates, lanes on one dword, stores and loads, each
+       reset alone in mid-traffic and the first cycle after each reset.
+     - section 10.3
+     - A1 runs conflict_flag, flag_reset and a1_cases. No run compares the
+       two forms cycle by cycle, and random traffic does not check the
+       flag's value (a weakness in the README).
