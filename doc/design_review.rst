@@ -512,6 +512,7 @@ passed unless the entry says otherwise.
        pointer, open-lane updates, lanes on one dword, stores and loads, each
        reset alone in mid-traffic and the first cycle after each reset.
      - section 10.3
-     - A1 runs conflict_flag, flag_reset and a1_cases. No run compares the
-       two forms cycle by cycle, and random traffic does not check the
-       flag's value (a weakness in the README).
+     - make a1-flag-proof (the two forms equal by induction, every input
+       free, scan_en at 0; a copy that writes the same-bank relation on
+       every clock fails), and the A1 runs conflict_flag, flag_reset and
+       a1_cases. Random traffic does not check the flag's value.

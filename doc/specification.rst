@@ -1245,7 +1245,10 @@ equals the OR over the 16 banks of a pending LDS-direct read and an open lane
 at the bank, because the port writes each entry's same-bank relation together
 with its addresses, so each bank with an open lane has one selected lane. The
 two forms differ only where the relation disagrees with the addresses, which
-no input sequence reaches. For a selected lane, lane_ready is high exactly
+no input sequence reaches after a core reset. make a1-flag-proof proves the
+equality by induction on the A1 vector-memory port and crossbar, with every
+input free, and fails as it must on a copy that writes the relation on every
+clock (tests/formal). For a selected lane, lane_ready is high exactly
 when its bank is free, and the A0 top holds each selected lane and that term
 (or its complement) as nets. The ready terms arrive with head_access, about
 1,040 ps after the edge at SS, and the A1 change taps them and joins
