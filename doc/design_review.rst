@@ -240,7 +240,7 @@ current RTL unless the entry says otherwise.
      - serious
      - M5 straps every 2.7 um instead of 5.4 um.
      - Sign-off ir of a trial with the same grid: 0.24% and 0.22%. Whole
-       slice sign-off (runs/signoff_runs.rst).
+       slice sign-off (run record "Whole sign-off runs").
    * - L5
      - scan_en is held by case analysis in functional mode, so no repair
        looked at its nets. Routed slews at clock-gate SE pins were up to

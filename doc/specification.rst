@@ -815,7 +815,7 @@ channels of banks 1 and 2, where every bank's read and write data cross the
 die on M6. The detailed router filled 1% of the M3 to M6 gcell edges to 89%
 to 100% of their tracks with no violation, and M2, which gives the cells'
 pin access, to 68%. Two trials at the channels moved the overflow and did not
-lower it (runs/slice_congestion.rst).
+lower it (run record "Slice global-route congestion").
 
 Three layout measures keep the slice routable. The lower part of each bank
 channel, where the 256 read-data nets leave the macros on M4 and turn south,
@@ -847,7 +847,7 @@ miss that margin. The top keeps more because its input-port registers are
 held against its own mean clock arrival, and timed flat the mean of all
 registers lies about 7 ps away. The buffers of run route-slice-2 and
 route-top-5 were counted by the endpoint class that they serve
-(``make vrf_slice-hold-classes``, runs/hold_buffers.rst):
+(``make vrf_slice-hold-classes``, run record "Hold buffers by endpoint class"):
 
 ================================== ======== ======== ===============================================
 Class                              Slice    Top      Cause
@@ -1654,7 +1654,7 @@ full queue never meets a waiting write-back or a read grant, and shows two
 mutants that are not equal to be different.
 
 The top's draw, rerun with the bank run's case of replay count 3, caught 30
-of 30 and 19 of 20 (runs/mutants_top_rerun.rst). Sign-off proved the
+of 30 and 19 of 20 (run record "Top mutant draws, rerun"). Sign-off proved the
 vector-memory store term equivalent. The survivor holds the carry of replay
 counter 0 at 0, which shows only after 65,536 replays: ``make replay-carry``
 runs 32,800 three-source operations on slice 0 (about 6 s) outside the listed

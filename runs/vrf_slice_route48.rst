@@ -114,4 +114,4 @@ route-slice-2       as u48g, scan-enable tree split by bins,     +37.2     +10.6
 
 Overflow is still measured against the platform's 25% derated capacity and
 was not zero in any run. Detailed routing left no violation in every one of
-them. The whole sign-off record of the routed slice is in runs/signoff_runs.rst.
+them. The whole sign-off record of the routed slice is in the run record "Whole sign-off runs".

@@ -71,5 +71,5 @@ buffer on three slices and cost 10,822 hold buffers at global route, so the
 ==============
 
 The flow's timing uses the slice's timing views, so paths inside a slice are
-not seen here. Flat timing across both levels is recorded in
-runs/own_checks.rst, and the whole sign-off run in runs/signoff_runs.rst.
+not seen here. Flat timing across both levels is recorded in the run record "Own
+sign-off checks", and the whole sign-off run in "Whole sign-off runs".
