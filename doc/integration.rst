@@ -22,12 +22,12 @@ specification".
 ========
 
 ``make handoff`` writes the views of each level (vrf_slice and vrf_top) into
-build/handoff/a0/LEVEL/ from the routed A0 databases, which in release run
-signoff-release-2 were those that ``make signoff`` built from commit
-``ee3105a``. ``make handoff STEPPING=a1`` writes the A1 set into
-build/handoff/a1/LEVEL/ from the databases of the A1 ECO, the top's LEF
-included; it wrote all 20 views of A1 on the ECO runs eco-a1-slice-4 and
-eco-a1-top-4. The target
+build/handoff/a0/LEVEL/ from the routed A0 databases. ``make handoff
+STEPPING=a1`` writes the A1 set into build/handoff/a1/LEVEL/ from the
+databases of the A1 ECO, the top's LEF included. Both wrote all 20 views of
+their stepping in the build folder of release run signoff-release-3, from
+the A0 databases that its ``make signoff`` built from commit ``3f6924c``
+and from the A1 ECO of its A1 part at commit ``27fa7b2``. The target
 builds no layout. It copies what the flow has written and adds only the top's
 timing models and the SDC files. If any final file of either level is
 missing, it names each one and stops before it writes anything. Each
@@ -345,11 +345,11 @@ is the one kept, whatever the order in which they reach the slice.
 ===================
 
 The block is not signed off yet. Until it is, every open check is listed with
-its figure in the repository's list of pending sign-off items. Both levels
-are routed (runs route-slice-2 and route-top-5) with no router violations and
-positive setup and hold on extracted wires. The slice's whole sign-off run
-passed, and the top's whole run is recorded with its open items. The
-following stay estimates even after sign-off:
+its figure in the repository's list of pending sign-off items. In release
+run signoff-release-3 the slice passed sign-off at both steppings, and the
+top's only open sign-off item at A0 is its static IR drop, which the
+project's own grid check stands in for. The following stay estimates even
+after sign-off:
 
 * the timing of every path through an SRAM, and the Liberty arcs that depend on
   it, because the SRAMs have a typical view only,
@@ -367,5 +367,6 @@ that loss, 6 cycles in 1,000 operations.
 
 The A1 stepping adds two metal-only changes on spare cells. Its views are
 delivered separately, with a comparison that shows no difference from A0 on
-any layer below M1. The A1 top misses setup into the conflict flag (the
-run record of the A1 ECO), so its views are not for tape-out.
+any layer below M1. The A1 conflict flag takes 37 spare gates against the
+planned 10 (the run record "A1 metal-only ECO runs"), and neither stepping
+is signed off while sign-off's IR check at the top stays open.
