@@ -65,7 +65,7 @@
      /*verilator unroll_disable*/
      for (int i = 0; i < 13; i++) begin
        bit [7:0] addr = 8'h24 + 8'(i * 16);
-@@ -3068,6 +3073,881 @@
+@@ -3068,6 +3073,901 @@
    endtask
  
    // =========================================================================
@@ -148,7 +148,9 @@
 +    wait_idle();
 +  endtask
 +
-+  task automatic priority_case(priority_case_t c, bit [3:0] slices, int load_slice);
++  // A rotation adds rotate to every VGPR of the case, which moves each of its
++  // quarters rotate banks on and leaves the edges and the replays unchanged.
++  task automatic priority_case(priority_case_t c, bit [3:0] slices, int load_slice, int rotate = 0);
 +    int        base;
 +    int        taken = UNUSED;
 +    bit [31:0] replays;
@@ -171,9 +173,14 @@
 +    /*verilator unroll_disable*/
 +    for (int s = 0; s < 4; s++) begin
 +      if (!slices[s]) continue;
-+      if (c.w_on) issue(s, make_op(rnd(), 3'd0, K_VGPR, 5'd14, K_VGPR, 5'd15, K_VGPR, 5'd16, 8'hA8), base - 9);
-+      if (c.x_on) issue(s, make_op(rnd(), 3'd0, K_VGPR, 5'd10, K_VGPR, 5'd11, K_VGPR, 5'd12, 8'hA9), base - 5);
-+      issue(s, make_op(rnd(), 3'd0, K_VGPR, 5'(c.y_v[0]), K_VGPR, 5'(c.y_v[1]), K_VGPR, 5'(c.y_v[2]), 8'hAA),
++      if (c.w_on)
++        issue(s, make_op(rnd(), 3'd0, K_VGPR, 5'(14 + rotate), K_VGPR, 5'(15 + rotate), K_VGPR, 5'(16 + rotate),
++                         8'hA8), base - 9);
++      if (c.x_on)
++        issue(s, make_op(rnd(), 3'd0, K_VGPR, 5'(10 + rotate), K_VGPR, 5'(11 + rotate), K_VGPR, 5'(12 + rotate),
++                         8'hA9), base - 5);
++      issue(s, make_op(rnd(), 3'd0, K_VGPR, 5'(c.y_v[0] + rotate), K_VGPR, 5'(c.y_v[1] + rotate), K_VGPR,
++                       5'(c.y_v[2] + rotate), 8'hAA),
 +            base - 1);
 +    end
 +
@@ -183,9 +190,9 @@
 +      for (int k = 0; k < 3; k++)
 +        if (c.reg_at[k] != UNUSED && base + c.reg_at[k] == edge_n + 1)
 +          for (int s = 0; s < 4; s++)
-+            if (slices[s]) push_wb_register(s, reg_index(0, 5'(c.reg_v[k])), edge_n + 1);
++            if (slices[s]) push_wb_register(s, reg_index(0, 5'(c.reg_v[k] + rotate)), edge_n + 1);
 +      if (c.load_at != UNUSED && base + c.load_at - load_latency_a1[load_slice] == edge_n + 1)
-+        mq.push_back(load_req(load_slice, c.load_reg, c.load_quarter, spread_addr(5), 8'hFF));
++        mq.push_back(load_req(load_slice, c.load_reg + rotate, c.load_quarter, spread_addr(5), 8'hFF));
 +      @(sampled);
 +      /*verilator unroll_disable*/
 +      for (int s = 0; s < 4; s++) begin
@@ -209,9 +216,9 @@
 +        fail($sformatf("%s: slice %0d replayed in %0d cycles, expected %0d (A0 %0d)", c.name, s, replays,
 +                       c.replays_a1, c.replays_a0));
 +      for (int k = 0; k < 3; k++)
-+        if (c.reg_at[k] != UNUSED) issue(s, read_op(reg_index(0, 5'(c.reg_v[k])), 8'hAB));
++        if (c.reg_at[k] != UNUSED) issue(s, read_op(reg_index(0, 5'(c.reg_v[k] + rotate)), 8'hAB));
 +    end
-+    if (c.load_at != UNUSED) issue(load_slice, read_op(c.load_reg, 8'hAC));
++    if (c.load_at != UNUSED) issue(load_slice, read_op(c.load_reg + rotate, 8'hAC));
 +    wait_idle();
 +  endtask
 +
@@ -221,6 +228,7 @@
 +  // edge 1.
 +  task automatic test_priority();
 +    priority_case_t cases [$];
++    priority_case_t held_alone;
 +    need_a1();
 +    fill_registers(0, 0, 0, 31);
 +    fill_registers(2, 2, 0, 7);
@@ -265,13 +273,25 @@
 +    // A queue of one that the last replay of X holds at edge 1 is the only
 +    // entry, so Y goes first. A queue of two before edge 1 keeps the write
 +    // first although only one entry stays.
-+    cases.push_back('{"1 to 1, a load queued in bank 0 behind the last replay of X at edge 1", 1'b1, 1'b1,
-+                      '{-10, -6, UNUSED}, '{17, 24, 0}, '{20, 25, 6}, -2, 2 * 32, 2, 9, 7});
++    held_alone = '{"1 to 1, a load queued in bank 0 behind the last replay of X at edge 1", 1'b1, 1'b1,
++                   '{-10, -6, UNUSED}, '{17, 24, 0}, '{20, 25, 6}, -2, 2 * 32, 2, 9, 7};
++    cases.push_back(held_alone);
 +    cases.push_back('{"2 to 1, a load and a write-back queued in bank 0, one written at edge 1", 1'b0, 1'b1,
 +                      '{-5, UNUSED, UNUSED}, '{17, 0, 0}, '{20, 25, 6}, -3, 2 * 32, 2, 6, 6});
 +    /*verilator unroll_disable*/
 +    for (int s = 0; s < 4; s++)
 +      foreach (cases[i]) priority_case(cases[i], 4'(1 << s), s);
++
++    // The busy count pairs the held queues of every two banks, so the one
++    // held queue is also placed in banks 1 to 3, rotated from bank 0.
++    /*verilator unroll_disable*/
++    for (int s = 0; s < 4; s++) begin
++      /*verilator unroll_disable*/
++      for (int bank = 1; bank < 4; bank++) begin
++        held_alone.name = $sformatf("1 to 1, a load queued in bank %0d behind the last replay of X at edge 1", bank);
++        priority_case(held_alone, 4'(1 << s), s, bank);
++      end
++    end
 +
 +    /*verilator unroll_disable*/
 +    for (int s = 0; s < 4; s++) begin
@@ -947,7 +967,7 @@
    // Main sequence
    // =========================================================================
  
-@@ -3116,6 +3996,11 @@
+@@ -3116,6 +4016,11 @@
        "lds":        test_lds();
        "queue":      test_queue();
        "replay_carry": test_replay_carry();
@@ -959,7 +979,7 @@
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
      wait_idle();
-@@ -3123,7 +4008,7 @@
+@@ -3123,7 +4028,7 @@
      $display("test %s: %0d operations, %0d quarters, %0d write-backs (%0d ignored), %0d requests, %0d register accesses",
               test_name, ops_checked[0] + ops_checked[1] + ops_checked[2] + ops_checked[3], quarters_checked,
               wb_accepted_total, wb_ignored_total, vm_done_total, rp_accesses);
@@ -968,7 +988,7 @@
        fail($sformatf("%0d requests accepted, %0d completed", vm_accept_total, vm_done_total));
      if (quarters_checked == 0) fail("no operand was checked");
      $display("load register: %0d loads judged, longest wait %0d edges (bound %0d), %0d not judged beside the LDS hold",
-@@ -3138,6 +4023,8 @@
+@@ -3138,6 +4043,8 @@
      void'($value$plusargs("test=%s", name));
      if (name == "lds") watchdog_cycles = 60000;
      if (name == "regport") watchdog_cycles = 150000;
