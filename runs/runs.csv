@@ -89,3 +89,5 @@ eco-a1-top-8,2026-12-20,7816b05,vrf_top,A1 ECO,-9.9,,9.9,,0,,,and gates that rea
 eco-a1-top-9,2026-12-20,7816b05,vrf_top,A1 ECO,8.5,,9.9,,0,,,complements for lanes 4 to 7 and an off-path copy for lane 3: 37 spare gates (about 10) and 1 flop in 24 groups; flag paths +86.0 ps; no slew or capacitance violation; 90 nets rerouted
 eco-a1-slice-5,2026-12-20,7816b05,vrf_slice,A1 ECO,62.2,,5.1,,0,,,tap gates drawn to their drivers: 23 spare gates and 1 flop in 8 groups; patch +186.1 ps; 53 nets rerouted
 a1-flag-groups,2026-12-20,7816b05,vrf_top_a1,signoff groups,8.9,,10.1,,,,,slack electrical frozen alone on the databases of eco-a1-top-9: all items pass but the two open-list rows that nothing failed under any more (removed since); worst slew 0.241 ns at SS; frozen 8 of 8
+a1-slice-mutants-4,2026-12-21,a19b6f3,vrf_slice_a1,signoff groups,,,,,,,,mutants alone on the A1 sources with the one-entry priority case in every write-buffer bank: all 28 of 30 (survivor 23 of run signoff-release-3 now caught by a1_cases; 2 and 9 survive as in the A0 draws); control 20 of 20
+signoff-release-3,2026-12-21,3f6924c,both,make signoff,21.8,,10.1,,0,,181709,fresh clone with an empty build folder at 3f6924c (A0 part, 2 h 23 min) moved to 27fa7b2 for the A1 part (A1 sources and ECO only): vrf_slice PASS; vrf_top OPEN (ir tool row 2.66%/2.80%); vrf_slice_a1 PASS (setup +61.8 ps); vrf_top_a1 OPEN (ir tool row; setup +8.9 ps, hold +10.1 ps, mutants 30/30 and 19/20); A0 layouts equal to signoff-release-2

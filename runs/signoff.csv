@@ -23,10 +23,10 @@ vrf_slice_a1,exceptions,2
 vrf_slice_a1,hold_slack_ns,0.005164
 vrf_slice_a1,period_ns,0.938
 vrf_slice_a1,power_mw,103.637
-vrf_slice_a1,setup_slack_ns,0.061781
+vrf_slice_a1,setup_slack_ns,0.06179
 vrf_slice_a1,synth_cells,30493
 vrf_slice_a1,timed_endpoints,47932
-vrf_slice_a1,wire_length_um,635759
+vrf_slice_a1,wire_length_um,635773
 vrf_top,bench_loaded_throughput_cycles,4013
 vrf_top,bench_throughput_cycles,4007
 vrf_top,cell_area_um2,4051.83
@@ -49,11 +49,11 @@ vrf_top_a1,core_area_um2,178272
 vrf_top_a1,die_area_um2,182515
 vrf_top_a1,excepted_endpoints,1204
 vrf_top_a1,exceptions,16
-vrf_top_a1,hold_slack_ns,0.010084
+vrf_top_a1,hold_slack_ns,0.010076
 vrf_top_a1,max_delays_ns,10.938
 vrf_top_a1,period_ns,0.938
-vrf_top_a1,power_mw,517.065
-vrf_top_a1,setup_slack_ns,-0.17971
-vrf_top_a1,synth_cells,23715
+vrf_top_a1,power_mw,517.077
+vrf_top_a1,setup_slack_ns,0.008859
+vrf_top_a1,synth_cells,23727
 vrf_top_a1,timed_endpoints,21740
-vrf_top_a1,wire_length_um,630064
+vrf_top_a1,wire_length_um,628369
