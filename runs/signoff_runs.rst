@@ -6,7 +6,95 @@
 Whole sign-off runs
 =========================
 
-1. Release run signoff-release-2
+1. Release run signoff-release-3
+================================
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
+commit ``3f6924c`` with ``build/`` linked to an empty folder. While its A0
+part ran, the clone was moved forward to commit ``27fa7b2``, whose changes
+against ``3f6924c`` lie in the A1 sources, the A1 ECO, the open list's A1
+rows and the documents alone (the conflict flag's written forms, the A1
+testbench cases of the mutant survivors), so that the A1 part of the same
+``make signoff`` built and signed off that A1. No file that the A0 part
+reads changed. The A0 part took 2 h 23 min at ``-j 6``, beside other runs.
+
+.. code-block:: text
+
+   SIGNOFF PASS vrf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   OPEN  ir           0 of 2 items passed, 6301 s
+           fail drop/VDD: 2.6639 % (at most 1.5), 18.6 mV at u_slice1 (277.344, 72.177)
+           fail drop/VSS: 2.8007 % (at most 1.5), 19.6 mV at u_slice2 (462.258, 71.793)
+   SIGNOFF OPEN vrf_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The A0 layouts are the same, file for file, as those of run
+signoff-release-2 (the routed netlists and DEFs of both levels have equal
+checksums), and every A0 figure of section 3 came out again: setup +90.2 ps
+(slice) and +21.8 ps (top) at SS, hold +5.2 ps and +10.1 ps at FF, power
+103.6 mW and 517.1 mW, mutants 28 of 30 and 20 of 20 (slice), 30 of 30 and
+19 of 20 (top), coverage 100% and 100% (slice), 100% and 98.6% (top). The IR
+check, run again on the same grid, read the same 2.66% and 2.80% at the
+slices' centres, so its 'tool:' row stands. The own checks gave the same
+results as in section 3: scan shift through 8 and 36 chains, no unknown
+control output after reset, flat timing setup +16.6 ps at SS and hold
++5.1 ps at FF with the port registers within 27.4 ps, grid-drop 1.15% and
+1.10%, and the targets check 8 of 9 (placed instances 181,709).
+
+2. Release run signoff-release-3, A1 part
+=========================================
+
+The A1 part of the same ``make signoff`` (``make a1-signoff``, at commit
+``27fa7b2``) built both A1 levels by the ECO on the A0 databases of section
+1, with the same results as runs eco-a1-slice-5 and eco-a1-top-9 (23 and 37
+spare gates, setup +62.2 ps and +8.5 ps in the ECO's timing), then ran the
+whole sign-off of the A1 slice and of the A1 top, and the A1 checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS vrf_slice_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   OPEN  ir           0 of 2 items passed, 7000 s
+           fail drop/VDD: 2.6637 % (at most 1.5), 18.6 mV at u_slice1 (277.344, 72.177)
+           fail drop/VSS: 2.8004 % (at most 1.5), 19.6 mV at u_slice2 (462.258, 71.793)
+   SIGNOFF OPEN vrf_top_a1 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+================================ ======================== ========================
+Figure                           vrf_slice_a1             vrf_top_a1
+================================ ======================== ========================
+Setup at SS                      +61.8 ps                 +8.9 ps
+Hold (worst corner)              +5.2 ps (FF)             +10.1 ps (FF)
+Power                            103.6 mW                 517.1 mW
+Static IR drop                   0.27%                    open, tool row (2.80%)
+Mutants, all and control         27 of 30, 20 of 20       30 of 30, 19 of 20
+Coverage, lines and branches     100%, 100%               100%, 98.6%
+Frozen and goals                 pass                     pass
+================================ ======================== ========================
+
+The A1 slice's control draw now catches mutants 99 (the deep-queue term
+dropped) and 105 (a bit of the load register's bank in the load-blocking
+term), which run a1-release-2 left alive, by the A1 cases added for them
+(run a1_cases). The draw of all mutants still leaves 23, queue_held[1] held
+at 1 in one pair term of the busy count, and two that A0's draws also
+leave (2, a clock inverted at write-queue entry 0 of bank 0, and 9, an
+address bit of the newest of three queued entries). Mutant 23 holds the
+second input of the pair term of write-buffer banks 2 and 1, which the A1
+cases never reached, since their one-entry case held bank 0 alone. After
+this run the case runs in each of the four banks (commit ``a19b6f3``), and
+sign-off's mutants group alone on the A1 sources of that commit caught 28
+of 30 and 20 of 20, mutant 23 by run a1_cases (run a1-slice-mutants-4, in
+build/signoff/a1_slice_mut).
+
+The A1 top passed every check but the IR drop, which reads the same
+figures as A0's on the same grid and stays open as its 'tool:' row; its
+levels check passed with the A1 slice. The whole run took 5 h 43 min (20,596 s, the A1 part 3 h 22 min) at ``-j 6``
+beside other runs, and ended with the A1 checks of ``make a1-checks``:
+both GDS comparisons passed, and failed as they must on a copy with one
+cell moved; spare use gave 23 gates and one flop in the slice (at most 24)
+and 37 gates and one flop in the top (at most 10, so that check fails), with
+no cell added, removed, resized or moved, and failed as it must on a DEF
+with one cell moved; and eqcheck proved both A1 netlists equal to the A1
+sources. ``make signoff`` ended with exit status 2, because of the
+placed-instance target and the top's spare-gate target.
+
+3. Release run signoff-release-2
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -51,7 +139,7 @@ the slices' centre column, 2.66%), and the top's setup slack rose from
 +15.2 to +21.8 ps. Sign-off's IR figure at the slices' centres is the open
 'tool:' row of ``signoff/pending``.
 
-2. A1 run a1-release-2
+4. A1 run a1-release-2
 ======================
 
 ``make a1-signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran in the build folder
@@ -116,7 +204,7 @@ keeps correct, so only the replay counts and cycle timing show it. No test
 for them has been written yet; the existing priority cases check replay
 counts for other threshold sequences.
 
-3. Release run signoff-release-1
+5. Release run signoff-release-1
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -166,7 +254,7 @@ band's VDD on its M1 and M2 rails. The grid is back to the two straps
 (commit ``f835040``). The own grid-drop check did not see it, because it
 solves the M8 and M9 mesh and does not model the rails under it.
 
-4. Slice, run signoff-slice-3
+6. Slice, run signoff-slice-3
 =============================
 
 The slice of run route-slice-2 (177.984 um x 134.460 um, 48% start) was run
@@ -221,7 +309,7 @@ Activity for power comes from a run without cell delays. Paths through an
 SRAM pin, SRAM power and so IR drop rest on the typical-only SRAM view and
 are estimates.
 
-5. Top, run signoff-top-2
+7. Top, run signoff-top-2
 =========================
 
 The top of run route-top-5, on the views of route-slice-2, was run through
@@ -272,7 +360,7 @@ the stacked vias from M5 to M8 and from the slices' M6 leave landing shapes
 wider than 640 nm. Both items are in the open list. The DRC deck ran on 370
 of the die's 1,850 windows.
 
-6. Slice, run signoff-slice-2
+8. Slice, run signoff-slice-2
 =============================
 
 The routed slice (177.984 um x 139.860 um, 44% start) was run through the
@@ -296,7 +384,7 @@ Both rows were removed after the run. The slice's mutant draw caught 28 of 30
 (20 of 20 in control logic), against 25 of 30 in the first run
 (signoff-slice-1), after the queue run was added to the testbench. The two
 survivors have no effect at the ports under the interface's write-back rules
-(doc/specification.rst, section on verification).
+("VRF and LDS operand block: specification", section 11).
 
 The run's notes say what it left out. The SRAMs are black boxes in the GDS
 and in LVS, taken as their LEF pins, because the kit ships no layout for
@@ -315,7 +403,7 @@ Mutants             25 of 30     28 of 30     bar 26 of 30
 Verdict             FAIL         FAIL         stale rows only in signoff-2
 =================== ============ ============ ==================================
 
-7. Top, run signoff-top-1
+9. Top, run signoff-top-1
 =========================
 
 The routed top of run route-top-4 (RTL commit ``9e22c13``, with the slice's
@@ -350,8 +438,8 @@ REPLAY3 decoded from any address (``rtl/reg_port.sv``, the address compare
 stuck at 1) and a high counter bit (``rtl/event_counter.sv``), which no short
 test reaches.
 
-8. Flat timing
-==============
+10. Flat timing
+===============
 
 Both levels' sign-off netlists and SPEF (the slices' on their instances) of
 the earlier routed levels (route-slice-1, route-top-4) were timed flat at SS
