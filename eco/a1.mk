@@ -71,7 +71,7 @@ $(call a1_dir,$(1))/synth/netlist.v: $(A1_DIR)/sources.sha256 $(SYNTH_SCRIPT) $(
 
 # The ECO: patch, reroute, fill, final files and timing before and after
 $(call a1_dir,$(1))/$(1).def: $(BUILD)/$(1)/final/$(1).odb $(call a1_dir,$(1))/synth/netlist.v \
-  $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/metal_eco.py $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(PATCH_SYNTH_SCRIPT) \
+  $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/metal_eco.py $(FLOW_DIR)/pin_segments.py $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(PATCH_SYNTH_SCRIPT) \
   $($(1)_A1_FORMS)
 	@mkdir -p $(call a1_dir,$(1))/layout
 	@echo "$(1) A1 ECO"

@@ -25,7 +25,7 @@ write_db $final/$design.odb
 write_def $final/$design.def
 write_verilog $final/$design.v
 write_verilog -include_pwr_gnd $final/$design.pwr.v
-write_abstract_lef -bloat_occupied_layers $final/$design.lef
+write_block_lef $final/$design.lef
 
 # ---------------------------------------------------------------------------
 # Timing at SS and FF on extracted wires

@@ -110,6 +110,12 @@ vrf_slice_SCAN_ENABLE_FANOUT      := 24
 vrf_slice_TEST_MODE_PORTS         := scan_en
 vrf_slice_ECO_TEST_PORTS          := scan_en
 
+# abstract
+# The top's M7 straps cross the slice at 2.0 um + k x 10.8 um (VDD) and
+# 1.088 um further (VSS). The supply straps of the abstract are cut midway
+# between those pairs, so that no cut lies under a strap.
+vrf_slice_PIN_SEGMENTS            := M6 10.8 7.944
+
 # routing
 # Global route keeps 15% of the M3 to M6 tracks in hand, not 25%: the detailed
 # router filled 1% of their gcell edges to 89% to 100% without a violation.
@@ -179,7 +185,7 @@ LAYOUT_SETTINGS := NETLIST SDC_FILES MACRO_LEFS LIB_FILES CORE_UTILIZATION CORE_
   PIN_LAYER_EW MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PDN_TCL TAP_DISTANCE \
   SCAN_CHAINS PLACE_DENSITY SCAN_ENABLE_FANOUT DIE_ASPECT SLICE_GAP PORT_BAND BLOCK_MASTER \
   SPARE_PITCH SPARE_LATTICE SPARE_CLOCK SPARE_CELLS READ_PIN_SPAN CHANNEL_MOUTH CHANNEL_DENSITY FAST_LIB_FILES \
-  TEST_MODE_PORTS ECO_TEST_PORTS BLOCK_CLOCK HOLD_MARGIN LAYER_ADJUSTMENTS
+  TEST_MODE_PORTS ECO_TEST_PORTS BLOCK_CLOCK HOLD_MARGIN LAYER_ADJUSTMENTS PIN_SEGMENTS
 
 # Settings that each stage reads, beside those that every stage reads
 COMMON_SETTINGS    := NETLIST SDC_FILES MACRO_LEFS LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
@@ -197,7 +203,7 @@ TREE_SETTINGS      := FAST_LIB_FILES TEST_MODE_PORTS BLOCK_CLOCK CTS_BUFFER CTS_
 ROUTE_SETTINGS     := FAST_LIB_FILES ECO_TEST_PORTS CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
                       HOLD_BUFFER_PERCENT HOLD_REPAIR_OPTIONS ROUTING_ADJUSTMENT \
                       LAYER_ADJUSTMENTS ROUTE_THREADS
-FINISH_SETTINGS    := FAST_LIB_FILES CLOCK_WIRE_LAYER FILL_CELLS
+FINISH_SETTINGS    := FAST_LIB_FILES CLOCK_WIRE_LAYER FILL_CELLS PIN_SEGMENTS
 
 # Settings that are the same at both levels
 GLOBAL_SETTINGS    := CTS_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER MACRO_CLOCK_PIN SETUP_MARGIN \
@@ -256,7 +262,7 @@ $(call stage,$(1),8_cts,cts.tcl,$(BUILD)/$(1)/layout/5_stitch.odb $(FLOW_DIR)/sc
 $(call stage,$(1),9_groute,groute.tcl,$(BUILD)/$(1)/layout/8_cts.odb,$(ROUTE_SETTINGS))
 $(call stage,$(1),10_droute,droute.tcl,$(BUILD)/$(1)/layout/9_groute.odb,$(ROUTE_SETTINGS))
 $(call stage,$(1),11_eco,eco.tcl,$(BUILD)/$(1)/layout/10_droute.odb,$(ROUTE_SETTINGS))
-$(call stage,$(1),12_finish,finish.tcl,$(BUILD)/$(1)/layout/11_eco.odb,$(FINISH_SETTINGS))
+$(call stage,$(1),12_finish,finish.tcl,$(BUILD)/$(1)/layout/11_eco.odb $(FLOW_DIR)/pin_segments.py,$(FINISH_SETTINGS))
 
 $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).lef \
   $(if $($(1)_BLOCK_MASTER),,$(BUILD)/$(1)/final/$(1).clock): $(BUILD)/$(1)/layout/12_finish.odb

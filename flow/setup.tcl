@@ -149,3 +149,20 @@ proc save_stage {stage} {
   write_db $::layout/$stage.odb
   write_def $::layout/$stage.def
 }
+
+# A grid analysis draws a block's current at the centre of each of its
+# supply pin shapes. A block with PIN_SEGMENTS (layer, pitch, offset) gives
+# its straps as segments between the parent's strap crossings, so that the
+# current spreads over the block as its own grid delivers it.
+proc write_block_lef {path} {
+  if {$::env(PIN_SEGMENTS) eq ""} {
+    write_abstract_lef -bloat_occupied_layers $path
+    return
+  }
+  set whole [file rootname $path].straps.lef
+  write_abstract_lef -bloat_occupied_layers $whole
+  lassign $::env(PIN_SEGMENTS) layer pitch offset
+  puts [exec python3 $::env(FLOW_DIR)/pin_segments.py $whole $path \
+    --layer $layer --pitch $pitch --offset $offset]
+  file delete $whole
+}
