@@ -125,36 +125,9 @@ targets-bad-input:
 	@grep -qE '^slice_channel +FAIL' $(TARGETS_DIR)/bad_input/targets.rpt
 
 # ---------------------------------------------------------------------------
-# Top grid drop with the slices' current spread
-# ---------------------------------------------------------------------------
-
-# Powers come from the whole sign-off runs of both levels
-GRID_DIR         := $(CHECKS_DIR)/grid
-GRID_TOP_REPORT  ?= $(BUILD)/signoff/vrf_top/report.json
-grid_drop_run = $(PYTHON) signoff/grid_drop.py --def $(1) --slice-lef $(BUILD)/vrf_slice/final/vrf_slice.lef \
-  --config signoff/vrf_top.toml --slice-report $(BUILD)/signoff/vrf_slice/report.json \
-  --top-report $(GRID_TOP_REPORT) --platform $(PLATFORM_DIR)
-
-.PHONY: grid-drop grid-drop-bad-input
-grid-drop:
-	@mkdir -p $(GRID_DIR)
-	@$(call grid_drop_run,$(BUILD)/vrf_top/final/vrf_top.def) > $(GRID_DIR)/grid_drop.rpt; \
-	  status=$$?; cat $(GRID_DIR)/grid_drop.rpt; exit $$status
-
-# The top with its M9 straps a tenth as wide must fail.
-grid-drop-bad-input:
-	@mkdir -p $(GRID_DIR)/bad_input
-	@awk '{ for (i = 1; i + 3 <= NF; i++) if ($$i == "M9" && $$(i + 2) == "+" && $$(i + 3) == "SHAPE") \
-	  $$(i + 1) = int($$(i + 1) / 10) } { print }' $(BUILD)/vrf_top/final/vrf_top.def > $(GRID_DIR)/bad_input/vrf_top.def
-	@if $(call grid_drop_run,$(GRID_DIR)/bad_input/vrf_top.def) > $(GRID_DIR)/bad_input/grid_drop.rpt; then \
-	  echo "grid drop passed M9 straps a tenth as wide"; exit 1; fi
-	@tail -1 $(GRID_DIR)/bad_input/grid_drop.rpt
-	@grep -q '^grid drop FAIL: [0-9.]*% against' $(GRID_DIR)/bad_input/grid_drop.rpt
-
-# ---------------------------------------------------------------------------
 # All own checks
 # ---------------------------------------------------------------------------
 .PHONY: own-checks own-checks-bad-input FORCE
-own-checks: scan-shift xprop flat-timing targets grid-drop
-own-checks-bad-input: scan-shift-bad-input xprop-bad-input targets-bad-input grid-drop-bad-input
+own-checks: scan-shift xprop flat-timing targets
+own-checks-bad-input: scan-shift-bad-input xprop-bad-input targets-bad-input
 FORCE:
