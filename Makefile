@@ -55,10 +55,11 @@ slot-check:
 # Sign-off of every level
 # ---------------------------------------------------------------------------
 
-# Both levels to GDS and views, the whole sign-off of the slice and then of
-# the top, and the project's own checks on sign-off's netlists; then the
-# same for the A1 stepping (a1-signoff). Every step runs, and the target
-# fails if any of them failed.
+# Both steppings to GDS and views, then the whole sign-off of each level: the
+# A0 slice and top run beside the A1 slice and top, each pair in order, with
+# their logs in build/signoff-a0.log and build/signoff-a1.log. The own checks
+# of both steppings follow. Every step runs, and the target fails if any of
+# them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_FLAGS ?=
@@ -66,9 +67,15 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) layout-final vrf_slice-check vrf_top-check THREADS=$(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/vrf_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/vrf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) layout-final vrf_slice-check vrf_top-check a1-layout THREADS=$(THREADS) || status=1; \
+	{ $(SIGNOFF) run signoff/vrf_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS); a=$$?; \
+	  $(SIGNOFF) run signoff/vrf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) && exit $$a; } \
+	  > $(BUILD)/signoff-a0.log 2>&1 & a0=$$!; \
+	{ $(SIGNOFF) run signoff/vrf_slice_a1.toml -j $(THREADS) $(SIGNOFF_FLAGS); a=$$?; \
+	  $(SIGNOFF) run signoff/vrf_top_a1.toml -j $(THREADS) $(SIGNOFF_FLAGS) && exit $$a; } \
+	  > $(BUILD)/signoff-a1.log 2>&1 & a1=$$!; \
+	wait $$a0 || status=1; wait $$a1 || status=1; \
+	cat $(BUILD)/signoff-a0.log $(BUILD)/signoff-a1.log; \
 	$(MAKE) -k own-checks CHECK_VIEW=signoff THREADS=$(THREADS) || status=1; \
-	$(MAKE) a1-signoff THREADS=$(THREADS) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+	$(MAKE) a1-checks THREADS=$(THREADS) || status=1; \
 	exit $$status
