@@ -29,20 +29,20 @@ route-top-2,2026-12-20,655949e,vrf_top,12_finish,14.9,0.0,11.7,225,0,,,scan_mode
 route-top-3,2026-12-20,8694e81,vrf_top,12_finish,-87.5,,6.6,,0,,,rebuilt after the crossing bounds took each mode's core period; the register-port counters' 32-bit ripple (u_reg_port.ldsd_wait_count_q[0] to [31]) missed setup by 87.5 ps behind a launch flop with 360 ps slew; not kept
 route-top-4,2026-12-20,9e22c13,vrf_top,12_finish,24.6,0.0,9.4,109,0,,,event counters with a split carry; 0 router violations and 0 antenna violations; hold +26.3 ps SS and +9.4 ps FF
 flat-signoff-ss,2026-12-20,9e22c13,vrf_top,flat final,8.2,0.0,26.8,,,,,both levels' sign-off netlists and SPEF at SS; slice port registers 14.4 to 34.1 ps off the top's mean (u_slice1 30.3 and u_slice3 34.1 over the 30 ps limit)
-flat-signoff-ff,2026-12-20,9e22c13,vrf_top,flat final,232.6,-28.9,-6.3,,,,,both levels' sign-off netlists and SPEF at FF; hold -6.3 ps inside the slices, which time +8.3 ps alone
+flat-signoff-ff,2026-12-20,9e22c13,vrf_top,flat final,232.6,-28.9,-6.3,,,,,"both levels' sign-off netlists and SPEF at FF; hold -6.3 ps inside the slices, which time +8.3 ps alone"
 own-checks-final,2026-12-20,9e22c13,vrf_top,own checks,,,,,,,,scan shift 8 of 8 slice chains and 36 of 36 top chains on sign-off's routed netlists; four-state reset test clean at both levels
 route-slice-u48b,2026-12-20,abf2889,vrf_slice,12_finish,51.6,0.0,10.8,1149,0,,,48% start and 3.0% spares set on the command line; chains regrouped by leaf; the router's own extraction; 0 router and antenna violations
 route-slice-48a,2026-12-20,0de0f5a,vrf_slice,12_finish,27.5,0.0,5.1,1411,0,,,48% with sign-off's extraction and M5 straps every 5.4 um; sign-off ir 0.71% VDD and 0.80% VSS against 0.5%; electrical slew at 55 SE pins; not kept
 route-slice-u48g,2026-12-20,0de0f5a,vrf_slice,12_finish,43.4,0.0,10.2,1239,0,,,as 48a with M5 straps every 2.7 um; sign-off ir 0.24% and 0.22%; electrical slew at 13 SE pins
 route-slice-u44,2026-12-20,0de0f5a,vrf_slice,12_finish,59.4,0.0,11.3,940,0,,,as 48a at 44%; sign-off ir 0.44% and 0.48%; electrical slew at 16 SE pins; not kept
 route-top-5a,2026-12-20,0de0f5a,vrf_top,12_finish,-5.8,,7.5,,0,,,on the slice of run 48a; vmem_addr[17] to a vector-memory entry register missed setup on extracted wires; the ECO then repaired hold only
-route-slice-2,2026-12-20,a2cafbe,vrf_slice,12_finish,37.2,0.0,10.6,531,0,,,48% start (48.7% by the targets check); M5 straps every 2.7 um; scan-enable tree split by 30 um bins; test-mode slews repaired in the ECO; 6,175 hold buffers
-route-top-5,2026-12-20,7f414d8,vrf_top,12_finish,34.2,0.0,7.9,98,0,,40953,on the views of route-slice-2; setup repaired in the ECO; 8,000 to 9,000 hold buffers, most at the slice inputs; 0 router and antenna violations
+route-slice-2,2026-12-20,a2cafbe,vrf_slice,12_finish,37.2,0.0,10.6,531,0,,,"48% start (48.7% by the targets check); M5 straps every 2.7 um; scan-enable tree split by 30 um bins; test-mode slews repaired in the ECO; 6,175 hold buffers"
+route-top-5,2026-12-20,7f414d8,vrf_top,12_finish,34.2,0.0,7.9,98,0,,40953,"on the views of route-slice-2; setup repaired in the ECO; 8,000 to 9,000 hold buffers, most at the slice inputs; 0 router and antenna violations"
 flat-final-ss,2026-12-20,7f414d8,vrf_top,flat final,39.6,0.0,30.4,,,,202181,both levels' final netlists and flow SPEF (sign-off's extraction) at SS; slice port registers 17.1 to 21.5 ps off the top's mean
 flat-final-ff,2026-12-20,7f414d8,vrf_top,flat final,234.7,0.0,7.2,,,,202181,both levels' final netlists and flow SPEF at FF; port registers 14.9 to 17.4 ps off the top's mean
-own-checks-final-2,2026-12-20,7f414d8,vrf_top,own checks,,,,,,,,scan shift 8 of 8 and 36 of 36 chains and four-state reset clean on the routed netlists; targets 7 of 9 (top spare share 3.81%, placed instances 202,181)
+own-checks-final-2,2026-12-20,7f414d8,vrf_top,own checks,,,,,,,,"scan shift 8 of 8 and 36 of 36 chains and four-state reset clean on the routed netlists; targets 7 of 9 (top spare share 3.81%, placed instances 202,181)"
 signoff-slice-3,2026-12-20,7f414d8,vrf_slice,signoff,73.5,,10.3,,0,7073.3,40307,whole run SIGNOFF PASS with --record; IR 0.23%; power 102.9 mW; mutants 28 of 30 and 20 of 20; coverage 100% lines and branches
-signoff-top-2,2026-12-20,7f414d8,vrf_top,signoff,34.5,,8.0,,11354,4621.6,40953,whole run SIGNOFF FAIL with --record: 27 checks pass (crossings and levels included); ir fails (2111.5% VDD, 8.10% VSS) and drc fails three grid rules (V6 spacing, M6 and M7 maximum width); power 520.1 mW
+signoff-top-2,2026-12-20,7f414d8,vrf_top,signoff,34.5,,8.0,,11354,4621.6,40953,"whole run SIGNOFF FAIL with --record: 27 checks pass (crossings and levels included); ir fails (2111.5% VDD, 8.10% VSS) and drc fails three grid rules (V6 spacing, M6 and M7 maximum width); power 520.1 mW"
 signoff-slice-4,2026-12-20,ab6cecc,vrf_slice,signoff,73.5,,10.3,,0,7073.3,40307,whole run on a new machine of the layout of route-slice-2 rebuilt from a clean build folder: SIGNOFF PASS in 22 min at -j 6 with the same figures as signoff-slice-3
 route-top-6,2026-12-20,cf1fae1,vrf_top,12_finish,31.2,0.0,11.0,19,0,,,grid of M7 straps over the slices and M8 1.92 um and M9 3.0 um every 10.8 um; own grid-drop 1.14% VDD and 1.09% VSS against 1.5%
 ir-top-a,2026-12-20,ab6cecc,vrf_top,signoff ir,,,,,,,,M7 straps over the slices with M8 1.6 um every 10.8 um and M9 1.6 um every 21.6 um: drop 4.76% VDD (u_slice2) and 5.66% VSS (u_slice3); the solver draws each slice's current at its centre column
@@ -50,36 +50,36 @@ ir-top-b,2026-12-20,cf1fae1,vrf_top,signoff ir,,,,,,,,M8 1.8 um and M9 2.0 um ev
 drc-top-b,2026-12-20,cf1fae1,vrf_top,signoff drc,,,,,0,,,deck on 370 of 1850 windows in 47 min: V6.S.1-2-3 and M6.W.2 and M7.W.2 gone; M8.S.6 and M8.S.8 between pdngen's two narrowed band straps among the 18 classes that stock blocks break
 route-top-7,2026-12-20,dcf7c7b,vrf_top,6_check,,,,,,,,diamond spare lattice: 133 groups but spare reach 34.2 um at the die's north-west corner; the lattice's first and last rows then moved onto the core edges
 route-top-9,2026-12-20,dcf7c7b,vrf_top,6_check,,,,,,,,diamond lattice of 23 um with rows on the core edges and a hole pass: 160 groups (share 3.79% of the cell area at the check) and reach still 25.3 um
-route-top-10,2026-12-20,dcf7c7b,vrf_top,6_check,,,,,,,,reach 25.3 um between SRAM columns, where points moved off the keep-outs leave holes; the hole pass sampled every fourth row segment rather than every fourth row height, and missed them
-route-slice-3,2026-12-20,91ac6f9,vrf_slice,12_finish,56.0,0.0,5.1,1428,0,6948,36732,hold plan: SRAMs one tree buffer ahead, 30 ps input hold budget, hold repair only at ends that miss: 2,365 hold buffers against 6,072
-route-top-11,2026-12-20,91ac6f9,vrf_top,12_finish,16.2,0.0,5.0,,0,,,hold plan on the views of route-slice-3: 2,294 hold buffers against 11,811; top spare share 3.45% with a NOR4 in each group
-route-top-12,2026-12-20,842f9a6,vrf_top,12_finish,0.7,0.0,5.1,,0,4554,34957,one whole M8 strap in the band under the slices; six-cell spare groups (2.73%, reach 23.3 um); the ECO's hold repair took setup from +12.6 to +0.7 ps
+route-top-10,2026-12-20,dcf7c7b,vrf_top,6_check,,,,,,,,"reach 25.3 um between SRAM columns, where points moved off the keep-outs leave holes; the hole pass sampled every fourth row segment rather than every fourth row height, and missed them"
+route-slice-3,2026-12-20,91ac6f9,vrf_slice,12_finish,56.0,0.0,5.1,1428,0,6948,36732,"hold plan: SRAMs one tree buffer ahead, 30 ps input hold budget, hold repair only at ends that miss: 2,365 hold buffers against 6,072"
+route-top-11,2026-12-20,91ac6f9,vrf_top,12_finish,16.2,0.0,5.0,,0,,,"hold plan on the views of route-slice-3: 2,294 hold buffers against 11,811; top spare share 3.45% with a NOR4 in each group"
+route-top-12,2026-12-20,842f9a6,vrf_top,12_finish,0.7,0.0,5.1,,0,4554,34957,"one whole M8 strap in the band under the slices; six-cell spare groups (2.73%, reach 23.3 um); the ECO's hold repair took setup from +12.6 to +0.7 ps"
 route-top-13,2026-12-20,a3a7bfc,vrf_top,12_finish,12.6,0.0,5.1,,0,4554,34957,the ECO's hold repair keeps the 10 ps setup margin
-flat-final-ff-2,2026-12-20,a3a7bfc,vrf_top,flat final,216.6,0.0,-2.2,,,,181885,flat hold misses by 2.2 ps (TNS -22.1) at vmem_addr inputs to vector-memory entry registers: the flat mean of all registers lies about 7 ps from the top's own, against which the top held them to 5 ps
-route-top-14,2026-12-20,15faca2,vrf_top,12_finish,10.5,0.0,10.1,,0,,,the top keeps 10 ps of hold in hand (the slice 5 ps): 3,574 hold buffers
+flat-final-ff-2,2026-12-20,a3a7bfc,vrf_top,flat final,216.6,0.0,-2.2,,,,181885,"flat hold misses by 2.2 ps (TNS -22.1) at vmem_addr inputs to vector-memory entry registers: the flat mean of all registers lies about 7 ps from the top's own, against which the top held them to 5 ps"
+route-top-14,2026-12-20,15faca2,vrf_top,12_finish,10.5,0.0,10.1,,0,,,"the top keeps 10 ps of hold in hand (the slice 5 ps): 3,574 hold buffers"
 flat-final-ff-3,2026-12-20,15faca2,vrf_top,flat final,216.6,0.0,0.2,,,,,flat hold passes at FF (+0.2 ps) and SS (+7.1 ps); setup +38.2 ps at SS
 groute-slice-pins,2026-12-20,e6ea549,vrf_slice,9_groute,33.5,0.0,4.3,2132,,,,trial: banks 1 and 2 shifted 0.432 um so their pin gcells lie at least 72% in the channel; seeds 2 and 3 gave 1014 and 2091; not kept
 groute-slice-write,2026-12-20,e6ea549,vrf_slice,9_groute,37.0,0.0,5.1,1802,,,,trial: write part and north mouth of each channel at 35% placement density; overflow moved to the south band; seeds 2 and 3 gave 1566 and 1835; not kept
 route-slice-4,2026-12-20,b33a4bf,vrf_slice,12_finish,61.7,0.0,5.1,22,0,,,global route keeps 15% of M3 to M6 and 25% of M2; setup +37.6 ps and hold +5.4 ps at FF at global route; 0 router violations; seeds 2 and 3 gave 190 and 25
 mutants-top-rerun,2026-12-20,a36e95b,vrf_top,mutants,,,,,,,,--only mutants -j 4 (403 s) with the bank case of 6a7eb3e: 30 of 30 and 19 of 20 caught; vmem_port store term proved equivalent by sign-off; survivor replay counter 0 carry (fails the replay_carry run outside the lists)
 mutants-slice-rerun,2026-12-20,a36e95b,vrf_slice,mutants,,,,,,,,--only mutants -j 4 (98 s): 28 of 30 and 20 of 20; survivors entry clock and bypass bit proved equal at the ports (make mutant-proofs)
-signoff-release-1-slice,2026-12-20,048b809,vrf_slice,signoff,90.2,,5.2,22,0,6857.5,36763,make signoff from a fresh clone with an empty build folder, --record: SIGNOFF PASS; IR 0.27%; power 103.6 mW; mutants 28 of 30 and 20 of 20; coverage 100% and 100%
-signoff-release-1-top,2026-12-20,048b809,vrf_top,signoff,15.2,,8.7,36,0,4131.8,34601,same run: SIGNOFF OPEN, 28 passed, ir open: VDD 42.9% at a port buffer in the band under the slices (one whole VSS M8 strap there), VSS 3.28% at u_slice2; power 517.3 mW; mutants 30 of 30 and 19 of 20
-own-checks-release-1,2026-12-20,048b809,vrf_top,own checks,11.4,0.0,5.1,,,,181653,same build: scan shift 8 and 36 chains, reset clean, flat timing pass (hold +5.1 ps FF), targets 8 of 9 (placed instances), grid-drop 1.22% VDD and 1.06% VSS
-ir-top-c,2026-12-20,f835040,vrf_top,signoff ir,,,,,,,,not used: the band's VDD read right (worst VDD node an LDS SRAM, 9.65 mV) but the slices drew no current, since this build folder's slice run was of another slice GDS
+signoff-release-1-slice,2026-12-20,048b809,vrf_slice,signoff,90.2,,5.2,22,0,6857.5,36763,"make signoff from a fresh clone with an empty build folder, --record: SIGNOFF PASS; IR 0.27%; power 103.6 mW; mutants 28 of 30 and 20 of 20; coverage 100% and 100%"
+signoff-release-1-top,2026-12-20,048b809,vrf_top,signoff,15.2,,8.7,36,0,4131.8,34601,"same run: SIGNOFF OPEN, 28 passed, ir open: VDD 42.9% at a port buffer in the band under the slices (one whole VSS M8 strap there), VSS 3.28% at u_slice2; power 517.3 mW; mutants 30 of 30 and 19 of 20"
+own-checks-release-1,2026-12-20,048b809,vrf_top,own checks,11.4,0.0,5.1,,,,181653,"same build: scan shift 8 and 36 chains, reset clean, flat timing pass (hold +5.1 ps FF), targets 8 of 9 (placed instances), grid-drop 1.22% VDD and 1.06% VSS"
+ir-top-c,2026-12-20,f835040,vrf_top,signoff ir,,,,,,,,"not used: the band's VDD read right (worst VDD node an LDS SRAM, 9.65 mV) but the slices drew no current, since this build folder's slice run was of another slice GDS"
 eco-a1-slice-1,2026-12-20,0cf8424,vrf_slice,A1 ECO,6.2,0,5.0,,0,6845.7,36732,registered bank priority: 57 spare gates and 1 flop in 17 groups against under 25 gates; proved equal to the A1 sources; sign-off frozen equiv placement routing PASS; no difference below M1
 eco-a1-top-1,2026-12-20,0cf8424,vrf_top,A1 ECO,-1285.3,-16001.6,4.9,,0,4103.9,34557,conflict flag: 137 spare gates and 1 flop in 59 groups against about 10; -51.7 ps at u_slice*/wb_valid from the A1 slice views alone; proved equal; sign-off frozen equiv placement routing PASS; no difference below M1
-ir-top-d,2026-12-20,f835040,vrf_top,signoff ir,,,,,,,,the release run's build with the band's two M8 straps restored, on the slice run of the same slice GDS: 2.66% VDD and 2.80% VSS, worst at the slices' centres; the band's 301 mV gone
+ir-top-d,2026-12-20,f835040,vrf_top,signoff ir,,,,,,,,"the release run's build with the band's two M8 straps restored, on the slice run of the same slice GDS: 2.66% VDD and 2.80% VSS, worst at the slices' centres; the band's 301 mV gone"
 eco-a1-slice-2,2026-12-20,f1ebf7c,vrf_slice,A1 ECO,61.7,0,5.1,,0,,,busy count in the map's shape (sources of f1ebf7c without the written form): 34 spare gates and 1 flop; 71 nets rerouted
 eco-a1-slice-3,2026-12-20,4d4bbae,vrf_slice,A1 ECO,60.7,0,5.1,,0,,,and the map as a written form: 23 spare gates and 1 flop in 8 groups; patch setup +153.4 ps; 53 nets rerouted
 eco-a1-slice-4,2026-12-20,4d4bbae,vrf_slice,A1 ECO,61.5,0,5.1,,0,,,and the new flop drawn to its D driver: 23 spare gates (at most 24) and 1 flop; patch setup +189.9 ps; proved equal to the A1 sources; no difference below M1
 eco-a1-top-2,2026-12-20,f1ebf7c,vrf_top,A1 ECO,-559.5,,9.8,,0,,,set term per bank without kept nets: 90 spare gates and 1 flop in 31 groups; 213 nets rerouted
 eco-a1-top-3,2026-12-20,f1ebf7c,vrf_top,A1 ECO,-178.8,,10.1,,0,,,per-bank vectors kept: 37 spare gates and 1 flop in 20 groups; 104 nets rerouted
 eco-a1-top-4,2026-12-20,4d4bbae,vrf_top,A1 ECO,-179.0,-270.1,10.0,,0,,,and the new flop drawn to its D driver: 37 spare gates (about 10) and 1 flop in 21 groups; setup misses on the set term (head_access) and on the clear term; no difference below M1
-signoff-release-2-slice,2026-12-20,ee3105a,vrf_slice,signoff,90.2,,5.2,22,0,6857.5,36763,make signoff from a fresh clone with an empty build folder, --record: SIGNOFF PASS; IR 0.27%; power 103.6 mW; mutants 28 of 30 and 20 of 20; coverage 100% and 100%
-signoff-release-2-top,2026-12-20,ee3105a,vrf_top,signoff,21.8,,10.1,30,0,4051.8,34657,same run, top grid mended (f835040): SIGNOFF OPEN, 28 passed, ir open (tool row): VDD 2.66% and VSS 2.80% at the slices' centres; power 517.1 mW; mutants 30 of 30 and 19 of 20; own checks 8 of 9 targets (placed instances 181,709), grid-drop 1.15% and 1.10%, flat setup +16.6 ps
-a1-release-2-slice,2026-12-20,7722ee9,vrf_slice_a1,signoff,61.8,,5.2,,0,6857.5,36763,make a1-signoff in the build folder of signoff-release-2, --record: SIGNOFF FAIL on design alone (bench list of 14 runs against 12); 23 spare gates; IR 0.27%; power 103.6 mW; mutants 27 of 30 and 18 of 20; coverage 100% and 100%
-a1-release-2-top,2026-12-20,7722ee9,vrf_top_a1,signoff,-179.7,,10.1,,0,4051.8,34657,same run: SIGNOFF FAIL on design, electrical (slew 0.376 ns on 7 pins of the flag's spare gates) and levels; open: ir (tool, 2.80%) and slack (conflict flag); 37 spare gates; power 517.1 mW; mutants 30 of 30 and 18 of 20
+signoff-release-2-slice,2026-12-20,ee3105a,vrf_slice,signoff,90.2,,5.2,22,0,6857.5,36763,"make signoff from a fresh clone with an empty build folder, --record: SIGNOFF PASS; IR 0.27%; power 103.6 mW; mutants 28 of 30 and 20 of 20; coverage 100% and 100%"
+signoff-release-2-top,2026-12-20,ee3105a,vrf_top,signoff,21.8,,10.1,30,0,4051.8,34657,"same run, top grid mended (f835040): SIGNOFF OPEN, 28 passed, ir open (tool row): VDD 2.66% and VSS 2.80% at the slices' centres; power 517.1 mW; mutants 30 of 30 and 19 of 20; own checks 8 of 9 targets (placed instances 181,709), grid-drop 1.15% and 1.10%, flat setup +16.6 ps"
+a1-release-2-slice,2026-12-20,7722ee9,vrf_slice_a1,signoff,61.8,,5.2,,0,6857.5,36763,"make a1-signoff in the build folder of signoff-release-2, --record: SIGNOFF FAIL on design alone (bench list of 14 runs against 12); 23 spare gates; IR 0.27%; power 103.6 mW; mutants 27 of 30 and 18 of 20; coverage 100% and 100%"
+a1-release-2-top,2026-12-20,7722ee9,vrf_top_a1,signoff,-179.7,,10.1,,0,4051.8,34657,"same run: SIGNOFF FAIL on design, electrical (slew 0.376 ns on 7 pins of the flag's spare gates) and levels; open: ir (tool, 2.80%) and slack (conflict flag); 37 spare gates; power 517.1 mW; mutants 30 of 30 and 18 of 20"
 a1-groups-slice,2026-12-20,240d304,vrf_slice_a1,signoff groups,,,,,,,,design bench coverage mutants gatesim alone on the databases of eco-a1-slice-4 with the 12-run list: all pass; mutants 27 of 30 and 18 of 20
 a1-groups-top,2026-12-20,240d304,vrf_top_a1,signoff groups,,,,,,,,design bench coverage mutants gatesim alone on the databases of eco-a1-top-4 with the 12-run list: all pass; mutants 30 of 30 and 18 of 20; coverage 100% and 98.6%
 eco-a1-top-5,2026-12-20,7816b05,vrf_top,A1 ECO,-92.6,,7.6,,0,,,lane forms with the clear decoded at one gate: 36 spare gates and 1 flop; slew up to 0.418 ns on 6 pins at the register port's AND4x1; working tree before 7816b05
@@ -90,4 +90,7 @@ eco-a1-top-9,2026-12-20,7816b05,vrf_top,A1 ECO,8.5,,9.9,,0,,,complements for lan
 eco-a1-slice-5,2026-12-20,7816b05,vrf_slice,A1 ECO,62.2,,5.1,,0,,,tap gates drawn to their drivers: 23 spare gates and 1 flop in 8 groups; patch +186.1 ps; 53 nets rerouted
 a1-flag-groups,2026-12-20,7816b05,vrf_top_a1,signoff groups,8.9,,10.1,,,,,slack electrical frozen alone on the databases of eco-a1-top-9: all items pass but the two open-list rows that nothing failed under any more (removed since); worst slew 0.241 ns at SS; frozen 8 of 8
 a1-slice-mutants-4,2026-12-21,a19b6f3,vrf_slice_a1,signoff groups,,,,,,,,mutants alone on the A1 sources with the one-entry priority case in every write-buffer bank: all 28 of 30 (survivor 23 of run signoff-release-3 now caught by a1_cases; 2 and 9 survive as in the A0 draws); control 20 of 20
-signoff-release-3,2026-12-21,3f6924c,both,make signoff,21.8,,10.1,,0,,181709,fresh clone with an empty build folder at 3f6924c (A0 part, 2 h 23 min) moved to 27fa7b2 for the A1 part (A1 sources and ECO only): vrf_slice PASS; vrf_top OPEN (ir tool row 2.66%/2.80%); vrf_slice_a1 PASS (setup +61.8 ps); vrf_top_a1 OPEN (ir tool row; setup +8.9 ps, hold +10.1 ps, mutants 30/30 and 19/20); A0 layouts equal to signoff-release-2
+signoff-release-3,2026-12-21,3f6924c,both,make signoff,21.8,,10.1,,0,,181709,"fresh clone with an empty build folder at 3f6924c (A0 part, 2 h 23 min) moved to 27fa7b2 for the A1 part (A1 sources and ECO only): vrf_slice PASS; vrf_top OPEN (ir tool row 2.66%/2.80%); vrf_slice_a1 PASS (setup +61.8 ps); vrf_top_a1 OPEN (ir tool row; setup +8.9 ps, hold +10.1 ps, mutants 30/30 and 19/20); A0 layouts equal to signoff-release-2"
+ir-split,2026-12-21,7b52964,vrf_top,signoff ir,,,,,,,,signoff-release-3's layouts with the slice abstract's M6 supply straps given as 10.8 um segments between the top's M7 crossings: 1.39% VDD (u_lds_bank8) and 1.35% VSS (u_lds_bank5) against 1.5%; slices' nodes 2.3 to 2.7 mV; whole straps had read 2.66% and 2.80%
+place-top-deferred,2026-12-21,1a7f111,vrf_top,clock tree,-167.1,-1264.8,-80.2,,,,47315,trial not taken: global_placement -keep_resize_below_overflow 0; the repairs after placement put in nearly as many buffers (14536 against 14784) and TNS fell from -245.0 ps
+cts-slice-slew,2026-12-21,1a7f111,vrf_slice,clock tree,-37.2,0,-21.6,,,,39862,"trial not taken: set_max_transition 60 -clock_path in the tree stage, leaves aim at 46.2 ps; tree 1325 cells against 1412, hold buffers 2097 against 2186; 816 fewer cells over the block (0.45%)"

@@ -68,12 +68,51 @@ ir-top-d           band straps of both nets again  2.66%         2.80%        n/
 ================== =============================== ============= ============ =========
 
 With the current spread, the drop of the last grid is 1.14% to 1.22% on VDD
-and 1.06% to 1.09% on VSS against the top's 1.5%. Sign-off's figure stays
+and 1.06% to 1.09% on VSS against the top's 1.5%. Sign-off's figure stayed
 near 3%, because
-one column of M6, V6 and M7 carries each slice's whole current in its
+one column of M6, V6 and M7 carried each slice's whole current in its
 model: in ir-top-b the worst node is u_slice1's, 27.6 mV, of which the mesh
-gives about 10 mV. The ir row is therefore listed as a fault of the command
-('tool:'), and the own check grid-drop stands in for it.
+gives about 10 mV. The ir row was therefore listed as a fault of the command
+('tool:'), and an own mesh check (grid-drop) stood in for it.
+
+Segmented slice abstract
+========================
+
+The check's script (ir/VDD.tcl) hands the slice's power to OpenROAD's
+analyze_power_grid, which gives each instance one supply node and ties it to
+one terminal at the centre of every shape of the pin. The slice abstract
+gave each net as 25 M6 straps across the whole slice (1.08 um to 176.9 um),
+so all 50 terminals of a slice sat at its centre x, and the current of one
+slice (147 mA) reached the top's M7 straps through the V6 arrays of the one
+or two crossings beside that column.
+
+The abstract now gives each strap as segments cut at 7.944 um + k x 10.8 um,
+midway between the pairs of top M7 straps that cross the slice (VDD at
+2.0 um + k x 10.8 um, VSS 1.088 um further, flow/pin_segments.py). Each
+segment holds one crossing of each net, and the metal is the same. The
+terminals then lie at every crossing, as the slice's own grid feeds the
+straps. The top's pdngen made the same vias, and the top's routed DEF is,
+its header aside, the same as with whole straps.
+
+Sign-off's ir check alone on run signoff-release-3's layouts with the
+segmented abstract (run ir-split):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1734 s
+   VDD  Worstcase IR drop: 9.73e-03 V   Percentage drop  : 1.39 %
+   VSS  Worstcase IR drop: 9.45e-03 V   Percentage drop  : 1.35 %
+
+The slices' supply nodes read 2.3 to 2.7 mV of drop (18.6 mV before), and the
+worst nodes are now LDS SRAMs in the middle of the die (u_lds_bank8 on VDD,
+u_lds_bank5 on VSS). Both rows and the own check are removed.
+
+================== ============================== ============= ============
+Run                Slice abstract                 ir VDD        ir VSS
+================== ============================== ============= ============
+ir-top-d           25 whole M6 straps a net       2.66%         2.80%
+ir-split           425 segments a net             1.39%         1.35%
+================== ============================== ============= ============
 
 The DRC deck ran on run drc-top-b (the grid of ir-top-b) over 370 of the
 die's 1,850 windows in 47 minutes:
