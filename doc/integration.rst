@@ -58,7 +58,8 @@ Each level is handed over with the following views.
      - LEVEL.lef
      - abstract with outline, pins and obstructions
      - the final stage. The top is placed and routed with the slice
-       abstract.
+       abstract, whose M6 supply straps are given as segments between the
+       top's M7 crossings (specification, section 8).
    * - Liberty
      - LEVEL_ss.lib, LEVEL_tt.lib, LEVEL_ff.lib
      - timing model of the level's ports in func mode at SS (0.63 V, 100 C),

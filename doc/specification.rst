@@ -925,6 +925,14 @@ rails carried the root clock buffers' current far enough to drop 0.71% at
 each M6 strap along its whole length, so the drop along the M6 straps
 between the top's connections belongs to the top's share.
 
+The slice abstract gives each M6 supply strap as segments cut at 7.944 um +
+k x 10.8 um, midway between the pairs of top M7 straps that cross it, so
+that every segment holds one crossing of each net. The top's analysis draws
+a block's current at the centre of each of its supply pin shapes. With
+whole straps all of a slice's current entered the top at its centre column,
+and with the segments it enters at every crossing, as the slice's own grid
+feeds the straps. The metal and the top's vias are the same either way.
+
 The top grid is sized from its load. The four slices draw 4 x 102.9 mW, the
 sixteen LDS macros 16 x 2.5 mW and the top's own cells the rest of the 520 mW
 of the top's power run, about 740 mA at 0.7 V. A slice draws 147 mA over
@@ -961,8 +969,10 @@ total                                                                    7.6 to 
 
 The total is 1.14% on VDD and 1.09% on VSS, under the top's 1.5%. The mesh
 figure is the worst node of a resistor network of the M8 and M9 straps,
-solved by ``signoff/grid_drop.py`` from the routed DEF and the bump list
-(run route-top-6 in the run table). With straps of 1.6 um every 21.6 um on
+solved from the routed DEF and the bump list of run route-top-6. Sign-off's
+own analysis of the routed top, with the segmented slice abstract, gives
+1.39% on VDD and 1.35% on VSS, worst at LDS SRAMs in the middle of the die
+(run ir-split). With straps of 1.6 um every 21.6 um on
 M9 it gave 15 mV, and 50 mV with M8 straps every 21.6 um as well. M8 straps
 are at most 1.92 um wide. In the 3.2 um band under the slices' south edge
 pdngen puts two straps narrowed to a quarter of that, one of each net, 80 nm
