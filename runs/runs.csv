@@ -94,3 +94,4 @@ signoff-release-3,2026-12-21,3f6924c,both,make signoff,21.8,,10.1,,0,,181709,"fr
 ir-split,2026-12-21,7b52964,vrf_top,signoff ir,,,,,,,,signoff-release-3's layouts with the slice abstract's M6 supply straps given as 10.8 um segments between the top's M7 crossings: 1.39% VDD (u_lds_bank8) and 1.35% VSS (u_lds_bank5) against 1.5%; slices' nodes 2.3 to 2.7 mV; whole straps had read 2.66% and 2.80%
 place-top-deferred,2026-12-21,1a7f111,vrf_top,clock tree,-167.1,-1264.8,-80.2,,,,47315,trial not taken: global_placement -keep_resize_below_overflow 0; the repairs after placement put in nearly as many buffers (14536 against 14784) and TNS fell from -245.0 ps
 cts-slice-slew,2026-12-21,1a7f111,vrf_slice,clock tree,-37.2,0,-21.6,,,,39862,"trial not taken: set_max_transition 60 -clock_path in the tree stage, leaves aim at 46.2 ps; tree 1325 cells against 1412, hold buffers 2097 against 2186; 816 fewer cells over the block (0.45%)"
+groute-top-15,2026-12-21,1a7f111,vrf_top,global route,10.8,0,10.0,6,,,,trial not taken: global route and repairs of the released top with 15% of M3 to M6 kept in hand as in the slice; overflow 30 to 6 tracks (all at the mouth of the channel between u_slice1 and u_slice2)
