@@ -41,7 +41,8 @@ Fixes
 * M7 straps of 0.544 um every 10.8 um over each slice cross every M6 pin
   strap, with 80 nm cut pitch in the V6 and V7 arrays (48 nm spacing).
 * M8 and M9 straps every 10.8 um, sized from a resistor mesh of the straps
-  with each slice's current spread over its area (``signoff/grid_drop.py``).
+  with each slice's current spread over its area (the own grid-drop check,
+  removed once sign-off's figure passed).
 * The M5 to M8 stacks hold at most six cut rows, so their M6 and M7 landings
   stay under 640 nm. No M8 strap crosses a slice's edge.
 * The bumps are spread evenly over the die (18 columns and 5 rows a rail),
