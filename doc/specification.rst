@@ -58,8 +58,11 @@ total                                                            143,500   36,76
 
 The synthesized logic is within 3% of the estimate, so the sizing stands.
 Most repair buffers are placed by the timing-driven global placement of the
-top, which buffers its long nets while its cells are still crowded. The
-placed-instance target is missed and listed as pending.
+top, which buffers its long nets while its cells are still crowded. Put in
+after placement instead, they come to nearly the same number, because they
+follow from the nets' length. The placed-instance target is missed and
+listed as pending, and the attempts on it are in the run record "Placed
+instances against the plan".
 
 1.2 Units
 ---------
