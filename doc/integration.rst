@@ -25,9 +25,9 @@ specification".
 build/handoff/a0/LEVEL/ from the routed A0 databases. ``make handoff
 STEPPING=a1`` writes the A1 set into build/handoff/a1/LEVEL/ from the
 databases of the A1 ECO, the top's LEF included. Both wrote all 20 views of
-their stepping in the build folder of release run signoff-release-3, from
-the A0 databases that its ``make signoff`` built from commit ``3f6924c``
-and from the A1 ECO of its A1 part at commit ``27fa7b2``. The target
+their stepping in the build folder of release run signoff-release-4, from
+the A0 databases and the A1 ECO that its ``make signoff`` built from commit
+``943feb1``. The target
 builds no layout. It copies what the flow has written and adds only the top's
 timing models and the SDC files. If any final file of either level is
 missing, it names each one and stops before it writes anything. Each
@@ -264,7 +264,7 @@ Chains                       Clock     Location             Flops    Inverts
 
 Chains 8*s* to 8*s* + 7 run through slice *s* (u_slice\ *s*). The lengths and
 inversions are those of the own scan-shift check, which shifted through all
-36 chains of the routed netlists in run signoff-release-3 and passed.
+36 chains of the routed netlists in run signoff-release-4 and passed.
 
 A scan test leaves every register in the state that was shifted in, the A1
 conflict flag and the vector-memory buffer's same-bank relations included.
@@ -347,10 +347,10 @@ is the one kept, whatever the order in which they reach the slice.
 
 The block is not signed off yet. Until it is, every open check is listed with
 its figure in the repository's list of pending sign-off items. In release
-run signoff-release-3 the slice passed sign-off at both steppings, and the
-top's only open sign-off item at A0 is its static IR drop, which the
-project's own grid check stands in for. The following stay estimates even
-after sign-off:
+run signoff-release-4 sign-off passed at every level of both steppings, and
+the open items are two targets of the project's own checks, the
+placed-instance count and the A1 conflict flag's gate count. The following
+stay estimates even after sign-off:
 
 * the timing of every path through an SRAM, and the Liberty arcs that depend on
   it, because the SRAMs have a typical view only,
@@ -369,5 +369,4 @@ that loss, 6 cycles in 1,000 operations.
 The A1 stepping adds two metal-only changes on spare cells. Its views are
 delivered separately, with a comparison that shows no difference from A0 on
 any layer below M1. The A1 conflict flag takes 37 spare gates against the
-planned 10 (the run record "A1 metal-only ECO runs"), and neither stepping
-is signed off while sign-off's IR check at the top stays open.
+planned 10 (the run record "A1 metal-only ECO runs").

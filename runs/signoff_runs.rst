@@ -6,7 +6,70 @@
 Whole sign-off runs
 =========================
 
-1. Release run signoff-release-3
+1. Release run signoff-release-4
+================================
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
+commit ``943feb1`` with ``build/`` linked to an empty folder, from 04:32 to
+08:20 (3 h 48 min). It built both A0 levels and both A1 levels (in 22 minutes), ran
+the whole sign-off of the A0 slice and then the A0 top beside that of the A1
+slice and then the A1 top, each at ``-j 6``, and then the own checks and the
+A1 checks. Memory in use peaked at about 35 GB of 47, while both tops ran.
+
+.. code-block:: text
+
+   SIGNOFF PASS vrf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  ir           2 of 2 items passed, 5562 s
+           pass drop/VDD: 1.3897 % (at most 1.5), 9.73 mV at u_lds_bank8.u_sram.u_macro (377.86, 191.808)
+           pass drop/VSS: 1.3499 % (at most 1.5), 9.45 mV at u_lds_bank5.u_sram.u_macro (328.612, 191.424)
+   SIGNOFF PASS vrf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS vrf_slice_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  ir           2 of 2 items passed, 7031 s
+   SIGNOFF PASS vrf_top_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The layouts are those of runs signoff-release-2 and signoff-release-3: the
+routed DEFs of both levels are the same but for their headers, and the A1
+ECO placed the same 23 and 37 gates with the same slack (+62.2 ps and
++8.5 ps in its own timing). The slice abstract now gives its M6 supply
+straps as segments between the top's M7 crossings, and that alone moved the
+top's IR figure, from 2.66% and 2.80% to 1.39% and 1.35%, worst now at LDS
+SRAMs in the middle of the die (run record "Top supply grid: IR drop and
+DRC"). The open rows of both tops were removed before the run.
+
+================================ ============= ============= ============= =============
+Figure                           vrf_slice     vrf_top       vrf_slice_a1  vrf_top_a1
+================================ ============= ============= ============= =============
+Setup at SS                      +90.2 ps      +21.8 ps      +61.8 ps      +8.9 ps
+Hold at SS                       +8.2 ps       +26.6 ps      +9.1 ps       +26.5 ps
+Hold at FF                       +5.2 ps       +10.1 ps      +5.2 ps       +10.1 ps
+Static IR drop                   0.27%         1.39%         0.27%         1.39%
+Power                            103.6 mW      517.1 mW      103.6 mW      517.1 mW
+Mutants, all and control         28/30, 20/20  30/30, 19/20  28/30, 20/20  30/30, 19/20
+Coverage, lines and branches     100%, 100%    100%, 98.6%   100%, 100%    100%, 98.6%
+Duration                         28 min        1 h 35 min    1 h 13 min    2 h 5 min
+================================ ============= ============= ============= =============
+
+The survivors are those of the earlier draws: 2 and 9 in both slices (a
+clock inverted at one write-queue entry, and an address bit of the newest
+of three queued entries, both proved equal to the RTL by ``make
+mutant-proofs`` on A0), and control mutant 100 in both tops (the carry of
+replay counter 0, which ``make replay-carry`` catches). The A1 slice's
+survivor 23 of run signoff-release-3 is caught by the one-entry case in
+every write-buffer bank.
+
+The own checks then gave the figures of section 2: scan shift through all 8
+slice chains and 36 top chains, no unknown control output after reset, flat
+timing setup +16.6 ps and hold +9.0 ps at SS, hold +5.1 ps at FF, the port
+registers within 27.4 ps of the top's mean, and the targets check 8 of 9
+(placed instances 181,709). The A1 checks gave those of section 3: both GDS
+comparisons passed and failed on their bad inputs, spare use gave 23 gates
+and one flop in the slice and 37 gates and one flop in the top (at most 10),
+and eqcheck proved both A1 netlists equal to the A1 sources. ``make
+signoff`` ended with exit status 2 because of the placed-instance and the
+top's spare-gate targets. runs/signoff.csv came out unchanged, since none of
+its figures moved.
+
+2. Release run signoff-release-3
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -28,23 +91,23 @@ reads changed. The A0 part took 2 h 23 min at ``-j 6``, beside other runs.
 
 The A0 layouts are the same, file for file, as those of run
 signoff-release-2 (the routed netlists and DEFs of both levels have equal
-checksums), and every A0 figure of section 3 came out again: setup +90.2 ps
+checksums), and every A0 figure of section 4 came out again: setup +90.2 ps
 (slice) and +21.8 ps (top) at SS, hold +5.2 ps and +10.1 ps at FF, power
 103.6 mW and 517.1 mW, mutants 28 of 30 and 20 of 20 (slice), 30 of 30 and
 19 of 20 (top), coverage 100% and 100% (slice), 100% and 98.6% (top). The IR
 check, run again on the same grid, read the same 2.66% and 2.80% at the
 slices' centres, so its 'tool:' row stands. The own checks gave the same
-results as in section 3: scan shift through 8 and 36 chains, no unknown
+results as in section 4: scan shift through 8 and 36 chains, no unknown
 control output after reset, flat timing setup +16.6 ps at SS and hold
 +5.1 ps at FF with the port registers within 27.4 ps, grid-drop 1.15% and
 1.10%, and the targets check 8 of 9 (placed instances 181,709).
 
-2. Release run signoff-release-3, A1 part
+3. Release run signoff-release-3, A1 part
 =========================================
 
 The A1 part of the same ``make signoff`` (``make a1-signoff``, at commit
 ``27fa7b2``) built both A1 levels by the ECO on the A0 databases of section
-1, with the same results as runs eco-a1-slice-5 and eco-a1-top-9 (23 and 37
+2, with the same results as runs eco-a1-slice-5 and eco-a1-top-9 (23 and 37
 spare gates, setup +62.2 ps and +8.5 ps in the ECO's timing), then ran the
 whole sign-off of the A1 slice and of the A1 top, and the A1 checks.
 
@@ -94,7 +157,7 @@ with one cell moved; and eqcheck proved both A1 netlists equal to the A1
 sources. ``make signoff`` ended with exit status 2, because of the
 placed-instance target and the top's spare-gate target.
 
-3. Release run signoff-release-2
+4. Release run signoff-release-2
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -139,7 +202,7 @@ the slices' centre column, 2.66%), and the top's setup slack rose from
 +15.2 to +21.8 ps. Sign-off's IR figure at the slices' centres is the open
 'tool:' row of ``signoff/pending``.
 
-4. A1 run a1-release-2
+5. A1 run a1-release-2
 ======================
 
 ``make a1-signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran in the build folder
@@ -204,7 +267,7 @@ keeps correct, so only the replay counts and cycle timing show it. No test
 for them has been written yet; the existing priority cases check replay
 counts for other threshold sequences.
 
-5. Release run signoff-release-1
+6. Release run signoff-release-1
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -254,7 +317,7 @@ band's VDD on its M1 and M2 rails. The grid is back to the two straps
 (commit ``f835040``). The own grid-drop check did not see it, because it
 solves the M8 and M9 mesh and does not model the rails under it.
 
-6. Slice, run signoff-slice-3
+7. Slice, run signoff-slice-3
 =============================
 
 The slice of run route-slice-2 (177.984 um x 134.460 um, 48% start) was run
@@ -309,7 +372,7 @@ Activity for power comes from a run without cell delays. Paths through an
 SRAM pin, SRAM power and so IR drop rest on the typical-only SRAM view and
 are estimates.
 
-7. Top, run signoff-top-2
+8. Top, run signoff-top-2
 =========================
 
 The top of run route-top-5, on the views of route-slice-2, was run through
@@ -360,7 +423,7 @@ the stacked vias from M5 to M8 and from the slices' M6 leave landing shapes
 wider than 640 nm. Both items are in the open list. The DRC deck ran on 370
 of the die's 1,850 windows.
 
-8. Slice, run signoff-slice-2
+9. Slice, run signoff-slice-2
 =============================
 
 The routed slice (177.984 um x 139.860 um, 44% start) was run through the
@@ -403,8 +466,8 @@ Mutants             25 of 30     28 of 30     bar 26 of 30
 Verdict             FAIL         FAIL         stale rows only in signoff-2
 =================== ============ ============ ==================================
 
-9. Top, run signoff-top-1
-=========================
+10. Top, run signoff-top-1
+==========================
 
 The routed top of run route-top-4 (RTL commit ``9e22c13``, with the slice's
 final views) was started through the whole sign-off with ``--record``. It had
@@ -438,7 +501,7 @@ REPLAY3 decoded from any address (``rtl/reg_port.sv``, the address compare
 stuck at 1) and a high counter bit (``rtl/event_counter.sv``), which no short
 test reaches.
 
-10. Flat timing
+11. Flat timing
 ===============
 
 Both levels' sign-off netlists and SPEF (the slices' on their instances) of
