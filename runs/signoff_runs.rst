@@ -15,6 +15,8 @@ commit ``943feb1`` with ``build/`` linked to an empty folder, from 04:32 to
 the whole sign-off of the A0 slice and then the A0 top beside that of the A1
 slice and then the A1 top, each at ``-j 6``, and then the own checks and the
 A1 checks. Memory in use peaked at about 35 GB of 47, while both tops ran.
+The commits after ``943feb1`` change documents, run records and the wording
+of the open list's placed-instance row alone.
 
 .. code-block:: text
 
