@@ -129,9 +129,14 @@ synchronously. The chip must hold rst_n low for at least four clk edges and
 reg_rst_n low for at least two reg_clk edges.
 
 The core reset takes effect in the slices at the first clk edge after rst_n
-falls, so no write-back is taken from that edge on. The outputs of the
-interface's reset list are low from the third clk edge at the latest. After
-rst_n is released, the block comes out of reset in the order below.
+falls, so no write-back is taken from that edge on. issue_ready and
+vmem_ready fall with rst_n, through the reset synchronizer's asynchronous
+clear and one gate, and the block's constraints bound that path to one clk
+period less the ports' 470 ps output budget. The chip therefore sees both
+low at every clk edge that comes 0.938 ns or more after rst_n falls, and no
+operation or request is taken there. The other outputs of the interface's
+reset list are low from the third clk edge at the latest. After rst_n is
+released, the block comes out of reset in the order below.
 
 ======================= =====================================================
 clk edges after release Event
@@ -222,7 +227,8 @@ The constraints take every input as driven by a BUFx4_ASAP7_75t_L cell and
 every output as loaded with 5 fF, which is a short wire and two gate inputs.
 A chip driver that is weaker, or a load that is larger, takes its extra delay
 from the chip's side of the budget. Every output is driven by a register
-through buffers only.
+through buffers only, except issue_ready and vmem_ready, each of which is a
+register gated by the synchronized core reset in one AND gate (section 4).
 
 The scan ports are timed in shift mode only, at 10 ns, with half the period on
 each side.

@@ -53,16 +53,22 @@ acknowledged, and ``rp_ack`` can then rise while the core reset is asserted,
 up to 20 ns plus one ``clk`` period after ``rst_n`` falls (the acknowledge
 crosses two synchronizer flops and the acknowledge register). If the core
 reset arrives after the core domain has done an access but before the
-synchronized request has fallen, the access is done again after the reset.
-The host still sees one acknowledge for it. A repeated read returns the
-value after the reset, and a repeated write leaves SCRATCH at the written
-value, whereas a write that is not repeated leaves SCRATCH cleared by the
-reset. A new request is never answered with the acknowledge or data of an
-earlier one.
+synchronized request has fallen, the access is not done again after the
+reset. The host sees one acknowledge for it, with the data of that access: a
+read returns the value before the reset, and a write returns the value held
+before it. The reset clears the written register, so SCRATCH reads 0 after
+such a write. The read data do not change between the access and the fall of
+the synchronized request. A new request is never answered with the
+acknowledge or data of an earlier one.
 
-``issue_ready``, ``vmem_ready``, ``opnd_valid`` and ``vmem_done`` are low from
-the third ``clk`` edge after ``rst_n`` falls at the latest. The register port
-samples ``rp_req`` from the third ``reg_clk`` edge after ``reg_rst_n`` rises.
+``issue_ready`` and ``vmem_ready`` are gated by the synchronized core reset,
+which is asserted by the fall of ``rst_n`` without a clock. The delay from
+``rst_n`` to both outputs is at most one ``clk`` period less their 470 ps
+output budget, so both are seen low, and nothing is accepted, at every ``clk``
+edge that comes 0.938 ns or more after ``rst_n`` falls. ``opnd_valid`` and
+``vmem_done`` are low from the third ``clk`` edge after ``rst_n`` falls at the
+latest. The register port samples ``rp_req`` from the third ``reg_clk`` edge
+after ``reg_rst_n`` rises.
 
 The contents of the vector registers and of the LDS are undefined after a core
 reset. The sequencer writes a register or LDS dword before reading it.
@@ -168,7 +174,8 @@ scalar source carries ``imm``.
 
 An operation is accepted at a rising edge of ``clk`` at which both
 ``issue_valid[s]`` and ``issue_ready[s]`` are high. ``issue_ready[s]`` is a
-register output. It is high in a cycle only when all of these hold:
+register output gated by the synchronized core reset. It is high in a cycle
+only when all of these hold:
 
 * the core domain is out of reset,
 * no operation of slice *s* was accepted at any of the three previous edges,
@@ -252,7 +259,8 @@ return is dropped. Otherwise the write accepted later is kept.
 --------------------------
 
 A request is accepted at an edge at which ``vmem_valid`` and ``vmem_ready``
-are both high. ``vmem_ready`` is a register output.
+are both high. ``vmem_ready`` is a register output gated by the synchronized
+core reset.
 
 ============== =========================================================
 Field          Meaning

@@ -107,9 +107,12 @@ module reg_port (
     .q   (request_sync)
   );
 
+  // A core reset keeps the acknowledge of an access whose request is still
+  // high. The access is then not made again after the reset, and its read
+  // data stay as loaded until the request falls, as the crossing needs.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_ack_q <= 1'b0;
+      core_ack_q <= core_ack_q & request_sync;
     end else begin
       core_ack_q <= request_sync;
     end

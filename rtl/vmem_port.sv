@@ -74,7 +74,10 @@ module vmem_port (
   logic [27:0]  request_same_bank;
   logic [27:0]  request_same_dword;
 
-  assign accept = vmem_valid & vmem_ready_q;
+  // Ready is gated by the synchronized reset, which asserts without a clock,
+  // so that no request is taken once rst_n has fallen.
+  assign vmem_ready = vmem_ready_q & rst_n;
+  assign accept     = vmem_valid & vmem_ready;
 
   // lane relations of the incoming request, pairs packed row by row
   always_comb begin
@@ -155,8 +158,6 @@ module vmem_port (
       accept_event    <= accept;
     end
   end
-
-  assign vmem_ready = vmem_ready_q;
 
   // =========================================================================
   // Head request and lane progress

@@ -99,7 +99,10 @@ module vrf_top (
   logic [ISSUE_SPACING-3:0] accept_history_q [4];
   logic       lds_hold;
 
-  assign issue_accept = issue_valid & issue_ready_q;
+  // Ready is gated by the synchronized reset, which asserts without a clock,
+  // so that no operation is taken once rst_n has fallen.
+  assign issue_ready  = issue_ready_q & {4{core_rst_n}};
+  assign issue_accept = issue_valid & issue_ready;
 
   // Ready and the slice's write-back enable leave reset at the same edge
   // because both are reset by slice_rst_n.
@@ -114,8 +117,6 @@ module vrf_top (
       end
     end
   end
-
-  assign issue_ready = issue_ready_q;
 
   // =========================================================================
   // Slices
