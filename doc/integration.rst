@@ -336,7 +336,10 @@ rules. The block does not check them.
    * - Allow a request to complete within the bound of "VRF and LDS operand
        block: interface, section 7.3", which is *A* + 22 edges for the
        lanes of a store with eight dwords in one bank and *A* + 23 for its
-       vmem_done, and *A* + 25 for the vmem_done of such a load.
+       vmem_done, and *A* + 25 for the vmem_done of such a load. *A* is
+       no later than the later of the edge after the request's acceptance
+       and the edge at which the vmem_done of the request before it is
+       sampled high.
      - The LDS hold bounds the wait behind LDS-direct reads. A load adds two
        edges to reach its slice. The slice's load register frees the load
        before within 15 edges of taking it, which is by *A* + 15, so it
@@ -374,8 +377,9 @@ vector-memory requests, gives a throughput of 4,007 cycles at every one of
 seeds 1 to 39 against the limit of 4,010. Run workload_loaded adds one load
 return per slice in 16 cycles and gives 4,007 to 4,013 cycles over the same
 seeds, because its loads wait for an empty queue and each stall cycle costs
-an issue cycle. A sequencer that sends loads into busy banks can see up to
-that loss, 6 cycles in 1,000 operations.
+an issue cycle. That range is a figure of the run's own load pattern. The
+loss depends on where the loads land, and each load costs at most the 11
+stall cycles of "VRF and LDS operand block: interface, section 6.2".
 
 The A1 stepping adds two metal-only changes on spare cells. Its views are
 delivered separately, with a comparison that shows no difference from A0 on

@@ -35,7 +35,8 @@ Both resets may be asserted and released at any time, independently of each
 other and of either clock. Each is synchronized inside the block. ``rst_n``
 must stay low for at least four ``clk`` edges and ``reg_rst_n`` for at least
 two ``reg_clk`` edges. After ``rst_n`` is released, ``issue_ready`` first
-rises four or five ``clk`` edges later.
+rises four or five ``clk`` edges later. ``reg_clk`` may be stopped, since
+the core domain does not need it.
 
 While the core domain is in reset:
 
@@ -292,6 +293,9 @@ cycle for each request:
   quarter (the load-return handshake of section 6.2),
 * for a store, in the cycle after the edge at which its last lane is written.
 
+A request may enable no lane. A store without lanes completes at the first
+edge at which it is the oldest request and may use the LDS.
+
 Requests whose lanes meet no bank conflict are accepted at one per cycle. A
 request's lanes wait for their banks while LDS-direct reads hold them (section
 7.2). The LDS hold bounds that wait (section 7.3).
@@ -305,8 +309,8 @@ slice accepts it at an edge at which ``ld_valid`` and ``ld_ready`` are both
 high. ``ld_ready`` is high when the slice's one-entry load register is empty.
 
 The load register moves its entry into the write queue of its bank at an edge
-at which that queue was empty, no accepted write-back for that bank was still
-waiting to enter it, and no operation accepted before the load still has a
+at which that queue was empty, no write-back to that bank waits in the input
+register, and no operation accepted before the load still has a
 read of that register quarter pending. A write-back to the same register
 quarter, accepted at or after the load's edge while the load is still in the
 load register, drops the load (section 5.3), and ``ld_ready`` rises again.
@@ -320,10 +324,7 @@ and LDS operand block: specification, section 4.5"). ``issue_stall`` is high
 for at most 11 cycles for one load, in the cycles after edges *t* + 4 to
 *t* + 14, and the load keeps ``issue_ready`` low in at most the 11 cycles
 after edges *t* + 5 to *t* + 15. ``ld_ready`` is high again by the cycle
-after edge *t* + 15, so a waiting load is accepted by edge *t* + 16. Note that
-earlier versions of this document gave 13 edges, which the design does not
-meet. The design is unchanged, and the longer wait leaves the completion
-bound of section 7.3 as it was.
+after edge *t* + 15, so a waiting load is accepted by edge *t* + 16.
 
 7. LDS-direct reads
 ===================
@@ -358,6 +359,8 @@ in every cycle until the request's last lane is served.
 The hold bounds the completion of every request. Let *A* be the edge at which
 a request becomes the oldest unfinished request and may use the LDS, and *L*
 the number of different dwords that it names in its busiest bank (at most 8).
+*A* is no later than the later of the edge after the request's acceptance and
+the edge at which the ``vmem_done`` of the request before it is sampled high.
 Every lane is then served by edge *A* + 14 + *L*, so a store's ``vmem_done``
 is sampled high by edge *A* + 15 + *L*. A load's quarter reaches its return
 register one edge after its last read, and its slice takes it at the next
@@ -410,7 +413,8 @@ Address  Name              Access Contents
 ======== ================= ====== ==============================================
 
 A counter increments once for each cycle in which its event occurs, one cycle
-after the event. A slice replays in a cycle when at least one of its reads
+after the event. An increment that lands at the access edge of a clearing
+write is lost. A slice replays in a cycle when at least one of its reads
 loses its bank. An LDS-direct read waits in a cycle when it is pending and not
 served. In stepping A0, STATUS reads zero and a write to it has no effect.
 

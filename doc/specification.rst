@@ -682,7 +682,8 @@ first rises at edge 4 or 5 (section 3.1).
 Dword address *a* is held in LDS bank *a*\ [3:0] at entry *a*\ [11:4]. Each
 slice has at most one LDS-direct read pending. The slice drives ldsd_req_valid
 and ldsd_req_addr from its issue register in the cycle after edge 0, and the
-top registers the request at edge 1. At every LDS bank a pending LDS-direct
+top registers the request at edge 1. ldsd_req_valid is high in that cycle
+only, although the issue register holds the operation until edge 4. At every LDS bank a pending LDS-direct
 read wins over every vector-memory lane. Among LDS-direct reads the oldest
 wins, and of equal age the lower slice. One access serves every read of one
 dword in a cycle. With four slices, a read waits at most three cycles, so the
@@ -764,8 +765,8 @@ qualifier passes two flops of that clock before the bus is sampled.
 For a write, rp_rdata shows the value that the register held before the
 write. The counters count registered events, so each increment lands one
 cycle after its event. The replay counters count each slice's replay_event
-output, a registered pulse in every cycle in which at least one of its reads
-lost its bank. STATUS reads zero in A0 and has no flop there.
+output, which is high in the cycle after each edge at which at least one read
+of the slice lost its bank. STATUS reads zero in A0 and has no flop there.
 
 5.6 Port budgets of the slice
 -----------------------------
@@ -2033,8 +2034,11 @@ Cycles      Seeds   Seed numbers
 =========== ======= ============================================================
 
 The seeds that start in step with the load cadence (multiples of 4) see no
-stall. A sweep of seeds 1 to 256 gives the same range. A sequencer that sends loads into
-busy banks can therefore lose up to 6 cycles in 1,000 operations. The
+stall. A sweep of seeds 1 to 256 gives the same range. That range is a
+figure of this run's load pattern only. The loss depends on where the loads
+land, and each load costs at most the 11 stall cycles of "VRF and LDS operand
+block: interface, section 6.2". The limit of 4,010 cycles is the figure
+without conflicts, as argued above. The
 empty-queue drain of section 4.5 is kept, because the slice pipeline model
 shows that a looser rule loses write-backs (finding F1).
 
