@@ -302,12 +302,12 @@ current RTL unless the entry says otherwise.
        core serve the request again. The stale acknowledge then answers the
        host's next read, which returns the data of the old address.
      - serious
-     - Already handled: the registered request falls at the reg_clk edge at
-       which the synchronized acknowledge is seen, and the core's
-       acknowledge follows the synchronized request, so a repeated access
-       can only take place while the request that it belongs to is still
-       pending. The interface now states what a core reset does to an
-       access in flight (section 2).
+     - The registered request falls at the reg_clk edge at which the
+       synchronized acknowledge is seen, and the core's acknowledge follows
+       the synchronized request. A core reset keeps that acknowledge while
+       the synchronized request is high, so the access is not made again and
+       its read data hold until the request falls. The interface states what
+       a core reset does to an access in flight (section 2).
      - Bench run regport (case S4: the core reset swept every 4 ns over two
        reg_clk periods, reads and writes, reset lengths from 2 clk cycles to
        20 ns) passes. With the request and acknowledge taken straight from

@@ -763,7 +763,9 @@ is bounded by a maximum delay of one period of the receiving clock, and its
 qualifier passes two flops of that clock before the bus is sampled.
 
 For a write, rp_rdata shows the value that the register held before the
-write. The counters count registered events, so each increment lands one
+write. A core reset keeps the core's acknowledge while the synchronized
+request is high, so an access that the reset cuts into is not made again and
+core_read_data_q holds until the request falls. The counters count registered events, so each increment lands one
 cycle after its event. The replay counters count each slice's replay_event
 output, which is high in the cycle after each edge at which at least one read
 of the slice lost its bank. STATUS reads zero in A0 and has no flop there.
@@ -1906,8 +1908,8 @@ queue           random traffic against the write queues, five loads into one ban
 The cases marked S1, S2 and S4 are those of the second review ("VRF and LDS
 operand block: design review", section 2). S4 includes core resets shorter
 than the four clk edges that the interface asks for, and they pass. Each
-repeated register-port access of S4 is judged by the rule of "VRF and LDS
-operand block: interface, section 2".
+register-port access that a core reset cuts into in S4 is judged by the rule
+of "VRF and LDS operand block: interface, section 2".
 
 Every run checks each load's wait in the load register against the 15 edges
 of section 4.5. The testbench sees the wait at the ports. A load that the
