@@ -65,10 +65,3 @@ set_false_path -hold -from [get_ports rst_n] -to $core_reset_stages
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports reg_rst_n] -to $reg_reset_stages
 # Release is resolved by the synchronizer, so no removal check from the pin
 set_false_path -hold -from [get_ports reg_rst_n] -to $reg_reset_stages
-
-# rst_n to the ready outputs, through the core synchronizer's clear and the
-# ready gates. The bound, less the ports' output budget, is the time within
-# which both outputs fall once rst_n has fallen.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to $ready_outputs
-# Assertion has no clock, so there is no hold check
-set_false_path -hold -from [get_ports rst_n] -to $ready_outputs

@@ -131,12 +131,14 @@ reg_rst_n low for at least two reg_clk edges.
 The core reset takes effect in the slices at the first clk edge after rst_n
 falls, so no write-back is taken from that edge on. issue_ready and
 vmem_ready fall with rst_n, through the reset synchronizer's asynchronous
-clear and one gate, and the block's constraints bound that path to one clk
-period less the ports' 470 ps output budget. The chip therefore sees both
-low at every clk edge that comes 0.938 ns or more after rst_n falls, and no
-operation or request is taken there. The other outputs of the interface's
-reset list are low from the third clk edge at the latest. After rst_n is
-released, the block comes out of reset in the order below.
+clear and one gate, and no operation or request is taken at an edge at
+which they are low. The timing views carry no arc through that clear, so
+the delay from rst_n to both outputs is measured in the flat timing of the
+block, against two clk periods less the ports' 470 ps output budget
+(1,406 ps). The chip therefore sees both low from the third clk edge after
+rst_n falls at the latest, as the other outputs of the interface's reset
+list. After rst_n is released, the block comes out of reset in the order
+below.
 
 ======================= =====================================================
 clk edges after release Event

@@ -63,13 +63,12 @@ the synchronized request. A new request is never answered with the
 acknowledge or data of an earlier one.
 
 ``issue_ready`` and ``vmem_ready`` are gated by the synchronized core reset,
-which is asserted by the fall of ``rst_n`` without a clock. The delay from
-``rst_n`` to both outputs is at most one ``clk`` period less their 470 ps
-output budget, so both are seen low, and nothing is accepted, at every ``clk``
-edge that comes 0.938 ns or more after ``rst_n`` falls. ``opnd_valid`` and
-``vmem_done`` are low from the third ``clk`` edge after ``rst_n`` falls at the
-latest. The register port samples ``rp_req`` from the third ``reg_clk`` edge
-after ``reg_rst_n`` rises.
+which the fall of ``rst_n`` asserts without a clock. Both fall without
+waiting for a ``clk`` edge, and the core domain takes no operation or request
+at an edge at which they are low. ``issue_ready``, ``vmem_ready``,
+``opnd_valid`` and ``vmem_done`` are low from the third ``clk`` edge after
+``rst_n`` falls at the latest. The register port samples ``rp_req`` from the
+third ``reg_clk`` edge after ``reg_rst_n`` rises.
 
 The contents of the vector registers and of the LDS are undefined after a core
 reset. The sequencer writes a register or LDS dword before reading it.

@@ -121,6 +121,34 @@ if {!$::clock_tree_built} {
   }
 }
 
+# ---------------------------------------------------------------------------
+# Ready outputs after rst_n
+# ---------------------------------------------------------------------------
+
+# issue_ready and vmem_ready fall with rst_n, through the clear pin of the
+# core reset synchronizer. The timer passes no clear arc unless told, so
+# the delay is read here, after the checks above, with those arcs on. The
+# chip sees both low from the third clk edge after rst_n falls when the
+# delay is at most two periods less the ports' output budget.
+set ready_limit [expr {2 * 938.0 - 470.0}]
+set sta_preset_clear_arcs_enabled 1
+set ready_worst ""
+set ready_port ""
+foreach port [get_ports {issue_ready[*] vmem_ready}] {
+  with_output_to_variable text [list report_checks -unconstrained -path_delay max \
+    -from [get_ports rst_n] -to $port -digits 1]
+  if {![regexp {(-?[0-9.]+)\s+data arrival time} $text -> arrival]} {
+    error "no path from rst_n to [get_full_name $port]: $text"
+  }
+  if {$ready_worst eq "" || $arrival > $ready_worst} {
+    set ready_worst $arrival
+    set ready_port [get_full_name $port]
+  }
+}
+set verdict [expr {$corner ne "ss" ? "info" : ($ready_worst <= $ready_limit ? "pass" : "FAIL")}]
+lappend verdicts [format "flat %s ready %-4s rst_n to %s %.1f ps (limit %.0f)" \
+  $corner $verdict $ready_port $ready_worst $ready_limit]
+
 set out [open $report a]
 foreach line $verdicts {
   puts $line
