@@ -201,11 +201,12 @@ global_connect
 
 # The registers at a slice's ports sit the slice's own latency below its
 # clock pin, and must arrive within 30 ps of the top's mean. The tree
-# builder sees only the pin. Where the farthest port register lies more
-# than 25 ps from the mean, tree buffers are put in front of the slice
-# clock pin one at a time, each kept only if it brings that register
-# closer. A buffer costs hold buffers on every slice input, so a slice
-# within the bound is left alone.
+# builder sees only the pin. Where the middle of the port registers' range
+# lies more than 8 ps before its aim, tree buffers are put in front of the
+# slice clock pin one at a time, each kept only if it brings the middle
+# closer. On the routed tree the top's mean came 18 to 26 ps later than this
+# estimate, while the slices' pins moved little, so the middle is aimed
+# 20 ps after the estimated mean.
 if {$::env(BLOCK_CLOCK) ne ""} {
   set ::clock_tree_built 1
   read_constraints
@@ -231,14 +232,13 @@ if {$::env(BLOCK_CLOCK) ne ""} {
     return [expr {($early + $late) / 2.0}]
   }
 
-  # farthest port register from the top's mean, for the pin's arrival
-  proc farthest {arrival} {
-    set low [expr {$arrival + $::block_lowest - $::top_mean}]
-    set high [expr {$arrival + $::block_highest - $::top_mean}]
-    return [expr {abs($low) > abs($high) ? $low : $high}]
+  # middle of the port registers' range from the top's mean, for the pin's arrival
+  proc middle {arrival} {
+    return [expr {$arrival + ($::block_lowest + $::block_highest) / 2.0 - $::top_mean - $::middle_aim}]
   }
 
   set top_mean [mean_clock_arrival clk slow]
+  set middle_aim 20.0
   set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(BLOCK_MASTER)} { continue }
@@ -246,10 +246,10 @@ if {$::env(BLOCK_CLOCK) ne ""} {
     set pin [get_pins $name/$::env(SPARE_CLOCK)]
     set iterm [$inst findITerm $::env(SPARE_CLOCK)]
     lassign [$iterm getAvgXY] found x y
-    set worst [farthest [rise_arrival $pin]]
+    set worst [middle [rise_arrival $pin]]
     set start $worst
     set added 0
-    while {$worst < -25.0 && $added < 4} {
+    while {$worst < -8.0 && $added < 4} {
       set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_delay_$added]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -261,7 +261,7 @@ if {$::env(BLOCK_CLOCK) ne ""} {
       [$buffer findITerm Y] connect $delayed
       $iterm connect $delayed
       estimate_parasitics -placement
-      set next [farthest [rise_arrival $pin]]
+      set next [middle [rise_arrival $pin]]
       if {abs($next) >= abs($worst)} {
         $iterm disconnect
         $iterm connect $feed
@@ -273,7 +273,7 @@ if {$::env(BLOCK_CLOCK) ne ""} {
       set worst $next
       incr added
     }
-    puts [format "%s: farthest port register %+.1f ps from the top's mean %.1f ps, %+.1f ps after %d clock buffers" \
+    puts [format "%s: port registers' middle %+.1f ps from its aim, the top's mean %.1f ps + 20 ps, %+.1f ps after %d clock buffers" \
       $name $start $top_mean $worst $added]
   }
   detailed_placement
@@ -359,12 +359,14 @@ puts "scan hops between leaf nets: $hops_before before, $hops_after after"
 # ---------------------------------------------------------------------------
 # Budgets from the built tree, then repair
 # ---------------------------------------------------------------------------
+# The budgets' reference register is picked on the estimated wires of the
+# placed tree, so the constraints are read once those are in place.
 set ::clock_tree_built 1
-read_constraints
 set_propagated_clock [all_clocks]
 set_clock_wires
-
 estimate_parasitics -placement
+read_constraints
+set_propagated_clock [all_clocks]
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

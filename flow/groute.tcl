@@ -21,6 +21,14 @@ global_route -verbose -congestion_report_file $congestion -allow_congestion
 # Repair on the routes
 # ---------------------------------------------------------------------------
 estimate_parasitics -global_routing
+
+# The port budgets' reference register was picked when the stage was
+# loaded, before the tree had wires. It is picked again on the routed
+# estimate, where it lies at the mean arrival as in sign-off. The register
+# picked first lay 90 ps late at FF in one run, and hold repair then padded
+# thousands of output paths that met.
+read_constraints
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
