@@ -9,35 +9,38 @@
 # Selected lane of each bank (lane_selected); lane 7 is selected when open.
 # Buffered copies are taken where the A0 top has them, so that the taps load
 # the crossbar's critical nets as little as possible.
-tap S0   net:net14532
-tap S1   net:net20673
-tap S2   net:net14533
-tap S3   net:net13545
-tap S4   net:net13543
-tap S5   net:net14435
-tap S6   net:net13554
-tap S7   net:net7448
+tap S0   net:net18189
+tap S1   net:net14658
+tap S2   net:net14656
+tap S3   net:net14586
+tap S4   net:net14583
+tap S5   net:net14498
+tap S6   net:net14501
+tap S7   net:net7554
 
-# Each lane's bank is free: lane_ready (R), or its complement (nR), or the
-# complement of an open lane on a free bank (nW), which is the same for a
-# selected lane. Lanes 3 to 7 take complements from the A0 gates, which
-# spares an inverter and puts no load on their critical inverters.
-tap R0   net:_03638_
-tap R1   net:_03326_
-tap R2   net:_03373_
-tap nR3  net:_03518_
-tap nW4  net:_03555_
-tap nW5  net:_03461_
-tap nR6  net:_03417_
-tap nW7  net:_03594_
+# Each lane's bank is free: lane_ready (R), or its complement (nR), or an
+# open lane on a free bank (W), or its complement (nW); W and R agree on a
+# selected lane. Lanes 2 to 4, 6 and 7 take complements from the A0 gates,
+# which spares an inverter and puts no load on their critical inverters.
+# The A0 top has no complement of lane 5's term, so W5 takes an inverter,
+# and nW4 and W5 tap nets that equal their terms only on a selected lane,
+# which is all that the set term reads.
+tap R0   net:_03324_
+tap R1   net:_03457_
+tap nR2  net:_03415_
+tap nR3  net:_03527_
+tap nW4  net:_03568_
+tap W5   net:_03610_
+tap nR6  net:_03367_
+tap nW7  net:_03484_
 
-# head_access, and the core reset beside the crossbar (high in reset)
-tap ha   net:net16229
-tap rst  net:net16817
+# head_access, and the core reset (high in reset)
+tap ha   net:net16432
+tap rst  net:net17012
 
 # Register port at the west edge. The SDFH output is QN, so the register
 # taps are complements; Z is address_q[3:0] == 0 and K is core_ack_q.
-tap Z    net:_10938_
+tap Z    net:_10893_
 tap nA4  pin:u_reg_port.address_q[4]$_DFF_P_/QN
 tap nA5  pin:u_reg_port.address_q[5]$_DFF_P_/QN
 tap nA6  pin:u_reg_port.address_q[6]$_DFF_P_/QN
@@ -45,7 +48,7 @@ tap nA7  pin:u_reg_port.address_q[7]$_DFF_P_/QN
 tap nD0  pin:u_reg_port.write_data_q[0]$_DFF_P_/QN
 tap nWr  pin:u_reg_port.write_q$_DFF_P_/QN
 tap nRq  pin:u_reg_port.u_request_sync.sync_stage2_q$_DFF_P_/QN
-tap K    net:_11086_
+tap K    net:_07156_
 
 # The flag's own spare flop
 tap nF   pin:u_reg_port.conflict_flag_q$_NEW_/QN
@@ -57,7 +60,7 @@ tap nF   pin:u_reg_port.conflict_flag_q$_NEW_/QN
 # A selected lane whose bank is taken; head_access joins last
 gate nR0    INVx1      R0
 gate nR1    INVx1      R1
-gate nR2    INVx1      R2
+gate nW5    INVx1      W5
 gate m01    AOI22x1    S0 nR0 S1 nR1
 gate m23    AOI22x1    S2 nR2 S3 nR3
 gate m45    AOI22x1    S4 nW4 S5 nW5
@@ -97,4 +100,4 @@ gate nkeep  NAND2x1    F c4
 gate flagD  AOI22x1    nset nkeep rst rst
 gate flag   SDFHx1     flagD
 
-check flagD = (not rst) and ((ha and ((S0 and not R0) or (S1 and not R1) or (S2 and not R2) or (S3 and nR3) or (S4 and nW4) or (S5 and nW5) or (S6 and nR6) or (S7 and nW7))) or ((not nF) and not (Z and nA4 and not nA5 and nA6 and nA7 and not nD0 and not nWr and not nRq and not K)))
+check flagD = (not rst) and ((ha and ((S0 and not R0) or (S1 and not R1) or (S2 and nR2) or (S3 and nR3) or (S4 and nW4) or (S5 and not W5) or (S6 and nR6) or (S7 and nW7))) or ((not nF) and not (Z and nA4 and not nA5 and nA6 and nA7 and not nD0 and not nWr and not nRq and not K)))

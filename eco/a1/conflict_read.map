@@ -4,8 +4,8 @@
 
 # STATUS bit 0 joins the A0 read value of bit 0, which is zero at address
 # 0x20, ahead of core_read_data_q[0] at the register port.
-tap V    net:_10960_
-tap Z    net:_10938_
+tap V    net:_10913_
+tap Z    net:_10893_
 tap nA4  pin:u_reg_port.address_q[4]$_DFF_P_/QN
 tap nA5  pin:u_reg_port.address_q[5]$_DFF_P_/QN
 tap nA6  pin:u_reg_port.address_q[6]$_DFF_P_/QN
