@@ -35,7 +35,7 @@ tap nR6  net:_03367_
 tap nW7  net:_03484_
 
 # head_access, and the core reset (high in reset)
-tap ha   net:net16432
+tap ha   net:net14806
 tap rst  net:net17012
 
 # Register port at the west edge. The SDFH output is QN, so the register
