@@ -50,8 +50,9 @@ While the core domain is in reset:
 
 An access that the core domain completed before ``rst_n`` fell is still
 acknowledged, and ``rp_ack`` can then rise while the core reset is asserted,
-up to 20 ns plus one ``clk`` period after ``rst_n`` falls (the acknowledge
-crosses two synchronizer flops and the acknowledge register). If the core
+up to 30 ns after ``rst_n`` falls. The core reset keeps the acknowledge of
+such an access, which crosses two synchronizer flops and the acknowledge
+register, so three ``reg_clk`` edges can follow the access. If the core
 reset arrives after the core domain has done an access but before the
 synchronized request has fallen, the access is not done again after the
 reset. The host sees one acknowledge for it, with the data of that access: a

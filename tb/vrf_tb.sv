@@ -1260,7 +1260,7 @@ module vrf_tb;
     reg_high_edges = !reg_in_reset() ? reg_high_edges + 1 : 0;
     if (reg_reset_edges >= 2 && (rp_ack !== 1'b0 || rp_rdata !== '0))
       fail($sformatf("rp_ack %b rp_rdata %h while reg_clk is in reset", rp_ack, rp_rdata));
-    if (core_in_reset() && rp_ack === 1'b1 && !rp_ack_prev && $realtime - 5.0 - core_reset_from > 20.0 + period_ns)
+    if (core_in_reset() && rp_ack === 1'b1 && !rp_ack_prev && $realtime - 5.0 - core_reset_from > 30.0)
       fail("rp_ack rose while the core domain was in reset");
     if (rp_ack === 1'b1 && !rp_ack_prev) begin
       rp_ack_rises++;
