@@ -1685,8 +1685,12 @@ before it and must not come while the register port is in reset.
 
 A core reset drops the transfers in flight, and a register or LDS dword is
 then accepted with any value until it is written again. SCRATCH reads 0 after
-a core reset, or also the written value after a write acknowledged between
-the assertion of the reset and 3 clk cycles plus 35 ns after its release. A
+a core reset. The first access acknowledged between the assertion of the
+reset and 3 clk cycles plus 35 ns after its release, if it was requested
+before the reset, may have been done on either side of it. It returns the
+value before the reset, and then a write is cleared by the reset, or it
+returns the cleared value, and then a write stands. An access acknowledged
+while the reset is asserted can only have been done before it. A
 register-port reset leaves the core domain alone. A SCRATCH write that it cuts
 short may already have been passed to the core domain, so the next read may
 return the value before the write or the written value.
@@ -1699,16 +1703,18 @@ follows.
 Run                 Operations Register accesses   Resets              Mismatches
 =================== ========== =================== =================== ==========
 random, seed 1      3,200      55                  none                0
-regport             160        1,116               160 core            0
+regport             160        2,914               846 core            0
 reg_reset           720        14                  3 register-port     0
 =================== ========== =================== =================== ==========
 
-The altered copies flip one operand bit of the random run, and change one
-SCRATCH read after a reset to 0x0BAD_C0DE in the other two runs. In the
-regport run it is the first read that finds a write lost to a core reset, and
-the value is neither the written value nor 0. In the reg_reset run it is the
-first read after a register-port reset, and the value is neither the one
-before the cut write nor the cut write. Each altered copy is rejected.
+The altered copies flip one operand bit of the random run and change one
+SCRATCH read after a reset in the other two runs. In the regport run it is
+the first read of 0 after a write that straddled a core reset and returned
+the value before it, and the read is changed to the written value, as if the
+write had been done again after the reset. In the reg_reset run it is the
+first read after a register-port reset, changed to 0x0BAD_C0DE, which is
+neither the value before the cut write nor the cut write. Each altered copy
+is rejected.
 
 With --stepping a1 the model also judges STATUS. Bits 31:1 must read zero.
 Bit 0 may read 1 only after an edge at which an LDS-direct read and a lane of
@@ -1877,9 +1883,11 @@ workload        1,000 three-source operations per slice with write-backs and LDS
 workload_loaded the same with load returns, at seeds 1 to 39 (section 11.4)
 random          random operations, write-backs, loads, stores and register accesses, at
                 seeds 1 and 2
-core_reset      core reset alone in mid-traffic with write-backs in every cycle through
-                the release, and rst_n and reg_rst_n asserted in mid-traffic with
-                scan_mode at 1, which must disturb nothing
+core_reset      rst_n falling 0.05 to 0.45 ns after an edge with an operation of each
+                slice and a store valid and both readies high, which must not be taken
+                at the next edge, core reset alone in mid-traffic with write-backs in
+                every cycle through the release, and rst_n and reg_rst_n asserted in
+                mid-traffic with scan_mode at 1, which must disturb nothing
 reg_reset       register-port reset alone in mid-traffic
 bank            the write-back pair with a three-way conflict and a load return at leads
                 0 to 4, a write-back in every cycle with loads, load stall under full bank
@@ -1892,8 +1900,11 @@ vmem            a consumer on the vmem_done edge, load returns one edge before, 
                 a load lane waiting at each phase of that cadence (S2), loads kept
                 waiting behind busy queues at each phase (S2)
 regport         SCRATCH written with inputs late in the 5 ns budget and read back, a core
-                reset alone swept every 4 ns over two reg_clk periods of reads and
-                writes, with reset lengths from 2 clk cycles to 20 ns (S4)
+                reset alone across one write or read of SCRATCH or read of VMEM_COUNT,
+                starting 0 to 36 clk edges after the request's sampling edge and 4 to
+                28 edges long (S4), and a core reset alone swept every 4 ns over two
+                reg_clk periods of reads and writes, with reset lengths from 2 clk
+                cycles to 20 ns (S4)
 lds             LDS-direct arbitration over every slice subset and dword sharing
 queue           random traffic against the write queues, five loads into one bank at
                 every write-back phase and load lead, and write-back bursts that put two
@@ -1905,8 +1916,11 @@ queue           random traffic against the write queues, five loads into one ban
 The cases marked S1, S2 and S4 are those of the second review ("VRF and LDS
 operand block: design review", section 2). S4 includes core resets shorter
 than the four clk edges that the interface asks for, and they pass. Each
-repeated register-port access of S4 is judged by the rule of "VRF and LDS
-operand block: interface, section 2".
+register-port access that straddles a core reset in S4 is judged by the rule
+of "VRF and LDS operand block: interface, section 2", under which it is done
+on one side of the reset only. Every run also checks that issue_ready and
+vmem_ready are low at each clk edge that comes 0.468 ns or more after rst_n
+falls.
 
 Every run checks each load's wait in the load register against the 15 edges
 of section 4.5. The testbench sees the wait at the ports. A load that the

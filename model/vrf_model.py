@@ -80,6 +80,7 @@ class VrfModel:
 
         # register port
         self.request = None
+        self.request_edge = None
         self.port_in_reset = False
 
         # register port across a core reset
@@ -87,16 +88,18 @@ class VrfModel:
         self.scratch_before = set()
         self.in_reset = False
         self.reset_seen = False
+        self.reset_edge = None
         self.straddle_open = False
         self.straddle_end = None
 
-        # An access in flight when rst_n falls may have been done before the
-        # reset and be done again after it. Its acknowledge is seen at the
-        # latest when the repeat has passed the reset synchronizer (2 clk
-        # edges), the access (1 edge), the acknowledge synchronizer and the
-        # acknowledge register (up to 30 ns), and the bench's sampling on the
-        # falling edge of reg_clk (5 ns), counted from the release. One more
-        # edge covers a trace line printed as the edge count steps.
+        # An access in flight when rst_n falls is done either before the
+        # reset or, if it was not done yet, once after it. In the second case
+        # its acknowledge is seen at the latest when the access has passed
+        # the reset synchronizer (2 clk edges), the access (1 edge), the
+        # acknowledge synchronizer and the acknowledge register (up to
+        # 30 ns), and the bench's sampling on the falling edge of reg_clk
+        # (5 ns), counted from the release. One more edge covers a trace line
+        # printed as the edge count steps.
         self.straddle_edges = 3 + math.ceil(35.0 / period_ns) + 1
 
     def mismatch(self, edge, text):
@@ -193,6 +196,7 @@ class VrfModel:
 
             self.scratch_before |= self.scratch
             self.scratch = {0}
+            self.reset_edge = edge
             self.straddle_open = True
             self.straddle_end = None
         elif not asserted and self.in_reset:
@@ -203,6 +207,7 @@ class VrfModel:
         if self.request is not None:
             self.mismatch(edge, "register-port request raised while another is outstanding")
         self.request = (write, address, wdata)
+        self.request_edge = edge
 
     def port_reset(self, edge, asserted):
         if asserted and not self.port_in_reset:
@@ -227,21 +232,32 @@ class VrfModel:
         self.request = None
 
         # Only the first access acknowledged after rst_n fell can straddle
-        # the reset, because every later one was requested after that.
-        straddle = self.straddle_open and (self.straddle_end is None or edge <= self.straddle_end)
+        # the reset, because every later one was requested after that. One
+        # requested after the edge of the fall is done after the release, and
+        # one acknowledged while the reset is asserted was done before it.
+        raised_edge = self.request_edge
+        self.request_edge = None
+        straddle = (self.straddle_open and (self.straddle_end is None or edge <= self.straddle_end)
+                    and raised_edge is not None and raised_edge <= self.reset_edge)
         before = self.scratch_before if straddle else set()
         self.straddle_open = False
         self.scratch_before = set()
 
-        # a write returns the value held before it
+        # A write returns the value held before it. A straddling write that
+        # returns the value before the reset was cleared by it, and one that
+        # returns the cleared value was done after it.
         self.checked["register accesses"] += 1
         if address == SCRATCH:
-            allowed = self.scratch | before
+            allowed = before if straddle and self.in_reset else self.scratch | before
             if rdata not in allowed:
                 values = ", ".join(f"{value:08x}" for value in sorted(allowed))
                 self.mismatch(edge, f"register 04 reads {rdata:08x}, expected one of {values}")
-            if write:
-                self.scratch = {wdata, 0} if straddle else {wdata}
+            if write and straddle and rdata in before and rdata not in self.scratch:
+                self.scratch = {0}
+            elif write and straddle and rdata in before:
+                self.scratch = {wdata, 0}
+            elif write:
+                self.scratch = {wdata}
             elif rdata in self.scratch and rdata not in before:
                 self.scratch = {rdata}
             return

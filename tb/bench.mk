@@ -55,8 +55,10 @@ bench-sim:
 # that the model cannot allow. In the register-port run that read is the
 # first one after a reset that cut a write short, so the value before the
 # write and the written value are both allowed there. In the core reset run
-# it is the first one to find a write lost to a core reset, so the model
-# accepts 0 there and nothing else but the write.
+# it is the first read after a write that straddled a core reset and returned
+# the value from before it. That write was done before the reset and cleared
+# by it, so the model accepts 0 there and not the written value, which the
+# altered copy shows as if the write had been done again after the reset.
 REFCHECK_RESET_RUN := +test=regport
 REFCHECK_PORT_RUN  := +test=reg_reset
 REFCHECK_BAD_VALUE := 0badc0de
@@ -73,12 +75,14 @@ refcheck: $(BENCH_BIN)
 	grep -q '^TRACE [0-9]* RST 0$$' $(BENCH_DIR)/trace_reset.log
 	$(PYTHON) model/vrf_model.py --period-ns $(PERIOD_NS) $(BENCH_DIR)/trace_reset.log
 	awk '/ RST 0$$/ { reset = 1 } \
-	  / RP / && reset { armed = !done && $$4 == 1 && $$5 == "04"; reset = 0 } \
-	  / RP / && armed && $$4 == 0 && $$5 == "04" { if ($$7 == "00000000") { $$7 = "$(REFCHECK_BAD_VALUE)"; done = 1 } armed = 0 } \
+	  / RP / && reset { armed = !done && $$4 == 1 && $$5 == "04" && $$7 != "00000000"; written = $$6; reset = 0 } \
+	  / RP / && armed && $$4 == 0 && $$5 == "04" { if ($$7 == "00000000") { $$7 = written; done = 1 } armed = 0 } \
 	  { print }' $(BENCH_DIR)/trace_reset.log > $(BENCH_DIR)/trace_reset_bad.log
-	test $$(grep -c ' RP 0 04 00000000 $(REFCHECK_BAD_VALUE)$$' $(BENCH_DIR)/trace_reset_bad.log) -eq 1
+	diff $(BENCH_DIR)/trace_reset.log $(BENCH_DIR)/trace_reset_bad.log | grep '^> ' | awk '{ print $$8 }' > $(BENCH_DIR)/trace_reset_bad.value
+	test $$(wc -l < $(BENCH_DIR)/trace_reset_bad.value) -eq 1
 	$(PYTHON) model/vrf_model.py --period-ns $(PERIOD_NS) $(BENCH_DIR)/trace_reset_bad.log > $(BENCH_DIR)/refcheck_reset_bad.log 2>&1; \
-	  test $$? -eq 1 && grep -q 'MISMATCH.* register 04 reads $(REFCHECK_BAD_VALUE)' $(BENCH_DIR)/refcheck_reset_bad.log
+	  test $$? -eq 1 && grep -q "MISMATCH.* register 04 reads $$(cat $(BENCH_DIR)/trace_reset_bad.value), expected one of 00000000$$" \
+	  $(BENCH_DIR)/refcheck_reset_bad.log
 
 	$(BENCH_BIN) $(REFCHECK_PORT_RUN) +trace +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/trace_port.log 2>&1
 	grep -v '^- ' $(BENCH_DIR)/trace_port.log | tail -1 | grep -qx "BENCH PASS"

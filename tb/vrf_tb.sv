@@ -124,6 +124,7 @@ module vrf_tb;
   localparam bit [7:0]    A_VMEM_COUNT  = 8'h1C;
   localparam bit [7:0]    A_STATUS      = 8'h20;
   localparam int          RP_ACK_EDGES  = 8;
+  localparam real         READY_OUT_NS  = 0.470;
   localparam int          THROUGHPUT_TARGET = 4010;
 
   // Completion bounds, counted from the edge A at which a request becomes the
@@ -208,6 +209,10 @@ module vrf_tb;
   function automatic bit reg_in_reset();
     return !reg_rst_n && !scan_mode;
   endfunction
+
+  realtime core_reset_from = 0;
+
+  always @(negedge rst_n) core_reset_from = $realtime;
 
   // core reset edges for the trace
   bit core_reset_traced = 1'b1;
@@ -343,6 +348,9 @@ module vrf_tb;
   int          reset_edges = 0;
   int          release_edge = 0;
   bit [3:0]    ready_seen;
+  int          ready_first [4];
+  bit          vready_seen = 1'b0;
+  int          vready_first = 0;
   int          wb_last_ignored [4];
   int          wb_first_taken [4];
 
@@ -353,6 +361,7 @@ module vrf_tb;
   int          wb_accepted_total = 0;
   int          wb_ignored_total = 0;
   int          vm_accept_total = 0;
+  int          last_vm_accept = -1;
   int          vm_done_total = 0;
   int          vm_prev_done_edge = 0;
   int          store_latency_max = 0;
@@ -541,6 +550,7 @@ module vrf_tb;
     end
     vq.push_back(entry);
     vm_accept_total++;
+    last_vm_accept = at;
     if (trace_on)
       $display("TRACE %0d VM %0d %02h %024h %064h %0d %0d %0d %0d", at, req.store, req.lane_en,
                req.addr, req.wdata, req.slice, req.wave, req.vgpr, req.quarter);
@@ -726,6 +736,7 @@ module vrf_tb;
     wb_open = '0;
     have_last = '0;
     ready_seen = '0;
+    vready_seen = 1'b0;
     vm_prev_done_edge = 0;
   endfunction
 
@@ -809,8 +820,6 @@ module vrf_tb;
         end
       if (debug_on) $display("DEBUG %0d core reset, ready %b", n, issue_ready);
       if (reset_edges >= 3) begin
-        if (issue_ready !== 4'b0) fail($sformatf("issue_ready is %b in core reset", issue_ready));
-        if (vmem_ready !== 1'b0) fail("vmem_ready high in core reset");
         if (opnd_valid !== 4'b0) fail($sformatf("opnd_valid is %b in core reset", opnd_valid));
         if (vmem_done !== 1'b0) fail("vmem_done high in core reset");
       end
@@ -886,6 +895,10 @@ module vrf_tb;
                      issue_ready, vmem_ready, opnd_valid));
     ready_now = issue_ready;
     vready_now = vmem_ready === 1'b1;
+    if (vready_now && !vready_seen) begin
+      vready_seen = 1'b1;
+      vready_first = n;
+    end
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++) begin
       if (ready_now[s] && n - last_accept[s] < SPACING - 1)
@@ -894,6 +907,7 @@ module vrf_tb;
         $display("DEBUG %0d slice %0d issue_ready low %0d edges after its last accept", n, s, n - last_accept[s]);
       if (ready_now[s] && !ready_seen[s]) begin
         ready_seen[s] = 1'b1;
+        ready_first[s] = n;
         if (debug_on) $display("DEBUG %0d slice %0d ready first high, release at %0d", n, s, release_edge);
         if (n - release_edge > 5)
           fail($sformatf("slice %0d: issue_ready first high %0d edges after the core reset release",
@@ -908,6 +922,25 @@ module vrf_tb;
     vm_outstanding_prev = vq.size() > 0;
     wb_open = wb_open | ready_now;
   endfunction
+
+  // Both readies are gated by the synchronized core reset, so they must be
+  // low at every clk edge that comes one period less their output budget or
+  // more after rst_n falls. The monitor counts no transfer at such an edge,
+  // and a handshake that the port completes there would be lost unseen. The
+  // check starts once the first reset has acted.
+  always @(posedge clk) begin
+    realtime since;
+    since = $realtime - core_reset_from;
+    if (core_in_reset() && (release_edge > 0 || reset_edges >= 3) && since >= period_ns - READY_OUT_NS) begin
+      for (int s = 0; s < 4; s++)
+        if (issue_ready[s] !== 1'b0)
+          fail($sformatf("slice %0d: issue_ready %b at edge %0d, %.3f ns after rst_n fell%s", s, issue_ready[s],
+                         edge_n + 1, since, issue_valid[s] ? ", so an operation is accepted in core reset" : ""));
+      if (vmem_ready !== 1'b0)
+        fail($sformatf("vmem_ready %b at edge %0d, %.3f ns after rst_n fell%s", vmem_ready, edge_n + 1, since,
+                       vmem_valid ? ", so a request is accepted in core reset" : ""));
+    end
+  end
 
   // =========================================================================
   // Input drivers and traffic generators
@@ -1170,8 +1203,11 @@ module vrf_tb;
       mq.push_back(load_req(edge_n % 4, 128 + rnd_below(128), rnd_below(4), spread_addr(rnd_below(64)), 8'hFF));
   endfunction
 
+  bit drive_held = 1'b0;
+
   // New inputs for the next edge, driven a quarter period after the falling edge.
   function automatic void drive();
+    if (drive_held) return;
     if (gen_workload) workload_step();
     if (gen_random) random_step();
     if (gen_queue) queue_step();
@@ -1238,7 +1274,6 @@ module vrf_tb;
   int        rp_accesses = 0;
   int        reg_reset_edges = 0;
   int        reg_high_edges = 0;
-  realtime   core_reset_from = 0;
   bit        rp_ack_prev = 1'b0;
   bit        rp_req_sampled = 1'b0;
   int        rp_raised = 0;
@@ -1251,8 +1286,6 @@ module vrf_tb;
   // An access that the core made just before its reset is still acknowledged
   // through the two synchronizer flops and the acknowledge register, up to
   // three reg_clk edges later. Only a later rise is an acknowledge in reset.
-  always @(negedge rst_n) core_reset_from = $realtime;
-
   // Four-phase checks: an acknowledge rises only for a request that the port
   // sampled, and only once for each request.
   always @(negedge reg_clk) begin
@@ -1261,7 +1294,8 @@ module vrf_tb;
     if (reg_reset_edges >= 2 && (rp_ack !== 1'b0 || rp_rdata !== '0))
       fail($sformatf("rp_ack %b rp_rdata %h while reg_clk is in reset", rp_ack, rp_rdata));
     if (core_in_reset() && rp_ack === 1'b1 && !rp_ack_prev && $realtime - 5.0 - core_reset_from > 30.0)
-      fail("rp_ack rose while the core domain was in reset");
+      fail($sformatf("rp_ack rose %.2f ns after rst_n fell, while the core domain was in reset",
+                     $realtime - 5.0 - core_reset_from));
     if (rp_ack === 1'b1 && !rp_ack_prev) begin
       rp_ack_rises++;
       if (!rp_req_sampled) fail("rp_ack rose with no request sampled");
@@ -1332,7 +1366,7 @@ module vrf_tb;
     forever begin
       @(negedge reg_clk);
       if (reg_in_reset() || rp_ack !== 1'b1) break;
-      if (!we && rp_rdata !== held) fail($sformatf("rp_rdata changed while rp_ack was high (address %h)", addr));
+      if (rp_rdata !== held) fail($sformatf("rp_rdata changed while rp_ack was high (%s of %h)", we ? "write" : "read", addr));
       waited++;
       if (waited > 2 * RP_ACK_EDGES) begin
         fail("register port: acknowledge stays high after the request fell");
@@ -1865,8 +1899,71 @@ module vrf_tb;
     wait_idle();
   endtask
 
+  // rst_n falls offset_ns after edge E - 1, with an operation of slice s and
+  // a one-lane store valid from just after that edge and both readies high.
+  // Neither may be taken at E. Both are sent again after the release and
+  // must be taken in the first cycle with ready high.
+  task automatic ready_fall_case(int s, real offset_ns);
+    bit [63:0] op = make_op(rnd(), 3'd0, K_SCALAR, 0, K_NONE, 0, K_SCALAR, 0, 8'hE0 + 8'(s));
+    vmem_req_t req;
+    int        ops_before = ops_accepted[s];
+    int        requests_before = vm_accept_total;
+    int        fall_edge;
+    req = '0;
+    req.store = 1'b1;
+    req.lane_en = 8'h01;
+    req.addr[11:0] = 12'(16 * s + 3);
+    req.wdata = rnd256();
+
+    wait_idle();
+    wait_ready(s);
+    while (!vready_now) @(sampled);
+    drive_held = 1'b1;
+    @(posedge clk);
+    #0.02;
+    if (issue_ready[s] !== 1'b1 || vmem_ready !== 1'b1)
+      fail($sformatf("ready fall, slice %0d: issue_ready %b and vmem_ready %b before the reset", s,
+                     issue_ready[s], vmem_ready));
+    issue_valid[s] = 1'b1;
+    issue_op[64*s +: 64] = op;
+    vmem_valid = 1'b1;
+    {vmem_store, vmem_lane_en, vmem_addr, vmem_wdata, vmem_slice, vmem_wave, vmem_vgpr, vmem_quarter} = req;
+    #(offset_ns - 0.02);
+    rst_n = 1'b0;
+    @(posedge clk);
+    fall_edge = edge_n;
+    #0.02;
+    issue_valid[s] = 1'b0;
+    vmem_valid = 1'b0;
+    drive_held = 1'b0;
+    cycles(6);
+    if (ops_accepted[s] != ops_before || vm_accept_total != requests_before)
+      fail($sformatf("ready fall, slice %0d: %0d operations and %0d requests counted as accepted from edge %0d",
+                     s, ops_accepted[s] - ops_before, vm_accept_total - requests_before, fall_edge));
+
+    // sent again from the release on
+    #(period_ns / 3.0);
+    rst_n = 1'b1;
+    issue(s, op);
+    mq.push_back(req);
+    wait_idle();
+    if (last_accept[s] != ready_first[s] + 1 || last_vm_accept != vready_first + 1)
+      fail($sformatf("ready fall, slice %0d: operation taken at edge %0d and store at edge %0d, readies first high after edges %0d and %0d",
+                     s, last_accept[s], last_vm_accept, ready_first[s], vready_first));
+    if (ops_accepted[s] != ops_before + 1 || vm_accept_total != requests_before + 1)
+      fail($sformatf("ready fall, slice %0d: %0d operations and %0d requests accepted after the release", s,
+                     ops_accepted[s] - ops_before, vm_accept_total - requests_before));
+  endtask
+
   task automatic test_core_reset();
     issue_pct = 100;
+    $display("CASE R10 rst_n falling 0.05 to 0.45 ns after an edge with an operation and a store valid and both readies high");
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++) begin
+      ready_fall_case(s, 0.30);
+      ready_fall_case(s, 0.05);
+      ready_fall_case(s, 0.45);
+    end
     fill_registers(0, 7, 0, 31);
     fill_lds(0, 4096);
     wait_idle();
@@ -2887,6 +2984,8 @@ module vrf_tb;
     rp_expect(A_VMEM_COUNT, '0);
     rp_expect(A_LDSD_WAIT, '0);
 
+    $display("CASE S4 core reset alone across one register access, from its sampling edge to past its acknowledge, 4 to 28 clk edges long");
+    reset_access_sweep();
     $display("CASE S4 core reset alone across register-port reads and writes, every 4 ns of two reg_clk periods and more");
     regport_core_reset_sweep();
   endtask
@@ -2915,9 +3014,10 @@ module vrf_tb;
 
   // A read of SCRATCH may return any value that the register can hold at that
   // point, and the set narrows to the value seen. An access that straddles the
-  // reset may see the register on either side of it, and a write that
-  // straddles it may be lost to the reset. SCRATCH and ID never hold one
-  // value, so an access completed with the data of its neighbour is caught.
+  // reset is done on one side of it only. Done before, it returns the value
+  // before the reset and a write is then cleared by it. Done after, it sees
+  // the cleared register. SCRATCH and ID never hold one value, so an access
+  // completed with the data of its neighbour is caught.
   task automatic regport_reset_round(bit writes, real offset_ns, real length_ns, inout int straddled);
     rp_step_t  steps [$];
     bit [31:0] held_value = 32'h3C00_0000 + 32'($rtoi(offset_ns * 16.0)) + 32'($rtoi(length_ns * 256.0));
@@ -2970,13 +3070,20 @@ module vrf_tb;
       end
     join
 
-    // replay the script against the register
+    // Replay the script against the register. An access whose acknowledge
+    // rose before the reset or while it was asserted was done before it, and
+    // one requested after rst_n fell is done after the release. Only an
+    // access between the two may fall on either side, and the value that it
+    // returns tells which.
     possible = '{held_value};
     cleared = 1'b0;
     foreach (steps[i]) begin
-      bit after = steps[i].raised > released;
-      bit across = !after && steps[i].acknowledged >= asserted;
-      bit seen;
+      realtime rose = steps[i].acknowledged - 5.0;
+      bit      earlier = rose < asserted;
+      bit      after = steps[i].raised >= asserted;
+      bit      in_reset = !earlier && !after && rose < released;
+      bit      across = !earlier && !after && !in_reset;
+      bit      seen;
       where = $sformatf("S4 %s, reset %.1f ns after the first request for %.1f ns: access %0d (%s %02h, raised at %.1f ns, acknowledged at %.1f ns, reset %.1f to %.1f ns)",
                         writes ? "writes" : "reads", offset_ns, length_ns, i, steps[i].we ? "write" : "read",
                         steps[i].addr, steps[i].raised, steps[i].acknowledged, asserted, released);
@@ -2984,29 +3091,40 @@ module vrf_tb;
         possible = '{32'd0};
         cleared = 1'b1;
       end
-      if (across) begin
-        straddled++;
-        if (!holds_value(possible, 32'd0)) possible.push_back(32'd0);
-      end
+      if (in_reset || across) straddled++;
       if (!steps[i].acked) begin
         fail($sformatf("%s: not acknowledged", where));
         continue;
       end
       if (steps[i].addr == A_ID) begin
         if (steps[i].rdata !== ID_VALUE) fail($sformatf("%s: reads %h, not the ID", where, steps[i].rdata));
-        if (across) begin
+        if (in_reset || across) begin
           cleared = 1'b1;
           possible = '{32'd0};
         end
         continue;
       end
+      if (across) begin
+        seen = holds_value(possible, steps[i].rdata) || steps[i].rdata == 32'd0;
+        if (!seen)
+          fail($sformatf("%s: returns %h, SCRATCH could hold only %p before the reset and 0 after it", where,
+                         steps[i].rdata, possible));
+        cleared = 1'b1;
+        if (steps[i].we && steps[i].rdata == 32'd0 && holds_value(possible, 32'd0))
+          possible = '{32'd0, steps[i].wdata};
+        else if (steps[i].we && steps[i].rdata == 32'd0)
+          possible = '{steps[i].wdata};
+        else
+          possible = '{32'd0};
+        continue;
+      end
       seen = holds_value(possible, steps[i].rdata);
       if (!seen)
-        fail($sformatf("%s: returns %h, SCRATCH could hold only %p", where, steps[i].rdata, possible));
-      if (across) begin
+        fail($sformatf("%s: returns %h, SCRATCH could hold only %p%s", where, steps[i].rdata, possible,
+                       in_reset ? ", since its acknowledge rose in reset" : ""));
+      if (in_reset) begin
         cleared = 1'b1;
         possible = '{32'd0};
-        if (steps[i].we) possible.push_back(steps[i].wdata);
       end else if (steps[i].we) begin
         possible = '{steps[i].wdata};
       end else if (seen) begin
@@ -3042,6 +3160,109 @@ module vrf_tb;
       end
     end
     $display("S4: %0d rounds, %0d accesses straddled the core reset", rounds, straddled);
+  endtask
+
+  // One access with rst_n falling start_edges clk edges and a fraction of a
+  // period after the reg_clk edge that samples its request, and low for
+  // length_edges clk edges. Kind 0 writes SCRATCH, 1 reads it, 2 reads
+  // VMEM_COUNT. The access must be done on one side of the reset only. Done
+  // before, it returns the value before the reset and a write is cleared by
+  // the reset. Done after, it returns 0 and a write is kept. Its acknowledge
+  // rising in reset shows that it was done before.
+  task automatic reset_access_round(int kind, int start_edges, real fraction, int length_edges, inout int sides [3]);
+    bit        we = kind == 0;
+    bit [7:0]  addr = kind == 2 ? A_VMEM_COUNT : A_SCRATCH;
+    bit [31:0] before_value;
+    bit [31:0] wdata = 32'hB700_0000 + 32'(kind << 16) + 32'(start_edges << 8) + 32'(length_edges);
+    bit [31:0] rdata;
+    bit [31:0] now_value;
+    bit        acked;
+    realtime   asserted;
+    realtime   released;
+    realtime   rose;
+    int        side;
+    string     where;
+
+    if (kind == 2) begin
+      fill_lds(0, 8 * (1 + start_edges % 3));
+      wait_idle();
+      before_value = 32'(1 + start_edges % 3);
+    end else begin
+      before_value = 32'hA600_0000 + 32'(kind << 16) + 32'(start_edges << 8) + 32'(length_edges);
+      rp_write(A_SCRATCH, before_value);
+    end
+
+    if (debug_on) $display("DEBUG S4 access round: kind %0d, start %0d edges + %.2f, %0d edges long, from %.1f ns",
+                           kind, start_edges, fraction, length_edges, $realtime);
+    fork
+      rp_access(we, addr, wdata, 0, rdata, acked);
+      begin
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        repeat (start_edges) @(posedge clk);
+        #(fraction * period_ns);
+        rst_n = 1'b0;
+        asserted = $realtime;
+        repeat (length_edges) @(posedge clk);
+        #(fraction * period_ns);
+        rst_n = 1'b1;
+        released = $realtime;
+      end
+    join
+    rose = rp_ack_time - 5.0;
+    where = $sformatf("S4 access, %s %02h with rst_n low from %0d edges + %.2f after its sampling edge for %0d edges (%.2f to %.2f ns), acknowledge rose at %.2f ns",
+                      we ? "write" : "read", addr, start_edges, fraction, length_edges, asserted, released, rose);
+    if (!acked) begin
+      fail($sformatf("%s: not acknowledged", where));
+      return;
+    end
+
+    side = rdata == before_value ? 0 : rdata == 32'd0 ? 1 : 2;
+    if (side == 2)
+      fail($sformatf("%s: returns %h, expected %h from before the reset or 0 from after it", where, rdata, before_value));
+    else if (side == 1 && rose < released)
+      fail($sformatf("%s: returns 0 with its acknowledge risen by the release, so the access was done before the reset and should return %h",
+                     where, before_value));
+    sides[side]++;
+
+    // what the register holds now
+    if (kind == 0) begin
+      scratch_value = side == 1 ? wdata : 32'd0;
+      scratch_either = 1'b0;
+      rp_read(A_SCRATCH, now_value);
+      if (now_value !== scratch_value)
+        fail($sformatf("%s: returns %h, and SCRATCH then reads %h, expected %h%s", where, rdata, now_value,
+                       scratch_value, side == 0 && now_value == wdata ? ", so the write was done again after the reset" : ""));
+      scratch_value = now_value;
+    end else if (kind == 1) begin
+      scratch_value = '0;
+    end
+  endtask
+
+  // Every start from the sampling edge to past the acknowledge, in clk edges
+  // with a fraction of a period, against resets of 4 to 28 clk edges. Writes
+  // take every second length, reads fewer.
+  task automatic reset_access_sweep();
+    real fractions [3] = '{0.15, 0.45, 0.75};
+    int  sides [3] = '{0, 0, 0};
+    int  rounds = 0;
+    rp_write(A_VMEM_COUNT, 32'd0);
+    rp_raised = rp_ack_rises;
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 3; kind++) begin
+      /*verilator unroll_disable*/
+      for (int length = 4; length <= 28; length += kind == 0 ? 2 : kind == 1 ? 8 : 12) begin
+        /*verilator unroll_disable*/
+        for (int start = 0; start <= 36; start += kind == 2 ? 2 : 1) begin
+          reset_access_round(kind, start, fractions[(start + length) % 3], length, sides);
+          rounds++;
+        end
+      end
+    end
+    rp_expect(A_VMEM_COUNT, '0);
+    if (rp_ack_rises != rp_raised)
+      fail($sformatf("S4 access: %0d acknowledges for %0d requests", rp_ack_rises, rp_raised));
+    $display("S4 access: %0d rounds, %0d accesses done before the reset, %0d after it", rounds, sides[0], sides[1]);
   endtask
 
   // -------------------------------------------------------------------------
@@ -3137,7 +3358,7 @@ module vrf_tb;
     string name = "";
     void'($value$plusargs("test=%s", name));
     if (name == "lds") watchdog_cycles = 60000;
-    if (name == "regport") watchdog_cycles = 150000;
+    if (name == "regport") watchdog_cycles = 400000;
     if (name == "workload" || name == "workload_loaded") begin
       void'($value$plusargs("seeds=%d", wl_seeds));
       watchdog_cycles = 10000 + 4500 * wl_seeds;
