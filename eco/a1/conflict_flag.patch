@@ -36,7 +36,7 @@
  );
  
    localparam logic [31:0] ID_VALUE = 32'h5652_4630;
-@@ -165,7 +166,21 @@
+@@ -168,7 +169,21 @@
      .value (vmem_count)
    );
  
@@ -59,7 +59,7 @@
    always_comb begin
      case (address_q)
        ADDR_ID:         read_value = ID_VALUE;
-@@ -176,7 +191,7 @@
+@@ -179,7 +194,7 @@
        ADDR_REPLAY3:    read_value = replay_count[3];
        ADDR_LDSD_WAIT:  read_value = ldsd_wait_count;
        ADDR_VMEM_COUNT: read_value = vmem_count;
@@ -70,7 +70,7 @@
    end
 --- a/rtl/vrf_top.sv
 +++ b/rtl/vrf_top.sv
-@@ -325,6 +325,7 @@
+@@ -326,6 +326,7 @@
    logic [511:0] bank_write_data;
    logic [511:0] bank_read_data;
    logic         ldsd_wait_event;
@@ -78,7 +78,7 @@
  
    lds_crossbar u_crossbar (
      .clk               (clk),
-@@ -343,6 +344,7 @@
+@@ -344,6 +345,7 @@
      .head_same_bank    (head_same_bank),
      .head_same_dword   (head_same_dword),
      .lane_ready        (lane_ready),
@@ -86,7 +86,7 @@
      .lane_return_valid (lane_return_valid),
      .lane_return_data  (lane_return_data),
      .bank_select       (bank_select),
-@@ -514,7 +516,8 @@
+@@ -515,7 +517,8 @@
      .rp_rdata          (rp_rdata),
      .replay_event      (replay_event),
      .ldsd_wait_event   (ldsd_wait_event),
