@@ -371,6 +371,18 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The chains' new order and the moves around the tree leave some nets too
+# long for their drivers. The mended top had 92 slew misses here, up to 1 ns
+# on scan hops and port registers, which no later stage repairs. A level
+# without misses is left as it was.
+set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "slew and capacitance misses after the tree: $slew_misses"
+if {$slew_misses > 0} {
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 repair_hold

@@ -18,7 +18,7 @@ tap L0   net:_16102_
 tap L1   net:_12913_
 tap L2   net:net4925
 tap L3   net:_14996_
-tap W0   net:net8161
+tap W0   net:net8174
 tap W1   net:net4921
 tap W2   net:net1365
 tap W3   net:_12021_
