@@ -36,6 +36,10 @@ vrf_top_A1_NEEDS   = $(BUILD)/vrf_slice_a1/vrf_slice_ss.lib $(BUILD)/vrf_slice_a
 vrf_slice_A1_FORMS := eco/a1/bank_priority.map
 vrf_top_A1_FORMS   := eco/a1/conflict_flag.map eco/a1/conflict_read.map
 
+# The flag's gates lie in many spare groups across the crossbar, where the
+# first choice of spares left long wires on its set term
+vrf_top_A1_PLACEMENT := --swap-spares
+
 # Spare cells that each level's change may take. The bank priority must stay
 # under 25 gates, and ends at a register of its own, which takes a spare flop.
 # The conflict flag takes one flop, and its gates are held to the corrected
@@ -87,7 +91,7 @@ $(call a1_dir,$(1))/$(1).def: $(BUILD)/$(1)/final/$(1).odb $(call a1_dir,$(1))/s
 	  ECO_START=$(BUILD)/$(1)/final/$(1).odb ECO_NETLIST=$(call a1_dir,$(1))/synth/netlist.v \
 	  ECO_OPTIONS='--top $(1) --prefix $(A1_PREFIX) --spare-clock $($(1)_SPARE_CLOCK) \
 	    --constants $(A1_CONSTANTS) --exclude-ports $(A1_SCAN_OUTPUTS) --resynth-dir $(call a1_dir,$(1))/layout/eco/patches \
-	    $(foreach form,$($(1)_A1_FORMS),--form $(form)) --prefer-forms \
+	    $(foreach form,$($(1)_A1_FORMS),--form $(form)) --prefer-forms $($(1)_A1_PLACEMENT) \
 	    --resynth {$(SYNTH) $(PATCH_SYNTH_SCRIPT) libdir=$(ASAP7_LIB_DIR) cells="$(call a1_spare_kinds,$(1))"}' \
 	  PYTHON_EXE=$(PYTHON_EXE) \
 	  $(PNR) -exit -no_init -log $(call a1_dir,$(1))/layout/12_finish.log $(FLOW_DIR)/metal_eco.tcl > /dev/null 2>&1 \

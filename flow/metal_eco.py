@@ -1347,6 +1347,68 @@ def assign_spares(planner, start_cells):
                           if n in placed or n in position]
                 position[other] = (sum(p[0] for p in points) / len(points),
                                    sum(p[1] for p in points) / len(points))
+
+    # The spares are taken in turn, so a gate taken early can hold the spare
+    # that a later gate of its kind needed. With --swap-spares a gate then
+    # moves to a free spare of its kind, or swaps spares with another gate of
+    # its kind, while that shortens the wire to the cells that it connects
+    # to. On the mended top the flag's set term gained 54.7 ps by it, and the
+    # slice's bank priority lost 8.8 ps of slice setup, so only the top asks.
+    if not planner.args.swap_spares:
+        return chosen, group_tie
+    links = {}
+    for name in movable:
+        inst = netlist.instances[name]
+        cell = library[inst.master]
+        others = []
+        for pin, net in inst.pins.items():
+            if name in flops and pin != "D":
+                continue
+            if pin in cell.outputs:
+                others.extend(load for load in loads.get(net, ()) if load != name)
+            elif net in drivers:
+                others.append(drivers[net])
+        links[name] = [other for other in others if other in placed]
+
+    def wire(name, spot):
+        return sum(abs(spot[0] - placed[other][0]) + abs(spot[1] - placed[other][1])
+                   for other in links[name] if other != name)
+
+    def kind_of_gate(name):
+        return "SDFHx1" if name in flops else netlist.instances[name].master.split("_ASAP7")[0]
+
+    for _ in range(20):
+        moved = False
+        for name in movable:
+            kind = kind_of_gate(name)
+            here = placed[chosen[name]]
+            best_gain, best_move = 0.5, None
+            for spare in free.get(kind, []):
+                gain = wire(name, here) - wire(name, placed[spare])
+                if gain > best_gain:
+                    best_gain, best_move = gain, ("free", spare)
+            for other in movable:
+                if other == name or kind_of_gate(other) != kind:
+                    continue
+                there = placed[chosen[other]]
+                gain = wire(name, here) + wire(other, there) - wire(name, there) - wire(other, here)
+                if gain > best_gain:
+                    best_gain, best_move = gain, ("swap", other)
+            if best_move is None:
+                continue
+            moved = True
+            if best_move[0] == "free":
+                spare = best_move[1]
+                free[kind].remove(spare)
+                free[kind].append(chosen[name])
+                chosen[name] = spare
+                placed[name] = placed[spare]
+            else:
+                other = best_move[1]
+                chosen[name], chosen[other] = chosen[other], chosen[name]
+                placed[name], placed[other] = placed[chosen[name]], placed[chosen[other]]
+        if not moved:
+            break
     return chosen, group_tie
 
 
@@ -1509,6 +1571,8 @@ def main():
     parser.add_argument("--prefer-forms", action="store_true",
                         help="keep a proved written form even where a built one is smaller, and fail where no group takes a form")
     parser.add_argument("--resynth-period", type=int, default=200, help="period in ps of the build for depth")
+    parser.add_argument("--swap-spares", action="store_true",
+                        help="after the first choice, move or swap gates among spares of their kind while wire shortens")
     args = parser.parse_args()
     set_vectors(args.vectors)
 
