@@ -406,3 +406,50 @@ eco-a1-top-10, and hold at FF of +10.0 ps. The flag takes 36 gates and one
 flop in 24 groups, the corrected plan of the specification, section 10.4.
 The A1 slice's ECO on the unchanged slice kept 23 gates and one flop, with
 +62.2 ps of setup at SS and +5.1 ps of hold at FF.
+
+10. The maps after the core-reset mend
+======================================
+
+The core-reset mend synthesized the top again, and the layout fixes of the
+same release (run record "Top layout after the core-reset mend") placed and
+routed both levels again, so the generated names of both maps moved.
+eco/retap_map.py carries a map from one routed netlist to another: it
+simulates both netlists on the same random values of every register (by
+name), port and macro output, moves each ``net:`` tap to a net of the new
+netlist with the same signature, and checks that the map's checked output is
+equal on both. It fails on a tap with no candidate, a constant or rare
+signature, or a line that it cannot read, and was seen to fail on a tap of a
+tie net.
+
+On the new top no net equals the open-and-free complement of lanes 4 and 5,
+so nW4 takes a net equal to it wherever lane 4 is selected, lane 5 takes the
+positive term and a spare inverter, and lane 2 takes the complement of
+lane_ready that the new top has, which frees its inverter. The set term
+keeps its 10 gates, and the flag its 36. Where several buffered copies have
+a tap's function, the slice's map keeps the net that it named before, and
+the flag's map takes the copy of the same kind with the fewest loads. On
+4,096 vectors, flagD, readD and wfD of the new maps equal those of the
+previous maps on the previous layouts.
+
+The first ECO of the flag on the final layout missed setup by 28.1 ps at SS
+on its set term (mend-5, lane 1's term, late at 1,059 ps, through five
+spare gates). The ECO takes spares in turn, nearest first, and the set
+term's gates had spread over groups up to 606 um apart, with an inverter
+driving 90 um of wire. With ``--swap-spares`` the ECO then moves a gate to a
+free spare of its kind, or swaps two gates of a kind, while that shortens
+their wires. The slice's bank priority does not take it: its swaps moved
+the slice's A1 views so that the A0 top read on them lost 8.8 ps of setup.
+
+=================== ========================================= ========== ========== ==========
+Run                 ECO                                       Patch SS   Level SS   Hold FF
+=================== ========================================= ========== ========== ==========
+eco-a1-mend5        top and slice, first choice               -28.1      -28.1      +6.9
+eco-a1-mend5-swap   top and slice with swaps                  +26.6      -4.2       +6.8
+eco-a1-mend5-top    top with swaps, slice first choice        +26.6      +4.6       +6.8
+=================== ========================================= ========== ========== ==========
+
+Times are in ps, from the ECO's own timing of the A1 top on the A1 slice's
+views. In eco-a1-mend5-swap the A0 top read on the A1 slice's views had
+-4.5 ps before its ECO, against +4.3 ps in the other two runs, and the
+slice's own setup at SS fell from +44.7 to +35.9 ps. The release takes
+eco-a1-mend5-top.

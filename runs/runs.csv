@@ -108,3 +108,12 @@ mutants-a1-flag-slice,2026-12-21,4f62247,vrf_slice_a1,mutants,,,,,,,,"--only mut
 tb-a1-top,2026-12-21,8dd6313,vrf_top_a1,signoff bench coverage,,,,,,,,"--only bench,coverage -j 2 (2626 s) with the conflict flag model: 12 of 12 A1 runs pass, throughput 4007 cycles, lines 100% (576 of 576), branches 98.6% (140 of 142)"
 signoff-release-5,2026-12-21,addf2e1,both,make signoff,23.8,,10.0,,0,4214.8,183432,"fresh clone with an empty build folder, THREADS=6, 12:32 to 17:55: vrf_slice PASS, vrf_slice_a1 PASS, vrf_top FAIL on record alone (cell area 4214.8 against 4051.8 recorded, 2% allowed), vrf_top_a1 killed by the out-of-memory killer after 29 checks passed while side runs took memory; own checks pass but targets (top hold buffers 3598 against 2800 planned); A1 own checks pass; A1 checks stopped by hand"
 own-checks-release-5,2026-12-21,addf2e1,both,own checks,21.6,,5.1,,,,183432,"side run of make own-checks and own-checks-a1 on signoff-release-5's results in a linked build folder: the same lines as the release's own checks; A1 flat setup +18.5 ps at SS; top hold classes: 2412 from input ports, 439 at slice inputs, 577 on slice outputs that need none"
+layout-top-base,2026-12-22,76fdc1b,vrf_top,final,22.5,0.0,10.0,,,,,"flow and RTL of release 1.2 built again in a build folder of its own: 3,581 hold buffers; flat setup +21.6 ps at SS, hold +9.0 ps SS and +5.1 ps FF; repeats signoff-release-5 within 1.3 ps"
+layout-top-mend1,2026-12-22,a8cc61a,vrf_top,final,10.7,,10.0,,,,,"mended RTL on the flow of release 1.2 (the same layout as at ae4da60): 9,214 hold buffers, 6,045 of them at global route on outputs that met; 10 slew misses at the final extraction; flat setup -25.8 ps and hold -5.3 ps at SS, slice port registers 39.1 ps off the mean; not kept"
+layout-top-mend2,2026-12-22,a8cc61a+trial,vrf_top,final,-7.9,-7.9,10.0,,,,,"trial: budgets' reference register picked again at global route and after the tree's wires: 4,952 hold buffers; slices 42.9 ps early at SS; flat setup -21.2 ps; not kept"
+layout-top-mend3,2026-12-22,a8cc61a+trial,vrf_top,final,-0.1,,10.1,,,,,"trial: and slice clock delay aimed at the middle of the port registers: 4,802 hold buffers; flat setup -8.1 ps, slices 44.3 ps off; not kept"
+layout-top-mend4,2026-12-22,7401504,vrf_top,final,11.2,,2.0,,,,,"middle aimed 20 ps after the estimated mean: 4,671 hold buffers, flat setup -5.6 ps at SS, slices within 25.2 ps; 23 slew misses at the final extraction (up to 709 ps); not kept"
+layout-top-mend5,2026-12-22,224bc22,vrf_top,final,13.6,,6.6,12,0,,,"slew and capacitance repair after the tree (100 misses at the top, 31 at the slice): 3,409 hold buffers, no slew miss; flat setup +5.1 ps, hold +7.2 ps SS and +4.8 ps FF, slices within 21.3 ps; slice +52.2 ps setup, 2,307 hold buffers"
+eco-a1-mend5,2026-12-22,224bc22,vrf_top,A1 ECO,-28.1,-9.9,6.9,,0,,,"maps carried by eco/retap_map.py; flag set term over spare groups up to 606 um apart, patch -28.1 ps at SS; slice patch +201.9 ps, slice +44.7 ps; not kept"
+eco-a1-mend5-swap,2026-12-22,224bc22+trial,vrf_top,A1 ECO,-4.2,,6.8,,0,,,"trial: spare swaps at both levels: top patch +26.6 ps, but the A1 slice views cost the top 8.8 ps (-4.5 ps before the ECO); slice +35.9 ps; not kept"
+eco-a1-mend5-top,2026-12-22,6c4fb7c,vrf_top,A1 ECO,4.6,,6.8,,0,,,"spare swaps at the top alone (--swap-spares): patch +26.6 ps, A1 top +4.6 ps at SS, 0 router violations; slice as eco-a1-mend5"
