@@ -139,9 +139,10 @@ current RTL unless the entry says otherwise.
      - Flat timing on the routed views of route-slice-2 and route-top-5
        (runs flat-final-ss and flat-final-ff): every slice's port registers
        within 23.9 ps of the top's mean at SS and 20.9 ps at FF. The top's
-       tree stage reads the slice's port-register latency and would delay a
-       slice clock pin whose farthest port register lay over 25 ps off; none
-       needed it. The earlier routed views had 34.1 ps.
+       tree stage reads the slice's port-register latency and delays each
+       slice clock pin until the middle of its port registers lies within
+       8 ps of 20 ps after the estimated mean (specification, section 2.3).
+       The earlier routed views had 34.1 ps.
    * - R9
      - A spare grid of 35 um leaves points up to 35 um from a group by
        routed distance, and grid points that fall on macros move into the

@@ -298,11 +298,16 @@ through an SRAM pin is an estimate.
 The core clock enters the top at the middle of its north edge and each slice
 at the middle of its own north edge. The port budgets count from the mean clock
 arrival at the top's registers, so the port registers of every slice must be
-clocked within 30 ps of that mean. In run route-top-1 the slices' mean
-register clocks lie within 23 ps of the top's mean at SS and FF. The spread of
-the port registers inside a slice adds to that offset, and flat timing across
-the hierarchy on the routed views is the check that counts. It has not yet
-been run. The register-port clock has a small tree of its own at the west end of the top.
+clocked within 30 ps of that mean. A slice's port registers lie 19 to 23 ps
+apart below its clock pin. The top's tree stage reads their latency from the
+slice's build and puts tree buffers in front of a slice's clock pin, one at a
+time, until the middle of its port registers lies within 8 ps of an aim 20 ps
+after the top's estimated mean. On the routed tree the mean came 18 to 26 ps
+later than that estimate (run record "Top layout after the core-reset
+mend"). Flat timing across the hierarchy on the final views is the check
+that counts. In run layout-top-mend5 every slice's port registers lie within
+21.3 ps of the top's mean at SS and 20.3 ps at FF. The register-port clock has
+a small tree of its own at the west end of the top.
 
 The clock gates of the write-queue entries sit early in the slice's clock
 tree, so their enables must settle well before the edge. At the first
@@ -1015,6 +1020,12 @@ slice outputs to top ports         n/a      5,585    padding of ends that met th
 rest                               110      172
 total                              6,072    8,996
 ================================== ======== ======== ===============================================
+
+Each stage that repairs hold picks the port budgets' reference register on
+its own estimate of the tree, after the wires are estimated. Picked when a
+saved database is loaded, before the tree has wires, it lay 90 ps from the
+mean at FF, and the repair at global route padded 6,045 outputs that met
+(run record "Top layout after the core-reset mend").
 
 Three measures take the largest classes at their cause. The repair pads no
 endpoint that meets the margin, which removes the top's 5,585 and most of
