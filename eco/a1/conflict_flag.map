@@ -9,13 +9,13 @@
 # Selected lane of each bank (lane_selected); lane 7 is selected when open.
 # Buffered copies are taken where the A0 top has them, so that the taps load
 # the crossbar's critical nets as little as possible.
-tap S0   net:net14660
-tap S1   net:net14658
-tap S2   net:net14656
-tap S3   net:net14586
+tap S0   net:_03258_
+tap S1   net:net14666
+tap S2   net:net17493
+tap S3   net:net17457
 tap S4   net:_03214_
-tap S5   net:net14498
-tap S6   net:net14501
+tap S5   net:net14508
+tap S6   net:net14509
 tap S7   net:net7554
 
 # Each lane's bank is free: lane_ready (R), or its complement (nR), or an
@@ -35,8 +35,8 @@ tap nR6  net:_03367_
 tap nW7  net:_03484_
 
 # head_access, and the core reset (high in reset)
-tap ha   net:net14807
-tap rst  net:net17014
+tap ha   net:net16422
+tap rst  net:net16949
 
 # Register port at the west edge. The SDFH output is QN, so the register
 # taps are complements; Z is address_q[3:0] == 0 and K is core_ack_q.
