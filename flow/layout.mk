@@ -253,24 +253,31 @@ define picture
 	  PICTURE_LAYERS='$(4)' QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(FLOW_DIR)/picture.tcl > $(5) 2>&1
 endef
 
+# Views that a level's flow builds for another level (the slice's abstract
+# and timing views at the top). Every stage that times the design reads
+# them, so each of those stages reruns when they change.
+built_views = $(filter $(BUILD)/%,$($(1)_MACRO_LEFS) $($(1)_LIB_FILES) $($(1)_FAST_LIB_FILES))
+
 define level
 $(call stage,$(1),1_floorplan,floorplan.tcl,$(FLOW_DIR)/floorplan.py $($(1)_NETLIST) $($(1)_SDC_FILES) \
   $(filter $(BUILD)/%,$($(1)_MACRO_LEFS) $($(1)_LIB_FILES)),$(FLOORPLAN_SETTINGS))
 $(call stage,$(1),2_pdn,pdn.tcl,$(BUILD)/$(1)/layout/1_floorplan.odb $($(1)_PDN_TCL),$(PDN_SETTINGS))
 $(call stage,$(1),3_scan,scan_swap.tcl,$(BUILD)/$(1)/layout/2_pdn.odb)
-$(call stage,$(1),4_gplace,place.tcl,$(BUILD)/$(1)/layout/3_scan.odb,$(PLACE_SETTINGS))
+$(call stage,$(1),4_gplace,place.tcl,$(BUILD)/$(1)/layout/3_scan.odb $(call built_views,$(1)),$(PLACE_SETTINGS))
 $(call stage,$(1),5_stitch,stitch.tcl,$(BUILD)/$(1)/layout/4_gplace.odb $(FLOW_DIR)/scan_trace.tcl \
-  $(FLOW_DIR)/scan_chains.py,$(STITCH_SETTINGS))
+  $(FLOW_DIR)/scan_chains.py $(call built_views,$(1)),$(STITCH_SETTINGS))
 $(call stage,$(1),6_check,check.tcl,$(BUILD)/$(1)/layout/5_stitch.odb $(FLOW_DIR)/scan_trace.tcl \
   $(FLOW_DIR)/check_floorplan.py $(BUILD)/$(1)/layout/1_floorplan.odb signoff/$(1).limits.toml,$(LAYOUT_SETTINGS),rpt)
 
 $(call stage,$(1),8_cts,cts.tcl,$(BUILD)/$(1)/layout/5_stitch.odb $(FLOW_DIR)/scan_trace.tcl \
-  $(filter $(BUILD)/%,$($(1)_FAST_LIB_FILES)) $($(1)_BLOCK_CLOCK),$(TREE_SETTINGS))
-$(call stage,$(1),9_groute,groute.tcl,$(BUILD)/$(1)/layout/8_cts.odb,$(ROUTE_SETTINGS))
-$(call stage,$(1),10_droute,droute.tcl,$(BUILD)/$(1)/layout/9_groute.odb $(FLOW_DIR)/route_steps.tcl,$(ROUTE_SETTINGS))
-$(call stage,$(1),11_eco,eco.tcl,$(BUILD)/$(1)/layout/10_droute.odb $(FLOW_DIR)/route_steps.tcl,$(ROUTE_SETTINGS))
+  $(call built_views,$(1)) $($(1)_BLOCK_CLOCK),$(TREE_SETTINGS))
+$(call stage,$(1),9_groute,groute.tcl,$(BUILD)/$(1)/layout/8_cts.odb $(call built_views,$(1)),$(ROUTE_SETTINGS))
+$(call stage,$(1),10_droute,droute.tcl,$(BUILD)/$(1)/layout/9_groute.odb $(FLOW_DIR)/route_steps.tcl \
+  $(call built_views,$(1)),$(ROUTE_SETTINGS))
+$(call stage,$(1),11_eco,eco.tcl,$(BUILD)/$(1)/layout/10_droute.odb $(FLOW_DIR)/route_steps.tcl \
+  $(call built_views,$(1)),$(ROUTE_SETTINGS))
 $(call stage,$(1),12_finish,finish.tcl,$(BUILD)/$(1)/layout/11_eco.odb $(FLOW_DIR)/route_steps.tcl \
-  $(FLOW_DIR)/pin_segments.py,$(FINISH_SETTINGS))
+  $(FLOW_DIR)/pin_segments.py $(call built_views,$(1)),$(FINISH_SETTINGS))
 
 $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).lef \
   $(if $($(1)_BLOCK_MASTER),,$(BUILD)/$(1)/final/$(1).clock): $(BUILD)/$(1)/layout/12_finish.odb
