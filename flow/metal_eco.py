@@ -1296,6 +1296,21 @@ def assign_spares(planner, start_cells):
                 drivers[net] = name
             elif name in start_cells or name in movable:
                 loads[net].append(name)
+    # The cells that a patch cell connects to: the drivers of its inputs and
+    # the loads of its output, and for a new flop the driver of D alone
+    def connected(name):
+        inst = netlist.instances[name]
+        cell = library[inst.master]
+        others = []
+        for pin, net in inst.pins.items():
+            if name in flops and pin != "D":
+                continue
+            if pin in cell.outputs:
+                others.extend(load for load in loads.get(net, ()) if load != name)
+            elif net in drivers:
+                others.append(drivers[net])
+        return others
+
     # A gate that reads only nets of the start design is drawn to their
     # drivers alone, so that the tap adds little wire to nets that the start
     # design was timed with.
@@ -1308,15 +1323,7 @@ def assign_spares(planner, start_cells):
         if name not in flops and sources and all(source not in movable for source in sources):
             neighbours[name] = sources
             continue
-        others = []
-        for pin, net in inst.pins.items():
-            if name in flops and pin != "D":
-                continue
-            if pin in cell.outputs:
-                others.extend(load for load in loads.get(net, ()) if load != name)
-            elif net in drivers:
-                others.append(drivers[net])
-        neighbours[name] = others
+        neighbours[name] = connected(name)
 
     placed = {name: (inst.x, inst.y) for name, inst in start_cells.items()}
     position = {}
@@ -1356,19 +1363,7 @@ def assign_spares(planner, start_cells):
     # slice's bank priority lost 8.8 ps of slice setup, so only the top asks.
     if not planner.args.swap_spares:
         return chosen, group_tie
-    links = {}
-    for name in movable:
-        inst = netlist.instances[name]
-        cell = library[inst.master]
-        others = []
-        for pin, net in inst.pins.items():
-            if name in flops and pin != "D":
-                continue
-            if pin in cell.outputs:
-                others.extend(load for load in loads.get(net, ()) if load != name)
-            elif net in drivers:
-                others.append(drivers[net])
-        links[name] = [other for other in others if other in placed]
+    links = {name: [other for other in connected(name) if other in placed] for name in movable}
 
     def wire(name, spot):
         return sum(abs(spot[0] - placed[other][0]) + abs(spot[1] - placed[other][1])
