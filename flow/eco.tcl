@@ -27,9 +27,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Test-mode nets are held by case analysis, so no other repair sees their
 # routed slews. One SE pin of the routed slice was at 0.34 ns (limit 0.32 ns)
 # although the estimate at the tree stage was within the limit. The repair
-# also buffers other nets, and at the top it strung six buffers onto the
-# reset into the slices (-160.8 ps), so only the levels that name their
-# ports here run it.
+# also buffers other nets, and at the top, with scan_mode freed as well, it
+# strung six buffers onto the reset into the slices (-160.8 ps), so each
+# level names here the ports that it frees.
 if {[llength $::env(ECO_TEST_PORTS)] > 0} {
   foreach name $::env(ECO_TEST_PORTS) {
     unset_case_analysis [get_ports $name]

@@ -175,7 +175,9 @@ vrf_top_HOLD_MARGIN               := 10
 vrf_top_PLACE_DENSITY             := 0.55
 vrf_top_SCAN_ENABLE_FANOUT        := 24
 vrf_top_TEST_MODE_PORTS           := scan_mode scan_en
-vrf_top_ECO_TEST_PORTS            :=
+# The routed scan-enable tree is repaired with scan_en freed alone. One
+# buffer of it drove 45 SE pins at 0.38 ns (limit 0.32) in sign-off.
+vrf_top_ECO_TEST_PORTS            := scan_en
 
 # ---------------------------------------------------------------------------
 # Stages
