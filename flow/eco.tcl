@@ -34,7 +34,32 @@ if {[llength $::env(ECO_TEST_PORTS)] > 0} {
   foreach name $::env(ECO_TEST_PORTS) {
     unset_case_analysis [get_ports $name]
   }
+
+  # Where the level asks for it, only the nets that reach SE pins are
+  # repaired. The others met their limits on the routed estimate, and at the
+  # top the repair of long wires cost an input path 33 ps here.
+  set held {}
+  if {$::env(ECO_REPAIR_NETS) eq "test"} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} { continue }
+      set reaches_se 0
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+          set reaches_se 1
+          break
+        }
+      }
+      if {!$reaches_se} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    puts "nets held from the test-mode repair: [llength $held]"
+  }
   repair_design -slew_margin 10
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   read_constraints
   set_propagated_clock [all_clocks]
 }
