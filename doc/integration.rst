@@ -356,16 +356,17 @@ is the one kept, whatever the order in which they reach the slice.
 10. Sign-off status
 ===================
 
-The block is not signed off yet. In release run signoff-release-5 sign-off
-passed at both slice levels, and every check that ran at the tops passed
-but the record check at the A0 top, which compares a run's figures with those
-recorded for the layout before. The top was placed again in that release,
-and its cell area is 4.0% over the recorded figure, where the check allows
-2%; the A1 top's run was stopped before its verdict. The re-placed top also
-holds 28.5% more hold buffers than the corrected plan of the specification,
-section 1.1, which the own targets check fails. The project's own checks
-hold the placed instances and the A1 conflict flag's spare gates to that
-plan (sections 1.1 and 10.4). The following
+The block is not signed off yet. In release run signoff-release-6 sign-off
+passed at both slice levels and at the A0 top. The A1 top passed every
+check but levels, because the A1 slice's GDS was written again after its
+own sign-off had judged it. The project's own
+flat timing of both levels misses setup at SS by 6.9 ps on write-back
+inputs into the slices and holds u_slice3's port registers 31.9 ps from the
+top's mean at SS, against 30. The top holds 4,208 hold buffers against the
+corrected plan's 2,800 of the specification, section 1.1, which the own
+targets check fails. The project's own checks hold the placed instances
+and the A1 conflict flag's spare gates to that plan (sections 1.1 and
+10.4). The following
 stay estimates even after sign-off:
 
 * the timing of every path through an SRAM, and the Liberty arcs that depend on

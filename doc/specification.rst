@@ -110,9 +110,9 @@ holds the spare gates of the A1 conflict flag (section 10.4). The own
 targets check compares every kind at each level and the totals with the
 plan. On the routed levels of run signoff-release-4 (run
 plan-checks-release-4) every figure is within it. The top of run
-signoff-release-5, placed again on the band grid of section 8.1, holds
-3,598 hold buffers, 28.5% over its plan, and fails; 577 of them pad slice
-outputs that need none. The figures of signoff-release-4 are:
+signoff-release-6, placed again after the core-reset change, holds 4,208
+hold buffers, 50.3% over its plan, which takes the block's hold buffers
+7.7% over theirs. Both fail, and every other kind is within its plan. The figures of signoff-release-4 are:
 
 =================== ======== ======== ======== ======== ========= =========
 Kind                Slice    Plan     Top      Plan     Block     Plan

@@ -6,7 +6,79 @@
 Whole sign-off runs
 =========================
 
-1. Release run signoff-release-5
+1. Release run signoff-release-6
+================================
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` started from a fresh clone
+of commit ``6c4fb7c`` with ``build/`` linked to an empty folder at 01:44.
+The A1 top's ECO then stopped on the flag's map: the slice had been re-laid
+in place in the trials, and the top's placement signatures did not hold
+the slice's views, so the trials kept the top placed on the old slice while
+the fresh build placed it on the new one, and the map's taps named nets of
+the trial (commit ``3c00021`` adds the views to the signatures). The map was
+carried onto the fresh top (commit ``f3d3db2``), and ``make signoff`` ran
+again in the same clone and build folder, where only the A1 top was built
+again. Sign-off then passed both slice levels and failed the A0 top on
+electrical alone: one buffer of the scan-enable tree drove 45 SE pins at
+0.38 ns against 0.32. That run was stopped at 03:37, while the tops were
+in sign-off. The top's ECO stage now repairs the routed scan-enable nets
+(commits ``8202ac4`` and ``c5a5155``). The clone moved to ``c5a5155``,
+``make layout-final a1-layout`` rebuilt the top from its global placement
+(the new signatures) and the A1 top, and both tops' sign-off ran from
+04:00 beside each other, ``-j 6`` each and with ``--record``, followed by
+``make own-checks CHECK_VIEW=signoff``, ``make own-checks-a1`` and ``make
+a1-checks``. The slices' databases are the same in both builds: every input
+of the A0 slice's sign-off report is unchanged, and of the A1 slice's only
+the GDS differs, written again from a byte-equal DEF. Their verdicts of the
+stopped run therefore stand.
+
+.. code-block:: text
+
+   SIGNOFF PASS vrf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vrf_slice_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vrf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL vrf_top_a1 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail vrf_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  mutants      2 of 2 items passed, 807 s
+           note: survivor 100 (control): rtl/event_counter.sv:20: u_reg_port.g_replay_counter[0].u_counter.low_full_q stuck at 0
+   PASS  ir           2 of 2 items passed, 3748 s
+
+================================ ============= ============= ============= =============
+Figure                           vrf_slice     vrf_top       vrf_slice_a1  vrf_top_a1
+================================ ============= ============= ============= =============
+Verdict                          PASS          PASS          PASS          FAIL, levels
+Setup at SS                      +79.6 ps      +10.2 ps      +44.7 ps      +1.1 ps
+Hold at FF                       +5.3 ps       +5.9 ps       +5.1 ps       +5.9 ps
+Static IR drop, VDD              0.26%         1.39%         0.26%         1.38%
+Power                            103.5 mW      517.5 mW      103.5 mW      passed
+Mutants, all and control         28/30, 20/20  30/30, 19/20  28/30, 20/20  30/30, 19/20
+Coverage, lines and branches     100%, 100%    100%, 98.6%   100%, 100%    100%, 98.6%
+Placed instances                 36,691        35,721        36,691        35,721
+================================ ============= ============= ============= =============
+
+The own checks of A0 passed scan shift (8 and 36 chains), the four-state
+reset and the drop path (0.89% on each rail, 1.93% and 1.92% with the
+one-node bound). Flat timing passed hold (+7.2 ps at SS, +5.3 ps at FF)
+and the ready outputs (rst_n to issue_ready[0] in 463.3 ps at SS, limit
+1,406 ps), and failed setup at SS by 6.9 ps (TNS -30.3 ps) and the port
+registers of u_slice3, 31.9 ps off the top's mean at SS against 30. The
+targets check failed the top's hold buffers, 4,208 against the corrected
+plan's 2,800. Its spare-reach item first failed because the clone's
+manual rebuild had not rerun the placement check, and passed (23.4 um)
+once ``make vrf_top-check`` had.
+
+The A1 top passed every check but levels, which holds a hardened block's
+GDS to the one that its own sign-off judged. The A1 slice's ECO had been
+run again in the clone when ``flow/metal_eco.py`` changed without a change
+of output, and its GDS, written again from the byte-equal DEF, differs from
+the judged one in its bytes. The A1 slice's and the A1 top's sign-off must
+run again on the same files, which one uninterrupted ``make signoff``
+does. The own checks of A1 and the A1 checks ran after the tops' sign-off
+(see below, where their lines are given if they ended before this record
+was written).
+
+2. Release run signoff-release-5
 ================================
 
 ``make signoff THREADS=6`` ran from a fresh clone of commit ``addf2e1``
@@ -78,7 +150,7 @@ gave the same lines. Every one passed but the targets check, which fails the top
 ports and its registers, 439 at slice inputs and 577 on slice outputs that
 need none, which the tree stage's hold repair inserted.
 
-2. Release run signoff-release-4
+3. Release run signoff-release-4
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -143,7 +215,7 @@ signoff`` ended with exit status 2 because of the placed-instance and the
 top's spare-gate targets. runs/signoff.csv came out unchanged, since none of
 its figures moved.
 
-3. Release run signoff-release-3
+4. Release run signoff-release-3
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -176,7 +248,7 @@ control output after reset, flat timing setup +16.6 ps at SS and hold
 +5.1 ps at FF with the port registers within 27.4 ps, grid-drop 1.15% and
 1.10%, and the targets check 8 of 9 (placed instances 181,709).
 
-4. Release run signoff-release-3, A1 part
+5. Release run signoff-release-3, A1 part
 =========================================
 
 The A1 part of the same ``make signoff`` (``make a1-signoff``, at commit
@@ -231,7 +303,7 @@ with one cell moved; and eqcheck proved both A1 netlists equal to the A1
 sources. ``make signoff`` ended with exit status 2, because of the
 placed-instance target and the top's spare-gate target.
 
-5. Release run signoff-release-2
+6. Release run signoff-release-2
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -276,7 +348,7 @@ the slices' centre column, 2.66%), and the top's setup slack rose from
 +15.2 to +21.8 ps. Sign-off's IR figure at the slices' centres is the open
 'tool:' row of ``signoff/pending``.
 
-6. A1 run a1-release-2
+7. A1 run a1-release-2
 ======================
 
 ``make a1-signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran in the build folder
@@ -341,7 +413,7 @@ keeps correct, so only the replay counts and cycle timing show it. No test
 for them has been written yet; the existing priority cases check replay
 counts for other threshold sequences.
 
-7. Release run signoff-release-1
+8. Release run signoff-release-1
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -391,7 +463,7 @@ band's VDD on its M1 and M2 rails. The grid is back to the two straps
 (commit ``f835040``). The own grid-drop check did not see it, because it
 solves the M8 and M9 mesh and does not model the rails under it.
 
-8. Slice, run signoff-slice-3
+9. Slice, run signoff-slice-3
 =============================
 
 The slice of run route-slice-2 (177.984 um x 134.460 um, 48% start) was run
@@ -446,8 +518,8 @@ Activity for power comes from a run without cell delays. Paths through an
 SRAM pin, SRAM power and so IR drop rest on the typical-only SRAM view and
 are estimates.
 
-9. Top, run signoff-top-2
-=========================
+10. Top, run signoff-top-2
+==========================
 
 The top of run route-top-5, on the views of route-slice-2, was run through
 the whole sign-off with ``--record`` at commit ``7f414d8`` (``-j 6``, 2 h 15
@@ -497,7 +569,7 @@ the stacked vias from M5 to M8 and from the slices' M6 leave landing shapes
 wider than 640 nm. Both items are in the open list. The DRC deck ran on 370
 of the die's 1,850 windows.
 
-10. Slice, run signoff-slice-2
+11. Slice, run signoff-slice-2
 ==============================
 
 The routed slice (177.984 um x 139.860 um, 44% start) was run through the
@@ -540,7 +612,7 @@ Mutants             25 of 30     28 of 30     bar 26 of 30
 Verdict             FAIL         FAIL         stale rows only in signoff-2
 =================== ============ ============ ==================================
 
-11. Top, run signoff-top-1
+12. Top, run signoff-top-1
 ==========================
 
 The routed top of run route-top-4 (RTL commit ``9e22c13``, with the slice's
@@ -575,7 +647,7 @@ REPLAY3 decoded from any address (``rtl/reg_port.sv``, the address compare
 stuck at 1) and a high counter bit (``rtl/event_counter.sv``), which no short
 test reaches.
 
-12. Flat timing
+13. Flat timing
 ===============
 
 Both levels' sign-off netlists and SPEF (the slices' on their instances) of

@@ -51,8 +51,15 @@ outputs of port registers. The tree stage reorders the chains by leaf and
 moves cells around the tree, and no repair after it looked at slew. Mend-4's
 tree stage showed 100 slew and capacitance misses on its own estimate. The
 stage now repairs them before its timing repair when there are any (mend-5):
-the top had 100 and the slice 31, and neither level ends with one. This is
-the layout that the release takes.
+the top had 100 and the slice 31, and neither level ends with one.
+
+These runs re-laid the slice in place and started the top again from its
+tree stage. The top's global placement and stitching read the slice's
+views, but their signatures held only the stage before, so mend-2 to mend-5
+kept the top placed on the slice of release 1.2. A fresh build places the
+top on the new slice's views (run release-6-layout, the layout phase of
+signoff-release-6), and the signatures now hold those views. Its top
+differs from mend-5, and the A1 flag's taps were carried onto it once more.
 
 ================================ ======= ======= ======= ======= ======= =======
 Figure                           base    mend-1  mend-2  mend-3  mend-4  mend-5
@@ -88,6 +95,11 @@ What stands
 
 Mend-5 passes every figure above. Its top keeps 3,409 hold buffers, over
 the corrected plan's 2,800, so the targets check still fails that kind. The
+fresh build of signoff-release-6 places the top on the new slice's views
+and does not repeat mend-5: its top holds 4,208 hold buffers, and in
+sign-off's extraction flat setup misses by 6.9 ps at SS on write-back
+inputs into the slices and u_slice3's port registers lie 31.9 ps off the
+top's mean (run record "Whole sign-off runs", section 1). The
 aim of 20 ps rests on mend-2 and mend-3 alone, and the routed mean moved by
 -43 ps against the estimate in base, so it is a figure of this layout and
 not a rule. Placing the slices' clock delay after routing, on extracted
