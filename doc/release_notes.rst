@@ -100,8 +100,9 @@ u_slice3 (31.9 ps off the mean at SS). The targets check passed 8 of 9 and
 failed the top's hold buffers, 4,208 against 2,800. The own checks of A1
 gave the same lines, flat setup at SS failing by 5.8 ps, with both ECO
 flops known from reset release. The A1 slice's GDS comparison and spare use
-passed, as did the top's GDS comparison. The top's spare use and both
-equivalence checks had not ended when these notes were written.
+passed, as did the top's GDS comparison and spare use (36 gates and one
+flop), and the A1 slice's equivalence. The top's equivalence had not ended
+when these notes were written.
 
 5. What was not run
 ===================
