@@ -98,14 +98,14 @@ flat-parasitics:
 define flat_run
 	@mkdir -p $(1)
 	@for file in $(foreach level,vrf_slice vrf_top,$(call $(2),$(level)) \
-	    $(foreach corner,$(FLAT_CORNERS),$(call $(3),$(level),$(corner)))) $(5); do \
+	    $(foreach corner,$(FLAT_CORNERS),$(call $(3),$(level),$(corner)))) $(5) constraints/vrf_top.ports.sdc; do \
 	  test -s $$file || { echo "flat timing: no final views ($$file is missing)"; exit 1; }; done
 	@status=0; finished=0; for corner in $(FLAT_CORNERS); do \
 	  case $$corner in ss) libs='$(FLAT_LIBS_ss)'; top_spef=$(call $(3),vrf_top,ss); slice_spef=$(call $(3),vrf_slice,ss);; \
 	                   ff) libs='$(FLAT_LIBS_ff)'; top_spef=$(call $(3),vrf_top,ff); slice_spef=$(call $(3),vrf_slice,ff);; esac; \
 	  FLAT_CORNER=$$corner FLAT_REPORT=$(1)/$$corner.rpt FLAT_THREADS=$(FLAT_THREADS) FLAT_LIBS="$$libs" \
 	    FLAT_NETLISTS='$(call $(2),vrf_slice) $(call $(2),vrf_top)' FLAT_CLOCK_TREE=$(4) \
-	    FLAT_SDC=$(5) FLAT_TOP_SPEF=$$top_spef FLAT_SLICE_SPEF=$$slice_spef \
+	    FLAT_SDC=$(5) FLAT_PORTS_SDC=constraints/vrf_top.ports.sdc FLAT_TOP_SPEF=$$top_spef FLAT_SLICE_SPEF=$$slice_spef \
 	    $(PNR) -exit -no_init -log $(1)/$$corner.log signoff/flat_timing.tcl > /dev/null 2>&1 \
 	    || { tail -5 $(1)/$$corner.log; echo "flat timing at $$corner did not finish"; status=1; continue; }; \
 	  grep '^flat ' $(1)/$$corner.rpt; \

@@ -41,6 +41,79 @@ close $out
 report_parasitic_annotation >> $report
 
 # ---------------------------------------------------------------------------
+# Port budgets against the top's own registers
+# ---------------------------------------------------------------------------
+
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers (specification, section 2.3), as the top's sign-off times them
+# with the slices as hardened blocks. Read flat, the SDC's helper takes the
+# mean of every register, the slices' among them, and picks its reference
+# register before the parasitics are read. The port budgets are therefore
+# set again here, once the parasitics are in, with the reference register
+# picked among the top's registers alone, nearest their mean. The worst
+# slacks against the helper's reference of all registers are reported too,
+# for information.
+set flat_info {}
+proc top_reference {clock} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict size $found]} {
+    error "no clock arrival at the registers of $clock"
+  }
+  set off {}
+  dict for {scene pins} $found {
+    set sum 0.0
+    set count 0
+    dict for {pin time} $pins {
+      if {[string match u_slice* [get_full_name $pin]]} { continue }
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+    if {$count == 0} {
+      error "no top register on $clock"
+    }
+    set mean [expr {$sum / $count}]
+    dict for {pin time} $pins {
+      if {[string match u_slice* [get_full_name $pin]]} { continue }
+      dict lappend off $pin [expr {abs($time - $mean)}]
+    }
+    lappend ::flat_info [format "flat %s reference info %s: mean of %d top registers %.1f ps, of all %d registers %.1f ps" \
+      $::corner $clock $count $mean [dict size $pins] [::clock_arrival::mean $pins]]
+  }
+  set ranked [lmap {pin gaps} $off { list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin }]
+  set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  lappend ::flat_info [format "flat %s reference info %s: budgets from %s" $::corner $clock [get_full_name $pin]]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+if {$::clock_tree_built} {
+  foreach delay {max min} {
+    with_output_to_variable text [list report_worst_slack -$delay -digits 1]
+    if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
+      error "no worst $delay slack in: $text"
+    }
+    lappend flat_info [format "flat %s %s info worst slack %7.1f ps with the budgets from the mean of all registers" \
+      $corner [expr {$delay eq "max" ? "setup" : "hold "}] $slack]
+  }
+  set ports_sdc $::env(FLAT_PORTS_SDC)
+  set in [open $ports_sdc]
+  set text [read $in]
+  close $in
+  set helper {^[ \t]*source[ \t]+/opt/signoff/sdc\.tcl[ \t]*$}
+  if {[regsub -all -line $helper $text "" text] != 1} {
+    error "$ports_sdc does not source the budget helper once"
+  }
+  if {[regsub -all {\[at_mean_arrival } $text {[top_reference } text] < 1} {
+    error "$ports_sdc sets no budget from at_mean_arrival"
+  }
+  uplevel #0 $text
+}
+set out [open $report a]
+foreach line $flat_info {
+  puts $out $line
+}
+close $out
+
+# ---------------------------------------------------------------------------
 # Setup and hold
 # ---------------------------------------------------------------------------
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input} -digits 1 >> $report
