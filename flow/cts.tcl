@@ -204,9 +204,12 @@ global_connect
 # builder sees only the pin. Where the middle of the port registers' range
 # lies more than 8 ps before its aim, tree buffers are put in front of the
 # slice clock pin one at a time, each kept only if it brings the middle
-# closer. On the routed tree the top's mean came 18 to 26 ps later than this
-# estimate, while the slices' pins moved little, so the middle is aimed
-# 20 ps after the estimated mean.
+# closer. The aim is the top's estimated mean itself. On the routed tree the
+# top's mean and the slices' port registers both come about 30 ps earlier
+# than this estimate, and the middles move against the mean by 7 ps at
+# most. A later aim leaves the last port registers of a slice more than
+# 30 ps after the mean, and every slice input that a top port feeds at its
+# minimum delay then takes hold buffers.
 if {$::env(BLOCK_CLOCK) ne ""} {
   set ::clock_tree_built 1
   read_constraints
@@ -238,7 +241,7 @@ if {$::env(BLOCK_CLOCK) ne ""} {
   }
 
   set top_mean [mean_clock_arrival clk slow]
-  set middle_aim 20.0
+  set middle_aim 0.0
   set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(BLOCK_MASTER)} { continue }
@@ -273,8 +276,8 @@ if {$::env(BLOCK_CLOCK) ne ""} {
       set worst $next
       incr added
     }
-    puts [format "%s: port registers' middle %+.1f ps from its aim, the top's mean %.1f ps + 20 ps, %+.1f ps after %d clock buffers" \
-      $name $start $top_mean $worst $added]
+    puts [format "%s: port registers' middle %+.1f ps from its aim, the top's mean %.1f ps + %.0f ps, %+.1f ps after %d clock buffers" \
+      $name $start $top_mean $middle_aim $worst $added]
   }
   detailed_placement
   global_connect
