@@ -36,7 +36,7 @@ tap nW7  net:_03484_
 
 # head_access, and the core reset (high in reset)
 tap ha   net:net16422
-tap rst  net:net16949
+tap rst  net:net16950
 
 # Register port at the west edge. The SDFH output is QN, so the register
 # taps are complements; Z is address_q[3:0] == 0 and K is core_ack_q.
