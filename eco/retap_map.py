@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import metal_eco as eco  # noqa: E402
 
 KIT_LIBRARIES = "/opt/orfs/flow/platforms/asap7/lib/NLDM"
-LINE_KINDS = ("tap", "gate", "check", "load", "near", "assume")
+LINE_KINDS = ("tap", "gate", "check", "load", "near", "assume", "late")
 TAP = re.compile(r"^(\s*tap\s+)(\S+)(\s+)(\S+)(.*)$", re.S)
 
 # A register that the ECO adds is named after its register with this

@@ -113,6 +113,7 @@ def read_placement(path, names):
 #   gate NAME CELL INPUT...        inputs in the cell's pin order
 #   load INSTANCE/PIN NAME         moves an A0 input onto a signal
 #   near INSTANCE                  places every gate by that cell
+#   late TAP...                    taps that arrive late in the cycle
 #   assume EXPRESSION              limits the vectors of the logic check
 #   check NAME = EXPRESSION        reference of a signal, in Python
 # An inv: tap is the output of an inverter on the named pin's net. An fn: tap
@@ -126,6 +127,7 @@ class Map:
         self.checks = []
         self.assumes = []
         self.near = []
+        self.late = []
         for number, line in enumerate(open(path), 1):
             words = line.split("#", 1)[0].split()
             if not words:
@@ -143,8 +145,13 @@ class Map:
                 self.assumes.append(" ".join(words[1:]))
             elif kind == "near":
                 self.near.append(words[1])
+            elif kind == "late":
+                self.late.extend(words[1:])
             else:
                 sys.exit(f"{path}:{number}: unknown line kind {kind}")
+        for name in self.late:
+            if name not in self.taps:
+                sys.exit(f"{path}: late names {name}, which is no tap")
 
 
 def resolve_tap(netlist, spec):

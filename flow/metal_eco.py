@@ -241,10 +241,11 @@ FORM_PINS = {
 
 # A written form of a patch: 'tap NAME net:NET|pin:INST/PIN|inv:INST/PIN'
 # and 'gate NAME KIND INPUTS...' lines; its output is the gate that feeds an
-# SDFHx1 gate line, or else the signal of its first 'check' line. Other
-# lines are left to the form's own check.
+# SDFHx1 gate line, or else the signal of its first 'check' line. 'late
+# TAP...' names taps that arrive late in the cycle. Other lines are left to
+# the form's own check.
 def read_form(path):
-    taps, gates, output, checked = {}, [], None, None
+    taps, gates, output, checked, late = {}, [], None, None, []
     with open(path) as handle:
         for line in handle:
             words = line.split("#")[0].split()
@@ -257,10 +258,15 @@ def read_form(path):
                     gates.append((words[1], words[2], words[3:]))
             elif len(words) >= 2 and words[0] == "check" and checked is None:
                 checked = words[1]
+            elif words and words[0] == "late":
+                late.extend(words[1:])
     output = output or checked
     if output is None or output not in {gate for gate, _, _ in gates}:
         raise Failure(f"form {path} has no gate that feeds a flop or is checked")
-    return {"path": path, "taps": taps, "gates": gates, "output": output}
+    unknown = [name for name in late if name not in taps]
+    if unknown:
+        raise Failure(f"form {path}: late names {' '.join(unknown)}, which are no taps")
+    return {"path": path, "taps": taps, "gates": gates, "output": output, "late": late}
 
 
 def verilog_tokens(text):
@@ -1020,6 +1026,8 @@ class Planner:
             groups[root(name)].append(name)
         os.makedirs(self.args.resynth_dir, exist_ok=True)
         self.forms_kept = set()
+        self.late_nets = set()
+        self.form_late_nets = {}
         for index, members in enumerate(sorted(groups.values(), key=len, reverse=True)):
             if len(members) > 2:
                 self.resynthesize_group(index, members)
@@ -1093,6 +1101,7 @@ class Planner:
         for written_spec in self.args.form_specs:
             if best[0] == f"as written in {os.path.basename(written_spec['path'])}":
                 self.forms_kept.add(written_spec["path"])
+                self.late_nets |= self.form_late_nets.get(written_spec["path"], set())
         summary = ", ".join(f"{label} {len(cells)} gates in {depth} levels" for label, cells, depth in forms)
         print(f"metal_eco: group of {len(members)} gates: {summary}; {best[0]} kept")
         if best[0] == "as mapped":
@@ -1133,6 +1142,7 @@ class Planner:
                 print(f"metal_eco: form {name}: tap {tap} ({spec}) is not usable")
                 return None
             nets[tap] = net
+        self.form_late_nets[form["path"]] = {nets[tap] for tap in form["late"]}
         cells = []
         for gate, kind, gate_inputs in form["gates"]:
             if kind not in self.kinds or kind not in FORM_PINS or len(gate_inputs) != len(FORM_PINS[kind]):
@@ -1266,6 +1276,9 @@ class Planner:
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
+# Weight of a wire on the late part of a patch in the choice of spares
+LATE_WEIGHT = 4
+
 def assign_spares(planner, start_cells):
     pattern = re.compile(planner.args.spare_pattern)
     free = defaultdict(list)
@@ -1363,11 +1376,57 @@ def assign_spares(planner, start_cells):
     # slice's bank priority lost 8.8 ps of slice setup, so only the top asks.
     if not planner.args.swap_spares:
         return chosen, group_tie
-    links = {name: [other for other in connected(name) if other in placed] for name in movable}
+
+    # A wire on the late part of a patch weighs LATE_WEIGHT times as much:
+    # the nets of the taps that a kept written form names late, and every
+    # net that a patch gate drives from them, up to the new flops. Their
+    # gates then gather, and the early part of the patch takes the long runs.
+    late_nets = set(planner.late_nets)
+    changed = True
+    while changed:
+        changed = False
+        for name in movable:
+            if name in flops:
+                continue
+            inst = netlist.instances[name]
+            cell = library[inst.master]
+            outputs = {net for pin, net in inst.pins.items() if pin in cell.outputs}
+            if outputs <= late_nets:
+                continue
+            if any(net in late_nets for pin, net in inst.pins.items() if pin in cell.inputs):
+                late_nets |= outputs
+                changed = True
+
+    def weighted_links(name):
+        inst = netlist.instances[name]
+        cell = library[inst.master]
+        pairs = []
+        for pin, net in inst.pins.items():
+            if name in flops and pin != "D":
+                continue
+            weight = LATE_WEIGHT if net in late_nets else 1
+            if pin in cell.outputs:
+                pairs.extend((load, weight) for load in loads.get(net, ()) if load != name)
+            elif net in drivers:
+                pairs.append((drivers[net], weight))
+        return pairs
+
+    links = {name: [(other, weight) for other, weight in weighted_links(name) if other in placed]
+             for name in movable}
+
+    # A new flop follows the patch gate that drives its D: it takes no part
+    # in the moves, that gate's wire leaves it out, and it takes the free
+    # spare flop nearest that gate once the moves have ended.
+    followers = {}
+    for name in sorted(flops):
+        source = drivers.get(netlist.instances[name].pins.get("D"))
+        if source in movable and source not in flops:
+            followers[name] = source
+            links[source] = [(other, weight) for other, weight in links[source] if other != name]
 
     def wire(name, spot):
-        return sum(abs(spot[0] - placed[other][0]) + abs(spot[1] - placed[other][1])
-                   for other in links[name] if other != name)
+        return sum(weight * (abs(spot[0] - placed[other][0]) + abs(spot[1] - placed[other][1]))
+                   for other, weight in links[name] if other != name)
 
     def kind_of_gate(name):
         return "SDFHx1" if name in flops else netlist.instances[name].master.split("_ASAP7")[0]
@@ -1375,6 +1434,8 @@ def assign_spares(planner, start_cells):
     for _ in range(20):
         moved = False
         for name in movable:
+            if name in followers:
+                continue
             kind = kind_of_gate(name)
             here = placed[chosen[name]]
             best_gain, best_move = 0.5, None
@@ -1383,7 +1444,7 @@ def assign_spares(planner, start_cells):
                 if gain > best_gain:
                     best_gain, best_move = gain, ("free", spare)
             for other in movable:
-                if other == name or kind_of_gate(other) != kind:
+                if other == name or other in followers or kind_of_gate(other) != kind:
                     continue
                 there = placed[chosen[other]]
                 gain = wire(name, here) + wire(other, there) - wire(name, there) - wire(other, here)
@@ -1404,6 +1465,13 @@ def assign_spares(planner, start_cells):
                 placed[name], placed[other] = placed[chosen[name]], placed[chosen[other]]
         if not moved:
             break
+    for name, source in followers.items():
+        spot = placed[source]
+        free["SDFHx1"].append(chosen[name])
+        best = min(free["SDFHx1"], key=lambda spare: (abs(placed[spare][0] - spot[0]) + abs(placed[spare][1] - spot[1]), spare))
+        free["SDFHx1"].remove(best)
+        chosen[name] = best
+        placed[name] = placed[best]
     return chosen, group_tie
 
 

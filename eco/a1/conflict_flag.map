@@ -38,6 +38,10 @@ tap nW7  net:_03484_
 tap ha   net:net16422
 tap rst  net:net16950
 
+# The lane terms arrive with head_access, so the ECO keeps the gates that
+# they feed together, up to the flag
+late S0 S1 S2 S3 S4 S5 S6 S7 R0 R1 nR2 nR3 nW4 W5 nR6 nW7 ha
+
 # Register port at the west edge. The SDFH output is QN, so the register
 # taps are complements; Z is address_q[3:0] == 0 and K is core_ack_q.
 tap Z    net:_10893_
