@@ -85,7 +85,7 @@ $(call a1_dir,$(1))/$(1).def: $(BUILD)/$(1)/final/$(1).odb $(call a1_dir,$(1))/s
   $($(1)_A1_FORMS)
 	@mkdir -p $(call a1_dir,$(1))/layout
 	@echo "$(1) A1 ECO"
-	@cd $(CURDIR) && $(call stage_env,$(1),12_finish) LAYOUT_DIR=$(call a1_dir,$(1))/layout \
+	@cd $(CURDIR) && $(call stage_env,$(1),12_finish) SDC_FILES='$(filter-out %.layout.sdc,$($(1)_SDC_FILES))' LAYOUT_DIR=$(call a1_dir,$(1))/layout \
 	  FINAL_DIR=$(call a1_dir,$(1)) MACRO_LEFS='$(call a1_views,$($(1)_MACRO_LEFS))' \
 	  LIB_FILES='$(call a1_views,$($(1)_LIB_FILES))' FAST_LIB_FILES='$(call a1_views,$($(1)_FAST_LIB_FILES))' \
 	  ECO_START=$(BUILD)/$(1)/final/$(1).odb ECO_NETLIST=$(call a1_dir,$(1))/synth/netlist.v \

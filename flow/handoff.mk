@@ -77,7 +77,7 @@ $(HANDOFF_DIR)/vrf_top/vrf_top_%.lib: $(HANDOFF_DIR)/vrf_top/vrf_top.def $(HANDO
   $(HANDOFF_DIR)/vrf_slice/vrf_slice_%.lib $(HANDOFF_DIR)/vrf_slice/vrf_slice.lef $(HANDOFF_SCRIPTS)
 	@echo "vrf_top handoff model $*"
 	@mkdir -p $(HANDOFF_LOGS)
-	@cd $(CURDIR) && $(call handoff_env,vrf_top) SDC_FILES='$(vrf_top_SDC_FILES)' VIEW_CORNER=$* \
+	@cd $(CURDIR) && $(call handoff_env,vrf_top) SDC_FILES='$(filter-out %.layout.sdc,$(vrf_top_SDC_FILES))' VIEW_CORNER=$* \
 	  VIEW_LIB_FILES='$(call handoff_corner_libs,vrf_top,$*)' \
 	  $(call handoff_session,$(HANDOFF_LOGS)/vrf_top_$*.log)
 

@@ -126,7 +126,7 @@ vrf_slice_LAYER_ADJUSTMENTS       := M3-M6 0.15
 # Top
 # ---------------------------------------------------------------------------
 vrf_top_NETLIST                   ?= $(BUILD)/vrf_top/synth/netlist.v
-vrf_top_SDC_FILES                 ?= constraints/vrf_top.func.sdc
+vrf_top_SDC_FILES                 ?= constraints/vrf_top.func.sdc constraints/vrf_top.layout.sdc
 vrf_top_MACRO_LEFS                := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(BUILD)/vrf_slice/final/vrf_slice.lef
 vrf_top_LIB_FILES                 := $(SS_LIBS) $(LIB_DIR)/fakeram7_256x32.lib $(BUILD)/vrf_slice/final/vrf_slice_ss.lib
 vrf_top_FAST_LIB_FILES            := $(FF_LIBS) $(LIB_DIR)/fakeram7_256x32.lib $(BUILD)/vrf_slice/final/vrf_slice_ff.lib

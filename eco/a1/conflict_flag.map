@@ -10,12 +10,12 @@
 # Buffered copies are taken where the A0 top has them, so that the taps load
 # the crossbar's critical nets as little as possible.
 tap S0   net:_03258_
-tap S1   net:net14666
-tap S2   net:net17493
-tap S3   net:net17457
+tap S1   net:net17491
+tap S2   net:net26331
+tap S3   net:net14594
 tap S4   net:_03214_
-tap S5   net:net14508
-tap S6   net:net14509
+tap S5   net:net30396
+tap S6   net:net14510
 tap S7   net:net7554
 
 # Each lane's bank is free: lane_ready (R), or its complement (nR), or an
@@ -35,8 +35,8 @@ tap nR6  net:_03367_
 tap nW7  net:_03484_
 
 # head_access, and the core reset (high in reset)
-tap ha   net:net16422
-tap rst  net:net16950
+tap ha   net:net30404
+tap rst  net:net16933
 
 # The lane terms arrive with head_access, so the ECO keeps the gates that
 # they feed together, up to the flag
