@@ -118,3 +118,4 @@ eco-a1-mend5,2026-12-22,224bc22,vrf_top,A1 ECO,-28.1,-9.9,6.9,,0,,,"maps carried
 eco-a1-mend5-swap,2026-12-22,224bc22+trial,vrf_top,A1 ECO,-4.2,,6.8,,0,,,"trial: spare swaps at both levels: top patch +26.6 ps, but the A1 slice views cost the top 8.8 ps (-4.5 ps before the ECO); slice +35.9 ps; not kept"
 eco-a1-mend5-top,2026-12-22,6c4fb7c,vrf_top,A1 ECO,4.6,,6.8,,0,,,"spare swaps at the top alone (--swap-spares): patch +26.6 ps, A1 top +4.6 ps at SS, 0 router violations; slice as eco-a1-mend5"
 signoff-release-6,2026-12-22,c5a5155,both,make signoff,10.2,,5.9,8,0,4187.4,182485,"make signoff from a fresh clone of 6c4fb7c (01:44), stopped twice for flow faults and resumed in the same folder at f3d3db2 and c5a5155; vrf_slice PASS, vrf_slice_a1 PASS, vrf_top PASS (setup +10.2 ps, hold +5.9 ps, 517.5 mW, IR 1.39%), vrf_top_a1 FAIL on levels alone (its slice GDS written again after its sign-off; setup +1.1 ps); own checks fail flat setup at SS (-6.9 ps A0, -5.8 ps A1), u_slice3 port registers 31.9 ps off, top hold buffers 4208 against 2800"
+signoff-release-7,2026-12-22,3bc30d7,both,make signoff,12.4,,10.4,,0,,182589,"all four levels SIGNOFF PASS; A1 top setup +1.1 ps with the wb_valid layout budget; own checks: flat setup +10.1 ps A0 and +1.0 ps A1, hold +7.2 ps SS and +5.3 ps FF; u_slice3 port registers 33.2 ps off (FAIL); top hold buffers over plan (FAIL)"

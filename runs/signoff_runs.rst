@@ -6,6 +6,26 @@
 Whole sign-off runs
 =========================
 
+1. Release run signoff-release-7
+================================
+
+``make vrf_top-final a1-layout THREADS=6`` built both steppings of commit
+``3bc30d7`` in a clone with an empty build folder, and ``make signoff
+THREADS=6 SIGNOFF_FLAGS=--record`` then ran in the same clone and folder
+from 11:22; only the slice's TT view, the layout checks and the A1 top's
+ECO (same result) ran again before sign-off.
+
+.. code-block:: text
+
+   SIGNOFF PASS vrf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vrf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS vrf_slice_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vrf_top_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   flat ss setup pass worst slack    10.1 ps, TNS 0.0 ps          (A0)
+   flat ss setup pass worst slack     1.0 ps, TNS 0.0 ps          (A1)
+   flat ss ports FAIL u_slice3: 1518 port registers at 507.5 to 530.5 ps, top mean 540.7 ps, worst 33.2 ps off (limit 30)
+   placed_instances   FAIL  182,589 (4 x 36,691 + 35,825), over plan: hold buffers (top)
+
 1. Release run signoff-release-6
 ================================
 
