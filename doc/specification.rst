@@ -301,12 +301,11 @@ arrival at the top's registers, so the port registers of every slice must be
 clocked within 30 ps of that mean. A slice's port registers lie 19 to 23 ps
 apart below its clock pin. The top's tree stage reads their latency from the
 slice's build and puts tree buffers in front of a slice's clock pin, one at a
-time, until the middle of its port registers lies within 8 ps of an aim 20 ps
-after the top's estimated mean. On the routed tree the mean came 18 to 26 ps
-later than that estimate (run record "Top layout after the core-reset
-mend"). Flat timing across the hierarchy on the final views is the check
-that counts. In run layout-top-mend5 every slice's port registers lie within
-21.3 ps of the top's mean at SS and 20.3 ps at FF. The register-port clock has
+time, until the middle of its port registers lies within 8 ps of the top's
+estimated mean. Flat timing across the hierarchy on the final views is the
+check that counts. In run signoff-release-7 the port registers of u_slice0
+to u_slice2 lie within 26.9 ps of the top's mean at SS, and u_slice3's within
+33.2 ps, against 30; at FF all lie within 20.9 ps. The register-port clock has
 a small tree of its own at the west end of the top.
 
 The clock gates of the write-queue entries sit early in the slice's clock

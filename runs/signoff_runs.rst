@@ -26,7 +26,7 @@ ECO (same result) ran again before sign-off.
    flat ss ports FAIL u_slice3: 1518 port registers at 507.5 to 530.5 ps, top mean 540.7 ps, worst 33.2 ps off (limit 30)
    placed_instances   FAIL  182,589 (4 x 36,691 + 35,825), over plan: hold buffers (top)
 
-1. Release run signoff-release-6
+2. Release run signoff-release-6
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` started from a fresh clone
@@ -98,7 +98,7 @@ does. The own checks of A1 and the A1 checks ran after the tops' sign-off
 (see below, where their lines are given if they ended before this record
 was written).
 
-2. Release run signoff-release-5
+3. Release run signoff-release-5
 ================================
 
 ``make signoff THREADS=6`` ran from a fresh clone of commit ``addf2e1``
@@ -170,7 +170,7 @@ gave the same lines. Every one passed but the targets check, which fails the top
 ports and its registers, 439 at slice inputs and 577 on slice outputs that
 need none, which the tree stage's hold repair inserted.
 
-3. Release run signoff-release-4
+4. Release run signoff-release-4
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -235,7 +235,7 @@ signoff`` ended with exit status 2 because of the placed-instance and the
 top's spare-gate targets. runs/signoff.csv came out unchanged, since none of
 its figures moved.
 
-4. Release run signoff-release-3
+5. Release run signoff-release-3
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -268,7 +268,7 @@ control output after reset, flat timing setup +16.6 ps at SS and hold
 +5.1 ps at FF with the port registers within 27.4 ps, grid-drop 1.15% and
 1.10%, and the targets check 8 of 9 (placed instances 181,709).
 
-5. Release run signoff-release-3, A1 part
+6. Release run signoff-release-3, A1 part
 =========================================
 
 The A1 part of the same ``make signoff`` (``make a1-signoff``, at commit
@@ -323,7 +323,7 @@ with one cell moved; and eqcheck proved both A1 netlists equal to the A1
 sources. ``make signoff`` ended with exit status 2, because of the
 placed-instance target and the top's spare-gate target.
 
-6. Release run signoff-release-2
+7. Release run signoff-release-2
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -368,7 +368,7 @@ the slices' centre column, 2.66%), and the top's setup slack rose from
 +15.2 to +21.8 ps. Sign-off's IR figure at the slices' centres is the open
 'tool:' row of ``signoff/pending``.
 
-7. A1 run a1-release-2
+8. A1 run a1-release-2
 ======================
 
 ``make a1-signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran in the build folder
@@ -433,7 +433,7 @@ keeps correct, so only the replay counts and cycle timing show it. No test
 for them has been written yet; the existing priority cases check replay
 counts for other threshold sequences.
 
-8. Release run signoff-release-1
+9. Release run signoff-release-1
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -483,8 +483,8 @@ band's VDD on its M1 and M2 rails. The grid is back to the two straps
 (commit ``f835040``). The own grid-drop check did not see it, because it
 solves the M8 and M9 mesh and does not model the rails under it.
 
-9. Slice, run signoff-slice-3
-=============================
+10. Slice, run signoff-slice-3
+==============================
 
 The slice of run route-slice-2 (177.984 um x 134.460 um, 48% start) was run
 through the whole sign-off with ``--record`` at commit ``7f414d8``. It ended
@@ -538,7 +538,7 @@ Activity for power comes from a run without cell delays. Paths through an
 SRAM pin, SRAM power and so IR drop rest on the typical-only SRAM view and
 are estimates.
 
-10. Top, run signoff-top-2
+11. Top, run signoff-top-2
 ==========================
 
 The top of run route-top-5, on the views of route-slice-2, was run through
@@ -589,7 +589,7 @@ the stacked vias from M5 to M8 and from the slices' M6 leave landing shapes
 wider than 640 nm. Both items are in the open list. The DRC deck ran on 370
 of the die's 1,850 windows.
 
-11. Slice, run signoff-slice-2
+12. Slice, run signoff-slice-2
 ==============================
 
 The routed slice (177.984 um x 139.860 um, 44% start) was run through the
@@ -632,7 +632,7 @@ Mutants             25 of 30     28 of 30     bar 26 of 30
 Verdict             FAIL         FAIL         stale rows only in signoff-2
 =================== ============ ============ ==================================
 
-12. Top, run signoff-top-1
+13. Top, run signoff-top-1
 ==========================
 
 The routed top of run route-top-4 (RTL commit ``9e22c13``, with the slice's
@@ -667,7 +667,7 @@ REPLAY3 decoded from any address (``rtl/reg_port.sv``, the address compare
 stuck at 1) and a high counter bit (``rtl/event_counter.sv``), which no short
 test reaches.
 
-13. Flat timing
+14. Flat timing
 ===============
 
 Both levels' sign-off netlists and SPEF (the slices' on their instances) of
