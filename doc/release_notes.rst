@@ -1,10 +1,27 @@
 .. ===========================================================================
-.. release_notes.rst: release 1.3 of the VRF and LDS operand block
+.. release_notes.rst: releases 1.4 and 1.3 of the VRF and LDS operand block
 .. ===========================================================================
 
 =====================================================
 VRF and LDS operand block: release notes, release 1.3
 =====================================================
+
+1.4 Release 1.4
+===============
+
+Release 1.4 comes from run signoff-release-7 at commit ``3bc30d7`` ("Whole
+sign-off runs", section 1): sign-off passes at all four levels, the slice
+and the top of both steppings. Changes since release 1.3: the flat check
+sets the top's port budgets from the top's own registers; the top's tree
+stage aims the slices' port registers at the top's estimated mean instead
+of 20 ps after it; the A1 ECO weighs the wires from a map's late taps and
+places the new flop after the gate that drives it; the top's layout times
+wb_valid 60 ps later than its sign-off budget, so that the A1 slice's
+later wb_valid arcs leave the A1 top +1.1 ps of setup at SS. The own checks
+pass flat setup (+10.1 ps A0, +1.0 ps A1) and hold, and fail u_slice3's
+port registers (33.2 ps from the top's mean at SS, against 30) and the
+top's hold buffers against the plan. The sections below describe release
+1.3 and were not rewritten for 1.4.
 
 1. Release
 ==========
