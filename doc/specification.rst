@@ -1003,8 +1003,10 @@ Hold is repaired at FF with the kit's buffers in three steps: after the
 clock tree, at global route and in the routed ECO. Each keeps 5 ps of hold
 in hand in the slice and 10 ps in the top, and pads only the endpoints that
 miss that margin. The top keeps more because its input-port registers are
-held against its own mean clock arrival, and timed flat the mean of all
-registers lies about 7 ps away. The buffers of run route-slice-2 and
+held against its own mean clock arrival. The flat check sets the top's
+port budgets from the same reference, the top register nearest the mean
+of the top's own registers, and reports the figures against the mean of
+all registers, the slices' among them, as information. The buffers of run route-slice-2 and
 route-top-5 were counted by the endpoint class that they serve
 (``make vrf_slice-hold-classes``, run record "Hold buffers by endpoint class"):
 
