@@ -204,12 +204,10 @@ global_connect
 # builder sees only the pin. Where the middle of the port registers' range
 # lies more than 8 ps before its aim, tree buffers are put in front of the
 # slice clock pin one at a time, each kept only if it brings the middle
-# closer. The aim is the top's estimated mean itself. On the routed tree the
-# top's mean and the slices' port registers both come about 30 ps earlier
-# than this estimate, and the middles move against the mean by 7 ps at
-# most. A later aim leaves the last port registers of a slice more than
-# 30 ps after the mean, and every slice input that a top port feeds at its
-# minimum delay then takes hold buffers.
+# closer. The aim, CLOCK_AIM ps from the top's estimated mean, allows for
+# the routed tree, which brings the top's mean further forward than the
+# slices' clock pins. The slice's latency comes from its final extraction,
+# read from its clock pin as the top's tree drives it.
 if {$::env(BLOCK_CLOCK) ne ""} {
   set ::clock_tree_built 1
   read_constraints
@@ -241,7 +239,7 @@ if {$::env(BLOCK_CLOCK) ne ""} {
   }
 
   set top_mean [mean_clock_arrival clk slow]
-  set middle_aim 0.0
+  set middle_aim $::env(CLOCK_AIM)
   set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(BLOCK_MASTER)} { continue }
@@ -276,7 +274,7 @@ if {$::env(BLOCK_CLOCK) ne ""} {
       set worst $next
       incr added
     }
-    puts [format "%s: port registers' middle %+.1f ps from its aim, the top's mean %.1f ps + %.0f ps, %+.1f ps after %d clock buffers" \
+    puts [format "%s: port registers' middle %+.1f ps from its aim, the top's mean %.1f ps %+.0f ps, %+.1f ps after %d clock buffers" \
       $name $start $top_mean $middle_aim $worst $added]
   }
   detailed_placement

@@ -134,6 +134,12 @@ vrf_top_GDS_CELLS                 := $(CELL_GDS) $(BUILD)/vrf_slice/final/vrf_sl
 
 # clock tree
 vrf_top_BLOCK_CLOCK               := $(BUILD)/vrf_slice/final/vrf_slice.clock
+# The tree stage aims the middle of each slice's port registers this many ps
+# from the top's mean on its placement estimate. The routed tree brings the
+# top's mean 15 ps earlier than that estimate and the slices' clock pins
+# about 7 ps earlier, so the aim lies 10 ps before the mean (specification,
+# section 2.3).
+vrf_top_CLOCK_AIM                 := -10
 
 # floorplan
 vrf_top_DIE_ASPECT                := 3.0
@@ -190,7 +196,7 @@ LAYOUT_SETTINGS := NETLIST SDC_FILES MACRO_LEFS LIB_FILES CORE_UTILIZATION CORE_
   PIN_LAYER_EW MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PDN_TCL TAP_DISTANCE \
   SCAN_CHAINS PLACE_DENSITY SCAN_ENABLE_FANOUT DIE_ASPECT SLICE_GAP PORT_BAND BLOCK_MASTER \
   SPARE_PITCH SPARE_LATTICE SPARE_CLOCK SPARE_CELLS READ_PIN_SPAN CHANNEL_MOUTH CHANNEL_DENSITY FAST_LIB_FILES \
-  TEST_MODE_PORTS ECO_TEST_PORTS ECO_REPAIR_NETS BLOCK_CLOCK HOLD_MARGIN LAYER_ADJUSTMENTS PIN_SEGMENTS
+  TEST_MODE_PORTS ECO_TEST_PORTS ECO_REPAIR_NETS BLOCK_CLOCK CLOCK_AIM HOLD_MARGIN LAYER_ADJUSTMENTS PIN_SEGMENTS
 
 # Settings that each stage reads, beside those that every stage reads
 COMMON_SETTINGS    := NETLIST SDC_FILES MACRO_LEFS LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
@@ -203,7 +209,7 @@ PDN_SETTINGS       := PDN_TCL TAP_DISTANCE MACRO_HALO
 PLACE_SETTINGS     := PLACE_DENSITY
 STITCH_SETTINGS    := SCAN_CHAINS SCAN_ENABLE_FANOUT SPARE_SHARE SPARE_PITCH SPARE_LATTICE SPARE_CLOCK SPARE_CELLS \
                       MACRO_HALO BLOCK_MASTER
-TREE_SETTINGS      := FAST_LIB_FILES TEST_MODE_PORTS BLOCK_CLOCK CTS_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER MACRO_CLOCK_PIN \
+TREE_SETTINGS      := FAST_LIB_FILES TEST_MODE_PORTS BLOCK_CLOCK CLOCK_AIM CTS_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER MACRO_CLOCK_PIN \
                       SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT HOLD_REPAIR_OPTIONS
 ROUTE_SETTINGS     := FAST_LIB_FILES ECO_TEST_PORTS ECO_REPAIR_NETS CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
                       HOLD_BUFFER_PERCENT HOLD_REPAIR_OPTIONS ROUTING_ADJUSTMENT \
@@ -216,7 +222,7 @@ GLOBAL_SETTINGS    := CTS_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER MACRO_CLOCK_PIN S
                       ROUTE_THREADS FILL_CELLS
 
 # Stages that time SS and FF in one session
-TREE_STAGES        := 8_cts 9_groute 10_droute 11_eco 12_finish
+TREE_STAGES        := 8_cts 9_groute 10_droute 11_eco 12_finish 12_clock
 
 # Environment of one level's stage: $(call stage_env,LEVEL,STAGE)
 stage_env = $(foreach v,$(LAYOUT_SETTINGS),$(v)='$($(1)_$(v))') DESIGN=$(1) \
@@ -285,7 +291,7 @@ $(call stage,$(1),12_finish,finish.tcl,$(BUILD)/$(1)/layout/11_eco.odb $(FLOW_DI
   $(FLOW_DIR)/pin_segments.py $(call built_views,$(1)),$(FINISH_SETTINGS))
 
 $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).lef \
-  $(if $($(1)_BLOCK_MASTER),,$(BUILD)/$(1)/final/$(1).clock): $(BUILD)/$(1)/layout/12_finish.odb
+  $(BUILD)/$(1)/final/$(1).spef: $(BUILD)/$(1)/layout/12_finish.odb
 	@test -s $$@
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $(FLOW_DIR)/gds.py $(filter $(BUILD)/%,$($(1)_GDS_CELLS))
@@ -347,6 +353,12 @@ $(BUILD)/vrf_slice/layout/vrf_slice.lef $(BUILD)/vrf_slice/layout/vrf_slice_ss.l
 	@test -s $@
 vrf_slice-abstract: vrf_slice-7_abstract
 .PHONY: vrf_slice-abstract
+
+# Clock latency of the port registers, for the top's tree (read from the
+# final extraction, which the finish stage writes)
+$(eval $(call stage,vrf_slice,12_clock,block_clock.tcl,$(BUILD)/vrf_slice/layout/12_finish.odb,,clock))
+$(BUILD)/vrf_slice/final/vrf_slice.clock: $(BUILD)/vrf_slice/layout/12_clock.clock
+	@test -s $@
 
 # Final views, each corner's in a session of its own
 $(foreach corner,ss tt ff,$(eval $(call stage,vrf_slice,13_view_$(corner),views.tcl, \
