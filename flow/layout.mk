@@ -232,15 +232,17 @@ stage_env = $(foreach v,$(LAYOUT_SETTINGS),$(v)='$($(1)_$(v))') DESIGN=$(1) \
   $(if $(filter $(2),$(TREE_STAGES)),CORNERS='slow fast') \
   $(if $(filter 13_view_%,$(2)),VIEW_CORNER=$(2:13_view_%=%) VIEW_LIB_FILES='$($(1)_VIEW_LIBS_$(2:13_view_%=%))')
 
-# A stage reruns when the content of its inputs or of the settings that it
-# reads changes: its signature file is rewritten only then, so its date
-# moves only then. The inputs are made first but their dates are not looked
-# at. $(call stage,LEVEL,STAGE,SCRIPT,INPUT FILES,SETTINGS[,PRODUCT]), the
+# A stage reruns when the content of its inputs, of the level's constraints
+# (which every stage reads) or of the settings that it reads changes: its
+# signature file is rewritten only then, so its date moves only then. The
+# inputs are made first but their dates are not looked at.
+# $(call stage,LEVEL,STAGE,SCRIPT,INPUT FILES,SETTINGS[,PRODUCT]), the
 # product being the stage database unless named.
 define stage
 $(BUILD)/$(1)/layout/$(2).sig: FORCE | $(4)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/read_views.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/$(3) $(4) 2> /dev/null; \
+	@{ sha256sum $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/read_views.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/$(3) $(4) \
+	     $($(1)_SDC_FILES) 2> /dev/null; \
 	   echo "$(foreach v,$(COMMON_SETTINGS) $(filter-out $(GLOBAL_SETTINGS),$(5)),$(v)='$($(1)_$(v))') \
 	     $(foreach v,$(filter $(GLOBAL_SETTINGS),$(5)),$(v)='$($(v))') $(DONT_USE_CELLS) $(PLACE_THREADS)"; \
 	 } | sha256sum > $$@.new
