@@ -9,13 +9,13 @@
 # Selected lane of each bank (lane_selected); lane 7 is selected when open.
 # Buffered copies are taken where the A0 top has them, so that the taps load
 # the crossbar's critical nets as little as possible.
-tap S0   net:_03258_
-tap S1   net:net17491
-tap S2   net:net26331
-tap S3   net:net14594
+tap S0   net:net14671
+tap S1   net:net14670
+tap S2   net:net14668
+tap S3   net:net14597
 tap S4   net:_03214_
-tap S5   net:net30396
-tap S6   net:net14510
+tap S5   net:net14692
+tap S6   net:net16411
 tap S7   net:net7554
 
 # Each lane's bank is free: lane_ready (R), or its complement (nR), or an
@@ -35,8 +35,8 @@ tap nR6  net:_03367_
 tap nW7  net:_03484_
 
 # head_access, and the core reset (high in reset)
-tap ha   net:net30404
-tap rst  net:net16933
+tap ha   net:net16433
+tap rst  net:net17010
 
 # The lane terms arrive with head_access, so the ECO keeps the gates that
 # they feed together, up to the flag
