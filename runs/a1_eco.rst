@@ -453,3 +453,33 @@ views. In eco-a1-mend5-swap the A0 top read on the A1 slice's views had
 -4.5 ps before its ECO, against +4.3 ps in the other two runs, and the
 slice's own setup at SS fell from +44.7 to +35.9 ps. The release takes
 eco-a1-mend5-top.
+
+10. The flag on the release 1.5 top
+===================================
+
+The top was laid out again with its slices' port registers at the top's
+mean (run record "Slice port-register clocks against the top's mean"). The
+maps were carried onto each new top by ``eco/retap_map.py``: on the last one
+S0 to S3, S5, S6, ha and rst moved to other buffered copies of the same
+function, and every other tap kept its net. On the first new top (run
+port-clock-1) the flag's patch met setup, but the A1 top did not: the
+AOI22 that takes nR6 stood on the spare 36 um from the OR5x1 that drives
+the tapped net, which took an A0 path into ``u_vmem.open_lanes_q[5]`` from
++45.8 ps to -5.4 ps. Weighing the wires from tapped nets with little A0
+slack in the choice of spares (run port-clock-1-side) did not move that
+gate and cost the patch itself. The top's layout now gives the registers
+that the lane terms feed in A0 60 ps more setup uncertainty (run
+port-clock-2).
+
+=================== ========================================= ========== ========== ==========
+Run                 ECO                                       Patch SS   Level SS   Hold FF
+=================== ========================================= ========== ========== ==========
+port-clock-1        top with swaps                            +53.5      -5.4       +9.0
+port-clock-1-side   top with swaps, tapped-net weights        -16.5      -16.5      +9.0
+port-clock-2        top with swaps, layout margin             +98.6      +10.7      +9.5
+=================== ========================================= ========== ========== ==========
+
+Times are in ps, from the ECO's own timing of the A1 top on the A1 slice's
+views after the reroute. Each ECO took 36 gates and one flop; run
+port-clock-2 rerouted 88 nets without a router violation. The slice's ECO
+was the same in all three (patch +201.9 ps, slice +44.7 ps at SS).

@@ -119,3 +119,8 @@ eco-a1-mend5-swap,2026-12-22,224bc22+trial,vrf_top,A1 ECO,-4.2,,6.8,,0,,,"trial:
 eco-a1-mend5-top,2026-12-22,6c4fb7c,vrf_top,A1 ECO,4.6,,6.8,,0,,,"spare swaps at the top alone (--swap-spares): patch +26.6 ps, A1 top +4.6 ps at SS, 0 router violations; slice as eco-a1-mend5"
 signoff-release-6,2026-12-22,c5a5155,both,make signoff,10.2,,5.9,8,0,4187.4,182485,"make signoff from a fresh clone of 6c4fb7c (01:44), stopped twice for flow faults and resumed in the same folder at f3d3db2 and c5a5155; vrf_slice PASS, vrf_slice_a1 PASS, vrf_top PASS (setup +10.2 ps, hold +5.9 ps, 517.5 mW, IR 1.39%), vrf_top_a1 FAIL on levels alone (its slice GDS written again after its sign-off; setup +1.1 ps); own checks fail flat setup at SS (-6.9 ps A0, -5.8 ps A1), u_slice3 port registers 31.9 ps off, top hold buffers 4208 against 2800"
 signoff-release-7,2026-12-22,3bc30d7,both,make signoff,12.4,,10.4,,0,,182589,"all four levels SIGNOFF PASS; A1 top setup +1.1 ps with the wb_valid layout budget; own checks: flat setup +10.1 ps A0 and +1.0 ps A1, hold +7.2 ps SS and +5.3 ps FF; u_slice3 port registers 33.2 ps off (FAIL); top hold buffers over plan (FAIL)"
+port-clock-base,2026-12-22,3bc30d7,vrf_top,final (flow),10.1,,10.2,,0,,,"3bc30d7 built again; flat timing on the flow's final views: u_slice3 port registers 33.1 ps off the top's mean at SS (FAIL), others within 26.8 ps; slice latency file 290.7 to 313.6 ps at SS, with the slice port driver's delay"
+port-clock-1,2026-12-22,ac6559d,vrf_top,final (flow),11.8,,10.2,,0,,,"latency read from the slice clock pin (267.1 to 290.1 ps at SS), tree aim 10 ps before the estimated mean: flat ports within 22.7 ps at SS and 16.1 ps at FF, flat setup +8.7 ps; A1 top -5.4 ps after its reroute (flag AOI22 36 um from an OR5x1 tap, A0 path +45.8 ps)"
+port-clock-1-side,2026-12-22,ac6559d+trial,vrf_top,A1 ECO,-16.5,,9.0,,0,,,"trial, not kept: wires from tapped nets with under 100 ps of A0 slack weigh 16 in the spare choice; 14 of 21 taps qualified, the flag's patch fell to -16.5 ps"
+port-clock-2,2026-12-22,4b0c986,vrf_top,final (flow),9.6,,10.0,,0,,180426,"60 ps more setup uncertainty in the layout at the registers behind the flag's lane terms, stage signatures hash the constraints: flat ports within 20.9 ps at SS and 21.5 ps at FF, flat setup +5.5 ps; A1 top ECO +10.7 ps (patch +98.6 ps), 88 nets rerouted; top hold buffers 2,491"
+signoff-release-8,2026-12-22,4b0c986,both,make signoff,8.2,,10.0,,0,,180426,"make signoff from a fresh clone (16:43 to 19:44): all four levels SIGNOFF PASS (A1 top setup +9.2 ps, hold +9.4 ps); own checks pass: flat setup +5.5 ps A0 and +6.5 ps A1, hold +7.2 ps SS and +5.3 ps FF, slice port registers within 20.9 ps SS and 21.5 ps FF, targets 9 of 9 (top hold buffers 2,491); A1 checks pass, both A1 netlists equivalent"

@@ -29,31 +29,31 @@ vrf_slice_a1,timed_endpoints,47932
 vrf_slice_a1,wire_length_um,636694
 vrf_top,bench_loaded_throughput_cycles,4013
 vrf_top,bench_throughput_cycles,4007
-vrf_top,cell_area_um2,4182.51
+vrf_top,cell_area_um2,4033.11
 vrf_top,core_area_um2,178272
 vrf_top,die_area_um2,182515
 vrf_top,excepted_endpoints,1200
 vrf_top,exceptions,16
-vrf_top,hold_slack_ns,0.010388
+vrf_top,hold_slack_ns,0.010044
 vrf_top,max_delays_ns,10.938
 vrf_top,period_ns,0.938
-vrf_top,power_mw,517.053
-vrf_top,setup_slack_ns,0.012423
+vrf_top,power_mw,516.256
+vrf_top,setup_slack_ns,0.008213
 vrf_top,synth_cells,12242
 vrf_top,timed_endpoints,21738
-vrf_top,wire_length_um,639015
+vrf_top,wire_length_um,630826
 vrf_top_a1,bench_loaded_throughput_cycles,4013
 vrf_top_a1,bench_throughput_cycles,4007
-vrf_top_a1,cell_area_um2,4182.51
+vrf_top_a1,cell_area_um2,4033.11
 vrf_top_a1,core_area_um2,178272
 vrf_top_a1,die_area_um2,182515
 vrf_top_a1,excepted_endpoints,1204
 vrf_top_a1,exceptions,16
-vrf_top_a1,hold_slack_ns,0.00966
+vrf_top_a1,hold_slack_ns,0.009411
 vrf_top_a1,max_delays_ns,10.938
 vrf_top_a1,period_ns,0.938
-vrf_top_a1,power_mw,517.042
-vrf_top_a1,setup_slack_ns,0.001068
+vrf_top_a1,power_mw,516.245
+vrf_top_a1,setup_slack_ns,0.009158
 vrf_top_a1,synth_cells,23651
 vrf_top_a1,timed_endpoints,21740
-vrf_top_a1,wire_length_um,641575
+vrf_top_a1,wire_length_um,633222

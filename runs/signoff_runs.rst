@@ -6,7 +6,42 @@
 Whole sign-off runs
 =========================
 
-1. Release run signoff-release-7
+1. Release run signoff-release-8
+================================
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
+commit ``4b0c986`` with ``build/`` linked to an empty folder, from 16:43. It
+built both steppings to GDS (the A0 top's netlist came out byte-equal to the
+one that the A1 maps were carried onto in the build of run port-clock-2),
+ran sign-off's every check on the four levels, the A0 chain beside the A1
+chain, and then ``make own-checks CHECK_VIEW=signoff``, ``make
+own-checks-a1`` and ``make a1-checks``.
+
+.. code-block:: text
+
+   SIGNOFF PASS vrf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vrf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS vrf_slice_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vrf_top_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   flat ss setup pass worst slack     5.5 ps, TNS 0.0 ps          (A0)
+   flat ss ports pass u_slice1: 1517 port registers at 490.1 to 513.0 ps, top mean 492.2 ps, worst 20.9 ps off (limit 30)
+   flat ff ports pass u_slice1: 1517 port registers at 305.1 to 322.7 ps, top mean 301.2 ps, worst 21.5 ps off (limit 30)
+   flat ss setup pass worst slack     6.5 ps, TNS 0.0 ps          (A1)
+   targets: 9 passed, 0 failed
+   placed_instances   pass  180,426 (4 x 36,691 + 33,662)
+   drop path PASS
+   gds_compare PASS: 0 differences below M1 over 171 cells with base layers, 2382042 placements in vrf_top, 15 base layers
+   vrf_top_a1_spare_gates          PASS  36 against 36 planned, at most 37 (5% over)
+   equiv.sh: eqcheck exit 0 in build/vrf_top_a1/equiv
+
+Sign-off's figures: setup at SS slice +79.6 ps, top +8.2 ps, A1 slice
++44.7 ps, A1 top +9.2 ps; hold at FF +5.3, +10.0, +5.1 and +9.4 ps; top
+power 516.3 mW; static IR drop 0.26% and 1.39%. The own checks and A1 checks
+passed in full; the FAIL lines of the A1 checks in the log are their bad
+inputs. After the run, ``make handoff`` and ``make handoff STEPPING=a1``
+wrote the 20 views of each stepping from its databases.
+
+2. Release run signoff-release-7
 ================================
 
 ``make vrf_top-final a1-layout THREADS=6`` built both steppings of commit
@@ -26,7 +61,7 @@ ECO (same result) ran again before sign-off.
    flat ss ports FAIL u_slice3: 1518 port registers at 507.5 to 530.5 ps, top mean 540.7 ps, worst 33.2 ps off (limit 30)
    placed_instances   FAIL  182,589 (4 x 36,691 + 35,825), over plan: hold buffers (top)
 
-2. Release run signoff-release-6
+3. Release run signoff-release-6
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` started from a fresh clone
@@ -98,7 +133,7 @@ does. The own checks of A1 and the A1 checks ran after the tops' sign-off
 (see below, where their lines are given if they ended before this record
 was written).
 
-3. Release run signoff-release-5
+4. Release run signoff-release-5
 ================================
 
 ``make signoff THREADS=6`` ran from a fresh clone of commit ``addf2e1``
@@ -170,7 +205,7 @@ gave the same lines. Every one passed but the targets check, which fails the top
 ports and its registers, 439 at slice inputs and 577 on slice outputs that
 need none, which the tree stage's hold repair inserted.
 
-4. Release run signoff-release-4
+5. Release run signoff-release-4
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -235,7 +270,7 @@ signoff`` ended with exit status 2 because of the placed-instance and the
 top's spare-gate targets. runs/signoff.csv came out unchanged, since none of
 its figures moved.
 
-5. Release run signoff-release-3
+6. Release run signoff-release-3
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -268,7 +303,7 @@ control output after reset, flat timing setup +16.6 ps at SS and hold
 +5.1 ps at FF with the port registers within 27.4 ps, grid-drop 1.15% and
 1.10%, and the targets check 8 of 9 (placed instances 181,709).
 
-6. Release run signoff-release-3, A1 part
+7. Release run signoff-release-3, A1 part
 =========================================
 
 The A1 part of the same ``make signoff`` (``make a1-signoff``, at commit
@@ -323,7 +358,7 @@ with one cell moved; and eqcheck proved both A1 netlists equal to the A1
 sources. ``make signoff`` ended with exit status 2, because of the
 placed-instance target and the top's spare-gate target.
 
-7. Release run signoff-release-2
+8. Release run signoff-release-2
 ================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
@@ -368,7 +403,7 @@ the slices' centre column, 2.66%), and the top's setup slack rose from
 +15.2 to +21.8 ps. Sign-off's IR figure at the slices' centres is the open
 'tool:' row of ``signoff/pending``.
 
-8. A1 run a1-release-2
+9. A1 run a1-release-2
 ======================
 
 ``make a1-signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran in the build folder
@@ -433,8 +468,8 @@ keeps correct, so only the replay counts and cycle timing show it. No test
 for them has been written yet; the existing priority cases check replay
 counts for other threshold sequences.
 
-9. Release run signoff-release-1
-================================
+10. Release run signoff-release-1
+=================================
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a fresh clone of
 commit ``048b809`` with ``build/`` linked to an empty folder. It built both
@@ -483,7 +518,7 @@ band's VDD on its M1 and M2 rails. The grid is back to the two straps
 (commit ``f835040``). The own grid-drop check did not see it, because it
 solves the M8 and M9 mesh and does not model the rails under it.
 
-10. Slice, run signoff-slice-3
+11. Slice, run signoff-slice-3
 ==============================
 
 The slice of run route-slice-2 (177.984 um x 134.460 um, 48% start) was run
@@ -538,7 +573,7 @@ Activity for power comes from a run without cell delays. Paths through an
 SRAM pin, SRAM power and so IR drop rest on the typical-only SRAM view and
 are estimates.
 
-11. Top, run signoff-top-2
+12. Top, run signoff-top-2
 ==========================
 
 The top of run route-top-5, on the views of route-slice-2, was run through
@@ -589,7 +624,7 @@ the stacked vias from M5 to M8 and from the slices' M6 leave landing shapes
 wider than 640 nm. Both items are in the open list. The DRC deck ran on 370
 of the die's 1,850 windows.
 
-12. Slice, run signoff-slice-2
+13. Slice, run signoff-slice-2
 ==============================
 
 The routed slice (177.984 um x 139.860 um, 44% start) was run through the
@@ -632,7 +667,7 @@ Mutants             25 of 30     28 of 30     bar 26 of 30
 Verdict             FAIL         FAIL         stale rows only in signoff-2
 =================== ============ ============ ==================================
 
-13. Top, run signoff-top-1
+14. Top, run signoff-top-1
 ==========================
 
 The routed top of run route-top-4 (RTL commit ``9e22c13``, with the slice's
@@ -667,7 +702,7 @@ REPLAY3 decoded from any address (``rtl/reg_port.sv``, the address compare
 stuck at 1) and a high counter bit (``rtl/event_counter.sv``), which no short
 test reaches.
 
-14. Flat timing
+15. Flat timing
 ===============
 
 Both levels' sign-off netlists and SPEF (the slices' on their instances) of

@@ -99,7 +99,7 @@ fresh build of signoff-release-6 places the top on the new slice's views
 and does not repeat mend-5: its top holds 4,208 hold buffers, and in
 sign-off's extraction flat setup misses by 6.9 ps at SS on write-back
 inputs into the slices and u_slice3's port registers lie 31.9 ps off the
-top's mean (run record "Whole sign-off runs", section 1). The
+top's mean (run record "Whole sign-off runs", section 3). The
 aim of 20 ps rests on mend-2 and mend-3 alone, and the routed mean moved by
 -43 ps against the estimate in base, so it is a figure of this layout and
 not a rule. Placing the slices' clock delay after routing, on extracted
