@@ -136,13 +136,13 @@ current RTL unless the entry says otherwise.
      - serious
      - issue_ready is a register in the top beside its port. Slice port
        registers are clocked within 30 ps of the top's mean arrival.
-     - Flat timing on the routed views of route-slice-2 and route-top-5
-       (runs flat-final-ss and flat-final-ff): every slice's port registers
-       within 23.9 ps of the top's mean at SS and 20.9 ps at FF. The top's
-       tree stage reads the slice's port-register latency and delays each
+     - Flat timing on the final views of run signoff-release-8: every slice's
+       port registers within 20.9 ps of the top's mean at SS and
+       21.5 ps at FF. The top's tree stage reads the slice's
+       port-register latency from the slice's clock pin and delays each
        slice clock pin until the middle of its port registers lies within
-       8 ps of 20 ps after the estimated mean (specification, section 2.3).
-       The earlier routed views had 34.1 ps.
+       8 ps of an aim 10 ps before the top's estimated mean (specification,
+       section 2.3).
    * - R9
      - A spare grid of 35 um leaves points up to 35 um from a group by
        routed distance, and grid points that fall on macros move into the

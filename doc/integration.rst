@@ -24,15 +24,14 @@ specification".
 ``make handoff`` writes the views of each level (vrf_slice and vrf_top) into
 build/handoff/a0/LEVEL/ from the routed A0 databases. ``make handoff
 STEPPING=a1`` writes the A1 set into build/handoff/a1/LEVEL/ from the
-databases of the A1 ECO, the top's LEF included. Both wrote all 20 views of
-their stepping in the build folder of release run signoff-release-4, from
-the A0 databases and the A1 ECO that its ``make signoff`` built from commit
-``943feb1``. The target
+databases of the A1 ECO, the top's LEF included. Both wrote all 20 views of their stepping in the build folder of release
+run signoff-release-8, from the A0 databases and the A1 ECO that its ``make
+signoff`` built from commit ``4b0c986``. The target
 builds no layout. It copies what the flow has written and adds only the top's
 timing models and the SDC files. If any final file of either level is
 missing, it names each one and stops before it writes anything. Each
-stepping folder also holds SHA256SUMS, the checksums of its views. None of
-the views is signed off yet (section 10).
+stepping folder also holds SHA256SUMS, the checksums of its views. Section
+10 gives their sign-off status.
 
 Each level is handed over with the following views.
 
@@ -356,18 +355,12 @@ is the one kept, whatever the order in which they reach the slice.
 10. Sign-off status
 ===================
 
-The block is not signed off yet. In release run signoff-release-6 sign-off
-passed at both slice levels and at the A0 top. The A1 top passed every
-check but levels, because the A1 slice's GDS was written again after its
-own sign-off had judged it. The project's own
-flat timing of both levels misses setup at SS by 6.9 ps on write-back
-inputs into the slices and holds u_slice3's port registers 31.9 ps from the
-top's mean at SS, against 30. The top holds 4,208 hold buffers against the
-corrected plan's 2,800 of the specification, section 1.1, which the own
-targets check fails. The project's own checks hold the placed instances
-and the A1 conflict flag's spare gates to that plan (sections 1.1 and
-10.4). The following
-stay estimates even after sign-off:
+The block is signed off in run signoff-release-8 (release 1.5): sign-off
+passes at the slice and the top of both steppings, and the project's own
+checks and the A1 checks pass. The project's own checks hold the placed instances
+and the A1 conflict flag's spare gates to the corrected plans of the
+specification, sections 1.1 and 10.4. The following stay estimates even
+after sign-off:
 
 * the timing of every path through an SRAM, and the Liberty arcs that depend on
   it, because the SRAMs have a typical view only,

@@ -21,13 +21,13 @@ operand block: interface". This document gives the design behind them.
 
 The block is built in two levels. The slice is hardened once and placed four
 times, and the top is laid out with the four slice abstracts and its own
-SRAMs. The sizes of run signoff-release-4 are as follows.
+SRAMs. The sizes of run signoff-release-8 are as follows.
 
 =========== =========== ===================== ============= ============= =====================
 Level       Module      Instances             Synthesized   Placed        Macros
 =========== =========== ===================== ============= ============= =====================
-partition   vrf_slice   u_slice0 to u_slice3  26,132 each   36,763 each   8 fakeram_256x128
-top         vrf_top     one                   12,305 own    34,657 own    16 fakeram7_256x32
+partition   vrf_slice   u_slice0 to u_slice3  26,132 each   36,691 each   8 fakeram_256x128
+top         vrf_top     one                   12,305 own    33,662 own    16 fakeram7_256x32
 =========== =========== ===================== ============= ============= =====================
 
 The slice is synthesized at two staging slots (section 4.4) and holds 10,941
@@ -45,7 +45,7 @@ logic alone, which comes to 116,833 cells in synthesis and 114,931 as
 placed, within 4.3% of the estimate, so the sizing stands. The layout adds
 five kinds of cells that the estimate does not hold. The corrected plan
 below sets each kind from its cause. It replaces the estimate as the
-reference of the own targets check, because the released count stays 62%
+reference of the own targets check, because the released count stays 61%
 over the estimate with the staging slots at their planned value, and no
 cell is added or left out to meet it.
 
@@ -108,22 +108,19 @@ the plan does not hold, such as added logic, a longer class of nets or a
 repair of a new kind. A figure under its plan passes. The same tolerance
 holds the spare gates of the A1 conflict flag (section 10.4). The own
 targets check compares every kind at each level and the totals with the
-plan. On the routed levels of run signoff-release-4 (run
-plan-checks-release-4) every figure is within it. The top of run
-signoff-release-6, placed again after the core-reset change, holds 4,208
-hold buffers, 50.3% over its plan, which takes the block's hold buffers
-7.7% over theirs. Both fail, and every other kind is within its plan. The figures of signoff-release-4 are:
+plan. On the routed levels of run signoff-release-8 every figure is within
+it:
 
 =================== ======== ======== ======== ======== ========= =========
 Kind                Slice    Plan     Top      Plan     Block     Plan
 =================== ======== ======== ======== ======== ========= =========
-synthesized logic   25,681   26,132   12,207   12,305   114,931   116,833
-port buffers        1,437    1,442    3,408    3,408    9,156     9,176
-clock tree          1,420    1,485    359      400      6,039     6,340
+synthesized logic   25,686   26,132   12,194   12,305   114,938   116,833
+port buffers        1,437    1,442    3,412    3,408    9,160     9,176
+clock tree          1,420    1,485    355      400      6,035     6,340
 spare cells         1,350    1,350    966      966      6,366     6,366
-hold buffers        2,395    2,420    2,781    2,800    12,361    12,480
-repair buffers      4,480    5,000    14,936   15,300   32,856    35,300
-total               36,763   37,829   34,657   35,179   181,709   186,495
+hold buffers        2,307    2,420    2,491    2,800    11,719    12,480
+repair buffers      4,491    5,000    14,244   15,300   32,208    35,300
+total               36,691   37,829   33,662   35,179   180,426   186,495
 =================== ======== ======== ======== ======== ========= =========
 
 1.1.2 Repair buffers of the top
@@ -298,14 +295,20 @@ through an SRAM pin is an estimate.
 The core clock enters the top at the middle of its north edge and each slice
 at the middle of its own north edge. The port budgets count from the mean clock
 arrival at the top's registers, so the port registers of every slice must be
-clocked within 30 ps of that mean. A slice's port registers lie 19 to 23 ps
-apart below its clock pin. The top's tree stage reads their latency from the
-slice's build and puts tree buffers in front of a slice's clock pin, one at a
-time, until the middle of its port registers lies within 8 ps of the top's
-estimated mean. Flat timing across the hierarchy on the final views is the
-check that counts. In run signoff-release-7 the port registers of u_slice0
-to u_slice2 lie within 26.9 ps of the top's mean at SS, and u_slice3's within
-33.2 ps, against 30; at FF all lie within 20.9 ps. The register-port clock has
+clocked within 30 ps of that mean. A slice's port registers lie 23 ps apart
+at SS and 18 ps at FF below its clock pin. The slice's flow writes their
+latency from its final extraction, read from the clock pin without the
+driving cell that the slice's constraints put on its ports, since at the top
+the pin is driven by the top's tree, whose delay the top counts up to the
+pin (267.1 to 290.1 ps at SS, 167.6 to 185.2 ps at FF). The top's tree
+stage puts tree buffers in front of a slice's clock pin, one at a time,
+until the middle of its port registers lies within 8 ps of an aim 10 ps
+before the top's mean as estimated on the placed tree, because the routed
+tree brings the top's mean further forward than the slices' clock pins (by
+4 to 13 ps in the layout that the aim was set on). Flat timing across the
+hierarchy on the final views is the check that counts: in run
+signoff-release-8 the port registers of every slice lie within 20.9 ps of the
+top's mean at SS and 21.5 ps at FF. The register-port clock has
 a small tree of its own at the west end of the top.
 
 The clock gates of the write-queue entries sit early in the slice's clock
@@ -1560,13 +1563,25 @@ read of STATUS bit 0 from two written forms, eco/a1/conflict_flag.map and
 eco/a1/conflict_read.map. The ECO proves each form equal to its own patch
 group on its random vectors and keeps the form even where a form that it
 builds itself is smaller, because the written forms place each term by its
-arrival and position. In run eco-a1-top-10, on the A0 top with the band grid of
-section 8.1, the change took 36 gates (6 AOI22, 11 NAND2, 6 NOR2, 13 INV)
-and one spare flop in 24 groups, 89 nets were rerouted without a router
-violation, and the top's worst setup slack at SS in the ECO's timing was
-+19.4 ps against the A0 top's +22.5 ps, with the patch's own paths at
-+32.9 ps or more. Run eco-a1-top-9, on the earlier A0 top, took 37 gates
-with a spare inverter for lane 3.
+arrival and position. In the layout of run signoff-release-8 the change took
+36 gates (6 AOI22, 11 NAND2, 6 NOR2, 13 INV) and one spare flop,
+88 nets were rerouted without a router violation, and the A1 top's
+worst setup slack at SS in the ECO's timing was +10.7 ps, with the
+patch's own paths at +98.6 ps or more; sign-off read +9.2 ps.
+
+Each gate takes the free spare of its kind nearest the cells that it
+connects to, and then moves to another spare of its kind, or swaps spares
+with another gate, while that shortens its wires. A wire on the late part of
+the flag (the taps that the form names late, and every gate after them up to
+the flag's flop) weighs four times as much, and the flop takes the spare
+flop nearest the gate that drives its D. The A0 top's layout leaves the A1
+changes their room with two margins that sign-off, the flat timing and the
+hand-off views do not read: its wb_valid ports are timed 60 ps later than
+their budget, since the A1 slice takes 60.2 ps more setup there, and the
+registers that the flag's lane terms feed in A0 (the vector-memory port's
+state registers and the crossbar's lane-read valids) get 60 ps more setup
+uncertainty, since a spare gate up to 36 um from an x1 driver cost one such
+path 51 ps.
 
 The taps are nets of the routed A0 top. They were found by simulating its
 gates with random register values against the RTL terms, and the ECO
@@ -1630,10 +1645,8 @@ The A1 spare-use check (make vrf_top-a1-targets) pairs each taken spare
 with a gate of the forms by its kind and wiring, and fails a function whose
 gates exceed this plan by more than the tolerance of section 1.1, 5%, which
 for functions of 3 to 12 gates allows none over, as well as any taken gate
-that no form holds. In run signoff-release-4 the A1 top took 37 gates, 11 of
-them in the set term, before lane 3 took the A0 complement; the forms of
-run eco-a1-top-10 take the planned 36. The check did not complete on the
-layouts of release 1.2.
+that no form holds. In run signoff-release-8 the A1 top takes the planned 36 gates
+and one flop, and the check passes.
 
 The functions need more gates than the estimate because of the places of the
 spare groups and the arrival of the terms. The OR over eight lanes takes ten gates, the full decode of address 0x20 with
@@ -2091,20 +2104,9 @@ project's own checks cover the rest: a shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, flat
 timing across the hierarchy, the spare-cell reach and the floorplan targets.
 
-No level is signed off yet. The own checks on the placed levels give the
-following.
+The state of each check is that of run signoff-release-8, given in the
+README's status and targets table, and in the release notes: sign-off passes at all four levels, and every own
+check and A1 check passes.
 
-=================== ======== ===============================================
-Check               Result   Figure
-=================== ======== ===============================================
-scan shift          pass     36 of 36 chains
-four-state reset    pass     slice and top
-flat setup, SS      pass     +1.1 ps on placed views
-flat hold           fail     no hold repair yet on the placed views
-port clock arrival  fail     not measured, no clock tree in those views
-placed instances    fail     158,491 against about 112,000
-=================== ======== ===============================================
-
-Before the write-back input register, the synthesized slice netlist and its
-netlist after placement with scan stitched were proved equal to the RTL. Timing through any SRAM pin rests on
-the typical-only SRAM view and is an estimate.
+Timing through any SRAM pin rests on the typical-only SRAM view and is an
+estimate.
